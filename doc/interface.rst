@@ -1,0 +1,331 @@
+======================================
+Tickseed-VLS Interface and Registers
+======================================
+
+1 Overview
+==========
+
+The block ``vls`` sits between one DDR5 channel's front end, its command scheduler and the data paths of its two subchannels (A and B). It has two clocks. ``clk`` runs the core at 1.1 GHz and ``hclk`` runs the AHB-Lite slave at 400 MHz. The two are asynchronous. Every port belongs to one of the two domains, and every output comes from a register of its domain.
+
+All links are valid/ready, except the scheduler's command ports, which move one command per credit. A transfer takes place in a cycle in which both valid and ready are high at the rising edge of ``clk``. A source keeps valid high and its payload stable until the transfer takes place. A sink may lower ready at any time.
+
+The block has these fixed sizes, which every model of its environment must match.
+
+=====================  =======  ==========================================
+Parameter              Value    Meaning
+=====================  =======  ==========================================
+``LANES``              4        decoder and encoder lanes
+Pair entries           32       per subchannel
+Half slots             64       per subchannel, two for each entry
+Scheduler credits      16       per subchannel, restored by ``rst_n``
+Front-end tags         64       six bits, chosen by the front end
+Scan chains            24       ``scan_in[23:0]``, ``scan_out[23:0]``
+=====================  =======  ==========================================
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+===============  =====  =====  ===================================================
+Port             Dir    Width  Description
+===============  =====  =====  ===================================================
+``clk``          in     1      core clock, 909 ps
+``rst_n``        in     1      core reset, active low
+``hclk``         in     1      fabric clock, 2.5 ns, asynchronous to ``clk``
+``hresetn``      in     1      fabric reset, active low
+``scan_en``      in     1      scan shift enable
+``scan_mode``    in     1      scan test mode, bypasses the reset synchronizers
+``scan_in``      in     24     scan chain inputs
+``scan_out``     out    24     scan chain outputs, low in functional mode
+===============  =====  =====  ===================================================
+
+2.2 Front end
+-------------
+
+The front-end ports are in the ``clk`` domain. The request carries one 64-byte line.
+
+===================  =====  =====  ===================================================
+Port                 Dir    Width  Description
+===================  =====  =====  ===================================================
+``fe_req_valid``     in     1      request valid
+``fe_req_ready``     out    1      request ready
+``fe_req_addr``      in     30     line address, see 3.1
+``fe_req_write``     in     1      1 for a write
+``fe_req_tag``       in     6      request tag, returned with the response
+``fe_req_data``      in     512    write data, ignored for reads
+``fe_rsp_valid``     out    1      response valid
+``fe_rsp_ready``     in     1      response ready
+``fe_rsp_tag``       out    6      tag of the request
+``fe_rsp_write``     out    1      1 for the response to a write
+``fe_rsp_status``    out    2      see 3.5
+``fe_rsp_data``      out    512    read data, zero for writes and failed lookups
+===================  =====  =====  ===================================================
+
+The front end keeps at most one request outstanding for each tag. A tag is free again in the cycle after its response transfer.
+
+2.3 Scheduler, one set for each subchannel
+------------------------------------------
+
+The scheduler ports are in the ``clk`` domain and carry the prefix ``sch_a_`` for subchannel A and ``sch_b_`` for subchannel B.
+
+=======================  =====  =====  ===================================================
+Port                     Dir    Width  Description
+=======================  =====  =====  ===================================================
+``sch_a_cmd_valid``      out    1      one command, which uses one credit
+``sch_a_cmd_write``      out    1      1 for a write
+``sch_a_cmd_raw``        out    1      1 for a paired burst, see 3.2
+``sch_a_cmd_addr``       out    29     bank group, bank, row and column, as ``fe_req_addr[28:0]``
+``sch_a_cmd_tag``        out    7      command tag, see 3.3
+``sch_a_credit``         in     1      one credit returned
+``sch_a_wdone_valid``    in     1      one write has been performed
+``sch_a_wdone_tag``      in     7      tag of that write
+=======================  =====  =====  ===================================================
+
+The block holds 16 credits for each subchannel after ``rst_n`` and sends a command only while it holds a credit. The scheduler returns at most one credit in a cycle, and never more than it has taken. It reports each write command exactly once on ``wdone`` when the write has reached the DRAM, so that a later read of the same address returns the new data. The scheduler may perform commands in any order.
+
+2.4 Data paths, one set for each subchannel
+-------------------------------------------
+
+The data-path ports are in the ``clk`` domain and carry the prefix ``dpa_`` for subchannel A and ``dpb_`` for subchannel B. A burst is two beats of 320 bits.
+
+=====================  =====  =====  ===================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ===================================================
+``dpa_rd_valid``       in     1      read beat valid
+``dpa_rd_ready``       out    1      read beat ready
+``dpa_rd_data``        in     320    beat data, see 3.2
+``dpa_rd_tag``         in     7      tag of the read command
+``dpa_rd_last``        in     1      1 on the second beat of the burst
+``dpa_rd_err``         in     1      uncorrectable by the data path's own code (``raw = 0`` only)
+``dpa_wr_valid``       out    1      write beat valid
+``dpa_wr_ready``       in     1      write beat ready
+``dpa_wr_data``        out    320    beat data
+``dpa_wr_tag``         out    7      tag of the write command
+``dpa_wr_last``        out    1      1 on the second beat of the burst
+=====================  =====  =====  ===================================================
+
+The two beats of a read burst arrive in order, beat 0 first, and the beats of two bursts never interleave on one port. ``rd_err`` applies to the burst if it is high on either beat. For each write command the block sends its two beats on the write port of the same subchannel, beat 0 first, in the order in which it sent the commands. Beats may leave before, with or after their command, and the data path matches them by tag.
+
+2.5 AHB-Lite
+------------
+
+The AHB-Lite slave is in the ``hclk`` domain and supports single word transfers.
+
+===============  =====  =====  ===================================================
+Port             Dir    Width  Description
+===============  =====  =====  ===================================================
+``hsel``         in     1      slave select
+``haddr``        in     32     byte address, bits [11:2] decoded
+``htrans``       in     2      NONSEQ and SEQ start a transfer
+``hwrite``       in     1      1 for a write
+``hsize``        in     3      must be 2 (word)
+``hburst``       in     3      ignored
+``hprot``        in     4      ignored
+``hwdata``       in     32     write data, in the data phase
+``hready``       in     1      previous transfer has ended
+``hreadyout``    out    1      low while this slave extends a data phase
+``hrdata``       out    32     read data
+``hresp``        out    1      1 for ERROR, given over two cycles
+===============  =====  =====  ===================================================
+
+A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
+
+3 Formats
+=========
+
+3.1 Line address
+----------------
+
+A line address has the fields listed below. The region index selects one of 256 map entries of the subchannel.
+
+============  ==============  ======================================
+Field         Bits            Meaning
+============  ==============  ======================================
+subchannel    [29]            0 for A, 1 for B
+bank group    [28:26]         ``bg``
+bank          [25:24]         bank within the group
+row           [23:7]          17-bit row, of which [23:21] is row[16:14]
+column        [6:0]           line within the row
+============  ==============  ======================================
+
+The region index is {bank group, bank, row[16:14]}. The bank number of a line is {bank group, bank}, from 0 to 31. The row within a region is row[13:0].
+
+3.2 Beat and line layouts
+-------------------------
+
+A beat holds four 8-bit symbols from each of ten x4 devices. Bit ``32*j + 8*k + i`` of a beat is bit ``i`` of symbol ``k`` of device ``j``. Devices 0 to 7 carry data (bits [255:0]) and devices 8 and 9 carry check bits (bits [319:256]) in both layouts. A line of 512 bits is the data of one burst: line bits [255:0] are bits [255:0] of beat 0, and line bits [511:256] are bits [255:0] of beat 1.
+
+An unpaired line is sent with ``raw = 0``. The block writes zero into the check positions and ignores them on read. The data path applies its own code there.
+
+A paired line is one half of a line pair and is sent with ``raw = 1``. The two halves are the same row and column in two banks of one subchannel, the line's own bank and its buddy bank. Half 0 is the line in the lower-numbered bank and half 1 the line in the higher-numbered bank. Codeword ``c = 4*b + k`` (``b`` the beat, ``k`` the symbol) has 20 symbols. Position ``p`` below 10 is symbol ``k`` of device ``p`` in beat ``b`` of half 0, and position ``p`` from 10 is symbol ``k`` of device ``p - 10`` in beat ``b`` of half 1.
+
+3.3 Command tags
+----------------
+
+The block assigns every scheduler tag, so that a returned beat can never be taken for another request. The two forms are listed below.
+
+================  ======  ==========  ===========================================
+Use               [6]     [5:1]       [0]
+================  ======  ==========  ===========================================
+Pair half         1       entry       half (0 or 1)
+Pass-through      0       ``fe_req_tag[5:0]`` in bits [5:0]
+================  ======  ==========  ===========================================
+
+Conversion uses pair tags. A read beat whose tag names a free entry, a half that has already arrived, a pass-through tag with no read outstanding, or a burst that is shorter or longer than two beats is dropped, counted in ``ERR_STRAY`` and logged.
+
+3.4 Reed-Solomon code
+---------------------
+
+The paired layout forms eight RS(20,16) codewords over GF(2^8), with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and primitive element alpha = x. A word ``r`` is a codeword when its syndromes
+
+    S_j = sum over p of r_p * alpha^(j*p),  for j = 0, 1, 2, 3
+
+are all zero. Positions 0 to 7 and 10 to 17 hold data, and positions 8, 9, 18 and 19 hold the check symbols, which the encoder finds from the 16 data symbols. The marked device ``d`` erases positions ``d`` and ``10 + d``. The decoder corrects both erasures and one more symbol error at any other position.
+
+3.5 Response status
+-------------------
+
+Each response carries one of the status codes below. For a paired line the status is the worst over the eight codewords of the pair.
+
+======  ================  ===========================================================
+Code    Name              Meaning
+======  ================  ===========================================================
+0       OK                no error outside the marked device
+1       CORRECTED         one symbol outside the marked device was corrected
+2       UNCORRECTABLE     the pair could not be decoded, or the data path flagged a
+                          pass-through read; a failed read-modify-write wrote nothing
+3       MAP_ERROR         the map entry had bad parity or a buddy equal to its own
+                          bank; the request made no DRAM access
+======  ================  ===========================================================
+
+3.6 Region map entry
+--------------------
+
+Each subchannel has 256 entries of 32 bits with the fields below. Bit 31 makes the parity of the word even.
+
+===========  ===========  =====================================================
+Bits         Field        Meaning
+===========  ===========  =====================================================
+[1:0]        state        0 UNPAIRED, 1 CONVERTING, 2 PAIRED, 3 reserved (read as
+                          UNPAIRED)
+[6:2]        buddy        bank number of the buddy bank
+[10:7]       device       marked device, 0 to 9
+[24:11]      boundary     CONVERTING: rows of the region below this are paired
+[30:25]      reserved     written as zero
+[31]         parity       even parity over [31:0]
+===========  ===========  =====================================================
+
+A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary. Firmware programs both regions of a pair alike (each names the other's bank, with the same device and boundary). A marked device above 9 is taken as 9.
+
+4 Transactions
+==============
+
+4.1 Pass-through
+----------------
+
+A request to an unpaired region sends one command with ``raw = 0`` and tag {0, ``fe_req_tag``}. A read returns the line from the two beats with status OK, or UNCORRECTABLE if ``rd_err`` was high. A write sends the line with zero check positions and responds once ``wdone`` has come for it.
+
+4.2 Paired read
+---------------
+
+A paired read takes a pair entry and sends two reads with ``raw = 1``, one for each half. The halves may return in either order. The pair is decoded and the response carries the corrected data of the requested line. The latency from the transfer of the second-arriving half's first beat to ``fe_rsp_valid`` is at most 12 cycles while ``fe_rsp_ready`` is high and neither subchannel is decoding.
+
+4.3 Paired write
+----------------
+
+A paired write takes a pair entry, reads both halves, decodes the pair, replaces the requested line's data and writes both halves back with ``raw = 1`` and new check symbols. It responds with OK or CORRECTED once ``wdone`` has come for both writes. If the decode is UNCORRECTABLE, nothing is written and the response carries UNCORRECTABLE.
+
+4.4 Conversion
+--------------
+
+Conversion turns the rows of a CONVERTING region and its buddy region into pairs, one row at a time from the entry's boundary up to the last row in ``CONV_LAST``. For each column it reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. At the end of each row it writes the next row into the boundary of both entries, and at the end of row 16383 it sets both entries to PAIRED. A burst flagged by ``rd_err`` stops the conversion at that row with ``CONV_STATUS.ERROR`` set and is logged. Before it starts a row, the sequencer holds new requests to the region and waits until no pass-through request of the subchannel is outstanding, so that no unpaired access can overtake or follow the conversion of that row.
+
+4.5 Requests that meet
+----------------------
+
+The outcome wherever requests can meet on one address or resource is given below.
+
+=========================================  ==========================================================
+Case                                       Outcome
+=========================================  ==========================================================
+Two requests to one line pair              Served in arrival order. The second waits until the
+                                           first has responded, holding requests behind it.
+Read and write to one unpaired line        Sent in arrival order. The scheduler decides the order at
+                                           the DRAM, so an overlapping read returns old or new data.
+Map write while requests to the region     Requests looked up before the write use the old entry.
+are in flight                              Changing a region between UNPAIRED and PAIRED with traffic
+                                           to it is a firmware error; conversion is the safe path.
+Conversion while requests to the region    See 4.4. Requests to rows already converted are paired.
+are in flight
+Stray or duplicate beat tag                Dropped, counted and logged (3.3).
+Credits exhausted                          Commands wait. Requests behind them wait at the intake.
+Pair entries or slots exhausted            Paired requests wait at the intake.
+``fe_rsp_ready`` low                       Responses wait. Read beats are held back through
+                                           ``rd_ready``. No response is lost or reordered within a
+                                           line pair.
+``wr_ready`` low                           Write beats wait. Commands may still be sent.
+BIST start with traffic present            Refused with ``BIST_STATUS.REFUSED``, see 6.
+=========================================  ==========================================================
+
+5 Resets
+========
+
+``rst_n`` and ``hresetn`` are synchronized to their own clocks, on assertion as well as release, before they reach any register or clock-gate enable. Each clock must run for at least four cycles of its own while its reset is asserted. The table below gives what each reset does alone.
+
+==========================  ============================================  ============================================
+Item                        ``rst_n`` alone                               ``hresetn`` alone
+==========================  ============================================  ============================================
+Core ports                  no transfer accepted or sent; every pair      unaffected
+                            entry, credit and outstanding request lost
+Region map contents         kept                                          kept
+``map_valid``               reloaded from the fabric copy                 reloaded from the core copy
+Map walk after release      only if ``map_valid`` is 0 (256 cycles,       none
+                            ``fe_req_ready`` low)
+Core registers              reset values                                  kept
+AHB access to core          ERROR response                                the access in flight is dropped
+registers
+Conversion                  stops; firmware restarts it, and it resumes   unaffected
+                            at the boundary row in the entry
+==========================  ============================================  ============================================
+
+``map_valid`` is cleared only when both resets are asserted together, or at the end of a BIST run. The scheduler and the data paths share ``rst_n`` with the block.
+
+6 Registers
+===========
+
+The registers are listed below. Registers in the ``clk`` domain are reached through a request and acknowledge handshake, so an access to them takes several ``hclk`` cycles.
+
+======  ==================  ======  ======  ====================================================
+Offset  Name                Access  Domain  Fields
+======  ==================  ======  ======  ====================================================
+0x000   ``ID``              RO      hclk    0x564C5301
+0x004   ``CTRL``            RW      clk     [0] OFFLINE: holds ``fe_req_ready`` low.
+                                            [1] MAP_VALID. [2] PARITY_INVERT: map writes get
+                                            bad parity
+0x008   ``STATUS``          RO      clk     [0] IDLE: no entry, pass-through request or response
+                                            pending. [1] WALK_BUSY. [2] CONV_BUSY. [3] BIST_BUSY
+0x00C   ``CORE_RESET``      RO      hclk    [0] core is in reset
+0x010   ``MAP_INDEX``       RW      clk     [8] subchannel, [7:0] region index
+0x014   ``MAP_DATA``        RW      clk     read: the entry at ``MAP_INDEX``. write: the entry,
+                                            with parity made by the block
+0x020   ``CONV_CTRL``       WO      clk     write [0] = 1: start. [1] subchannel, [9:2] region
+0x024   ``CONV_LAST``       RW      clk     [13:0] last row to convert
+0x028   ``CONV_STATUS``     RO      clk     [0] BUSY, [1] DONE, [2] ERROR, [29:16] current row
+0x030   ``ERR_CORRECTED``   RW      clk     pairs decoded as CORRECTED; a write clears it
+0x034   ``ERR_UNCORR``      RW      clk     UNCORRECTABLE responses; a write clears it
+0x038   ``ERR_STRAY``       RW      clk     dropped beats; a write clears it
+0x03C   ``ERR_PARITY``      RW      clk     MAP_ERROR responses; a write clears it
+0x040   ``ERR_LOG_ADDR``    RO      clk     line address of the last error
+0x044   ``ERR_LOG_INFO``    RO      clk     [1:0] kind (0 uncorrectable, 1 stray, 2 parity,
+                                            3 conversion), [8:2] tag, [31] valid
+0x050   ``BIST_CTRL``       WO      clk     write [0] = 1: start
+0x054   ``BIST_STATUS``     RO      clk     [0] BUSY, [1] DONE, [2] PASS, [3] REFUSED
+0x058   ``BIST_FAIL``       RO      clk     [4:0] hold A macros, [9:5] hold B macros,
+                                            [10] map A, [11] map B
+======  ==================  ======  ======  ====================================================
+
+Counters stop at their largest value. A BIST start is accepted only while ``CTRL.OFFLINE`` is 1 and ``STATUS.IDLE`` is 1, and is refused otherwise. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.
