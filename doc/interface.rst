@@ -40,7 +40,7 @@ Port             Dir    Width  Description
 ``scan_en``      in     1      scan shift enable
 ``scan_mode``    in     1      scan test mode, bypasses the reset synchronizers
 ``scan_in``      in     24     scan chain inputs
-``scan_out``     out    24     scan chain outputs, low in functional mode
+``scan_out``     out    24     scan chain outputs, the last flop of each chain
 ===============  =====  =====  ===================================================
 
 2.2 Front end

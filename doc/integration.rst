@@ -1,0 +1,153 @@
+==============================
+Tickseed-VLS Integration Notes
+==============================
+
+1 Block
+=======
+
+``vls`` is a flat hard block, one for each DDR5 channel, placed between the channel's front end, its command scheduler and the data paths of subchannels A and B. Its core is a 3:2 rectangle without the north-east quarter, and the scheduler is placed in that notch. The ports and registers are specified in Tickseed-VLS Interface and Registers, and the design in Tickseed-VLS Specification. These notes list what the chip must provide and what it receives.
+
+2 Clocks and resets
+===================
+
+The block needs the clocks and resets below.
+
+=============  ==========================================================================================
+Port           Requirement
+=============  ==========================================================================================
+``clk``        core clock, 909 ps (1.1 GHz) in functional use and memory BIST, 10 ns in scan shift
+``hclk``       fabric clock, 2.5 ns (400 MHz) and asynchronous to ``clk``, 10 ns in scan shift
+``rst_n``      core reset, active low
+``hresetn``    fabric reset, active low
+``scan_mode``  0 in functional use, 1 in scan test (bypasses the reset synchronizers)
+``scan_en``    0 in functional use, 1 to shift the scan chains
+=============  ==========================================================================================
+
+Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted together, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
+
+3 Neighbours
+============
+
+The front end, the scheduler and the data paths must keep the rules listed below. Sections 2.2 to 2.4 of Tickseed-VLS Interface and Registers give them in full.
+
+==========  ============================================================================================
+Neighbour   Obligations
+==========  ============================================================================================
+Front end   Keeps valid and the payload stable until the transfer. Has at most one request outstanding
+            for each tag, and reuses a tag only from the cycle after its response transfer. Accepts
+            responses out of order, except that responses to one line pair come in arrival order.
+Scheduler   Takes up to 16 commands for each subchannel after ``rst_n`` before it returns a credit,
+            returns at most one credit in a cycle and never more than it has taken. Reports every write
+            command exactly once on ``wdone`` with its tag, once a later read of the same address
+            returns the new data. May perform commands in any order.
+Data path   Returns the two beats of a read burst in order, beat 0 first with ``rd_last`` on beat 1,
+            each with the tag of its read command, and never interleaves two bursts on one port. Raises
+            ``rd_err`` only for ``raw = 0`` bursts that its own code cannot correct. Passes all 320 bits
+            untouched for ``raw = 1`` in both directions. Matches write beats to their command by tag.
+            The block sends each subchannel's write beats in command order, but before, with or after
+            the command itself.
+==========  ============================================================================================
+
+4 Firmware sequences
+====================
+
+4.1 Programming the map
+-----------------------
+
+1. After ``rst_n`` is released, wait until ``STATUS.WALK_BUSY`` is 0.
+2. For each region to pair, write its index to ``MAP_INDEX`` and its entry to ``MAP_DATA`` (state PAIRED, the buddy bank, the marked device). Program both regions of a pair alike, each naming the other's bank. The block makes the parity.
+3. Set ``CTRL.MAP_VALID``, so that a later reset of one domain keeps the map.
+
+A region that already holds data, or that has traffic, must not be switched between UNPAIRED and PAIRED. It is converted as in 4.2.
+
+4.2 Converting a region
+-----------------------
+
+1. Write both regions of the pair as CONVERTING with the buddy bank, the marked device and boundary 0. Requests are still passed through, which makes this step safe with traffic.
+2. Write the last row to convert into ``CONV_LAST`` (16383 for the whole region, after which both entries become PAIRED).
+3. Write ``CONV_CTRL`` with bit 0 set, the subchannel in bit 1 and either region's index in bits [9:2].
+4. Poll ``CONV_STATUS`` until BUSY is 0. DONE reports success. ERROR reports a burst that the data path flagged, and ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name its line. The row of that line is left unconverted.
+
+After a core reset, write ``CONV_CTRL`` again. The conversion resumes at the boundary row in the entry. A core reset in the middle of a row is a known limit (section 7.7 of Tickseed-VLS Specification), and firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
+
+4.3 Memory BIST
+---------------
+
+1. Set ``CTRL.OFFLINE``, which holds ``fe_req_ready`` low, and wait until ``STATUS.IDLE`` is 1.
+2. Write ``BIST_CTRL`` with bit 0 set. If ``BIST_STATUS.REFUSED`` is set, the block was not offline and idle.
+3. Poll ``BIST_STATUS`` until DONE is 1. PASS reports that all 12 macros passed, and ``BIST_FAIL`` names each failing macro.
+4. The run ends with the map walked to UNPAIRED and ``map_valid`` cleared. Program the map again (4.1) and clear ``CTRL.OFFLINE``.
+
+4.4 Errors
+----------
+
+``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` count events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. ``CTRL.PARITY_INVERT`` makes map writes carry bad parity, which tests the MAP_ERROR path.
+
+5 Physical integration
+======================
+
+The block's LEF gives the outline, the pins and the blockages. The core is about 198 x 132 um with a 99 x 66 um notch, derived in section 15.1 of Tickseed-VLS Specification and frozen at RTL freeze. The pins lie on the edges listed below.
+
+============================  ============================================  ========
+Edge                          Ports                                         Layers
+============================  ============================================  ========
+West, north half              AHB-Lite at the north end, then clocks,       M4, M6
+                              resets, scan and front-end request
+West, south half              front-end response                            M4, M6
+Notch, vertical inner edge    ``sch_a_*``                                   M4, M6
+Notch, horizontal inner edge  ``sch_b_*``                                   M5, M7
+South, west half              ``dpa_*``                                     M5, M7
+South, east half              ``dpb_*``                                     M5, M7
+============================  ============================================  ========
+
+Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. Each rail needs its bumps on a 50 um grid over the block, landing on the block's M9 straps of that rail.
+
+The requirement allows a static drop of 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The block's own drop ``D_block``, from the M9 feed points under the bumps to its cells, is measured by the sign-off IR run and stands in the run table in ``runs/``. The levels above (bumps, package and any chip wiring up to the feed points) may then drop at most
+
+::
+
+    2.4% - D_block          at full-load power
+    3% - 1.25 * D_block     at 1.25 times full-load power
+
+Both figures are estimates, because the block's power rests on assumed SRAM figures (1.5 mW enabled and 0.1 mW disabled for each macro).
+
+6 Port timing
+=============
+
+Each interface's budget is a share of its clock's period, counted from the mean clock arrival at the block's registers, and section 15.3 of Tickseed-VLS Specification derives the split. The chip's logic outside the block may take the external delay below, and the block keeps the rest.
+
+====================  ================  ==================  ================
+Interface             Clock             Outside the block   Inside the block
+====================  ================  ==================  ================
+Scheduler             ``clk``, 909 ps   318.15 ps (35%)     590.85 ps
+Data path             ``clk``, 909 ps   409.05 ps (45%)     499.95 ps
+Front end             ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
+AHB-Lite              ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
+Scan ports, in shift  10 ns             5,000 ps (50%)      5,000 ps
+====================  ================  ==================  ================
+
+The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's registers, whose mean arrival after the ``clk`` pin is the insertion delay that the Liberty views carry and the run table records. Any skew between the two comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
+
+7 Hand-off
+==========
+
+The Makefile builds the views below into ``build/handoff/`` from a clean checkout.
+
+========  ==========================================================================================
+View      Contents
+========  ==========================================================================================
+GDS       the merged layout of the block
+LEF       outline, pins with their layers, blockages on M1 to M7, power straps on M8 and M9
+Liberty   timing of the ports at the slow corner (SS, 0.63 V, 100 C) and at the fast corner (FF),
+          one view for each corner
+Netlist   the routed netlist, with scan chains
+SPEF      the extracted parasitics of the routed block
+SDC       the constraints of the modes func, mbist and shift
+========  ==========================================================================================
+
+The timing, the power at the three loads (``full_load``, ``partial_load``, ``idle``), the IR results and the BIST simulation on the final netlist stand in the run table, with their sign-off reports. Power and IR figures are marked as estimates there.
+
+8 Test
+======
+
+The 24 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, with one clock domain per chain and at most 600 flops per chain. The chains invert, because the scan cells have only a QN output. In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``hresetn`` directly. ``scan_out`` is low in functional mode. The memory BIST is started over AHB-Lite as in 4.3.

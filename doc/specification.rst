@@ -1,0 +1,502 @@
+==========================
+Tickseed-VLS Specification
+==========================
+
+1 Design
+========
+
+Tickseed-VLS (block ``vls``) is the buddy-bank virtual lockstep unit of one DDR5 channel. Every request from the channel's front end passes through it on the way to the command scheduler and the data paths of the two subchannels, A and B. On a healthy part all regions are unpaired, and requests pass through under the data path's own per-burst code. When an x4 device fails, firmware pairs each affected region with a buddy bank of the same subchannel. A line of that region then travels with the line at the same row and column of the buddy bank, and the two bursts (1,280 bits) form eight RS(20,16) codewords. The decoder erases the marked device and corrects one more symbol.
+
+The block is one flat level in ASAP7, with about 50,000 cells at ``LANES = 4`` and 12 SRAM macros. Its ports, formats, transactions as seen at the ports, resets and registers are specified in Tickseed-VLS Interface and Registers, which this document does not repeat. The limits below are the specification's and are locked in ``signoff/vls.limits.toml``.
+
+The targets of the block are listed in the following table.
+
+=====================  ========================================================  ==========================
+Target                 Value                                                     Measured by
+=====================  ========================================================  ==========================
+Core clock ``clk``     909 ps (1.1 GHz) at SS, 0.63 V, 100 C, with 5% OCV        sign-off timing
+                       derates, and hold also at FF
+Clock uncertainty      25 ps setup, 8 ps hold                                    sign-off timing
+Fabric clock ``hclk``  2.5 ns (400 MHz), asynchronous to ``clk``                 sign-off timing
+Scan shift             10 ns (100 MHz) on both clocks                            sign-off timing
+Read latency           at most 12 cycles (section 3)                             testbench, ``latency``
+Pair interval          at most 2.75 cycles (section 6)                           testbench, ``full_load``
+Idle power             at most 15% of full-load standard-cell power              own script, ``idle``
+Partial-load power     at most 35% of full-load standard-cell power              own script,
+                                                                                 ``partial_load``
+Gated flops            at least 90% of flops behind a clock gate                 own script
+SLVT share             at most 28% of cells                                      own script
+Static IR drop         3% per rail at 1.25 times full-load power, which is 2.4%  sign-off IR
+                       at full-load power (15.4)
+Utilization            53% over the L-shaped core (15.1)                         floorplan check
+Cells                  about 50,000, an estimate until the first synthesis (the  first synthesis
+                       limits allow 100,000)
+Layers                 signals on M1 to M7, M8 and M9 for power only             sign-off routing
+=====================  ========================================================  ==========================
+
+2 Units
+=======
+
+The block contains the units below. The floorplan and scan scripts find cells by these instance names. SRAMs, clock gates and synchronizers appear only inside the wrappers ``vls_sram_hold``, ``vls_sram_map``, ``vls_clock_gate``, ``vls_sync`` and ``vls_reset_sync``.
+
+===================  ============================  ==========================  ==========================================
+Unit                 Instances                     Memories                    Function
+===================  ============================  ==========================  ==========================================
+Reset synchronizers  ``u_rst_core``,               none                        synchronized resets ``rst`` and
+                     ``u_rst_fab``                                             ``rst_fab``
+Region map           ``u_map``                     map A and map B, one        state lookup for every request, register
+                                                   fakeram7_256x32 each        and sequencer access, initialization walk
+Pair tracker         ``u_tracker``                 flip-flops                  intake and classification, 32 pair entries
+                                                                               per subchannel, commands sent under
+                                                                               credits, tag check of returned beats,
+                                                                               read-modify-write, conversion sequencer,
+                                                                               response queue (``u_rsp``)
+Holding buffers      ``u_hold_a``, ``u_hold_b``    five fakeregfile_128x64     64 half slots per subchannel for
+                                                   each (``u_bank_0`` to       first-arriving halves and write data, and
+                                                   ``u_bank_4``)               a 2-beat skid
+Decoder lanes        ``u_dec[0]`` to ``u_dec[3]``  flip-flops                  one codeword per cycle each, two erasures
+                                                                               and one error, five stages
+Encoder lanes        ``u_enc[0]`` to ``u_enc[3]``  flip-flops                  four check symbols of one codeword per
+                                                                               cycle each, one stage
+Core registers       ``u_csr``                     none                        registers in the ``clk`` domain, error
+                                                                               counters and log, core half of the
+                                                                               register crossing
+AHB-Lite slave       ``u_ahb``                     none                        AHB-Lite on ``hclk``, ``ID`` and
+                                                                               ``CORE_RESET``, fabric half of the
+                                                                               register crossing
+Memory BIST          ``u_mbist``                   none                        March C- on all 12 macros at speed on
+                                                                               ``clk``
+===================  ============================  ==========================  ==========================================
+
+3 Pipeline and latency budget
+=============================
+
+A paired read is decoded while its second half arrives. The first half to return waits in its holding slot. The second half is never stored. Each of its beats meets the registered read of the matching stored beat at the lanes, where lane ``k`` takes codeword ``k`` of the beat (symbol ``k`` of every device).
+
+Cycles are counted from the clock edge at which beat 0 of the second half transfers at the data-path port (edge 0). Cycle ``n`` ends at edge ``n``, and a register loaded at edge ``n`` holds its value in cycle ``n + 1``. The budget is given in the following table.
+
+======  ================================================================================================
+Cycle   Step
+======  ================================================================================================
+0       Beat 0 of the second half transfers at the data-path port.
+1       Beat register. The tag is checked against the entry table, and the stored half's slot ({entry,
+        other half}) comes from the tag bits. The holding buffer samples the read address of that slot's
+        beat 0. The lane wake is registered.
+2       SRAM read data (218 ps after the edge, plus the 10% derate) is registered, and the fresh beat is
+        registered beside it.
+3       Syndromes of four codewords (each bit an XOR of up to 80 bits) into lane stage 1. Beat 1 follows
+        one cycle behind.
+4 to 7  Erasure locators, Forney syndromes, error position and value, erasure values and correction in
+        lane stages 2 to 5 (5.2).
+8       Corrected codewords 0 to 3 at the lane outputs.
+9       Codewords 4 to 7 at the lane outputs. The requested half's data of both beats is registered in
+        the line's reserved response place.
+10      The line is loaded into the front-end output register.
+11      ``fe_rsp_valid`` is high with the line.
+======  ================================================================================================
+
+The response can transfer at edge 11. The latency is therefore 11 cycles against the limit of 12, with one spare cycle. The testbench's ``latency`` run measures it from the cycle of the beat transfer to the cycle in which ``fe_rsp_valid`` rises.
+
+The budget holds because the lane pipeline never stalls. A second half enters the lanes only when a place in the response queue has been reserved for its line. Back-pressure on ``fe_rsp`` thus stops at the skids and at ``dpa_rd_ready`` and ``dpb_rd_ready``. When both subchannels have a second half ready in the same cycle, one of them waits in its 2-beat skid. The 12-cycle limit applies without such contention.
+
+Every stage is sized for about 20 to 25 levels of simple gates at SS. The syndrome stage is the deepest, with a tree of up to 80 inputs (seven levels of XOR2) behind two registers. SRAM read data goes into a register before any logic. The lane clocks are woken from the tag check in cycle 1, two cycles before the first lane register captures at edge 3, because the budget has no cycle for a wake-up.
+
+4 Memories
+==========
+
+4.1 Holding buffers
+-------------------
+
+Each subchannel has five fakeregfile_128x64 macros (128 words of 64 bits, with a read port and a write port on separate clocks). Together they hold one 320-bit beat per row. A row is addressed by {slot, beat}, and a slot by {entry, s} with ``s`` 0 or 1. The 64 slots of two rows fill the 128 rows.
+
+A beat is stored codeword-major. Stored bit ``80*k + 8*j + i`` holds bit ``i`` of symbol ``k`` of device ``j``, which is bit ``32*j + 8*k + i`` at the port. Macro ``u_bank_m`` holds stored bits ``[64*m+63:64*m]``. Codeword ``k`` is therefore read from banks ``k`` and ``k + 1`` only, as the next table shows.
+
+============  ============  ============================================================
+Macro         Stored bits   Contents
+============  ============  ============================================================
+``u_bank_0``  [63:0]        devices 0 to 7 of codeword 0
+``u_bank_1``  [127:64]      devices 8 and 9 of codeword 0, devices 0 to 5 of codeword 1
+``u_bank_2``  [191:128]     devices 6 to 9 of codeword 1, devices 0 to 3 of codeword 2
+``u_bank_3``  [255:192]     devices 4 to 9 of codeword 2, devices 0 and 1 of codeword 3
+``u_bank_4``  [319:256]     devices 2 to 9 of codeword 3
+============  ============  ============================================================
+
+Every active pair entry owns its two slots. Their use in each transaction is listed below, where ``h`` is the half that a paired write writes.
+
+==============  ==============================================================  ==========================
+Transaction     Slot {entry, s} holds                                           Entry retires
+==============  ==============================================================  ==========================
+Paired read     The first half to return, in the slot of its own half.          when the line is queued as
+                                                                                a response
+Paired write    Slot h holds the write data. The other slot holds the first     when ``wdone`` has
+                half to return, whichever it is, and after the decode the       returned for both writes
+                corrected data of the other half.
+Conversion      Slot 0 holds the line of the lower-numbered bank and slot 1     when ``wdone`` has
+                that of the higher-numbered bank.                               returned for both writes
+==============  ==============================================================  ==========================
+
+The skid of each subchannel holds two beats in flip-flops.
+
+4.2 Region map
+--------------
+
+Map A (``u_map/u_sram_a``) holds the 256 entries of subchannel A and map B (``u_map/u_sram_b``) those of subchannel B, one fakeram7_256x32 each. An entry is indexed by {bank group, bank, row[16:14]} and has the format given in section 3.6 of Tickseed-VLS Interface and Registers. The map serves one access per cycle and gives priority to the walk, then to the conversion sequencer, then to register accesses and last to request lookups. Read data leaves the macro in the cycle after the grant and is registered before use.
+
+Every accepted request makes one lookup, in the macro of its subchannel only. The sequencer reads the entries of both regions of a pair when it starts and writes both boundaries at the end of each row. Firmware reads and writes entries through ``MAP_INDEX`` and ``MAP_DATA``, and the block makes the parity. After ``rst`` is released with ``map_valid`` at 0, and at the end of a BIST run, the walk writes UNPAIRED with good parity into all 256 words of both macros at once, which takes 256 cycles.
+
+4.3 Enables
+-----------
+
+Each macro clock pin has its own clock gate, opened only by an access to that port (two per holding-buffer macro, for ``rclk`` and ``wclk``, and one per map macro). ``ren_in``, ``wen_in`` and ``ce_in`` are low whenever the port is idle. The BIST engine reaches the macros through the same gates.
+
+5 Code and symbol layout
+========================
+
+5.1 Code
+--------
+
+The code is RS(20,16) over GF(2^8), with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and the primitive element alpha = x (0x02). Bit ``i`` of a symbol is the coefficient of x^i. The generator roots are alpha^0, alpha^1, alpha^2 and alpha^3. A word ``r`` of 20 symbols is a codeword when
+
+::
+
+    S_j = r_0 + r_1 * alpha^j + ... + r_19 * alpha^(19*j) = 0,   j = 0, 1, 2, 3
+
+where addition is XOR. The minimum distance is 5. Positions 0 to 7 and 10 to 17 hold data, and positions 8, 9, 18 and 19 hold the check symbols.
+
+Codeword ``c = 4*b + k`` takes position ``p`` below 10 from symbol ``k`` of device ``p`` in beat ``b`` of half 0, and position ``p`` from 10 on from symbol ``k`` of device ``p - 10`` in beat ``b`` of half 1. The marked device ``d`` therefore sits at positions ``d`` and ``10 + d`` of each codeword. A lane's input word holds position ``p`` in bits ``[8*p+7:8*p]``. The decoder's data output holds positions 0 to 7 in ``[63:0]`` and 10 to 17 in ``[127:64]``, and the encoder's check output holds positions 8, 9, 18 and 19 in ``[7:0]``, ``[15:8]``, ``[23:16]`` and ``[31:24]``.
+
+5.2 Decoding
+------------
+
+Each decoder lane takes one codeword per cycle with the marked device ``d`` of its pair (a value above 9 is taken as 9) and performs these steps:
+
+1. Syndromes ``S_0`` to ``S_3``.
+2. Erasure locators ``X1 = alpha^d`` and ``X2 = alpha^(10+d)``, with ``sigma1 = X1 + X2`` and ``sigma2 = X1 * X2`` (ten constant pairs), and the Forney syndromes ``T0 = S_2 + sigma1*S_1 + sigma2*S_0`` and ``T1 = S_3 + sigma1*S_2 + sigma2*S_1``.
+3. Error test. With ``T0 = 0`` and ``T1 = 0`` there is no further error. With ``T0`` not zero and ``T1 = alpha^p * T0`` for a position ``p`` other than ``d`` and ``10 + d``, there is one further error at ``p``. Any other case is uncorrectable. At most one ``p`` can match, because alpha has order 255.
+4. Error value ``eY = T0 / g(alpha^p)`` with ``g(Y) = Y^2 + sigma1*Y + sigma2`` (one constant per device and position), removed from the syndromes as ``S_0' = S_0 + eY`` and ``S_1' = S_1 + eY*alpha^p``.
+5. Erasure values ``e2 = (S_1' + X1*S_0') / (X1 + X2)`` and ``e1 = S_0' + e2``.
+6. Correction ``r_d += e1``, ``r_(10+d) += e2`` and ``r_p += eY``.
+
+The status is OK when there is no further error (erasure corrections do not count), CORRECTED for one further error and UNCORRECTABLE otherwise, in which case the received data symbols pass unchanged. The pair's status is the worst of its eight codewords. Stage 1 of the lane holds the syndromes, and steps 2 to 6 are spread over stages 2 to 5. Each multiplication is by a constant or by one of ten per-device constants and is built as an XOR network.
+
+Two or more symbol errors outside the marked device exceed the code. They never decode as OK, because the code left after the two erasures still has distance 3, but they can decode as CORRECTED with wrong data.
+
+5.3 Encoding
+------------
+
+The four check symbols are a fixed linear function of the 16 data symbols, found by solving ``S_0`` to ``S_3`` = 0 for positions 8, 9, 18 and 19 (a constant 32 x 128 binary matrix). Each encoder lane computes one codeword per cycle in one register stage.
+
+6 Throughput
+============
+
+Each lane decodes one codeword per cycle. With eight codewords in a pair, ``LANES`` lanes can decode a pair every ``8 / LANES`` cycles. At DDR5-6400 a BL16 burst of one subchannel takes 16 x 156.25 ps = 2.5 ns. The two subchannels together therefore deliver two halves, one pair, every 2.5 ns, which is 2.75 cycles of 909 ps. This is also the most that the data paths can deliver, so a shorter interval gains nothing at the ports.
+
+The lanes are fed one beat (four codewords) per cycle. Any other lane count reaches ``8 / LANES`` only when codewords of consecutive pairs are packed into one cycle. The accepted lane counts compare as follows.
+
+=====  ================  ================  =========  ==================================================
+LANES  Interval, packed  Interval, packed  Latency    Notes
+       within a pair     across pairs
+=====  ================  ================  =========  ==================================================
+3      3.00 cycles       2.67 cycles       12 cycles  meets 2.75 only when codewords of consecutive
+                                                      pairs share a cycle, and uses the spare latency
+                                                      cycle
+4      2.00 cycles       2.00 cycles       11 cycles  planned, since one beat fills the lanes and no
+                                                      packing is needed
+5      2.00 cycles       1.60 cycles       11 cycles  an estimated 5,000 cells more than four lanes, and
+                                                      no bench figure improves
+6      2.00 cycles       1.33 cycles       11 cycles  about 5,000 cells more again. Packed across pairs,
+                                                      two second halves that meet finish in 3 cycles
+                                                      instead of 4
+=====  ================  ================  =========  ==================================================
+
+Four lanes are planned because they are the smallest count that meets 2.75 cycles without packing. One beat then fills the four lanes, and the latency keeps its spare cycle. The full_load run of the testbench prints the measured interval.
+
+7 Transactions
+==============
+
+7.1 Intake
+----------
+
+Requests are taken in arrival order. The input register holds a request while the map is read, and the entry is registered in the cycle after the grant. The request is then classified. An entry with bad parity, or whose buddy equals the request's own bank, is a map error. A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary, and is passed through otherwise. The intake dispatches one request at a time and stops at its head while the resource that the request needs is busy (a credit, a pair entry, a response place, an active pair of the same lines, or the conversion hold of its region). Later requests wait behind it. ``fe_req_ready`` is low during ``rst``, during the map walk, while ``CTRL.OFFLINE`` is 1, and while the input register is full.
+
+7.2 Pass-through
+----------------
+
+A pass-through request sends one command with ``raw = 0`` and tag {0, ``fe_req_tag``}. A read marks its tag as outstanding, and its two returned beats are joined into a line (data bits [255:0] of beat 0, then of beat 1) and queued as the response. A write sends its two beats with zero check positions and answers when ``wdone`` returns its tag.
+
+7.3 Paired read
+---------------
+
+A paired read takes a free pair entry and sends two reads with ``raw = 1`` and tags {1, entry, 0} and {1, entry, 1}. Half 0 is the line in the lower-numbered of the two banks. The first half to return is written to the slot of its half. The second is decoded against it as section 3 describes, and the data of the requested half goes to the response with the pair's status. The entry retires when the line has been queued as a response. A later request to the same pair waits until then.
+
+7.4 Paired write
+----------------
+
+A paired write takes a pair entry and reads both halves with ``raw = 1``. Its 512 data bits go into the slot of half ``h``, and the first half to return goes into the other slot, whichever half it is (4.1). When the second half arrives the pair is decoded as for a read, and the corrected data of the other half is written back into its slot. Both slots then hold their own half.
+
+An encode pass reads the two halves beat by beat, and the encoder lanes compute the pair's 32 check symbols, which are held beside the lanes. The write-out then sends two writes with ``raw = 1``, each half's data from its slot and the new check symbols in devices 8 and 9. The response (OK or CORRECTED, from the decode) is queued when ``wdone`` has returned for both writes, and the entry retires at the same time. Retiring at both ``wdone`` keeps the entry's tags out of use while a write may still wait in the scheduler, and keeps a later request to the same pair behind the writes.
+
+7.5 Conversion
+--------------
+
+Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank), and works from the boundary row in the entry to the row in ``CONV_LAST``, one row of 128 columns at a time.
+
+Before each row the sequencer holds new requests to both regions at the intake and waits until no pass-through request of the subchannel is outstanding. For each column it takes a pair entry, reads both lines with ``raw = 0`` and pair tags, stores them in the entry's slots, and runs the encode pass and write-out of a paired write. Devices 0 to 7 are written back unchanged, with the new check symbols in devices 8 and 9. It waits for both ``wdone``. At the end of the row it writes ``boundary = row + 1`` into both entries, or PAIRED after row 16383, and releases the hold. From then on requests to the row are paired.
+
+7.6 Special cases
+-----------------
+
+The cases below leave the normal flow. What the ports see in each is given in section 4.5 of Tickseed-VLS Interface and Registers.
+
+=================================  ======================================================================
+Case                               Handling inside the block
+=================================  ======================================================================
+Map error                          A bad parity or a buddy equal to the request's own bank gives a
+                                   MAP_ERROR response without a DRAM access. ``ERR_PARITY`` counts it and
+                                   the log records it.
+Uncorrectable pair on a read       The response carries UNCORRECTABLE and the received data.
+                                   ``ERR_UNCORR`` counts it and the log records it.
+Uncorrectable pair on a write      Nothing is written back. The response carries UNCORRECTABLE,
+                                   ``ERR_UNCORR`` counts it, and the entry retires after the decode.
+``rd_err`` on a pass-through read  The response carries UNCORRECTABLE and ``ERR_UNCORR`` counts it.
+``rd_err`` during conversion       The sequencer stops at that row without advancing the boundary, sets
+                                   ``CONV_STATUS.ERROR`` and logs the line.
+Stray beat                         A beat whose tag names a free entry, a half already received or a
+                                   pass-through read not outstanding, or a burst not of exactly two
+                                   beats, is dropped, counted in ``ERR_STRAY`` and logged.
+``fe_rsp_ready`` low               Second halves wait in the skids for a response place, and the skids
+                                   hold back ``rd_ready``. The lanes never stall.
+Two second halves at once          One enters the lanes and the other waits in its skid for two cycles.
+Resource exhausted                 Without a credit, a free entry or a response place, the intake waits
+                                   at its head.
+Same pair again                    A request to a pair that an active entry holds waits at the intake
+                                   until that entry retires.
+BIST start with traffic            Refused (13.2).
+=================================  ======================================================================
+
+7.7 Known limit
+---------------
+
+The boundary is kept per row only. A core reset in the middle of a row leaves some of its columns converted while the boundary still names the row as unpaired. When firmware restarts the conversion, the sequencer starts the row again at column 0 and reads the converted lines with ``raw = 0``, in the wrong format. The data path then checks them against check symbols that it did not write. It may flag the burst, which stops the conversion with ``CONV_STATUS.ERROR``, or it may miscorrect it. Pass-through requests to that row meet the same lines until the row is converted. This case is open.
+
+8 Protocol models
+=================
+
+Ordering is a main job of the pair tracker, and its protocol is model-checked. One model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data paths and the conversion sequencer. A second covers the tracker pipeline cycle by cycle with its tables. They hold the design to the rules stated here, among them the tag forms, the slot use of section 4.1, retirement at both ``wdone``, the conversion hold before each row, and the response place reserved before a second half enters the lanes. Tickseed-VLS Protocol Models gives the models' sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it.
+
+9 Clock gating and power
+========================
+
+Gating follows the hierarchy of the block. Each level and its enable are listed in the following table.
+
+============  ============================================  ================================================
+Level         Covers                                        Enable
+============  ============================================  ================================================
+Unit          tracker datapath, holding-buffer interfaces,  a pair outstanding, a paired lookup in the map
+              all lanes                                     stage, or conversion active
+Subchannel    one subchannel's buffer interface and skid    that subchannel has a pair outstanding
+Lane          one decoder or encoder lane                   wake (from the tag check, two cycles ahead of
+                                                            the data) or a codeword in flight
+Register      load-enabled registers, gated in synthesis    the register's own load enable
+SRAM port     one macro clock pin                           an access to that port
+============  ============================================  ================================================
+
+Every unit, subchannel, lane and SRAM-port enable also holds the gate open during reset and while BIST runs, so that synchronous resets and the March C- engine reach all registers and macros behind a gate. Gates near the clock root lose the insertion delay on their enable path. Each unit and subchannel gate therefore takes its enable straight from a register beside it, computed one cycle ahead. Control flops that must see each reset may stay on the free clock. All clock gates take ``scan_en`` on their ``SE`` pin.
+
+Standard-cell power is taken from the testbench's activity on the final netlist. Idle power (the ``idle`` run) must stay at most 15% and partial-load power (``partial_load``, full request rate with one line in ten paired) at most 35% of full-load power (``full_load``, in its power window), and at least 90% of flops sit behind a gate. RVT is the default Vt. LVT and SLVT are used only where timing needs them, and SLVT stays at most 28% of cells. The project's scripts measure these figures, and the run table in ``runs/`` holds them.
+
+The macros are counted at the specified 1.5 mW when enabled and 0.1 mW when disabled. Because the kit's macro Liberty charges 1.345 pJ on every clock edge, the build derives a power view of each macro with the same timing and these figures:
+
+::
+
+    E_access = (1.5 mW - 0.1 mW) * 909 ps = 1.27 pJ per port access
+    P_leak   = 0.1 mW
+
+A macro accessed in every cycle then draws 1.5 mW. A holding-buffer cycle with both a read and a write is charged twice, which errs high. All power and IR figures of the block rest on these assumed SRAM figures and are estimates.
+
+10 Clocks
+=========
+
+The block has two clocks, asynchronous to each other. They are listed below with their periods in each mode.
+
+========  ==========================================================  =======  =======  ======
+Clock     Domain                                                      func     mbist    shift
+========  ==========================================================  =======  =======  ======
+``clk``   core, with the map, tracker, buffers, lanes, core           909 ps   909 ps   10 ns
+          registers and BIST engine
+``hclk``  fabric, with the AHB-Lite slave and its half of the         2.5 ns   2.5 ns   10 ns
+          crossing
+========  ==========================================================  =======  =======  ======
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% derates early and late on cells and nets, and 10% on the macros, which have only a typical view. Uncertainty is 25 ps for setup and 8 ps for hold. Port delays count from the mean clock arrival at the registers.
+
+Signals cross between the domains only through ``vls_sync`` (the reset flags and the two ``map_valid`` copies) and through the four-phase register handshake, whose request and acknowledge are synchronized while address and data are held stable. Each crossing path is bounded to one core period (909 ps), ignoring clock latency, and has no hold check. The reason stands beside each of these exceptions in the constraints.
+
+11 Resets
+=========
+
+``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. In ``scan_mode`` the synchronizers are bypassed and the reset comes straight from the port.
+
+What a reset of each domain alone does is given in the table of section 5 of Tickseed-VLS Interface and Registers. Inside the block it follows from three rules:
+
+- Each domain sees the other's reset only through a synchronizer (``core_in_reset`` in ``u_ahb``, ``fab_in_reset`` in ``u_csr``).
+- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or the end of a BIST run, clear it.
+- The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
+
+After a core reset the front end stays not ready until the map walk, if one is needed, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the boundary row in the entry (7.7).
+
+12 Modes
+========
+
+The block is timed in three modes, set by case analysis as listed below.
+
+======  ========================================================  ==================================================
+Mode    Case analysis                                             Timed
+======  ========================================================  ==================================================
+func    ``scan_en`` = 0, ``scan_mode`` = 0                        functional paths at full speed
+mbist   as func, and the SRAM wrappers' BIST select = 1           BIST engine to the macros and back at full speed
+shift   ``scan_en`` = 1, ``scan_mode`` = 1                        scan chains at 100 MHz
+======  ========================================================  ==================================================
+
+In ``mbist`` the constant is set on the register output that drives the wrappers' BIST select. The macros' inputs are then timed from the BIST engine instead of the functional logic. The constraints are arranged one file per mode.
+
+13 Scan and memory BIST
+=======================
+
+13.1 Scan
+---------
+
+After synthesis each functional flop is replaced by an SDFHx1 cell. The chains invert, because these cells have only a QN output. The chains are stitched by location after the first global placement, with one clock domain per chain, at most 600 flops per chain, and no chain ending on the first stage of a synchronizer. The 24 chains take ``scan_in[23:0]`` and ``scan_out[23:0]`` and shift at 100 MHz. Each ``scan_out`` must be low outside ``scan_mode``, as section 2.1 of Tickseed-VLS Interface and Registers states. With ``F_clk`` and ``F_hclk`` flops in the two domains, the chains are divided as
+
+::
+
+    N_hclk = ceil(F_hclk / 600),   N_clk = 24 - N_hclk,   length = ceil(F_clk / N_clk)
+
+which requires ``F_clk + F_hclk`` of at most 24 x 600 = 14,400 flops. The flop counts come from the first synthesis and stand in the run table. Scan shift is simulated through every chain on the netlist.
+
+13.2 Memory BIST
+----------------
+
+The BIST engine (``u_mbist``) runs March C-, the march test aimed at coupling faults that "On Comparing Functional Fault Coverage and Defect Coverage for Memory Testing" (Kim and Chen) names in section I. Its elements are
+
+::
+
+    { any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0) }
+
+applied first with a solid background (every bit equal to the value) and then with a checkerboard (bit ``i`` equal to the value XOR ``i[0]`` XOR ``addr[0]``). It runs at speed on ``clk`` on all 12 macros at once, as the on-chip source and sink for algorithmic memory patterns that "Testing Embedded-Core Based System Chips" (Zorian, Marinissen and Dey) describes in section 4. The engine walks addresses 0 to 255, and enables the holding-buffer ports only for addresses below 128. Each wrapper compares a read in the following cycle against the background and keeps a sticky fail flag, which ``BIST_FAIL`` shows. A read and the write after it at one address may take two cycles.
+
+A start is accepted only while ``CTRL.OFFLINE`` is 1 and the block is idle (every pair entry retired), and is refused with ``BIST_STATUS.REFUSED`` otherwise. At the end the engine sets PASS from the fail flags, runs the map walk and clears ``map_valid``. Firmware then programs the map again.
+
+14 Floorplan and power grid
+===========================
+
+The core is a 3:2 rectangle without its north-east quarter. The scheduler sits in that notch, and its ports lie on the notch's two inner edges. Section 15.1 derives its size. The macros are fakeregfile_128x64 (8.36 x 33.6 um) and fakeram7_256x32 (8.36 x 42.0 um), both with all signal pins on the west edge on M4.
+
+- South leg (198 x 66 um). Subchannel A's five holding macros fill the west half and B's the east half. They sit along the leg's north side as facing pairs (MY and R0), so that the pins of a pair share one channel, which holds the read, write and BIST registers. The beat registers and skids lie along the south edge under their subchannel. The decoder and encoder lanes sit in the middle of the leg, between the two buffers and under the notch corner.
+- North-west block (99 x 66 um). The front-end request logic lies at the west edge, then the two map macros and the pair tracker, and the command logic at the east edge facing ``sch_a_`` across the notch. The AHB slave and the BIST engine sit in the north-west corner beside the AHB pins.
+- Front-end responses leave from the south half of the west edge, nearest the lanes.
+
+The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from bumps, with each rail's bumps on a 50 um grid. Over the L-shaped core of 19,602 um2 that is about eight bumps per rail. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the grid script and judged by the sign-off IR run.
+
+15 Derivations
+==============
+
+15.1 Outline
+------------
+
+The core area follows from the cell and macro areas at 53% utilization, with macros counted in the utilization. The L-shaped core of height ``H`` and width ``1.5*H`` without a quarter has the area ``0.75 * 1.5 * H^2 = 1.125 * H^2``, so
+
+::
+
+    A_cell = A_synth + F * (A_SDFHx1 - A_DFFHQNx1) + A_tree + A_repair
+    A_core = (A_cell + A_macro) / U
+    H      = sqrt(A_core / 1.125),   W = 1.5 * H,   notch = W/2 x H/2
+
+The first synthesis replaces ``A_synth`` and ``F``, and placement the tree and repair area, so that only the table of inputs below changes. The run table in ``runs/`` holds the measured values. Until then the planning values are an estimate and figures from the kit's LEF, as listed below.
+
+=========================  =========================  ==========================================================
+Input                      Planning value             Source
+=========================  =========================  ==========================================================
+``A_cell``                 6,900 um2                  estimate for 50,000 cells (0.138 um2 a cell) after scan,
+                                                      tree and repair, and the sum of the terms below once they
+                                                      are measured
+``A_synth``                from the first synthesis   synthesized standard-cell area
+``F``                      from the first synthesis   flip-flops swapped for scan cells
+``A_SDFHx1 - A_DFFHQNx1``  0.0729 um2                 1.350 x 0.270 um less 1.080 x 0.270 um, from the kit's
+                                                      cell LEF
+``A_tree + A_repair``      from placement             clock tree and repair buffers
+``A_macro``                3,511.2 um2                10 x 8.36 x 33.6 um + 2 x 8.36 x 42.0 um, from the macros'
+                                                      LEF
+``U``                      0.53                       the requirement
+=========================  =========================  ==========================================================
+
+With the planning values, ``A_core`` is 19,644 um2, ``H`` is 132.1 um and ``W`` is 198.2 um. The core is taken as 198 x 132 um with a 99 x 66 um notch, an area of 19,602 um2 and a utilization of 53.1%. The macros take 17.9% of it, and the cells fill 42.9% of the rest. The floorplan script snaps the edges to whole rows (0.27 um) and sites (0.054 um).
+
+15.2 Pins
+---------
+
+The port list in section 2 of Tickseed-VLS Interface and Registers gives 2,659 pins, counted by group in the following table.
+
+====================  ==============================================================  ======  =======  =====
+Group                 Ports                                                           Inputs  Outputs  Pins
+====================  ==============================================================  ======  =======  =====
+Clocks, resets, scan  ``clk rst_n hclk hresetn scan_en scan_mode scan_in scan_out``   30      24       54
+Front-end request     ``fe_req_*``                                                    550     1        551
+Front-end response    ``fe_rsp_*``                                                    1       522      523
+Scheduler A           ``sch_a_*``                                                     9       39       48
+Scheduler B           ``sch_b_*``                                                     9       39       48
+Data path A           ``dpa_*``                                                       331     330      661
+Data path B           ``dpb_*``                                                       331     330      661
+AHB-Lite              ``hsel`` to ``hresp``                                           79      34       113
+Total                                                                                 1,340   1,319    2,659
+====================  ==============================================================  ======  =======  =====
+
+Pins on the west edge and on the notch's vertical inner edge use the horizontal layers M4 and M6 (pitch 48 and 64 nm). Pins on the south edge and on the notch's horizontal inner edge use the vertical layers M5 and M7 (pitch 48 and 64 nm). With the pins of each segment split equally between its two layers and placed on alternate tracks, each segment needs the lengths below.
+
+=================  ======  ============================  ====  ======  ============  =============
+Edge segment       Length  Groups                        Pins  Layers  Pins a layer  Length used
+=================  ======  ============================  ====  ======  ============  =============
+West, north half   66 um   AHB-Lite, clocks, resets,     718   M4, M6  359, 359      34.5, 46.0 um
+                           scan, front-end request
+West, south half   66 um   front-end response            523   M4, M6  262, 261      25.2, 33.4 um
+Notch, vertical    66 um   scheduler A                   48    M4, M6  24, 24        2.3, 3.1 um
+Notch, horizontal  99 um   scheduler B                   48    M5, M7  24, 24        2.3, 3.1 um
+South, west half   99 um   data path A                   661   M5, M7  331, 330      31.8, 42.2 um
+South, east half   99 um   data path B                   661   M5, M7  331, 330      31.8, 42.2 um
+=================  ======  ============================  ====  ======  ============  =============
+
+The tightest segment is the north half of the west edge, where the M6 pins take 46.0 of 66 um. The 54 clock, reset and scan pins may move to the south half of the west edge, which has room for them. All segments fit with at least two tracks a pin.
+
+15.3 Port budgets
+-----------------
+
+Each interface's external delay is a share of its clock's period. The time left inside the block, after the external delay and the 25 ps setup uncertainty, is listed below.
+
+==============  ========================  =======  =====  ==============  ===========
+Interface       Ports                     Period   Share  External delay  Left inside
+==============  ========================  =======  =====  ==============  ===========
+Scheduler       ``sch_a_*``, ``sch_b_*``  909 ps   35%    318.15 ps       565.85 ps
+Data path       ``dpa_*``, ``dpb_*``      909 ps   45%    409.05 ps       474.95 ps
+Front end       ``fe_*``                  909 ps   50%    454.50 ps       429.50 ps
+AHB-Lite        ``hsel`` to ``hresp``     2.5 ns   50%    1,250 ps        1,225 ps
+Scan, in shift  ``scan_*``                10 ns    50%    5,000 ps        4,975 ps
+==============  ========================  =======  =====  ==============  ===========
+
+Each input goes straight into a register and each output leaves from one. These paths therefore hold only wires and buffers. The exceptions are the ready inputs of output links. ``fe_rsp_ready`` drives the load enable of the 522 bits of the front-end output register and must settle in the 429.50 ps left. ``dpa_wr_ready`` and ``dpb_wr_ready`` each drive the load enable of their 329-bit write-beat register in 474.95 ps. These paths set the placement of the output registers beside their pins. The minimum delay is 0 at all ports. Hold at a port register then rests on the clock skew there, which sign-off checks. ``rst_n`` and ``hresetn`` are asynchronous and are bounded to 909 ps into their synchronizers.
+
+15.4 IR budget
+--------------
+
+Static drop is proportional to current. At a fixed supply the requirement of 3% per rail at 1.25 times full-load power is therefore 3% / 1.25 = 2.4% at full-load power, the limit that sign-off applies to the ``full_load`` run's power window. The drops of the block and of the levels above it add, so the budget is split as below.
+
+=============  ==================================================  ====================================
+Level          Path                                                Drop at full-load power
+=============  ==================================================  ====================================
+Block          from the M9 feed points under the bumps to the      ``D_block``, at most 2.4% (the
+               cell rails and macro pins                           limit)
+Levels above   bumps, package and any chip wiring up to the M9     2.4% - ``D_block``
+               feed points
+Total          from the supply to the cell rails                   2.4% (3% at 1.25 times the power)
+=============  ==================================================  ====================================
+
+``D_block`` comes from the sign-off IR run and stands in the run table. It is an estimate, because the power behind it rests on the assumed SRAM figures (section 9).
