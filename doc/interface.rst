@@ -292,7 +292,7 @@ Conversion                  stops; firmware restarts it, and it resumes   unaffe
                             at the boundary row in the entry
 ==========================  ============================================  ============================================
 
-``map_valid`` is cleared only when both resets are asserted together, or at the end of a BIST run. The scheduler and the data paths share ``rst_n`` with the block.
+``map_valid`` is cleared only when both resets are asserted together, or by a BIST run, at its start and again at its end. The scheduler and the data paths share ``rst_n`` with the block.
 
 6 Registers
 ===========
@@ -328,4 +328,4 @@ Offset  Name                Access  Domain  Fields
                                             [10] map A, [11] map B
 ======  ==================  ======  ======  ====================================================
 
-Counters stop at their largest value. A BIST start is accepted only while ``CTRL.OFFLINE`` is 1 and ``STATUS.IDLE`` is 1, and is refused otherwise. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.
+Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). Counters stop at their largest value. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.

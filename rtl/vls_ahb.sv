@@ -34,4 +34,160 @@ module vls_ahb (
   output logic        fab_map_valid
 );
 
+  localparam logic [31:0] ID_VALUE = 32'h564C_5301;
+
+  // Word offsets answered on this side
+  localparam logic [9:0] REG_ID         = 10'h000;
+  localparam logic [9:0] REG_CORE_RESET = 10'h003;
+
+  typedef enum logic [1:0] {
+    S_IDLE,
+    S_DECIDE,
+    S_WAIT,
+    S_ERROR
+  } state_t;
+
+  state_t     state;
+  logic [2:0] size;
+  logic       core_register;
+  logic       ack_sync;
+  logic       core_reset_sync;
+  logic       core_map_valid_sync;
+
+  // --------------------------------------------------------------------------
+  // Synchronizers from the core domain
+  // --------------------------------------------------------------------------
+
+  // Never reset, so that they keep tracking the core while this side is in
+  // reset and a stale acknowledge cannot be taken for a new one.
+  vls_sync u_sync_ack (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (xack),
+    .q   (ack_sync)
+  );
+
+  vls_sync u_sync_core_reset (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (core_in_reset),
+    .q   (core_reset_sync)
+  );
+
+  vls_sync u_sync_map_valid (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (core_map_valid),
+    .q   (core_map_valid_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Address decode
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    case (xaddr)
+      10'h001, 10'h002, 10'h004, 10'h005,
+      10'h008, 10'h009, 10'h00A,
+      10'h00C, 10'h00D, 10'h00E, 10'h00F,
+      10'h010, 10'h011,
+      10'h014, 10'h015, 10'h016: core_register = 1'b1;
+      default:                   core_register = 1'b0;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfer control
+  // --------------------------------------------------------------------------
+
+  // Only the address-phase select reaches the registers through logic, since
+  // an IDLE transfer must get its OKAY without a wait state. Every other
+  // transfer takes at least one wait state and is decoded from registers.
+  always_ff @(posedge hclk) begin
+    if (rst_fab) begin
+      state     <= S_IDLE;
+      size      <= '0;
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+      hrdata    <= '0;
+      xreq      <= 1'b0;
+      xaddr     <= '0;
+      xwrite    <= 1'b0;
+      xwdata    <= '0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          hresp     <= 1'b0;
+          hreadyout <= 1'b1;
+          if (hsel && hready && htrans[1]) begin
+            state     <= S_DECIDE;
+            hreadyout <= 1'b0;
+            xaddr     <= haddr[11:2];
+            xwrite    <= hwrite;
+            size      <= hsize;
+          end
+        end
+
+        // A core access waits here until the previous acknowledge has dropped
+        S_DECIDE: begin
+          xwdata <= hwdata;
+          if (size != 3'd2 || (core_register && core_reset_sync)) begin
+            state <= S_ERROR;
+            hresp <= 1'b1;
+          end else if (!core_register) begin
+            state     <= S_IDLE;
+            hreadyout <= 1'b1;
+            if (xaddr == REG_ID) begin
+              hrdata <= ID_VALUE;
+            end else if (xaddr == REG_CORE_RESET) begin
+              hrdata <= {31'd0, core_reset_sync};
+            end else begin
+              hrdata <= '0;
+            end
+          end else if (!ack_sync) begin
+            state <= S_WAIT;
+            xreq  <= 1'b1;
+          end
+        end
+
+        // A core reset abandons the handshake. The core side ignores a
+        // request that was already high when its reset ended.
+        S_WAIT: begin
+          if (core_reset_sync) begin
+            state <= S_ERROR;
+            hresp <= 1'b1;
+            xreq  <= 1'b0;
+          end else if (ack_sync) begin
+            state     <= S_IDLE;
+            hreadyout <= 1'b1;
+            hrdata    <= xrdata;
+            xreq      <= 1'b0;
+          end
+        end
+
+        // Second cycle of the ERROR response
+        S_ERROR: begin
+          state     <= S_IDLE;
+          hreadyout <= 1'b1;
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fabric copy of map_valid
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge hclk) begin
+    if (rst_fab) begin
+      fab_map_valid <= core_map_valid_sync & ~core_reset_sync;
+    end else if (!core_reset_sync) begin
+      fab_map_valid <= core_map_valid_sync;
+    end
+  end
+
 endmodule

@@ -64,4 +64,341 @@ module vls_csr
   input  logic               bist_clear_map_valid
 );
 
+  // Word offsets
+  localparam logic [9:0] REG_CTRL          = 10'h001;
+  localparam logic [9:0] REG_STATUS        = 10'h002;
+  localparam logic [9:0] REG_MAP_INDEX     = 10'h004;
+  localparam logic [9:0] REG_MAP_DATA      = 10'h005;
+  localparam logic [9:0] REG_CONV_CTRL     = 10'h008;
+  localparam logic [9:0] REG_CONV_LAST     = 10'h009;
+  localparam logic [9:0] REG_CONV_STATUS   = 10'h00A;
+  localparam logic [9:0] REG_ERR_CORRECTED = 10'h00C;
+  localparam logic [9:0] REG_ERR_UNCORR    = 10'h00D;
+  localparam logic [9:0] REG_ERR_STRAY     = 10'h00E;
+  localparam logic [9:0] REG_ERR_PARITY    = 10'h00F;
+  localparam logic [9:0] REG_ERR_LOG_ADDR  = 10'h010;
+  localparam logic [9:0] REG_ERR_LOG_INFO  = 10'h011;
+  localparam logic [9:0] REG_BIST_CTRL     = 10'h014;
+  localparam logic [9:0] REG_BIST_STATUS   = 10'h015;
+  localparam logic [9:0] REG_BIST_FAIL     = 10'h016;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_ACCESS,
+    S_MAP_GRANT,
+    S_MAP_READ,
+    S_ACK
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic        fab_reset_sync;
+  logic        fab_map_valid_sync;
+  logic        armed;
+  logic [9:0]  address;
+  logic        write;
+  logic [31:0] wdata;
+  logic        write_access;
+
+  // --------------------------------------------------------------------------
+  // Synchronizers from the fabric domain
+  // --------------------------------------------------------------------------
+
+  // Never reset, so that they keep tracking the fabric while the core is in
+  // reset and the reload of map_valid sees the fabric copy.
+  vls_sync u_sync_request (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (xreq),
+    .q   (request_sync)
+  );
+
+  vls_sync u_sync_fab_reset (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (fab_in_reset),
+    .q   (fab_reset_sync)
+  );
+
+  vls_sync u_sync_map_valid (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (fab_map_valid),
+    .q   (fab_map_valid_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Handshake
+  // --------------------------------------------------------------------------
+
+  // A request that is already high when a reset ends belongs to an abandoned
+  // transfer, so a new one is taken only after the request has been seen low.
+  always_ff @(posedge clk) begin
+    if (rst || fab_reset_sync) begin
+      armed <= 1'b0;
+    end else if (!request_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fab_reset_sync) begin
+      state         <= S_IDLE;
+      xack          <= 1'b0;
+      map_valid_req <= 1'b0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          if (request_sync && armed) begin
+            state <= S_ACCESS;
+          end
+        end
+
+        S_ACCESS: begin
+          if (address == REG_MAP_DATA) begin
+            state         <= S_MAP_GRANT;
+            map_valid_req <= 1'b1;
+          end else begin
+            state <= S_ACK;
+            xack  <= 1'b1;
+          end
+        end
+
+        S_MAP_GRANT: begin
+          if (map_grant) begin
+            map_valid_req <= 1'b0;
+            if (write) begin
+              state <= S_ACK;
+              xack  <= 1'b1;
+            end else begin
+              state <= S_MAP_READ;
+            end
+          end
+        end
+
+        S_MAP_READ: begin
+          state <= S_ACK;
+          xack  <= 1'b1;
+        end
+
+        S_ACK: begin
+          if (!request_sync) begin
+            state <= S_IDLE;
+            xack  <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Crossing data, stable while the request is high
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE && request_sync) begin
+      address <= xaddr;
+      write   <= xwrite;
+      wdata   <= xwdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_write <= 1'b0;
+    end else if (state == S_ACCESS && address == REG_MAP_DATA) begin
+      map_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_ACCESS && address == REG_MAP_DATA) begin
+      map_wdata <= wdata[30:0];
+    end
+  end
+
+  assign write_access = (state == S_ACCESS) & write;
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+
+  logic bist_accept;
+
+  assign bist_accept = offline & idle & ~bist_busy & ~walk_busy & ~conv_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offline       <= 1'b0;
+      parity_invert <= 1'b0;
+      map_index     <= '0;
+      conv_last     <= '0;
+    end else if (write_access) begin
+      if (address == REG_CTRL) begin
+        offline       <= wdata[0];
+        parity_invert <= wdata[2];
+      end
+      if (address == REG_MAP_INDEX) begin
+        map_index <= wdata[8:0];
+      end
+      if (address == REG_CONV_LAST) begin
+        conv_last <= wdata[13:0];
+      end
+    end
+  end
+
+  // On a core reset the core copy reloads from the fabric copy. A BIST run
+  // clears it as it starts, so that a core reset during the run still walks
+  // the map instead of keeping the March data.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_valid <= fab_map_valid_sync & ~fab_reset_sync;
+    end else if (bist_clear_map_valid | bist_start) begin
+      map_valid <= 1'b0;
+    end else if (write_access && address == REG_CTRL) begin
+      map_valid <= wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      conv_start  <= 1'b0;
+      conv_sub    <= 1'b0;
+      conv_region <= '0;
+    end else begin
+      conv_start <= write_access & (address == REG_CONV_CTRL) & wdata[0];
+      if (write_access && address == REG_CONV_CTRL && wdata[0]) begin
+        conv_sub    <= wdata[1];
+        conv_region <= wdata[9:2];
+      end
+    end
+  end
+
+  logic bist_refused;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_start   <= 1'b0;
+      bist_refused <= 1'b0;
+    end else begin
+      bist_start <= write_access & (address == REG_BIST_CTRL) & wdata[0] & bist_accept;
+      if (write_access && address == REG_BIST_CTRL && wdata[0]) begin
+        bist_refused <= ~bist_accept;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Error counters and log
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  corrected_events;
+  logic [1:0]  uncorrectable_events;
+  logic [1:0]  stray_events;
+  logic        parity_event;
+  logic [31:0] count_corrected;
+  logic [31:0] count_uncorrectable;
+  logic [31:0] count_stray;
+  logic [31:0] count_parity;
+  logic        clear_corrected;
+  logic        clear_uncorrectable;
+  logic        clear_stray;
+  logic        clear_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_events     <= '0;
+      uncorrectable_events <= '0;
+      stray_events         <= '0;
+      parity_event         <= 1'b0;
+    end else begin
+      corrected_events     <= ev_corrected;
+      uncorrectable_events <= ev_uncorrectable;
+      stray_events         <= ev_stray;
+      parity_event         <= ev_parity;
+    end
+  end
+
+  // Adds zero, one or two events and stops at the largest value
+  function automatic logic [31:0] count_up(input logic [31:0] count, input logic [1:0] events);
+    logic [32:0] sum;
+    sum = {1'b0, count} + {31'd0, events[1] & events[0], events[1] ^ events[0]};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  assign clear_corrected     = write_access & (address == REG_ERR_CORRECTED);
+  assign clear_uncorrectable = write_access & (address == REG_ERR_UNCORR);
+  assign clear_stray         = write_access & (address == REG_ERR_STRAY);
+  assign clear_parity        = write_access & (address == REG_ERR_PARITY);
+
+  // A write clears the counter, and events of that cycle still count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_corrected     <= '0;
+      count_uncorrectable <= '0;
+      count_stray         <= '0;
+      count_parity        <= '0;
+    end else begin
+      count_corrected     <= count_up(clear_corrected     ? '0 : count_corrected,     corrected_events);
+      count_uncorrectable <= count_up(clear_uncorrectable ? '0 : count_uncorrectable, uncorrectable_events);
+      count_stray         <= count_up(clear_stray         ? '0 : count_stray,         stray_events);
+      count_parity        <= count_up(clear_parity        ? '0 : count_parity,        {1'b0, parity_event});
+    end
+  end
+
+  logic [ADDR_W-1:0] log_address;
+  logic [1:0]        log_info_kind;
+  logic [TAG_W-1:0]  log_info_tag;
+  logic              log_info_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_address    <= '0;
+      log_info_kind  <= '0;
+      log_info_tag   <= '0;
+      log_info_valid <= 1'b0;
+    end else if (log_valid) begin
+      log_address    <= log_addr;
+      log_info_kind  <= log_kind;
+      log_info_tag   <= log_tag;
+      log_info_valid <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (address)
+      REG_CTRL:          read_value = {29'd0, parity_invert, map_valid, offline};
+      REG_STATUS:        read_value = {28'd0, bist_busy, conv_busy, walk_busy, idle};
+      REG_MAP_INDEX:     read_value = {23'd0, map_index};
+      REG_CONV_LAST:     read_value = {18'd0, conv_last};
+      REG_CONV_STATUS:   read_value = {2'd0, conv_row, 13'd0, conv_error, conv_done, conv_busy};
+      REG_ERR_CORRECTED: read_value = count_corrected;
+      REG_ERR_UNCORR:    read_value = count_uncorrectable;
+      REG_ERR_STRAY:     read_value = count_stray;
+      REG_ERR_PARITY:    read_value = count_parity;
+      REG_ERR_LOG_ADDR:  read_value = {{(32 - ADDR_W){1'b0}}, log_address};
+      REG_ERR_LOG_INFO:  read_value = {log_info_valid, {(29 - TAG_W){1'b0}}, log_info_tag, log_info_kind};
+      REG_BIST_STATUS:   read_value = {28'd0, bist_refused, bist_pass, bist_done, bist_busy};
+      REG_BIST_FAIL:     read_value = {20'd0, bist_fail};
+      default:           read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xrdata <= '0;
+    end else if (state == S_ACCESS) begin
+      xrdata <= write ? '0 : read_value;
+    end else if (state == S_MAP_READ) begin
+      xrdata <= map_rdata;
+    end
+  end
+
 endmodule
