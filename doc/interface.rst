@@ -19,7 +19,7 @@ Pair entries           32       per subchannel
 Half slots             64       per subchannel, two for each entry
 Scheduler credits      16       per subchannel, restored by ``rst_n``
 Front-end tags         64       six bits, chosen by the front end
-Scan chains            24       ``scan_in[23:0]``, ``scan_out[23:0]``
+Scan chains            36       ``scan_in[35:0]``, ``scan_out[35:0]``
 =====================  =======  ==========================================
 
 2 Ports
@@ -39,8 +39,8 @@ Port             Dir    Width  Description
 ``hresetn``      in     1      fabric reset, active low
 ``scan_en``      in     1      scan shift enable
 ``scan_mode``    in     1      scan test mode, bypasses the reset synchronizers
-``scan_in``      in     24     scan chain inputs
-``scan_out``     out    24     scan chain outputs, the last flop of each chain
+``scan_in``      in     36     scan chain inputs
+``scan_out``     out    36     scan chain outputs, the last flop of each chain
 ===============  =====  =====  ===================================================
 
 2.2 Front end
@@ -198,8 +198,8 @@ Code    Name              Meaning
 1       CORRECTED         one symbol outside the marked device was corrected
 2       UNCORRECTABLE     the pair could not be decoded, or the data path flagged a
                           pass-through read; a failed read-modify-write wrote nothing
-3       MAP_ERROR         the map entry had bad parity or a buddy equal to its own
-                          bank; the request made no DRAM access
+3       MAP_ERROR         the map entry had bad parity, or was PAIRED or CONVERTING
+                          with a buddy equal to its own bank; no DRAM access was made
 ======  ================  ===========================================================
 
 3.6 Region map entry
@@ -219,7 +219,7 @@ Bits         Field        Meaning
 [31]         parity       even parity over [31:0]
 ===========  ===========  =====================================================
 
-A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary. Firmware programs both regions of a pair alike (each names the other's bank, with the same device and boundary). A marked device above 9 is taken as 9.
+A PAIRED or CONVERTING entry whose buddy equals its own bank is a map error. A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary. Firmware programs both regions of a pair alike (each names the other's bank, with the same device and boundary). A marked device above 9 is taken as 9.
 
 4 Transactions
 ==============
@@ -319,7 +319,9 @@ Offset  Name                Access  Domain  Fields
 0x034   ``ERR_UNCORR``      RW      clk     UNCORRECTABLE responses; a write clears it
 0x038   ``ERR_STRAY``       RW      clk     dropped beats; a write clears it
 0x03C   ``ERR_PARITY``      RW      clk     MAP_ERROR responses; a write clears it
-0x040   ``ERR_LOG_ADDR``    RO      clk     line address of the last error
+0x040   ``ERR_LOG_ADDR``    RO      clk     line address of the last error. For a stray
+                                            beat and an uncorrectable pass-through read
+                                            only [29] (the subchannel) is set
 0x044   ``ERR_LOG_INFO``    RO      clk     [1:0] kind (0 uncorrectable, 1 stray, 2 parity,
                                             3 conversion), [8:2] tag, [31] valid
 0x050   ``BIST_CTRL``       WO      clk     write [0] = 1: start

@@ -9,7 +9,7 @@ package vls_pkg;
   localparam int ENTRIES     = 32;
   localparam int SLOTS       = 64;
   localparam int CREDITS     = 16;
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 36;
 
   // Widths
   localparam int ADDR_W   = 30;

@@ -1,0 +1,325 @@
+// ============================================================================
+// vls_intake.sv : request queue, map lookup and classification
+// ============================================================================
+
+module vls_intake
+  import vls_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                walk_busy,
+  input  logic                offline,
+
+  // Front-end requests
+  input  logic                fe_req_valid,
+  output logic                fe_req_ready,
+  input  logic [ADDR_W-1:0]   fe_req_addr,
+  input  logic                fe_req_write,
+  input  logic [FE_TAG_W-1:0] fe_req_tag,
+  input  logic [LINE_W-1:0]   fe_req_data,
+
+  // Map lookup
+  output logic                lookup_valid,
+  output logic [8:0]          lookup_index,
+  input  logic                lookup_grant,
+  input  logic [31:0]         lookup_entry,
+  input  logic                flush,
+
+  // Conversion hold
+  input  logic                hold,
+  input  logic                hold_sub,
+  input  logic [7:0]          hold_region,
+  input  logic [7:0]          hold_buddy_region,
+
+  // Head request
+  output logic                req_valid,
+  output logic [2:0]          req_kind,
+  output logic                req_sub,
+  output logic [CMD_W-1:0]    req_addr,
+  output logic [FE_TAG_W-1:0] req_tag,
+  output logic [16:0]         req_row,
+  output logic [6:0]          req_column,
+  output logic [4:0]          req_bank_low,
+  output logic [4:0]          req_bank_high,
+  output logic                req_half,
+  output logic [3:0]          req_device,
+  output logic [LINE_W-1:0]   req_data,
+  input  logic                req_accept,
+
+  // Map errors, answered at once
+  output logic                map_error,
+  output logic [FE_TAG_W-1:0] map_error_tag,
+  output logic                map_error_write,
+  output logic [ADDR_W-1:0]   map_error_addr,
+
+  // Status
+  output logic [1:0]          paired_pending,
+  output logic                empty
+);
+
+  // Request kinds, as the subchannels decode them
+  localparam logic [2:0] KIND_PT_READ    = 3'd0;
+  localparam logic [2:0] KIND_PT_WRITE   = 3'd1;
+  localparam logic [2:0] KIND_PAIR_READ  = 3'd2;
+  localparam logic [2:0] KIND_PAIR_WRITE = 3'd3;
+  localparam logic [2:0] KIND_PAIR_DATA  = 3'd4;
+
+  localparam int SLOTS_IN = 4;
+  localparam int BUFFERS  = 2;
+
+  // --------------------------------------------------------------------------
+  // Request slots and data buffers
+  // --------------------------------------------------------------------------
+
+  logic [ADDR_W-1:0]   slot_addr   [SLOTS_IN];
+  logic                slot_write  [SLOTS_IN];
+  logic [FE_TAG_W-1:0] slot_tag    [SLOTS_IN];
+  logic                slot_buffer [SLOTS_IN];
+  logic [31:0]         slot_entry  [SLOTS_IN];
+  logic [SLOTS_IN-1:0] slot_looked;
+  logic [LINE_W-1:0]   buffer_data [BUFFERS];
+  logic [BUFFERS-1:0]  buffer_busy;
+
+  logic [2:0] head_ptr;
+  logic [2:0] tail_ptr;
+  logic [2:0] look_ptr;
+  logic [1:0] head_slot;
+  logic [1:0] tail_slot;
+  logic [1:0] look_slot;
+  logic [2:0] count;
+  logic       push;
+  logic       pop;
+  logic       push_buffer;
+  logic       free_buffer;
+  logic [2:0] count_next;
+  logic [1:0] buffers_next;
+
+  // A write takes a data buffer at its arrival. Ready asks for a free buffer
+  // whatever comes next, so that reads never wait for one.
+  // Pointers carry one wrap bit: the lookup pointer runs from the head to
+  // the tail, ahead of it every slot has been looked up or is in flight
+  assign head_slot   = head_ptr[1:0];
+  assign tail_slot   = tail_ptr[1:0];
+  assign look_slot   = look_ptr[1:0];
+  assign count       = tail_ptr - head_ptr;
+  assign push        = fe_req_valid & fe_req_ready;
+  assign push_buffer = buffer_busy[0] ? 1'b1 : 1'b0;
+  assign count_next  = count + {2'b0, push} - {2'b0, pop};
+
+
+  always_comb begin
+    buffers_next = {1'b0, buffer_busy[0]} + {1'b0, buffer_busy[1]};
+    if (push && fe_req_write) begin
+      buffers_next = buffers_next + 2'd1;
+    end
+    if (free_buffer) begin
+      buffers_next = buffers_next - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fe_req_ready <= 1'b0;
+    end else begin
+      fe_req_ready <= ~walk_busy & ~offline & (count_next != 3'd4) & (buffers_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_addr[tail_slot]   <= fe_req_addr;
+      slot_write[tail_slot]  <= fe_req_write;
+      slot_tag[tail_slot]    <= fe_req_tag;
+      slot_buffer[tail_slot] <= push_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (push && fe_req_write && push_buffer == 1'(b)) begin
+        buffer_data[b] <= fe_req_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Map lookup, in arrival order, one a cycle
+  // --------------------------------------------------------------------------
+
+  logic       inflight_q;
+  logic [1:0] inflight_slot_q;
+
+  assign lookup_valid = ~flush & (look_ptr != tail_ptr);
+  assign lookup_index = {slot_addr[look_slot][29], slot_addr[look_slot][28:21]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight_q      <= 1'b0;
+      inflight_slot_q <= '0;
+    end else begin
+      inflight_q      <= lookup_valid & lookup_grant;
+      inflight_slot_q <= look_slot;
+    end
+  end
+
+  // The entry leaves the macro in the cycle after the grant and is
+  // registered in its slot before any use
+  always_ff @(posedge clk) begin
+    if (inflight_q && !flush) begin
+      slot_entry[inflight_slot_q] <= lookup_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Classification of the head
+  // --------------------------------------------------------------------------
+
+  logic [ADDR_W-1:0] head_addr;
+  logic [31:0]       head_entry;
+  logic              head_write;
+  logic              head_valid;
+  logic              head_ready;
+  logic              phase_q;
+  logic [1:0]        state;
+  logic [4:0]        buddy;
+  logic [4:0]        own;
+  logic [3:0]        device;
+  logic [13:0]       boundary;
+  logic              pair_state;
+  logic              bad;
+  logic              paired;
+  logic              held;
+
+  assign head_addr  = slot_addr[head_slot];
+  assign head_entry = slot_entry[head_slot];
+  assign head_write = slot_write[head_slot];
+  assign head_valid = count != 3'd0;
+  assign head_ready = head_valid & slot_looked[head_slot];
+
+  assign state      = head_entry[MAP_STATE_LO +: 2];
+  assign buddy      = head_entry[MAP_BUDDY_LO +: 5];
+  assign device     = head_entry[MAP_DEVICE_LO +: 4];
+  assign boundary   = head_entry[MAP_BOUNDARY_LO +: 14];
+  assign own        = head_addr[28:24];
+
+  // State 3 reads as UNPAIRED. The buddy check applies where the buddy is used.
+  assign pair_state = (state == MAP_PAIRED) | (state == MAP_CONVERTING);
+  assign bad        = (^head_entry) | (pair_state & (buddy == own));
+  assign paired     = (state == MAP_PAIRED)
+                    | ((state == MAP_CONVERTING) & (head_addr[20:7] < boundary));
+  assign held       = hold & (head_addr[29] == hold_sub)
+                    & ((head_addr[28:21] == hold_region) | (head_addr[28:21] == hold_buddy_region));
+
+  always_comb begin
+    if (phase_q) begin
+      req_kind = KIND_PAIR_DATA;
+    end else if (paired) begin
+      req_kind = head_write ? KIND_PAIR_WRITE : KIND_PAIR_READ;
+    end else begin
+      req_kind = head_write ? KIND_PT_WRITE : KIND_PT_READ;
+    end
+  end
+
+  assign req_valid     = phase_q | (head_ready & ~held & ~bad);
+  assign req_sub       = head_addr[29];
+  assign req_addr      = head_addr[CMD_W-1:0];
+  assign req_tag       = slot_tag[head_slot];
+  assign req_row       = head_addr[23:7];
+  assign req_column    = head_addr[6:0];
+  assign req_bank_low  = (own < buddy) ? own : buddy;
+  assign req_bank_high = (own < buddy) ? buddy : own;
+  assign req_half      = own > buddy;
+  assign req_device    = (device > 4'd9) ? 4'd9 : device;
+  assign req_data      = buffer_data[slot_buffer[head_slot]];
+
+  assign map_error       = ~phase_q & head_ready & ~held & bad;
+  assign map_error_tag   = slot_tag[head_slot];
+  assign map_error_write = head_write;
+  assign map_error_addr  = head_addr;
+
+  // A paired write stays at the head for a second cycle, which writes the
+  // second row of its data
+  assign pop         = map_error | (req_accept & (req_kind != KIND_PAIR_WRITE));
+  assign free_buffer = pop & head_write;
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_ptr    <= '0;
+      tail_ptr    <= '0;
+      look_ptr    <= '0;
+      phase_q     <= 1'b0;
+      slot_looked <= '0;
+      buffer_busy <= '0;
+    end else begin
+      if (req_accept && req_kind == KIND_PAIR_WRITE) begin
+        phase_q <= 1'b1;
+      end else if (req_accept && phase_q) begin
+        phase_q <= 1'b0;
+      end
+
+      // A sequencer write to the map may change any looked-up entry, so
+      // every lookup is made again, except for a paired write that has
+      // already been dispatched
+      if (flush) begin
+        slot_looked <= '0;
+        look_ptr    <= (pop || phase_q) ? head_ptr + 3'd1 : head_ptr;
+      end else begin
+        if (lookup_valid && lookup_grant) begin
+          look_ptr <= look_ptr + 3'd1;
+        end else if (pop && look_ptr == head_ptr) begin
+          look_ptr <= look_ptr + 3'd1;
+        end
+        if (inflight_q) begin
+          slot_looked[inflight_slot_q] <= 1'b1;
+        end
+      end
+
+      if (pop) begin
+        head_ptr <= head_ptr + 3'd1;
+        slot_looked[head_slot] <= 1'b0;
+      end
+      if (push) begin
+        tail_ptr <= tail_ptr + 3'd1;
+        slot_looked[tail_slot] <= 1'b0;
+      end
+
+      if (push && fe_req_write) begin
+        buffer_busy[push_buffer] <= 1'b1;
+      end
+      if (free_buffer) begin
+        buffer_busy[slot_buffer[head_slot]] <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status
+  // --------------------------------------------------------------------------
+
+  // Paired requests in the slots, and a paired entry leaving the macro, open
+  // the gates one cycle ahead of the first use. The state bits of the raw
+  // entry pass two gates before the enable registers; nothing else reads the
+  // entry before it is registered.
+  function automatic logic pair_state_of(input logic [1:0] state_bits);
+    return (state_bits == MAP_PAIRED) | (state_bits == MAP_CONVERTING);
+  endfunction
+
+  always_comb begin
+    paired_pending = '0;
+    for (int i = 0; i < SLOTS_IN; i++) begin
+      if (slot_looked[i] && pair_state_of(slot_entry[i][1:0])) begin
+        paired_pending[slot_addr[i][29]] = 1'b1;
+      end
+    end
+    if (inflight_q && pair_state_of(lookup_entry[1:0])) begin
+      paired_pending[slot_addr[inflight_slot_q][29]] = 1'b1;
+    end
+  end
+
+  assign empty = count == 3'd0;
+
+endmodule

@@ -1,0 +1,814 @@
+// ============================================================================
+// vls_sub.sv : pair entries, commands and beats of one subchannel
+// ============================================================================
+
+module vls_sub
+  import vls_pkg::*;
+#(
+  parameter logic SUB = 1'b0
+) (
+  input  logic                clk,
+  input  logic                buffer_clk,
+  input  logic                rst,
+
+  // Scheduler
+  output logic                cmd_valid,
+  output logic                cmd_write,
+  output logic                cmd_raw,
+  output logic [CMD_W-1:0]    cmd_addr,
+  output logic [TAG_W-1:0]    cmd_tag,
+  input  logic                credit,
+  input  logic                wdone_valid,
+  input  logic [TAG_W-1:0]    wdone_tag,
+
+  // Data path
+  input  logic                rd_valid,
+  output logic                rd_ready,
+  input  logic [BEAT_W-1:0]   rd_data,
+  input  logic [TAG_W-1:0]    rd_tag,
+  input  logic                rd_last,
+  input  logic                rd_err,
+  output logic                wr_valid,
+  input  logic                wr_ready,
+  output logic [BEAT_W-1:0]   wr_data,
+  output logic [TAG_W-1:0]    wr_tag,
+  output logic                wr_last,
+
+  // Dispatch from the intake or the conversion sequencer
+  input  logic                dispatch_valid,
+  input  logic [2:0]          dispatch_kind,
+  input  logic [CMD_W-1:0]    dispatch_addr,
+  input  logic [FE_TAG_W-1:0] dispatch_tag,
+  input  logic [16:0]         dispatch_row,
+  input  logic [6:0]          dispatch_column,
+  input  logic [4:0]          dispatch_bank_low,
+  input  logic [4:0]          dispatch_bank_high,
+  input  logic                dispatch_half,
+  input  logic [3:0]          dispatch_device,
+  input  logic [LINE_W-1:0]   dispatch_data,
+  output logic                dispatch_ready,
+
+  // Holding buffer, stored layout
+  output logic                hold_rd_en,
+  output logic [6:0]          hold_rd_addr,
+  output logic                hold_wr_en,
+  output logic [6:0]          hold_wr_addr,
+  output logic [BEAT_W-1:0]   hold_wr_data,
+
+  // Second halves for the lanes
+  output logic                decode_soon,
+  output logic                dec_req,
+  output logic                dec_need_line,
+  output logic [4:0]          dec_entry,
+  output logic                dec_half,
+  output logic                dec_select,
+  output logic                dec_write,
+  output logic [3:0]          dec_device,
+  output logic [FE_TAG_W-1:0] dec_tag,
+  output logic [ADDR_W-1:0]   dec_addr,
+  input  logic                dec_grant,
+  output logic [BEAT_W-1:0]   head_stored,
+
+  // Lane results for this subchannel
+  input  logic                wb_valid,
+  input  logic [4:0]          wb_entry,
+  input  logic                wb_half,
+  input  logic                wb_beat,
+  input  logic [BEAT_W-1:0]   wb_data,
+  input  logic                done_valid,
+  input  logic [4:0]          done_entry,
+  input  logic [1:0]          done_status,
+
+  // Response places and responses without data
+  output logic                alloc_req,
+  output logic                alloc_short,
+  output logic [FE_TAG_W-1:0] alloc_tag,
+  output logic [1:0]          alloc_status,
+  input  logic                alloc_grant,
+  input  logic [2:0]          alloc_index,
+  output logic                beat_valid,
+  output logic [2:0]          beat_index,
+  output logic                beat_number,
+  output logic [LINE_W/2-1:0] beat_data,
+  output logic [1:0]          beat_status,
+  output logic                short_valid,
+  output logic [FE_TAG_W-1:0] short_tag,
+  output logic [1:0]          short_status,
+  output logic                short_write,
+
+  // Encode pass and write-out
+  output logic [ENTRIES-1:0]  enc_ready,
+  input  logic                encode_start,
+  input  logic                encode_finish,
+  input  logic [4:0]          encode_entry,
+  output logic [16:0]         key_row,
+  output logic [6:0]          key_column,
+  output logic [4:0]          key_bank_low,
+  output logic [4:0]          key_bank_high,
+  input  logic                slow_rd_req,
+  input  logic [6:0]          slow_rd_addr,
+  output logic                slow_rd_grant,
+  input  logic                encode_cmd_push,
+  input  logic [CMD_W+8:0]    encode_cmd,
+  input  logic                encode_beat_push,
+  input  logic [BEAT_W-1:0]   encode_beat_data,
+  input  logic [TAG_W-1:0]    encode_beat_tag,
+  input  logic                encode_beat_last,
+  input  logic                write_lock,
+  output logic [2:0]          cmd_count,
+  output logic [1:0]          beat_count,
+
+  // Conversion
+  output logic                conv_retire,
+  output logic                conv_fail,
+  output logic                conv_log_valid,
+  output logic [ADDR_W-1:0]   conv_log_addr,
+  output logic [TAG_W-1:0]    conv_log_tag,
+
+  // Events and status
+  output logic                ev_stray,
+  output logic [TAG_W-1:0]    stray_tag,
+  output logic                ev_pass_uncorrectable,
+  output logic [TAG_W-1:0]    pass_uncorrectable_tag,
+  output logic                pass_busy,
+  output logic                active,
+  output logic                stage_next,
+  output logic                idle
+);
+
+  // Request kinds, as the intake sends them
+  localparam logic [2:0] KIND_PT_READ    = 3'd0;
+  localparam logic [2:0] KIND_PT_WRITE   = 3'd1;
+  localparam logic [2:0] KIND_PAIR_READ  = 3'd2;
+  localparam logic [2:0] KIND_PAIR_WRITE = 3'd3;
+  localparam logic [2:0] KIND_PAIR_DATA  = 3'd4;
+  localparam logic [2:0] KIND_CONV       = 3'd5;
+
+  // Entry states
+  localparam logic [2:0] E_FREE      = 3'd0;
+  localparam logic [2:0] E_WAIT      = 3'd1;
+  localparam logic [2:0] E_DECODE    = 3'd2;
+  localparam logic [2:0] E_ENC_READY = 3'd3;
+  localparam logic [2:0] E_ENCODING  = 3'd4;
+  localparam logic [2:0] E_WDONE     = 3'd5;
+  localparam logic [2:0] E_RESPOND   = 3'd6;
+
+  // Entry kinds
+  localparam logic [1:0] K_READ  = 2'd0;
+  localparam logic [1:0] K_WRITE = 2'd1;
+  localparam logic [1:0] K_CONV  = 2'd2;
+
+  // Actions on beat 1 of an accepted burst
+  localparam logic [1:0] A_STORE  = 2'd0;
+  localparam logic [1:0] A_DECODE = 2'd1;
+  localparam logic [1:0] A_PT     = 2'd2;
+  localparam logic [1:0] A_DROP   = 2'd3;
+
+  // Port beat to stored beat: codeword k holds symbol k of every device
+  function automatic logic [BEAT_W-1:0] beat_to_stored(input logic [BEAT_W-1:0] beat);
+    logic [BEAT_W-1:0] stored;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 10; j++) begin
+        stored[80*k + 8*j +: 8] = beat[32*j + 8*k +: 8];
+      end
+    end
+    return stored;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entry table
+  // --------------------------------------------------------------------------
+
+  logic [2:0]          entry_state    [ENTRIES];
+  logic [1:0]          entry_kind     [ENTRIES];
+  logic                entry_half     [ENTRIES];
+  logic [1:0]          entry_got      [ENTRIES];
+  logic                entry_stored   [ENTRIES];
+  logic [1:0]          entry_status   [ENTRIES];
+  logic [1:0]          entry_wdone    [ENTRIES];
+  logic                entry_error    [ENTRIES];
+  logic [FE_TAG_W-1:0] entry_tag      [ENTRIES];
+  logic [3:0]          entry_device   [ENTRIES];
+  logic [16:0]         entry_row      [ENTRIES];
+  logic [6:0]          entry_column   [ENTRIES];
+  logic [4:0]          entry_low      [ENTRIES];
+  logic [4:0]          entry_high     [ENTRIES];
+
+  logic [ENTRIES-1:0]  free_vector;
+  logic [ENTRIES-1:0]  respond_vector;
+  logic [ENTRIES-1:0]  match_vector;
+  logic                cam_hit;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_vector[e]    = entry_state[e] == E_FREE;
+      respond_vector[e] = entry_state[e] == E_RESPOND;
+      enc_ready[e]      = entry_state[e] == E_ENC_READY;
+      match_vector[e]   = (entry_state[e] != E_FREE)
+                        & (entry_row[e] == dispatch_row)
+                        & (entry_column[e] == dispatch_column)
+                        & (entry_low[e] == dispatch_bank_low)
+                        & (entry_high[e] == dispatch_bank_high);
+    end
+  end
+
+  assign cam_hit = |match_vector;
+  assign active  = ~&free_vector;
+
+  // Free entry, picked a cycle ahead. The last pick is left out, so that a
+  // pick used in this cycle is never offered again.
+  logic       pick_valid_q;
+  logic [4:0] pick_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid_q <= 1'b0;
+      pick_q       <= '0;
+    end else begin
+      pick_valid_q <= 1'b0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (free_vector[e] && !(pick_valid_q && pick_q == 5'(e))) begin
+          pick_valid_q <= 1'b1;
+          pick_q       <= 5'(e);
+        end
+      end
+    end
+  end
+
+  // Key of the entry in the encode pass
+  assign key_row       = entry_row[encode_entry];
+  assign key_column    = entry_column[encode_entry];
+  assign key_bank_low  = entry_low[encode_entry];
+  assign key_bank_high = entry_high[encode_entry];
+
+  // --------------------------------------------------------------------------
+  // Command queue
+  // --------------------------------------------------------------------------
+
+  logic               accept;
+  logic               pair_kind;
+  logic               cmd_push_first;
+  logic               cmd_push_second;
+  logic [CMD_W+8:0]   first_command;
+  logic [CMD_W+8:0]   second_command;
+  logic [CMD_W+8:0]   dispatch_command;
+  logic               dispatch_write;
+  logic               stage_from_intake;
+  logic               head_store;
+
+  assign pair_kind = (dispatch_kind == KIND_PAIR_READ) | (dispatch_kind == KIND_PAIR_WRITE)
+                   | (dispatch_kind == KIND_CONV);
+
+  always_comb begin
+    case (dispatch_kind)
+      KIND_PT_READ:    dispatch_ready = (cmd_count <= 3'd3) & ~encode_cmd_push;
+      KIND_PT_WRITE:   dispatch_ready = (cmd_count <= 3'd3) & ~encode_cmd_push & (beat_count == 2'd0)
+                                      & ~write_lock;
+      KIND_PAIR_READ:  dispatch_ready = pick_valid_q & ~cam_hit & (cmd_count <= 3'd2) & ~encode_cmd_push;
+      KIND_PAIR_WRITE: dispatch_ready = pick_valid_q & ~cam_hit & (cmd_count <= 3'd2) & ~encode_cmd_push
+                                      & ~wb_valid;
+      KIND_PAIR_DATA:  dispatch_ready = ~wb_valid;
+      KIND_CONV:       dispatch_ready = pick_valid_q & (cmd_count <= 3'd2) & ~encode_cmd_push;
+      default:         dispatch_ready = 1'b0;
+    endcase
+  end
+
+  assign accept         = dispatch_valid & dispatch_ready;
+  assign dispatch_write = dispatch_kind == KIND_PT_WRITE;
+
+  always_comb begin
+    if (pair_kind) begin
+      dispatch_command = {1'b0, dispatch_kind != KIND_CONV, dispatch_bank_low, dispatch_row,
+                          dispatch_column, 1'b1, pick_q, 1'b0};
+    end else begin
+      dispatch_command = {dispatch_write, 1'b0, dispatch_addr, 1'b0, dispatch_tag};
+    end
+  end
+
+  assign second_command  = {1'b0, dispatch_kind != KIND_CONV, dispatch_bank_high, dispatch_row,
+                            dispatch_column, 1'b1, pick_q, 1'b1};
+  assign first_command   = encode_cmd_push ? encode_cmd : dispatch_command;
+  assign cmd_push_first  = encode_cmd_push | (accept & (dispatch_kind != KIND_PAIR_DATA));
+  assign cmd_push_second = accept & pair_kind;
+
+  vls_cmd_queue u_cmd (
+    .clk            (clk),
+    .rst            (rst),
+    .push_first     (cmd_push_first),
+    .push_second    (cmd_push_second),
+    .first_command  (first_command),
+    .second_command (second_command),
+    .count          (cmd_count),
+    .credit         (credit),
+    .cmd_valid      (cmd_valid),
+    .cmd_write      (cmd_write),
+    .cmd_raw        (cmd_raw),
+    .cmd_addr       (cmd_addr),
+    .cmd_tag        (cmd_tag)
+  );
+
+  // --------------------------------------------------------------------------
+  // Write beats
+  // --------------------------------------------------------------------------
+
+  logic pass_write_push;
+
+  assign pass_write_push = accept & dispatch_write;
+
+  vls_wr_beat u_wr_beat (
+    .clk         (clk),
+    .rst         (rst),
+    .push_pair   (pass_write_push),
+    .push_single (encode_beat_push),
+    .first_data  (encode_beat_push ? encode_beat_data : {64'b0, dispatch_data[255:0]}),
+    .second_data ({64'b0, dispatch_data[511:256]}),
+    .push_tag    (encode_beat_push ? encode_beat_tag : {1'b0, dispatch_tag}),
+    .single_last (encode_beat_last),
+    .count       (beat_count),
+    .wr_valid    (wr_valid),
+    .wr_ready    (wr_ready),
+    .wr_data     (wr_data),
+    .wr_tag      (wr_tag),
+    .wr_last     (wr_last)
+  );
+
+  // --------------------------------------------------------------------------
+  // Pass-through requests outstanding
+  // --------------------------------------------------------------------------
+
+  logic [63:0] read_out;
+  logic [63:0] write_out;
+  logic        wdone_q;
+  logic [TAG_W-1:0] wdone_tag_q;
+  logic        pass_read_done;
+  logic [5:0]  pass_read_done_tag;
+  logic        pass_wdone;
+
+  assign pass_busy  = (|read_out) | (|write_out);
+  assign pass_wdone = wdone_q & ~wdone_tag_q[6] & write_out[wdone_tag_q[5:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_out  <= '0;
+      write_out <= '0;
+    end else begin
+      if (pass_read_done) begin
+        read_out[pass_read_done_tag] <= 1'b0;
+      end
+      if (pass_wdone) begin
+        write_out[wdone_tag_q[5:0]] <= 1'b0;
+      end
+      if (accept && dispatch_kind == KIND_PT_READ) begin
+        read_out[dispatch_tag] <= 1'b1;
+      end
+      if (accept && dispatch_kind == KIND_PT_WRITE) begin
+        write_out[dispatch_tag] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wdone_q     <= 1'b0;
+      wdone_tag_q <= '0;
+    end else begin
+      wdone_q     <= wdone_valid;
+      wdone_tag_q <= wdone_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read beats: skid and classification
+  // --------------------------------------------------------------------------
+
+  logic [BEAT_W+TAG_W+1:0] head;
+  logic [BEAT_W+TAG_W+1:0] next;
+  logic [1:0]              skid_count;
+  logic                    pop;
+  logic [BEAT_W-1:0]       head_data;
+  logic [TAG_W-1:0]        head_tag;
+  logic                    head_last;
+  logic                    head_err;
+  logic [TAG_W-1:0]        next_tag;
+  logic                    next_last;
+  logic                    next_err;
+
+  vls_beat_fifo #(
+    .WIDTH (BEAT_W + TAG_W + 2)
+  ) u_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (rd_valid & rd_ready),
+    .push_data ({rd_err, rd_last, rd_tag, rd_data}),
+    .ready     (rd_ready),
+    .pop       (pop),
+    .count     (skid_count),
+    .head      (head),
+    .next      (next)
+  );
+
+  assign {head_err, head_last, head_tag, head_data} = head;
+  assign next_err  = next[BEAT_W+TAG_W+1];
+  assign next_last = next[BEAT_W+TAG_W];
+  assign next_tag  = next[BEAT_W +: TAG_W];
+
+  assign head_stored = beat_to_stored(head_data);
+
+  logic       beat1_q;
+  logic [1:0] action_q;
+  logic [4:0] action_entry_q;
+  logic       action_half_q;
+  logic       action_slot_q;
+  logic [2:0] action_index_q;
+  logic       action_err_q;
+  logic [5:0] action_tag_q;
+  logic       bad_q;
+  logic       early_valid_q;
+
+  logic [4:0] head_entry;
+  logic       head_half;
+  logic [2:0] head_state;
+  logic [1:0] head_kind;
+  logic [1:0] head_got;
+  logic       expected;
+  logic       second;
+  logic       store;
+  logic       pass;
+  logic       burst_ok;
+  logic       start;
+  logic       drop_single;
+  logic       drop_start;
+  logic       good;
+  logic       store_free;
+  logic       store_now;
+  logic       pass_want;
+  logic       pass_now;
+  logic       stray_now;
+  logic       beat1_store;
+  logic       beat1_decode;
+  logic       beat1_pass;
+  logic       beat1_drop;
+  logic       early_read;
+  logic       slot_bit;
+  logic       respond_valid_q;
+  logic [4:0] respond_q;
+  logic       respond_take;
+
+  assign head_entry  = head_tag[5:1];
+  assign head_half   = head_tag[0];
+  assign head_state  = entry_state[head_entry];
+  assign head_kind   = entry_kind[head_entry];
+  assign head_got    = entry_got[head_entry];
+
+  // A pair beat is expected while its entry waits for that half
+  assign expected = head_tag[6] & (head_state == E_WAIT) & ~head_got[head_half];
+  assign second   = expected & (head_kind != K_CONV) & head_got[~head_half];
+  assign store    = expected & ~second;
+  assign pass     = ~head_tag[6] & read_out[head_tag[5:0]];
+  assign burst_ok = (skid_count >= 2'd2) & ~head_last & next_last & (next_tag == head_tag);
+  assign start    = ~beat1_q & (skid_count != 2'd0);
+
+  // A burst is taken only when both of its beats have arrived, so that a
+  // malformed one is dropped whole. Inside a malformed burst every beat is
+  // dropped up to its last.
+  assign drop_single = start & (bad_q | head_last);
+  assign drop_start  = start & ~bad_q & ~head_last & (skid_count >= 2'd2) & ~burst_ok;
+  assign good        = start & ~bad_q & burst_ok;
+
+  // The lanes' write-back owns the buffer write port, then the intake
+  assign stage_from_intake = accept
+                           & ((dispatch_kind == KIND_PAIR_WRITE) | (dispatch_kind == KIND_PAIR_DATA));
+  assign store_free        = ~wb_valid & ~stage_from_intake;
+
+  assign store_now     = good & store & store_free;
+  assign pass_want    = good & pass;
+  assign pass_now      = pass_want & ~respond_valid_q & alloc_grant;
+  assign stray_now     = good & ~store & ~second & ~pass;
+  assign beat1_store = beat1_q & (action_q == A_STORE) & store_free;
+  assign beat1_decode   = beat1_q & (action_q == A_DECODE);
+  assign beat1_pass     = beat1_q & (action_q == A_PT);
+  assign beat1_drop     = beat1_q & (action_q == A_DROP);
+
+  assign pop = drop_single | drop_start | store_now | dec_grant | pass_now | stray_now
+             | beat1_store | beat1_decode | beat1_pass | beat1_drop;
+
+  // The stored half of a write's pair sits in the slot away from the data
+  assign slot_bit = (head_kind == K_WRITE) ? ~entry_half[head_entry] : head_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat1_q          <= 1'b0;
+      action_q       <= A_DROP;
+      action_entry_q <= '0;
+      action_half_q  <= 1'b0;
+      action_slot_q  <= 1'b0;
+      action_index_q <= '0;
+      action_err_q   <= 1'b0;
+      action_tag_q   <= '0;
+      bad_q          <= 1'b0;
+    end else begin
+      if (drop_single) begin
+        bad_q <= ~head_last;
+      end else if (drop_start) begin
+        bad_q <= 1'b1;
+      end
+
+      if (store_now || dec_grant || pass_now || stray_now) begin
+        beat1_q          <= 1'b1;
+        action_entry_q <= head_entry;
+        action_half_q  <= head_half;
+        action_slot_q  <= slot_bit;
+        action_index_q <= alloc_index;
+        action_err_q   <= head_err | next_err;
+        action_tag_q   <= head_tag[5:0];
+        if (store_now) begin
+          action_q <= A_STORE;
+        end else if (dec_grant) begin
+          action_q <= A_DECODE;
+        end else if (pass_now) begin
+          action_q <= A_PT;
+        end else begin
+          action_q <= A_DROP;
+        end
+      end else if (beat1_store || beat1_decode || beat1_pass || beat1_drop) begin
+        beat1_q <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Second halves
+  // --------------------------------------------------------------------------
+
+  // The stored beat 0 is read as soon as the head shows a second half, and
+  // stays at the buffer output until the next read. The commit needs beat 1
+  // in the skid and reads the stored beat 1 in the same cycle.
+  assign decode_soon      = start & ~bad_q & ~head_last & second;
+  assign dec_req       = good & second & early_valid_q;
+  assign early_read     = decode_soon & ~early_valid_q;
+  assign dec_need_line = head_kind != K_WRITE;
+  assign dec_entry     = head_entry;
+  assign dec_half      = head_half;
+  assign dec_write     = head_kind == K_WRITE;
+  assign dec_select    = (head_kind == K_WRITE) ? ~entry_half[head_entry] : entry_half[head_entry];
+  assign dec_device    = entry_device[head_entry];
+  assign dec_tag       = entry_tag[head_entry];
+  assign dec_addr      = {SUB, entry_half[head_entry] ? entry_high[head_entry] : entry_low[head_entry],
+                          entry_row[head_entry], entry_column[head_entry]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_valid_q <= 1'b0;
+    end else if (early_read) begin
+      early_valid_q <= 1'b1;
+    end else if (dec_grant || slow_rd_grant || pop) begin
+      early_valid_q <= 1'b0;
+    end
+  end
+
+  // Read port: the lanes first, the encode engine in the gaps
+  logic fast_read;
+
+  assign fast_read     = early_read | dec_grant;
+  assign slow_rd_grant = slow_rd_req & ~fast_read;
+  assign hold_rd_en    = fast_read | slow_rd_req;
+  assign hold_rd_addr  = fast_read ? {head_entry, entry_stored[head_entry], dec_grant} : slow_rd_addr;
+
+  // --------------------------------------------------------------------------
+  // Buffer write register
+  // --------------------------------------------------------------------------
+
+  logic              stage_valid_q;
+  logic [6:0]        stage_addr_d;
+  logic [BEAT_W-1:0] stage_data_d;
+  logic              pair_data_half_q;
+  logic [4:0]        pair_data_entry_q;
+
+  assign head_store = store_now | beat1_store;
+  assign stage_next = wb_valid | stage_from_intake | head_store;
+
+  always_comb begin
+    if (wb_valid) begin
+      stage_addr_d = {wb_entry, wb_half, wb_beat};
+      stage_data_d = wb_data;
+    end else if (stage_from_intake && dispatch_kind == KIND_PAIR_WRITE) begin
+      stage_addr_d = {pick_q, dispatch_half, 1'b0};
+      stage_data_d = beat_to_stored({64'b0, dispatch_data[255:0]});
+    end else if (stage_from_intake) begin
+      stage_addr_d = {pair_data_entry_q, pair_data_half_q, 1'b1};
+      stage_data_d = beat_to_stored({64'b0, dispatch_data[511:256]});
+    end else if (beat1_q) begin
+      stage_addr_d = {action_entry_q, action_slot_q, 1'b1};
+      stage_data_d = head_stored;
+    end else begin
+      stage_addr_d = {head_entry, slot_bit, 1'b0};
+      stage_data_d = head_stored;
+    end
+  end
+
+  always_ff @(posedge buffer_clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= stage_next;
+    end
+  end
+
+  always_ff @(posedge buffer_clk) begin
+    if (stage_next) begin
+      hold_wr_addr <= stage_addr_d;
+      hold_wr_data <= stage_data_d;
+    end
+  end
+
+  assign hold_wr_en = stage_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (accept && dispatch_kind == KIND_PAIR_WRITE) begin
+      pair_data_entry_q <= pick_q;
+      pair_data_half_q  <= dispatch_half;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response places
+  // --------------------------------------------------------------------------
+
+  // A write's response takes a place in the line queue, so that it stays in
+  // order with the lines of its pair
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      respond_valid_q <= 1'b0;
+      respond_q       <= '0;
+    end else begin
+      respond_valid_q <= 1'b0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (respond_vector[e] && !(respond_take && respond_q == 5'(e))) begin
+          respond_valid_q <= 1'b1;
+          respond_q       <= 5'(e);
+        end
+      end
+    end
+  end
+
+  assign respond_take = respond_valid_q & alloc_grant;
+  assign alloc_req    = respond_valid_q | pass_want;
+  assign alloc_short  = respond_valid_q;
+  assign alloc_tag    = respond_valid_q ? entry_tag[respond_q] : head_tag[5:0];
+  assign alloc_status = entry_status[respond_q];
+
+  assign beat_valid   = pass_now | beat1_pass;
+  assign beat_index   = beat1_q ? action_index_q : alloc_index;
+  assign beat_number  = beat1_q;
+  assign beat_data    = head_data[LINE_W/2-1:0];
+  assign beat_status  = action_err_q ? ST_UNCORRECTABLE : ST_OK;
+
+  assign pass_read_done     = beat1_pass;
+  assign pass_read_done_tag = action_tag_q;
+
+  assign short_valid  = pass_wdone;
+  assign short_tag    = wdone_tag_q[5:0];
+  assign short_status = ST_OK;
+  assign short_write  = 1'b1;
+
+  // --------------------------------------------------------------------------
+  // Entry updates
+  // --------------------------------------------------------------------------
+
+  logic       pair_wdone;
+  logic [4:0] wdone_entry;
+  logic       wdone_half;
+  logic       wdone_complete;
+  logic       conv_both;
+  logic       conv_bad;
+
+  assign wdone_entry    = wdone_tag_q[5:1];
+  assign wdone_half     = wdone_tag_q[0];
+  assign pair_wdone     = wdone_q & wdone_tag_q[6]
+                        & ((entry_state[wdone_entry] == E_ENCODING)
+                           | (entry_state[wdone_entry] == E_WDONE));
+  assign wdone_complete = pair_wdone & (entry_state[wdone_entry] == E_WDONE)
+                        & entry_wdone[wdone_entry][~wdone_half];
+
+  assign conv_both = beat1_store & (entry_kind[action_entry_q] == K_CONV)
+                   & entry_got[action_entry_q][~action_half_q];
+  assign conv_bad  = entry_error[action_entry_q] | action_err_q;
+
+  assign conv_retire = wdone_complete & (entry_kind[wdone_entry] == K_CONV);
+  assign conv_fail   = conv_both & conv_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_state[e] <= E_FREE;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        // New pair
+        if (accept && pair_kind && pick_q == 5'(e)) begin
+          entry_state[e] <= E_WAIT;
+        end
+
+        // Second half committed to the lanes
+        if (dec_grant && head_entry == 5'(e)) begin
+          entry_state[e] <= E_DECODE;
+        end
+
+        // Both conversion halves stored
+        if (conv_both && action_entry_q == 5'(e)) begin
+          entry_state[e] <= conv_bad ? E_FREE : E_ENC_READY;
+        end
+
+        // Decoded: a read is queued, a write goes on to encode or answers
+        if (done_valid && done_entry == 5'(e)) begin
+          if (entry_kind[e] != K_WRITE) begin
+            entry_state[e] <= E_FREE;
+          end else if (done_status == ST_UNCORRECTABLE) begin
+            entry_state[e] <= E_RESPOND;
+          end else begin
+            entry_state[e] <= E_ENC_READY;
+          end
+        end
+
+        if (encode_start && encode_entry == 5'(e)) begin
+          entry_state[e] <= E_ENCODING;
+        end
+        if (encode_finish && encode_entry == 5'(e)) begin
+          entry_state[e] <= E_WDONE;
+        end
+
+        // Both writes performed
+        if (wdone_complete && wdone_entry == 5'(e)) begin
+          entry_state[e] <= (entry_kind[e] == K_CONV) ? E_FREE : E_RESPOND;
+        end
+
+        if (respond_take && respond_q == 5'(e)) begin
+          entry_state[e] <= E_FREE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (accept && pair_kind && pick_q == 5'(e)) begin
+        entry_kind[e]   <= (dispatch_kind == KIND_PAIR_READ)  ? K_READ
+                         : (dispatch_kind == KIND_PAIR_WRITE) ? K_WRITE : K_CONV;
+        entry_half[e]   <= dispatch_half;
+        entry_tag[e]    <= dispatch_tag;
+        entry_device[e] <= dispatch_device;
+        entry_row[e]    <= dispatch_row;
+        entry_column[e] <= dispatch_column;
+        entry_low[e]    <= dispatch_bank_low;
+        entry_high[e]   <= dispatch_bank_high;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (accept && pair_kind && pick_q == 5'(e)) begin
+        entry_got[e]   <= 2'b00;
+        entry_error[e] <= 1'b0;
+      end
+      if (store_now && head_entry == 5'(e)) begin
+        entry_stored[e] <= slot_bit;
+      end
+      if (beat1_store && action_entry_q == 5'(e)) begin
+        entry_got[e][action_half_q] <= 1'b1;
+        entry_error[e]              <= entry_error[e] | action_err_q;
+      end
+      if (dec_grant && head_entry == 5'(e)) begin
+        entry_got[e][head_half] <= 1'b1;
+      end
+      if (done_valid && done_entry == 5'(e)) begin
+        entry_status[e] <= done_status;
+      end
+      if (encode_start && encode_entry == 5'(e)) begin
+        entry_wdone[e] <= 2'b00;
+      end
+      if (pair_wdone && wdone_entry == 5'(e)) begin
+        entry_wdone[e][wdone_half] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+
+  assign ev_stray  = drop_single | drop_start | stray_now | beat1_drop;
+  assign stray_tag = head_tag;
+
+  assign ev_pass_uncorrectable  = beat1_pass & action_err_q;
+  assign pass_uncorrectable_tag = {1'b0, action_tag_q};
+
+  assign conv_log_valid = beat1_store & action_err_q & (entry_kind[action_entry_q] == K_CONV);
+  assign conv_log_addr  = {SUB, action_half_q ? entry_high[action_entry_q] : entry_low[action_entry_q],
+                           entry_row[action_entry_q], entry_column[action_entry_q]};
+  assign conv_log_tag   = {1'b1, action_entry_q, action_half_q};
+
+  assign idle = ~active & ~pass_busy & (skid_count == 2'd0) & ~beat1_q & (cmd_count == 3'd0)
+              & (beat_count == 2'd0) & ~stage_valid_q & ~wr_valid;
+
+endmodule
