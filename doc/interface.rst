@@ -132,7 +132,7 @@ Port             Dir    Width  Description
 ``hresp``        out    1      1 for ERROR, given over two cycles
 ===============  =====  =====  ===================================================
 
-A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
+``hreadyout`` is low while the fabric reset is asserted and for two ``hclk`` cycles after ``hresetn`` rises, so that a transfer started then waits. A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
 
 3 Formats
 =========

@@ -48,6 +48,7 @@ module vls_ahb (
   } state_t;
 
   state_t     state;
+  logic       ready_q;
   logic [2:0] size;
   logic       core_register;
   logic       ack_sync;
@@ -100,6 +101,10 @@ module vls_ahb (
   // Transfer control
   // --------------------------------------------------------------------------
 
+  // Held low until the synchronized reset has ended, so that a transfer
+  // started right after hresetn rises waits instead of being lost.
+  assign hreadyout = ready_q & ~rst_fab;
+
   // Only the address-phase select reaches the registers through logic, since
   // an IDLE transfer must get its OKAY without a wait state. Every other
   // transfer takes at least one wait state and is decoded from registers.
@@ -107,7 +112,7 @@ module vls_ahb (
     if (rst_fab) begin
       state     <= S_IDLE;
       size      <= '0;
-      hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       hresp     <= 1'b0;
       hrdata    <= '0;
       xreq      <= 1'b0;
@@ -118,10 +123,10 @@ module vls_ahb (
       case (state)
         S_IDLE: begin
           hresp     <= 1'b0;
-          hreadyout <= 1'b1;
+          ready_q <= 1'b1;
           if (hsel && hready && htrans[1]) begin
             state     <= S_DECIDE;
-            hreadyout <= 1'b0;
+            ready_q <= 1'b0;
             xaddr     <= haddr[11:2];
             xwrite    <= hwrite;
             size      <= hsize;
@@ -136,7 +141,7 @@ module vls_ahb (
             hresp <= 1'b1;
           end else if (!core_register) begin
             state     <= S_IDLE;
-            hreadyout <= 1'b1;
+            ready_q <= 1'b1;
             if (xaddr == REG_ID) begin
               hrdata <= ID_VALUE;
             end else if (xaddr == REG_CORE_RESET) begin
@@ -159,7 +164,7 @@ module vls_ahb (
             xreq  <= 1'b0;
           end else if (ack_sync) begin
             state     <= S_IDLE;
-            hreadyout <= 1'b1;
+            ready_q <= 1'b1;
             hrdata    <= xrdata;
             xreq      <= 1'b0;
           end
@@ -168,7 +173,7 @@ module vls_ahb (
         // Second cycle of the ERROR response
         S_ERROR: begin
           state     <= S_IDLE;
-          hreadyout <= 1'b1;
+          ready_q <= 1'b1;
         end
 
         default: begin
