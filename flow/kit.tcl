@@ -1,0 +1,33 @@
+# ============================================================================
+# kit.tcl : technology, cell and macro views at the slow corner
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_cells {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Slow corner, RVT first for the units, macros last
+foreach flavour {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+foreach macro $macro_cells {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# The same cells as synthesis may use, and no scan cell until the swap
+set_dont_use {
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}

@@ -1,0 +1,86 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching and detailed placement
+# ============================================================================
+
+# Build folder, and copies of the settings and constraints for the flow's
+# own fault tests
+set flow_dir  [file dirname [info script]]
+set build_dir $::env(VLS_BUILD)
+set settings  $flow_dir/settings.tcl
+set sdc       $flow_dir/../constraints/vls_func.sdc
+if {[info exists ::env(VLS_SETTINGS)]} {
+  set settings $::env(VLS_SETTINGS)
+}
+if {[info exists ::env(VLS_SDC)]} {
+  set sdc $::env(VLS_SDC)
+}
+source $settings
+source $flow_dir/kit.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
+
+set_thread_count $threads
+
+read_db $build_dir/1_floorplan.odb
+read_constraints $sdc
+source $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -random_seed $seed
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set chains [scan_stitch $scan_chains $scan_hclk_chains $scan_max_length]
+set channel [open $build_dir/reports/scan_chains.txt w]
+puts $channel [join $chains \n]
+close $channel
+write_db $build_dir/2_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+
+# buffer_ports passes over the inputs under case analysis, though they switch
+# in shift
+foreach port {scan_en scan_mode} {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# scan_en reaches every scan flop and clock gate, and needs a tree although
+# case analysis holds it
+repair_design -case_ports
+detailed_placement
+improve_placement
+
+file delete $build_dir/reports/placement_faults.txt
+check_placement -verbose -report_file_name $build_dir/reports/placement_faults.txt
+if {[file exists $build_dir/reports/placement_faults.txt] &&
+    [file size $build_dir/reports/placement_faults.txt] > 0} {
+  error "placement is not legal, see $build_dir/reports/placement_faults.txt"
+}
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+check_constraints
+check_supplies 0
+
+write_db  $build_dir/2_place.odb
+write_def $build_dir/2_place.def
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $build_dir/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/place_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area

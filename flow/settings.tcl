@@ -1,0 +1,99 @@
+# ============================================================================
+# settings.tcl : layout settings of the vls block, by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design           vls
+set threads          4
+set site             asap7sc7p5t
+set flavours         {R L SL}
+set macro_cells      {fakeram7_256x32 fakeregfile_128x64}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core is a 3:2 rectangle, W = 1.5 H, without its north-east quarter, so
+# the L covers 0.75 W H = 1.125 H^2, and at 53% utilization
+#   H = sqrt((cells + macros) / 0.53 / 1.125)
+# The plan's 6,900 um2 of cells after scan, tree and repair and 3,511 um2 of
+# macros (2 x 351.1 + 10 x 280.9) give 19,640 um2, H = 132.1 um and
+# W = 198.2 um, which is the first outline of 198 x 132 um with a 99 x 66 um
+# notch. The floorplan takes the cells from the netlist that it reads: the
+# synthesized area, 0.073 um2 more for each flop swapped to SDFHx1, and 15%
+# for port buffers, repair and the tree. It rounds H to whole rows and W to
+# whole sites.
+set utilization      0.53
+set swap_area        0.0729
+set later_growth     0.15
+set aspect           1.5
+set notch_share      0.5
+set core_margin      2.16
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# A frozen outline, in rows and sites of the full height and width; empty
+# while the outline follows the netlist
+set core_rows        {}
+set core_sites       {}
+
+# Cells, taps and macros over the L-shaped core once placed, before the tree
+# and hold repair add about 9% of cell area (3 points)
+set placed_band      {0.47 0.53}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Keep-out beside and above the macros, and the channel that faces their pins.
+# A channel of 17.5 um leaves 14.5 um of rows between the two halos, above the
+# 14 um below which rows beside a macro get no tap.
+set macro_halo       {1.5 1.08}
+set macro_channel    17.5
+set macro_back_gap   0.54
+set row_min_beside   14.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Layers of the west and notch-vertical edges, and of the south and
+# notch-horizontal edges
+set pin_layers_west  {M4 M6}
+set pin_layers_south {M5 M7}
+set pin_corner_gap   2.0
+set pin_depth        0.2
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+set power_pin        VDD
+set ground_pin       VSS
+set rail_width       0.018
+set mesh_low         {M5 0.12 5.4 M6 0.288 5.4}
+set mesh_high        {M8 1.6 25.0 M9 1.6 25.0}
+set macro_strap      {M5 0.12 2.0}
+set cut_pitch_m6_m8  {0.34 0.08}
+set cut_pitch_m8_m9  0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The last chain takes the hclk registers, the others the clk registers
+set scan_chains      36
+set scan_hclk_chains {35}
+set scan_max_length  600
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set place_density    0.62
+set port_buffer      BUFx4_ASAP7_75t_R
+set seed             1
