@@ -85,7 +85,7 @@ Port                     Dir    Width  Description
 ``sch_a_wdone_tag``      in     7      tag of that write
 =======================  =====  =====  ===================================================
 
-The block holds 16 credits for each subchannel after ``rst_n`` and sends a command only while it holds a credit. The scheduler returns at most one credit in a cycle, and never more than it has taken. It reports each write command exactly once on ``wdone`` when the write has reached the DRAM, so that a later read of the same address returns the new data. The scheduler may perform commands in any order.
+The block holds 16 credits for each subchannel after ``rst_n`` and sends a command only while it holds a credit. The scheduler returns at most one credit in a cycle, and never more than it has taken. It reports each write command exactly once on ``wdone`` when the write has reached the DRAM, so that a later read of the same address returns the new data. The scheduler may perform commands in any order. A read's credit returns no earlier than the read is performed, and the data path holds every performed burst while ``rd_ready`` is low.
 
 2.4 Data paths, one set for each subchannel
 -------------------------------------------
@@ -108,7 +108,7 @@ Port                   Dir    Width  Description
 ``dpa_wr_last``        out    1      1 on the second beat of the burst
 =====================  =====  =====  ===================================================
 
-The two beats of a read burst arrive in order, beat 0 first, and the beats of two bursts never interleave on one port. ``rd_err`` applies to the burst if it is high on either beat. For each write command the block sends its two beats on the write port of the same subchannel, beat 0 first, in the order in which it sent the commands. Beats may leave before, with or after their command, and the data path matches them by tag.
+The two beats of a read burst arrive in order, beat 0 first, and the beats of two bursts never interleave on one port. ``rd_err`` applies to the burst if it is high on either beat. For each write command the block sends its two beats on the write port of the same subchannel, beat 0 first, in the order in which it sent the commands. Beats leave with or after their command, and the data path matches them by tag.
 
 2.5 AHB-Lite
 ------------
@@ -242,7 +242,7 @@ A paired write takes a pair entry, reads both halves, decodes the pair, replaces
 4.4 Conversion
 --------------
 
-Conversion turns the rows of a CONVERTING region and its buddy region into pairs, one row at a time from the entry's boundary up to the last row in ``CONV_LAST``. For each column it reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. At the end of each row it writes the next row into the boundary of both entries, and at the end of row 16383 it sets both entries to PAIRED. A burst flagged by ``rd_err`` stops the conversion at that row with ``CONV_STATUS.ERROR`` set and is logged. Before it starts a row, the sequencer holds new requests to the region and waits until no pass-through request of the subchannel is outstanding, so that no unpaired access can overtake or follow the conversion of that row.
+Conversion turns the rows of a CONVERTING region and its buddy region into pairs, one row at a time from the entry's boundary up to the last row in ``CONV_LAST``. For each column it reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. At the end of each row it writes the next row into the boundary of both entries, and at the end of row 16383 it sets both entries to PAIRED. A burst flagged by ``rd_err`` stops the conversion at that row with ``CONV_STATUS.ERROR`` set and is logged. Before it starts a row, the sequencer holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. A row ends when ``wdone`` has come for both writes of its last column. The boundaries are then written and the held requests released.
 
 4.5 Requests that meet
 ----------------------
@@ -253,7 +253,8 @@ The outcome wherever requests can meet on one address or resource is given below
 Case                                       Outcome
 =========================================  ==========================================================
 Two requests to one line pair              Served in arrival order. The second waits until the
-                                           first has responded, holding requests behind it.
+                                           first's response has entered the block's response
+                                           queue, holding requests behind it.
 Read and write to one unpaired line        Sent in arrival order. The scheduler decides the order at
                                            the DRAM, so an overlapping read returns old or new data.
 Map write while requests to the region     Requests looked up before the write use the old entry.
@@ -267,7 +268,9 @@ Pair entries or slots exhausted            Paired requests wait at the intake.
 ``fe_rsp_ready`` low                       Responses wait. Read beats are held back through
                                            ``rd_ready``. No response is lost or reordered within a
                                            line pair.
-``wr_ready`` low                           Write beats wait. Commands may still be sent.
+``wr_ready`` low                           Write beats wait. Commands already queued may still be
+                                           sent; a pass-through write and the requests behind it
+                                           wait at the intake.
 BIST start with traffic present            Refused with ``BIST_STATUS.REFUSED``, see 6.
 =========================================  ==========================================================
 
