@@ -57,11 +57,11 @@
       "model/vls_ref_pkg.sv",
       "tb/vls_tb_pkg.sv",
       "tb/vls_sb_pkg.sv",
+      "tb/vls_test_pkg.sv",
       "tb/vls_fe_agent.sv",
       "tb/vls_sched_model.sv",
       "tb/vls_dp_model.sv",
       "tb/vls_ahb_master.sv",
-      "tb/vls_test.sv",
       "tb/vls_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,450 @@
+// ============================================================================
+// vls_tb_pkg.sv : testbench state, knobs, DRAM contents and reporting
+// ============================================================================
+
+package vls_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vls_ref_pkg::*;
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  longint cycle            = 0;
+  longint hcycle           = 0;
+  int     failures         = 0;
+  bit     core_live        = 1'b0;
+  bit     fabric_live      = 1'b0;
+  bit     rst_n_drive      = 1'b0;
+  bit     hresetn_drive    = 1'b0;
+  bit     core_reset_req   = 1'b1;
+  bit     fabric_reset_req = 1'b1;
+  bit     trace            = 1'b0;
+  string  test_name        = "";
+  event   core_edge;
+  event   fabric_edge;
+
+  // Later failures of a broken run are counted, not printed
+  localparam int FAILURES_SHOWN = 200;
+
+  function automatic void fail(string what);
+    failures++;
+    if (failures <= FAILURES_SHOWN) begin
+      $display("CHECK FAILED %0.3f ns cycle %0d: %s", $realtime, cycle, what);
+    end
+  endfunction
+
+  function automatic void trace_line(string what);
+    if (trace) $display("TRACE %0d %s", cycle, what);
+  endfunction
+
+  function automatic void note(string what);
+    $display("NOTE %0.3f ns cycle %0d: %s", $realtime, cycle, what);
+  endfunction
+
+  // ==========================================================================
+  // Random streams (own generator, so both simulators see one sequence)
+  // ==========================================================================
+
+  localparam int RNG_TEST  = 0;
+  localparam int RNG_FE    = 1;
+  localparam int RNG_SCHED = 2;
+  localparam int RNG_DP    = 4;
+  localparam int RNG_DATA  = 6;
+  localparam int RNG_GAPS  = 7;
+  localparam int STREAMS   = 12;
+
+  longint unsigned rng_state [STREAMS];
+  bit              rng_ready = 1'b0;
+
+  function automatic void rng_seed(longint unsigned seed);
+    for (int s = 0; s < STREAMS; s++) begin
+      rng_state[s] = seed ^ (64'h9E37_79B9_7F4A_7C15 * (longint'(s) + 1));
+      if (rng_state[s] == 0) rng_state[s] = 64'h1;
+    end
+    rng_ready = 1'b1;
+  endfunction
+
+  function automatic int unsigned rand32(int stream);
+    longint unsigned x;
+    if (!rng_ready) rng_seed(64'h5EED_0000_0000_0001);
+    x = rng_state[stream];
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    rng_state[stream] = x;
+    return x[47:16];
+  endfunction
+
+  function automatic int rand_range(int stream, int low, int high);
+    if (high <= low) return low;
+    return low + int'(rand32(stream) % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return (rand32(stream) % 100) < unsigned'(percent);
+  endfunction
+
+  function automatic line_t rand_line(int stream);
+    line_t value;
+    for (int i = 0; i < 16; i++) value[32*i +: 32] = rand32(stream);
+    return value;
+  endfunction
+
+  // Fixed pseudo-random data from an address
+  function automatic longint unsigned mix64(longint unsigned x);
+    x = x + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic line_t init_line(addr_t a);
+    line_t value;
+    for (int i = 0; i < 8; i++) value[64*i +: 64] = mix64({30'h0, a, 4'(i)} ^ 64'h1CE5_EED0);
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Knobs
+  // ==========================================================================
+
+  typedef struct {
+    int perform_min;
+    int perform_max;
+    int window;
+    bit writes_reversed;
+    int read_latency_min;
+    int read_latency_max;
+    int wdone_min;
+    int wdone_max;
+    int credit_gap_pct;
+    int credit_gap_max;
+    int burst_gap_pct;
+    int burst_gap_max;
+    int wr_ready_gap_pct;
+    int wr_ready_gap_max;
+    int half_delay [2];
+    bit in_order;
+  } sub_knobs_t;
+
+  sub_knobs_t knobs [2];
+  int         rsp_gap_pct  = 0;
+  int         rsp_gap_max  = 0;
+  bit         device_fault = 1'b0;
+
+  function automatic void knobs_default();
+    for (int s = 0; s < 2; s++) begin
+      knobs[s].perform_min      = 1;
+      knobs[s].perform_max      = 6;
+      knobs[s].window           = 8;
+      knobs[s].writes_reversed  = 1'b0;
+      knobs[s].read_latency_min = 6;
+      knobs[s].read_latency_max = 14;
+      knobs[s].wdone_min        = 3;
+      knobs[s].wdone_max        = 9;
+      knobs[s].credit_gap_pct   = 0;
+      knobs[s].credit_gap_max   = 0;
+      knobs[s].burst_gap_pct    = 0;
+      knobs[s].burst_gap_max    = 0;
+      knobs[s].wr_ready_gap_pct = 0;
+      knobs[s].wr_ready_gap_max = 0;
+      knobs[s].half_delay       = '{0, 0};
+      knobs[s].in_order         = 1'b0;
+    end
+    rsp_gap_pct = 0;
+    rsp_gap_max = 0;
+  endfunction
+
+  // Random stretches of a low ready, a held credit or an idle port
+  typedef struct {
+    int left;
+  } gap_t;
+
+  function automatic bit gap_step(inout gap_t gap, input int percent, input int longest);
+    if (gap.left > 0) begin
+      gap.left--;
+      return 1'b1;
+    end
+    if (percent > 0 && chance(RNG_GAPS, percent)) begin
+      gap.left = rand_range(RNG_GAPS, 1, longest) - 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Region map as programmed
+  // ==========================================================================
+
+  entry_t      map_copy [2][256];
+  int          first_paired_row [2][256];
+  logic [4:0]  first_buddy      [2][256];
+  bit          conversion_running = 1'b0;
+
+  function automatic void map_reset_copy();
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 256; r++) begin
+        map_copy[s][r]         = '0;
+        first_paired_row[s][r] = 0;
+        first_buddy[s][r]      = '0;
+      end
+    end
+  endfunction
+
+  function automatic entry_t entry_of(addr_t a);
+    return map_copy[a[29]][addr_region(a)];
+  endfunction
+
+  // ==========================================================================
+  // DRAM contents, one burst for every line address
+  // ==========================================================================
+
+  burst_t dram [addr_t];
+
+  // Static methods of a class, so that the simulator keeps each one as a
+  // single routine rather than copying it into every caller.
+  class vls_dram;
+
+    // The data path's own code, as far as the block can see it
+    static function logic [63:0] private_check(logic [255:0] data);
+      logic [63:0] value;
+      value = 64'hA5C3_5A3C_0FF0_9669;
+      for (int i = 0; i < 4; i++) value = {value[62:0], value[63]} ^ data[64*i +: 64];
+      return value;
+    endfunction
+
+    static function burst_t unpaired(line_t line);
+      return line_burst(line, private_check(line[255:0]), private_check(line[511:256]));
+    endfunction
+
+    static function burst_t paired(addr_t a, logic [4:0] buddy, line_t mine, line_t other);
+      burst_t half0;
+      burst_t half1;
+      if (half_of(a, buddy) == 0) begin
+        vls_code::pair_encode(mine, other, half0, half1);
+        return half0;
+      end
+      vls_code::pair_encode(other, mine, half0, half1);
+      return half1;
+    endfunction
+
+    static function burst_t first_value(addr_t a);
+      logic [4:0] buddy;
+      if (int'(addr_row(a)) < first_paired_row[a[29]][addr_region(a)]) begin
+        buddy = first_buddy[a[29]][addr_region(a)];
+        return paired(a, buddy, init_line(a), init_line(other_bank(a, buddy)));
+      end
+      return unpaired(init_line(a));
+    endfunction
+
+    static function burst_t get(addr_t a);
+      if (!dram.exists(a)) dram[a] = first_value(a);
+      return dram[a];
+    endfunction
+
+    static function void put(addr_t a, burst_t value);
+      dram[a] = value;
+    endfunction
+
+    // Backdoor store of both halves of a pair from the data of its lines
+    static function void put_pair(addr_t a, logic [4:0] buddy, line_t mine, line_t other);
+      addr_t b;
+      b       = other_bank(a, buddy);
+      dram[a] = paired(a, buddy, mine, other);
+      dram[b] = paired(b, addr_bank(a), other, mine);
+    endfunction
+
+    // Stored symbol error: beat, device and symbol within the line's burst
+    static function void corrupt(addr_t a, int beat, int device, int k, sym_t value);
+      burst_t stored;
+      stored = get(a);
+      stored[320*beat + 32*device + 8*k +: 8] ^= value;
+      dram[a] = stored;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Scheduler and data-path exchange, one set for each subchannel
+  // ==========================================================================
+
+  typedef struct {
+    logic [6:0] tag;
+    addr_t      addr;
+    bit         raw;
+    burst_t     data;
+    bit         err;
+    int         beats;
+    longint     ready;
+    bit         injected;
+  } rd_burst_t;
+
+  rd_burst_t  rd_pending   [2][$];
+  bit         tag_in_use   [2][128];
+  int         sched_backlog [2];
+  bit         dp_sending    [2];
+  burst_t     wr_bursts    [2][int];
+  int         wr_cmd_order [2][$];
+  int         wr_beat_order[2][$];
+  bit         rd_err_once  [addr_t];
+  int         duplicate_next [2];
+  int         strays_bursts = 0;
+  int         strays_beats  = 0;
+
+  function automatic void exchange_reset(int sub);
+    rd_pending[sub].delete();
+    wr_bursts[sub].delete();
+    wr_cmd_order[sub].delete();
+    wr_beat_order[sub].delete();
+    duplicate_next[sub] = 0;
+  endfunction
+
+  // Write bursts leave in the order of their commands
+  function automatic void write_order_check(int sub);
+    int command_tag;
+    int beat_tag;
+    while (wr_cmd_order[sub].size() > 0 && wr_beat_order[sub].size() > 0) begin
+      command_tag = wr_cmd_order[sub].pop_front();
+      beat_tag    = wr_beat_order[sub].pop_front();
+      if (command_tag != beat_tag) begin
+        fail($sformatf("subchannel %0d: write burst with tag %h where command order wants %h",
+                       sub, beat_tag, command_tag));
+      end
+    end
+  endfunction
+
+  // A read performed by the scheduler: data leaves the DRAM now
+  function automatic void dp_read(int sub, logic [6:0] tag, addr_t a, bit raw);
+    rd_burst_t item;
+    entry_t    e;
+    int        device;
+    int        half;
+    item.tag      = tag;
+    item.addr     = a;
+    item.raw      = raw;
+    item.data     = vls_dram::get(a);
+    item.err      = 1'b0;
+    item.beats    = 2;
+    item.injected = 1'b0;
+    item.ready    = cycle + longint'(rand_range(RNG_DP + sub, knobs[sub].read_latency_min,
+                                                knobs[sub].read_latency_max));
+    e = entry_of(a);
+    if (raw) begin
+      half = half_of(a, entry_buddy(e));
+      item.ready += longint'(knobs[sub].half_delay[half]);
+      if (device_fault) begin
+        device = entry_device(e);
+        for (int b = 0; b < 2; b++) item.data[320*b + 32*device +: 32] = rand32(RNG_DP + sub);
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        item.data[320*b + 256 +: 32] = rand32(RNG_DP + sub);
+        item.data[320*b + 288 +: 32] = rand32(RNG_DP + sub);
+      end
+      if (rd_err_once.exists(a)) begin
+        item.err = 1'b1;
+        rd_err_once.delete(a);
+      end
+    end
+    rd_pending[sub].push_back(item);
+    if (raw && duplicate_next[sub] > 0) begin
+      duplicate_next[sub]--;
+      item.injected = 1'b1;
+      item.ready    = item.ready + 1;
+      rd_pending[sub].push_back(item);
+      strays_bursts++;
+      strays_beats += 2;
+    end
+  endfunction
+
+  // A write performed by the scheduler: its beats must have arrived
+  function automatic void dp_write(int sub, logic [6:0] tag, addr_t a, bit raw);
+    burst_t beats;
+    beats = wr_bursts[sub][int'(tag)];
+    wr_bursts[sub].delete(int'(tag));
+    if (raw) begin
+      vls_dram::put(a, beats);
+    end else begin
+      if (beats[256 +: 64] != '0 || beats[576 +: 64] != '0) begin
+        fail($sformatf("unpaired write %h tag %h has nonzero check positions", a, tag));
+      end
+      vls_dram::put(a, vls_dram::unpaired(burst_line(beats)));
+    end
+  endfunction
+
+  // Stray bursts sent by the data path as told
+  function automatic void dp_stray(int sub, logic [6:0] tag, int beats);
+    rd_burst_t item;
+    item.tag      = tag;
+    item.addr     = '0;
+    item.raw      = 1'b0;
+    item.data     = {rand_line(RNG_DP + sub), 128'h0};
+    item.err      = 1'b0;
+    item.beats    = beats;
+    item.ready    = cycle;
+    item.injected = 1'b1;
+    rd_pending[sub].push_back(item);
+    strays_bursts++;
+    strays_beats += beats;
+  endfunction
+
+  // ==========================================================================
+  // Front-end requests and AHB operations waiting to be driven
+  // ==========================================================================
+
+  typedef struct {
+    addr_t  addr;
+    bit     write;
+    line_t  data;
+    longint not_before;
+    int     tag;
+  } fe_req_t;
+
+  fe_req_t fe_queue [$];
+  bit      fe_busy = 1'b0;
+
+  typedef struct {
+    int          id;
+    logic [31:0] addr;
+    bit          write;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } ahb_op_t;
+
+  ahb_op_t     ahb_queue [$];
+  int          ahb_next_id = 0;
+  bit          ahb_done    [int];
+  bit          ahb_error   [int];
+  bit          ahb_dropped [int];
+  logic [31:0] ahb_rdata   [int];
+
+  // ==========================================================================
+  // Port activity
+  // ==========================================================================
+
+  longint fe_accepts  = 0;
+  longint fe_responses = 0;
+  longint commands    [2];
+  longint rd_beats    [2];
+  longint wr_beats    [2];
+  longint last_activity = 0;
+  longint wr_beat_first [2];
+  longint wr_beat_last  [2];
+  longint wr_split      [2];
+  bit     tags_lowest   = 1'b0;
+  bit     fe_ready_now = 1'b0;
+  longint rd_stalled    [2];
+  longint rd_idle       [2];
+  longint credit_empty  [2];
+  longint req_stalled   = 0;
+  int     ahb_phase    = 0;
+
+  function automatic void activity();
+    last_activity = cycle;
+  endfunction
+
+endpackage

@@ -1,0 +1,1506 @@
+// ============================================================================
+// vls_test_pkg.sv : test sequences selected by +test
+// ============================================================================
+
+package vls_test_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vls_ref_pkg::*;
+  import vls_tb_pkg::*;
+  import vls_sb_pkg::*;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  localparam logic [31:0] R_ID            = 32'h000;
+  localparam logic [31:0] R_CTRL          = 32'h004;
+  localparam logic [31:0] R_STATUS        = 32'h008;
+  localparam logic [31:0] R_CORE_RESET    = 32'h00C;
+  localparam logic [31:0] R_MAP_INDEX     = 32'h010;
+  localparam logic [31:0] R_MAP_DATA      = 32'h014;
+  localparam logic [31:0] R_CONV_CTRL     = 32'h020;
+  localparam logic [31:0] R_CONV_LAST     = 32'h024;
+  localparam logic [31:0] R_CONV_STATUS   = 32'h028;
+  localparam logic [31:0] R_ERR_CORRECTED = 32'h030;
+  localparam logic [31:0] R_ERR_UNCORR    = 32'h034;
+  localparam logic [31:0] R_ERR_STRAY     = 32'h038;
+  localparam logic [31:0] R_ERR_PARITY    = 32'h03C;
+  localparam logic [31:0] R_ERR_LOG_ADDR  = 32'h040;
+  localparam logic [31:0] R_ERR_LOG_INFO  = 32'h044;
+  localparam logic [31:0] R_BIST_CTRL     = 32'h050;
+  localparam logic [31:0] R_BIST_STATUS   = 32'h054;
+  localparam logic [31:0] R_BIST_FAIL     = 32'h058;
+
+  localparam logic [31:0] ID_VALUE        = 32'h564C_5301;
+
+  localparam logic [31:0] CTRL_OFFLINE    = 32'h1;
+  localparam logic [31:0] CTRL_MAP_VALID  = 32'h2;
+  localparam logic [31:0] CTRL_PARITY_INV = 32'h4;
+
+  localparam logic [31:0] STATUS_IDLE     = 32'h1;
+  localparam logic [31:0] STATUS_WALK     = 32'h2;
+  localparam logic [31:0] STATUS_CONV     = 32'h4;
+  localparam logic [31:0] STATUS_BIST     = 32'h8;
+
+  localparam longint WALK_CYCLES = 256;
+
+  // ==========================================================================
+  // Regions used by the runs
+  // ==========================================================================
+
+  typedef struct {
+    int sub;
+    int bank0;
+    int bank1;
+    int group;
+    int device;
+  } pair_t;
+
+  localparam pair_t PAIR_A0 = '{sub: 0, bank0: 2,  bank1: 9,  group: 1, device: 3};
+  localparam pair_t PAIR_A1 = '{sub: 0, bank0: 17, bank1: 6,  group: 5, device: 8};
+  localparam pair_t PAIR_A2 = '{sub: 0, bank0: 30, bank1: 23, group: 7, device: 12};
+  localparam pair_t PAIR_B0 = '{sub: 1, bank0: 0,  bank1: 31, group: 0, device: 0};
+  localparam pair_t PAIR_B1 = '{sub: 1, bank0: 12, bank1: 13, group: 3, device: 6};
+  localparam pair_t CONV_B  = '{sub: 1, bank0: 4,  bank1: 20, group: 7, device: 5};
+  localparam pair_t CONV_A  = '{sub: 0, bank0: 1,  bank1: 3,  group: 2, device: 2};
+  localparam pair_t CONV_R  = '{sub: 0, bank0: 5,  bank1: 13, group: 3, device: 4};
+
+  // Sequences run from a class, so that the simulator keeps each task as one
+  // routine instead of copying it into every caller.
+  class vls_test;
+
+    pair_t pairs [$];
+    addr_t recent [$];
+
+    // =========================================================================
+    // Waiting
+    // =========================================================================
+
+    task cycles(int n);
+      repeat (n) @(core_edge);
+    endtask
+
+    task hcycles(int n);
+      repeat (n) @(fabric_edge);
+    endtask
+
+    task until_cycle(longint target);
+      while (cycle < target) @(core_edge);
+    endtask
+
+    function bit traffic_done();
+      return fe_queue.size() == 0 && !fe_busy && active_count() == 0 &&
+             rd_pending[0].size() == 0 && rd_pending[1].size() == 0 &&
+             !dp_sending[0] && !dp_sending[1] && sched_backlog[0] == 0 && sched_backlog[1] == 0;
+    endfunction
+
+    task drain(int limit = 60000);
+      longint start;
+      start = cycle;
+      while (!traffic_done()) begin
+        @(core_edge);
+        if (cycle - start > longint'(limit)) begin
+          fail($sformatf("traffic did not drain: %0d requests outstanding, %0d waiting",
+                         active_count(), fe_queue.size()));
+          abort();
+        end
+      end
+      cycles(30);
+    endtask
+
+    // =========================================================================
+    // Register access
+    // =========================================================================
+
+    task ahb(input logic [31:0] addr, input bit write, input logic [31:0] wdata,
+             input logic [2:0] size, output logic [31:0] rdata, output bit error,
+             output bit dropped);
+      int id;
+      id = ahb_next_id++;
+      ahb_queue.push_back('{id: id, addr: addr, write: write, wdata: wdata, size: size});
+      while (!ahb_done.exists(id)) @(fabric_edge);
+      rdata   = ahb_rdata[id];
+      error   = ahb_error[id];
+      dropped = ahb_dropped[id];
+      ahb_done.delete(id);
+      ahb_rdata.delete(id);
+      ahb_error.delete(id);
+      ahb_dropped.delete(id);
+    endtask
+
+    task reg_read(input logic [31:0] addr, output logic [31:0] data);
+      bit error;
+      bit dropped;
+      ahb(addr, 1'b0, '0, 3'd2, data, error, dropped);
+      if (error || dropped) fail($sformatf("register read at %h ended with ERROR", addr));
+    endtask
+
+    task reg_write(input logic [31:0] addr, input logic [31:0] data);
+      logic [31:0] unused;
+      bit          error;
+      bit          dropped;
+      ahb(addr, 1'b1, data, 3'd2, unused, error, dropped);
+      if (error || dropped) fail($sformatf("register write at %h ended with ERROR", addr));
+    endtask
+
+    task reg_expect(input logic [31:0] addr, input logic [31:0] want,
+                    input logic [31:0] mask, input string what);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if ((data & mask) !== (want & mask)) begin
+        fail($sformatf("%s: register %h reads %h, want %h under mask %h", what, addr, data, want, mask));
+      end
+    endtask
+
+    task reg_expect_error(input logic [31:0] addr, input bit write, input logic [2:0] size,
+                          input string what);
+      logic [31:0] data;
+      bit          error;
+      bit          dropped;
+      ahb(addr, write, 32'h0, size, data, error, dropped);
+      if (!error) fail($sformatf("%s: access at %h ended without ERROR", what, addr));
+    endtask
+
+    task poll(input logic [31:0] addr, input logic [31:0] mask, input logic [31:0] want,
+              input int limit, input string what, output logic [31:0] data);
+      longint start;
+      start = cycle;
+      reg_read(addr, data);
+      while ((data & mask) != want) begin
+        if (cycle - start > longint'(limit)) begin
+          fail($sformatf("%s: register %h still %h after %0d cycles", what, addr, data, limit));
+          return;
+        end
+        cycles(40);
+        reg_read(addr, data);
+      end
+    endtask
+
+    // =========================================================================
+    // Region map
+    // =========================================================================
+
+    bit parity_invert = 1'b0;
+
+    task map_write(int sub, int region, entry_t e);
+      entry_t stored;
+      reg_write(R_MAP_INDEX, {23'h0, 1'(sub), 8'(region)});
+      reg_write(R_MAP_DATA, e);
+      stored     = e;
+      stored[31] = ^e[30:0] ^ parity_invert;
+      map_copy[sub][region] = stored;
+    endtask
+
+    task map_expect(int sub, int region, entry_t want, string what);
+      reg_write(R_MAP_INDEX, {23'h0, 1'(sub), 8'(region)});
+      reg_expect(R_MAP_DATA, want, 32'hFFFF_FFFF, what);
+    endtask
+
+    task map_kept(int sub, int region, string what);
+      map_expect(sub, region, map_copy[sub][region], what);
+    endtask
+
+    task map_read(input int sub, input int region, output entry_t e);
+      reg_write(R_MAP_INDEX, {23'h0, 1'(sub), 8'(region)});
+      reg_read(R_MAP_DATA, e);
+    endtask
+
+    function int region_of(int bank, int group);
+      return bank * 8 + group;
+    endfunction
+
+    function bit known_pair(pair_t p);
+      foreach (pairs[i]) begin
+        if (pairs[i].sub == p.sub && pairs[i].bank0 == p.bank0 && pairs[i].group == p.group) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Both regions of a pair alike, and the DRAM layout of lines not yet touched
+    task program_pair(pair_t p, logic [1:0] state, int boundary);
+      int r0;
+      int r1;
+      r0 = region_of(p.bank0, p.group);
+      r1 = region_of(p.bank1, p.group);
+      first_paired_row[p.sub][r0] = (state == MAP_PAIRED) ? ROWS : (state == MAP_CONVERTING) ? boundary : 0;
+      first_paired_row[p.sub][r1] = first_paired_row[p.sub][r0];
+      first_buddy[p.sub][r0]      = 5'(p.bank1);
+      first_buddy[p.sub][r1]      = 5'(p.bank0);
+      map_write(p.sub, r0, make_entry(state, 5'(p.bank1), 4'(p.device), 14'(boundary)));
+      map_write(p.sub, r1, make_entry(state, 5'(p.bank0), 4'(p.device), 14'(boundary)));
+      if (state == MAP_PAIRED && !known_pair(p)) pairs.push_back(p);
+    endtask
+
+    // =========================================================================
+    // Addresses and requests
+    // =========================================================================
+
+    function addr_t pair_line(pair_t p, int half, int row, int column);
+      return make_addr(1'(p.sub), 5'(half == 0 ? p.bank0 : p.bank1), 3'(p.group), 14'(row), 7'(column));
+    endfunction
+
+    // Draws one value a statement: argument order differs between simulators
+    function addr_t random_pair_line(pair_t p, int rows);
+      int half;
+      int row;
+      half = rand_range(RNG_TEST, 0, 1);
+      row  = rand_range(RNG_TEST, 0, rows - 1);
+      return pair_line(p, half, row, rand_range(RNG_TEST, 0, COLUMNS - 1));
+    endfunction
+
+    function pair_t random_pair(int sub);
+      pair_t chosen [$];
+      foreach (pairs[i]) if (sub < 0 || pairs[i].sub == sub) chosen.push_back(pairs[i]);
+      return chosen[rand_range(RNG_TEST, 0, chosen.size() - 1)];
+    endfunction
+
+    // A line of an unpaired region with good parity
+    function addr_t random_unpaired_line(int sub, int rows);
+      addr_t a;
+      do begin
+        a[29]    = 1'(sub);
+        a[28:24] = 5'(rand_range(RNG_TEST, 0, 31));
+        a[23:21] = 3'(rand_range(RNG_TEST, 0, 7));
+        a[20:7]  = 14'(rand_range(RNG_TEST, 0, rows - 1));
+        a[6:0]   = 7'(rand_range(RNG_TEST, 0, 127));
+      end while (map_copy[sub][addr_region(a)] != '0 || first_paired_row[sub][addr_region(a)] != 0);
+      return a;
+    endfunction
+
+    // A paired line whose pair was not used by the last requests, so that no
+    // request waits behind an earlier one to its pair
+    function addr_t fresh_pair_line(int sub);
+      addr_t a;
+      addr_t key;
+      bit    clash;
+      pair_t p;
+      do begin
+        p     = random_pair(sub);
+        a     = random_pair_line(p, ROWS);
+        key   = pair_line(p, 0, int'(addr_row(a)), int'(addr_column(a)));
+        clash = 1'b0;
+        foreach (recent[i]) if (recent[i] == key) clash = 1'b1;
+      end while (clash);
+      recent.push_back(key);
+      if (recent.size() > 96) void'(recent.pop_front());
+      return a;
+    endfunction
+
+    function void request(addr_t a, bit write, longint not_before = 0, int tag = -1);
+      fe_req_t r;
+      r.addr       = a;
+      r.write      = write;
+      r.data       = write ? rand_line(RNG_DATA) : '0;
+      r.not_before = not_before;
+      r.tag        = tag;
+      fe_queue.push_back(r);
+    endfunction
+
+    // Back-door restore of a line and, when paired, of its buddy
+    function void restore_line(addr_t a);
+      entry_t e;
+      e = entry_of(a);
+      if (classify(e, a) == REQ_PAIRED) begin
+        vls_dram::put_pair(a, entry_buddy(e), golden_get(a), golden_get(other_bank(a, entry_buddy(e))));
+      end else begin
+        dram[a] = vls_dram::unpaired(golden_get(a));
+      end
+    endfunction
+
+    // Symbol error at codeword position p of a pair, stored in the DRAM
+    function void inject_symbol(pair_t p, int row, int column, int c, int position, sym_t value);
+      addr_t a;
+      a = pair_line(p, position / 10, row, column);
+      vls_dram::corrupt(a, c / 4, position % 10, c % 4, value);
+    endfunction
+
+    function int device_of(pair_t p);
+      return (p.device > 9) ? 9 : p.device;
+    endfunction
+
+    function int extra_position(int device);
+      int position;
+      if (device > 9) device = 9;
+      do position = rand_range(RNG_TEST, 0, 19);
+      while (position == device || position == 10 + device);
+      return position;
+    endfunction
+
+    function pair_result_t stored_decode(pair_t p, int row, int column);
+      return vls_code::pair_decode(vls_dram::get(pair_line(p, 0, row, column)),
+                                   vls_dram::get(pair_line(p, 1, row, column)), p.device);
+    endfunction
+
+    // =========================================================================
+    // Bring-up: both resets together, the walk, then the map
+    // =========================================================================
+
+    task bring_up();
+      longint      start;
+      entry_t      e;
+      knobs_default();
+      map_reset_copy();
+      pairs.delete();
+      core_reset_req   = 1'b1;
+      fabric_reset_req = 1'b1;
+      cycles(12);
+      hcycles(6);
+      @(core_edge);
+      core_reset_req   = 1'b0;
+      fabric_reset_req = 1'b0;
+
+      // The walk holds the front end for 256 cycles
+      while (!rst_n_drive) @(core_edge);
+      start = cycle;
+      hcycles(4);
+      reg_expect(R_STATUS, STATUS_WALK, STATUS_WALK, "STATUS.WALK_BUSY during the walk");
+      while (!fe_ready_now && cycle - start < 4 * WALK_CYCLES) @(core_edge);
+      note($sformatf("fe_req_ready rose %0d cycles after the release of both resets", cycle - start));
+      if (cycle - start < WALK_CYCLES) begin
+        fail($sformatf("fe_req_ready rose %0d cycles after reset, before the map walk could end",
+                       cycle - start));
+      end else if (cycle - start > WALK_CYCLES + 40) begin
+        fail($sformatf("fe_req_ready rose only %0d cycles after reset", cycle - start));
+      end
+
+      reg_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      reg_expect(R_STATUS, STATUS_IDLE, 32'hF, "STATUS after the walk");
+      reg_expect(R_CTRL, 32'h0, 32'h7, "CTRL after both resets");
+      reg_expect(R_CONV_LAST, 32'h0, 32'h3FFF, "CONV_LAST after both resets");
+      reg_expect(R_CONV_STATUS, 32'h0, 32'h3FFF_0007, "CONV_STATUS after both resets");
+      reg_expect(R_ERR_LOG_INFO, 32'h0, 32'h8000_0000, "ERR_LOG_INFO after both resets");
+      reg_expect(R_BIST_STATUS, 32'h0, 32'hF, "BIST_STATUS after both resets");
+      reg_expect(R_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL after both resets");
+      reg_expect(R_CORE_RESET, 32'h0, 32'h1, "CORE_RESET out of reset");
+      reg_write(R_MAP_INDEX, 32'h1A5);
+      reg_expect(R_MAP_INDEX, 32'h1A5, 32'h1FF, "MAP_INDEX");
+      for (int i = 0; i < 3; i++) begin
+        map_read(i % 2, rand_range(RNG_TEST, 0, 255), e);
+        if (e !== 32'h0) fail($sformatf("map entry after the walk reads %h, want UNPAIRED", e));
+      end
+    endtask
+
+    task map_valid_on();
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL with MAP_VALID");
+    endtask
+
+    task standard_map();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_A1, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      program_pair(PAIR_B1, MAP_PAIRED, 0);
+      map_valid_on();
+    endtask
+
+    // =========================================================================
+    // End of a run
+    // =========================================================================
+
+    task check_error_counters();
+      logic [31:0] stray;
+      reg_expect(R_ERR_CORRECTED, status_count[ST_CORRECTED], 32'hFFFF_FFFF, "ERR_CORRECTED");
+      reg_expect(R_ERR_UNCORR, status_count[ST_UNCORRECTABLE], 32'hFFFF_FFFF, "ERR_UNCORR");
+      reg_expect(R_ERR_PARITY, status_count[ST_MAP_ERROR], 32'hFFFF_FFFF, "ERR_PARITY");
+      reg_read(R_ERR_STRAY, stray);
+      if (stray < strays_bursts || stray > strays_beats) begin
+        fail($sformatf("ERR_STRAY is %0d after %0d dropped bursts of %0d beats", stray, strays_bursts,
+                       strays_beats));
+      end
+    endtask
+
+    // Every line that the run touched holds its value in the layout of its region
+    task audit();
+      addr_t  lines [$];
+      entry_t e;
+      foreach (golden[a]) lines.push_back(a);
+      foreach (dram[a]) if (!golden.exists(a)) lines.push_back(a);
+      foreach (lines[i]) begin
+        e = entry_of(lines[i]);
+        if (!entry_parity_ok(e)) continue;
+        case (classify(e, lines[i]))
+          REQ_PAIRED: vls_scoreboard::audit_line(lines[i], 1'b1, entry_buddy(e));
+          REQ_PASS:   vls_scoreboard::audit_line(lines[i], 1'b0, '0);
+          default:    ;
+        endcase
+      end
+    endtask
+
+    function void abort();
+      $display("BENCH FAIL: %0d checks failed", failures);
+      $finish;
+    endfunction
+
+    task end_run();
+      drain();
+      for (int s = 0; s < 2; s++) begin
+        if (wr_bursts[s].size() != 0) begin
+          fail($sformatf("subchannel %0d: %0d write bursts never matched a performed command", s,
+                         wr_bursts[s].size()));
+        end
+      end
+      reg_expect(R_STATUS, STATUS_IDLE, 32'hF, "STATUS at the end");
+      check_error_counters();
+      audit();
+      $display("NOTE %s: %0d requests, %0d responses (%0d OK, %0d CORRECTED, %0d UNCORRECTABLE, %0d MAP_ERROR)",
+               test_name, fe_accepts, fe_responses, status_count[0], status_count[1], status_count[2],
+               status_count[3]);
+      if (failures == 0) $display("BENCH PASS");
+      else               $display("BENCH FAIL: %0d checks failed", failures);
+      $finish;
+    endtask
+
+    // =========================================================================
+    // full_load: saturating phase, then the DDR5-6400 peak
+    // =========================================================================
+
+    function void port_stats_clear();
+      for (int s = 0; s < 2; s++) begin
+        rd_beats[s]     = 0;
+        rd_stalled[s]   = 0;
+        rd_idle[s]      = 0;
+        credit_empty[s] = 0;
+      end
+      req_stalled = 0;
+    endfunction
+
+    // Where the cycles of a phase went, to tell the block's limits from the bench's
+    function void port_stats(string phase, longint span);
+      for (int s = 0; s < 2; s++) begin
+        note($sformatf("%s, subchannel %0d: %0d read beats in %0d cycles, %0d held by rd_ready, %0d idle",
+                       phase, s, rd_beats[s], span, rd_stalled[s], rd_idle[s]));
+        if (credit_empty[s] > 0) begin
+          note($sformatf("%s, subchannel %0d: %0d cycles without a credit", phase, s, credit_empty[s]));
+        end
+      end
+      note($sformatf("%s: %0d cycles with a request held by fe_req_ready", phase, req_stalled));
+      port_stats_clear();
+    endfunction
+
+    task test_full_load();
+      int     first;
+      int     count;
+      real    interval;
+      longint start;
+      longint accepted;
+      int     offered;
+
+      bring_up();
+      standard_map();
+      device_fault = 1'b1;
+
+      // Saturating phase, all paired reads back to back
+      first = paired_read_done.size();
+      for (int i = 0; i < 400; i++) request(fresh_pair_line(i % 2), 1'b0);
+      port_stats_clear();
+      start = cycle;
+      drain();
+      port_stats("saturating phase", cycle - start);
+      count = paired_read_done.size() - first;
+      if (count != 400) begin
+        fail($sformatf("saturating phase answered %0d of 400 paired reads", count));
+        abort();
+      end
+
+      // Mean over the middle 300 pairs, leaving out the ramps
+      interval = real'(paired_read_done[first + 350] - paired_read_done[first + 50]) / 300.0;
+      $display("FIGURE pair_interval_cycles %0.2f", interval);
+      if (interval > 2.75) fail($sformatf("pair interval %0.2f cycles, above 2.75", interval));
+
+      // Peak phase: a pair every 2.75 cycles, one write in four
+      offered  = 1200;
+      start    = cycle + 20;
+      accepted = fe_accepts;
+      for (int i = 0; i < offered; i++) begin
+        request(fresh_pair_line(i % 2), (i % 4) == 3, start + longint'(real'(i) * 2.75));
+      end
+      until_cycle(start);
+      port_stats_clear();
+      $display("FIGURE load_start_ns %0d", $rtoi($realtime));
+      until_cycle(start + longint'(real'(offered) * 2.75));
+      $display("FIGURE load_end_ns %0d", $rtoi($realtime) + 1);
+      port_stats("peak phase", longint'(real'(offered) * 2.75));
+      if (fe_accepts - accepted < longint'(offered) - 8) begin
+        fail($sformatf("peak phase: %0d of %0d requests taken in their window", fe_accepts - accepted,
+                       offered));
+      end
+      drain();
+      end_run();
+    endtask
+
+    // =========================================================================
+    // partial_load: full request rate, one line in ten paired
+    // =========================================================================
+
+    task test_partial_load();
+      longint first_response;
+      longint start;
+      longint accepted;
+      longint answered;
+      int     offered;
+      int     sub;
+      addr_t  a;
+      real    rate;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_A1, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      map_valid_on();
+      device_fault = 1'b1;
+
+      // Eight requests every eleven cycles, paired and unpaired interleaved
+      offered  = 2400;
+      start    = cycle + 20;
+      accepted = fe_accepts;
+      answered = fe_responses;
+      for (int i = 0; i < offered; i++) begin
+        sub = (i % 3 == 2) ? 1 : 0;
+        a   = (rand_range(RNG_TEST, 0, 9) == 0) ? fresh_pair_line(sub) : random_unpaired_line(sub, ROWS);
+        request(a, rand_range(RNG_TEST, 0, 3) == 0, start + longint'(i) * 11 / 8);
+      end
+      until_cycle(start);
+      $display("FIGURE partial_start_ns %0d", $rtoi($realtime));
+      until_cycle(start + longint'(offered) * 11 / 8);
+      $display("FIGURE partial_end_ns %0d", $rtoi($realtime) + 1);
+      if (fe_accepts - accepted < longint'(offered) - 8) begin
+        fail($sformatf("partial load: %0d of %0d requests taken in their window", fe_accepts - accepted,
+                       offered));
+      end
+      if (fe_responses - answered < longint'(offered) - 80) begin
+        fail($sformatf("partial load: %0d of %0d responses in the window", fe_responses - answered,
+                       offered));
+      end
+      drain();
+
+      // Write link: unpaired writes to one subchannel, back to back. At
+      // DDR5-6400 one subchannel moves 0.727 beats a cycle.
+      wr_beat_first[1] = -1;
+      wr_split[1]      = 0;
+      accepted = wr_beats[1];
+      for (int i = 0; i < 240; i++) request(random_unpaired_line(1, ROWS), 1'b1);
+      drain();
+      rate = real'(wr_beats[1] - accepted) / real'(wr_beat_last[1] - wr_beat_first[1] + 1);
+      note($sformatf("write beats on subchannel B: %0.2f a cycle", rate));
+      if (wr_split[1] != 0) fail($sformatf("%0d write bursts with a gap between their beats", wr_split[1]));
+      if (rate < 0.727) begin
+        fail($sformatf("unpaired writes to one subchannel move %0.2f beats a cycle, below 0.727", rate));
+      end
+
+      // Response link: unpaired reads on both subchannels, back to back
+      first_response = -1;
+      answered = fe_responses;
+      for (int i = 0; i < 400; i++) request(random_unpaired_line(i % 2, ROWS), 1'b0);
+      while (first_response < 0 || fe_queue.size() > 0 || active_count() > 0) begin
+        @(core_edge);
+        if (first_response < 0 && fe_responses > answered) first_response = cycle;
+      end
+      rate = real'(fe_responses - answered) / real'(cycle - first_response + 1);
+      note($sformatf("responses of unpaired reads: %0.2f a cycle", rate));
+      if (rate < 0.727) fail($sformatf("unpaired read responses leave at %0.2f a cycle, below 0.727", rate));
+      end_run();
+    endtask
+
+    // =========================================================================
+    // idle: no requests after set-up
+    // =========================================================================
+
+    task test_idle();
+      longint mark;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      map_valid_on();
+      for (int i = 0; i < 60; i++) begin
+        request((i % 5 == 0) ? fresh_pair_line(i % 2) : random_unpaired_line(i % 2, ROWS), i % 4 == 1);
+      end
+      drain();
+      reg_expect(R_STATUS, STATUS_IDLE, 32'hF, "STATUS before the idle stretch");
+
+      mark = last_activity;
+      $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+      cycles(2500);
+      $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
+      if (last_activity != mark) fail("a core port moved during the idle stretch");
+      end_run();
+    endtask
+
+    // =========================================================================
+    // latency: isolated paired reads in both return orders
+    // =========================================================================
+
+    task test_latency();
+      int    gaps [4] = '{0, 2, 5, 20};
+      pair_t p;
+      int    row;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_A1, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      map_valid_on();
+      device_fault = 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        knobs[s].read_latency_min = 8;
+        knobs[s].read_latency_max = 8;
+        knobs[s].perform_min      = 1;
+        knobs[s].perform_max      = 1;
+      end
+
+      foreach (gaps[g]) begin
+        for (int first_half = 0; first_half < 2; first_half++) begin
+          for (int target = 0; target < 2; target++) begin
+            for (int s = 0; s < 2; s++) begin
+              p = random_pair(s);
+              knobs[s].half_delay[first_half]     = 0;
+              knobs[s].half_delay[1 - first_half] = gaps[g];
+              row = rand_range(RNG_TEST, 0, ROWS - 1);
+              request(pair_line(p, target, row, rand_range(RNG_TEST, 0, 127)), 1'b0);
+              drain();
+            end
+          end
+        end
+      end
+      $display("FIGURE read_latency_cycles %0d", latency_max);
+      if (latency_samples != 32) fail($sformatf("%0d paired reads measured, want 32", latency_samples));
+      if (latency_max > 12) fail($sformatf("read latency %0d cycles, above 12", latency_max));
+      end_run();
+    endtask
+
+    // =========================================================================
+    // rmw: paired writes in every return order, reordered writes, failed RMW
+    // =========================================================================
+
+    task test_rmw();
+      pair_t        p;
+      addr_t        a;
+      addr_t        b;
+      int           row;
+      int           column;
+      int           c;
+      int           position;
+      pair_result_t stored;
+      addr_t        lines [$];
+
+      bring_up();
+      standard_map();
+      device_fault = 1'b1;
+
+      // Both return orders for a write to either half
+      for (int s = 0; s < 2; s++) begin
+        for (int target = 0; target < 2; target++) begin
+          for (int first_half = 0; first_half < 2; first_half++) begin
+            p = random_pair(s);
+            knobs[s].half_delay[first_half]     = 0;
+            knobs[s].half_delay[1 - first_half] = 15;
+            row = rand_range(RNG_TEST, 0, ROWS - 1);
+            a   = pair_line(p, target, row, rand_range(RNG_TEST, 0, 127));
+            request(a, 1'b1);
+            drain();
+            request(a, 1'b0);
+            request(other_bank(a, 5'(target == 0 ? p.bank1 : p.bank0)), 1'b0);
+            drain();
+          end
+        end
+        knobs[s].half_delay = '{0, 0};
+      end
+
+      // Scheduler performs the later write of a pair first
+      knobs[0].writes_reversed = 1'b1;
+      knobs[1].writes_reversed = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        a = fresh_pair_line(i % 2);
+        request(a, 1'b1);
+        request(a, 1'b0);
+      end
+      drain();
+      knobs[0].writes_reversed = 1'b0;
+      knobs[1].writes_reversed = 1'b0;
+
+      // One symbol error outside the marked device: CORRECTED, written back clean
+      for (int i = 0; i < 4; i++) begin
+        p      = random_pair(i % 2);
+        row    = rand_range(RNG_TEST, 0, ROWS - 1);
+        column = rand_range(RNG_TEST, 0, 127);
+        c        = rand_range(RNG_TEST, 0, 7);
+        position = extra_position(p.device);
+        inject_symbol(p, row, column, c, position, 8'(rand_range(RNG_TEST, 1, 255)));
+        a = pair_line(p, i % 2, row, column);
+        request(a, 1'b1);
+        drain();
+        request(a, 1'b0);
+        drain();
+      end
+
+      // Two symbol errors: UNCORRECTABLE, nothing written
+      for (int i = 0; i < 2; i++) begin
+        p      = random_pair(i % 2);
+        row    = rand_range(RNG_TEST, 0, ROWS - 1);
+        column = rand_range(RNG_TEST, 0, 127);
+        do begin
+          restore_line(pair_line(p, 0, row, column));
+          for (int e = 0; e < 2; e++) begin
+            c        = rand_range(RNG_TEST, 0, 7);
+            position = extra_position(p.device);
+            inject_symbol(p, row, column, c, position, 8'(rand_range(RNG_TEST, 1, 255)));
+          end
+          stored = stored_decode(p, row, column);
+        end while (stored.status != ST_UNCORRECTABLE);
+        a = pair_line(p, i, row, column);
+        request(a, 1'b1);
+        drain();
+        request(a, 1'b0);
+        drain();
+        restore_line(a);
+      end
+
+      // Reads after writes of one pair, queued together
+      p      = PAIR_A1;
+      row    = 777;
+      column = 33;
+      a = pair_line(p, 0, row, column);
+      b = pair_line(p, 1, row, column);
+      request(a, 1'b1);
+      request(a, 1'b0);
+      request(b, 1'b1);
+      request(b, 1'b0);
+      request(a, 1'b0);
+      request(a, 1'b1);
+      request(b, 1'b0);
+      request(a, 1'b0);
+      drain();
+
+      // Mixed traffic on a few lines, with unpaired lines beside them
+      for (int i = 0; i < 24; i++) begin
+        p   = random_pair(i % 2);
+        c   = rand_range(RNG_TEST, 0, 1);
+        row = rand_range(RNG_TEST, 0, 3);
+        lines.push_back(pair_line(p, c, row, 5));
+      end
+      for (int i = 0; i < 8; i++) lines.push_back(random_unpaired_line(i % 2, 4));
+      for (int i = 0; i < 400; i++) begin
+        if (i % 50 == 0) begin
+          for (int s = 0; s < 2; s++) begin
+            knobs[s].half_delay[0]   = rand_range(RNG_TEST, 0, 12);
+            knobs[s].half_delay[1]   = rand_range(RNG_TEST, 0, 12);
+            knobs[s].writes_reversed = rand_range(RNG_TEST, 0, 1) == 1;
+          end
+        end
+        a = lines[rand_range(RNG_TEST, 0, lines.size() - 1)];
+        request(a, rand_range(RNG_TEST, 0, 1) == 1);
+      end
+      drain();
+      end_run();
+    endtask
+
+    // =========================================================================
+    // convert: a window near the top rows, traffic beside it, a flagged burst
+    // =========================================================================
+
+    task test_convert();
+      logic [31:0] data;
+      entry_t      e;
+      addr_t       flagged;
+      longint      next_request;
+      int          region0;
+      int          region1;
+      int          row;
+      int          half;
+      int          sub;
+      addr_t       a;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      program_pair(CONV_B, MAP_CONVERTING, ROWS - 2);
+      program_pair(CONV_A, MAP_CONVERTING, 200);
+      map_valid_on();
+      device_fault = 1'b1;
+
+      // Rows 16382 and 16383 of a subchannel B pair, with traffic around them
+      conversion_running = 1'b1;
+      reg_write(R_CONV_LAST, ROWS - 1);
+      reg_expect(R_CONV_LAST, ROWS - 1, 32'h3FFF, "CONV_LAST");
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(CONV_B.bank0, CONV_B.group)), 1'b1, 1'b1});
+      reg_expect(R_STATUS, STATUS_CONV, STATUS_CONV, "STATUS.CONV_BUSY while converting");
+      next_request = cycle;
+      data = 32'h1;
+      while (data[0]) begin
+        for (int i = 0; i < 6; i++) begin
+          case (rand_range(RNG_TEST, 0, 5))
+            0:       row = ROWS - 1 - rand_range(RNG_TEST, 0, 3);
+            1:       row = rand_range(RNG_TEST, 0, ROWS - 1);
+            default: row = -1;
+          endcase
+          half = rand_range(RNG_TEST, 0, 1);
+          sub  = rand_range(RNG_TEST, 0, 1);
+          if (row >= 0)       a = pair_line(CONV_B, half, row, rand_range(RNG_TEST, 0, 127));
+          else if (half == 1) a = fresh_pair_line(sub);
+          else                a = random_unpaired_line(sub, ROWS);
+          request(a, rand_range(RNG_TEST, 0, 3) == 0, next_request);
+          next_request += 25;
+        end
+        cycles(120);
+        reg_read(R_CONV_STATUS, data);
+        if (cycle > 150000) begin
+          fail("conversion of two rows did not end");
+          abort();
+        end
+      end
+      if (data[2:0] != 3'b010) fail($sformatf("CONV_STATUS %h after the window, want DONE alone", data));
+      drain();
+      region0 = region_of(CONV_B.bank0, CONV_B.group);
+      region1 = region_of(CONV_B.bank1, CONV_B.group);
+      for (int r = 0; r < 2; r++) begin
+        map_read(CONV_B.sub, r == 0 ? region0 : region1, e);
+        if (!entry_parity_ok(e) || entry_state(e) != MAP_PAIRED || e[10:2] != {4'(CONV_B.device),
+            5'(r == 0 ? CONV_B.bank1 : CONV_B.bank0)}) begin
+          fail($sformatf("entry %0d after the conversion reads %h, want PAIRED with its buddy", r, e));
+        end
+        map_copy[CONV_B.sub][r == 0 ? region0 : region1] = e;
+      end
+      pairs.push_back(CONV_B);
+
+      // Every converted line is a pair of the data it held
+      for (int r = ROWS - 2; r < ROWS; r++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          vls_scoreboard::audit_line(pair_line(CONV_B, 0, r, column), 1'b1, 5'(CONV_B.bank1));
+          vls_scoreboard::audit_line(pair_line(CONV_B, 1, r, column), 1'b1, 5'(CONV_B.bank0));
+        end
+      end
+      for (int i = 0; i < 40; i++) begin
+        request(pair_line(CONV_B, i % 2, ROWS - 1 - (i / 2) % 2, rand_range(RNG_TEST, 0, 127)), i % 5 == 4);
+      end
+      drain();
+
+      // A burst flagged by the data path stops the conversion at its row
+      flagged = pair_line(CONV_A, 1, 200, 50);
+      rd_err_once[flagged] = 1'b1;
+      reg_write(R_CONV_LAST, 200);
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(CONV_A.bank0, CONV_A.group)), 1'b0, 1'b1});
+      poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion with a flagged burst", data);
+      if (data[2] != 1'b1 || data[29:16] != 14'd200) begin
+        fail($sformatf("CONV_STATUS %h after a flagged burst, want ERROR at row 200", data));
+      end
+      reg_expect(R_ERR_LOG_INFO, 32'h8000_0003, 32'h8000_0003, "ERR_LOG_INFO after the flagged burst");
+      reg_expect(R_ERR_LOG_ADDR, {2'b00, flagged}, 32'h3FFF_FFFF, "ERR_LOG_ADDR after the flagged burst");
+      for (int r = 0; r < 2; r++) begin
+        map_read(CONV_A.sub, region_of(r == 0 ? CONV_A.bank0 : CONV_A.bank1, CONV_A.group), e);
+        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd200) begin
+          fail($sformatf("entry %0d after the stopped conversion reads %h, want CONVERTING at 200", r, e));
+        end
+      end
+      request(pair_line(CONV_A, 0, 200, 50), 1'b0);
+      request(pair_line(CONV_A, 1, 200, 50), 1'b0);
+      request(pair_line(CONV_A, 0, 199, 50), 1'b0);
+      drain();
+
+      // Firmware starts it again and it completes the row
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(CONV_A.bank1, CONV_A.group)), 1'b0, 1'b1});
+      poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion started again", data);
+      if (data[2:0] != 3'b010) fail($sformatf("CONV_STATUS %h after the restart, want DONE alone", data));
+      for (int r = 0; r < 2; r++) begin
+        map_read(CONV_A.sub, region_of(r == 0 ? CONV_A.bank0 : CONV_A.bank1, CONV_A.group), e);
+        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd201) begin
+          fail($sformatf("entry %0d after the restart reads %h, want CONVERTING at 201", r, e));
+        end
+        map_copy[CONV_A.sub][region_of(r == 0 ? CONV_A.bank0 : CONV_A.bank1, CONV_A.group)] = e;
+      end
+      conversion_running = 1'b0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        vls_scoreboard::audit_line(pair_line(CONV_A, 0, 200, column), 1'b1, 5'(CONV_A.bank1));
+        vls_scoreboard::audit_line(pair_line(CONV_A, 1, 200, column), 1'b1, 5'(CONV_A.bank0));
+      end
+      for (int i = 0; i < 12; i++) begin
+        request(pair_line(CONV_A, i % 2, 199 + i % 3, rand_range(RNG_TEST, 0, 127)), i % 4 == 3);
+      end
+      drain();
+
+      end_run();
+    endtask
+
+    // =========================================================================
+    // errors: CORRECTED, UNCORRECTABLE, map errors, strays, counters and log
+    // =========================================================================
+
+    task test_errors();
+      pair_t        p;
+      addr_t        a;
+      int           row;
+      int           column;
+      pair_result_t stored;
+      int           region;
+      int           position;
+      int           c;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_A2, MAP_PAIRED, 0);
+      program_pair(PAIR_B1, MAP_PAIRED, 0);
+      map_valid_on();
+      device_fault = 1'b1;
+
+      // Marked device alone, and a device number above 9
+      for (int i = 0; i < 30; i++) request(fresh_pair_line(i % 2), i % 3 == 0);
+      drain();
+
+      // Erasure and one more error: CORRECTED
+      for (int i = 0; i < 8; i++) begin
+        p      = pairs[i % pairs.size()];
+        row    = rand_range(RNG_TEST, 0, ROWS - 1);
+        column = rand_range(RNG_TEST, 0, 127);
+        position = 8 + 10 * (i % 2) + i / 2;
+        if (i >= 4 || position == device_of(p) || position == 10 + device_of(p)) begin
+          position = extra_position(p.device);
+        end
+        c = rand_range(RNG_TEST, 0, 7);
+        inject_symbol(p, row, column, c, position, 8'(rand_range(RNG_TEST, 1, 255)));
+        a = pair_line(p, i % 2, row, column);
+        request(a, 1'b0);
+        drain();
+        restore_line(a);
+      end
+
+      // Two more errors: UNCORRECTABLE, and logged
+      for (int i = 0; i < 3; i++) begin
+        p      = pairs[i % pairs.size()];
+        row    = rand_range(RNG_TEST, 0, ROWS - 1);
+        column = rand_range(RNG_TEST, 0, 127);
+        do begin
+          restore_line(pair_line(p, 0, row, column));
+          for (int e = 0; e < 2; e++) begin
+            c        = rand_range(RNG_TEST, 0, 7);
+            position = extra_position(p.device);
+            inject_symbol(p, row, column, c, position, 8'(rand_range(RNG_TEST, 1, 255)));
+          end
+          stored = stored_decode(p, row, column);
+        end while (stored.status != ST_UNCORRECTABLE);
+        a = pair_line(p, i % 2, row, column);
+        request(a, 1'b0);
+        drain();
+        restore_line(a);
+      end
+      reg_expect(R_ERR_LOG_INFO, 32'h8000_0000, 32'h8000_0003, "ERR_LOG_INFO after UNCORRECTABLE");
+      reg_expect(R_ERR_LOG_ADDR, {2'b00, a}, 32'h3FFF_FFFF, "ERR_LOG_ADDR after UNCORRECTABLE");
+
+      // Pass-through read flagged by the data path
+      a = random_unpaired_line(1, ROWS);
+      rd_err_once[a] = 1'b1;
+      request(a, 1'b0);
+      drain();
+      reg_expect(R_ERR_LOG_INFO, 32'h8000_0000, 32'h8000_0003, "ERR_LOG_INFO after a flagged read");
+      reg_expect(R_ERR_LOG_ADDR, {2'b00, a}, 32'h3FFF_FFFF, "ERR_LOG_ADDR after a flagged read");
+
+      // Bad parity, on an unpaired and on a paired entry
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
+      parity_invert = 1'b1;
+      region = region_of(12, 0);
+      map_write(0, region, make_entry(MAP_UNPAIRED, 5'd0, 4'd0, 14'd0));
+      map_write(0, region_of(PAIR_A0.bank0, PAIR_A0.group),
+                make_entry(MAP_PAIRED, 5'(PAIR_A0.bank1), 4'(PAIR_A0.device), 14'd0));
+      parity_invert = 1'b0;
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+      map_expect(0, region, map_copy[0][region], "entry written with PARITY_INVERT");
+      for (int i = 0; i < 4; i++) begin
+        request(make_addr(1'b0, 5'd12, 3'd0, 14'(rand_range(RNG_TEST, 0, ROWS - 1)), 7'(i)), i % 2 == 1);
+        request(pair_line(PAIR_A0, 0, rand_range(RNG_TEST, 0, ROWS - 1), i), i % 2 == 1);
+        request(pair_line(PAIR_A0, 1, rand_range(RNG_TEST, 0, ROWS - 1), i), i % 2 == 1);
+      end
+      a = make_addr(1'b0, 5'd12, 3'd0, 14'd99, 7'd99);
+      request(a, 1'b0);
+      drain();
+      reg_expect(R_ERR_LOG_INFO, 32'h8000_0002, 32'h8000_0003, "ERR_LOG_INFO after MAP_ERROR");
+      reg_expect(R_ERR_LOG_ADDR, {2'b00, a}, 32'h3FFF_FFFF, "ERR_LOG_ADDR after MAP_ERROR");
+      map_write(0, region, make_entry(MAP_UNPAIRED, 5'd0, 4'd0, 14'd0));
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+
+      // Buddy equal to its own bank
+      region = region_of(PAIR_B1.bank0, PAIR_B1.group);
+      map_write(1, region, make_entry(MAP_PAIRED, 5'(PAIR_B1.bank0), 4'(PAIR_B1.device), 14'd0));
+      for (int i = 0; i < 3; i++) begin
+        request(pair_line(PAIR_B1, 0, rand_range(RNG_TEST, 0, ROWS - 1), 7), i == 1);
+      end
+      drain();
+      program_pair(PAIR_B1, MAP_PAIRED, 0);
+      for (int i = 0; i < 6; i++) begin
+        request(pair_line(PAIR_B1, i % 2, rand_range(RNG_TEST, 0, ROWS - 1), 7), i == 1);
+      end
+      drain();
+
+      // Stray tags at rest: a free entry, then a pass-through tag with no read
+      dp_stray(0, {1'b1, 5'd7, 1'b0}, 2);
+      cycles(60);
+      reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h4E, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a stray burst");
+      dp_stray(1, {1'b0, 6'd33}, 2);
+      cycles(60);
+      reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h21, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a stray burst");
+
+      // Duplicate half, while the other half is late
+      duplicate_next[0] = 1;
+      knobs[0].half_delay = '{0, 40};
+      request(pair_line(PAIR_A0, 1, 4321, 17), 1'b0);
+      drain();
+      duplicate_next[1] = 1;
+      knobs[1].half_delay = '{40, 0};
+      request(pair_line(PAIR_B1, 0, 1234, 71), 1'b0);
+      drain();
+      knobs[0].half_delay = '{0, 0};
+      knobs[1].half_delay = '{0, 0};
+
+      // Short and long bursts under the tag of a read in flight
+      knobs[0].read_latency_min = 80;
+      knobs[0].read_latency_max = 80;
+      request(random_unpaired_line(0, ROWS), 1'b0, 0, 20);
+      while (!reqs[20].active || reqs[20].commands == 0) @(core_edge);
+      cycles(5);
+      dp_stray(0, {1'b0, 6'd20}, 1);
+      cycles(10);
+      dp_stray(0, {1'b0, 6'd20}, 3);
+      drain();
+      knobs[0].read_latency_min = 6;
+      knobs[0].read_latency_max = 14;
+      reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h14, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a long burst");
+
+      // Counters, then a write clears each
+      check_error_counters();
+      reg_write(R_ERR_CORRECTED, 32'h0);
+      reg_write(R_ERR_UNCORR, 32'hFFFF_FFFF);
+      reg_write(R_ERR_STRAY, 32'h1);
+      reg_write(R_ERR_PARITY, 32'h0);
+      for (int s = 0; s < 4; s++) status_count[s] = 0;
+      strays_bursts = 0;
+      strays_beats  = 0;
+      check_error_counters();
+
+      // Register file corners
+      reg_expect(R_ID + 32'h1000, ID_VALUE, 32'hFFFF_FFFF, "ID through an alias of bits [11:2]");
+      reg_expect(32'h018, 32'h0, 32'hFFFF_FFFF, "address with no register");
+      reg_write(32'h018, 32'hDEAD_BEEF);
+      reg_expect(32'h018, 32'h0, 32'hFFFF_FFFF, "address with no register after a write");
+      reg_expect_error(R_ID, 1'b0, 3'd0, "byte read");
+      reg_expect_error(R_CONV_LAST, 1'b1, 3'd1, "halfword write");
+      reg_expect(R_CORE_RESET, 32'h0, 32'h1, "CORE_RESET");
+
+      // Traffic after it all
+      for (int i = 0; i < 100; i++) begin
+        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2), i % 4 == 0);
+      end
+      drain();
+      end_run();
+    endtask
+
+    // =========================================================================
+    // backpressure: long gaps on every link under full load
+    // =========================================================================
+
+    task test_backpressure();
+      addr_t lines [$];
+      bit    write;
+      pair_t p;
+      int    half;
+      int    row;
+
+      bring_up();
+      standard_map();
+      device_fault = 1'b1;
+      rsp_gap_pct = 8;
+      rsp_gap_max = 40;
+      tags_lowest = 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        knobs[s].window           = 12;
+        knobs[s].read_latency_min = 4;
+        knobs[s].read_latency_max = 30;
+        knobs[s].credit_gap_pct   = 6;
+        knobs[s].credit_gap_max   = 30;
+        knobs[s].burst_gap_pct    = 8;
+        knobs[s].burst_gap_max    = 20;
+        knobs[s].wr_ready_gap_pct = 8;
+        knobs[s].wr_ready_gap_max = 25;
+      end
+      for (int i = 0; i < 64; i++) begin
+        p    = random_pair(i % 2);
+        half = rand_range(RNG_TEST, 0, 1);
+        row  = rand_range(RNG_TEST, 0, 15);
+        lines.push_back(pair_line(p, half, row, rand_range(RNG_TEST, 0, 127)));
+      end
+      for (int i = 0; i < 1600; i++) begin
+        write = rand_range(RNG_TEST, 0, 2) == 0;
+        case (rand_range(RNG_TEST, 0, 4))
+          0:       request(random_unpaired_line(i % 2, 64), write);
+          1:       request(lines[rand_range(RNG_TEST, 0, lines.size() - 1)], write);
+          default: request(fresh_pair_line(i % 2), write);
+        endcase
+        if (i % 400 == 399) begin
+          for (int s = 0; s < 2; s++) knobs[s].writes_reversed = !knobs[s].writes_reversed;
+        end
+      end
+      drain(150000);
+      end_run();
+    endtask
+
+    // =========================================================================
+    // core_reset: rst_n alone in mid-traffic and mid-conversion
+    // =========================================================================
+
+    task core_reset_pulse(int length, bit check_registers);
+      logic [31:0] data;
+      bit          error;
+      bit          dropped;
+      longint      start;
+
+      @(core_edge);
+      core_reset_req = 1'b1;
+      vls_scoreboard::core_reset();
+      strays_bursts = 0;
+      strays_beats  = 0;
+      fe_queue.delete();
+      start = cycle;
+      if (check_registers) begin
+        cycles(8);
+        ahb(R_STATUS, 1'b0, '0, 3'd2, data, error, dropped);
+        if (!error) fail("STATUS read while the core is in reset ended without ERROR");
+        ahb(R_MAP_INDEX, 1'b1, 32'h5, 3'd2, data, error, dropped);
+        if (!error) fail("MAP_INDEX write while the core is in reset ended without ERROR");
+        reg_expect(R_CORE_RESET, 32'h1, 32'h1, "CORE_RESET while the core is in reset");
+        reg_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID while the core is in reset");
+      end
+      until_cycle(start + longint'(length));
+
+      // A request waits for the first cycle after the release
+      request(pair_line(PAIR_A0, 1, 4000, 40), 1'b0);
+      core_reset_req = 1'b0;
+      start = cycle;
+      while (fe_queue.size() > 0 || fe_busy) begin
+        @(core_edge);
+        if (cycle - start > 40) begin
+          fail($sformatf("no request taken %0d cycles after the core reset (a map walk?)", cycle - start));
+          break;
+        end
+      end
+    endtask
+
+    function void restore_reset_lines();
+      while (reset_lines.size() > 0) restore_line(reset_lines.pop_front());
+    endfunction
+
+    task test_core_reset();
+      logic [31:0] data;
+      entry_t      e;
+      int          region0;
+      int          region1;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      program_pair(CONV_R, MAP_CONVERTING, 100);
+      map_valid_on();
+      device_fault = 1'b1;
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
+      region0 = region_of(CONV_R.bank0, CONV_R.group);
+      region1 = region_of(CONV_R.bank1, CONV_R.group);
+
+      // In mid-traffic
+      for (int i = 0; i < 600; i++) begin
+        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2),
+                i % 4 == 0, cycle + 2 * i);
+      end
+      cycles(700);
+      core_reset_pulse(60, 1'b1);
+      restore_reset_lines();
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL after the core reset");
+      map_kept(0, region_of(PAIR_A0.bank0, PAIR_A0.group), "map entry kept over the core reset");
+      map_kept(1, region_of(PAIR_B0.bank1, PAIR_B0.group), "map entry kept over the core reset");
+      check_error_counters();
+      for (int i = 0; i < 200; i++) begin
+        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2), i % 4 == 0);
+      end
+      drain();
+
+      // In mid-conversion, with traffic elsewhere
+      conversion_running = 1'b1;
+      reg_write(R_CONV_LAST, 101);
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region0), 1'b0, 1'b1});
+      poll(R_CONV_STATUS, 32'h3FFF_0000, 32'd101 << 16, 40000, "conversion reaching row 101", data);
+      for (int i = 0; i < 100; i++) request(fresh_pair_line(i % 2), i % 4 == 0, cycle + 3 * i);
+      cycles(150);
+      core_reset_pulse(20, 1'b0);
+      restore_reset_lines();
+      for (int r = 0; r < 2; r++) begin
+        map_read(0, r == 0 ? region0 : region1, e);
+        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd101) begin
+          fail($sformatf("entry %0d after a reset in row 101 reads %h, want CONVERTING at 101", r, e));
+        end
+      end
+      reg_expect(R_CONV_STATUS, 32'h0, 32'h7, "CONV_STATUS after the core reset");
+      reg_expect(R_CONV_LAST, 32'h0, 32'h3FFF, "CONV_LAST after the core reset");
+      reg_write(R_CONV_LAST, 101);
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region1), 1'b0, 1'b1});
+      poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion resumed after the core reset", data);
+      if (data[2:0] != 3'b010) fail($sformatf("CONV_STATUS %h after the resumed conversion", data));
+      for (int r = 0; r < 2; r++) begin
+        map_read(0, r == 0 ? region0 : region1, e);
+        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd102) begin
+          fail($sformatf("entry %0d after the resumed conversion reads %h, want CONVERTING at 102", r, e));
+        end
+        map_copy[0][r == 0 ? region0 : region1] = e;
+      end
+      conversion_running = 1'b0;
+      for (int r = 100; r < 102; r++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          vls_scoreboard::audit_line(pair_line(CONV_R, 0, r, column), 1'b1, 5'(CONV_R.bank1));
+          vls_scoreboard::audit_line(pair_line(CONV_R, 1, r, column), 1'b1, 5'(CONV_R.bank0));
+        end
+      end
+      for (int i = 0; i < 20; i++) request(pair_line(CONV_R, i % 2, 100 + i % 3, i), i % 5 == 0);
+      drain();
+
+      // A fabric reset, then later a core reset: the map stays valid
+      @(fabric_edge);
+      fabric_reset_req = 1'b1;
+      hcycles(8);
+      fabric_reset_req = 1'b0;
+      cycles(100);
+      core_reset_pulse(30, 1'b0);
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL after a fabric and then a core reset");
+      map_kept(1, region_of(PAIR_B0.bank0, PAIR_B0.group), "map entry after a fabric and then a core reset");
+      for (int i = 0; i < 60; i++) request(fresh_pair_line(i % 2), i % 4 == 0);
+      drain();
+      end_run();
+    endtask
+
+    // =========================================================================
+    // fabric_reset: hresetn alone in mid-traffic and during an access
+    // =========================================================================
+
+    task fabric_reset_during(logic [31:0] addr, bit write, output longint answered);
+      int     id;
+      longint prior;
+      id = ahb_next_id++;
+      ahb_queue.push_back('{id: id, addr: addr, write: write, wdata: 32'h2, size: 3'd2});
+      while (ahb_phase != 2) @(fabric_edge);
+      hcycles(2);
+      if (ahb_done.exists(id)) fail($sformatf("access at %h ended within two cycles of its data phase", addr));
+      fabric_reset_req = 1'b1;
+      prior = fe_responses;
+      while (!ahb_done.exists(id)) @(fabric_edge);
+      if (!ahb_dropped[id]) begin
+        fail($sformatf("access at %h in flight over the fabric reset was not dropped", addr));
+      end
+      hcycles(12);
+      answered = fe_responses - prior;
+
+      // An access waits for the first cycle after the release
+      ahb_queue.push_back('{id: ahb_next_id++, addr: R_CTRL, write: 1'b0, wdata: 32'h0, size: 3'd2});
+      fabric_reset_req = 1'b0;
+    endtask
+
+    task test_fabric_reset();
+      longint answered;
+
+      bring_up();
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      map_valid_on();
+      device_fault = 1'b1;
+      reg_write(R_CONV_LAST, 32'h1234);
+
+      for (int i = 0; i < 900; i++) begin
+        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2),
+                i % 4 == 0, cycle + 2 * i);
+      end
+      cycles(300);
+
+      // During a read of a core register
+      fabric_reset_during(R_STATUS, 1'b0, answered);
+      if (answered == 0) fail("no front-end response while the fabric was in reset");
+      check_first_access(CTRL_MAP_VALID, "CTRL in the first cycle after the fabric reset");
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL after the fabric reset");
+      reg_expect(R_CONV_LAST, 32'h1234, 32'h3FFF, "CONV_LAST kept over the fabric reset");
+      reg_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the fabric reset");
+
+      // During a write of a core register
+      cycles(200);
+      fabric_reset_during(R_MAP_INDEX, 1'b1, answered);
+      check_first_access(CTRL_MAP_VALID, "CTRL in the first cycle after the second fabric reset");
+      reg_write(R_MAP_INDEX, {23'h0, 1'b0, 8'(region_of(PAIR_A0.bank1, PAIR_A0.group))});
+      reg_expect(R_MAP_DATA, map_copy[0][region_of(PAIR_A0.bank1, PAIR_A0.group)], 32'hFFFF_FFFF,
+                 "map entry after the fabric resets");
+      drain();
+      end_run();
+    endtask
+
+    // The access queued before the release is the next one to finish
+    task check_first_access(logic [31:0] want, string what);
+      int id;
+      id = ahb_next_id - 1;
+      while (!ahb_done.exists(id)) @(fabric_edge);
+      if (ahb_error[id] || ahb_dropped[id] || (ahb_rdata[id] & 32'h7) != want) begin
+        fail($sformatf("%s: error %0d, data %h", what, ahb_error[id], ahb_rdata[id]));
+      end
+      ahb_done.delete(id);
+    endtask
+
+    // =========================================================================
+    // mbist: refused starts, a passing run, and a stuck bit when told
+    // =========================================================================
+
+    function int fault_bit(string text);
+      string clean;
+      string digits;
+      clean = "";
+      for (int i = 0; i < text.len(); i++) begin
+        if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "0" && text[i] <= "9")) begin
+          clean = $sformatf("%s%c", clean, text[i]);
+        end
+        if (text[i] >= "A" && text[i] <= "Z") clean = $sformatf("%s%c", clean, text[i] + 8'd32);
+      end
+      for (int bank = 0; bank < 5; bank++) begin
+        if (ends_with(clean, $sformatf("uholdaubank%0dumacro", bank))) return bank;
+        if (ends_with(clean, $sformatf("uholdbubank%0dumacro", bank))) return 5 + bank;
+      end
+      if (ends_with(clean, "usramaumacro")) return 10;
+      if (ends_with(clean, "usrambumacro")) return 11;
+      return -1;
+    endfunction
+
+    function bit ends_with(string text, string tail);
+      if (tail.len() > text.len()) return 1'b0;
+      return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+    endfunction
+
+    task bist_run(output logic [31:0] status);
+      reg_write(R_BIST_CTRL, 32'h1);
+      reg_expect(R_BIST_STATUS, 32'h1, 32'h9, "BIST_STATUS while running");
+      reg_expect(R_STATUS, STATUS_BIST, STATUS_BIST, "STATUS.BIST_BUSY while running");
+      poll(R_BIST_STATUS, 32'h1, 32'h0, 60000, "BIST run", status);
+      if (!status[1]) fail($sformatf("BIST_STATUS %h after the run, want DONE", status));
+    endtask
+
+    task test_mbist();
+      string       fault;
+      int          expected;
+      logic [31:0] status;
+      longint      mark;
+      entry_t      e;
+
+      expected = -1;
+      if ($value$plusargs("sram_fault=%s", fault)) expected = fault_bit(fault);
+      bring_up();
+
+      if (expected >= 0) begin
+        reg_write(R_CTRL, CTRL_OFFLINE);
+        poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 2000, "STATUS.IDLE before BIST", status);
+        bist_run(status);
+        if (status[2]) fail("BIST passes with a stuck bit in one macro");
+        reg_expect(R_BIST_FAIL, 32'h1 << expected, 32'hFFF, "BIST_FAIL with a stuck bit");
+        end_run();
+      end
+
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      map_valid_on();
+      device_fault = 1'b1;
+
+      // Refused while traffic is present, online and then offline
+      for (int s = 0; s < 2; s++) begin
+        knobs[s].read_latency_min = 300;
+        knobs[s].read_latency_max = 400;
+      end
+      for (int i = 0; i < 20; i++) request(fresh_pair_line(i % 2), 1'b0);
+      while (fe_queue.size() > 0 || fe_busy) @(core_edge);
+      reg_write(R_BIST_CTRL, 32'h1);
+      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, "BIST start refused with traffic, online");
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_OFFLINE);
+      request(random_unpaired_line(0, ROWS), 1'b0);
+      reg_write(R_BIST_CTRL, 32'h1);
+      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, "BIST start refused with traffic, offline");
+      while (active_count() > 0) @(core_edge);
+      for (int s = 0; s < 2; s++) begin
+        knobs[s].read_latency_min = 6;
+        knobs[s].read_latency_max = 14;
+      end
+      cycles(40);
+      if (!fe_busy) fail("a request was taken while CTRL.OFFLINE is set");
+
+      // A passing run leaves the map UNPAIRED and map_valid clear
+      poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 2000, "STATUS.IDLE before BIST", status);
+      mark = last_activity;
+      bist_run(status);
+      if (!status[2]) fail($sformatf("BIST_STATUS %h after a clean run, want PASS", status));
+      reg_expect(R_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL after a clean run");
+      if (last_activity != mark) fail("a core port moved during BIST");
+      poll(R_STATUS, STATUS_WALK, 32'h0, 2000, "walk after BIST", status);
+      reg_expect(R_CTRL, CTRL_OFFLINE, 32'h7, "CTRL after BIST");
+      foreach (pairs[i]) begin
+        map_read(pairs[i].sub, region_of(pairs[i].bank0, pairs[i].group), e);
+        if (e !== 32'h0) fail($sformatf("map entry after BIST reads %h, want UNPAIRED", e));
+      end
+      map_reset_copy();
+      pairs.delete();
+
+      // Map programmed again, then online
+      program_pair(PAIR_A0, MAP_PAIRED, 0);
+      program_pair(PAIR_B0, MAP_PAIRED, 0);
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+      for (int i = 0; i < 120; i++) begin
+        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2), i % 4 == 0);
+      end
+      drain();
+      end_run();
+    endtask
+
+    // =========================================================================
+    // Run selection
+    // =========================================================================
+
+    task run();
+      longint unsigned seed;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "full_load";
+      trace = $test$plusargs("trace");
+      seed = 64'h5EED_0000_0000_0001;
+      for (int i = 0; i < test_name.len(); i++) seed = mix64(seed ^ longint'(test_name[i]));
+      rng_seed(seed);
+      for (int s = 0; s < 2; s++) begin
+        wr_beat_first[s]  = -1;
+        wr_beat_last[s]   = -1;
+        wr_split[s]       = 0;
+        commands[s]       = 0;
+        rd_beats[s]       = 0;
+        wr_beats[s]       = 0;
+        rd_stalled[s]     = 0;
+        rd_idle[s]        = 0;
+        credit_empty[s]   = 0;
+        duplicate_next[s] = 0;
+        sched_backlog[s]  = 0;
+        dp_sending[s]     = 1'b0;
+      end
+      knobs_default();
+      map_reset_copy();
+      vls_scoreboard::reset();
+      $display("NOTE test %s", test_name);
+      case (test_name)
+        "full_load":    test_full_load();
+        "partial_load": test_partial_load();
+        "idle":         test_idle();
+        "latency":      test_latency();
+        "rmw":          test_rmw();
+        "convert":      test_convert();
+        "errors":       test_errors();
+        "backpressure": test_backpressure();
+        "core_reset":   test_core_reset();
+        "fabric_reset": test_fabric_reset();
+        "mbist":        test_mbist();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          abort();
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
