@@ -84,18 +84,23 @@ module vls_cmd_queue
   // Command register
   // --------------------------------------------------------------------------
 
+  // Write and raw are control outputs, so they see reset like valid
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid <= 1'b0;
+      cmd_write <= 1'b0;
+      cmd_raw   <= 1'b0;
     end else begin
       cmd_valid <= send;
+      if (send) begin
+        cmd_write <= head[CMD_W+8];
+        cmd_raw   <= head[CMD_W+7];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      cmd_write <= head[CMD_W+8];
-      cmd_raw   <= head[CMD_W+7];
       cmd_addr  <= head[CMD_W+6:TAG_W];
       cmd_tag   <= head[TAG_W-1:0];
     end

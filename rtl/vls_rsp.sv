@@ -62,12 +62,14 @@ module vls_rsp
   logic [1:0]          order_third;
   logic                line_ready;
   logic                line_pop;
-  logic [1:0]          grants_before_second;
+  logic [1:0]          grants_before_lanes;
 
   assign free_places = 4'(PLACES) - used;
 
-  // The lanes take the first place. The two subchannels take turns at the
-  // second and third, and each grant looks at the registered count only.
+  // Each grant looks at the registered count only, and counts one place for
+  // the lanes and one for each subchannel ahead of it. The subchannels take
+  // turns at the first places of a cycle and the lanes take the place after
+  // them, so that a late commit to the lanes moves no subchannel's place.
   assign order_second = swap_q ? 2'd2 : 2'd1;
   assign order_third  = swap_q ? 2'd1 : 2'd2;
 
@@ -78,13 +80,44 @@ module vls_rsp
     alloc_grant[order_third]  = alloc_req[order_third]  & (free_places >= 4'd3);
   end
 
-  assign grants_before_second = {1'b0, alloc_grant[0]} + {1'b0, alloc_grant[order_second]};
+  assign grants_before_lanes = {1'b0, alloc_grant[order_second]} + {1'b0, alloc_grant[order_third]};
 
   always_comb begin
     alloc_index    = '0;
-    alloc_index[0] = tail_ptr;
-    alloc_index[order_second] = tail_ptr + {2'b0, alloc_grant[0]};
-    alloc_index[order_third]  = tail_ptr + {1'b0, grants_before_second};
+    alloc_index[order_second] = tail_ptr;
+    alloc_index[order_third]  = tail_ptr + {2'b0, alloc_grant[order_second]};
+    alloc_index[0]            = tail_ptr + {1'b0, grants_before_lanes};
+  end
+
+  // Places as one-hot vectors. The three places after the tail are decoded
+  // from the register, and the late grants only choose among them. A
+  // subchannel's first beat is written in the cycle of its grant, into the
+  // place that the grant takes.
+  logic [2:0][PLACES-1:0] after_tail;
+  logic [2:0][PLACES-1:0] alloc_place;
+  logic [2:0][PLACES-1:0] alloc_hit;
+  logic [2:0][PLACES-1:0] beat_hit;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      after_tail[k] = PLACES'(1) << (tail_ptr + 3'(k));
+    end
+    alloc_place = '0;
+    alloc_place[order_second] = after_tail[0];
+    alloc_place[order_third]  = alloc_grant[order_second] ? after_tail[1] : after_tail[0];
+    case (grants_before_lanes)
+      2'd0:    alloc_place[0] = after_tail[0];
+      2'd1:    alloc_place[0] = after_tail[1];
+      default: alloc_place[0] = after_tail[2];
+    endcase
+    for (int p = 0; p < 3; p++) begin
+      alloc_hit[p] = {PLACES{alloc_grant[p]}} & alloc_place[p];
+      if (p != 0 && !beat_number[p]) begin
+        beat_hit[p] = {PLACES{beat_valid[p]}} & alloc_place[p];
+      end else begin
+        beat_hit[p] = {PLACES{beat_valid[p]}} & (PLACES'(1) << beat_index[p]);
+      end
+    end
   end
 
   assign line_ready = (used != 4'd0) & (line_done[head_ptr] == 2'b11);
@@ -109,7 +142,7 @@ module vls_rsp
   always_ff @(posedge clk) begin
     for (int i = 0; i < PLACES; i++) begin
       for (int p = 0; p < 3; p++) begin
-        if (alloc_grant[p] && alloc_index[p] == 3'(i)) begin
+        if (alloc_hit[p][i]) begin
           line_tag[i]    <= alloc_tag[p];
           line_write[i]  <= alloc_short[p];
           line_done[i]   <= {2{alloc_short[p]}};
@@ -117,7 +150,7 @@ module vls_rsp
         end
       end
       for (int p = 0; p < 3; p++) begin
-        if (beat_valid[p] && beat_index[p] == 3'(i)) begin
+        if (beat_hit[p][i]) begin
           line_done[i][beat_number[p]] <= 1'b1;
           if (beat_number[p]) begin
             line_status[i] <= beat_status[p];
@@ -132,7 +165,7 @@ module vls_rsp
     for (int i = 0; i < PLACES; i++) begin
       for (int b = 0; b < 2; b++) begin
         for (int p = 0; p < 3; p++) begin
-          if (beat_valid[p] && beat_index[p] == 3'(i) && beat_number[p] == 1'(b)) begin
+          if (beat_hit[p][i] && beat_number[p] == 1'(b)) begin
             line_data[i][256*b +: 256] <= beat_data[p];
           end
         end
@@ -221,9 +254,11 @@ module vls_rsp
   logic output_load;
   logic take_line;
   logic prefer_line_q;
+  logic output_valid;
 
-  // fe_rsp_ready drives the output load enable directly
-  assign output_load = ~fe_rsp_valid | fe_rsp_ready;
+  // fe_rsp_ready drives the output load enable directly. The port's valid
+  // has a twin for the logic here, so that its own flop drives the port alone.
+  assign output_load = ~output_valid | fe_rsp_ready;
   assign take_line   = line_ready & (~short_head_valid | prefer_line_q);
   assign line_pop    = output_load & take_line;
   assign short_pop   = output_load & ~take_line & short_head_valid;
@@ -231,29 +266,35 @@ module vls_rsp
   always_ff @(posedge clk) begin
     if (rst) begin
       fe_rsp_valid  <= 1'b0;
+      output_valid  <= 1'b0;
       prefer_line_q <= 1'b1;
     end else if (output_load) begin
       fe_rsp_valid <= line_ready | short_head_valid;
+      output_valid <= line_ready | short_head_valid;
       if (line_ready && short_head_valid) begin
         prefer_line_q <= ~take_line;
       end
     end
   end
 
+  // The ready only loads the register; the choice between a line and a
+  // response without data is made before it
   always_ff @(posedge clk) begin
-    if (line_pop) begin
-      fe_rsp_tag    <= line_tag[head_ptr];
-      fe_rsp_write  <= line_write[head_ptr];
-      fe_rsp_status <= line_status[head_ptr];
-      fe_rsp_data   <= line_write[head_ptr] ? '0 : line_data[head_ptr];
-    end else if (short_pop) begin
-      fe_rsp_tag    <= short_head_tag;
-      fe_rsp_write  <= short_head_write;
-      fe_rsp_status <= short_head_status;
-      fe_rsp_data   <= '0;
+    if (line_pop || short_pop) begin
+      if (take_line) begin
+        fe_rsp_tag    <= line_tag[head_ptr];
+        fe_rsp_write  <= line_write[head_ptr];
+        fe_rsp_status <= line_status[head_ptr];
+        fe_rsp_data   <= line_write[head_ptr] ? '0 : line_data[head_ptr];
+      end else begin
+        fe_rsp_tag    <= short_head_tag;
+        fe_rsp_write  <= short_head_write;
+        fe_rsp_status <= short_head_status;
+        fe_rsp_data   <= '0;
+      end
     end
   end
 
-  assign empty = (used == 4'd0) & ~(|pending) & ~short_head_valid & ~fe_rsp_valid;
+  assign empty = (used == 4'd0) & ~(|pending) & ~short_head_valid & ~output_valid;
 
 endmodule

@@ -46,6 +46,9 @@ module vls_sub
   input  logic                dispatch_half,
   input  logic [3:0]          dispatch_device,
   input  logic [LINE_W-1:0]   dispatch_data,
+  input  logic                dispatch_second_row,
+  input  logic [33:0]         cam_key,
+  input  logic [9:0]          cam_banks,
   output logic                dispatch_ready,
 
   // Holding buffer, stored layout
@@ -65,7 +68,6 @@ module vls_sub
   output logic                dec_write,
   output logic [3:0]          dec_device,
   output logic [FE_TAG_W-1:0] dec_tag,
-  output logic [ADDR_W-1:0]   dec_addr,
   input  logic                dec_grant,
   output logic [BEAT_W-1:0]   head_stored,
 
@@ -78,6 +80,8 @@ module vls_sub
   input  logic                done_valid,
   input  logic [4:0]          done_entry,
   input  logic [1:0]          done_status,
+  input  logic [4:0]          log_entry,
+  output logic [ADDR_W-1:0]   log_entry_addr,
 
   // Response places and responses without data
   output logic                alloc_req,
@@ -176,6 +180,20 @@ module vls_sub
   endfunction
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The subchannel resets from a copy of the core reset, one cycle behind
+  // it, so that the synchronizer's net stays small and the copy's tree can
+  // be built in synthesis. The buffer gate opens from the core reset a cycle
+  // ahead, as before.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Entry table
   // --------------------------------------------------------------------------
 
@@ -198,17 +216,28 @@ module vls_sub
   logic [ENTRIES-1:0]  respond_vector;
   logic [ENTRIES-1:0]  match_vector;
   logic                cam_hit;
+  logic [16:0]         cam_row;
+  logic [6:0]          cam_column;
+  logic [4:0]          cam_bank_own;
+  logic [4:0]          cam_bank_buddy;
+  logic [4:0]          cam_bank_own_copy;
+  logic [4:0]          cam_bank_buddy_copy;
 
+  assign {cam_row, cam_column, cam_bank_own, cam_bank_buddy} = cam_key;
+  assign {cam_bank_own_copy, cam_bank_buddy_copy}          = cam_banks;
+
+  // The request's bank pair is matched in either order, which saves the
+  // sort in front of the compare. An active entry always has low below high.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       free_vector[e]    = entry_state[e] == E_FREE;
       respond_vector[e] = entry_state[e] == E_RESPOND;
       enc_ready[e]      = entry_state[e] == E_ENC_READY;
       match_vector[e]   = (entry_state[e] != E_FREE)
-                        & (entry_row[e] == dispatch_row)
-                        & (entry_column[e] == dispatch_column)
-                        & (entry_low[e] == dispatch_bank_low)
-                        & (entry_high[e] == dispatch_bank_high);
+                        & (entry_row[e] == cam_row)
+                        & (entry_column[e] == cam_column)
+                        & (((entry_low[e] == cam_bank_own) & (entry_high[e] == cam_bank_buddy_copy))
+                           | ((entry_low[e] == cam_bank_buddy) & (entry_high[e] == cam_bank_own_copy)));
     end
   end
 
@@ -221,7 +250,7 @@ module vls_sub
   logic [4:0] pick_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       pick_valid_q <= 1'b0;
       pick_q       <= '0;
     end else begin
@@ -245,7 +274,6 @@ module vls_sub
   // Command queue
   // --------------------------------------------------------------------------
 
-  logic               accept;
   logic               pair_kind;
   logic               cmd_push_first;
   logic               cmd_push_second;
@@ -259,21 +287,50 @@ module vls_sub
   assign pair_kind = (dispatch_kind == KIND_PAIR_READ) | (dispatch_kind == KIND_PAIR_WRITE)
                    | (dispatch_kind == KIND_CONV);
 
+  // Readiness and acceptance by kind. Each user takes the acceptance of
+  // the kinds that concern it, so that the entry compare, which only paired
+  // requests wait for, stays off the paths of the others.
+  logic ready_pt_read;
+  logic ready_pt_write;
+  logic ready_conv;
+  logic ready_pair_read;
+  logic ready_pair_write;
+  logic ready_pair_data;
+  logic accept_pt_read;
+  logic accept_pt_write;
+  logic accept_pair_read;
+  logic accept_pair_write;
+  logic accept_pair_data;
+  logic accept_conv;
+  logic accept_new_pair;
+
+  assign ready_pt_read    = (cmd_count <= 3'd3) & ~encode_cmd_push;
+  assign ready_pt_write   = ready_pt_read & (beat_count == 2'd0) & ~write_lock;
+  assign ready_conv       = pick_valid_q & (cmd_count <= 3'd2) & ~encode_cmd_push;
+  assign ready_pair_read  = ready_conv & ~cam_hit;
+  assign ready_pair_write = ready_conv & ~cam_hit & ~wb_valid & ~head_store;
+  assign ready_pair_data  = ~wb_valid;
+
   always_comb begin
     case (dispatch_kind)
-      KIND_PT_READ:    dispatch_ready = (cmd_count <= 3'd3) & ~encode_cmd_push;
-      KIND_PT_WRITE:   dispatch_ready = (cmd_count <= 3'd3) & ~encode_cmd_push & (beat_count == 2'd0)
-                                      & ~write_lock;
-      KIND_PAIR_READ:  dispatch_ready = pick_valid_q & ~cam_hit & (cmd_count <= 3'd2) & ~encode_cmd_push;
-      KIND_PAIR_WRITE: dispatch_ready = pick_valid_q & ~cam_hit & (cmd_count <= 3'd2) & ~encode_cmd_push
-                                      & ~wb_valid;
-      KIND_PAIR_DATA:  dispatch_ready = ~wb_valid;
-      KIND_CONV:       dispatch_ready = pick_valid_q & (cmd_count <= 3'd2) & ~encode_cmd_push;
+      KIND_PT_READ:    dispatch_ready = ready_pt_read;
+      KIND_PT_WRITE:   dispatch_ready = ready_pt_write;
+      KIND_PAIR_READ:  dispatch_ready = ready_pair_read;
+      KIND_PAIR_WRITE: dispatch_ready = ready_pair_write;
+      KIND_PAIR_DATA:  dispatch_ready = ready_pair_data;
+      KIND_CONV:       dispatch_ready = ready_conv;
       default:         dispatch_ready = 1'b0;
     endcase
   end
 
-  assign accept         = dispatch_valid & dispatch_ready;
+  assign accept_pt_read    = dispatch_valid & (dispatch_kind == KIND_PT_READ)    & ready_pt_read;
+  assign accept_pt_write   = dispatch_valid & (dispatch_kind == KIND_PT_WRITE)   & ready_pt_write;
+  assign accept_pair_read  = dispatch_valid & (dispatch_kind == KIND_PAIR_READ)  & ready_pair_read;
+  assign accept_pair_write = dispatch_valid & (dispatch_kind == KIND_PAIR_WRITE) & ready_pair_write;
+  assign accept_pair_data  = dispatch_valid & (dispatch_kind == KIND_PAIR_DATA)  & ready_pair_data;
+  assign accept_conv       = dispatch_valid & (dispatch_kind == KIND_CONV)       & ready_conv;
+  assign accept_new_pair   = accept_pair_read | accept_pair_write | accept_conv;
+
   assign dispatch_write = dispatch_kind == KIND_PT_WRITE;
 
   always_comb begin
@@ -288,12 +345,12 @@ module vls_sub
   assign second_command  = {1'b0, dispatch_kind != KIND_CONV, dispatch_bank_high, dispatch_row,
                             dispatch_column, 1'b1, pick_q, 1'b1};
   assign first_command   = encode_cmd_push ? encode_cmd : dispatch_command;
-  assign cmd_push_first  = encode_cmd_push | (accept & (dispatch_kind != KIND_PAIR_DATA));
-  assign cmd_push_second = accept & pair_kind;
+  assign cmd_push_first  = encode_cmd_push | accept_pt_read | accept_pt_write | accept_new_pair;
+  assign cmd_push_second = accept_new_pair;
 
   vls_cmd_queue u_cmd (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_local),
     .push_first     (cmd_push_first),
     .push_second    (cmd_push_second),
     .first_command  (first_command),
@@ -313,23 +370,24 @@ module vls_sub
 
   logic pass_write_push;
 
-  assign pass_write_push = accept & dispatch_write;
+  assign pass_write_push = accept_pt_write;
 
   vls_wr_beat u_wr_beat (
-    .clk         (clk),
-    .rst         (rst),
-    .push_pair   (pass_write_push),
-    .push_single (encode_beat_push),
-    .first_data  (encode_beat_push ? encode_beat_data : {64'b0, dispatch_data[255:0]}),
-    .second_data ({64'b0, dispatch_data[511:256]}),
-    .push_tag    (encode_beat_push ? encode_beat_tag : {1'b0, dispatch_tag}),
-    .single_last (encode_beat_last),
-    .count       (beat_count),
-    .wr_valid    (wr_valid),
-    .wr_ready    (wr_ready),
-    .wr_data     (wr_data),
-    .wr_tag      (wr_tag),
-    .wr_last     (wr_last)
+    .clk          (clk),
+    .rst          (rst_local),
+    .pair_offered (dispatch_valid & dispatch_write),
+    .push_pair    (pass_write_push),
+    .push_single  (encode_beat_push),
+    .first_data   (encode_beat_push ? encode_beat_data : {64'b0, dispatch_data[255:0]}),
+    .second_data  ({64'b0, dispatch_data[511:256]}),
+    .push_tag     (encode_beat_push ? encode_beat_tag : {1'b0, dispatch_tag}),
+    .single_last  (encode_beat_last),
+    .count        (beat_count),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_data      (wr_data),
+    .wr_tag       (wr_tag),
+    .wr_last      (wr_last)
   );
 
   // --------------------------------------------------------------------------
@@ -348,7 +406,7 @@ module vls_sub
   assign pass_wdone = wdone_q & ~wdone_tag_q[6] & write_out[wdone_tag_q[5:0]];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       read_out  <= '0;
       write_out <= '0;
     end else begin
@@ -358,17 +416,17 @@ module vls_sub
       if (pass_wdone) begin
         write_out[wdone_tag_q[5:0]] <= 1'b0;
       end
-      if (accept && dispatch_kind == KIND_PT_READ) begin
+      if (accept_pt_read) begin
         read_out[dispatch_tag] <= 1'b1;
       end
-      if (accept && dispatch_kind == KIND_PT_WRITE) begin
+      if (accept_pt_write) begin
         write_out[dispatch_tag] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       wdone_q     <= 1'b0;
       wdone_tag_q <= '0;
     end else begin
@@ -381,8 +439,6 @@ module vls_sub
   // Read beats: skid and classification
   // --------------------------------------------------------------------------
 
-  logic [BEAT_W+TAG_W+1:0] head;
-  logic [BEAT_W+TAG_W+1:0] next;
   logic [1:0]              skid_count;
   logic                    pop;
   logic [BEAT_W-1:0]       head_data;
@@ -392,25 +448,27 @@ module vls_sub
   logic [TAG_W-1:0]        next_tag;
   logic                    next_last;
   logic                    next_err;
+  logic [4:0]              head_entry_copy;
 
+  // The entry field of the tag is kept twice: one copy selects the entry's
+  // state for the beat's classification, the other its key and updates
   vls_beat_fifo #(
-    .WIDTH (BEAT_W + TAG_W + 2)
+    .DATA_W (BEAT_W),
+    .META_W (TAG_W + 7),
+    .NEXT_W (TAG_W + 2)
   ) u_skid (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (rd_valid & rd_ready),
-    .push_data ({rd_err, rd_last, rd_tag, rd_data}),
-    .ready     (rd_ready),
-    .pop       (pop),
-    .count     (skid_count),
-    .head      (head),
-    .next      (next)
+    .clk        (clk),
+    .rst        (rst_local),
+    .push_valid (rd_valid),
+    .push_data  (rd_data),
+    .push_meta  ({rd_tag[5:1], rd_err, rd_last, rd_tag}),
+    .ready      (rd_ready),
+    .pop        (pop),
+    .count      (skid_count),
+    .head_data  (head_data),
+    .head_meta  ({head_entry_copy, head_err, head_last, head_tag}),
+    .next_meta  ({next_err, next_last, next_tag})
   );
-
-  assign {head_err, head_last, head_tag, head_data} = head;
-  assign next_err  = next[BEAT_W+TAG_W+1];
-  assign next_last = next[BEAT_W+TAG_W];
-  assign next_tag  = next[BEAT_W +: TAG_W];
 
   assign head_stored = beat_to_stored(head_data);
 
@@ -422,10 +480,14 @@ module vls_sub
   logic [2:0] action_index_q;
   logic       action_err_q;
   logic [5:0] action_tag_q;
+  logic       action_conv_q;
+  logic       action_other_got_q;
+  logic       action_prior_error_q;
   logic       bad_q;
   logic       early_valid_q;
 
   logic [4:0] head_entry;
+  logic [4:0] class_entry;
   logic       head_half;
   logic [2:0] head_state;
   logic [1:0] head_kind;
@@ -451,20 +513,22 @@ module vls_sub
   logic       early_read;
   logic       slot_bit;
   logic       respond_valid_q;
+  logic       head_pass_q;
   logic [4:0] respond_q;
   logic       respond_take;
 
-  assign head_entry  = head_tag[5:1];
+  assign head_entry  = head_entry_copy;
+  assign class_entry = head_tag[5:1];
   assign head_half   = head_tag[0];
-  assign head_state  = entry_state[head_entry];
-  assign head_kind   = entry_kind[head_entry];
-  assign head_got    = entry_got[head_entry];
+  assign head_state  = entry_state[class_entry];
+  assign head_kind   = entry_kind[class_entry];
+  assign head_got    = entry_got[class_entry];
 
   // A pair beat is expected while its entry waits for that half
   assign expected = head_tag[6] & (head_state == E_WAIT) & ~head_got[head_half];
   assign second   = expected & (head_kind != K_CONV) & head_got[~head_half];
   assign store    = expected & ~second;
-  assign pass     = ~head_tag[6] & read_out[head_tag[5:0]];
+  assign pass     = head_pass_q;
   assign burst_ok = (skid_count >= 2'd2) & ~head_last & next_last & (next_tag == head_tag);
   assign start    = ~beat1_q & (skid_count != 2'd0);
 
@@ -475,10 +539,12 @@ module vls_sub
   assign drop_start  = start & ~bad_q & ~head_last & (skid_count >= 2'd2) & ~burst_ok;
   assign good        = start & ~bad_q & burst_ok;
 
-  // The lanes' write-back owns the buffer write port, then the intake
-  assign stage_from_intake = accept
-                           & ((dispatch_kind == KIND_PAIR_WRITE) | (dispatch_kind == KIND_PAIR_DATA));
-  assign store_free        = ~wb_valid & ~stage_from_intake;
+  // The buffer write port goes to the lanes' write-back, then to the second
+  // row of a paired write's data, then to a beat from the skid, and last to
+  // the first row of a paired write. So only early terms decide whether the
+  // skid may store.
+  assign stage_from_intake = accept_pair_write | accept_pair_data;
+  assign store_free        = ~wb_valid & ~accept_pair_data;
 
   assign store_now     = good & store & store_free;
   assign pass_want    = good & pass;
@@ -493,19 +559,22 @@ module vls_sub
              | beat1_store | beat1_decode | beat1_pass | beat1_drop;
 
   // The stored half of a write's pair sits in the slot away from the data
-  assign slot_bit = (head_kind == K_WRITE) ? ~entry_half[head_entry] : head_half;
+  assign slot_bit = (head_kind == K_WRITE) ? ~entry_half[class_entry] : head_half;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      beat1_q          <= 1'b0;
-      action_q       <= A_DROP;
-      action_entry_q <= '0;
-      action_half_q  <= 1'b0;
-      action_slot_q  <= 1'b0;
-      action_index_q <= '0;
-      action_err_q   <= 1'b0;
-      action_tag_q   <= '0;
-      bad_q          <= 1'b0;
+    if (rst_local) begin
+      beat1_q              <= 1'b0;
+      action_q             <= A_DROP;
+      action_entry_q       <= '0;
+      action_half_q        <= 1'b0;
+      action_slot_q        <= 1'b0;
+      action_index_q       <= '0;
+      action_err_q         <= 1'b0;
+      action_tag_q         <= '0;
+      action_conv_q        <= 1'b0;
+      action_other_got_q   <= 1'b0;
+      action_prior_error_q <= 1'b0;
+      bad_q                <= 1'b0;
     end else begin
       if (drop_single) begin
         bad_q <= ~head_last;
@@ -514,13 +583,16 @@ module vls_sub
       end
 
       if (store_now || dec_grant || pass_now || stray_now) begin
-        beat1_q          <= 1'b1;
-        action_entry_q <= head_entry;
-        action_half_q  <= head_half;
-        action_slot_q  <= slot_bit;
-        action_index_q <= alloc_index;
-        action_err_q   <= head_err | next_err;
-        action_tag_q   <= head_tag[5:0];
+        beat1_q              <= 1'b1;
+        action_entry_q       <= head_entry;
+        action_half_q        <= head_half;
+        action_slot_q        <= slot_bit;
+        action_index_q       <= alloc_index;
+        action_err_q         <= head_err | next_err;
+        action_tag_q         <= head_tag[5:0];
+        action_conv_q        <= head_kind == K_CONV;
+        action_other_got_q   <= head_got[~head_half];
+        action_prior_error_q <= entry_error[class_entry];
         if (store_now) begin
           action_q <= A_STORE;
         end else if (dec_grant) begin
@@ -550,14 +622,12 @@ module vls_sub
   assign dec_entry     = head_entry;
   assign dec_half      = head_half;
   assign dec_write     = head_kind == K_WRITE;
-  assign dec_select    = (head_kind == K_WRITE) ? ~entry_half[head_entry] : entry_half[head_entry];
+  assign dec_select    = (head_kind == K_WRITE) ? ~entry_half[class_entry] : entry_half[class_entry];
   assign dec_device    = entry_device[head_entry];
   assign dec_tag       = entry_tag[head_entry];
-  assign dec_addr      = {SUB, entry_half[head_entry] ? entry_high[head_entry] : entry_low[head_entry],
-                          entry_row[head_entry], entry_column[head_entry]};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       early_valid_q <= 1'b0;
     end else if (early_read) begin
       early_valid_q <= 1'b1;
@@ -572,7 +642,7 @@ module vls_sub
   assign fast_read     = early_read | dec_grant;
   assign slow_rd_grant = slow_rd_req & ~fast_read;
   assign hold_rd_en    = fast_read | slow_rd_req;
-  assign hold_rd_addr  = fast_read ? {head_entry, entry_stored[head_entry], dec_grant} : slow_rd_addr;
+  assign hold_rd_addr  = fast_read ? {head_entry, entry_stored[class_entry], dec_grant} : slow_rd_addr;
 
   // --------------------------------------------------------------------------
   // Buffer write register
@@ -591,23 +661,23 @@ module vls_sub
     if (wb_valid) begin
       stage_addr_d = {wb_entry, wb_half, wb_beat};
       stage_data_d = wb_data;
-    end else if (stage_from_intake && dispatch_kind == KIND_PAIR_WRITE) begin
-      stage_addr_d = {pick_q, dispatch_half, 1'b0};
-      stage_data_d = beat_to_stored({64'b0, dispatch_data[255:0]});
-    end else if (stage_from_intake) begin
-      stage_addr_d = {pair_data_entry_q, pair_data_half_q, 1'b1};
-      stage_data_d = beat_to_stored({64'b0, dispatch_data[511:256]});
-    end else if (beat1_q) begin
+    end else if (head_store && beat1_q) begin
       stage_addr_d = {action_entry_q, action_slot_q, 1'b1};
       stage_data_d = head_stored;
-    end else begin
+    end else if (head_store) begin
       stage_addr_d = {head_entry, slot_bit, 1'b0};
       stage_data_d = head_stored;
+    end else if (dispatch_second_row) begin
+      stage_addr_d = {pair_data_entry_q, pair_data_half_q, 1'b1};
+      stage_data_d = beat_to_stored({64'b0, dispatch_data[511:256]});
+    end else begin
+      stage_addr_d = {pick_q, dispatch_half, 1'b0};
+      stage_data_d = beat_to_stored({64'b0, dispatch_data[255:0]});
     end
   end
 
   always_ff @(posedge buffer_clk) begin
-    if (rst) begin
+    if (rst_local) begin
       stage_valid_q <= 1'b0;
     end else begin
       stage_valid_q <= stage_next;
@@ -624,7 +694,7 @@ module vls_sub
   assign hold_wr_en = stage_valid_q;
 
   always_ff @(posedge clk) begin
-    if (accept && dispatch_kind == KIND_PAIR_WRITE) begin
+    if (accept_pair_write) begin
       pair_data_entry_q <= pick_q;
       pair_data_half_q  <= dispatch_half;
     end
@@ -637,7 +707,7 @@ module vls_sub
   // A write's response takes a place in the line queue, so that it stays in
   // order with the lines of its pair
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       respond_valid_q <= 1'b0;
       respond_q       <= '0;
     end else begin
@@ -664,6 +734,26 @@ module vls_sub
   assign beat_status  = action_err_q ? ST_UNCORRECTABLE : ST_OK;
 
   assign pass_read_done     = beat1_pass;
+
+  // Pass-through check of the head, made a cycle ahead for the head and for
+  // the beat behind it against the outstanding flags as they will be. A
+  // burst waits for both beats in the skid, so even a head that came
+  // straight from the port is checked in time.
+  logic [1:0] pass_candidate;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [TAG_W-1:0] tag;
+      tag = (c == 0) ? head_tag : next_tag;
+      pass_candidate[c] = ~tag[6]
+                        & ((read_out[tag[5:0]] & ~(pass_read_done & (pass_read_done_tag == tag[5:0])))
+                           | (accept_pt_read & (dispatch_tag == tag[5:0])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_pass_q <= pop ? pass_candidate[1] : pass_candidate[0];
+  end
   assign pass_read_done_tag = action_tag_q;
 
   assign short_valid  = pass_wdone;
@@ -675,83 +765,104 @@ module vls_sub
   // Entry updates
   // --------------------------------------------------------------------------
 
-  logic       pair_wdone;
-  logic [4:0] wdone_entry;
-  logic       wdone_half;
-  logic       wdone_complete;
-  logic       conv_both;
-  logic       conv_bad;
+  logic [4:0]         wdone_entry;
+  logic               wdone_half;
+  logic [ENTRIES-1:0] pair_wdone;
+  logic [ENTRIES-1:0] wdone_complete;
+  logic               conv_both;
+  logic               conv_bad;
 
-  assign wdone_entry    = wdone_tag_q[5:1];
-  assign wdone_half     = wdone_tag_q[0];
-  assign pair_wdone     = wdone_q & wdone_tag_q[6]
-                        & ((entry_state[wdone_entry] == E_ENCODING)
-                           | (entry_state[wdone_entry] == E_WDONE));
-  assign wdone_complete = pair_wdone & (entry_state[wdone_entry] == E_WDONE)
-                        & entry_wdone[wdone_entry][~wdone_half];
+  // Write completions are decoded by entry, so that no entry's state is
+  // selected by the tag first
+  assign wdone_entry = wdone_tag_q[5:1];
+  assign wdone_half  = wdone_tag_q[0];
 
-  assign conv_both = beat1_store & (entry_kind[action_entry_q] == K_CONV)
-                   & entry_got[action_entry_q][~action_half_q];
-  assign conv_bad  = entry_error[action_entry_q] | action_err_q;
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pair_wdone[e]     = wdone_q & wdone_tag_q[6] & (wdone_entry == 5'(e))
+                        & ((entry_state[e] == E_ENCODING) | (entry_state[e] == E_WDONE));
+      wdone_complete[e] = pair_wdone[e] & (entry_state[e] == E_WDONE) & entry_wdone[e][~wdone_half];
+    end
+  end
 
-  assign conv_retire = wdone_complete & (entry_kind[wdone_entry] == K_CONV);
-  assign conv_fail   = conv_both & conv_bad;
+  // The other half's flag and the entry's error cannot change between a
+  // beat and the next, so both are taken with the first beat
+  assign conv_both = beat1_store & action_conv_q & action_other_got_q;
+  assign conv_bad  = action_prior_error_q | action_err_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        entry_state[e] <= E_FREE;
+  always_comb begin
+    conv_retire = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      conv_retire = conv_retire | (wdone_complete[e] & (entry_kind[e] == K_CONV));
+    end
+  end
+
+  assign conv_fail = conv_both & conv_bad;
+
+  // A new pair takes a free entry and a commit to the lanes finds its entry
+  // waiting, so neither meets another event of its entry. Both come late and
+  // are applied last.
+  logic [ENTRIES-1:0] take_hit;
+  logic [ENTRIES-1:0] grant_hit;
+  logic [2:0]         state_next [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      take_hit[e]   = accept_new_pair & (pick_q == 5'(e));
+      grant_hit[e]  = dec_grant & (head_entry == 5'(e));
+      state_next[e] = entry_state[e];
+
+      // Both conversion halves stored
+      if (conv_both && action_entry_q == 5'(e)) begin
+        state_next[e] = conv_bad ? E_FREE : E_ENC_READY;
       end
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        // New pair
-        if (accept && pair_kind && pick_q == 5'(e)) begin
-          entry_state[e] <= E_WAIT;
-        end
 
-        // Second half committed to the lanes
-        if (dec_grant && head_entry == 5'(e)) begin
-          entry_state[e] <= E_DECODE;
+      // Decoded: a read is queued, a write goes on to encode or answers
+      if (done_valid && done_entry == 5'(e)) begin
+        if (entry_kind[e] != K_WRITE) begin
+          state_next[e] = E_FREE;
+        end else if (done_status == ST_UNCORRECTABLE) begin
+          state_next[e] = E_RESPOND;
+        end else begin
+          state_next[e] = E_ENC_READY;
         end
+      end
 
-        // Both conversion halves stored
-        if (conv_both && action_entry_q == 5'(e)) begin
-          entry_state[e] <= conv_bad ? E_FREE : E_ENC_READY;
-        end
+      if (encode_start && encode_entry == 5'(e)) begin
+        state_next[e] = E_ENCODING;
+      end
+      if (encode_finish && encode_entry == 5'(e)) begin
+        state_next[e] = E_WDONE;
+      end
 
-        // Decoded: a read is queued, a write goes on to encode or answers
-        if (done_valid && done_entry == 5'(e)) begin
-          if (entry_kind[e] != K_WRITE) begin
-            entry_state[e] <= E_FREE;
-          end else if (done_status == ST_UNCORRECTABLE) begin
-            entry_state[e] <= E_RESPOND;
-          end else begin
-            entry_state[e] <= E_ENC_READY;
-          end
-        end
+      // Both writes performed
+      if (wdone_complete[e]) begin
+        state_next[e] = (entry_kind[e] == K_CONV) ? E_FREE : E_RESPOND;
+      end
 
-        if (encode_start && encode_entry == 5'(e)) begin
-          entry_state[e] <= E_ENCODING;
-        end
-        if (encode_finish && encode_entry == 5'(e)) begin
-          entry_state[e] <= E_WDONE;
-        end
-
-        // Both writes performed
-        if (wdone_complete && wdone_entry == 5'(e)) begin
-          entry_state[e] <= (entry_kind[e] == K_CONV) ? E_FREE : E_RESPOND;
-        end
-
-        if (respond_take && respond_q == 5'(e)) begin
-          entry_state[e] <= E_FREE;
-        end
+      if (respond_take && respond_q == 5'(e)) begin
+        state_next[e] = E_FREE;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (accept && pair_kind && pick_q == 5'(e)) begin
+      if (rst_local) begin
+        entry_state[e] <= E_FREE;
+      end else if (take_hit[e]) begin
+        entry_state[e] <= E_WAIT;
+      end else if (grant_hit[e]) begin
+        entry_state[e] <= E_DECODE;
+      end else begin
+        entry_state[e] <= state_next[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (take_hit[e]) begin
         entry_kind[e]   <= (dispatch_kind == KIND_PAIR_READ)  ? K_READ
                          : (dispatch_kind == KIND_PAIR_WRITE) ? K_WRITE : K_CONV;
         entry_half[e]   <= dispatch_half;
@@ -767,19 +878,20 @@ module vls_sub
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (accept && pair_kind && pick_q == 5'(e)) begin
+      if (take_hit[e]) begin
         entry_got[e]   <= 2'b00;
         entry_error[e] <= 1'b0;
+      end else begin
+        if (beat1_store && action_entry_q == 5'(e)) begin
+          entry_got[e][action_half_q] <= 1'b1;
+          entry_error[e]              <= entry_error[e] | action_err_q;
+        end
+        if (grant_hit[e]) begin
+          entry_got[e][head_half] <= 1'b1;
+        end
       end
       if (store_now && head_entry == 5'(e)) begin
         entry_stored[e] <= slot_bit;
-      end
-      if (beat1_store && action_entry_q == 5'(e)) begin
-        entry_got[e][action_half_q] <= 1'b1;
-        entry_error[e]              <= entry_error[e] | action_err_q;
-      end
-      if (dec_grant && head_entry == 5'(e)) begin
-        entry_got[e][head_half] <= 1'b1;
       end
       if (done_valid && done_entry == 5'(e)) begin
         entry_status[e] <= done_status;
@@ -787,7 +899,7 @@ module vls_sub
       if (encode_start && encode_entry == 5'(e)) begin
         entry_wdone[e] <= 2'b00;
       end
-      if (pair_wdone && wdone_entry == 5'(e)) begin
+      if (pair_wdone[e]) begin
         entry_wdone[e][wdone_half] <= 1'b1;
       end
     end
@@ -803,12 +915,16 @@ module vls_sub
   assign ev_pass_uncorrectable  = beat1_pass & action_err_q;
   assign pass_uncorrectable_tag = {1'b0, action_tag_q};
 
-  assign conv_log_valid = beat1_store & action_err_q & (entry_kind[action_entry_q] == K_CONV);
+  // Requested line of a pair in the lanes, for the log
+  assign log_entry_addr = {SUB, entry_half[log_entry] ? entry_high[log_entry] : entry_low[log_entry],
+                           entry_row[log_entry], entry_column[log_entry]};
+
+  assign conv_log_valid = beat1_store & action_err_q & action_conv_q;
   assign conv_log_addr  = {SUB, action_half_q ? entry_high[action_entry_q] : entry_low[action_entry_q],
                            entry_row[action_entry_q], entry_column[action_entry_q]};
   assign conv_log_tag   = {1'b1, action_entry_q, action_half_q};
 
   assign idle = ~active & ~pass_busy & (skid_count == 2'd0) & ~beat1_q & (cmd_count == 3'd0)
-              & (beat_count == 2'd0) & ~stage_valid_q & ~wr_valid;
+              & (beat_count == 2'd0) & ~stage_valid_q;
 
 endmodule

@@ -109,6 +109,20 @@ module vls_tracker
   localparam logic [2:0] KIND_CONV      = 3'd5;
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The tracker resets from a copy of the core reset, one cycle behind it,
+  // so that the synchronizer's net stays small and the copy's tree can be
+  // built in synthesis. The gate enables still take the core reset, so the
+  // gates are open in every cycle of the copy.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Clock gates
   // --------------------------------------------------------------------------
 
@@ -159,6 +173,9 @@ module vls_tracker
   logic [4:0]          intake_low;
   logic [4:0]          intake_high;
   logic                intake_half;
+  logic [1:0][33:0]    intake_cam_key;
+  logic [1:0][9:0]     intake_cam_banks;
+  logic                intake_second_row;
   logic [3:0]          intake_device;
   logic [LINE_W-1:0]   intake_data;
   logic                intake_accept;
@@ -183,7 +200,7 @@ module vls_tracker
 
   vls_intake u_intake (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_local),
     .walk_busy         (walk_busy),
     .offline           (offline),
     .fe_req_valid      (fe_req_valid),
@@ -211,6 +228,9 @@ module vls_tracker
     .req_bank_low      (intake_low),
     .req_bank_high     (intake_high),
     .req_half          (intake_half),
+    .req_cam_key       (intake_cam_key),
+    .req_cam_banks     (intake_cam_banks),
+    .req_second_row    (intake_second_row),
     .req_device        (intake_device),
     .req_data          (intake_data),
     .req_accept        (intake_accept),
@@ -252,6 +272,17 @@ module vls_tracker
   // Subchannels
   // --------------------------------------------------------------------------
 
+  localparam int STAGES = DEC_LATENCY + 1;
+
+  // Lane pipeline bookkeeping, one stage for each lane register
+  logic [STAGES-1:0]          meta_valid;
+  logic [STAGES-1:0]          meta_sub;
+  logic [STAGES-1:0]          meta_beat;
+  logic [STAGES-1:0]          meta_write;
+  logic [STAGES-1:0]          meta_select;
+  logic [STAGES-1:0][4:0]     meta_entry;
+  logic [STAGES-1:0][2:0]     meta_index;
+
   logic [1:0]                 decode_soon;
   logic [1:0]                 dec_req;
   logic [1:0]                 dec_need_line;
@@ -261,7 +292,6 @@ module vls_tracker
   logic [1:0]                 dec_write;
   logic [1:0][3:0]            dec_entry_device;
   logic [1:0][FE_TAG_W-1:0]   dec_tag;
-  logic [1:0][ADDR_W-1:0]     dec_addr;
   logic [1:0]                 dec_grant;
   logic [1:0][BEAT_W-1:0]     head_stored;
 
@@ -273,6 +303,7 @@ module vls_tracker
   logic [1:0]                 done_valid;
   logic [4:0]                 done_entry;
   logic [1:0]                 done_status;
+  logic [1:0][ADDR_W-1:0]     log_entry_addr;
 
   logic [2:0]                 alloc_req;
   logic [2:0][FE_TAG_W-1:0]   alloc_tag;
@@ -365,6 +396,9 @@ module vls_tracker
       .dispatch_half          (intake_half),
       .dispatch_device        (intake_device),
       .dispatch_data          (intake_data),
+      .dispatch_second_row    (intake_second_row),
+      .cam_key                (intake_cam_key[s]),
+      .cam_banks              (intake_cam_banks[s]),
       .dispatch_ready         (dispatch_ready[s]),
       .hold_rd_en             (hold_rd_en[s]),
       .hold_rd_addr           (hold_rd_addr[s]),
@@ -380,7 +414,6 @@ module vls_tracker
       .dec_write              (dec_write[s]),
       .dec_device             (dec_entry_device[s]),
       .dec_tag                (dec_tag[s]),
-      .dec_addr               (dec_addr[s]),
       .dec_grant              (dec_grant[s]),
       .head_stored            (head_stored[s]),
       .wb_valid               (wb_valid[s]),
@@ -391,6 +424,8 @@ module vls_tracker
       .done_valid             (done_valid[s]),
       .done_entry             (done_entry),
       .done_status            (done_status),
+      .log_entry              (meta_entry[STAGES-2]),
+      .log_entry_addr         (log_entry_addr[s]),
       .alloc_req              (alloc_req[s+1]),
       .alloc_short            (alloc_short[s+1]),
       .alloc_tag              (alloc_tag[s+1]),
@@ -446,22 +481,22 @@ module vls_tracker
   // Lane feed
   // --------------------------------------------------------------------------
 
-  logic              feed_busy_q;
-  logic              feed_sub_q;
-  logic              feed_half_q;
-  logic              turn_q;
-  logic [1:0]        candidate;
-  logic              feed_any;
-  logic              feed_sub;
-  logic              load_sub;
-  logic              fresh_half;
-  logic              lane_load;
-  logic [BEAT_W-1:0] fresh;
-  logic [BEAT_W-1:0] stored;
-  logic [BEAT_W-1:0] lane_low_q;
-  logic [BEAT_W-1:0] lane_high_q;
-  logic              lane_valid_q;
-  logic [3:0]        lane_device_q;
+  logic                         feed_busy_q;
+  logic                         feed_sub_q;
+  logic                         feed_half_q;
+  logic                         turn_q;
+  logic [1:0]                   candidate;
+  logic                         feed_any;
+  logic                         feed_sub;
+  logic                         load_sub;
+  logic                         lane_load;
+  logic [1:0]                   fresh_half;
+  logic [1:0][BEAT_W-1:0]       half_low;
+  logic [1:0][BEAT_W-1:0]       half_high;
+  logic [BEAT_W-1:0]            lane_low_q;
+  logic [BEAT_W-1:0]            lane_high_q;
+  logic                         lane_valid_q;
+  logic [3:0]                   lane_device_q;
 
   // A read's second half needs a reserved response place. Beat 1 follows in
   // the next cycle, so no commit is taken while it passes.
@@ -477,13 +512,20 @@ module vls_tracker
   assign feed_sub     = dec_grant[1];
 
   assign load_sub   = feed_busy_q ? feed_sub_q  : feed_sub;
-  assign fresh_half = feed_busy_q ? feed_half_q : dec_half[feed_sub];
-  assign fresh      = head_stored[load_sub];
-  assign stored     = hold_rd_data[load_sub];
   assign lane_load  = feed_any | feed_busy_q;
 
+  // Both subchannels' beats are put in codeword order before the grant is
+  // known, so that the late grant only picks the subchannel
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      fresh_half[s] = feed_busy_q ? feed_half_q : dec_half[s];
+      half_low[s]   = fresh_half[s] ? hold_rd_data[s] : head_stored[s];
+      half_high[s]  = fresh_half[s] ? head_stored[s]  : hold_rd_data[s];
+    end
+  end
+
   always_ff @(posedge gclk_unit) begin
-    if (rst) begin
+    if (rst_local) begin
       feed_busy_q  <= 1'b0;
       feed_sub_q   <= 1'b0;
       feed_half_q  <= 1'b0;
@@ -504,8 +546,8 @@ module vls_tracker
   // pair fills codeword positions 0 to 9, half 1 positions 10 to 19.
   always_ff @(posedge gclk_unit) begin
     if (lane_load) begin
-      lane_low_q  <= fresh_half ? stored : fresh;
-      lane_high_q <= fresh_half ? fresh  : stored;
+      lane_low_q  <= half_low[load_sub];
+      lane_high_q <= half_high[load_sub];
     end
     if (feed_any) begin
       lane_device_q <= dec_entry_device[feed_sub];
@@ -524,7 +566,7 @@ module vls_tracker
   // Lanes wake from the tag check of a second half, two cycles ahead of the
   // first lane register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       dec_wake <= 1'b0;
     end else begin
       dec_wake <= (|decode_soon) | feed_any | feed_busy_q;
@@ -541,19 +583,10 @@ module vls_tracker
   // Lane pipeline bookkeeping
   // --------------------------------------------------------------------------
 
-  localparam int STAGES = DEC_LATENCY + 1;
-
-  logic [STAGES-1:0]          meta_valid;
-  logic [STAGES-1:0]          meta_sub;
-  logic [STAGES-1:0]          meta_beat;
-  logic [STAGES-1:0]          meta_write;
-  logic [STAGES-1:0]          meta_select;
-  logic [STAGES-1:0][4:0]     meta_entry;
-  logic [STAGES-1:0][2:0]     meta_index;
-  logic [STAGES-1:0][ADDR_W-1:0] meta_addr;
+  logic [ADDR_W-1:0]          out_addr_q;
 
   always_ff @(posedge gclk_unit) begin
-    if (rst) begin
+    if (rst_local) begin
       meta_valid <= '0;
     end else begin
       meta_valid <= {meta_valid[STAGES-2:0], lane_load};
@@ -568,7 +601,6 @@ module vls_tracker
       meta_select[0] <= dec_select[feed_sub];
       meta_entry[0]  <= dec_entry[feed_sub];
       meta_index[0]  <= alloc_index[0];
-      meta_addr[0]   <= dec_addr[feed_sub];
     end else if (feed_busy_q) begin
       meta_beat[0] <= 1'b1;
     end
@@ -580,8 +612,15 @@ module vls_tracker
         meta_select[i] <= meta_select[i-1];
         meta_entry[i]  <= meta_entry[i-1];
         meta_index[i]  <= meta_index[i-1];
-        meta_addr[i]   <= meta_addr[i-1];
       end
+    end
+  end
+
+  // The requested line of a pair that leaves the lanes, looked up a stage
+  // ahead, for the log
+  always_ff @(posedge gclk_unit) begin
+    if (meta_valid[STAGES-2]) begin
+      out_addr_q <= log_entry_addr[meta_sub[STAGES-2]];
     end
   end
 
@@ -657,7 +696,7 @@ module vls_tracker
 
   vls_encode u_encode (
     .clk           (gclk_unit),
-    .rst           (rst),
+    .rst           (rst_local),
     .ready         (enc_ready),
     .start         (encode_start),
     .finish        (encode_finish),
@@ -693,7 +732,7 @@ module vls_tracker
 
   vls_conv u_conv (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_local),
     .start             (conv_start),
     .start_sub         (conv_sub),
     .start_region      (conv_region),
@@ -737,7 +776,7 @@ module vls_tracker
 
   vls_rsp u_rsp (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_local),
     .alloc_req     (alloc_req),
     .alloc_tag     (alloc_tag),
     .alloc_short   (alloc_short),
@@ -785,7 +824,7 @@ module vls_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       uncorrectable_backlog <= '0;
       ev_corrected          <= '0;
       ev_uncorrectable      <= '0;
@@ -805,50 +844,65 @@ module vls_tracker
   end
 
   // One record a cycle; the log keeps the last error, so a record that meets
-  // another in the same cycle may be lost
+  // another in the same cycle may be lost. A map error comes latest and wins,
+  // so it picks last. The record is read only with log_valid and needs no
+  // reset.
+  logic              other_valid;
+  logic [1:0]        other_kind;
+  logic [ADDR_W-1:0] other_addr;
+  logic [TAG_W-1:0]  other_tag;
+
+  always_comb begin
+    other_valid = 1'b1;
+    other_kind  = LOG_STRAY;
+    other_addr  = {1'b1, {(ADDR_W-1){1'b0}}};
+    other_tag   = stray_tag[1];
+    if (pair_done && pair_worst == ST_UNCORRECTABLE) begin
+      other_kind = LOG_UNCORRECTABLE;
+      other_addr = out_addr_q;
+      other_tag  = {1'b1, meta_entry[STAGES-1], out_select};
+    end else if (conv_log_valid[0]) begin
+      other_kind = LOG_CONVERSION;
+      other_addr = conv_log_addr[0];
+      other_tag  = conv_log_tag[0];
+    end else if (conv_log_valid[1]) begin
+      other_kind = LOG_CONVERSION;
+      other_addr = conv_log_addr[1];
+      other_tag  = conv_log_tag[1];
+    end else if (pass_uncorrectable[0]) begin
+      other_kind = LOG_UNCORRECTABLE;
+      other_addr = '0;
+      other_tag  = pass_uncorrectable_tag[0];
+    end else if (pass_uncorrectable[1]) begin
+      other_kind = LOG_UNCORRECTABLE;
+      other_addr = {1'b1, {(ADDR_W-1){1'b0}}};
+      other_tag  = pass_uncorrectable_tag[1];
+    end else if (sub_stray[0]) begin
+      other_kind = LOG_STRAY;
+      other_addr = '0;
+      other_tag  = stray_tag[0];
+    end else if (!sub_stray[1]) begin
+      other_valid = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       log_valid <= 1'b0;
-      log_kind  <= '0;
-      log_addr  <= '0;
-      log_tag   <= '0;
     end else begin
-      log_valid <= 1'b1;
-      if (map_error) begin
-        log_kind <= LOG_PARITY;
-        log_addr <= map_error_addr;
-        log_tag  <= {1'b0, map_error_tag};
-      end else if (pair_done && pair_worst == ST_UNCORRECTABLE) begin
-        log_kind <= LOG_UNCORRECTABLE;
-        log_addr <= meta_addr[STAGES-1];
-        log_tag  <= {1'b1, meta_entry[STAGES-1], out_select};
-      end else if (conv_log_valid[0]) begin
-        log_kind <= LOG_CONVERSION;
-        log_addr <= conv_log_addr[0];
-        log_tag  <= conv_log_tag[0];
-      end else if (conv_log_valid[1]) begin
-        log_kind <= LOG_CONVERSION;
-        log_addr <= conv_log_addr[1];
-        log_tag  <= conv_log_tag[1];
-      end else if (pass_uncorrectable[0]) begin
-        log_kind <= LOG_UNCORRECTABLE;
-        log_addr <= '0;
-        log_tag  <= pass_uncorrectable_tag[0];
-      end else if (pass_uncorrectable[1]) begin
-        log_kind <= LOG_UNCORRECTABLE;
-        log_addr <= {1'b1, {(ADDR_W-1){1'b0}}};
-        log_tag  <= pass_uncorrectable_tag[1];
-      end else if (sub_stray[0]) begin
-        log_kind <= LOG_STRAY;
-        log_addr <= '0;
-        log_tag  <= stray_tag[0];
-      end else if (sub_stray[1]) begin
-        log_kind <= LOG_STRAY;
-        log_addr <= {1'b1, {(ADDR_W-1){1'b0}}};
-        log_tag  <= stray_tag[1];
-      end else begin
-        log_valid <= 1'b0;
-      end
+      log_valid <= map_error | other_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_error) begin
+      log_kind <= LOG_PARITY;
+      log_addr <= map_error_addr;
+      log_tag  <= {1'b0, map_error_tag};
+    end else if (other_valid) begin
+      log_kind <= other_kind;
+      log_addr <= other_addr;
+      log_tag  <= other_tag;
     end
   end
 
@@ -866,7 +920,7 @@ module vls_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       idle <= 1'b0;
     end else begin
       idle <= intake_empty & (&sub_idle) & rsp_empty & ~conv_busy & ~encode_busy

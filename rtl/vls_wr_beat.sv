@@ -9,7 +9,9 @@ module vls_wr_beat
   input  logic               rst,
 
   // Producers: a pass-through write pushes both beats into an empty queue,
-  // the write-out pushes one beat while the buffer is free
+  // the write-out pushes one beat while the buffer is free. A pair is offered
+  // before it is known to be taken.
+  input  logic               pair_offered,
   input  logic               push_pair,
   input  logic               push_single,
   input  logic [BEAT_W-1:0]  first_data,
@@ -32,15 +34,25 @@ module vls_wr_beat
   logic              buffer_last;
   logic              pop;
   logic              output_load;
+  logic              output_valid;
   logic              buffer_load;
+  logic              output_take;
+  logic              buffer_take;
 
-  assign pop   = wr_valid & wr_ready;
-  assign count = {1'b0, wr_valid} + {1'b0, buffer_valid};
+  assign pop   = output_valid & wr_ready;
+  assign count = {1'b0, output_valid} + {1'b0, buffer_valid};
 
   // wr_ready drives the output load enable directly, so that the port can
-  // move one beat in every cycle
-  assign output_load = ~wr_valid | wr_ready;
-  assign buffer_load = push_pair | (push_single & wr_valid & ~pop);
+  // move one beat in every cycle. The port's valid has a twin for the logic
+  // here, so that its own flop drives the port alone.
+  assign output_load = ~output_valid | wr_ready;
+  assign buffer_load = push_pair | (push_single & output_valid & ~pop);
+
+  // The data registers load on an offered pair as well, whether it is taken
+  // or not, so that the late acceptance reaches only the valid flags. They
+  // load only where they hold no beat.
+  assign output_take = output_load & (buffer_valid | pair_offered | push_single);
+  assign buffer_take = (pair_offered & ~buffer_valid) | (push_single & output_valid & ~pop);
 
   // --------------------------------------------------------------------------
   // Output register
@@ -48,23 +60,24 @@ module vls_wr_beat
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_valid <= 1'b0;
+      wr_valid     <= 1'b0;
+      output_valid <= 1'b0;
+      wr_last      <= 1'b0;
     end else if (output_load) begin
-      wr_valid <= buffer_valid | push_pair | push_single;
+      wr_valid     <= buffer_valid | push_pair | push_single;
+      output_valid <= buffer_valid | push_pair | push_single;
+      if (buffer_valid) begin
+        wr_last <= buffer_last;
+      end else if (push_pair || push_single) begin
+        wr_last <= single_last & push_single;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      if (buffer_valid) begin
-        wr_data <= buffer_data;
-        wr_tag  <= buffer_tag;
-        wr_last <= buffer_last;
-      end else if (push_pair || push_single) begin
-        wr_data <= first_data;
-        wr_tag  <= push_tag;
-        wr_last <= single_last & push_single;
-      end
+    if (output_take) begin
+      wr_data <= buffer_valid ? buffer_data : first_data;
+      wr_tag  <= buffer_valid ? buffer_tag  : push_tag;
     end
   end
 
@@ -83,10 +96,10 @@ module vls_wr_beat
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_load) begin
-      buffer_data <= push_pair ? second_data : first_data;
+    if (buffer_take) begin
+      buffer_data <= push_single ? first_data  : second_data;
       buffer_tag  <= push_tag;
-      buffer_last <= push_pair | single_last;
+      buffer_last <= push_single ? single_last : 1'b1;
     end
   end
 
