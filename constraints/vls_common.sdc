@@ -121,19 +121,6 @@ set_output_delay {*}$fabric -max [expr {$share_other * $hclk_period}] $fabric_ou
 set_output_delay {*}$fabric -min 0                                   $fabric_out
 
 # ----------------------------------------------------------------------------
-# Reset bypass
-# ----------------------------------------------------------------------------
-
-# The reset ports reach the registers past their synchronizers only through
-# the scan bypass, while scan_mode is set and the tester holds them still. In
-# the other modes the bypass is off, though synthesis may fold its mux into a
-# gate that case analysis cannot cut. The ports' paths through the
-# synchronized resets are therefore false in every mode.
-set resets_synchronized [get_nets {u_rst_core.rst u_rst_fab.rst}]
-set_false_path -from [get_ports {rst_n hresetn}] \
-  -through [get_pins -of_objects $resets_synchronized -filter "direction == output"]
-
-# ----------------------------------------------------------------------------
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
 

@@ -101,9 +101,9 @@ module vls_ahb (
   // Transfer control
   // --------------------------------------------------------------------------
 
-  // Held low until the synchronized reset has ended, so that a transfer
-  // started right after hresetn rises waits instead of being lost.
-  assign hreadyout = ready_q & ~rst_fab;
+  // Low in reset and for one cycle after it, so that a transfer started
+  // right after hresetn rises waits instead of being lost.
+  assign hreadyout = ready_q;
 
   // Only the address-phase select reaches the registers through logic, since
   // an IDLE transfer must get its OKAY without a wait state. Every other
@@ -112,7 +112,7 @@ module vls_ahb (
     if (rst_fab) begin
       state     <= S_IDLE;
       size      <= '0;
-      ready_q <= 1'b1;
+      ready_q   <= 1'b0;
       hresp     <= 1'b0;
       hrdata    <= '0;
       xreq      <= 1'b0;
@@ -123,10 +123,10 @@ module vls_ahb (
       case (state)
         S_IDLE: begin
           hresp     <= 1'b0;
-          ready_q <= 1'b1;
+          ready_q   <= 1'b1;
           if (hsel && hready && htrans[1]) begin
             state     <= S_DECIDE;
-            ready_q <= 1'b0;
+            ready_q   <= 1'b0;
             xaddr     <= haddr[11:2];
             xwrite    <= hwrite;
             size      <= hsize;
@@ -141,7 +141,7 @@ module vls_ahb (
             hresp <= 1'b1;
           end else if (!core_register) begin
             state     <= S_IDLE;
-            ready_q <= 1'b1;
+            ready_q   <= 1'b1;
             if (xaddr == REG_ID) begin
               hrdata <= ID_VALUE;
             end else if (xaddr == REG_CORE_RESET) begin
@@ -164,7 +164,7 @@ module vls_ahb (
             xreq  <= 1'b0;
           end else if (ack_sync) begin
             state     <= S_IDLE;
-            ready_q <= 1'b1;
+            ready_q   <= 1'b1;
             hrdata    <= xrdata;
             xreq      <= 1'b0;
           end
@@ -173,7 +173,7 @@ module vls_ahb (
         // Second cycle of the ERROR response
         S_ERROR: begin
           state     <= S_IDLE;
-          ready_q <= 1'b1;
+          ready_q   <= 1'b1;
         end
 
         default: begin

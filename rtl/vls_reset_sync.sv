@@ -11,6 +11,8 @@ module vls_reset_sync (
 
   logic meta;
   logic held;
+  logic reset_in;
+  logic functional;
 
   // Assertion is synchronized as well as release, so that a reset arriving
   // near an edge cannot hit some bits of a map write and miss others.
@@ -19,7 +21,24 @@ module vls_reset_sync (
     held <= meta;
   end
 
-  // Scan test drives the reset straight from the port
-  assign rst = scan_mode ? ~rst_n_in : held;
+  // Scan bypass built from kit cells, so that the mode's case analysis on
+  // scan_mode cuts the port's path in the functional modes
+  INVx1_ASAP7_75t_R u_reset_in (
+    .A (rst_n_in),
+    .Y (reset_in)
+  );
+
+  INVx1_ASAP7_75t_R u_functional (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_in),
+    .B1 (functional),
+    .B2 (held),
+    .Y  (rst)
+  );
 
 endmodule

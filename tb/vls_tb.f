@@ -27,6 +27,8 @@ rtl/vls_sub.sv
 rtl/vls_tracker.sv
 rtl/vls.sv
 sim/ICGx1_ASAP7_75t_R.sv
+sim/INVx1_ASAP7_75t_R.sv
+sim/AO22x1_ASAP7_75t_R.sv
 sim/fakeram7_256x32.sv
 sim/fakeregfile_128x64.sv
 model/vls_ref_pkg.sv
