@@ -50,12 +50,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# The synchronized resets keep their names, which the constraints name. The
-# mission constraints cut the reset ports' paths through them by their driver
-# pins, which do not exist before mapping (SDC-002), so synthesis gets the
-# same exception by the nets.
-set_dont_touch [get_nets {u_rst_core.rst u_rst_fab.rst}]
-set_false_path -from [get_ports {rst_n hresetn}] -through [get_nets {u_rst_core.rst u_rst_fab.rst}]
+# Aim 5% inside the period, which the placed design must keep for the tree
+# and the router
+set_layout_estimate -figures {aim 0.95}
 
 # ----------------------------------------------------------------------------
 # Synthesis
