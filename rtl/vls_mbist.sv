@@ -131,13 +131,15 @@ module vls_mbist (
             state      <= S_WALK_START;
             fail       <= sram_fail;
             pass       <= sram_fail == '0;
-            bist_sel   <= 1'b0;
             walk_start <= 1'b1;
           end
         end
 
+        // The select drops only as the walk takes the map, so that no
+        // register access slips in and reads the last March data.
         S_WALK_START: begin
-          state <= S_WALK_WAIT;
+          state    <= S_WALK_WAIT;
+          bist_sel <= 1'b0;
         end
 
         S_WALK_WAIT: begin
