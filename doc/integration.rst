@@ -23,7 +23,7 @@ Port           Requirement
 ``scan_en``    0 in functional use, 1 to shift the scan chains
 =============  ==========================================================================================
 
-Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted together, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
+Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted together, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for two ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
 
 3 Neighbours
 ============
@@ -37,15 +37,16 @@ Front end   Keeps valid and the payload stable until the transfer. Has at most o
             for each tag, and reuses a tag only from the cycle after its response transfer. Accepts
             responses out of order, except that responses to one line pair come in arrival order.
 Scheduler   Takes up to 16 commands for each subchannel after ``rst_n`` before it returns a credit,
-            returns at most one credit in a cycle and never more than it has taken. Reports every write
-            command exactly once on ``wdone`` with its tag, once a later read of the same address
-            returns the new data. May perform commands in any order.
+            returns at most one credit in a cycle and never more than it has taken. Returns a read's
+            credit no earlier than it performs the read. Reports every write command exactly once on
+            ``wdone`` with its tag, once a later read of the same address returns the new data, and at
+            most one write in a cycle, since ``wdone`` has no ready. May perform commands in any order.
 Data path   Returns the two beats of a read burst in order, beat 0 first with ``rd_last`` on beat 1,
-            each with the tag of its read command, and never interleaves two bursts on one port. Raises
-            ``rd_err`` only for ``raw = 0`` bursts that its own code cannot correct. Passes all 320 bits
-            untouched for ``raw = 1`` in both directions. Matches write beats to their command by tag.
-            The block sends each subchannel's write beats in command order, but before, with or after
-            the command itself.
+            each with the tag of its read command, and never interleaves two bursts on one port. Holds
+            every burst that the scheduler has performed while ``rd_ready`` is low. Raises ``rd_err``
+            only for ``raw = 0`` bursts that its own code cannot correct. Passes all 320 bits untouched
+            for ``raw = 1`` in both directions. Matches write beats to their command by tag. The block
+            sends each subchannel's write beats in command order, with or after the command itself.
 ==========  ============================================================================================
 
 4 Firmware sequences
@@ -54,7 +55,7 @@ Data path   Returns the two beats of a read burst in order, beat 0 first with ``
 4.1 Programming the map
 -----------------------
 
-1. After ``rst_n`` is released, wait until ``STATUS.WALK_BUSY`` is 0.
+1. After ``rst_n`` is released, poll ``CORE_RESET`` until it reads 0, since a core-register access ends with ERROR until then. Then wait until ``STATUS.WALK_BUSY`` is 0.
 2. For each region to pair, write its index to ``MAP_INDEX`` and its entry to ``MAP_DATA`` (state PAIRED, the buddy bank, the marked device). Program both regions of a pair alike, each naming the other's bank. The block makes the parity.
 3. Set ``CTRL.MAP_VALID``, so that a later reset of one domain keeps the map.
 
@@ -66,41 +67,42 @@ A region that already holds data, or that has traffic, must not be switched betw
 1. Write both regions of the pair as CONVERTING with the buddy bank, the marked device and boundary 0. Requests are still passed through, which makes this step safe with traffic.
 2. Write the last row to convert into ``CONV_LAST`` (16383 for the whole region, after which both entries become PAIRED).
 3. Write ``CONV_CTRL`` with bit 0 set, the subchannel in bit 1 and either region's index in bits [9:2].
-4. Poll ``CONV_STATUS`` until BUSY is 0. DONE reports success. ERROR reports a burst that the data path flagged, and ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name its line. The row of that line is left unconverted.
+4. Poll ``CONV_STATUS`` until BUSY is 0. DONE reports success. ERROR reports either entries that are not a sound CONVERTING pair, at once, or a burst that the data path flagged, whose line ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name.
 
-After a core reset, write ``CONV_CTRL`` again. The conversion resumes at the boundary row in the entry. A core reset in the middle of a row is a known limit (section 7.7 of Tickseed-VLS Specification), and firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
+While a row converts, a new request of the subchannel waits at the block's intake, and so do the requests behind it of either subchannel, because the intake serves requests in arrival order. After a core reset, write ``CONV_CTRL`` again. The conversion resumes at the boundary row in the entry. A core reset in the middle of a row, or a flagged burst, leaves the row with some columns converted while its boundary still names it unpaired. This is a known limit (section 7.7 of Tickseed-VLS Specification). Firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
 
 4.3 Memory BIST
 ---------------
 
-1. Set ``CTRL.OFFLINE``, which holds ``fe_req_ready`` low, and wait until ``STATUS.IDLE`` is 1.
-2. Write ``BIST_CTRL`` with bit 0 set. If ``BIST_STATUS.REFUSED`` is set, the block was not offline and idle.
-3. Poll ``BIST_STATUS`` until DONE is 1. PASS reports that all 12 macros passed, and ``BIST_FAIL`` names each failing macro.
+1. Set ``CTRL.OFFLINE``, which holds ``fe_req_ready`` low, and wait until ``STATUS.IDLE`` is 1 and ``STATUS.WALK_BUSY`` and ``STATUS.CONV_BUSY`` are 0.
+2. Write ``BIST_CTRL`` with bit 0 set. If ``BIST_STATUS.REFUSED`` is set, the block was not offline and idle. An accepted start clears ``map_valid``.
+3. Poll ``BIST_STATUS`` until DONE is 1. PASS reports that all 12 macros passed, and ``BIST_FAIL`` names each failing macro. A ``MAP_DATA`` access made during the run waits until the run ends.
 4. The run ends with the map walked to UNPAIRED and ``map_valid`` cleared. Program the map again (4.1) and clear ``CTRL.OFFLINE``.
 
 4.4 Errors
 ----------
 
-``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` count events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. ``CTRL.PARITY_INVERT`` makes map writes carry bad parity, which tests the MAP_ERROR path.
+``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` count events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. For a stray beat and for an uncorrectable pass-through read, ``ERR_LOG_ADDR`` holds only the subchannel (bit 29). ``CTRL.PARITY_INVERT`` makes map writes carry bad parity, which tests the MAP_ERROR path.
 
 5 Physical integration
 ======================
 
-The block's LEF gives the outline, the pins and the blockages. The core is about 198 x 132 um with a 99 x 66 um notch, derived in section 15.1 of Tickseed-VLS Specification and frozen at RTL freeze. The pins lie on the edges listed below.
+The block's LEF gives the outline, the pins and the blockages. The core is 277.4 x 185.0 um with a notch of 138.7 x 92.6 um, derived in section 15.1 of Tickseed-VLS Specification. The outline follows the netlist until RTL freeze and is frozen then. The pins lie on the edges listed below.
 
-============================  ============================================  ========
-Edge                          Ports                                         Layers
-============================  ============================================  ========
-West, north half              AHB-Lite at the north end, then clocks,       M4, M6
-                              resets, scan and front-end request
-West, south half              front-end response                            M4, M6
-Notch, vertical inner edge    ``sch_a_*``                                   M4, M6
-Notch, horizontal inner edge  ``sch_b_*``                                   M5, M7
-South, west half              ``dpa_*``                                     M5, M7
-South, east half              ``dpb_*``                                     M5, M7
-============================  ============================================  ========
+============================  ================================================  ========
+Edge                          Ports, south to north or west to east             Layers
+============================  ================================================  ========
+West                          front-end response and request with the scan      M4, M6
+                              ports of chains 0 to 34 among them, then clocks,
+                              resets, ``scan_en``, ``scan_mode``, chain 35's
+                              scan ports and AHB-Lite
+Notch, vertical inner edge    ``sch_a_*``                                       M4, M6
+Notch, horizontal inner edge  ``sch_b_*``                                       M5, M7
+South, west half              ``dpa_*``                                         M5, M7
+South, east half              ``dpb_*``                                         M5, M7
+============================  ================================================  ========
 
-Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. Each rail needs its bumps on a 50 um grid over the block, landing on the block's M9 straps of that rail.
+Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. Each rail needs its bumps on a 50 um grid over the block, landing on the block's M9 straps of that rail, about 15 bumps per rail over the L-shaped core.
 
 The requirement allows a static drop of 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The block's own drop ``D_block``, from the M9 feed points under the bumps to its cells, is measured by the sign-off IR run and stands in the run table in ``runs/``. The levels above (bumps, package and any chip wiring up to the feed points) may then drop at most
 
@@ -114,17 +116,21 @@ Both figures are estimates, because the block's power rests on assumed SRAM figu
 6 Port timing
 =============
 
-Each interface's budget is a share of its clock's period, counted from the mean clock arrival at the block's registers, and section 15.3 of Tickseed-VLS Specification derives the split. The chip's logic outside the block may take the external delay below, and the block keeps the rest.
+Each interface's budget is a share of its clock's period, counted from the mean clock arrival at the block's registers, and section 15.3 of Tickseed-VLS Specification derives the split. The chip's logic outside the block may take the external delay below, and the block keeps the rest, which includes the 25 ps setup uncertainty.
 
-====================  ================  ==================  ================
-Interface             Clock             Outside the block   Inside the block
-====================  ================  ==================  ================
-Scheduler             ``clk``, 909 ps   318.15 ps (35%)     590.85 ps
-Data path             ``clk``, 909 ps   409.05 ps (45%)     499.95 ps
-Front end             ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
-AHB-Lite              ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
-Scan ports, in shift  10 ns             5,000 ps (50%)      5,000 ps
-====================  ================  ==================  ================
+=========================  ================  ==================  ================
+Interface                  Clock             Outside the block   Inside the block
+=========================  ================  ==================  ================
+Scheduler                  ``clk``, 909 ps   318.15 ps (35%)     590.85 ps
+Data path                  ``clk``, 909 ps   409.05 ps (45%)     499.95 ps
+Front end                  ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
+``rst_n``, ``scan_en``,    ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
+``scan_mode``, chains 0
+to 34
+AHB-Lite                   ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
+``hresetn``, chain 35      ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
+Every port, in shift       10 ns             5,000 ps (50%)      5,000 ps
+=========================  ================  ==================  ================
 
 The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's registers, whose mean arrival after the ``clk`` pin is the insertion delay that the Liberty views carry and the run table records. Any skew between the two comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
 
@@ -150,4 +156,4 @@ The timing, the power at the three loads (``full_load``, ``partial_load``, ``idl
 8 Test
 ======
 
-The 24 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, with one clock domain per chain and at most 600 flops per chain. The chains invert, because the scan cells have only a QN output. In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``hresetn`` directly. ``scan_out`` is low in functional mode. The memory BIST is started over AHB-Lite as in 4.3.
+The 36 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, with one clock domain per chain and at most 600 flops per chain. Chains 0 to 34 hold the ``clk`` flops and chain 35 the ``hclk`` flops. The chains invert, because the scan cells have only a QN output. Each ``scan_out`` is the last flop of its chain in every mode. In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``hresetn`` directly. The memory BIST is started over AHB-Lite as in 4.3.

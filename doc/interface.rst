@@ -132,7 +132,7 @@ Port             Dir    Width  Description
 ``hresp``        out    1      1 for ERROR, given over two cycles
 ===============  =====  =====  ===================================================
 
-``hreadyout`` is low while the fabric reset is asserted and for two ``hclk`` cycles after ``hresetn`` rises, so that a transfer started then waits. A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
+``hreadyout`` is low while the synchronized fabric reset is active, which starts two ``hclk`` cycles after ``hresetn`` falls and ends two cycles after it rises, and for one cycle more, so that a transfer started then waits. A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
 
 3 Formats
 =========
@@ -168,12 +168,12 @@ A paired line is one half of a line pair and is sent with ``raw = 1``. The two h
 
 The block assigns every scheduler tag, so that a returned beat can never be taken for another request. The two forms are listed below.
 
-================  ======  ==========  ===========================================
-Use               [6]     [5:1]       [0]
-================  ======  ==========  ===========================================
-Pair half         1       entry       half (0 or 1)
-Pass-through      0       ``fe_req_tag[5:0]`` in bits [5:0]
-================  ======  ==========  ===========================================
+================  ======  ==================================================
+Use               [6]     [5:0]
+================  ======  ==================================================
+Pair half         1       entry in [5:1], half in [0]
+Pass-through      0       ``fe_req_tag[5:0]``
+================  ======  ==================================================
 
 Conversion uses pair tags. A read beat whose tag names a free entry, a half that has already arrived, a pass-through tag with no read outstanding, or a burst that is shorter or longer than two beats is dropped, counted in ``ERR_STRAY`` and logged.
 
@@ -242,7 +242,7 @@ A paired write takes a pair entry, reads both halves, decodes the pair, replaces
 4.4 Conversion
 --------------
 
-Conversion turns the rows of a CONVERTING region and its buddy region into pairs, one row at a time from the entry's boundary up to the last row in ``CONV_LAST``. For each column it reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. At the end of each row it writes the next row into the boundary of both entries, and at the end of row 16383 it sets both entries to PAIRED. A burst flagged by ``rd_err`` stops the conversion at that row with ``CONV_STATUS.ERROR`` set and is logged. Before it starts a row, the sequencer holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. A row ends when ``wdone`` has come for both writes of its last column. The boundaries are then written and the held requests released.
+Conversion turns the rows of a CONVERTING region and its buddy region into pairs, one row at a time from the entry's boundary up to the last row in ``CONV_LAST``. For each column it reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. At the end of each row it writes the next row into the boundary of both entries, and at the end of row 16383 it sets both entries to PAIRED. A burst flagged by ``rd_err`` stops the conversion at that row with ``CONV_STATUS.ERROR`` set and is logged, and leaves the earlier columns of the row converted. A start whose entries have bad parity, are not CONVERTING, or name their own bank as buddy ends at once with ERROR. A start whose boundary lies above ``CONV_LAST`` ends at once with DONE. Before it starts a row, the sequencer holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. A row ends when ``wdone`` has come for both writes of its last column. The boundaries are then written and the held requests released.
 
 4.5 Requests that meet
 ----------------------

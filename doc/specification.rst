@@ -7,7 +7,7 @@ Tickseed-VLS Specification
 
 Tickseed-VLS (block ``vls``) is the buddy-bank virtual lockstep unit of one DDR5 channel. Every request from the channel's front end passes through it on the way to the command scheduler and the data paths of the two subchannels, A and B. On a healthy part all regions are unpaired, and requests pass through under the data path's own per-burst code. When an x4 device fails, firmware pairs each affected region with a buddy bank of the same subchannel. A line of that region then travels with the line at the same row and column of the buddy bank, and the two bursts (1,280 bits) form eight RS(20,16) codewords. The decoder erases the marked device and corrects one more symbol.
 
-The block is one flat level in ASAP7, with about 50,000 cells at ``LANES = 4`` and 12 SRAM macros. Its ports, formats, transactions as seen at the ports, resets and registers are specified in Tickseed-VLS Interface and Registers, which this document does not repeat. The limits below are the specification's and are locked in ``signoff/vls.limits.toml``.
+The block is one flat level in ASAP7 with four codeword lanes (``LANES = 4``, section 6) and 12 SRAM macros. Its size after the first synthesis, against the plan's estimate, is given in section 15.1. Its ports, formats, transactions as seen at the ports, resets and registers are specified in Tickseed-VLS Interface and Registers, which this document does not repeat. The limits below are the specification's and are locked in ``signoff/vls.limits.toml``.
 
 The targets of the block are listed in the following table.
 
@@ -29,8 +29,8 @@ SLVT share             at most 28% of cells                                     
 Static IR drop         3% per rail at 1.25 times full-load power, which is 2.4%  sign-off IR
                        at full-load power (15.4)
 Utilization            53% over the L-shaped core (15.1)                         floorplan check
-Cells                  about 50,000, an estimate until the first synthesis (the  first synthesis
-                       limits allow 100,000)
+Cells                  at most 100,000, the limits' ceiling of twice the         synthesis
+                       planned 50,000
 Layers                 signals on M1 to M7, M8 and M9 for power only             sign-off routing
 =====================  ========================================================  ==========================
 
@@ -43,61 +43,94 @@ The block contains the units below. The floorplan and scan scripts find cells by
 Unit                 Instances                     Memories                    Function
 ===================  ============================  ==========================  ==========================================
 Reset synchronizers  ``u_rst_core``,               none                        synchronized resets ``rst`` and
-                     ``u_rst_fab``                                             ``rst_fab``
-Region map           ``u_map``                     map A and map B, one        state lookup for every request, register
-                                                   fakeram7_256x32 each        and sequencer access, initialization walk
-Pair tracker         ``u_tracker``                 flip-flops                  intake and classification, 32 pair entries
-                                                                               per subchannel, commands sent under
-                                                                               credits, tag check of returned beats,
-                                                                               read-modify-write, conversion sequencer,
-                                                                               response queue (``u_rsp``)
-Holding buffers      ``u_hold_a``, ``u_hold_b``    five fakeregfile_128x64     64 half slots per subchannel for
-                                                   each (``u_bank_0`` to       first-arriving halves and write data, and
-                                                   ``u_bank_4``)               a 2-beat skid
-Decoder lanes        ``u_dec[0]`` to ``u_dec[3]``  flip-flops                  one codeword per cycle each, two erasures
-                                                                               and one error, five stages
-Encoder lanes        ``u_enc[0]`` to ``u_enc[3]``  flip-flops                  four check symbols of one codeword per
-                                                                               cycle each, one stage
-Core registers       ``u_csr``                     none                        registers in the ``clk`` domain, error
-                                                                               counters and log, core half of the
-                                                                               register crossing
+                     ``u_rst_fab``                                             ``rst_fab``, with a scan bypass
 AHB-Lite slave       ``u_ahb``                     none                        AHB-Lite on ``hclk``, ``ID`` and
                                                                                ``CORE_RESET``, fabric half of the
                                                                                register crossing
+Core registers       ``u_csr``                     none                        registers in the ``clk`` domain, error
+                                                                               counters and log, core half of the
+                                                                               register crossing
 Memory BIST          ``u_mbist``                   none                        March C- on all 12 macros at speed on
                                                                                ``clk``
+Region map           ``u_map``                     map A and map B, one        state lookup for every request, register
+                                                   fakeram7_256x32 each        and sequencer access, initialization walk
+                                                   (``u_sram_a``,
+                                                   ``u_sram_b``)
+Pair tracker         ``u_tracker``                 flip-flops                  the parts in the next table
+Holding buffers      ``u_hold_a``, ``u_hold_b``    five fakeregfile_128x64     64 half slots per subchannel for
+                                                   each (``u_bank_0`` to       first-arriving halves, write data and
+                                                   ``u_bank_4``)               corrected halves
+Decoder lanes        ``u_dec[0].u_lane`` to        flip-flops                  one codeword per cycle each, two erasures
+                     ``u_dec[3].u_lane``                                       and one error, five stages
+Encoder lanes        ``u_enc[0].u_lane`` to        flip-flops                  four check symbols of one codeword per
+                     ``u_enc[3].u_lane``                                       cycle each, one stage
 ===================  ============================  ==========================  ==========================================
+
+The pair tracker contains the parts below. Instances of one subchannel sit under ``u_tracker.g_sub[s].u_sub``, with ``s`` 0 for A and 1 for B.
+
+====================  ==============================  ===============================  ====================================
+Part                  Instance                        Size                             Function
+====================  ==============================  ===============================  ====================================
+Intake                ``u_intake``                    4 request slots, 2 write-data    takes requests in arrival order,
+                                                      buffers of 512 bits              looks them up in the map, classifies
+                                                                                       the head and answers map errors
+Subchannel            ``g_sub[s].u_sub``              32 pair entries, 64 read and 64  entry table and pair compare, tag
+                                                      write flags for pass-through     check of read bursts, holding-buffer
+                                                      requests                         ports and their write register
+Read port             ``g_sub[s].u_sub.u_skid``       beat register and 2-beat skid    read beats in arrival order,
+                                                                                       ``rd_ready``
+Command queue         ``g_sub[s].u_sub.u_cmd``        4 commands, 16 credits           commands in order, one a cycle
+                                                                                       under credits
+Write beats           ``g_sub[s].u_sub.u_wr_beat``    output register and 1-beat       write beats in command order
+                                                      buffer
+Lane feed             ``u_tracker``                   lane input register, two         one second half at a time, in turns
+                                                      words of 320 bits                between the subchannels
+Encode pass           ``u_encode``                    32 check symbols                 encodes one pair at a time and
+                                                                                       writes both halves out
+Conversion sequencer  ``u_conv``                      one region pair                  converts a region pair row by row
+Response queue        ``u_rsp``                       8-place line queue (4,096 data   responses in order of their places,
+                                                      bits), a table of 64 tags for    front-end output register
+                                                      responses without data
+Clock gates           ``u_gate_unit``,                three gates                      unit and subchannel gating
+                      ``u_gate_sub_a``,                                                (section 9)
+                      ``u_gate_sub_b``
+====================  ==============================  ===============================  ====================================
+
+Lines (pass-through reads and paired reads) and the responses of paired writes take places in the line queue, so that responses to one line pair leave in order. Pass-through write completions and map errors have no data and wait in the tag table, which can hold one for each front-end tag.
 
 3 Pipeline and latency budget
 =============================
 
 A paired read is decoded while its second half arrives. The first half to return waits in its holding slot. The second half is never stored. Each of its beats meets the registered read of the matching stored beat at the lanes, where lane ``k`` takes codeword ``k`` of the beat (symbol ``k`` of every device).
 
-Cycles are counted from the clock edge at which beat 0 of the second half transfers at the data-path port (edge 0). Cycle ``n`` ends at edge ``n``, and a register loaded at edge ``n`` holds its value in cycle ``n + 1``. The budget is given in the following table.
+Cycles are counted from the clock edge at which beat 0 of the second half transfers at the data-path port (edge 0). Cycle ``n`` ends at edge ``n``, and a register loaded at edge ``n`` holds its value in cycle ``n + 1``. The budget is given in the following table, where ``s`` is the subchannel of the pair.
 
 ======  ================================================================================================
 Cycle   Step
 ======  ================================================================================================
-0       Beat 0 of the second half transfers at the data-path port.
-1       Beat register. The tag is checked against the entry table, and the stored half's slot ({entry,
-        other half}) comes from the tag bits. The holding buffer samples the read address of that slot's
-        beat 0. The lane wake is registered.
-2       SRAM read data (218 ps after the edge, plus the 10% derate) is registered, and the fresh beat is
-        registered beside it.
-3       Syndromes of four codewords (each bit an XOR of up to 80 bits) into lane stage 1. Beat 1 follows
-        one cycle behind.
+0       Beat 0 of the second half transfers into the beat register of ``g_sub[s].u_sub.u_skid``.
+1       The beat's tag selects its entry in ``g_sub[s].u_sub``, which shows the other half stored. The
+        holding buffer ``u_hold_a`` or ``u_hold_b`` samples the read address of the stored beat 0
+        ({entry, slot, 0}). The lane wake is registered. Beat 1 transfers into the skid.
+2       With both beats in the skid the burst is complete. The lane feed grants subchannel ``s`` and
+        reserves the line's place in ``u_rsp``. The stored beat 0 (218 ps after the edge, plus the
+        10% derate) and the fresh beat 0, both in codeword order, load the lane input register. The
+        holding buffer samples the read address of the stored beat 1.
+3       Syndromes of four codewords (each bit an XOR of up to 80 bits) into stage 1 of
+        ``u_dec[k].u_lane``. Beat 1 loads the lane input register.
 4 to 7  Erasure locators, Forney syndromes, error position and value, erasure values and correction in
         lane stages 2 to 5 (5.2).
-8       Corrected codewords 0 to 3 at the lane outputs.
-9       Codewords 4 to 7 at the lane outputs. The requested half's data of both beats is registered in
-        the line's reserved response place.
+8       Corrected codewords 0 to 3 at the lane outputs. The requested half's data of beat 0 is written
+        into the reserved place.
+9       Codewords 4 to 7 at the lane outputs. Beat 1 and the pair's status are written, which
+        completes the line.
 10      The line is loaded into the front-end output register.
 11      ``fe_rsp_valid`` is high with the line.
 ======  ================================================================================================
 
-The response can transfer at edge 11. The latency is therefore 11 cycles against the limit of 12, with one spare cycle. The testbench's ``latency`` run measures it from the cycle of the beat transfer to the cycle in which ``fe_rsp_valid`` rises.
+The response can transfer at edge 11, so the latency is 11 cycles. When the second half follows the first back to back on one port, the first half's beat 1 still sits at the head of the skid in cycle 1 and is stored then, and every step after it comes one cycle later. The latency is then 12 cycles, the limit. The testbench's ``latency`` run measures from the cycle of the beat transfer to the cycle in which ``fe_rsp_valid`` rises, and gives 11 cycles for isolated halves and 12 for back-to-back halves.
 
-The budget holds because the lane pipeline never stalls. A second half enters the lanes only when a place in the response queue has been reserved for its line. Back-pressure on ``fe_rsp`` thus stops at the skids and at ``dpa_rd_ready`` and ``dpb_rd_ready``. When both subchannels have a second half ready in the same cycle, one of them waits in its 2-beat skid. The 12-cycle limit applies without such contention.
+The budget holds because the lane pipeline never stalls. A second half enters the lanes only when a place in the response queue has been reserved for its line. Back-pressure on ``fe_rsp`` thus stops at the skids and at ``dpa_rd_ready`` and ``dpb_rd_ready``. When both subchannels have a second half ready in the same cycle, one of them waits in its skid for two cycles. The 12-cycle limit applies without such contention.
 
 Every stage is sized for about 20 to 25 levels of simple gates at SS. The syndrome stage is the deepest, with a tree of up to 80 inputs (seven levels of XOR2) behind two registers. SRAM read data goes into a register before any logic. The lane clocks are woken from the tag check in cycle 1, two cycles before the first lane register captures at edge 3, because the budget has no cycle for a wake-up.
 
@@ -126,28 +159,29 @@ Every active pair entry owns its two slots. Their use in each transaction is lis
 ==============  ==============================================================  ==========================
 Transaction     Slot {entry, s} holds                                           Entry retires
 ==============  ==============================================================  ==========================
-Paired read     The first half to return, in the slot of its own half.          when the line is queued as
-                                                                                a response
+Paired read     The first half to return, in the slot of its own half.          when the line has entered
+                                                                                the response queue
 Paired write    Slot h holds the write data. The other slot holds the first     when ``wdone`` has
                 half to return, whichever it is, and after the decode the       returned for both writes
-                corrected data of the other half.
+                corrected data of the other half.                               and the response has
+                                                                                entered the queue
 Conversion      Slot 0 holds the line of the lower-numbered bank and slot 1     when ``wdone`` has
                 that of the higher-numbered bank.                               returned for both writes
 ==============  ==============================================================  ==========================
 
-The skid of each subchannel holds two beats in flip-flops.
+The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first and the encode pass in the cycles left free. Each subchannel's read port has a beat register and a 2-beat skid in flip-flops, and ``rd_ready`` is high only while they hold fewer than three beats after the current cycle.
 
 4.2 Region map
 --------------
 
 Map A (``u_map/u_sram_a``) holds the 256 entries of subchannel A and map B (``u_map/u_sram_b``) those of subchannel B, one fakeram7_256x32 each. An entry is indexed by {bank group, bank, row[16:14]} and has the format given in section 3.6 of Tickseed-VLS Interface and Registers. The map serves one access per cycle and gives priority to the walk, then to the conversion sequencer, then to register accesses and last to request lookups. Read data leaves the macro in the cycle after the grant and is registered before use.
 
-Every accepted request makes one lookup, in the macro of its subchannel only. The sequencer reads the entries of both regions of a pair when it starts and writes both boundaries at the end of each row. Firmware reads and writes entries through ``MAP_INDEX`` and ``MAP_DATA``, and the block makes the parity. After ``rst`` is released with ``map_valid`` at 0, and at the end of a BIST run, the walk writes UNPAIRED with good parity into all 256 words of both macros at once, which takes 256 cycles.
+Every accepted request makes one lookup, in the macro of its subchannel only. The intake looks up to four requests ahead of the head, in arrival order. Each map write of the conversion sequencer makes the intake look up every waiting request again. The sequencer reads the entries of both regions of a pair when it starts and writes both boundaries at the end of each row. Firmware reads and writes entries through ``MAP_INDEX`` and ``MAP_DATA``, and the block makes the parity. After ``rst`` is released with ``map_valid`` at 0, and at the end of a BIST run, the walk writes UNPAIRED with good parity into all 256 words of both macros at once, which takes 256 cycles.
 
 4.3 Enables
 -----------
 
-Each macro clock pin has its own clock gate, opened only by an access to that port (two per holding-buffer macro, for ``rclk`` and ``wclk``, and one per map macro). ``ren_in``, ``wen_in`` and ``ce_in`` are low whenever the port is idle. The BIST engine reaches the macros through the same gates.
+Each macro clock pin has its own clock gate, opened only by an access to that port (two per holding-buffer macro, for ``rclk`` and ``wclk``, and one per map macro). ``ren_in``, ``wen_in`` and ``ce_in`` are low whenever the port is idle, and also in scan shift. The BIST engine reaches the macros through the same gates.
 
 5 Code and symbol layout
 ========================
@@ -186,30 +220,36 @@ Two or more symbol errors outside the marked device exceed the code. They never 
 
 The four check symbols are a fixed linear function of the 16 data symbols, found by solving ``S_0`` to ``S_3`` = 0 for positions 8, 9, 18 and 19 (a constant 32 x 128 binary matrix). Each encoder lane computes one codeword per cycle in one register stage.
 
-6 Throughput
-============
+6 Throughput and lane count
+===========================
 
 Each lane decodes one codeword per cycle. With eight codewords in a pair, ``LANES`` lanes can decode a pair every ``8 / LANES`` cycles. At DDR5-6400 a BL16 burst of one subchannel takes 16 x 156.25 ps = 2.5 ns. The two subchannels together therefore deliver two halves, one pair, every 2.5 ns, which is 2.75 cycles of 909 ps. This is also the most that the data paths can deliver, so a shorter interval gains nothing at the ports.
 
-The lanes are fed one beat (four codewords) per cycle. Any other lane count reaches ``8 / LANES`` only when codewords of consecutive pairs are packed into one cycle. The accepted lane counts compare as follows.
+The lane feed gives lane ``k`` codeword ``k`` of a beat, one beat per cycle. Any other lane count reaches ``8 / LANES`` only when codewords of consecutive pairs are packed into one cycle. The accepted lane counts compare as follows.
 
 =====  ================  ================  =========  ==================================================
 LANES  Interval, packed  Interval, packed  Latency    Notes
        within a pair     across pairs
 =====  ================  ================  =========  ==================================================
 3      3.00 cycles       2.67 cycles       12 cycles  meets 2.75 only when codewords of consecutive
-                                                      pairs share a cycle, and uses the spare latency
-                                                      cycle
-4      2.00 cycles       2.00 cycles       11 cycles  planned, since one beat fills the lanes and no
-                                                      packing is needed
-5      2.00 cycles       1.60 cycles       11 cycles  an estimated 5,000 cells more than four lanes, and
-                                                      no bench figure improves
-6      2.00 cycles       1.33 cycles       11 cycles  about 5,000 cells more again. Packed across pairs,
-                                                      two second halves that meet finish in 3 cycles
-                                                      instead of 4
+                                                      pairs share a cycle, and leaves no latency margin
+4      2.00 cycles       2.00 cycles       11 cycles  built
+5      2.00 cycles       1.60 cycles       11 cycles  more cells, and neither bench figure changes
+6      2.00 cycles       1.33 cycles       11 cycles  more cells again, and neither bench figure changes
 =====  ================  ================  =========  ==================================================
 
-Four lanes are planned because they are the smallest count that meets 2.75 cycles without packing. One beat then fills the four lanes, and the latency keeps its spare cycle. The full_load run of the testbench prints the measured interval.
+The first synthesis of the block (``LANES = 4``) counted the shares of gates listed below, by the synthesis tool's own count.
+
+==========================================  ========
+Part                                        Gates
+==========================================  ========
+Four decoder lanes                          24%
+Syndrome networks of the decoder lanes      11%
+Response line queue (4,096 register bits)   11%
+Four encoder lanes                          9%
+==========================================  ========
+
+``LANES`` stays 4. Four lanes take one beat a cycle without packing and meet 2.75 cycles, and the latency keeps a spare cycle for isolated halves. Three lanes would need codewords packed across pairs, which the feed does not do, and would put the line out at cycle 12 with no margin. Five and six lanes add cells and change neither bench figure. Three lanes would save roughly a quarter of the lane cells, about 8,000 of 79,250, so no value of ``LANES`` brings the block near the planned 50,000 cells. The ``full_load`` run of the testbench prints the measured pair interval.
 
 7 Transactions
 ==============
@@ -217,31 +257,40 @@ Four lanes are planned because they are the smallest count that meets 2.75 cycle
 7.1 Intake
 ----------
 
-Requests are taken in arrival order. The input register holds a request while the map is read, and the entry is registered in the cycle after the grant. The request is then classified. An entry with bad parity, or whose buddy equals the request's own bank, is a map error. A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary, and is passed through otherwise. The intake dispatches one request at a time and stops at its head while the resource that the request needs is busy (a credit, a pair entry, a response place, an active pair of the same lines, or the conversion hold of its region). Later requests wait behind it. ``fe_req_ready`` is low during ``rst``, during the map walk, while ``CTRL.OFFLINE`` is 1, and while the input register is full.
+Requests are taken in arrival order into four request slots, and the data of a write into one of two data buffers. ``fe_req_ready`` asks for a free data buffer whatever the next request is, so that a read never waits for one. Each request is looked up in the map, and its entry is registered in its slot. The head is classified from registers. An entry with bad parity, or one that is PAIRED or CONVERTING with a buddy equal to the request's own bank, is a map error. A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary, and is passed through otherwise.
+
+The intake dispatches at most one request per cycle, for either subchannel, and stops at its head while the request cannot go on. Later requests wait behind it. The head waits for the following, by kind:
+
+- Every request waits for a place in its subchannel's command queue, and while the conversion hold covers it (7.5).
+- A paired request waits for a free pair entry and while an active entry of its subchannel holds its pair.
+- A paired write also waits for the holding buffer's write port, and takes it for two cycles, one for each row of its data.
+- A pass-through write waits until the previous write beats of its subchannel have left and no write-out is in progress there.
+
+A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a paired write. ``fe_req_ready`` is low during ``rst``, during the map walk, while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
 
 7.2 Pass-through
 ----------------
 
-A pass-through request sends one command with ``raw = 0`` and tag {0, ``fe_req_tag``}. A read marks its tag as outstanding, and its two returned beats are joined into a line (data bits [255:0] of beat 0, then of beat 1) and queued as the response. A write sends its two beats with zero check positions and answers when ``wdone`` returns its tag.
+A pass-through request sends one command with ``raw = 0`` and tag {0, ``fe_req_tag``}. A read marks its tag as outstanding. When both of its returned beats are in the skid, it reserves a place in the line queue, waiting in the skid until one is free, and the two beats are joined into the line (data bits [255:0] of beat 0, then of beat 1). A write puts its two beats, with zero check positions, into the write-beat register and its buffer, and answers through the tag table when ``wdone`` returns its tag.
 
 7.3 Paired read
 ---------------
 
-A paired read takes a free pair entry and sends two reads with ``raw = 1`` and tags {1, entry, 0} and {1, entry, 1}. Half 0 is the line in the lower-numbered of the two banks. The first half to return is written to the slot of its half. The second is decoded against it as section 3 describes, and the data of the requested half goes to the response with the pair's status. The entry retires when the line has been queued as a response. A later request to the same pair waits until then.
+A paired read takes a free pair entry and sends two reads with ``raw = 1`` and tags {1, entry, 0} and {1, entry, 1}, half 0 first. Half 0 is the line in the lower-numbered of the two banks. The first half to return is written to the slot of its half. The second is decoded against it as section 3 describes, and the data of the requested half goes to the response with the pair's status. The entry retires when the line has entered the response queue. A later request to the same pair waits until then.
 
 7.4 Paired write
 ----------------
 
-A paired write takes a pair entry and reads both halves with ``raw = 1``. Its 512 data bits go into the slot of half ``h``, and the first half to return goes into the other slot, whichever half it is (4.1). When the second half arrives the pair is decoded as for a read, and the corrected data of the other half is written back into its slot. Both slots then hold their own half.
+A paired write takes a pair entry and reads both halves with ``raw = 1``. Its 512 data bits go into the slot of half ``h``, and the first half to return goes into the other slot, whichever half it is (4.1). When the second half arrives the pair is decoded as for a read, and the lanes write the corrected data of the other half back into its slot. Both slots then hold their own half.
 
-An encode pass reads the two halves beat by beat, and the encoder lanes compute the pair's 32 check symbols, which are held beside the lanes. The write-out then sends two writes with ``raw = 1``, each half's data from its slot and the new check symbols in devices 8 and 9. The response (OK or CORRECTED, from the decode) is queued when ``wdone`` has returned for both writes, and the entry retires at the same time. Retiring at both ``wdone`` keeps the entry's tags out of use while a write may still wait in the scheduler, and keeps a later request to the same pair behind the writes.
+The encode pass (``u_encode``) takes one entry at a time, in turns between the subchannels. It reads beat 0 of both halves, then beat 1 of both, in read cycles that the lanes leave free, and the encoder lanes compute the pair's 32 check symbols. The write-out then sends two writes with ``raw = 1``, half 0 first. For each half it queues the command and then reads the two beats from the slot, one at a time and only into an empty write-beat register, and sends them with the new check symbols in devices 8 and 9. The response (OK or CORRECTED, from the decode) takes a line-queue place when ``wdone`` has returned for both writes, and the entry retires at the same time. Retiring at both ``wdone`` keeps the entry's tags out of use while a write may still wait in the scheduler, and keeps a later request to the same pair behind the writes.
 
 7.5 Conversion
 --------------
 
-Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank), and works from the boundary row in the entry to the row in ``CONV_LAST``, one row of 128 columns at a time.
+Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank). If either has bad parity, the named region is not CONVERTING, or its buddy equals its own bank, the sequencer stops at once with ``CONV_STATUS.ERROR``. If the boundary lies beyond ``CONV_LAST``, it stops at once with DONE. Otherwise it works from the boundary row in the entry to the row in ``CONV_LAST``, one row of 128 columns at a time.
 
-Before each row the sequencer holds new requests to both regions at the intake and waits until no pass-through request of the subchannel is outstanding. For each column it takes a pair entry, reads both lines with ``raw = 0`` and pair tags, stores them in the entry's slots, and runs the encode pass and write-out of a paired write. Devices 0 to 7 are written back unchanged, with the new check symbols in devices 8 and 9. It waits for both ``wdone``. At the end of the row it writes ``boundary = row + 1`` into both entries, or PAIRED after row 16383, and releases the hold. From then on requests to the row are paired.
+Before each row the sequencer holds every new request of the subchannel at the intake and waits until no pass-through request of the subchannel is outstanding. A pass-through request counts from its map lookup until its response, and a write at least until its ``wdone``. For each column it takes a pair entry from the common pool, reads both lines with ``raw = 0`` and pair tags, stores them in the entry's slots, and runs the encode pass and write-out of a paired write. Devices 0 to 7 are written back unchanged, with the new check symbols in devices 8 and 9. The row ends when ``wdone`` has returned for both writes of every column. The sequencer then writes ``boundary = row + 1`` into both entries, or PAIRED after row 16383, and releases the hold. From then on requests to the row are paired. The next row starts 16 cycles later, so that requests held during the row are looked up again and go on first.
 
 7.6 Special cases
 -----------------
@@ -251,38 +300,87 @@ The cases below leave the normal flow. What the ports see in each is given in se
 =================================  ======================================================================
 Case                               Handling inside the block
 =================================  ======================================================================
-Map error                          A bad parity or a buddy equal to the request's own bank gives a
-                                   MAP_ERROR response without a DRAM access. ``ERR_PARITY`` counts it and
-                                   the log records it.
+Map error                          Bad parity, or a PAIRED or CONVERTING entry whose buddy equals the
+                                   request's own bank, gives a MAP_ERROR response without a DRAM access.
+                                   ``ERR_PARITY`` counts it and the log records the request's address.
 Uncorrectable pair on a read       The response carries UNCORRECTABLE and the received data.
-                                   ``ERR_UNCORR`` counts it and the log records it.
+                                   ``ERR_UNCORR`` counts it and the log records the requested line.
 Uncorrectable pair on a write      Nothing is written back. The response carries UNCORRECTABLE,
                                    ``ERR_UNCORR`` counts it, and the entry retires after the decode.
-``rd_err`` on a pass-through read  The response carries UNCORRECTABLE and ``ERR_UNCORR`` counts it.
-``rd_err`` during conversion       The sequencer stops at that row without advancing the boundary, sets
-                                   ``CONV_STATUS.ERROR`` and logs the line.
+``rd_err`` on a pass-through read  The response carries UNCORRECTABLE and ``ERR_UNCORR`` counts it. The
+                                   log holds only the subchannel as address.
+``rd_err`` during conversion       The sequencer sends no further column, lets the columns in flight
+                                   finish, and stops at that row without advancing the boundary. It sets
+                                   ``CONV_STATUS.ERROR`` and logs the line. The row is then left in the
+                                   state of section 7.7.
 Stray beat                         A beat whose tag names a free entry, a half already received or a
                                    pass-through read not outstanding, or a burst not of exactly two
-                                   beats, is dropped, counted in ``ERR_STRAY`` and logged.
+                                   beats, is dropped, counted in ``ERR_STRAY`` and logged with only the
+                                   subchannel as address.
 ``fe_rsp_ready`` low               Second halves wait in the skids for a response place, and the skids
                                    hold back ``rd_ready``. The lanes never stall.
+``wr_ready`` low                   Write beats wait in the write-beat register and its buffer. A
+                                   pass-through write and the requests behind it wait at the intake, and
+                                   a write-out waits before its next beat.
 Two second halves at once          One enters the lanes and the other waits in its skid for two cycles.
-Resource exhausted                 Without a credit, a free entry or a response place, the intake waits
-                                   at its head.
+Resource exhausted                 Without a command-queue place or a free entry, the intake waits at its
+                                   head. A line without a response place waits in its skid.
 Same pair again                    A request to a pair that an active entry holds waits at the intake
                                    until that entry retires.
 BIST start with traffic            Refused (13.2).
 =================================  ======================================================================
 
+The log takes one record per cycle and keeps the last. When errors meet in one cycle, the log records the first of a map error, an uncorrectable pair, a conversion error, an uncorrectable pass-through read and a stray beat, and the others are only counted.
+
 7.7 Known limit
 ---------------
 
-The boundary is kept per row only. A core reset in the middle of a row leaves some of its columns converted while the boundary still names the row as unpaired. When firmware restarts the conversion, the sequencer starts the row again at column 0 and reads the converted lines with ``raw = 0``, in the wrong format. The data path then checks them against check symbols that it did not write. It may flag the burst, which stops the conversion with ``CONV_STATUS.ERROR``, or it may miscorrect it. Pass-through requests to that row meet the same lines until the row is converted. This case is open.
+The boundary is kept per row only. A core reset in the middle of a row, or a conversion stopped inside a row by ``rd_err``, leaves some of its columns converted while the boundary still names the row as unpaired. Pass-through requests to that row meet those lines in the paired layout. When firmware restarts the conversion, the sequencer starts the row again at column 0 and reads the converted lines with ``raw = 0``. The data path then checks them against check symbols that it did not write. It may flag the burst, which stops the conversion again with ``CONV_STATUS.ERROR``, or it may miscorrect it. This case is open.
 
 8 Protocol models
 =================
 
-Ordering is a main job of the pair tracker, and its protocol is model-checked. One model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data paths and the conversion sequencer. A second covers the tracker pipeline cycle by cycle with its tables. They hold the design to the rules stated here, among them the tag forms, the slot use of section 4.1, retirement at both ``wdone``, the conversion hold before each row, and the response place reserved before a second half enters the lanes. Tickseed-VLS Protocol Models gives the models' sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it.
+Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
+
+============  ===========  ==========  ==========
+Model         States       Rules       Result
+============  ===========  ==========  ==========
+Messages      14,192,256   47,149,504  no error
+Pipeline      3,653,704    18,894,136  no error
+============  ===========  ==========  ==========
+
+The models' decisions (section 4 of Tickseed-VLS Protocol Models) and the rules of their counterexamples (section 5) stand in this specification as the following table gives.
+
+=========  =========================================================================================
+Rule       In this specification
+=========  =========================================================================================
+D1         Arrival order at the intake, and a waiting head holds the requests behind it (7.1).
+D2         A pair request waits while an active entry holds its pair (7.1). The block looks up to four
+           requests ahead instead of refilling one map stage, and looks them up again after every
+           map write of the sequencer (4.2), so that no request leaves the intake with an entry older than the sequencer's last write.
+D3, D4     Retirement of a read when its line enters the response queue, and of a write at both
+           ``wdone`` and its response (4.1, 7.3, 7.4).
+D5 to D8   The conversion drain, the hold of every new request of the subchannel, the row end at the
+           last ``wdone``, and entries from the common pool (7.5).
+D9         Write-outs are queued ahead of new requests. The block sends half 0's read first, which is
+           one of the orders that the model allows.
+D10        Write beats after their command, in command order. A pass-through write waits at the intake
+           until the previous beats have left (7.1, and section 2.4 of Tickseed-VLS Interface and
+           Registers).
+D11        A read's first half goes to the slot of its own half instead of slot 0 (4.1). A read's
+           entry never stores a second half, so the choice has no other effect.
+D12, D13   The skid and the lane entry of second halves (3, 4.1).
+D14        The queue takes up to three places a cycle, one for the lanes and one for each
+           subchannel, instead of one line a cycle.
+D15, P1    Port order of the holding buffer, and write-out reads only in free read cycles into an
+           empty write-beat register (4.1, 7.4).
+P2, P3     No counterpart. The block does not merge or encode at lane entry. The lanes only write
+           the corrected half back, and the encode pass reads the slots later in free read cycles.
+P4         A pass-through read reserves its place at its first beat and waits in the skid (7.2).
+P5         ``rd_ready`` counts the beat register and the skid together (4.1).
+=========  =========================================================================================
+
+The pipeline model therefore checks the lane bookings of a read-modify-write that the block does not use, and the encode pass is checked by the ``rmw`` run of the testbench only.
 
 9 Clock gating and power
 ========================
@@ -292,18 +390,21 @@ Gating follows the hierarchy of the block. Each level and its enable are listed 
 ============  ============================================  ================================================
 Level         Covers                                        Enable
 ============  ============================================  ================================================
-Unit          tracker datapath, holding-buffer interfaces,  a pair outstanding, a paired lookup in the map
-              all lanes                                     stage, or conversion active
-Subchannel    one subchannel's buffer interface and skid    that subchannel has a pair outstanding
+Unit          lane feed and its bookkeeping, encode pass,   a pair entry active in either subchannel, a
+              all lanes                                     paired entry in the intake, conversion or the
+                                                            encode pass active, or data in the lanes
+Subchannel    one subchannel's holding buffer and its       an entry of that subchannel active, a paired
+              write register                                request of it in the intake, a buffer write,
+                                                            or the encode pass working on it
 Lane          one decoder or encoder lane                   wake (from the tag check, two cycles ahead of
                                                             the data) or a codeword in flight
 Register      load-enabled registers, gated in synthesis    the register's own load enable
 SRAM port     one macro clock pin                           an access to that port
 ============  ============================================  ================================================
 
-Every unit, subchannel, lane and SRAM-port enable also holds the gate open during reset and while BIST runs, so that synchronous resets and the March C- engine reach all registers and macros behind a gate. Gates near the clock root lose the insertion delay on their enable path. Each unit and subchannel gate therefore takes its enable straight from a register beside it, computed one cycle ahead. Control flops that must see each reset may stay on the free clock. All clock gates take ``scan_en`` on their ``SE`` pin.
+Every unit, subchannel, lane and SRAM-port enable also holds the gate open during reset and while BIST runs, so that synchronous resets and the March C- engine reach all registers and macros behind a gate. Gates near the clock root lose the insertion delay on their enable path. Each unit and subchannel gate therefore takes its enable straight from a register beside it, computed one cycle ahead. The skids, the command queues and other control flops that must see every cycle stay on the free clock. All clock gates take ``scan_en`` on their ``SE`` pin.
 
-Standard-cell power is taken from the testbench's activity on the final netlist. Idle power (the ``idle`` run) must stay at most 15% and partial-load power (``partial_load``, full request rate with one line in ten paired) at most 35% of full-load power (``full_load``, in its power window), and at least 90% of flops sit behind a gate. RVT is the default Vt. LVT and SLVT are used only where timing needs them, and SLVT stays at most 28% of cells. The project's scripts measure these figures, and the run table in ``runs/`` holds them.
+Standard-cell power is taken from the testbench's activity on the final netlist. Idle power (the ``idle`` run) must stay at most 15% and partial-load power (``partial_load``, full request rate with one line in ten paired) at most 35% of full-load power (``full_load``, in its power window), and at least 90% of flops sit behind a gate. RVT is the default Vt. LVT and SLVT are used only where timing needs them, and SLVT stays at most 28% of cells. The first synthesis used 4.5% SLVT cells. The project's scripts measure these figures, and the run table in ``runs/`` holds them.
 
 The macros are counted at the specified 1.5 mW when enabled and 0.1 mW when disabled. Because the kit's macro Liberty charges 1.345 pJ on every clock edge, the build derives a power view of each macro with the same timing and these figures:
 
@@ -335,15 +436,17 @@ Signals cross between the domains only through ``vls_sync`` (the reset flags and
 11 Resets
 =========
 
-``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. In ``scan_mode`` the synchronizers are bypassed and the reset comes straight from the port.
+``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. The tracker, its subchannels and the response queue reset from a registered copy of ``rst``, one cycle later, so that the synchronizer's net stays small. The gate enables take ``rst`` itself, so every gate is open in the copy's cycles. A reset thus reaches every register by the fourth clock edge after its port is sampled low, and for this reason each clock must run for four cycles while its reset is asserted.
 
-What a reset of each domain alone does is given in the table of section 5 of Tickseed-VLS Interface and Registers. Inside the block it follows from three rules:
+In ``scan_mode`` the synchronizers are bypassed and the reset comes straight from the port. The bypass is built from kit cells (two inverters and an AO22) instead of a multiplexer that synthesis could fold into other logic. The case analysis on ``scan_mode`` in ``func`` and ``mbist`` then cuts the reset ports' paths past the synchronizers, and no false path is needed.
+
+What a reset of each domain alone does is given in the table of section 5 of Tickseed-VLS Interface and Registers, and the registers' reset values in its section 6. Inside the block it follows from three rules:
 
 - Each domain sees the other's reset only through a synchronizer (``core_in_reset`` in ``u_ahb``, ``fab_in_reset`` in ``u_csr``).
-- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or the end of a BIST run, clear it.
+- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or a BIST run at its start and at its end, clear it.
 - The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
 
-After a core reset the front end stays not ready until the map walk, if one is needed, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the boundary row in the entry (7.7).
+After a core reset the front end stays not ready until the map walk, if one is needed, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the boundary row in the entry (7.7). ``hreadyout`` is low during a fabric reset and for two ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
 
 12 Modes
 ========
@@ -366,13 +469,13 @@ In ``mbist`` the constant is set on the register output that drives the wrappers
 13.1 Scan
 ---------
 
-After synthesis each functional flop is replaced by an SDFHx1 cell. The chains invert, because these cells have only a QN output. The chains are stitched by location after the first global placement, with one clock domain per chain, at most 600 flops per chain, and no chain ending on the first stage of a synchronizer. The 24 chains take ``scan_in[23:0]`` and ``scan_out[23:0]`` and shift at 100 MHz. Each ``scan_out`` must be low outside ``scan_mode``, as section 2.1 of Tickseed-VLS Interface and Registers states. With ``F_clk`` and ``F_hclk`` flops in the two domains, the chains are divided as
+After the floorplan each functional flop is replaced by an SDFHx1 cell of its Vt, and each clock gate takes ``scan_en`` on its ``SE`` pin. The chains invert, because these cells have only a QN output. The chains are stitched by location after the first global placement, with one clock domain per chain and at most 600 flops per chain. The two stages of a synchronizer stay together in one chain. Each chain covers a strip of the core, running east and back west, so that it starts and ends near its ports on the west edge. The 36 chains take ``scan_in[35:0]`` and ``scan_out[35:0]`` and shift at 100 MHz. Chain 35 holds the ``hclk`` flops and the others the ``clk`` flops. With ``F_clk`` and ``F_hclk`` flops in the two domains, the chains are divided as
 
 ::
 
-    N_hclk = ceil(F_hclk / 600),   N_clk = 24 - N_hclk,   length = ceil(F_clk / N_clk)
+    N_hclk = ceil(F_hclk / 600),   N_clk = 36 - N_hclk,   length = ceil(F_clk / N_clk)
 
-which requires ``F_clk + F_hclk`` of at most 24 x 600 = 14,400 flops. The flop counts come from the first synthesis and stand in the run table. Scan shift is simulated through every chain on the netlist.
+which requires ``F_clk + F_hclk`` of at most 36 x 600 = 21,600 flops. In the placement that set the outline (15.1), the 20,562 flops gave 35 ``clk`` chains of 584 or 585 flops and one ``hclk`` chain of 91 flops. Scan shift is simulated through every chain on the netlist.
 
 13.2 Memory BIST
 ----------------
@@ -385,18 +488,19 @@ The BIST engine (``u_mbist``) runs March C-, the march test aimed at coupling fa
 
 applied first with a solid background (every bit equal to the value) and then with a checkerboard (bit ``i`` equal to the value XOR ``i[0]`` XOR ``addr[0]``). It runs at speed on ``clk`` on all 12 macros at once, as the on-chip source and sink for algorithmic memory patterns that "Testing Embedded-Core Based System Chips" (Zorian, Marinissen and Dey) describes in section 4. The engine walks addresses 0 to 255, and enables the holding-buffer ports only for addresses below 128. Each wrapper compares a read in the following cycle against the background and keeps a sticky fail flag, which ``BIST_FAIL`` shows. A read and the write after it at one address may take two cycles.
 
-A start is accepted only while ``CTRL.OFFLINE`` is 1 and the block is idle (every pair entry retired), and is refused with ``BIST_STATUS.REFUSED`` otherwise. At the end the engine sets PASS from the fail flags, runs the map walk and clears ``map_valid``. Firmware then programs the map again.
+A start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and no BIST run, map walk or conversion is busy, and is refused with ``BIST_STATUS.REFUSED`` otherwise. An accepted start clears ``map_valid``. At the end the engine sets PASS from the fail flags, runs the map walk and clears ``map_valid`` again. A ``MAP_DATA`` access during the run waits until it ends. Firmware then programs the map again.
 
 14 Floorplan and power grid
 ===========================
 
-The core is a 3:2 rectangle without its north-east quarter. The scheduler sits in that notch, and its ports lie on the notch's two inner edges. Section 15.1 derives its size. The macros are fakeregfile_128x64 (8.36 x 33.6 um) and fakeram7_256x32 (8.36 x 42.0 um), both with all signal pins on the west edge on M4.
+The core is a 3:2 rectangle without its north-east quarter. The scheduler sits in that notch, and its ports lie on the notch's two inner edges. Section 15.1 derives the size, 277.4 x 185.0 um with a notch of 138.7 x 92.6 um. The macros are fakeregfile_128x64 (8.36 x 33.6 um) and fakeram7_256x32 (8.36 x 42.0 um), both with all signal pins on the west edge on M4.
 
-- South leg (198 x 66 um). Subchannel A's five holding macros fill the west half and B's the east half. They sit along the leg's north side as facing pairs (MY and R0), so that the pins of a pair share one channel, which holds the read, write and BIST registers. The beat registers and skids lie along the south edge under their subchannel. The decoder and encoder lanes sit in the middle of the leg, between the two buffers and under the notch corner.
-- North-west block (99 x 66 um). The front-end request logic lies at the west edge, then the two map macros and the pair tracker, and the command logic at the east edge facing ``sch_a_`` across the notch. The AHB slave and the BIST engine sit in the north-west corner beside the AHB pins.
-- Front-end responses leave from the south half of the west edge, nearest the lanes.
+- South leg (277.4 x 92.3 um). The ten holding macros stand along the leg's north side, under the notch line. Subchannel A's five fill the west half from the core's west edge and B's the east half from its east edge. They come as facing pairs (MY and R0), so that the pins of a pair share one channel, which holds the read, write and BIST registers. Bank 4 of each side faces a channel that opens towards the middle of the leg, where the lanes lie between the two buffers. The data-path pins lie on the south edge under their subchannel.
+- North-west block (138.7 x 92.6 um). The two map macros stand as a facing pair at the north edge, centred in the block. The front-end and AHB-Lite pins lie on the west edge and the scheduler A pins on the notch's vertical edge.
 
-The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from bumps, with each rail's bumps on a 50 um grid. Over the L-shaped core of 19,602 um2 that is about eight bumps per rail. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the grid script and judged by the sign-off IR run.
+The macros are placed by name and the pins by interface. The standard cells are placed by timing-driven global placement, which draws each unit towards its pins and macros. Each macro has a halo of 1.5 um beside it and 1.08 um above and below it.
+
+The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from bumps, with each rail's bumps on a 50 um grid. Over the L-shaped core of 38,457 um2 that is about 15 bumps per rail. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the layout settings and judged by the sign-off IR run.
 
 15 Derivations
 ==============
@@ -408,39 +512,36 @@ The core area follows from the cell and macro areas at 53% utilization, with mac
 
 ::
 
-    A_cell = A_synth + F * (A_SDFHx1 - A_DFFHQNx1) + A_tree + A_repair
+    A_cell = (A_std + F * (A_SDFHx1 - A_DFFHQNx1)) * (1 + g)
     A_core = (A_cell + A_macro) / U
     H      = sqrt(A_core / 1.125),   W = 1.5 * H,   notch = W/2 x H/2
 
-The first synthesis replaces ``A_synth`` and ``F``, and placement the tree and repair area, so that only the table of inputs below changes. The run table in ``runs/`` holds the measured values. Until then the planning values are an estimate and figures from the kit's LEF, as listed below.
+The floorplan script computes the outline from the netlist that it reads, so only the inputs below change from one netlist to the next. It rounds ``H`` to whole rows (0.27 um) and ``W`` to whole sites (0.054 um). The layout settings hold no frozen outline until RTL freeze. The inputs of the placement that set the current outline are listed below.
 
-=========================  =========================  ==========================================================
-Input                      Planning value             Source
-=========================  =========================  ==========================================================
-``A_cell``                 6,900 um2                  estimate for 50,000 cells (0.138 um2 a cell) after scan,
-                                                      tree and repair, and the sum of the terms below once they
-                                                      are measured
-``A_synth``                from the first synthesis   synthesized standard-cell area
-``F``                      from the first synthesis   flip-flops swapped for scan cells
-``A_SDFHx1 - A_DFFHQNx1``  0.0729 um2                 1.350 x 0.270 um less 1.080 x 0.270 um, from the kit's
-                                                      cell LEF
-``A_tree + A_repair``      from placement             clock tree and repair buffers
-``A_macro``                3,511.2 um2                10 x 8.36 x 33.6 um + 2 x 8.36 x 42.0 um, from the macros'
-                                                      LEF
-``U``                      0.53                       the requirement
-=========================  =========================  ==========================================================
+==========================  ===========  ==============================================================
+Input                       Value        Source
+==========================  ===========  ==============================================================
+``A_std``                   13,181 um2   standard-cell area of the netlist, without macros
+``F``                       20,562       flip-flops swapped for scan cells
+``A_SDFHx1 - A_DFFHQNx1``   0.0729 um2   1.350 x 0.270 um less 1.080 x 0.270 um, from the kit's cell LEF
+``g``                       0.15         growth for port buffers, repair and the clock tree
+``A_macro``                 3,511.2 um2  10 x 8.36 x 33.6 um + 2 x 8.36 x 42.0 um, from the macros' LEF
+``U``                       0.53         the requirement
+==========================  ===========  ==============================================================
 
-With the planning values, ``A_core`` is 19,644 um2, ``H`` is 132.1 um and ``W`` is 198.2 um. The core is taken as 198 x 132 um with a 99 x 66 um notch, an area of 19,602 um2 and a utilization of 53.1%. The macros take 17.9% of it, and the cells fill 42.9% of the rest. The floorplan script snaps the edges to whole rows (0.27 um) and sites (0.054 um).
+``A_cell`` is 16,882 um2 and ``A_core`` 38,478 um2, so ``H`` is 184.94 um and ``W`` 277.41 um. Rounded, the core is 685 rows by 5,137 sites, 277.4 x 185.0 um, without a notch of 2,569 sites by 343 rows, 138.7 x 92.6 um. The L then covers 38,457 um2 at a utilization of 53.0%. The macros take 9.1% of it, and the cells fill 48.3% of the rest.
+
+The first synthesis (commit c1bbf21, ``LANES = 4``) gave 79,250 cells, 20,640 registers and 16,696 um2, which includes the 3,511.2 um2 of the 12 macros, so 13,185 um2 of standard cells. The plan had estimated 50,000 cells and 6,900 um2 after scan, tree and repair, which gave a core of 198 x 132 um. The netlist's planned cell area is 2.45 times that estimate, so the outline follows the netlist (section 6 gives why no lane count brings it back).
 
 15.2 Pins
 ---------
 
-The port list in section 2 of Tickseed-VLS Interface and Registers gives 2,659 pins, counted by group in the following table.
+The port list in section 2 of Tickseed-VLS Interface and Registers gives 2,683 pins, counted by group in the following table.
 
 ====================  ==============================================================  ======  =======  =====
 Group                 Ports                                                           Inputs  Outputs  Pins
 ====================  ==============================================================  ======  =======  =====
-Clocks, resets, scan  ``clk rst_n hclk hresetn scan_en scan_mode scan_in scan_out``   30      24       54
+Clocks, resets, scan  ``clk rst_n hclk hresetn scan_en scan_mode scan_in scan_out``   42      36       78
 Front-end request     ``fe_req_*``                                                    550     1        551
 Front-end response    ``fe_rsp_*``                                                    1       522      523
 Scheduler A           ``sch_a_*``                                                     9       39       48
@@ -448,41 +549,44 @@ Scheduler B           ``sch_b_*``                                               
 Data path A           ``dpa_*``                                                       331     330      661
 Data path B           ``dpb_*``                                                       331     330      661
 AHB-Lite              ``hsel`` to ``hresp``                                           79      34       113
-Total                                                                                 1,340   1,319    2,659
+Total                                                                                 1,352   1,331    2,683
 ====================  ==============================================================  ======  =======  =====
 
-Pins on the west edge and on the notch's vertical inner edge use the horizontal layers M4 and M6 (pitch 48 and 64 nm). Pins on the south edge and on the notch's horizontal inner edge use the vertical layers M5 and M7 (pitch 48 and 64 nm). With the pins of each segment split equally between its two layers and placed on alternate tracks, each segment needs the lengths below.
+Pins on the west edge and on the notch's vertical inner edge use the horizontal layers M4 and M6 (pitch 48 and 64 nm). Pins on the south edge and on the notch's horizontal inner edge use the vertical layers M5 and M7 (pitch 48 and 64 nm). The pins of each segment alternate between its two layers. The west edge holds, from south to north, the front-end response and request ports with the scan ports of the 35 ``clk`` chains among them beside their strips, then the clocks, resets, ``scan_en``, ``scan_mode``, the ``hclk`` chain's scan ports and the AHB-Lite ports. Placed on every other track, the pins of each segment need the lengths below.
 
-=================  ======  ============================  ====  ======  ============  =============
-Edge segment       Length  Groups                        Pins  Layers  Pins a layer  Length used
-=================  ======  ============================  ====  ======  ============  =============
-West, north half   66 um   AHB-Lite, clocks, resets,     718   M4, M6  359, 359      34.5, 46.0 um
-                           scan, front-end request
-West, south half   66 um   front-end response            523   M4, M6  262, 261      25.2, 33.4 um
-Notch, vertical    66 um   scheduler A                   48    M4, M6  24, 24        2.3, 3.1 um
-Notch, horizontal  99 um   scheduler B                   48    M5, M7  24, 24        2.3, 3.1 um
-South, west half   99 um   data path A                   661   M5, M7  331, 330      31.8, 42.2 um
-South, east half   99 um   data path B                   661   M5, M7  331, 330      31.8, 42.2 um
-=================  ======  ============================  ====  ======  ============  =============
+=================  ========  ==========================  =====  ======  ============  =============
+Edge segment       Length    Groups                      Pins   Layers  Pins a layer  Length used
+=================  ========  ==========================  =====  ======  ============  =============
+West               185.0 um  front end, AHB-Lite,        1,265  M4, M6  633, 632      60.8, 80.9 um
+                             clocks, resets, scan
+Notch, vertical    92.6 um   scheduler A                 48     M4, M6  24, 24        2.3, 3.1 um
+Notch, horizontal  138.7 um  scheduler B                 48     M5, M7  24, 24        2.3, 3.1 um
+South, west half   138.7 um  data path A                 661    M5, M7  331, 330      31.8, 42.2 um
+South, east half   138.7 um  data path B                 661    M5, M7  331, 330      31.8, 42.2 um
+=================  ========  ==========================  =====  ======  ============  =============
 
-The tightest segment is the north half of the west edge, where the M6 pins take 46.0 of 66 um. The 54 clock, reset and scan pins may move to the south half of the west edge, which has room for them. All segments fit with at least two tracks a pin.
+The tightest segment is the west edge, where the M6 pins take 80.9 of 185.0 um at two tracks a pin. The pin script spreads each segment's pins evenly, 2 um clear of each corner. On the west edge that leaves 0.29 um between two pins of one layer, which is 4.6 M6 or 6.1 M4 tracks. Every segment fits.
 
 15.3 Port budgets
 -----------------
 
 Each interface's external delay is a share of its clock's period. The time left inside the block, after the external delay and the 25 ps setup uncertainty, is listed below.
 
-==============  ========================  =======  =====  ==============  ===========
-Interface       Ports                     Period   Share  External delay  Left inside
-==============  ========================  =======  =====  ==============  ===========
-Scheduler       ``sch_a_*``, ``sch_b_*``  909 ps   35%    318.15 ps       565.85 ps
-Data path       ``dpa_*``, ``dpb_*``      909 ps   45%    409.05 ps       474.95 ps
-Front end       ``fe_*``                  909 ps   50%    454.50 ps       429.50 ps
-AHB-Lite        ``hsel`` to ``hresp``     2.5 ns   50%    1,250 ps        1,225 ps
-Scan, in shift  ``scan_*``                10 ns    50%    5,000 ps        4,975 ps
-==============  ========================  =======  =====  ==============  ===========
+=====================  ==============================  =======  =====  ==============  ===========
+Interface              Ports                           Period   Share  External delay  Left inside
+=====================  ==============================  =======  =====  ==============  ===========
+Scheduler              ``sch_a_*``, ``sch_b_*``        909 ps   35%    318.15 ps       565.85 ps
+Data path              ``dpa_*``, ``dpb_*``            909 ps   45%    409.05 ps       474.95 ps
+Front end              ``fe_*``                        909 ps   50%    454.50 ps       429.50 ps
+Core reset and test    ``rst_n``, ``scan_en``,         909 ps   50%    454.50 ps       429.50 ps
+                       ``scan_mode``, scan chains 0
+                       to 34
+AHB-Lite               ``hsel`` to ``hresp``           2.5 ns   50%    1,250 ps        1,225 ps
+Fabric reset and test  ``hresetn``, scan chain 35      2.5 ns   50%    1,250 ps        1,225 ps
+Scan, in shift         every port                      10 ns    50%    5,000 ps        4,975 ps
+=====================  ==============================  =======  =====  ==============  ===========
 
-Each input goes straight into a register and each output leaves from one. These paths therefore hold only wires and buffers. The exceptions are the ready inputs of output links. ``fe_rsp_ready`` drives the load enable of the 522 bits of the front-end output register and must settle in the 429.50 ps left. ``dpa_wr_ready`` and ``dpb_wr_ready`` each drive the load enable of their 329-bit write-beat register in 474.95 ps. These paths set the placement of the output registers beside their pins. The minimum delay is 0 at all ports. Hold at a port register then rests on the clock skew there, which sign-off checks. ``rst_n`` and ``hresetn`` are asynchronous and are bounded to 909 ps into their synchronizers.
+Each input goes straight into a register and each output leaves from one. These paths therefore hold only wires and buffers. The exceptions are the ready inputs of output links. ``fe_rsp_ready`` drives the load enable of the 522 bits of the front-end output register and must settle in the 429.50 ps left. ``dpa_wr_ready`` and ``dpb_wr_ready`` each drive the load enable of their 329-bit write-beat register in 474.95 ps. These paths set the placement of the output registers beside their pins. The minimum delay is 0 at all ports. Hold at a port register then rests on the clock skew there, which sign-off checks. ``rst_n`` and ``hresetn`` are asynchronous, and their budget only bounds the path into the first stage of their synchronizers.
 
 15.4 IR budget
 --------------
