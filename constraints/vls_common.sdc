@@ -72,10 +72,6 @@ set_input_delay  {*}$outside -min 0                                      $data_p
 set_output_delay {*}$outside -max [expr {$share_data_path * $clk_period}] $data_path_out
 set_output_delay {*}$outside -min 0                                      $data_path_out
 
-# Core reset, into its synchronizer
-set_input_delay {*}$outside -max [expr {$share_other * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0                                 [get_ports rst_n]
-
 # ----------------------------------------------------------------------------
 # Ports on hclk
 # ----------------------------------------------------------------------------
@@ -89,10 +85,6 @@ set_input_delay  {*}$fabric -max [expr {$share_fabric * $hclk_period}] $ahb_in
 set_input_delay  {*}$fabric -min 0                                    $ahb_in
 set_output_delay {*}$fabric -max [expr {$share_fabric * $hclk_period}] $ahb_out
 set_output_delay {*}$fabric -min 0                                    $ahb_out
-
-# Fabric reset, into its synchronizer
-set_input_delay {*}$fabric -max [expr {$share_other * $hclk_period}] [get_ports hresetn]
-set_input_delay {*}$fabric -min 0                                  [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
 # Test ports
@@ -119,6 +111,22 @@ set_input_delay  {*}$fabric -max [expr {$share_other * $hclk_period}] $fabric_in
 set_input_delay  {*}$fabric -min 0                                   $fabric_in
 set_output_delay {*}$fabric -max [expr {$share_other * $hclk_period}] $fabric_out
 set_output_delay {*}$fabric -min 0                                   $fabric_out
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset ports
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously and enter through synchronizers.
+# In func and mbist they reach only the first synchronizer stage; in shift
+# the scan bypass takes them to every register. A zero delay on their own
+# clocks keeps them timed, and each path is bounded to one core period.
+set_input_delay {*}$outside -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric  -max 0 [get_ports hresetn]
+set_input_delay {*}$fabric  -min 0 [get_ports hresetn]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# An asynchronous input has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and hclk
