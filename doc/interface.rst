@@ -333,4 +333,4 @@ Offset  Name                Access  Domain  Fields
                                             [10] map A, [11] map B
 ======  ==================  ======  ======  ====================================================
 
-Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). Counters stop at their largest value. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.
+Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.

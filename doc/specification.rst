@@ -446,7 +446,7 @@ What a reset of each domain alone does is given in the table of section 5 of Tic
 - ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or a BIST run at its start and at its end, clear it.
 - The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
 
-After a core reset the front end stays not ready until the map walk, if one is needed, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the boundary row in the entry (7.7). ``hreadyout`` is low during a fabric reset and for two ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
+After a core reset the front end stays not ready until the map walk, if one is needed, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the boundary row in the entry (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
 
 12 Modes
 ========

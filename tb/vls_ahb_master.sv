@@ -20,7 +20,7 @@ module vls_ahb_master
 
   localparam logic [1:0] IDLE      = 2'b00;
   localparam logic [1:0] NONSEQ    = 2'b10;
-  localparam int         WAIT_MAX  = 4000;
+  localparam int         WAIT_MAX  = 8000;
 
   ahb_op_t address_op;
   ahb_op_t data_op;
@@ -45,8 +45,8 @@ module vls_ahb_master
     ahb_error[op.id]   = error;
     ahb_dropped[op.id] = dropped;
     ahb_done[op.id]    = 1'b1;
-    trace_line($sformatf("ahb  %s %h data %h%s%s", op.write ? "write" : "read", op.addr,
-                         op.write ? op.wdata : rdata, error ? " ERROR" : "", dropped ? " dropped" : ""));
+    trace_line($sformatf("ahb  %s %h data %h%s%s", rw(op.write), op.addr,
+                         op.write ? op.wdata : rdata, either(error, " ERROR", ""), either(dropped, " dropped", "")));
   endfunction
 
   // ==========================================================================
@@ -56,7 +56,7 @@ module vls_ahb_master
   // Transfers are not pipelined: an address phase starts only after the
   // previous data phase has ended.
   function automatic void tick();
-    if (!hresetn_drive) begin
+    if (!hresetn_drive && !ahb_through_reset) begin
       if (address_busy) finish_op(address_op, 1'b0, 1'b1, '0);
       if (data_busy)    finish_op(data_op, 1'b0, 1'b1, '0);
       address_busy = 1'b0;

@@ -27,8 +27,6 @@ module vls_dp_model
   int           beat           = 0;
   int           err_beat       = 0;
   longint       first_beat     = 0;
-  gap_t         burst_gap      = '{left: 0};
-  gap_t         wr_gap         = '{left: 0};
   bit           wr_half        = 1'b0;
   logic [319:0] wr_first       = '0;
   logic [6:0]   wr_first_tag   = '0;
@@ -66,7 +64,7 @@ module vls_dp_model
     end
 
     // Next burst: any that is ready, or the oldest when in order
-    if (!sending && !gap_step(burst_gap, knobs[SUB].burst_gap_pct, knobs[SUB].burst_gap_max)) begin
+    if (!sending && !gap_step(GAP_BURST + SUB, knobs[SUB].burst_gap_pct, knobs[SUB].burst_gap_max)) begin
       for (int i = 0; i < rd_pending[SUB].size(); i++) begin
         if (rd_pending[SUB][i].ready <= cycle + 1 && (!knobs[SUB].in_order || i == 0)) begin
           eligible.push_back(i);
@@ -103,16 +101,16 @@ module vls_dp_model
       beat++;
       if (beat == current.beats) begin
         sending = 1'b0;
-        if (!current.injected) begin
+        if (!current.stray) begin
           tag_in_use[SUB][current.tag] = 1'b0;
           vls_scoreboard::burst(SUB, current.tag, current.addr, current.raw, current.data, current.err,
-                                first_beat);
+                                current.dirty, first_beat, cycle);
         end
       end
     end
 
     // Write beats
-    wr_ready = !gap_step(wr_gap, knobs[SUB].wr_ready_gap_pct, knobs[SUB].wr_ready_gap_max);
+    wr_ready = !gap_step(GAP_WRITE + SUB, knobs[SUB].wr_ready_gap_pct, knobs[SUB].wr_ready_gap_max);
     if (!core_live) return;
     if (wr_held && (wr_valid !== 1'b1 || {wr_tag, wr_last, wr_data} !== wr_shown)) begin
       fail($sformatf("subchannel %0d: write beat changed before its transfer", SUB));
@@ -135,6 +133,11 @@ module vls_dp_model
     activity();
     if (!wr_half) begin
       if (wr_last) fail($sformatf("subchannel %0d: write burst of one beat, tag %h", SUB, wr_tag));
+      wr_bursts_begun[SUB]++;
+      if (wr_bursts_begun[SUB] > wr_cmds_seen[SUB]) begin
+        fail_repeated("write beat before its command",
+                      $sformatf("subchannel %0d: write beat with tag %h left before its command", SUB, wr_tag));
+      end
       wr_first       = wr_data;
       wr_first_tag   = wr_tag;
       wr_first_cycle = cycle;

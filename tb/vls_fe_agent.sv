@@ -25,7 +25,6 @@ module vls_fe_agent
   fe_req_t      current;
   bit           presenting  = 1'b0;
   int           current_tag = 0;
-  gap_t         rsp_gap     = '{left: 0};
   bit           rsp_held    = 1'b0;
   logic [520:0] rsp_shown   = '0;
   longint       rsp_first   = 0;
@@ -97,7 +96,7 @@ module vls_fe_agent
     end
     if (presenting && fe_req_ready !== 1'b1) req_stalled++;
     if (presenting && core_live && fe_req_ready === 1'b1) begin
-      trace_line($sformatf("req  tag %0d %s %h", current_tag, current.write ? "write" : "read",
+      trace_line($sformatf("req  tag %0d %s %h", current_tag, rw(current.write),
                            current.addr));
       vls_scoreboard::accept(current_tag, current.addr, current.write, current.data, cycle + 1);
       fe_accepts++;
@@ -107,7 +106,7 @@ module vls_fe_agent
     fe_busy = presenting;
 
     // Responses
-    fe_rsp_ready = !gap_step(rsp_gap, rsp_gap_pct, rsp_gap_max);
+    fe_rsp_ready = !gap_step(GAP_RSP, rsp_gap_pct, rsp_gap_max) && !rsp_hold;
     if (!core_live) return;
     if (rsp_held && (fe_rsp_valid !== 1'b1 ||
                      {fe_rsp_tag, fe_rsp_write, fe_rsp_status, fe_rsp_data} !== rsp_shown)) begin

@@ -25,11 +25,18 @@ package vls_sb_pkg;
     longint     order;
     kind_t      kind;
     entry_t     entry;
+    bit         alt_ok;
+    entry_t     alt_entry;
     line_t      expect_mine;
     line_t      expect_other;
     line_t      prior;
     bit         flagged;
     int         commands;
+    bit         started;
+    longint     done_at;
+    bit         held;
+    int         pred;
+    longint     pred_order;
   } req_t;
 
   // Loops over the tags run to a variable, so that the simulator does not
@@ -47,14 +54,18 @@ package vls_sb_pkg;
   bit     half_read  [64][2];
   bit     half_back  [64][2];
   burst_t half_data  [64][2];
+  bit     half_dirty [64][2];
   longint half_first [64][2];
+  longint half_last  [64][2];
   bit     half_write [64][2];
   longint half_wdone [64][2];
+  bit     pair_bad   [64];
   int     read_owner  [2][128];
   int     write_owner [2][128];
 
   longint wdone_at   [addr_t];
   longint command_at [addr_t];
+  longint finished_at [longint];
 
   // Results
   int     status_count [4];
@@ -64,6 +75,35 @@ package vls_sb_pkg;
 
   // Lines whose DRAM state a core reset left open, restored by the test
   addr_t  reset_lines [$];
+
+  // The other entry of a region whose map write is in flight
+  bit     map_window = 1'b0;
+  entry_t map_other  [2][256];
+
+  // ==========================================================================
+  // Conversion rows seen at the ports, one record for each subchannel
+  // ==========================================================================
+
+  bit         conv_flagged    [2];
+  int         conv_row        [2];
+  logic [7:0] conv_region     [2][2];
+  longint     conv_rows       [2][int];
+  int         conv_row_cmds   [2][int];
+  int         conv_row_wdones [2][int];
+  bit         conv_write_tag  [2][128];
+  int         conv_write_row  [2][128];
+  longint     conv_row_first  [2][int];
+
+  // A row is converting from its first command until both wdone of its last column
+  function automatic bit conv_active(int sub);
+    return conv_rows[sub].size() > 0 && !conv_flagged[sub];
+  endfunction
+
+  function automatic longint conv_first_cmd(int sub);
+    int row;
+    void'(conv_rows[sub].first(row));
+    return conv_rows[sub][row];
+  endfunction
 
   function automatic line_t golden_get(addr_t a);
     if (!golden.exists(a)) golden[a] = init_line(a);
@@ -83,12 +123,22 @@ package vls_sb_pkg;
     return n;
   endfunction
 
+  // Rows below the boundary are paired, and so are rows that the bench has
+  // seen converted since. Other rows of a converting region may go either
+  // way while a conversion runs, since a held request sees the new boundary.
   function automatic kind_t kind_of(entry_t e, addr_t a);
     if (!entry_parity_ok(e)) return KIND_MAP_ERROR;
     case (entry_state(e))
-      MAP_PAIRED:     return (entry_buddy(e) == addr_bank(a)) ? KIND_MAP_ERROR : KIND_PAIRED;
-      MAP_CONVERTING: return KIND_CONVERTING;
-      default:        return KIND_PASS;
+      MAP_PAIRED: begin
+        return (entry_buddy(e) == addr_bank(a)) ? KIND_MAP_ERROR : KIND_PAIRED;
+      end
+      MAP_CONVERTING: begin
+        if (int'(addr_row(a)) < first_paired_row[a[29]][addr_region(a)]) begin
+          return (entry_buddy(e) == addr_bank(a)) ? KIND_MAP_ERROR : KIND_PAIRED;
+        end
+        return conversion_running ? KIND_CONVERTING : KIND_PASS;
+      end
+      default: return KIND_PASS;
     endcase
   endfunction
 
@@ -102,6 +152,11 @@ package vls_sb_pkg;
     a0 = pair_base(reqs[t].addr, reqs[t].entry);
     return (h == 0) ? a0 : other_bank(a0, (a0 == reqs[t].addr) ? entry_buddy(reqs[t].entry)
                                                                 : addr_bank(reqs[t].addr));
+  endfunction
+
+  function automatic bit same_pair(int t, int u);
+    return reqs[t].addr[29] == reqs[u].addr[29] &&
+           pair_base(reqs[t].addr, reqs[t].entry) == pair_base(reqs[u].addr, reqs[u].entry);
   endfunction
 
   // Static methods of a class, so that the simulator keeps each one as a
@@ -118,6 +173,7 @@ package vls_sb_pkg;
           read_owner[s][t]  = -1;
           write_owner[s][t] = -1;
         end
+        conversion_reset(s);
       end
       for (int s = 0; s < 4; s++) status_count[s] = 0;
     endfunction
@@ -128,7 +184,9 @@ package vls_sb_pkg;
 
     static function void accept(int tag, addr_t a, bit write, line_t data, longint at);
       req_t r;
+      int   s;
       if (reqs[tag].active) fail($sformatf("tag %0d reused while outstanding", tag));
+      s = int'(a[29]);
       r.active   = 1'b1;
       r.addr     = a;
       r.write    = write;
@@ -137,18 +195,37 @@ package vls_sb_pkg;
       r.order    = order_count++;
       r.entry    = entry_of(a);
       r.kind     = kind_of(r.entry, a);
+      r.alt_ok   = map_window && map_other[s][addr_region(a)] != r.entry;
+      r.alt_entry = map_other[s][addr_region(a)];
       r.flagged  = 1'b0;
       r.commands = 0;
+      r.started  = 1'b0;
+      r.done_at  = -1;
+      r.held     = 1'b0;
+      r.pred     = -1;
+      r.pred_order = -1;
+
+      // A request to the row under conversion waits for the row, and is then paired
+      if (r.kind == KIND_CONVERTING && conv_active(s) &&
+          int'(addr_row(a)) == conv_row[s] &&
+          (addr_region(a) == conv_region[s][0] || addr_region(a) == conv_region[s][1])) begin
+        r.kind = KIND_PAIRED;
+        r.held = 1'b1;
+      end
+
       r.expect_mine  = golden_get(a);
-      r.expect_other = (r.kind == KIND_PAIRED) ? golden_get(other_bank(a, entry_buddy(r.entry))) : '0;
+      r.expect_other = (entry_state(r.entry) != MAP_UNPAIRED) ? golden_get(other_bank(a, entry_buddy(r.entry))) : '0;
       r.prior   = golden_get(a);
       candidates[tag].delete();
       for (int h = 0; h < 2; h++) begin
         half_read[tag][h]  = 1'b0;
         half_back[tag][h]  = 1'b0;
+        half_dirty[tag][h] = 1'b0;
         half_write[tag][h] = 1'b0;
         half_wdone[tag][h] = -1;
+        half_last[tag][h]  = -1;
       end
+      pair_bad[tag] = 1'b0;
 
       // An unpaired read may see the last answered write or any write in flight
       if (!write) begin
@@ -165,22 +242,141 @@ package vls_sb_pkg;
         end
       end
       reqs[tag] = r;
+
+      // The request that this one waits for, the youngest older one to its pair
+      if (r.kind == KIND_PAIRED) begin
+        for (int t = 0; t < tags; t++) begin
+          if (t == tag || !reqs[t].active || reqs[t].kind != KIND_PAIRED || !same_pair(t, tag)) continue;
+          if (reqs[tag].pred < 0 || reqs[t].order > reqs[tag].pred_order) begin
+            reqs[tag].pred       = t;
+            reqs[tag].pred_order = reqs[t].order;
+          end
+        end
+      end
     endfunction
 
     // =========================================================================
-    // Commands seen by the scheduler
+    // Order: a request to a pair waits until the earlier one's response has
+    // entered the response queue, and holds the requests behind it
     // =========================================================================
 
-    static function void command(int sub, bit write, bit raw, addr_t a, logic [6:0] tag);
+    // Earliest point at which the response of t can have been queued
+    static function bit could_be_queued(int t);
+      if (!reqs[t].write) return half_back[t][0] && half_back[t][1] &&
+                                 half_last[t][0] < cycle && half_last[t][1] < cycle;
+      if (half_back[t][0] && half_back[t][1] && pair_bad[t]) return half_last[t][0] < cycle && half_last[t][1] < cycle;
+      return half_wdone[t][0] >= 0 && half_wdone[t][1] >= 0 &&
+             half_wdone[t][0] < cycle && half_wdone[t][1] < cycle;
+    endfunction
+
+    static function void order_check(int x);
+      int z;
+      if (reqs[x].started) return;
+      reqs[x].started = 1'b1;
+      for (int y = 0; y < tags; y++) begin
+        if (!reqs[y].active || reqs[y].kind != KIND_PAIRED || reqs[y].order > reqs[x].order) continue;
+        z = reqs[y].pred;
+        if (z < 0 || !reqs[z].active || reqs[z].order != reqs[y].pred_order) continue;
+        if (!could_be_queued(z)) begin
+          fail($sformatf("%s %h tag %0d sent a command while %s %h tag %0d waits for %s %h tag %0d to its pair",
+                         rw(reqs[x].write), reqs[x].addr, x,
+                         rw(reqs[y].write), reqs[y].addr, y,
+                         rw(reqs[z].write), reqs[z].addr, z));
+        end
+      end
+    endfunction
+
+    // =========================================================================
+    // Conversion rows
+    // =========================================================================
+
+    static function void conversion_reset(int sub);
+      conv_flagged[sub] = 1'b0;
+      conv_row[sub]     = -1;
+      conv_rows[sub].delete();
+      conv_row_cmds[sub].delete();
+      conv_row_wdones[sub].delete();
+      for (int t = 0; t < 128; t++) conv_write_tag[sub][t] = 1'b0;
+    endfunction
+
+    // Firmware starts a stopped conversion again
+    static function void conversion_restart(int sub);
+      conv_flagged[sub] = 1'b0;
+      conv_rows[sub].delete();
+      conv_row_cmds[sub].delete();
+      conv_row_wdones[sub].delete();
+    endfunction
+
+    static function bit conversion_last_wdone(int sub, logic [6:0] tag);
+      int row;
+      if (!conv_write_tag[sub][tag]) return 1'b0;
+      row = conv_write_row[sub][tag];
+      return conv_row_wdones[sub].exists(row) && conv_row_wdones[sub][row] == 2 * COLUMNS - 1;
+    endfunction
+
+    // First read of a row: every pass-through request of the subchannel that
+    // the block has looked up must have answered
+    static function void conversion_read(int sub, addr_t a);
+      int row;
+      row = int'(addr_row(a));
+      if (conv_rows[sub].exists(row) || (conv_flagged[sub] && row == conv_row[sub])) return;
+      if (conv_active(sub)) note($sformatf("subchannel %0d: conversion of row %0d begins before row %0d ends",
+                                           sub, row, conv_row[sub]));
+      conv_flagged[sub]   = 1'b0;
+      conv_row[sub]       = row;
+      conv_region[sub][0] = addr_region(a);
+      conv_region[sub][1] = {entry_buddy(entry_of(a)), a[23:21]};
+      conv_rows[sub][row]       = cycle + 1;
+      conv_row_cmds[sub][row]   = 0;
+      conv_row_wdones[sub][row] = 0;
+      conv_row_first[sub][row]  = cycle + 1;
+      trace_line($sformatf("conv subchannel %0d row %0d starts", sub, row));
+      for (int t = 0; t < tags; t++) begin
+        if (!reqs[t].active || reqs[t].addr[29] != 1'(sub) || reqs[t].commands == 0) continue;
+        if (reqs[t].done_at < 0 || reqs[t].done_at >= cycle) begin
+          fail($sformatf("subchannel %0d: row %0d started while pass-through %s %h tag %0d was outstanding",
+                         sub, row, rw(reqs[t].write), reqs[t].addr, t));
+        end
+      end
+    endfunction
+
+    static function void conversion_row_end(int sub, int row);
+      conv_rows[sub].delete(row);
+      for (int i = 0; i < 2; i++) begin
+        if (first_paired_row[sub][conv_region[sub][i]] < row + 1) first_paired_row[sub][conv_region[sub][i]] = row + 1;
+        first_buddy[sub][conv_region[sub][i]] = conv_region[sub][1 - i][7:3];
+      end
+      trace_line($sformatf("conv subchannel %0d row %0d ends", sub, row));
+    endfunction
+
+    // A burst flagged by the data path stops the row. Requests held by it are
+    // released unconverted.
+    static function void conversion_stop(int sub);
+      conv_flagged[sub] = 1'b1;
+      for (int t = 0; t < tags; t++) begin
+        if (reqs[t].active && reqs[t].held && reqs[t].addr[29] == 1'(sub) && !reqs[t].started) begin
+          reqs[t].kind = KIND_CONVERTING;
+          reqs[t].held = 1'b0;
+        end
+      end
+    endfunction
+
+    // =========================================================================
+    // Commands seen by the scheduler. Returns the index of a conversion write
+    // within its row, else -1.
+    // =========================================================================
+
+    static function int command(int sub, bit write, bit raw, addr_t a, logic [6:0] tag);
       entry_t e;
       int     t;
+      int     owner;
       e = entry_of(a);
       command_at[a] = cycle;
       if (!tag[6]) begin
         t = int'(tag[5:0]);
         if (!reqs[t].active) begin
           fail($sformatf("pass-through command tag %h with no request", tag));
-          return;
+          return -1;
         end
         if (reqs[t].addr != a || reqs[t].write != write || raw) begin
           fail($sformatf("pass-through command tag %h: addr %h write %0d raw %0d, request addr %h write %0d",
@@ -189,9 +385,17 @@ package vls_sb_pkg;
         if (reqs[t].kind == KIND_PAIRED || reqs[t].kind == KIND_MAP_ERROR) begin
           fail($sformatf("pass-through command for tag %0d, whose region is paired or bad", t));
         end
+        if (reqs[t].kind == KIND_CONVERTING && int'(addr_row(a)) < first_paired_row[sub][addr_region(a)]) begin
+          fail($sformatf("pass-through command for tag %0d to %h, whose row has been converted", t, a));
+        end
+        if (conv_active(sub)) begin
+          fail($sformatf("pass-through command tag %h to %h while row %0d of subchannel %0d converts",
+                         tag, a, conv_row[sub], sub));
+        end
         if (reqs[t].commands != 0) fail($sformatf("second command for request tag %0d", t));
         reqs[t].commands++;
-        return;
+        order_check(t);
+        return -1;
       end
       if (entry_state(e) == MAP_UNPAIRED) begin
         fail($sformatf("pair command tag %h to unpaired region of %h", tag, a));
@@ -200,20 +404,47 @@ package vls_sb_pkg;
         fail($sformatf("pair command tag %h names half %0d for %h, buddy bank %0d",
                        tag, tag[0], a, entry_buddy(e)));
       end
-      if (!raw && (write || !conversion_running || entry_state(e) != MAP_CONVERTING)) begin
-        fail($sformatf("pair command tag %h to %h with raw 0 outside a conversion", tag, a));
+      if (!raw) begin
+        if (write || !conversion_running || entry_state(e) != MAP_CONVERTING) begin
+          fail($sformatf("pair command tag %h to %h with raw 0 outside a conversion", tag, a));
+        end else begin
+          conversion_read(sub, a);
+        end
+        return -1;
       end
-      if (raw) claim_half(sub, write, a, tag, e);
+      owner = claim_half(sub, write, a, tag, e);
+      if (owner >= 0 && conv_rows[sub].exists(int'(addr_row(a))) &&
+          (addr_region(a) == conv_region[sub][0] || addr_region(a) == conv_region[sub][1])) begin
+        fail($sformatf("pair %s of %h tag %h before the conversion of its row ended", rw(write), a, tag));
+      end
+      if (owner >= 0) begin
+        if (conv_active(sub) && reqs[owner].accepted >= conv_first_cmd(sub)) begin
+          fail($sformatf("%s %h tag %0d, taken during the conversion of row %0d, sent a command before the row ended",
+                         rw(reqs[owner].write), reqs[owner].addr, owner, conv_row[sub]));
+        end
+        order_check(owner);
+        return -1;
+      end
+      if (write && entry_state(e) == MAP_CONVERTING && conversion_running &&
+          conv_row_cmds[sub].exists(int'(addr_row(a)))) begin
+        conv_write_tag[sub][tag] = 1'b1;
+        conv_write_row[sub][tag] = int'(addr_row(a));
+        return conv_row_cmds[sub][int'(addr_row(a))]++;
+      end
+      return -1;
     endfunction
 
     // The oldest paired request of the pair that still needs this half
-    static function void claim_half(int sub, bit write, addr_t a, logic [6:0] tag, entry_t e);
+    static function int claim_half(int sub, bit write, addr_t a, logic [6:0] tag, entry_t e);
       int owner;
       int half;
       owner = -1;
       half  = 0;
       for (int t = 0; t < tags; t++) begin
-        if (!reqs[t].active || reqs[t].kind != KIND_PAIRED) continue;
+        if (!reqs[t].active || reqs[t].addr[29] != a[29]) continue;
+        if (reqs[t].kind != KIND_PAIRED &&
+            !(reqs[t].kind == KIND_CONVERTING &&
+              int'(addr_row(reqs[t].addr)) < first_paired_row[a[29]][addr_region(reqs[t].addr)])) continue;
         if (owner >= 0 && reqs[t].order > reqs[owner].order) continue;
         for (int h = 0; h < 2; h++) begin
           if (half_addr(t, h) != a) continue;
@@ -227,9 +458,14 @@ package vls_sb_pkg;
       if (owner < 0) begin
         if (entry_parity_ok(e) && entry_state(e) == MAP_PAIRED) begin
           fail($sformatf("pair %s of %h with tag %h that no request is waiting for",
-                         write ? "write" : "read", a, tag));
+                         rw(write), a, tag));
         end
-        return;
+        return -1;
+      end
+      // A paired read and a write-out send half 0 first
+      if (half == 1 && (write ? !half_write[owner][0] : !reqs[owner].write && !half_read[owner][0])) begin
+        fail($sformatf("%s %h tag %0d: half 1 %s sent before half 0", rw(reqs[owner].write), reqs[owner].addr,
+                       owner, rw(write)));
       end
       if (write) begin
         half_write[owner][half] = 1'b1;
@@ -238,6 +474,7 @@ package vls_sb_pkg;
         half_read[owner][half] = 1'b1;
         read_owner[sub][tag]   = owner;
       end
+      return owner;
     endfunction
 
     // =========================================================================
@@ -245,18 +482,47 @@ package vls_sb_pkg;
     // =========================================================================
 
     static function void burst(int sub, logic [6:0] tag, addr_t a, bit raw, burst_t data,
-                               bit err, longint first_beat);
-      int t;
-      int h;
+                               bit err, bit dirty, longint first_beat, longint last_beat);
+      int           t;
+      int           h;
+      pair_result_t decoded;
       if (raw && tag[6] && read_owner[sub][tag] >= 0) begin
         t = read_owner[sub][tag];
         h = (half_addr(t, 0) == a) ? 0 : 1;
         half_back[t][h]  = 1'b1;
         half_data[t][h]  = data;
+        half_dirty[t][h] = dirty;
         half_first[t][h] = first_beat;
+        half_last[t][h]  = last_beat;
         read_owner[sub][tag] = -1;
+        if (reqs[t].write && half_back[t][1 - h]) begin
+          decoded = paired_read(half_data[t][0], half_data[t][1], entry_device(reqs[t].entry));
+          pair_bad[t] = decoded.status == ST_UNCORRECTABLE;
+          if (reqs[t].alt_ok) begin
+            decoded = paired_read(half_data[t][0], half_data[t][1], entry_device(reqs[t].alt_entry));
+            pair_bad[t] |= decoded.status == ST_UNCORRECTABLE;
+          end
+        end
       end
-      if (!tag[6] && reqs[tag[5:0]].active) reqs[tag[5:0]].flagged |= err;
+      if (!tag[6] && reqs[tag[5:0]].active) begin
+        reqs[tag[5:0]].flagged |= err;
+        reqs[tag[5:0]].done_at  = last_beat;
+      end
+      if (tag[6] && !raw && err) conversion_stop(sub);
+    endfunction
+
+    // New halves of a paired write with the entry that the block may have used
+    static function bit write_result(int t, output burst_t new0, output burst_t new1);
+      logic [1:0] status;
+      addr_t      a0;
+      a0 = half_addr(t, 0);
+      if (paired_write(half_data[t][0], half_data[t][1], entry_device(reqs[t].entry),
+                       (a0 == reqs[t].addr) ? 0 : 1, reqs[t].data, new0, new1, status) &&
+          vls_dram::get(a0) == new0 && vls_dram::get(half_addr(t, 1)) == new1) return 1'b1;
+      if (!reqs[t].alt_ok) return 1'b0;
+      return paired_write(half_data[t][0], half_data[t][1], entry_device(reqs[t].alt_entry),
+                          (a0 == reqs[t].addr) ? 0 : 1, reqs[t].data, new0, new1, status) &&
+             vls_dram::get(a0) == new0 && vls_dram::get(half_addr(t, 1)) == new1;
     endfunction
 
     // A paired write is checked in the DRAM when its second half completes,
@@ -267,18 +533,28 @@ package vls_sb_pkg;
       addr_t      a0;
       burst_t     new0;
       burst_t     new1;
-      logic [1:0] status;
       wdone_at[a] = at;
-      if (!tag[6] || write_owner[sub][tag] < 0) return;
+      if (!tag[6]) begin
+        if (reqs[tag[5:0]].active) reqs[tag[5:0]].done_at = at;
+        return;
+      end
+      if (conv_write_tag[sub][tag]) begin
+        conv_write_tag[sub][tag] = 1'b0;
+        h = conv_write_row[sub][tag];
+        if (conv_row_wdones[sub].exists(h)) begin
+          conv_row_wdones[sub][h]++;
+          if (conv_row_wdones[sub][h] == 2 * COLUMNS && conv_rows[sub].exists(h)) conversion_row_end(sub, h);
+        end
+        return;
+      end
+      if (write_owner[sub][tag] < 0) return;
       t = write_owner[sub][tag];
       write_owner[sub][tag] = -1;
       a0 = half_addr(t, 0);
       h  = (a0 == a) ? 0 : 1;
       half_wdone[t][h] = at;
       if (half_wdone[t][1 - h] < 0) return;
-      if (!paired_write(half_data[t][0], half_data[t][1], entry_device(reqs[t].entry),
-                        (a0 == reqs[t].addr) ? 0 : 1, reqs[t].data, new0, new1, status) ||
-          vls_dram::get(a0) != new0 || vls_dram::get(half_addr(t, 1)) != new1) begin
+      if (!write_result(t, new0, new1)) begin
         fail($sformatf("write %h tag %0d: DRAM pair after the write is not the encoded new data",
                        reqs[t].addr, t));
       end
@@ -313,12 +589,12 @@ package vls_sb_pkg;
                                   longint seen);
       req_t         r;
       addr_t        a0;
-      addr_t        a1;
       pair_result_t decoded;
+      pair_result_t other;
       line_t        mine;
       logic [1:0]   want;
-      int           device;
       int           latency;
+      kind_t        kind;
       string        who;
 
       if (!reqs[tag].active) begin
@@ -326,8 +602,9 @@ package vls_sb_pkg;
         return;
       end
       r   = reqs[tag];
-      who = $sformatf("%s %h tag %0d", r.write ? "write" : "read", r.addr, tag);
+      who = $sformatf("%s %h tag %0d", rw(r.write), r.addr, tag);
       reqs[tag].active = 1'b0;
+      finished_at[r.order] = r.done_at;
       fe_responses++;
       status_count[status]++;
 
@@ -339,14 +616,27 @@ package vls_sb_pkg;
       // Responses to one pair leave in arrival order
       if (r.kind == KIND_PAIRED) begin
         for (int t = 0; t < tags; t++) begin
-          if (reqs[t].active && reqs[t].kind == KIND_PAIRED && reqs[t].order < r.order &&
-              pair_base(reqs[t].addr, reqs[t].entry) == pair_base(r.addr, r.entry)) begin
-            fail($sformatf("%s: answered prior the older request with tag %0d to its pair", who, t));
+          if (reqs[t].active && reqs[t].kind == KIND_PAIRED && reqs[t].order < r.order && same_pair(t, tag)) begin
+            fail($sformatf("%s: answered before the older request with tag %0d to its pair", who, t));
           end
         end
       end
 
-      case (r.kind)
+      // A request to a converting region was served one way or the other
+      kind = r.kind;
+      if (kind == KIND_CONVERTING) begin
+        if (r.commands > 0) begin
+          kind = KIND_PASS;
+        end else if (half_read[tag][0] || half_read[tag][1]) begin
+          kind = KIND_PAIRED;
+        end else begin
+          fail($sformatf("%s: answered without a DRAM access", who));
+          if (r.write) write_finished(r, 1'b1);
+          return;
+        end
+      end
+
+      case (kind)
         KIND_MAP_ERROR: begin
           if (status != ST_MAP_ERROR) fail($sformatf("%s: status %0d, want MAP_ERROR", who, status));
           if (command_at.exists(r.addr) && command_at[r.addr] >= r.accepted) begin
@@ -355,19 +645,19 @@ package vls_sb_pkg;
           if (r.write) write_finished(r, 1'b1);
         end
 
-        KIND_PASS, KIND_CONVERTING: begin
+        KIND_PASS: begin
+          if (r.commands == 0) fail($sformatf("%s: answered without a command", who));
           if (r.write) begin
             if (status != ST_OK) fail($sformatf("%s: status %0d, want OK", who, status));
-            if (r.kind == KIND_PASS && !write_done_before(r.addr, r.accepted, seen)) begin
-              fail($sformatf("%s: response prior wdone", who));
+            if (!write_done_before(r.addr, r.accepted, seen)) begin
+              fail($sformatf("%s: response before wdone", who));
             end
-            if (r.kind == KIND_PASS && pending[r.addr] == 1 &&
-                burst_line(vls_dram::get(r.addr)) != r.data) begin
+            if (pending[r.addr] == 1 && burst_line(vls_dram::get(r.addr)) != r.data) begin
               fail($sformatf("%s: DRAM does not hold the written line", who));
             end
             write_finished(r, 1'b0);
           end else begin
-            want = (r.kind == KIND_PASS) ? pass_read_status(r.flagged) : ST_OK;
+            want = pass_read_status(r.flagged);
             if (status != want) fail($sformatf("%s: status %0d, want %0d", who, status, want));
             if (status != ST_UNCORRECTABLE && !in_candidates(tag, data)) begin
               fail($sformatf("%s: data differs from every value the line may hold", who));
@@ -382,13 +672,25 @@ package vls_sb_pkg;
             if (r.write) write_finished(r, 1'b0);
             return;
           end
-          device  = entry_device(r.entry);
-          decoded = paired_read(half_data[tag][0], half_data[tag][1], device);
-          mine    = (a0 == r.addr) ? decoded.line0 : decoded.line1;
+          decoded = paired_read(half_data[tag][0], half_data[tag][1], entry_device(r.entry));
+
+          // Looked up while its entry was rewritten, so either entry may have served it
+          if (r.alt_ok) begin
+            other = paired_read(half_data[tag][0], half_data[tag][1], entry_device(r.alt_entry));
+            if (status != decoded.status && status == other.status) decoded = other;
+          end
+          mine = (a0 == r.addr) ? decoded.line0 : decoded.line1;
           if (status != decoded.status) begin
             fail($sformatf("%s: status %0d, want %0d", who, status, decoded.status));
           end
-          if (decoded.status != ST_UNCORRECTABLE) begin
+          if (!half_dirty[tag][0] && !half_dirty[tag][1] && decoded.status != ST_OK) begin
+            fail($sformatf("%s: halves without an injected error decode as status %0d (mixed layouts or writes)",
+                           who, decoded.status));
+          end
+          // A device that fails beyond the marked one may decode as CORRECTED with wrong data
+          if (decoded.status != ST_UNCORRECTABLE &&
+              failed_device[r.addr[29]][addr_region(a0)] < 0 &&
+              failed_device[r.addr[29]][addr_region(half_addr(tag, 1))] < 0) begin
             if (((a0 == r.addr) ? decoded.line1 : decoded.line0) != r.expect_other ||
                 mine != r.expect_mine) begin
               fail($sformatf("%s: the pair read from DRAM decodes to other data than was written", who));
@@ -402,7 +704,7 @@ package vls_sb_pkg;
             latency = int'(seen - ((half_first[tag][0] > half_first[tag][1]) ? half_first[tag][0]
                                                                              : half_first[tag][1]));
             trace_line($sformatf("lat  tag %0d %0d cycles", tag, latency));
-          if (latency > latency_max) latency_max = latency;
+            if (latency > latency_max) latency_max = latency;
             latency_samples++;
             paired_read_done.push_back(seen);
           end else if (decoded.status == ST_UNCORRECTABLE) begin
@@ -419,6 +721,8 @@ package vls_sb_pkg;
             write_finished(r, 1'b0);
           end
         end
+
+        default: ;
       endcase
     endfunction
 

@@ -40,7 +40,6 @@ module vls_sched_model
   wdone_t   wdones [$];
   int       taken      = 0;
   int       owed       = 0;
-  gap_t     credit_gap = '{left: 0};
 
   initial begin
     credit      = 1'b0;
@@ -58,6 +57,7 @@ module vls_sched_model
     int       eligible [$];
     int       pick;
     int       found;
+    int       index;
 
     if (!rst_n_drive) begin
       queue.delete();
@@ -68,6 +68,7 @@ module vls_sched_model
       wdone_valid = 1'b0;
       for (int t = 0; t < 128; t++) tag_in_use[SUB][t] = 1'b0;
       exchange_reset(SUB);
+      vls_scoreboard::conversion_reset(SUB);
       sched_backlog[SUB] = 0;
       return;
     end
@@ -91,11 +92,18 @@ module vls_sched_model
         command.tag   = cmd_tag;
         command.due   = cycle + 1 + longint'(rand_range(RNG_SCHED + SUB, knobs[SUB].perform_min,
                                                         knobs[SUB].perform_max));
-        trace_line($sformatf("cmd%0d tag %h %s raw %0d %h", SUB, cmd_tag, cmd_write ? "write" : "read",
+        trace_line($sformatf("cmd%0d tag %h %s raw %0d %h", SUB, cmd_tag, rw(cmd_write),
                              cmd_raw, command.addr));
-        vls_scoreboard::command(SUB, cmd_write, cmd_raw, command.addr, cmd_tag);
+        index = vls_scoreboard::command(SUB, cmd_write, cmd_raw, command.addr, cmd_tag);
+
+        // Held writes: one half of a pair, or the last writes of a conversion row
+        if (cmd_write && cmd_raw && cmd_tag[6] && index < 0) begin
+          command.due += longint'(knobs[SUB].write_delay[cmd_tag[0]]);
+        end
+        if (index >= 2 * COLUMNS - 2) command.due += longint'(knobs[SUB].conv_tail_delay);
         queue.push_back(command);
         if (cmd_write) begin
+          wr_cmds_seen[SUB]++;
           wr_cmd_order[SUB].push_back(int'(cmd_tag));
           write_order_check(SUB);
         end
@@ -104,9 +112,11 @@ module vls_sched_model
 
     // Perform one command from the window, in any order
     limit = (queue.size() < knobs[SUB].window) ? queue.size() : knobs[SUB].window;
+    if (knobs[SUB].hold_all || !bus_ready(SUB)) limit = 0;
     for (int i = 0; i < limit; i++) begin
       if (queue[i].due <= cycle &&
-          (!queue[i].write || wr_bursts[SUB].exists(int'(queue[i].tag)))) begin
+          (!queue[i].write || wr_bursts[SUB].exists(int'(queue[i].tag))) &&
+          !(hold_line_on && queue[i].write && !queue[i].tag[6] && queue[i].addr == hold_line)) begin
         eligible.push_back(i);
       end
     end
@@ -129,13 +139,16 @@ module vls_sched_model
       command = queue[pick];
       queue.delete(pick);
       owed++;
+      bus_take(SUB);
       trace_line($sformatf("do%0d  tag %h", SUB, command.tag));
       if (command.write) begin
+        dram_writes[SUB]++;
         dp_write(SUB, command.tag, command.addr, command.raw);
         wdones.push_back('{tag: command.tag, addr: command.addr,
                            due: cycle + longint'(rand_range(RNG_SCHED + SUB, knobs[SUB].wdone_min,
                                                             knobs[SUB].wdone_max))});
       end else begin
+        dram_reads[SUB]++;
         dp_read(SUB, command.tag, command.addr, command.raw);
       end
     end
@@ -144,7 +157,7 @@ module vls_sched_model
 
     // Credits, at most one a cycle
     credit = 1'b0;
-    if (owed > 0 && !gap_step(credit_gap, knobs[SUB].credit_gap_pct, knobs[SUB].credit_gap_max)) begin
+    if (owed > 0 && !gap_step(GAP_CREDIT + SUB, knobs[SUB].credit_gap_pct, knobs[SUB].credit_gap_max)) begin
       credit = 1'b1;
       owed--;
       taken--;
@@ -153,8 +166,15 @@ module vls_sched_model
     // Write completions, one a cycle
     wdone_valid = 1'b0;
     found = -1;
+    conv_last_held[SUB] = 1'b0;
     foreach (wdones[j]) begin
-      if (found < 0 && wdones[j].due <= cycle) found = j;
+      if (found < 0 && wdones[j].due <= cycle) begin
+        if (knobs[SUB].conv_wdone_gate && vls_scoreboard::conversion_last_wdone(SUB, wdones[j].tag)) begin
+          conv_last_held[SUB] = 1'b1;
+        end else begin
+          found = j;
+        end
+      end
     end
     if (found >= 0) begin
       wdone_valid = 1'b1;

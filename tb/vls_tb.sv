@@ -308,20 +308,29 @@ module vls_tb;
 
   always @(posedge clk) begin
     cycle++;
-    -> core_edge;
   end
 
   always @(posedge hclk) begin
     hcycle++;
-    -> fabric_edge;
   end
 
   // A reset acts through the block's synchronizers, so ports are judged idle
   // only some cycles after its assertion.
-  localparam int RESET_SETTLE = 6;
+  localparam int RESET_SETTLE        = 6;
+  localparam int RESET_SETTLE_FABRIC = 4;
+
+  int fabric_released = -1;
+
+  // A core reset may also be asserted just before a rising edge of clk
+  always @(negedge clk) begin
+    if (core_reset_req && rst_n && core_reset_lead_ps > 0) begin
+      #((low_ps - core_reset_lead_ps) * 1ps);
+      rst_n = 1'b0;
+    end
+  end
 
   always @(negedge clk) begin
-    rst_n       = !core_reset_req;
+    if (!(core_reset_req && rst_n && core_reset_lead_ps > 0)) rst_n = !core_reset_req;
     rst_n_drive = rst_n;
     if (!rst_n) begin
       core_reset_cycles++;
@@ -346,8 +355,14 @@ module vls_tb;
     if (!hresetn) begin
       fabric_reset_cycles++;
       fabric_live = 1'b0;
+      fabric_released = -1;
     end else begin
-      if (fabric_reset_cycles >= 4) fabric_live = 1'b1;
+      if (fabric_reset_cycles >= 4) begin
+        fabric_live     = 1'b1;
+        fabric_released = 0;
+      end else if (fabric_released >= 0) begin
+        fabric_released++;
+      end
       fabric_reset_cycles = 0;
     end
     u_ahb.tick();
@@ -375,8 +390,20 @@ module vls_tb;
     end
   endfunction
 
+  // hreadyout stays low over the synchronized fabric reset, which ends two
+  // cycles after hresetn rises, and one cycle more, so that a transfer
+  // started then waits. The flag shown at this falling edge is the one that
+  // the next rising edge samples.
   function automatic void fabric_monitor();
     if (fabric_live && $isunknown({hreadyout, hresp})) fail("hreadyout or hresp is unknown");
+    if (!hresetn && fabric_reset_cycles >= RESET_SETTLE_FABRIC && hreadyout !== 1'b0) begin
+      fail("hreadyout not low while hresetn is asserted");
+    end
+    if (fabric_released >= 0 && fabric_released <= 2) begin
+      if (hreadyout !== 1'b0) begin
+        fail($sformatf("hreadyout high in hclk cycle %0d after hresetn rose", fabric_released + 1));
+      end
+    end
   endfunction
 
 endmodule

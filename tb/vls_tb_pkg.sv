@@ -24,21 +24,50 @@ package vls_tb_pkg;
   bit     fabric_reset_req = 1'b1;
   bit     trace            = 1'b0;
   string  test_name        = "";
-  event   core_edge;
-  event   fabric_edge;
 
   // Later failures of a broken run are counted, not printed
   localparam int FAILURES_SHOWN = 200;
 
+  int failures_shown = 0;
+
   function automatic void fail(string what);
     failures++;
-    if (failures <= FAILURES_SHOWN) begin
+    if (failures_shown < FAILURES_SHOWN) begin
+      failures_shown++;
       $display("CHECK FAILED %0.3f ns cycle %0d: %s", $realtime, cycle, what);
+    end
+  endfunction
+
+  // A failure that repeats in every burst is printed a few times, then counted
+  int repeats [string];
+
+  function automatic void fail_repeated(string key, string what);
+    if (!repeats.exists(key)) repeats[key] = 0;
+    repeats[key]++;
+    if (repeats[key] <= 3) fail(what);
+    else                   failures++;
+  endfunction
+
+  function automatic void repeats_report();
+    foreach (repeats[key]) begin
+      if (repeats[key] > 3) $display("CHECK FAILED %0d times in all: %s", repeats[key], key);
     end
   endfunction
 
   function automatic void trace_line(string what);
     if (trace) $display("TRACE %0d %s", cycle, what);
+  endfunction
+
+  // Words for messages, chosen by a statement so that both simulators print
+  // them alike
+  function automatic string rw(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string either(bit flag, string when_set, string when_clear);
+    if (flag) return when_set;
+    return when_clear;
   endfunction
 
   function automatic void note(string what);
@@ -112,6 +141,28 @@ package vls_tb_pkg;
   // Knobs
   // ==========================================================================
 
+  // Random stretches of a low ready, a held credit or an idle port, one
+  // counter for each link
+  localparam int GAP_RSP    = 0;
+  localparam int GAP_CREDIT = 1;
+  localparam int GAP_BURST  = 3;
+  localparam int GAP_WRITE  = 5;
+  localparam int GAPS       = 7;
+
+  int gap_left [GAPS];
+
+  function automatic bit gap_step(int gap, int percent, int longest);
+    if (gap_left[gap] > 0) begin
+      gap_left[gap]--;
+      return 1'b1;
+    end
+    if (percent > 0 && chance(RNG_GAPS, percent)) begin
+      gap_left[gap] = rand_range(RNG_GAPS, 1, longest) - 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   typedef struct {
     int perform_min;
     int perform_max;
@@ -128,13 +179,23 @@ package vls_tb_pkg;
     int wr_ready_gap_pct;
     int wr_ready_gap_max;
     int half_delay [2];
+    int write_delay [2];
     bit in_order;
+    bit hold_all;
+    bit peak_rate;
+    int conv_tail_delay;
+    bit conv_wdone_gate;
   } sub_knobs_t;
 
-  sub_knobs_t knobs [2];
-  int         rsp_gap_pct  = 0;
-  int         rsp_gap_max  = 0;
-  bit         device_fault = 1'b0;
+  sub_knobs_t  knobs [2];
+  int          rsp_gap_pct        = 0;
+  int          rsp_gap_max        = 0;
+  bit          rsp_hold           = 1'b0;
+  bit          device_fault       = 1'b0;
+  bit          hold_line_on       = 1'b0;
+  logic [29:0] hold_line          = '0;
+  bit          ahb_through_reset  = 1'b0;
+  int          core_reset_lead_ps = 0;
 
   function automatic void knobs_default();
     for (int s = 0; s < 2; s++) begin
@@ -153,27 +214,18 @@ package vls_tb_pkg;
       knobs[s].wr_ready_gap_pct = 0;
       knobs[s].wr_ready_gap_max = 0;
       knobs[s].half_delay       = '{0, 0};
+      knobs[s].write_delay      = '{0, 0};
       knobs[s].in_order         = 1'b0;
+      knobs[s].hold_all         = 1'b0;
+      knobs[s].peak_rate        = 1'b0;
+      knobs[s].conv_tail_delay  = 0;
+      knobs[s].conv_wdone_gate  = 1'b0;
     end
-    rsp_gap_pct = 0;
-    rsp_gap_max = 0;
-  endfunction
-
-  // Random stretches of a low ready, a held credit or an idle port
-  typedef struct {
-    int left;
-  } gap_t;
-
-  function automatic bit gap_step(inout gap_t gap, input int percent, input int longest);
-    if (gap.left > 0) begin
-      gap.left--;
-      return 1'b1;
-    end
-    if (percent > 0 && chance(RNG_GAPS, percent)) begin
-      gap.left = rand_range(RNG_GAPS, 1, longest) - 1;
-      return 1'b1;
-    end
-    return 1'b0;
+    for (int g = 0; g < GAPS; g++) gap_left[g] = 0;
+    rsp_gap_pct  = 0;
+    rsp_gap_max  = 0;
+    rsp_hold     = 1'b0;
+    hold_line_on = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -183,6 +235,7 @@ package vls_tb_pkg;
   entry_t      map_copy [2][256];
   int          first_paired_row [2][256];
   logic [4:0]  first_buddy      [2][256];
+  int          failed_device    [2][256];
   bit          conversion_running = 1'b0;
 
   function automatic void map_reset_copy();
@@ -191,6 +244,7 @@ package vls_tb_pkg;
         map_copy[s][r]         = '0;
         first_paired_row[s][r] = 0;
         first_buddy[s][r]      = '0;
+        failed_device[s][r]    = -1;
       end
     end
   endfunction
@@ -204,6 +258,7 @@ package vls_tb_pkg;
   // ==========================================================================
 
   burst_t dram [addr_t];
+  bit     injected [addr_t];
 
   // Static methods of a class, so that the simulator keeps each one as a
   // single routine rather than copying it into every caller.
@@ -219,6 +274,12 @@ package vls_tb_pkg;
 
     static function burst_t unpaired(line_t line);
       return line_burst(line, private_check(line[255:0]), private_check(line[511:256]));
+    endfunction
+
+    // A burst in the unpaired layout carries the data path's own check
+    static function bit is_unpaired(burst_t value);
+      return value[256 +: 64] == private_check(value[0 +: 256]) &&
+             value[576 +: 64] == private_check(value[320 +: 256]);
     endfunction
 
     static function burst_t paired(addr_t a, logic [4:0] buddy, line_t mine, line_t other);
@@ -248,14 +309,15 @@ package vls_tb_pkg;
 
     static function void put(addr_t a, burst_t value);
       dram[a] = value;
+      if (injected.exists(a)) injected.delete(a);
     endfunction
 
     // Backdoor store of both halves of a pair from the data of its lines
     static function void put_pair(addr_t a, logic [4:0] buddy, line_t mine, line_t other);
       addr_t b;
-      b       = other_bank(a, buddy);
-      dram[a] = paired(a, buddy, mine, other);
-      dram[b] = paired(b, addr_bank(a), other, mine);
+      b = other_bank(a, buddy);
+      put(a, paired(a, buddy, mine, other));
+      put(b, paired(b, addr_bank(a), other, mine));
     endfunction
 
     // Stored symbol error: beat, device and symbol within the line's burst
@@ -263,7 +325,8 @@ package vls_tb_pkg;
       burst_t stored;
       stored = get(a);
       stored[320*beat + 32*device + 8*k +: 8] ^= value;
-      dram[a] = stored;
+      dram[a]     = stored;
+      injected[a] = 1'b1;
     endfunction
 
   endclass
@@ -280,27 +343,54 @@ package vls_tb_pkg;
     bit         err;
     int         beats;
     longint     ready;
-    bit         injected;
+    bit         stray;
+    bit         dirty;
   } rd_burst_t;
 
-  rd_burst_t  rd_pending   [2][$];
-  bit         tag_in_use   [2][128];
-  int         sched_backlog [2];
-  bit         dp_sending    [2];
-  burst_t     wr_bursts    [2][int];
-  int         wr_cmd_order [2][$];
-  int         wr_beat_order[2][$];
-  bit         rd_err_once  [addr_t];
-  int         duplicate_next [2];
-  int         strays_bursts = 0;
-  int         strays_beats  = 0;
+  rd_burst_t  rd_pending      [2][$];
+  bit         tag_in_use      [2][128];
+  int         sched_backlog   [2];
+  bit         dp_sending      [2];
+  burst_t     wr_bursts       [2][int];
+  int         wr_cmd_order    [2][$];
+  int         wr_beat_order   [2][$];
+  longint     wr_cmds_seen    [2];
+  longint     wr_bursts_begun [2];
+  bit         conv_last_held  [2];
+  bit         rd_err_once     [addr_t];
+  int         duplicate_next  [2];
+  int         paired_conversion_reads = 0;
+  int         strays_bursts           = 0;
+  int         strays_beats            = 0;
+
+  // DRAM bus of each subchannel: at DDR5-6400 a BL16 burst, read or write,
+  // takes 2.5 ns, which is 2.75 cycles of clk.
+  localparam real PEAK_BURST_CYCLES = 2.75;
+
+  real        bus_free    [2];
+  longint     dram_reads  [2];
+  longint     dram_writes [2];
+
+  function automatic bit bus_ready(int sub);
+    return !knobs[sub].peak_rate || real'(cycle) >= bus_free[sub];
+  endfunction
+
+  // Bursts start on whole cycles, so the fraction of a slot carries over
+  // while the bus stays busy and is dropped only when it has been idle.
+  function automatic void bus_take(int sub);
+    if (real'(cycle) < bus_free[sub] + 1.0) bus_free[sub] = bus_free[sub] + PEAK_BURST_CYCLES;
+    else                                    bus_free[sub] = real'(cycle) + PEAK_BURST_CYCLES;
+  endfunction
 
   function automatic void exchange_reset(int sub);
     rd_pending[sub].delete();
     wr_bursts[sub].delete();
     wr_cmd_order[sub].delete();
     wr_beat_order[sub].delete();
-    duplicate_next[sub] = 0;
+    wr_cmds_seen[sub]    = 0;
+    wr_bursts_begun[sub] = 0;
+    duplicate_next[sub]  = 0;
+    bus_free[sub]        = 0.0;
   endfunction
 
   // Write bursts leave in the order of their commands
@@ -329,18 +419,44 @@ package vls_tb_pkg;
     item.data     = vls_dram::get(a);
     item.err      = 1'b0;
     item.beats    = 2;
-    item.injected = 1'b0;
+    item.stray    = 1'b0;
+    item.dirty    = injected.exists(a);
     item.ready    = cycle + longint'(rand_range(RNG_DP + sub, knobs[sub].read_latency_min,
                                                 knobs[sub].read_latency_max));
     e = entry_of(a);
     if (raw) begin
+      if (vls_dram::is_unpaired(item.data)) begin
+        fail($sformatf("raw read of %h tag %h found the unpaired layout", a, tag));
+      end
       half = half_of(a, entry_buddy(e));
       item.ready += longint'(knobs[sub].half_delay[half]);
       if (device_fault) begin
         device = entry_device(e);
         for (int b = 0; b < 2; b++) item.data[320*b + 32*device +: 32] = rand32(RNG_DP + sub);
       end
+
+      // A failed device that the map does not name shows as two errors
+      device = failed_device[sub][addr_region(a)];
+      if (device >= 0) begin
+        for (int b = 0; b < 2; b++) item.data[320*b + 32*device +: 32] = rand32(RNG_DP + sub);
+        item.dirty = 1'b1;
+      end
     end else begin
+
+      // The data path's own code flags a line that holds the paired layout.
+      // A conversion meets one only when it starts a row again over columns
+      // that it had converted, which the test expects where it happens.
+      if (!vls_dram::is_unpaired(item.data)) begin
+        item.err = 1'b1;
+        if (!tag[6]) begin
+          fail($sformatf("pass-through read of %h tag %h found the paired layout", a, tag));
+        end else begin
+          paired_conversion_reads++;
+          if (paired_conversion_reads <= 2) begin
+            note($sformatf("conversion read of %h tag %h with raw 0 found the paired layout", a, tag));
+          end
+        end
+      end
       for (int b = 0; b < 2; b++) begin
         item.data[320*b + 256 +: 32] = rand32(RNG_DP + sub);
         item.data[320*b + 288 +: 32] = rand32(RNG_DP + sub);
@@ -353,8 +469,8 @@ package vls_tb_pkg;
     rd_pending[sub].push_back(item);
     if (raw && duplicate_next[sub] > 0) begin
       duplicate_next[sub]--;
-      item.injected = 1'b1;
-      item.ready    = item.ready + 1;
+      item.stray = 1'b1;
+      item.ready = item.ready + 1;
       rd_pending[sub].push_back(item);
       strays_bursts++;
       strays_beats += 2;
@@ -372,6 +488,9 @@ package vls_tb_pkg;
       if (beats[256 +: 64] != '0 || beats[576 +: 64] != '0) begin
         fail($sformatf("unpaired write %h tag %h has nonzero check positions", a, tag));
       end
+      if (!vls_dram::is_unpaired(vls_dram::get(a))) begin
+        fail($sformatf("write of %h tag %h with raw 0 over a line in the paired layout", a, tag));
+      end
       vls_dram::put(a, vls_dram::unpaired(burst_line(beats)));
     end
   endfunction
@@ -386,7 +505,8 @@ package vls_tb_pkg;
     item.err      = 1'b0;
     item.beats    = beats;
     item.ready    = cycle;
-    item.injected = 1'b1;
+    item.stray    = 1'b1;
+    item.dirty    = 1'b0;
     rd_pending[sub].push_back(item);
     strays_bursts++;
     strays_beats += beats;

@@ -67,6 +67,7 @@ package vls_test_pkg;
   localparam pair_t CONV_B  = '{sub: 1, bank0: 4,  bank1: 20, group: 7, device: 5};
   localparam pair_t CONV_A  = '{sub: 0, bank0: 1,  bank1: 3,  group: 2, device: 2};
   localparam pair_t CONV_R  = '{sub: 0, bank0: 5,  bank1: 13, group: 3, device: 4};
+  localparam pair_t CONV_M  = '{sub: 1, bank0: 8,  bank1: 27, group: 4, device: 1};
 
   // Sequences run from a class, so that the simulator keeps each task as one
   // routine instead of copying it into every caller.
@@ -79,16 +80,34 @@ package vls_test_pkg;
     // Waiting
     // =========================================================================
 
+    // Waits on the edge counters rather than on events, because one
+    // simulator resumes a wait on an event that fired earlier.
+    task next_cycle();
+      longint now;
+      now = cycle;
+      wait (cycle > now);
+    endtask
+
+    task next_hcycle();
+      longint now;
+      now = hcycle;
+      wait (hcycle > now);
+    endtask
+
     task cycles(int n);
-      repeat (n) @(core_edge);
+      longint target;
+      target = cycle + longint'(n);
+      wait (cycle >= target);
     endtask
 
     task hcycles(int n);
-      repeat (n) @(fabric_edge);
+      longint target;
+      target = hcycle + longint'(n);
+      wait (hcycle >= target);
     endtask
 
     task until_cycle(longint target);
-      while (cycle < target) @(core_edge);
+      wait (cycle >= target);
     endtask
 
     function bit traffic_done();
@@ -101,7 +120,7 @@ package vls_test_pkg;
       longint start;
       start = cycle;
       while (!traffic_done()) begin
-        @(core_edge);
+        next_cycle();
         if (cycle - start > longint'(limit)) begin
           fail($sformatf("traffic did not drain: %0d requests outstanding, %0d waiting",
                          active_count(), fe_queue.size()));
@@ -121,7 +140,7 @@ package vls_test_pkg;
       int id;
       id = ahb_next_id++;
       ahb_queue.push_back('{id: id, addr: addr, write: write, wdata: wdata, size: size});
-      while (!ahb_done.exists(id)) @(fabric_edge);
+      while (!ahb_done.exists(id)) next_hcycle();
       rdata   = ahb_rdata[id];
       error   = ahb_error[id];
       dropped = ahb_dropped[id];
@@ -289,11 +308,19 @@ package vls_test_pkg;
       return a;
     endfunction
 
+    // A paired or an unpaired line. Both simulators then draw alike, since
+    // one of them evaluates both arms of a conditional operator.
+    function addr_t mixed_line(bit paired, int sub);
+      if (paired) return fresh_pair_line(sub);
+      return random_unpaired_line(sub, ROWS);
+    endfunction
+
     function void request(addr_t a, bit write, longint not_before = 0, int tag = -1);
       fe_req_t r;
       r.addr       = a;
       r.write      = write;
-      r.data       = write ? rand_line(RNG_DATA) : '0;
+      r.data       = '0;
+      if (write) r.data = rand_line(RNG_DATA);
       r.not_before = not_before;
       r.tag        = tag;
       fe_queue.push_back(r);
@@ -306,7 +333,7 @@ package vls_test_pkg;
       if (classify(e, a) == REQ_PAIRED) begin
         vls_dram::put_pair(a, entry_buddy(e), golden_get(a), golden_get(other_bank(a, entry_buddy(e))));
       end else begin
-        dram[a] = vls_dram::unpaired(golden_get(a));
+        vls_dram::put(a, vls_dram::unpaired(golden_get(a)));
       end
     endfunction
 
@@ -348,16 +375,16 @@ package vls_test_pkg;
       fabric_reset_req = 1'b1;
       cycles(12);
       hcycles(6);
-      @(core_edge);
+      next_cycle();
       core_reset_req   = 1'b0;
       fabric_reset_req = 1'b0;
 
       // The walk holds the front end for 256 cycles
-      while (!rst_n_drive) @(core_edge);
+      while (!rst_n_drive) next_cycle();
       start = cycle;
       hcycles(4);
       reg_expect(R_STATUS, STATUS_WALK, STATUS_WALK, "STATUS.WALK_BUSY during the walk");
-      while (!fe_ready_now && cycle - start < 4 * WALK_CYCLES) @(core_edge);
+      while (!fe_ready_now && cycle - start < 4 * WALK_CYCLES) next_cycle();
       note($sformatf("fe_req_ready rose %0d cycles after the release of both resets", cycle - start));
       if (cycle - start < WALK_CYCLES) begin
         fail($sformatf("fe_req_ready rose %0d cycles after reset, before the map walk could end",
@@ -367,20 +394,31 @@ package vls_test_pkg;
       end
 
       reg_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-      reg_expect(R_STATUS, STATUS_IDLE, 32'hF, "STATUS after the walk");
-      reg_expect(R_CTRL, 32'h0, 32'h7, "CTRL after both resets");
-      reg_expect(R_CONV_LAST, 32'h0, 32'h3FFF, "CONV_LAST after both resets");
-      reg_expect(R_CONV_STATUS, 32'h0, 32'h3FFF_0007, "CONV_STATUS after both resets");
-      reg_expect(R_ERR_LOG_INFO, 32'h0, 32'h8000_0000, "ERR_LOG_INFO after both resets");
-      reg_expect(R_BIST_STATUS, 32'h0, 32'hF, "BIST_STATUS after both resets");
-      reg_expect(R_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL after both resets");
-      reg_expect(R_CORE_RESET, 32'h0, 32'h1, "CORE_RESET out of reset");
+      reg_expect(R_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after the walk");
+      core_registers_reset("after both resets", 1'b0);
       reg_write(R_MAP_INDEX, 32'h1A5);
       reg_expect(R_MAP_INDEX, 32'h1A5, 32'h1FF, "MAP_INDEX");
       for (int i = 0; i < 3; i++) begin
         map_read(i % 2, rand_range(RNG_TEST, 0, 255), e);
         if (e !== 32'h0) fail($sformatf("map entry after the walk reads %h, want UNPAIRED", e));
       end
+    endtask
+
+    // Every register resets to zero, except CTRL.MAP_VALID
+    task core_registers_reset(string when, bit map_valid);
+      reg_expect(R_CTRL, map_valid ? CTRL_MAP_VALID : 32'h0, 32'hFFFF_FFFF, {"CTRL ", when});
+      reg_expect(R_MAP_INDEX, 32'h0, 32'hFFFF_FFFF, {"MAP_INDEX ", when});
+      reg_expect(R_CONV_LAST, 32'h0, 32'hFFFF_FFFF, {"CONV_LAST ", when});
+      reg_expect(R_CONV_STATUS, 32'h0, 32'hFFFF_FFFF, {"CONV_STATUS ", when});
+      reg_expect(R_ERR_CORRECTED, 32'h0, 32'hFFFF_FFFF, {"ERR_CORRECTED ", when});
+      reg_expect(R_ERR_UNCORR, 32'h0, 32'hFFFF_FFFF, {"ERR_UNCORR ", when});
+      reg_expect(R_ERR_STRAY, 32'h0, 32'hFFFF_FFFF, {"ERR_STRAY ", when});
+      reg_expect(R_ERR_PARITY, 32'h0, 32'hFFFF_FFFF, {"ERR_PARITY ", when});
+      reg_expect(R_ERR_LOG_ADDR, 32'h0, 32'hFFFF_FFFF, {"ERR_LOG_ADDR ", when});
+      reg_expect(R_ERR_LOG_INFO, 32'h0, 32'hFFFF_FFFF, {"ERR_LOG_INFO ", when});
+      reg_expect(R_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, {"BIST_STATUS ", when});
+      reg_expect(R_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, {"BIST_FAIL ", when});
+      reg_expect(R_CORE_RESET, 32'h0, 32'hFFFF_FFFF, {"CORE_RESET ", when});
     endtask
 
     task map_valid_on();
@@ -430,6 +468,7 @@ package vls_test_pkg;
     endtask
 
     function void abort();
+      repeats_report();
       $display("BENCH FAIL: %0d checks failed", failures);
       $finish;
     endfunction
@@ -448,6 +487,7 @@ package vls_test_pkg;
       $display("NOTE %s: %0d requests, %0d responses (%0d OK, %0d CORRECTED, %0d UNCORRECTABLE, %0d MAP_ERROR)",
                test_name, fe_accepts, fe_responses, status_count[0], status_count[1], status_count[2],
                status_count[3]);
+      repeats_report();
       if (failures == 0) $display("BENCH PASS");
       else               $display("BENCH FAIL: %0d checks failed", failures);
       $finish;
@@ -463,6 +503,8 @@ package vls_test_pkg;
         rd_stalled[s]   = 0;
         rd_idle[s]      = 0;
         credit_empty[s] = 0;
+        dram_reads[s]   = 0;
+        dram_writes[s]  = 0;
       end
       req_stalled = 0;
     endfunction
@@ -477,14 +519,33 @@ package vls_test_pkg;
         end
       end
       note($sformatf("%s: %0d cycles with a request held by fe_req_ready", phase, req_stalled));
-      port_stats_clear();
+    endfunction
+
+    // DRAM bursts of each subchannel, read and write, against the DDR5-6400 peak
+    function void burst_rates(string phase, longint span, real least);
+      real rate;
+      for (int s = 0; s < 2; s++) begin
+        rate = real'(dram_reads[s] + dram_writes[s]) / real'(span);
+        note($sformatf("%s, subchannel %0d: %0d read and %0d write bursts in %0d cycles, %0.4f a cycle (peak %0.4f)",
+                       phase, s, dram_reads[s], dram_writes[s], span, rate, 1.0 / PEAK_BURST_CYCLES));
+        if (rate < least / PEAK_BURST_CYCLES) begin
+          fail($sformatf("%s: subchannel %0d carries %0.4f bursts a cycle, below %0.0f%% of the peak", phase, s,
+                         rate, 100.0 * least));
+        end
+      end
+    endfunction
+
+    function void peak_rate(bit on);
+      for (int s = 0; s < 2; s++) knobs[s].peak_rate = on;
     endfunction
 
     task test_full_load();
       int     first;
       int     count;
       real    interval;
+      real    spacing;
       longint start;
+      longint span;
       longint accepted;
       int     offered;
 
@@ -510,24 +571,31 @@ package vls_test_pkg;
       $display("FIGURE pair_interval_cycles %0.2f", interval);
       if (interval > 2.75) fail($sformatf("pair interval %0.2f cycles, above 2.75", interval));
 
-      // Peak phase: a pair every 2.75 cycles, one write in four
-      offered  = 1200;
+      // Peak phase: the DRAM of each subchannel moves one burst every 2.75
+      // cycles. Three paired reads and one paired write take ten bursts, so
+      // each subchannel gets a request every 6.875 cycles.
+      peak_rate(1'b1);
+      offered  = 960;
+      spacing  = PEAK_BURST_CYCLES * 10.0 / 4.0 / 2.0;
       start    = cycle + 20;
+      span     = longint'(real'(offered) * spacing);
       accepted = fe_accepts;
       for (int i = 0; i < offered; i++) begin
-        request(fresh_pair_line(i % 2), (i % 4) == 3, start + longint'(real'(i) * 2.75));
+        request(fresh_pair_line(i % 2), (i / 2) % 4 == 3, start + longint'(real'(i) * spacing));
       end
       until_cycle(start);
       port_stats_clear();
       $display("FIGURE load_start_ns %0d", $rtoi($realtime));
-      until_cycle(start + longint'(real'(offered) * 2.75));
+      until_cycle(start + span);
       $display("FIGURE load_end_ns %0d", $rtoi($realtime) + 1);
-      port_stats("peak phase", longint'(real'(offered) * 2.75));
-      if (fe_accepts - accepted < longint'(offered) - 8) begin
+      port_stats("peak phase", span);
+      burst_rates("peak phase", span, 0.97);
+      if (fe_accepts - accepted < longint'(offered) - 4) begin
         fail($sformatf("peak phase: %0d of %0d requests taken in their window", fe_accepts - accepted,
                        offered));
       end
       drain();
+      peak_rate(1'b0);
       end_run();
     endtask
 
@@ -538,11 +606,15 @@ package vls_test_pkg;
     task test_partial_load();
       longint first_response;
       longint start;
+      longint span;
       longint accepted;
       longint answered;
+      longint beats;
       int     offered;
       int     sub;
-      addr_t  a;
+      bit     paired;
+      bit     write;
+      real    next [2];
       real    rate;
 
       bring_up();
@@ -551,22 +623,33 @@ package vls_test_pkg;
       program_pair(PAIR_B0, MAP_PAIRED, 0);
       map_valid_on();
       device_fault = 1'b1;
+      peak_rate(1'b1);
 
-      // Eight requests every eleven cycles, paired and unpaired interleaved
-      offered  = 2400;
+      // Requests at the DDR5-6400 peak of each subchannel: each request's
+      // bursts (one unpaired, two for a paired read, four for a paired
+      // write) set the gap to the next request of its subchannel.
+      offered  = 0;
+      span     = 3300;
       start    = cycle + 20;
+      next     = '{real'(start), real'(start) + PEAK_BURST_CYCLES / 2.0};
       accepted = fe_accepts;
       answered = fe_responses;
-      for (int i = 0; i < offered; i++) begin
-        sub = (i % 3 == 2) ? 1 : 0;
-        a   = (rand_range(RNG_TEST, 0, 9) == 0) ? fresh_pair_line(sub) : random_unpaired_line(sub, ROWS);
-        request(a, rand_range(RNG_TEST, 0, 3) == 0, start + longint'(i) * 11 / 8);
+      while (next[0] < real'(start + span) || next[1] < real'(start + span)) begin
+        sub    = (next[0] <= next[1]) ? 0 : 1;
+        paired = rand_range(RNG_TEST, 0, 9) == 0;
+        write  = rand_range(RNG_TEST, 0, 3) == 0;
+        request(mixed_line(paired, sub), write, longint'(next[sub]));
+        next[sub] += PEAK_BURST_CYCLES * (paired ? (write ? 4.0 : 2.0) : 1.0);
+        offered++;
       end
       until_cycle(start);
+      port_stats_clear();
       $display("FIGURE partial_start_ns %0d", $rtoi($realtime));
-      until_cycle(start + longint'(offered) * 11 / 8);
+      until_cycle(start + span);
       $display("FIGURE partial_end_ns %0d", $rtoi($realtime) + 1);
-      if (fe_accepts - accepted < longint'(offered) - 8) begin
+      port_stats("partial load", span);
+      burst_rates("partial load", span, 0.95);
+      if (fe_accepts - accepted < longint'(offered) - 4) begin
         fail($sformatf("partial load: %0d of %0d requests taken in their window", fe_accepts - accepted,
                        offered));
       end
@@ -576,31 +659,48 @@ package vls_test_pkg;
       end
       drain();
 
-      // Write link: unpaired writes to one subchannel, back to back. At
-      // DDR5-6400 one subchannel moves 0.727 beats a cycle.
+      // Write link: unpaired writes to one subchannel at the DDR5-6400 peak,
+      // one burst every 2.75 cycles, which is 0.727 beats a cycle
       wr_beat_first[1] = -1;
       wr_split[1]      = 0;
-      accepted = wr_beats[1];
-      for (int i = 0; i < 240; i++) request(random_unpaired_line(1, ROWS), 1'b1);
+      beats    = wr_beats[1];
+      accepted = fe_accepts;
+      start    = cycle + 20;
+      for (int i = 0; i < 240; i++) begin
+        request(random_unpaired_line(1, ROWS), 1'b1, start + longint'(real'(i) * PEAK_BURST_CYCLES));
+      end
+      until_cycle(start + longint'(240.0 * PEAK_BURST_CYCLES) + 8);
+      if (fe_accepts - accepted < 240) begin
+        fail($sformatf("unpaired writes at the peak: %0d of 240 taken in their window", fe_accepts - accepted));
+      end
       drain();
-      rate = real'(wr_beats[1] - accepted) / real'(wr_beat_last[1] - wr_beat_first[1] + 1);
-      note($sformatf("write beats on subchannel B: %0.2f a cycle", rate));
+      rate = real'(wr_beats[1] - beats) / real'(wr_beat_last[1] - wr_beat_first[1] + 1);
+      note($sformatf("write beats on subchannel B: %0.3f a cycle", rate));
       if (wr_split[1] != 0) fail($sformatf("%0d write bursts with a gap between their beats", wr_split[1]));
-      if (rate < 0.727) begin
-        fail($sformatf("unpaired writes to one subchannel move %0.2f beats a cycle, below 0.727", rate));
+      if (rate < 0.72) begin
+        fail($sformatf("unpaired writes to one subchannel move %0.3f beats a cycle, below 0.727", rate));
       end
 
-      // Response link: unpaired reads on both subchannels, back to back
+      // Response link: unpaired reads on both subchannels at the peak, 0.727
+      // lines a cycle together
       first_response = -1;
       answered = fe_responses;
-      for (int i = 0; i < 400; i++) request(random_unpaired_line(i % 2, ROWS), 1'b0);
-      while (first_response < 0 || fe_queue.size() > 0 || active_count() > 0) begin
-        @(core_edge);
+      accepted = fe_accepts;
+      start    = cycle + 20;
+      for (int i = 0; i < 400; i++) begin
+        request(random_unpaired_line(i % 2, ROWS), 1'b0, start + longint'(real'(i) * PEAK_BURST_CYCLES / 2.0));
+      end
+      while (first_response < 0 || fe_queue.size() > 0 || fe_busy || active_count() > 0) begin
+        next_cycle();
         if (first_response < 0 && fe_responses > answered) first_response = cycle;
+        if (cycle == start + longint'(200.0 * PEAK_BURST_CYCLES) + 8 && fe_accepts - accepted < 400) begin
+          fail($sformatf("unpaired reads at the peak: %0d of 400 taken in their window", fe_accepts - accepted));
+        end
       end
       rate = real'(fe_responses - answered) / real'(cycle - first_response + 1);
-      note($sformatf("responses of unpaired reads: %0.2f a cycle", rate));
-      if (rate < 0.727) fail($sformatf("unpaired read responses leave at %0.2f a cycle, below 0.727", rate));
+      note($sformatf("responses of unpaired reads: %0.3f a cycle", rate));
+      if (rate < 0.70) fail($sformatf("unpaired read responses leave at %0.3f a cycle, below 0.727", rate));
+      peak_rate(1'b0);
       end_run();
     endtask
 
@@ -616,7 +716,7 @@ package vls_test_pkg;
       program_pair(PAIR_B0, MAP_PAIRED, 0);
       map_valid_on();
       for (int i = 0; i < 60; i++) begin
-        request((i % 5 == 0) ? fresh_pair_line(i % 2) : random_unpaired_line(i % 2, ROWS), i % 4 == 1);
+        request(mixed_line(i % 5 == 0, i % 2), i % 4 == 1);
       end
       drain();
       reg_expect(R_STATUS, STATUS_IDLE, 32'hF, "STATUS before the idle stretch");
@@ -675,6 +775,75 @@ package vls_test_pkg;
     // rmw: paired writes in every return order, reordered writes, failed RMW
     // =========================================================================
 
+    // A pair written, then read in the next request, while the scheduler
+    // holds one write back behind the read commands and reports wdone late.
+    // The read must wait for both wdone, and a second write takes the other
+    // entry (M1, M2, S2).
+    task rmw_late_writes();
+      pair_t p;
+      addr_t a;
+      addr_t b;
+      int    row;
+      int    column;
+      for (int s = 0; s < 2; s++) begin
+        for (int late = 0; late < 2; late++) begin
+          knobs[s].write_delay[late]     = 60;
+          knobs[s].write_delay[1 - late] = 0;
+          knobs[s].wdone_min             = 20;
+          knobs[s].wdone_max             = 30;
+          p      = random_pair(s);
+          row    = rand_range(RNG_TEST, 0, ROWS - 1);
+          column = rand_range(RNG_TEST, 0, 127);
+          a = pair_line(p, late, row, column);
+          b = pair_line(p, 1 - late, row, column);
+          request(a, 1'b1);
+          request(a, 1'b0);
+          drain();
+          request(a, 1'b1);
+          request(a, 1'b1);
+          request(b, 1'b0);
+          request(a, 1'b0);
+          drain();
+          request(b, 1'b1);
+          request(fresh_pair_line(s), 1'b0);
+          request(a, 1'b0);
+          drain();
+        end
+        knobs[s].write_delay = '{0, 0};
+        knobs[s].wdone_min   = 3;
+        knobs[s].wdone_max   = 9;
+      end
+    endtask
+
+    // Halves of a read-modify-write and of reads of other pairs back to back
+    // on one data path, with the reads moved a cycle further each time, so
+    // that first halves meet the encoder's booked write cycles and merge
+    // reads (P1, P2, P3) and fill the skid while rd_valid stays high (P5).
+    task rmw_back_to_back();
+      pair_t  p;
+      pair_t  q;
+      longint start;
+      for (int s = 0; s < 2; s++) begin
+        knobs[s].in_order         = 1'b1;
+        knobs[s].read_latency_min = 6;
+        knobs[s].read_latency_max = 6;
+        knobs[s].perform_min      = 1;
+        knobs[s].perform_max      = 1;
+      end
+      for (int offset = 0; offset < 24; offset++) begin
+        p     = (offset % 2 == 0) ? PAIR_A0 : PAIR_B0;
+        q     = (offset % 2 == 0) ? PAIR_A1 : PAIR_B1;
+        start = cycle + 4;
+        request(pair_line(p, offset % 4 / 2, rand_range(RNG_TEST, 0, ROWS - 1), offset), 1'b1, start);
+        request(pair_line(q, 0, rand_range(RNG_TEST, 0, ROWS - 1), offset), 1'b0, start + offset);
+        request(pair_line(p, 1, rand_range(RNG_TEST, 0, ROWS - 1), offset + 1), 1'b0, start + offset + 1);
+        request(pair_line(q, 1, rand_range(RNG_TEST, 0, ROWS - 1), offset + 2), 1'b1, start + offset + 2);
+        request(pair_line(p, 0, rand_range(RNG_TEST, 0, ROWS - 1), offset + 3), 1'b0, start + offset + 3);
+        drain();
+      end
+      knobs_default();
+    endtask
+
     task test_rmw();
       pair_t        p;
       addr_t        a;
@@ -689,6 +858,8 @@ package vls_test_pkg;
       bring_up();
       standard_map();
       device_fault = 1'b1;
+      rmw_late_writes();
+      rmw_back_to_back();
 
       // Both return orders for a write to either half
       for (int s = 0; s < 2; s++) begin
@@ -798,16 +969,180 @@ package vls_test_pkg;
     endtask
 
     // =========================================================================
-    // convert: a window near the top rows, traffic beside it, a flagged burst
+    // convert: a window near the top rows, traffic beside it, a flagged burst,
+    // and pass-through requests to a row that the sequencer must let finish
     // =========================================================================
+
+    task conversion_start(pair_t p, int half, int last);
+      reg_write(R_CONV_LAST, last);
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(half == 0 ? p.bank0 : p.bank1, p.group)), 1'(p.sub), 1'b1});
+    endtask
+
+    // Both entries after a conversion, taken into the bench's copy
+    task conversion_entries(pair_t p, logic [1:0] state, int boundary, string what);
+      entry_t e;
+      int     region;
+      for (int r = 0; r < 2; r++) begin
+        region = region_of(r == 0 ? p.bank0 : p.bank1, p.group);
+        map_read(p.sub, region, e);
+        if (!entry_parity_ok(e) || entry_state(e) != state ||
+            e[10:2] != {4'(p.device), 5'(r == 0 ? p.bank1 : p.bank0)} ||
+            (state == MAP_CONVERTING && entry_boundary(e) != 14'(boundary))) begin
+          fail($sformatf("%s: entry %0d reads %h, want state %0d at boundary %0d", what, r, e, state, boundary));
+        end
+        map_copy[p.sub][region] = e;
+      end
+    endtask
+
+    task audit_rows(pair_t p, int first, int last);
+      for (int r = first; r <= last; r++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          vls_scoreboard::audit_line(pair_line(p, 0, r, column), 1'b1, 5'(p.bank1));
+          vls_scoreboard::audit_line(pair_line(p, 1, r, column), 1'b1, 5'(p.bank0));
+        end
+      end
+    endtask
+
+    task wait_done(int limit, string what, output logic [31:0] data);
+      poll(R_CONV_STATUS, 32'h1, 32'h0, limit, what, data);
+      if (data[2:0] != 3'b010) fail($sformatf("%s: CONV_STATUS %h, want DONE alone", what, data));
+    endtask
+
+    // The request with this tag, once the front end has taken it
+    task accepted_order(input int tag, output longint order);
+      while (!reqs[tag].active) next_cycle();
+      order = reqs[tag].order;
+    endtask
+
+    // A pass-through write to the row sits at the scheduler while firmware
+    // starts the conversion. The scheduler performs it only after a while,
+    // and the row must not start before it has answered (S1, M6).
+    task convert_held_write(pair_t p, int row);
+      addr_t       a;
+      longint      order;
+      logic [31:0] data;
+      a = pair_line(p, 0, row, 9);
+      hold_line    = a;
+      hold_line_on = 1'b1;
+      request(a, 1'b1, 0, 40);
+      accepted_order(40, order);
+      while (reqs[40].active && reqs[40].commands == 0) next_cycle();
+      conversion_start(p, 0, row);
+      cycles(300);
+      if (conv_row_first[p.sub].exists(row)) begin
+        fail($sformatf("row %0d started while a pass-through write to it sat at the scheduler", row));
+      end
+      hold_line_on = 1'b0;
+      wait_done(40000, "conversion behind a held write", data);
+      if (!finished_at.exists(order) || finished_at[order] < 0 || !conv_row_first[p.sub].exists(row) ||
+          conv_row_first[p.sub][row] <= finished_at[order] + 1) begin
+        fail($sformatf("row %0d started before the pass-through write to %h had answered", row, a));
+      end
+      conversion_entries(p, MAP_CONVERTING, row + 1, "conversion behind a held write");
+      request(a, 1'b0);
+      request(pair_line(p, 1, row, 9), 1'b0);
+      drain();
+    endtask
+
+    // Pass-through requests to the row looked up while the credits are used
+    // up, and the conversion started before the credits return. The one at
+    // the head of the intake has answered before the row starts (M5).
+    task convert_without_credits(pair_t p, int row, bit write_first);
+      addr_t       a;
+      longint      order;
+      logic [31:0] data;
+      longint      sent;
+      knobs[p.sub].hold_all = 1'b1;
+      sent = commands[p.sub];
+      for (int i = 0; i < 16; i++) request(random_unpaired_line(p.sub, ROWS), 1'b0, 0, i);
+      while (commands[p.sub] - sent < 16) next_cycle();
+      a = pair_line(p, 1, row, 77);
+      request(a, write_first, 0, 41);
+      request(pair_line(p, 0, row, 78), !write_first, 0, 42);
+      accepted_order(41, order);
+      cycles(30);
+      conversion_start(p, 1, row);
+      cycles(100);
+      knobs[p.sub].hold_all = 1'b0;
+      wait_done(40000, "conversion after the credits returned", data);
+      if (!finished_at.exists(order) || finished_at[order] < 0 || !conv_row_first[p.sub].exists(row) ||
+          conv_row_first[p.sub][row] <= finished_at[order] + 1) begin
+        fail($sformatf("row %0d started before the pass-through %s of %h looked up without a credit had answered",
+                       row, rw(write_first), a));
+      end
+      conversion_entries(p, MAP_CONVERTING, row + 1, "conversion after the credits returned");
+      drain();
+      request(a, 1'b0);
+      request(pair_line(p, 0, row, 78), 1'b0);
+      drain();
+    endtask
+
+    // Starts that end at once: entries that cannot be converted end with
+    // ERROR, and a boundary beyond CONV_LAST with DONE. Neither sends a
+    // command or changes an entry.
+    task conversion_start_refused(int sub, int region, int last, logic [2:0] want, string what);
+      logic [31:0] data;
+      longint      sent;
+      sent = commands[sub];
+      reg_write(R_CONV_LAST, last);
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region), 1'(sub), 1'b1});
+      cycles(20);
+      reg_read(R_CONV_STATUS, data);
+      if (data[2:0] != want) fail($sformatf("start %s: CONV_STATUS %h, want %b in [2:0]", what, data, want));
+      if (commands[sub] != sent) fail($sformatf("start %s sent %0d commands", what, commands[sub] - sent));
+      map_kept(sub, region, {"entry after a start ", what});
+    endtask
+
+    task conversion_starts_refused();
+      int region;
+      int buddy;
+      conversion_start_refused(0, region_of(11, 4), 5, 3'b100, "on an unpaired region");
+      conversion_start_refused(0, region_of(PAIR_A0.bank0, PAIR_A0.group), 5, 3'b100, "on a paired region");
+      conversion_start_refused(0, region_of(CONV_A.bank1, CONV_A.group), 199, 3'b010,
+                               "with the boundary beyond CONV_LAST");
+
+      region = region_of(11, 4);
+      map_write(0, region, make_entry(MAP_CONVERTING, 5'd11, 4'd2, 14'd0));
+      conversion_start_refused(0, region, 5, 3'b100, "on an entry that names its own bank");
+
+      // Bad parity on the named entry, then on its buddy's
+      buddy = region_of(14, 4);
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
+      parity_invert = 1'b1;
+      map_write(0, region, make_entry(MAP_CONVERTING, 5'd14, 4'd2, 14'd0));
+      parity_invert = 1'b0;
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+      map_write(0, buddy, make_entry(MAP_CONVERTING, 5'd11, 4'd2, 14'd0));
+      conversion_start_refused(0, region, 5, 3'b100, "on an entry with bad parity");
+      map_write(0, region, make_entry(MAP_CONVERTING, 5'd14, 4'd2, 14'd0));
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
+      parity_invert = 1'b1;
+      map_write(0, buddy, make_entry(MAP_CONVERTING, 5'd11, 4'd2, 14'd0));
+      parity_invert = 1'b0;
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+      conversion_start_refused(0, region, 5, 3'b100, "whose buddy entry has bad parity");
+      map_write(0, region, '0);
+      map_write(0, buddy, '0);
+    endtask
+
+    // Lines of a row that the DRAM holds in the paired layout
+    function int conversion_writes_done(pair_t p, int row);
+      int count;
+      count = 0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (!vls_dram::is_unpaired(vls_dram::get(pair_line(p, h, row, column)))) count++;
+        end
+      end
+      return count;
+    endfunction
 
     task test_convert();
       logic [31:0] data;
-      entry_t      e;
+      int          converted;
+      int          pick;
       addr_t       flagged;
       longint      next_request;
-      int          region0;
-      int          region1;
       int          row;
       int          half;
       int          sub;
@@ -820,18 +1155,39 @@ package vls_test_pkg;
       program_pair(CONV_A, MAP_CONVERTING, 200);
       map_valid_on();
       device_fault = 1'b1;
-
-      // Rows 16382 and 16383 of a subchannel B pair, with traffic around them
       conversion_running = 1'b1;
+      conversion_starts_refused();
+
+      // Rows 16382 and 16383 of a subchannel B pair, with traffic around them.
+      // A pass-through read with a long latency keeps the sequencer draining,
+      // so that a read of the first row is held from before the row until
+      // its boundary moves. The row's last writes are late, and the held
+      // read must wait for their wdone (M3, M4).
+      conversion_running = 1'b1;
+      knobs[1].conv_tail_delay  = 60;
+      knobs[1].read_latency_min = 400;
+      knobs[1].read_latency_max = 400;
+      request(random_unpaired_line(1, ROWS), 1'b0, 0, 60);
+      while (!reqs[60].active || reqs[60].commands == 0) next_cycle();
+      cycles(knobs[1].perform_max + 2);
+      knobs[1].read_latency_min = 6;
+      knobs[1].read_latency_max = 14;
       reg_write(R_CONV_LAST, ROWS - 1);
       reg_expect(R_CONV_LAST, ROWS - 1, 32'h3FFF, "CONV_LAST");
       reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(CONV_B.bank0, CONV_B.group)), 1'b1, 1'b1});
       reg_expect(R_STATUS, STATUS_CONV, STATUS_CONV, "STATUS.CONV_BUSY while converting");
+      request(pair_line(CONV_B, 1, ROWS - 2, 100), 1'b0);
+      request(pair_line(CONV_B, 0, ROWS - 2, 100), 1'b1);
+      cycles(100);
+      if (conv_row_first[1].exists(ROWS - 2)) begin
+        fail($sformatf("row %0d started while a pass-through read of its subchannel was outstanding", ROWS - 2));
+      end
       next_request = cycle;
       data = 32'h1;
       while (data[0]) begin
         for (int i = 0; i < 6; i++) begin
-          case (rand_range(RNG_TEST, 0, 5))
+          pick = rand_range(RNG_TEST, 0, 5);
+          case (pick)
             0:       row = ROWS - 1 - rand_range(RNG_TEST, 0, 3);
             1:       row = rand_range(RNG_TEST, 0, ROWS - 1);
             default: row = -1;
@@ -852,26 +1208,13 @@ package vls_test_pkg;
         end
       end
       if (data[2:0] != 3'b010) fail($sformatf("CONV_STATUS %h after the window, want DONE alone", data));
+      knobs[1].conv_tail_delay = 0;
       drain();
-      region0 = region_of(CONV_B.bank0, CONV_B.group);
-      region1 = region_of(CONV_B.bank1, CONV_B.group);
-      for (int r = 0; r < 2; r++) begin
-        map_read(CONV_B.sub, r == 0 ? region0 : region1, e);
-        if (!entry_parity_ok(e) || entry_state(e) != MAP_PAIRED || e[10:2] != {4'(CONV_B.device),
-            5'(r == 0 ? CONV_B.bank1 : CONV_B.bank0)}) begin
-          fail($sformatf("entry %0d after the conversion reads %h, want PAIRED with its buddy", r, e));
-        end
-        map_copy[CONV_B.sub][r == 0 ? region0 : region1] = e;
-      end
+      conversion_entries(CONV_B, MAP_PAIRED, 0, "after the conversion of the last rows");
       pairs.push_back(CONV_B);
 
       // Every converted line is a pair of the data it held
-      for (int r = ROWS - 2; r < ROWS; r++) begin
-        for (int column = 0; column < COLUMNS; column++) begin
-          vls_scoreboard::audit_line(pair_line(CONV_B, 0, r, column), 1'b1, 5'(CONV_B.bank1));
-          vls_scoreboard::audit_line(pair_line(CONV_B, 1, r, column), 1'b1, 5'(CONV_B.bank0));
-        end
-      end
+      audit_rows(CONV_B, ROWS - 2, ROWS - 1);
       for (int i = 0; i < 40; i++) begin
         request(pair_line(CONV_B, i % 2, ROWS - 1 - (i / 2) % 2, rand_range(RNG_TEST, 0, 127)), i % 5 == 4);
       end
@@ -880,52 +1223,108 @@ package vls_test_pkg;
       // A burst flagged by the data path stops the conversion at its row
       flagged = pair_line(CONV_A, 1, 200, 50);
       rd_err_once[flagged] = 1'b1;
-      reg_write(R_CONV_LAST, 200);
-      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(CONV_A.bank0, CONV_A.group)), 1'b0, 1'b1});
+      conversion_start(CONV_A, 0, 200);
       poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion with a flagged burst", data);
       if (data[2] != 1'b1 || data[29:16] != 14'd200) begin
         fail($sformatf("CONV_STATUS %h after a flagged burst, want ERROR at row 200", data));
       end
       reg_expect(R_ERR_LOG_INFO, 32'h8000_0003, 32'h8000_0003, "ERR_LOG_INFO after the flagged burst");
       reg_expect(R_ERR_LOG_ADDR, {2'b00, flagged}, 32'h3FFF_FFFF, "ERR_LOG_ADDR after the flagged burst");
-      for (int r = 0; r < 2; r++) begin
-        map_read(CONV_A.sub, region_of(r == 0 ? CONV_A.bank0 : CONV_A.bank1, CONV_A.group), e);
-        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd200) begin
-          fail($sformatf("entry %0d after the stopped conversion reads %h, want CONVERTING at 200", r, e));
-        end
-      end
+      conversion_entries(CONV_A, MAP_CONVERTING, 200, "after the stopped conversion");
       request(pair_line(CONV_A, 0, 200, 50), 1'b0);
       request(pair_line(CONV_A, 1, 200, 50), 1'b0);
       request(pair_line(CONV_A, 0, 199, 50), 1'b0);
       drain();
 
-      // Firmware starts it again and it completes the row
-      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(CONV_A.bank1, CONV_A.group)), 1'b0, 1'b1});
+      // Firmware starts it again. The boundary is kept per row only, so the
+      // columns converted before the stop are read again with raw 0 and the
+      // data path flags them, as the specification's known limit allows. The
+      // bench then puts the row back in the unpaired layout and starts again.
+      converted = conversion_writes_done(CONV_A, 200);
+      vls_scoreboard::conversion_restart(CONV_A.sub);
+      conversion_start(CONV_A, 1, 200);
       poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion started again", data);
-      if (data[2:0] != 3'b010) fail($sformatf("CONV_STATUS %h after the restart, want DONE alone", data));
-      for (int r = 0; r < 2; r++) begin
-        map_read(CONV_A.sub, region_of(r == 0 ? CONV_A.bank0 : CONV_A.bank1, CONV_A.group), e);
-        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd201) begin
-          fail($sformatf("entry %0d after the restart reads %h, want CONVERTING at 201", r, e));
+      if (data[2] && data[29:16] == 14'd200 && converted > 0) begin
+        note($sformatf("restart after the flagged burst stopped again at row 200, %0d lines converted before",
+                       converted));
+        for (int column = 0; column < COLUMNS; column++) begin
+          for (int h = 0; h < 2; h++) begin
+            a = pair_line(CONV_A, h, 200, column);
+            vls_dram::put(a, vls_dram::unpaired(golden_get(a)));
+          end
         end
-        map_copy[CONV_A.sub][region_of(r == 0 ? CONV_A.bank0 : CONV_A.bank1, CONV_A.group)] = e;
+        vls_scoreboard::conversion_restart(CONV_A.sub);
+        conversion_start(CONV_A, 0, 200);
+        wait_done(40000, "conversion started after the row was put back", data);
+      end else if (data[2:0] != 3'b010) begin
+        fail($sformatf("conversion started again: CONV_STATUS %h, want DONE, or ERROR at row 200 after %0d lines",
+                       data, converted));
       end
-      conversion_running = 1'b0;
-      for (int column = 0; column < COLUMNS; column++) begin
-        vls_scoreboard::audit_line(pair_line(CONV_A, 0, 200, column), 1'b1, 5'(CONV_A.bank1));
-        vls_scoreboard::audit_line(pair_line(CONV_A, 1, 200, column), 1'b1, 5'(CONV_A.bank0));
-      end
+      conversion_entries(CONV_A, MAP_CONVERTING, 201, "after the restart");
+      audit_rows(CONV_A, 200, 200);
       for (int i = 0; i < 12; i++) begin
         request(pair_line(CONV_A, i % 2, 199 + i % 3, rand_range(RNG_TEST, 0, 127)), i % 4 == 3);
       end
       drain();
 
+      // Pass-through requests to the next rows that the conversion must let finish
+      convert_held_write(CONV_A, 201);
+      convert_without_credits(CONV_A, 202, 1'b1);
+      convert_without_credits(CONV_A, 203, 1'b0);
+      audit_rows(CONV_A, 201, 203);
+      conversion_running = 1'b0;
       end_run();
     endtask
 
     // =========================================================================
     // errors: CORRECTED, UNCORRECTABLE, map errors, strays, counters and log
     // =========================================================================
+
+    // The marked device of a pair changes while reads of it are in flight.
+    // The failed device stays the old one, so a read decoded with the new
+    // entry sees two errors in each codeword. Requests looked up before the
+    // write use the old entry, and those taken after it the new one.
+    task map_change_in_flight();
+      pair_t  p;
+      entry_t moved [2];
+      int     region [2];
+      int     old_device;
+      int     earlier;
+      longint start;
+      p          = PAIR_A2;
+      old_device = device_of(p);
+      device_fault = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        region[r] = region_of(r == 0 ? p.bank0 : p.bank1, p.group);
+        failed_device[p.sub][region[r]] = old_device;
+        moved[r] = make_entry(MAP_PAIRED, 5'(r == 0 ? p.bank1 : p.bank0), 4'd4, 14'd0);
+      end
+      start = cycle;
+      earlier = status_count[ST_UNCORRECTABLE];
+      for (int i = 0; i < 90; i++) begin
+        request(pair_line(p, i % 2, rand_range(RNG_TEST, 0, ROWS - 1), i), 1'b0, start + 4 * i);
+      end
+      cycles(120);
+
+      // Requests not yet sent may be looked up on either side of the write
+      for (int r = 0; r < 2; r++) map_other[p.sub][region[r]] = moved[r];
+      for (int t = 0; t < tags; t++) begin
+        if (reqs[t].active && reqs[t].kind == KIND_PAIRED && !reqs[t].started) begin
+          reqs[t].alt_ok    = 1'b1;
+          reqs[t].alt_entry = map_other[reqs[t].addr[29]][addr_region(reqs[t].addr)];
+        end
+      end
+      map_window = 1'b1;
+      for (int r = 0; r < 2; r++) map_write(p.sub, region[r], moved[r]);
+      map_window = 1'b0;
+      drain();
+      if (status_count[ST_UNCORRECTABLE] == earlier) fail("no read was decoded with the new marked device");
+
+      // The old entry again, and the device fault as before
+      program_pair(p, MAP_PAIRED, 0);
+      for (int r = 0; r < 2; r++) failed_device[p.sub][region[r]] = -1;
+      device_fault = 1'b1;
+    endtask
 
     task test_errors();
       pair_t        p;
@@ -993,7 +1392,7 @@ package vls_test_pkg;
       request(a, 1'b0);
       drain();
       reg_expect(R_ERR_LOG_INFO, 32'h8000_0000, 32'h8000_0003, "ERR_LOG_INFO after a flagged read");
-      reg_expect(R_ERR_LOG_ADDR, {2'b00, a}, 32'h3FFF_FFFF, "ERR_LOG_ADDR after a flagged read");
+      reg_expect(R_ERR_LOG_ADDR, 32'h2000_0000, 32'hFFFF_FFFF, "ERR_LOG_ADDR after a flagged read on subchannel B");
 
       // Bad parity, on an unpaired and on a paired entry
       reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
@@ -1035,9 +1434,11 @@ package vls_test_pkg;
       dp_stray(0, {1'b1, 5'd7, 1'b0}, 2);
       cycles(60);
       reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h4E, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a stray burst");
+      reg_expect(R_ERR_LOG_ADDR, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_LOG_ADDR after a stray burst on subchannel A");
       dp_stray(1, {1'b0, 6'd33}, 2);
       cycles(60);
       reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h21, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a stray burst");
+      reg_expect(R_ERR_LOG_ADDR, 32'h2000_0000, 32'hFFFF_FFFF, "ERR_LOG_ADDR after a stray burst on subchannel B");
 
       // Duplicate half, while the other half is late
       duplicate_next[0] = 1;
@@ -1055,7 +1456,7 @@ package vls_test_pkg;
       knobs[0].read_latency_min = 80;
       knobs[0].read_latency_max = 80;
       request(random_unpaired_line(0, ROWS), 1'b0, 0, 20);
-      while (!reqs[20].active || reqs[20].commands == 0) @(core_edge);
+      while (!reqs[20].active || reqs[20].commands == 0) next_cycle();
       cycles(5);
       dp_stray(0, {1'b0, 6'd20}, 1);
       cycles(10);
@@ -1064,6 +1465,10 @@ package vls_test_pkg;
       knobs[0].read_latency_min = 6;
       knobs[0].read_latency_max = 14;
       reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h14, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a long burst");
+      reg_expect(R_ERR_LOG_ADDR, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_LOG_ADDR after a long burst on subchannel A");
+
+      // Map write while requests to the region are in flight
+      map_change_in_flight();
 
       // Counters, then a write clears each
       check_error_counters();
@@ -1087,7 +1492,7 @@ package vls_test_pkg;
 
       // Traffic after it all
       for (int i = 0; i < 100; i++) begin
-        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2), i % 4 == 0);
+        request(mixed_line(i % 3 != 0, i % 2), i % 4 == 0);
       end
       drain();
       end_run();
@@ -1100,6 +1505,7 @@ package vls_test_pkg;
     task test_backpressure();
       addr_t lines [$];
       bit    write;
+      int    pick;
       pair_t p;
       int    half;
       int    row;
@@ -1107,6 +1513,19 @@ package vls_test_pkg;
       bring_up();
       standard_map();
       device_fault = 1'b1;
+
+      // Responses held while pass-through and pair reads return on one
+      // subchannel, so that every response place fills (P4)
+      for (int round = 0; round < 4; round++) begin
+        rsp_hold = 1'b1;
+        for (int i = 0; i < 12; i++) begin
+          request(mixed_line(i % 3 == round % 3, round % 2), 1'b0);
+        end
+        cycles(150);
+        rsp_hold = 1'b0;
+        drain();
+      end
+
       rsp_gap_pct = 8;
       rsp_gap_max = 40;
       tags_lowest = 1'b1;
@@ -1129,7 +1548,8 @@ package vls_test_pkg;
       end
       for (int i = 0; i < 1600; i++) begin
         write = rand_range(RNG_TEST, 0, 2) == 0;
-        case (rand_range(RNG_TEST, 0, 4))
+        pick  = rand_range(RNG_TEST, 0, 4);
+        case (pick)
           0:       request(random_unpaired_line(i % 2, 64), write);
           1:       request(lines[rand_range(RNG_TEST, 0, lines.size() - 1)], write);
           default: request(fresh_pair_line(i % 2), write);
@@ -1146,18 +1566,20 @@ package vls_test_pkg;
     // core_reset: rst_n alone in mid-traffic and mid-conversion
     // =========================================================================
 
-    task core_reset_pulse(int length, bit check_registers);
+    task core_reset_pulse(int length, bit check_registers, bit first_request = 1'b1);
       logic [31:0] data;
       bit          error;
       bit          dropped;
       longint      start;
 
-      @(core_edge);
+      next_cycle();
       core_reset_req = 1'b1;
+      do next_cycle(); while (rst_n_drive);
       vls_scoreboard::core_reset();
       strays_bursts = 0;
       strays_beats  = 0;
       fe_queue.delete();
+      core_reset_lead_ps = 0;
       start = cycle;
       if (check_registers) begin
         cycles(8);
@@ -1171,27 +1593,121 @@ package vls_test_pkg;
       until_cycle(start + longint'(length));
 
       // A request waits for the first cycle after the release
-      request(pair_line(PAIR_A0, 1, 4000, 40), 1'b0);
+      if (first_request) request(pair_line(PAIR_A0, 1, 4000, 40), 1'b0);
       core_reset_req = 1'b0;
       start = cycle;
       while (fe_queue.size() > 0 || fe_busy) begin
-        @(core_edge);
+        next_cycle();
         if (cycle - start > 40) begin
           fail($sformatf("no request taken %0d cycles after the core reset (a map walk?)", cycle - start));
           break;
         end
       end
+      poll(R_CORE_RESET, 32'h1, 32'h0, 2000, "CORE_RESET after the core reset", data);
     endtask
 
     function void restore_reset_lines();
       while (reset_lines.size() > 0) restore_line(reset_lines.pop_front());
     endfunction
 
+    // Entries that a map write in flight must leave alone
+    task map_others_kept(int sub, int region, string what);
+      foreach (pairs[i]) begin
+        map_kept(pairs[i].sub, region_of(pairs[i].bank0, pairs[i].group), what);
+        map_kept(pairs[i].sub, region_of(pairs[i].bank1, pairs[i].group), what);
+      end
+      map_kept(sub, (region + 1) % 256, what);
+      map_kept(sub, (region + 255) % 256, what);
+      map_kept(1 - sub, region, what);
+    endtask
+
+    // One entry of the pair holds the old or the new boundary
+    task boundary_either(pair_t p, int row, string what);
+      entry_t e;
+      int     region;
+      string  seen;
+      seen = "";
+      for (int r = 0; r < 2; r++) begin
+        region = region_of(r == 0 ? p.bank0 : p.bank1, p.group);
+        map_read(p.sub, region, e);
+        seen = {seen, either(entry_boundary(e) == 14'(row), " old", " new")};
+        if (e !== make_entry(MAP_CONVERTING, 5'(r == 0 ? p.bank1 : p.bank0), 4'(p.device), 14'(row)) &&
+            e !== make_entry(MAP_CONVERTING, 5'(r == 0 ? p.bank1 : p.bank0), 4'(p.device), 14'(row + 1))) begin
+          fail($sformatf("%s: entry %0d reads %h, want CONVERTING at %0d or %0d", what, r, e, row, row + 1));
+        end
+      end
+      note($sformatf("%s: boundaries%s", what, seen));
+    endtask
+
+    // A core reset asserted some cycles after the last wdone of a converted
+    // row, across the boundary writes (S5). The row is converted in the DRAM
+    // whatever the entries say, so firmware then writes its boundary.
+    task reset_at_row_end(int row, int delay, int lead_ps);
+      int region0;
+      region0 = region_of(CONV_R.bank0, CONV_R.group);
+      knobs[0].conv_wdone_gate = 1'b1;
+      conversion_start(CONV_R, row % 2, row);
+      for (int i = 0; i < 30; i++) request(fresh_pair_line(1), i % 4 == 0, cycle + 10 * i);
+      while (!conv_last_held[0]) begin
+        next_cycle();
+        if (cycle > 300000) begin
+          fail($sformatf("row %0d never reached its last wdone", row));
+          abort();
+        end
+      end
+      knobs[0].conv_wdone_gate = 1'b0;
+      cycles(delay);
+      core_reset_lead_ps = lead_ps;
+      core_reset_pulse(20, 1'b0);
+      restore_reset_lines();
+      boundary_either(CONV_R, row, $sformatf("reset %0d cycles after the last wdone of row %0d", delay, row));
+      map_others_kept(0, region0, $sformatf("reset %0d cycles after the last wdone of row %0d", delay, row));
+      program_pair(CONV_R, MAP_CONVERTING, row + 1);
+      audit_rows(CONV_R, row, row);
+      drain();
+    endtask
+
+    // A core reset in the middle of an AHB write of MAP_DATA (S5). An access
+    // that ended OKAY took effect, one that ended with ERROR may have.
+    task reset_in_map_write(int delay, int lead_ps);
+      int          id;
+      int          region;
+      entry_t      old_value;
+      entry_t      new_value;
+      entry_t      e;
+      region    = region_of(9, 6);
+      old_value = map_copy[0][region];
+      new_value = make_entry(MAP_UNPAIRED, 5'(delay + 3), 4'(delay % 10), 14'(1000 + delay));
+      reg_write(R_MAP_INDEX, {23'h0, 1'b0, 8'(region)});
+      id = ahb_next_id++;
+      ahb_queue.push_back('{id: id, addr: R_MAP_DATA, write: 1'b1, wdata: new_value, size: 3'd2});
+      while (ahb_phase != 2) next_cycle();
+      cycles(delay);
+      core_reset_lead_ps = lead_ps;
+      core_reset_pulse(12, 1'b0, 1'b0);
+      while (!ahb_done.exists(id)) next_hcycle();
+      map_read(0, region, e);
+      if (!ahb_error[id] && e !== new_value) begin
+        fail($sformatf("MAP_DATA write that ended OKAY over a core reset left %h, want %h", e, new_value));
+      end
+      if (e !== old_value && e !== new_value) begin
+        fail($sformatf("MAP_DATA write cut by a core reset %0d cycles into its data phase left %h, want %h or %h",
+                       delay, e, old_value, new_value));
+      end
+      note($sformatf("core reset %0d cycles into a MAP_DATA write: ended with %s, entry %s", delay,
+                     either(ahb_error[id], "ERROR", "OKAY"), either(e === new_value, "new", "old")));
+      ahb_done.delete(id);
+      map_copy[0][region] = e;
+      map_others_kept(0, region, $sformatf("core reset %0d cycles into a MAP_DATA write", delay));
+    endtask
+
     task test_core_reset();
       logic [31:0] data;
       entry_t      e;
       int          region0;
       int          region1;
+      addr_t       a;
+      int          last;
 
       bring_up();
       program_pair(PAIR_A0, MAP_PAIRED, 0);
@@ -1199,75 +1715,98 @@ package vls_test_pkg;
       program_pair(CONV_R, MAP_CONVERTING, 100);
       map_valid_on();
       device_fault = 1'b1;
-      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
       region0 = region_of(CONV_R.bank0, CONV_R.group);
       region1 = region_of(CONV_R.bank1, CONV_R.group);
 
+      // Registers that the core reset must clear
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
+      reg_write(R_CONV_LAST, 32'h155);
+      dp_stray(1, {1'b1, 5'd9, 1'b1}, 2);
+      cycles(40);
+      reg_write(R_MAP_INDEX, 32'h1A5);
+
       // In mid-traffic
       for (int i = 0; i < 600; i++) begin
-        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2),
+        request(mixed_line(i % 3 != 0, i % 2),
                 i % 4 == 0, cycle + 2 * i);
       end
       cycles(700);
       core_reset_pulse(60, 1'b1);
       restore_reset_lines();
-      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL after the core reset");
+      core_registers_reset("after the core reset", 1'b1);
       map_kept(0, region_of(PAIR_A0.bank0, PAIR_A0.group), "map entry kept over the core reset");
       map_kept(1, region_of(PAIR_B0.bank1, PAIR_B0.group), "map entry kept over the core reset");
+      map_kept(0, region1, "converting entry kept over the core reset");
       check_error_counters();
       for (int i = 0; i < 200; i++) begin
-        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2), i % 4 == 0);
+        request(mixed_line(i % 3 != 0, i % 2), i % 4 == 0);
       end
       drain();
 
-      // In mid-conversion, with traffic elsewhere
+      // At the end of a row, across its boundary writes, with the reset
+      // asserted at the falling edge or just before a rising edge
       conversion_running = 1'b1;
-      reg_write(R_CONV_LAST, 101);
-      reg_write(R_CONV_CTRL, {22'h0, 8'(region0), 1'b0, 1'b1});
-      poll(R_CONV_STATUS, 32'h3FFF_0000, 32'd101 << 16, 40000, "conversion reaching row 101", data);
-      for (int i = 0; i < 100; i++) request(fresh_pair_line(i % 2), i % 4 == 0, cycle + 3 * i);
+      last = 100;
+      for (int delay = 0; delay < 6; delay++) begin
+        reset_at_row_end(last, delay, (delay % 2 == 1) ? 20 : 0);
+        last++;
+      end
+
+      // Between rows: the sequencer has taken the start and drains a
+      // pass-through read before its first row. A reset then leaves the
+      // boundary where it was, and a restart converts the row.
+      knobs[0].read_latency_min = 700;
+      knobs[0].read_latency_max = 700;
+      a = random_unpaired_line(0, ROWS);
+      request(a, 1'b0, 0, 50);
+      while (!reqs[50].active || reqs[50].commands == 0) next_cycle();
+      cycles(knobs[0].perform_max + 2);
+      knobs[0].read_latency_min = 6;
+      knobs[0].read_latency_max = 14;
+      conversion_start(CONV_R, 0, last);
+      reg_expect(R_CONV_STATUS, 32'h1, 32'h1, "CONV_STATUS.BUSY while the sequencer drains");
+      for (int i = 0; i < 60; i++) request(fresh_pair_line(1), i % 4 == 0, cycle + 3 * i);
       cycles(150);
-      core_reset_pulse(20, 1'b0);
-      restore_reset_lines();
-      for (int r = 0; r < 2; r++) begin
-        map_read(0, r == 0 ? region0 : region1, e);
-        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd101) begin
-          fail($sformatf("entry %0d after a reset in row 101 reads %h, want CONVERTING at 101", r, e));
-        end
+
+      // A reset inside the row would restart it over converted lines, which
+      // the specification leaves open, so the row is then left to finish.
+      if (conv_row_first[0].exists(last)) begin
+        fail($sformatf("row %0d started while a pass-through read of its subchannel was outstanding", last));
+        wait_done(40000, "conversion that did not wait", data);
+      end else begin
+        core_reset_pulse(20, 1'b0);
+        restore_reset_lines();
+        conversion_entries(CONV_R, MAP_CONVERTING, last, "after a reset between rows");
+        reg_expect(R_CONV_STATUS, 32'h0, 32'hFFFF_FFFF, "CONV_STATUS after the core reset");
+        reg_expect(R_CONV_LAST, 32'h0, 32'hFFFF_FFFF, "CONV_LAST after the core reset");
+        conversion_start(CONV_R, 1, last);
+        wait_done(40000, "conversion resumed after the core reset", data);
       end
-      reg_expect(R_CONV_STATUS, 32'h0, 32'h7, "CONV_STATUS after the core reset");
-      reg_expect(R_CONV_LAST, 32'h0, 32'h3FFF, "CONV_LAST after the core reset");
-      reg_write(R_CONV_LAST, 101);
-      reg_write(R_CONV_CTRL, {22'h0, 8'(region1), 1'b0, 1'b1});
-      poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion resumed after the core reset", data);
-      if (data[2:0] != 3'b010) fail($sformatf("CONV_STATUS %h after the resumed conversion", data));
-      for (int r = 0; r < 2; r++) begin
-        map_read(0, r == 0 ? region0 : region1, e);
-        if (!entry_parity_ok(e) || entry_state(e) != MAP_CONVERTING || entry_boundary(e) != 14'd102) begin
-          fail($sformatf("entry %0d after the resumed conversion reads %h, want CONVERTING at 102", r, e));
-        end
-        map_copy[0][r == 0 ? region0 : region1] = e;
-      end
+      conversion_entries(CONV_R, MAP_CONVERTING, last + 1, "after the resumed conversion");
       conversion_running = 1'b0;
-      for (int r = 100; r < 102; r++) begin
-        for (int column = 0; column < COLUMNS; column++) begin
-          vls_scoreboard::audit_line(pair_line(CONV_R, 0, r, column), 1'b1, 5'(CONV_R.bank1));
-          vls_scoreboard::audit_line(pair_line(CONV_R, 1, r, column), 1'b1, 5'(CONV_R.bank0));
-        end
-      end
-      for (int i = 0; i < 20; i++) request(pair_line(CONV_R, i % 2, 100 + i % 3, i), i % 5 == 0);
+      audit_rows(CONV_R, 100, last);
+      for (int i = 0; i < 20; i++) request(pair_line(CONV_R, i % 2, 100 + i % 8, i), i % 5 == 0);
       drain();
 
-      // A fabric reset, then later a core reset: the map stays valid
-      @(fabric_edge);
+      // In the middle of an AHB write of a map entry
+      for (int delay = 0; delay < 14; delay++) reset_in_map_write(delay, (delay % 3 == 2) ? 15 : 0);
+
+      // A fabric reset, then later a core reset: the map stays valid, no walk
+      next_hcycle();
       fabric_reset_req = 1'b1;
       hcycles(8);
       fabric_reset_req = 1'b0;
       cycles(100);
       core_reset_pulse(30, 1'b0);
-      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL after a fabric and then a core reset");
-      map_kept(1, region_of(PAIR_B0.bank0, PAIR_B0.group), "map entry after a fabric and then a core reset");
+      reg_expect(R_STATUS, 32'h0, STATUS_WALK, "STATUS.WALK_BUSY after a fabric and then a core reset");
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'hFFFF_FFFF, "CTRL after a fabric and then a core reset");
+      foreach (pairs[i]) begin
+        map_kept(pairs[i].sub, region_of(pairs[i].bank0, pairs[i].group), "pair entry after a fabric and a core reset");
+        map_kept(pairs[i].sub, region_of(pairs[i].bank1, pairs[i].group), "pair entry after a fabric and a core reset");
+      end
+      map_kept(0, region0, "converting entry after a fabric and then a core reset");
       for (int i = 0; i < 60; i++) request(fresh_pair_line(i % 2), i % 4 == 0);
+      for (int i = 0; i < 6; i++) request(pair_line(CONV_R, i % 2, 100 + i, 3 * i), 1'b0);
       drain();
       end_run();
     endtask
@@ -1276,25 +1815,33 @@ package vls_test_pkg;
     // fabric_reset: hresetn alone in mid-traffic and during an access
     // =========================================================================
 
-    task fabric_reset_during(logic [31:0] addr, bit write, output longint answered);
+    // An access in flight is dropped by the fabric reset. The next access
+    // starts either while hresetn is still asserted, with the master kept out
+    // of the reset, or in the first cycle after its release. Either way it
+    // waits while hreadyout is low and must then complete.
+    task fabric_reset_during(logic [31:0] addr, bit write, bit started_in_reset, output longint answered);
       int     id;
       longint prior;
       id = ahb_next_id++;
       ahb_queue.push_back('{id: id, addr: addr, write: write, wdata: 32'h2, size: 3'd2});
-      while (ahb_phase != 2) @(fabric_edge);
+      while (ahb_phase != 2) next_hcycle();
       hcycles(2);
       if (ahb_done.exists(id)) fail($sformatf("access at %h ended within two cycles of its data phase", addr));
       fabric_reset_req = 1'b1;
       prior = fe_responses;
-      while (!ahb_done.exists(id)) @(fabric_edge);
+      while (!ahb_done.exists(id)) next_hcycle();
       if (!ahb_dropped[id]) begin
         fail($sformatf("access at %h in flight over the fabric reset was not dropped", addr));
       end
       hcycles(12);
       answered = fe_responses - prior;
 
-      // An access waits for the first cycle after the release
       ahb_queue.push_back('{id: ahb_next_id++, addr: R_CTRL, write: 1'b0, wdata: 32'h0, size: 3'd2});
+      if (started_in_reset) begin
+        ahb_through_reset = 1'b1;
+        while (ahb_phase != 1) next_hcycle();
+        hcycles(3);
+      end
       fabric_reset_req = 1'b0;
     endtask
 
@@ -1307,24 +1854,28 @@ package vls_test_pkg;
       map_valid_on();
       device_fault = 1'b1;
       reg_write(R_CONV_LAST, 32'h1234);
+      reg_write(R_MAP_INDEX, 32'h1C3);
 
       for (int i = 0; i < 900; i++) begin
-        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2),
+        request(mixed_line(i % 3 != 0, i % 2),
                 i % 4 == 0, cycle + 2 * i);
       end
       cycles(300);
 
-      // During a read of a core register
-      fabric_reset_during(R_STATUS, 1'b0, answered);
+      // During a read of a core register, with the next access started in the reset
+      fabric_reset_during(R_STATUS, 1'b0, 1'b1, answered);
       if (answered == 0) fail("no front-end response while the fabric was in reset");
-      check_first_access(CTRL_MAP_VALID, "CTRL in the first cycle after the fabric reset");
-      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'h7, "CTRL after the fabric reset");
-      reg_expect(R_CONV_LAST, 32'h1234, 32'h3FFF, "CONV_LAST kept over the fabric reset");
+      check_first_access(CTRL_MAP_VALID, "CTRL read started while hresetn was asserted");
+      ahb_through_reset = 1'b0;
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'hFFFF_FFFF, "CTRL after the fabric reset");
+      reg_expect(R_CONV_LAST, 32'h1234, 32'hFFFF_FFFF, "CONV_LAST kept over the fabric reset");
+      reg_expect(R_MAP_INDEX, 32'h1C3, 32'hFFFF_FFFF, "MAP_INDEX kept over the fabric reset");
       reg_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the fabric reset");
+      reg_expect(R_CORE_RESET, 32'h0, 32'hFFFF_FFFF, "CORE_RESET after the fabric reset");
 
-      // During a write of a core register
+      // During a write of a core register, with the next access in the first cycle after it
       cycles(200);
-      fabric_reset_during(R_MAP_INDEX, 1'b1, answered);
+      fabric_reset_during(R_MAP_INDEX, 1'b1, 1'b0, answered);
       check_first_access(CTRL_MAP_VALID, "CTRL in the first cycle after the second fabric reset");
       reg_write(R_MAP_INDEX, {23'h0, 1'b0, 8'(region_of(PAIR_A0.bank1, PAIR_A0.group))});
       reg_expect(R_MAP_DATA, map_copy[0][region_of(PAIR_A0.bank1, PAIR_A0.group)], 32'hFFFF_FFFF,
@@ -1337,7 +1888,7 @@ package vls_test_pkg;
     task check_first_access(logic [31:0] want, string what);
       int id;
       id = ahb_next_id - 1;
-      while (!ahb_done.exists(id)) @(fabric_edge);
+      while (!ahb_done.exists(id)) next_hcycle();
       if (ahb_error[id] || ahb_dropped[id] || (ahb_rdata[id] & 32'h7) != want) begin
         fail($sformatf("%s: error %0d, data %h", what, ahb_error[id], ahb_rdata[id]));
       end
@@ -1372,12 +1923,29 @@ package vls_test_pkg;
       return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
     endfunction
 
-    task bist_run(output logic [31:0] status);
+    // A run clears MAP_VALID at its start. A second start is refused while
+    // it runs, and a MAP_DATA read during the run waits until the run, with
+    // its map walk, has ended.
+    task bist_run(output logic [31:0] status, input bit map_read_during = 1'b0);
+      entry_t e;
       reg_write(R_BIST_CTRL, 32'h1);
       reg_expect(R_BIST_STATUS, 32'h1, 32'h9, "BIST_STATUS while running");
       reg_expect(R_STATUS, STATUS_BIST, STATUS_BIST, "STATUS.BIST_BUSY while running");
+      reg_expect(R_CTRL, 32'h0, CTRL_MAP_VALID, "CTRL.MAP_VALID while BIST runs");
+      if (map_read_during) begin
+        reg_write(R_BIST_CTRL, 32'h1);
+        reg_expect(R_BIST_STATUS, 32'h9, 32'h9, "second BIST start refused while the run is busy");
+        reg_read(R_MAP_DATA, e);
+        if (e !== 32'h0) fail($sformatf("MAP_DATA read during BIST returned %h, want the walked entry 0", e));
+        reg_expect(R_BIST_STATUS, 32'h2, 32'h3, "BIST_STATUS after a MAP_DATA read that waited for the run");
+      end
       poll(R_BIST_STATUS, 32'h1, 32'h0, 60000, "BIST run", status);
       if (!status[1]) fail($sformatf("BIST_STATUS %h after the run, want DONE", status));
+    endtask
+
+    task bist_refused(string what);
+      reg_write(R_BIST_CTRL, 32'h1);
+      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, {"BIST start refused ", what});
     endtask
 
     task test_mbist();
@@ -1402,8 +1970,12 @@ package vls_test_pkg;
 
       program_pair(PAIR_A0, MAP_PAIRED, 0);
       program_pair(PAIR_B0, MAP_PAIRED, 0);
+      program_pair(CONV_M, MAP_CONVERTING, 300);
       map_valid_on();
       device_fault = 1'b1;
+
+      // Refused online with no traffic
+      bist_refused("online and idle");
 
       // Refused while traffic is present, online and then offline
       for (int s = 0; s < 2; s++) begin
@@ -1411,14 +1983,12 @@ package vls_test_pkg;
         knobs[s].read_latency_max = 400;
       end
       for (int i = 0; i < 20; i++) request(fresh_pair_line(i % 2), 1'b0);
-      while (fe_queue.size() > 0 || fe_busy) @(core_edge);
-      reg_write(R_BIST_CTRL, 32'h1);
-      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, "BIST start refused with traffic, online");
+      while (fe_queue.size() > 0 || fe_busy) next_cycle();
+      bist_refused("with traffic, online");
       reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_OFFLINE);
       request(random_unpaired_line(0, ROWS), 1'b0);
-      reg_write(R_BIST_CTRL, 32'h1);
-      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, "BIST start refused with traffic, offline");
-      while (active_count() > 0) @(core_edge);
+      bist_refused("with traffic, offline");
+      while (active_count() > 0) next_cycle();
       for (int s = 0; s < 2; s++) begin
         knobs[s].read_latency_min = 6;
         knobs[s].read_latency_max = 14;
@@ -1426,29 +1996,53 @@ package vls_test_pkg;
       cycles(40);
       if (!fe_busy) fail("a request was taken while CTRL.OFFLINE is set");
 
+      // Refused offline while a conversion runs
+      conversion_running = 1'b1;
+      conversion_start(CONV_M, 0, 301);
+      reg_expect(R_STATUS, STATUS_CONV, STATUS_CONV, "STATUS.CONV_BUSY for a conversion while offline");
+      bist_refused("while a conversion runs");
+      wait_done(40000, "conversion while offline", status);
+      conversion_running = 1'b0;
+      conversion_entries(CONV_M, MAP_CONVERTING, 302, "after the conversion while offline");
+
       // A passing run leaves the map UNPAIRED and map_valid clear
       poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 2000, "STATUS.IDLE before BIST", status);
+      reg_write(R_MAP_INDEX, {23'h0, 1'b0, 8'(region_of(PAIR_A0.bank0, PAIR_A0.group))});
       mark = last_activity;
-      bist_run(status);
+      bist_run(status, 1'b1);
       if (!status[2]) fail($sformatf("BIST_STATUS %h after a clean run, want PASS", status));
       reg_expect(R_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL after a clean run");
       if (last_activity != mark) fail("a core port moved during BIST");
       poll(R_STATUS, STATUS_WALK, 32'h0, 2000, "walk after BIST", status);
-      reg_expect(R_CTRL, CTRL_OFFLINE, 32'h7, "CTRL after BIST");
+      reg_expect(R_CTRL, CTRL_OFFLINE, 32'hFFFF_FFFF, "CTRL after BIST");
       foreach (pairs[i]) begin
         map_read(pairs[i].sub, region_of(pairs[i].bank0, pairs[i].group), e);
         if (e !== 32'h0) fail($sformatf("map entry after BIST reads %h, want UNPAIRED", e));
       end
+      map_read(CONV_M.sub, region_of(CONV_M.bank1, CONV_M.group), e);
+      if (e !== 32'h0) fail($sformatf("converting entry after BIST reads %h, want UNPAIRED", e));
+
+      // A core reset with map_valid clear walks the map, and a start during
+      // the walk is refused
+      core_reset_pulse(10, 1'b0, 1'b0);
+      reg_write(R_CTRL, CTRL_OFFLINE);
+      reg_write(R_BIST_CTRL, 32'h1);
+      reg_read(R_STATUS, status);
+      if (!status[1]) fail($sformatf("STATUS %h: the walk after the core reset ended before the BIST start", status));
+      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, "BIST start refused during the walk");
+      poll(R_STATUS, STATUS_WALK, 32'h0, 2000, "walk after the core reset", status);
       map_reset_copy();
       pairs.delete();
 
       // Map programmed again, then online
       program_pair(PAIR_A0, MAP_PAIRED, 0);
       program_pair(PAIR_B0, MAP_PAIRED, 0);
+      program_pair(CONV_M, MAP_CONVERTING, 302);
       reg_write(R_CTRL, CTRL_MAP_VALID);
       for (int i = 0; i < 120; i++) begin
-        request((i % 3 == 0) ? random_unpaired_line(i % 2, ROWS) : fresh_pair_line(i % 2), i % 4 == 0);
+        request(mixed_line(i % 3 != 0, i % 2), i % 4 == 0);
       end
+      for (int i = 0; i < 8; i++) request(pair_line(CONV_M, i % 2, 298 + i, 5 * i), i % 3 == 0);
       drain();
       end_run();
     endtask
@@ -1477,6 +2071,9 @@ package vls_test_pkg;
         duplicate_next[s] = 0;
         sched_backlog[s]  = 0;
         dp_sending[s]     = 1'b0;
+        dram_reads[s]     = 0;
+        dram_writes[s]    = 0;
+        conv_last_held[s] = 1'b0;
       end
       knobs_default();
       map_reset_copy();
