@@ -8,12 +8,17 @@ module vls_cmd_queue
   input  logic              clk,
   input  logic              rst,
 
-  // Up to two commands a cycle, in order: {write, raw, address, tag}
+  // Up to two commands a cycle, in order: {write, raw, address, tag}. A
+  // command is offered before it is known to be pushed. Only a single
+  // command pushed as direct may pass the queue.
+  input  logic              offer,
+  input  logic              push_direct,
   input  logic              push_first,
   input  logic              push_second,
   input  logic [CMD_W+8:0]  first_command,
   input  logic [CMD_W+8:0]  second_command,
   output logic [2:0]        count,
+  output logic              write_sent,
 
   // Scheduler
   input  logic              credit,
@@ -32,22 +37,39 @@ module vls_cmd_queue
   logic [1:0]       second_ptr;
   logic [4:0]       credits;
   logic             credit_q;
+  logic             bypass;
+  logic             direct;
+  logic             stored_first;
+  logic             queue_send;
   logic             send;
   logic [CMD_W+8:0] head;
+  logic [CMD_W+8:0] out_command;
 
-  assign second_ptr = push_first ? tail_ptr + 2'd1 : tail_ptr;
-  assign send       = (count != 3'd0) & (credits != 5'd0);
-  assign head       = slot[head_ptr];
+  // A command that finds the queue empty and a credit free goes straight to
+  // the port register, so that it leaves in the cycle after its push like
+  // the write beat pushed with it
+  assign bypass       = (count == 3'd0) & (credits != 5'd0);
+  assign direct       = push_direct & bypass;
+  assign stored_first = push_first & ~direct;
+  assign queue_send   = (count != 3'd0) & (credits != 5'd0);
+  assign send         = queue_send | direct;
+  assign second_ptr   = tail_ptr + 2'd1;
+  assign head         = slot[head_ptr];
+  assign out_command  = bypass ? first_command : head;
+  assign write_sent   = send & out_command[CMD_W+8];
 
   // --------------------------------------------------------------------------
   // Queue
   // --------------------------------------------------------------------------
 
+  // The free places after the tail take an offered command whether it is
+  // pushed or not, so that the late push moves only the pointers. A second
+  // command always follows a first one that is stored.
   always_ff @(posedge clk) begin
-    if (push_first) begin
+    if (offer && count <= 3'd3) begin
       slot[tail_ptr] <= first_command;
     end
-    if (push_second) begin
+    if (offer && count <= 3'd2) begin
       slot[second_ptr] <= second_command;
     end
   end
@@ -58,11 +80,11 @@ module vls_cmd_queue
       tail_ptr <= '0;
       count    <= '0;
     end else begin
-      tail_ptr <= tail_ptr + {1'b0, push_first} + {1'b0, push_second};
-      if (send) begin
+      tail_ptr <= tail_ptr + {1'b0, stored_first} + {1'b0, push_second};
+      if (queue_send) begin
         head_ptr <= head_ptr + 2'd1;
       end
-      count <= count + {2'b0, push_first} + {2'b0, push_second} - {2'b0, send};
+      count <= count + {2'b0, stored_first} + {2'b0, push_second} - {2'b0, queue_send};
     end
   end
 
@@ -93,16 +115,18 @@ module vls_cmd_queue
     end else begin
       cmd_valid <= send;
       if (send) begin
-        cmd_write <= head[CMD_W+8];
-        cmd_raw   <= head[CMD_W+7];
+        cmd_write <= out_command[CMD_W+8];
+        cmd_raw   <= out_command[CMD_W+7];
       end
     end
   end
 
+  // The address and tag load on an offered command too, so that the late
+  // push reaches only valid, write and raw
   always_ff @(posedge clk) begin
-    if (send) begin
-      cmd_addr  <= head[CMD_W+6:TAG_W];
-      cmd_tag   <= head[TAG_W-1:0];
+    if (queue_send || (bypass && offer)) begin
+      cmd_addr <= out_command[CMD_W+6:TAG_W];
+      cmd_tag  <= out_command[TAG_W-1:0];
     end
   end
 

@@ -70,6 +70,10 @@ module vls_conv
   logic [31:0] buddy_q;
   logic [6:0]  column_q;
   logic [6:0]  outstanding_q;
+  logic        accepted_q;
+  logic        retired_q;
+  logic        failed_one_q;
+  logic        drained;
   logic        failed_q;
   logic [4:0]  gap_q;
   logic [4:0]  own_bank;
@@ -82,8 +86,6 @@ module vls_conv
 
   assign own_bank    = hold_region[7:3];
   assign buddy_bank  = own_q[MAP_BUDDY_LO +: 5];
-  assign next_row    = row + 14'd1;
-  assign final_row   = row == 14'h3FFF;
   assign new_state   = final_row ? MAP_PAIRED : MAP_CONVERTING;
   assign sub_retire  = retire[hold_sub];
   assign sub_fail    = fail[hold_sub];
@@ -180,7 +182,7 @@ module vls_conv
         end
 
         S_DRAIN: begin
-          if (outstanding_q == 7'd0) begin
+          if (drained) begin
             if (failed_q || sub_fail) begin
               state <= S_IDLE;
               hold  <= 1'b0;
@@ -229,6 +231,15 @@ module vls_conv
     end
   end
 
+  // The next boundary is taken as the row starts and used only at its end,
+  // so that no adder sits in front of the map's write data
+  always_ff @(posedge clk) begin
+    if (state == S_HOLD) begin
+      next_row  <= row + 14'd1;
+      final_row <= row == 14'h3FFF;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == S_TAKE_OWN) begin
       own_q <= seq_rdata;
@@ -238,15 +249,24 @@ module vls_conv
     end
   end
 
-  // Conversion entries in flight
+  // Conversion entries in flight. Every change is counted a cycle later,
+  // which keeps the late acceptance and retirement off the adder, so the
+  // drain also waits for a column taken in the cycle before.
   always_ff @(posedge clk) begin
     if (rst) begin
+      accepted_q    <= 1'b0;
+      retired_q     <= 1'b0;
+      failed_one_q  <= 1'b0;
       outstanding_q <= '0;
     end else begin
-      outstanding_q <= outstanding_q + 7'(req_valid & req_accept)
-                     - 7'(sub_retire) - 7'(sub_fail);
+      accepted_q    <= req_valid & req_accept;
+      retired_q     <= sub_retire;
+      failed_one_q  <= sub_fail;
+      outstanding_q <= outstanding_q + 7'(accepted_q) - 7'(retired_q) - 7'(failed_one_q);
     end
   end
+
+  assign drained = (outstanding_q == 7'd0) & ~accepted_q;
 
   // --------------------------------------------------------------------------
   // Map access

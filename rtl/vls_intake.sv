@@ -48,6 +48,7 @@ module vls_intake
   output logic [3:0]          req_device,
   output logic [LINE_W-1:0]   req_data,
   input  logic                req_accept,
+  input  logic                req_whole,
 
   // Map errors, answered at once
   output logic                map_error,
@@ -66,6 +67,7 @@ module vls_intake
   localparam logic [2:0] KIND_PAIR_READ  = 3'd2;
   localparam logic [2:0] KIND_PAIR_WRITE = 3'd3;
   localparam logic [2:0] KIND_PAIR_DATA  = 3'd4;
+  localparam logic [2:0] KIND_PT_DATA    = 3'd6;
 
   localparam int SLOTS_IN = 4;
   localparam int BUFFERS  = 2;
@@ -302,7 +304,9 @@ module vls_intake
   logic              head_valid;
   logic              head_ready;
   logic              phase_q;
+  logic              phase_pass_q;
   logic              phase_row_q;
+  logic              two_cycles;
   logic [1:0]        state;
   logic [4:0]        buddy;
   logic [4:0]        own;
@@ -335,7 +339,7 @@ module vls_intake
 
   always_comb begin
     if (phase_q) begin
-      req_kind = KIND_PAIR_DATA;
+      req_kind = phase_pass_q ? KIND_PT_DATA : KIND_PAIR_DATA;
     end else if (paired) begin
       req_kind = head_write ? KIND_PAIR_WRITE : KIND_PAIR_READ;
     end else begin
@@ -362,9 +366,11 @@ module vls_intake
   assign map_error_write = head_write;
   assign map_error_addr  = head_addr;
 
-  // A paired write stays at the head for a second cycle, which writes the
-  // second row of its data
-  assign pop         = map_error | (req_accept & (req_kind != KIND_PAIR_WRITE));
+  // A write stays at the head for a second cycle, which takes the second
+  // half of its data: a paired write's second buffer row, or a pass-through
+  // write's beat 1 unless both beats went at once
+  assign two_cycles  = head_write & (paired | ~req_whole);
+  assign pop         = map_error | (req_accept & (phase_q | ~two_cycles));
   assign free_buffer = pop & head_write;
 
   // --------------------------------------------------------------------------
@@ -373,29 +379,32 @@ module vls_intake
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_ptr    <= '0;
-      tail_ptr    <= '0;
-      look_ptr    <= '0;
-      phase_q     <= 1'b0;
-      phase_row_q <= 1'b0;
-      slot_looked <= '0;
-      buffer_busy <= '0;
+      head_ptr     <= '0;
+      tail_ptr     <= '0;
+      look_ptr     <= '0;
+      phase_q      <= 1'b0;
+      phase_pass_q <= 1'b0;
+      phase_row_q  <= 1'b0;
+      slot_looked  <= '0;
+      buffer_busy  <= '0;
     end else begin
-      // The copy selects the second row of the data on its way to the
-      // holding buffer, a wide fan-out kept apart from the control
-      if (req_accept && req_kind == KIND_PAIR_WRITE) begin
-        phase_q     <= 1'b1;
-        phase_row_q <= 1'b1;
+      // The copy selects the second half of the data on its way to the
+      // holding buffer or the write beats, a wide fan-out kept apart from
+      // the control
+      if (req_accept && !phase_q && two_cycles) begin
+        phase_q      <= 1'b1;
+        phase_pass_q <= ~paired;
+        phase_row_q  <= 1'b1;
       end else if (req_accept && phase_q) begin
-        phase_q     <= 1'b0;
-        phase_row_q <= 1'b0;
+        phase_q      <= 1'b0;
+        phase_row_q  <= 1'b0;
       end
 
       // A sequencer write to the map may change any looked-up entry, so
-      // every lookup is made again, except for a paired write that has
-      // already been dispatched
+      // every lookup is made again, except for a head that has already been
+      // dispatched
       if (flush) begin
-        look_ptr <= (pop || phase_q) ? head_ptr + 3'd1 : head_ptr;
+        look_ptr <= (pop || req_accept || phase_q) ? head_ptr + 3'd1 : head_ptr;
       end else if (lookup_valid && lookup_grant) begin
         look_ptr <= look_ptr + 3'd1;
       end else if (pop && look_ptr == head_ptr) begin

@@ -103,17 +103,14 @@ module vls_sub
   // Encode pass and write-out
   output logic [ENTRIES-1:0]  enc_ready,
   input  logic                encode_start,
+  input  logic [4:0]          encode_start_entry,
   input  logic                encode_finish,
-  input  logic [4:0]          encode_entry,
-  output logic [16:0]         key_row,
-  output logic [6:0]          key_column,
-  output logic [4:0]          key_bank_low,
-  output logic [4:0]          key_bank_high,
+  input  logic [4:0]          encode_finish_entry,
   input  logic                slow_rd_req,
   input  logic [6:0]          slow_rd_addr,
   output logic                slow_rd_grant,
   input  logic                encode_cmd_push,
-  input  logic [CMD_W+8:0]    encode_cmd,
+  input  logic [4:0]          encode_cmd_entry,
   input  logic                encode_beat_push,
   input  logic [BEAT_W-1:0]   encode_beat_data,
   input  logic [TAG_W-1:0]    encode_beat_tag,
@@ -121,6 +118,8 @@ module vls_sub
   input  logic                write_lock,
   output logic [2:0]          cmd_count,
   output logic [1:0]          beat_count,
+  output logic                pass_phase,
+  output logic                pass_whole,
 
   // Conversion
   output logic                conv_retire,
@@ -147,6 +146,7 @@ module vls_sub
   localparam logic [2:0] KIND_PAIR_WRITE = 3'd3;
   localparam logic [2:0] KIND_PAIR_DATA  = 3'd4;
   localparam logic [2:0] KIND_CONV       = 3'd5;
+  localparam logic [2:0] KIND_PT_DATA    = 3'd6;
 
   // Entry states
   localparam logic [2:0] E_FREE      = 3'd0;
@@ -264,11 +264,14 @@ module vls_sub
     end
   end
 
-  // Key of the entry in the encode pass
-  assign key_row       = entry_row[encode_entry];
-  assign key_column    = entry_column[encode_entry];
-  assign key_bank_low  = entry_low[encode_entry];
-  assign key_bank_high = entry_high[encode_entry];
+  // Both write commands of the entry in the write-out, half 0 first
+  logic [CMD_W+8:0] write_first;
+  logic [CMD_W+8:0] write_second;
+
+  assign write_first  = {1'b1, 1'b1, entry_low[encode_cmd_entry], entry_row[encode_cmd_entry],
+                         entry_column[encode_cmd_entry], 1'b1, encode_cmd_entry, 1'b0};
+  assign write_second = {1'b1, 1'b1, entry_high[encode_cmd_entry], entry_row[encode_cmd_entry],
+                         entry_column[encode_cmd_entry], 1'b1, encode_cmd_entry, 1'b1};
 
   // --------------------------------------------------------------------------
   // Command queue
@@ -281,6 +284,7 @@ module vls_sub
   logic [CMD_W+8:0]   second_command;
   logic [CMD_W+8:0]   dispatch_command;
   logic               dispatch_write;
+  logic               write_sent;
   logic               stage_from_intake;
   logic               head_store;
 
@@ -296,16 +300,24 @@ module vls_sub
   logic ready_pair_read;
   logic ready_pair_write;
   logic ready_pair_data;
+  logic ready_pt_data;
   logic accept_pt_read;
   logic accept_pt_write;
+  logic accept_pt_data;
   logic accept_pair_read;
   logic accept_pair_write;
   logic accept_pair_data;
   logic accept_conv;
   logic accept_new_pair;
 
+  // A pass-through write sends its command and beat 0 in its first cycle
+  // and beat 1 in its second. Each needs a free place in the write-beat
+  // queue whatever the port does in this cycle. A write that finds the
+  // queue empty sends both beats at once and leaves the intake in one cycle.
+  assign pass_whole       = beat_count == 2'd0;
   assign ready_pt_read    = (cmd_count <= 3'd3) & ~encode_cmd_push;
-  assign ready_pt_write   = ready_pt_read & (beat_count == 2'd0) & ~write_lock;
+  assign ready_pt_write   = ready_pt_read & (beat_count <= 2'd1) & ~write_lock;
+  assign ready_pt_data    = beat_count <= 2'd1;
   assign ready_conv       = pick_valid_q & (cmd_count <= 3'd2) & ~encode_cmd_push;
   assign ready_pair_read  = ready_conv & ~cam_hit;
   assign ready_pair_write = ready_conv & ~cam_hit & ~wb_valid & ~head_store;
@@ -318,6 +330,7 @@ module vls_sub
       KIND_PAIR_READ:  dispatch_ready = ready_pair_read;
       KIND_PAIR_WRITE: dispatch_ready = ready_pair_write;
       KIND_PAIR_DATA:  dispatch_ready = ready_pair_data;
+      KIND_PT_DATA:    dispatch_ready = ready_pt_data;
       KIND_CONV:       dispatch_ready = ready_conv;
       default:         dispatch_ready = 1'b0;
     endcase
@@ -328,10 +341,22 @@ module vls_sub
   assign accept_pair_read  = dispatch_valid & (dispatch_kind == KIND_PAIR_READ)  & ready_pair_read;
   assign accept_pair_write = dispatch_valid & (dispatch_kind == KIND_PAIR_WRITE) & ready_pair_write;
   assign accept_pair_data  = dispatch_valid & (dispatch_kind == KIND_PAIR_DATA)  & ready_pair_data;
+  assign accept_pt_data    = dispatch_valid & (dispatch_kind == KIND_PT_DATA)    & ready_pt_data;
   assign accept_conv       = dispatch_valid & (dispatch_kind == KIND_CONV)       & ready_conv;
   assign accept_new_pair   = accept_pair_read | accept_pair_write | accept_conv;
 
   assign dispatch_write = dispatch_kind == KIND_PT_WRITE;
+
+  // A pass-through write between its two cycles holds off the write-out
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      pass_phase <= 1'b0;
+    end else if (accept_pt_write) begin
+      pass_phase <= ~pass_whole;
+    end else if (accept_pt_data) begin
+      pass_phase <= 1'b0;
+    end
+  end
 
   always_comb begin
     if (pair_kind) begin
@@ -342,20 +367,24 @@ module vls_sub
     end
   end
 
-  assign second_command  = {1'b0, dispatch_kind != KIND_CONV, dispatch_bank_high, dispatch_row,
+  assign second_command  = encode_cmd_push ? write_second
+                         : {1'b0, dispatch_kind != KIND_CONV, dispatch_bank_high, dispatch_row,
                             dispatch_column, 1'b1, pick_q, 1'b1};
-  assign first_command   = encode_cmd_push ? encode_cmd : dispatch_command;
+  assign first_command   = encode_cmd_push ? write_first : dispatch_command;
   assign cmd_push_first  = encode_cmd_push | accept_pt_read | accept_pt_write | accept_new_pair;
-  assign cmd_push_second = accept_new_pair;
+  assign cmd_push_second = encode_cmd_push | accept_new_pair;
 
   vls_cmd_queue u_cmd (
     .clk            (clk),
     .rst            (rst_local),
+    .offer          (dispatch_valid | encode_cmd_push),
+    .push_direct    (accept_pt_read | accept_pt_write),
     .push_first     (cmd_push_first),
     .push_second    (cmd_push_second),
     .first_command  (first_command),
     .second_command (second_command),
     .count          (cmd_count),
+    .write_sent     (write_sent),
     .credit         (credit),
     .cmd_valid      (cmd_valid),
     .cmd_write      (cmd_write),
@@ -368,21 +397,27 @@ module vls_sub
   // Write beats
   // --------------------------------------------------------------------------
 
-  logic pass_write_push;
+  logic              pass_offer;
+  logic [BEAT_W-1:0] pass_beat;
 
-  assign pass_write_push = accept_pt_write;
+  // The second cycle of a pass-through write sends the upper half of the
+  // line, chosen by the intake's phase flag
+  assign pass_offer = dispatch_valid
+                    & ((dispatch_kind == KIND_PT_WRITE) | (dispatch_kind == KIND_PT_DATA));
+  assign pass_beat  = {64'b0, dispatch_second_row ? dispatch_data[511:256] : dispatch_data[255:0]};
 
   vls_wr_beat u_wr_beat (
     .clk          (clk),
     .rst          (rst_local),
-    .pair_offered (dispatch_valid & dispatch_write),
-    .push_pair    (pass_write_push),
-    .push_single  (encode_beat_push),
-    .first_data   (encode_beat_push ? encode_beat_data : {64'b0, dispatch_data[255:0]}),
+    .offer        (pass_offer | encode_beat_push),
+    .push         (accept_pt_write | accept_pt_data | encode_beat_push),
+    .push_both    (accept_pt_write & pass_whole),
+    .push_data    (encode_beat_push ? encode_beat_data : pass_beat),
     .second_data  ({64'b0, dispatch_data[511:256]}),
     .push_tag     (encode_beat_push ? encode_beat_tag : {1'b0, dispatch_tag}),
-    .single_last  (encode_beat_last),
+    .push_last    (encode_beat_push ? encode_beat_last : dispatch_second_row),
     .count        (beat_count),
+    .write_sent   (write_sent),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
     .wr_data      (wr_data),
@@ -449,13 +484,14 @@ module vls_sub
   logic                    next_last;
   logic                    next_err;
   logic [4:0]              head_entry_copy;
+  logic [4:0]              next_entry_copy;
 
   // The entry field of the tag is kept twice: one copy selects the entry's
   // state for the beat's classification, the other its key and updates
   vls_beat_fifo #(
     .DATA_W (BEAT_W),
     .META_W (TAG_W + 7),
-    .NEXT_W (TAG_W + 2)
+    .NEXT_W (TAG_W + 7)
   ) u_skid (
     .clk        (clk),
     .rst        (rst_local),
@@ -467,7 +503,7 @@ module vls_sub
     .count      (skid_count),
     .head_data  (head_data),
     .head_meta  ({head_entry_copy, head_err, head_last, head_tag}),
-    .next_meta  ({next_err, next_last, next_tag})
+    .next_meta  ({next_entry_copy, next_err, next_last, next_tag})
   );
 
   assign head_stored = beat_to_stored(head_data);
@@ -615,9 +651,29 @@ module vls_sub
   // The stored beat 0 is read as soon as the head shows a second half, and
   // stays at the buffer output until the next read. The commit needs beat 1
   // in the skid and reads the stored beat 1 in the same cycle.
-  assign decode_soon      = start & ~bad_q & ~head_last & second;
+  //
+  // While beat 1 of a burst leaves, the beat behind it is looked up as well,
+  // and the stored beat 0 of a second half is read a cycle ahead, so that a
+  // second half takes two cycles of the skid like any other burst. Neither
+  // a commit nor a head read can start then. The read ahead gives way to
+  // the encode pass and the write-out, so that their grant does not wait
+  // for the lookup.
+  logic [4:0] next_entry;
+  logic       next_half;
+  logic       ahead_read;
+  logic       beat1_pop;
+
+  // The two copies of the entry field share the fan-out of the lookups
+  assign next_entry = next_tag[5:1];
+  assign next_half  = next_tag[0];
+  assign ahead_read = beat1_q & ~slow_rd_req & (skid_count >= 2'd2) & next_tag[6] & ~next_last
+                    & (entry_state[next_entry] == E_WAIT) & (entry_kind[next_entry] != K_CONV)
+                    & ~entry_got[next_entry_copy][next_half] & entry_got[next_entry_copy][~next_half];
+  assign beat1_pop  = beat1_store | beat1_decode | beat1_pass | beat1_drop;
+
+  assign decode_soon   = (start & ~bad_q & ~head_last & second) | ahead_read;
   assign dec_req       = good & second & early_valid_q;
-  assign early_read     = decode_soon & ~early_valid_q;
+  assign early_read    = start & ~bad_q & ~head_last & second & ~early_valid_q;
   assign dec_need_line = head_kind != K_WRITE;
   assign dec_entry     = head_entry;
   assign dec_half      = head_half;
@@ -629,6 +685,8 @@ module vls_sub
   always_ff @(posedge clk) begin
     if (rst_local) begin
       early_valid_q <= 1'b0;
+    end else if (ahead_read) begin
+      early_valid_q <= beat1_pop;
     end else if (early_read) begin
       early_valid_q <= 1'b1;
     end else if (dec_grant || slow_rd_grant || pop) begin
@@ -636,13 +694,17 @@ module vls_sub
     end
   end
 
-  // Read port: the lanes first, the encode engine in the gaps
-  logic fast_read;
+  // Read port: the lanes first, the encode engine in the gaps. In a cycle
+  // of beat 1 the only read of the lanes is the one ahead.
+  logic       fast_read;
+  logic [6:0] fast_addr;
 
-  assign fast_read     = early_read | dec_grant;
-  assign slow_rd_grant = slow_rd_req & ~fast_read;
+  assign fast_read     = early_read | dec_grant | ahead_read;
+  assign fast_addr     = beat1_q ? {next_entry_copy, entry_stored[next_entry_copy], 1'b0}
+                                 : {head_entry, entry_stored[class_entry], dec_grant};
+  assign slow_rd_grant = slow_rd_req & ~early_read & ~dec_grant;
   assign hold_rd_en    = fast_read | slow_rd_req;
-  assign hold_rd_addr  = fast_read ? {head_entry, entry_stored[class_entry], dec_grant} : slow_rd_addr;
+  assign hold_rd_addr  = fast_read ? fast_addr : slow_rd_addr;
 
   // --------------------------------------------------------------------------
   // Buffer write register
@@ -828,10 +890,10 @@ module vls_sub
         end
       end
 
-      if (encode_start && encode_entry == 5'(e)) begin
+      if (encode_start && encode_start_entry == 5'(e)) begin
         state_next[e] = E_ENCODING;
       end
-      if (encode_finish && encode_entry == 5'(e)) begin
+      if (encode_finish && encode_finish_entry == 5'(e)) begin
         state_next[e] = E_WDONE;
       end
 
@@ -896,7 +958,7 @@ module vls_sub
       if (done_valid && done_entry == 5'(e)) begin
         entry_status[e] <= done_status;
       end
-      if (encode_start && encode_entry == 5'(e)) begin
+      if (encode_start && encode_start_entry == 5'(e)) begin
         entry_wdone[e] <= 2'b00;
       end
       if (pair_wdone[e]) begin

@@ -107,6 +107,7 @@ module vls_tracker
 
   localparam logic [2:0] KIND_PAIR_DATA = 3'd4;
   localparam logic [2:0] KIND_CONV      = 3'd5;
+  localparam logic [2:0] KIND_PT_DATA   = 3'd6;
 
   // --------------------------------------------------------------------------
   // Local reset
@@ -185,6 +186,7 @@ module vls_tracker
   logic [ADDR_W-1:0]   map_error_addr;
   logic [1:0]          paired_pending;
   logic                intake_empty;
+  logic [1:0]          pass_whole;
 
   logic                flush;
   logic                hold;
@@ -234,6 +236,7 @@ module vls_tracker
     .req_device        (intake_device),
     .req_data          (intake_data),
     .req_accept        (intake_accept),
+    .req_whole         (pass_whole[intake_sub]),
     .map_error         (map_error),
     .map_error_tag     (map_error_tag),
     .map_error_write   (map_error_write),
@@ -254,8 +257,9 @@ module vls_tracker
   logic       dispatch_taken;
 
   // A column of the sequencer goes ahead of the intake, except between the
-  // two cycles of a paired write, whose entry is already taken
-  assign use_conv    = conv_req_valid & ~(intake_valid & (intake_kind == KIND_PAIR_DATA));
+  // two cycles of a write, whose first cycle has already been taken
+  assign use_conv    = conv_req_valid & ~(intake_valid & ((intake_kind == KIND_PAIR_DATA)
+                                                       | (intake_kind == KIND_PT_DATA)));
   assign dispatch_any    = use_conv | intake_valid;
   assign dispatch_sub    = use_conv ? hold_sub        : intake_sub;
   assign dispatch_kind   = use_conv ? KIND_CONV       : intake_kind;
@@ -323,27 +327,24 @@ module vls_tracker
   logic [2:0]                 short_write;
 
   logic [1:0][ENTRIES-1:0]    enc_ready;
-  logic                       encode_start;
-  logic                       encode_finish;
-  logic                       encode_busy;
-  logic                       encode_sub;
-  logic [4:0]                 encode_entry;
-  logic [1:0][16:0]           key_row;
-  logic [1:0][6:0]            key_column;
-  logic [1:0][4:0]            key_low;
-  logic [1:0][4:0]            key_high;
+  logic [1:0]                 encode_start;
+  logic [4:0]                 encode_start_entry;
+  logic [1:0]                 encode_finish;
+  logic [1:0][4:0]            encode_finish_entry;
+  logic [1:0]                 encode_busy;
   logic [1:0]                 slow_rd_req;
-  logic [6:0]                 slow_rd_addr;
+  logic [1:0][6:0]            slow_rd_addr;
   logic [1:0]                 slow_rd_grant;
   logic [1:0]                 encode_cmd_push;
-  logic [CMD_W+8:0]           encode_cmd;
+  logic [1:0][4:0]            encode_cmd_entry;
   logic [1:0]                 encode_beat_push;
-  logic [BEAT_W-1:0]          encode_beat_data;
-  logic [TAG_W-1:0]           encode_beat_tag;
-  logic                       encode_beat_last;
+  logic [1:0][BEAT_W-1:0]     encode_beat_data;
+  logic [1:0][TAG_W-1:0]      encode_beat_tag;
+  logic [1:0]                 encode_beat_last;
   logic [1:0]                 write_lock;
   logic [1:0][2:0]            cmd_count;
   logic [1:0][1:0]            beat_count;
+  logic [1:0]                 pass_phase;
 
   logic [1:0]                 conv_retire;
   logic [1:0]                 conv_fail;
@@ -442,25 +443,24 @@ module vls_tracker
       .short_status           (short_status[s+1]),
       .short_write            (short_write[s+1]),
       .enc_ready              (enc_ready[s]),
-      .encode_start           (encode_start & (encode_sub == 1'(s))),
-      .encode_finish          (encode_finish & (encode_sub == 1'(s))),
-      .encode_entry           (encode_entry),
-      .key_row                (key_row[s]),
-      .key_column             (key_column[s]),
-      .key_bank_low           (key_low[s]),
-      .key_bank_high          (key_high[s]),
+      .encode_start           (encode_start[s]),
+      .encode_start_entry     (encode_start_entry),
+      .encode_finish          (encode_finish[s]),
+      .encode_finish_entry    (encode_finish_entry[s]),
       .slow_rd_req            (slow_rd_req[s]),
-      .slow_rd_addr           (slow_rd_addr),
+      .slow_rd_addr           (slow_rd_addr[s]),
       .slow_rd_grant          (slow_rd_grant[s]),
       .encode_cmd_push        (encode_cmd_push[s]),
-      .encode_cmd             (encode_cmd),
+      .encode_cmd_entry       (encode_cmd_entry[s]),
       .encode_beat_push       (encode_beat_push[s]),
-      .encode_beat_data       (encode_beat_data),
-      .encode_beat_tag        (encode_beat_tag),
-      .encode_beat_last       (encode_beat_last),
+      .encode_beat_data       (encode_beat_data[s]),
+      .encode_beat_tag        (encode_beat_tag[s]),
+      .encode_beat_last       (encode_beat_last[s]),
       .write_lock             (write_lock[s]),
       .cmd_count              (cmd_count[s]),
       .beat_count             (beat_count[s]),
+      .pass_phase             (pass_phase[s]),
+      .pass_whole             (pass_whole[s]),
       .conv_retire            (conv_retire[s]),
       .conv_fail              (conv_fail[s]),
       .conv_log_valid         (conv_log_valid[s]),
@@ -695,35 +695,32 @@ module vls_tracker
   // --------------------------------------------------------------------------
 
   vls_encode u_encode (
-    .clk           (gclk_unit),
-    .rst           (rst_local),
-    .ready         (enc_ready),
-    .start         (encode_start),
-    .finish        (encode_finish),
-    .busy          (encode_busy),
-    .sub           (encode_sub),
-    .entry         (encode_entry),
-    .key_row       (key_row[encode_sub]),
-    .key_column    (key_column[encode_sub]),
-    .key_bank_low  (key_low[encode_sub]),
-    .key_bank_high (key_high[encode_sub]),
-    .rd_req        (slow_rd_req),
-    .rd_addr       (slow_rd_addr),
-    .rd_grant      (slow_rd_grant),
-    .rd_data       (hold_rd_data),
-    .enc_wake      (enc_wake),
-    .enc_valid     (enc_valid),
-    .enc_data      (enc_data),
-    .enc_check     (enc_check),
-    .cmd_count     (cmd_count),
-    .beat_count    (beat_count),
-    .cmd_push      (encode_cmd_push),
-    .cmd           (encode_cmd),
-    .beat_push     (encode_beat_push),
-    .beat_data     (encode_beat_data),
-    .beat_tag      (encode_beat_tag),
-    .beat_last     (encode_beat_last),
-    .write_lock    (write_lock)
+    .clk          (gclk_unit),
+    .rst          (rst_local),
+    .ready        (enc_ready),
+    .start        (encode_start),
+    .start_entry  (encode_start_entry),
+    .finish       (encode_finish),
+    .finish_entry (encode_finish_entry),
+    .busy         (encode_busy),
+    .rd_req       (slow_rd_req),
+    .rd_addr      (slow_rd_addr),
+    .rd_grant     (slow_rd_grant),
+    .rd_data      (hold_rd_data),
+    .enc_wake     (enc_wake),
+    .enc_valid    (enc_valid),
+    .enc_data     (enc_data),
+    .enc_check    (enc_check),
+    .cmd_count    (cmd_count),
+    .beat_count   (beat_count),
+    .pass_phase   (pass_phase),
+    .cmd_push     (encode_cmd_push),
+    .cmd_entry    (encode_cmd_entry),
+    .beat_push    (encode_beat_push),
+    .beat_data    (encode_beat_data),
+    .beat_tag     (encode_beat_tag),
+    .beat_last    (encode_beat_last),
+    .write_lock   (write_lock)
   );
 
   // --------------------------------------------------------------------------
@@ -911,11 +908,11 @@ module vls_tracker
   // --------------------------------------------------------------------------
 
   always_comb begin
-    unit_next = rst | bist_active | (|sub_active) | (|paired_pending) | conv_busy | encode_busy
+    unit_next = rst | bist_active | (|sub_active) | (|paired_pending) | conv_busy | (|encode_busy)
               | feed_busy_q | lane_valid_q | (|meta_valid);
     for (int s = 0; s < 2; s++) begin
       sub_next[s] = rst | bist_active | sub_active[s] | paired_pending[s] | stage_next[s]
-                  | (encode_busy & (encode_sub == 1'(s)));
+                  | encode_busy[s];
     end
   end
 
@@ -923,7 +920,7 @@ module vls_tracker
     if (rst_local) begin
       idle <= 1'b0;
     end else begin
-      idle <= intake_empty & (&sub_idle) & rsp_empty & ~conv_busy & ~encode_busy
+      idle <= intake_empty & (&sub_idle) & rsp_empty & ~conv_busy & ~(|encode_busy)
             & ~feed_busy_q & ~lane_valid_q & ~(|meta_valid);
     end
   end
