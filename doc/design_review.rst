@@ -5,7 +5,7 @@ Tickseed-VLS Design Review
 1 Review of the plan
 ====================
 
-The plan was reviewed before any design work by reviewers who had no part in it and who worked from the requirements and the plan alone. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The findings, and the fix that each brought into the specification, are listed in the following table. The runs named are those of the testbench and of the flow. The last column names the protocol model of Tickseed-VLS Protocol Models that checks the case, with its result, where a model covers it.
+The plan was reviewed before any design work by reviewers who had no part in it and who worked from the requirements and the plan alone. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The findings, and the fix that each brought into the specification, are listed in the following table. The runs named are those of the testbench and of the flow. Every testbench run named passes on commit a951f96, in the simulator of the sign-off and in the four-state simulator. For the flow runs and the other checks named, the run table gives the result. The last column names the protocol model of Tickseed-VLS Protocol Models that checks the case, with its result, where a model covers it.
 
 ===  ==========================================  ========  ==========================================  ======================  ====================
 ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
@@ -51,8 +51,8 @@ R8   BIST starts with ten pairs outstanding.     high      A start is accepted o
      keeps the last background, which unpairs              otherwise. BIST ends with the map walk and
      or mispairs every region.                             clears ``map_valid``.
 R9   A registered ``fe_rsp_ready`` or            high      The ready of an output link drives that     partial_load (write     none
-     write-beat ready lets an output link move             output register's load enable directly,     and response links at
-     one transfer every two cycles, against                within the port budget. Every other input   0.727 a cycle),
+     write-beat ready lets an output link move             output register's load enable directly,     link at 0.728 beats a
+     one transfer every two cycles, against                within the port budget. Every other input   cycle against 0.727),
      0.73 lines per cycle of unpaired traffic              is registered first.                        full_load, placed
      at DDR5-6400.                                                                                     timing
 R10  The kit's macro Liberty charges 1.345 pJ    medium    The build derives macro power views with    sign-off power,         none
@@ -79,7 +79,7 @@ R12  ``LANES`` of 5 or 6 adds cells and          medium    Taken. ``LANES`` is 4
 2 Review of the changes
 =======================
 
-The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below.
+The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit.
 
 ===  ==========================================  ========  ==========================================  ======================  ====================
 ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model

@@ -23,7 +23,7 @@ Port           Requirement
 ``scan_en``    0 in functional use, 1 to shift the scan chains
 =============  ==========================================================================================
 
-Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted together, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for two ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
+Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted together, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
 
 3 Neighbours
 ============
@@ -67,7 +67,7 @@ A region that already holds data, or that has traffic, must not be switched betw
 1. Write both regions of the pair as CONVERTING with the buddy bank, the marked device and boundary 0. Requests are still passed through, which makes this step safe with traffic.
 2. Write the last row to convert into ``CONV_LAST`` (16383 for the whole region, after which both entries become PAIRED).
 3. Write ``CONV_CTRL`` with bit 0 set, the subchannel in bit 1 and either region's index in bits [9:2].
-4. Poll ``CONV_STATUS`` until BUSY is 0. DONE reports success. ERROR reports either entries that are not a sound CONVERTING pair, at once, or a burst that the data path flagged, whose line ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name.
+4. Poll ``CONV_STATUS`` until BUSY is 0. The start has cleared DONE and ERROR, so both report on this run. DONE reports success. ERROR reports either entries that are not a sound CONVERTING pair, at once, or a burst that the data path flagged, whose line ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name.
 
 While a row converts, a new request of the subchannel waits at the block's intake, and so do the requests behind it of either subchannel, because the intake serves requests in arrival order. After a core reset, write ``CONV_CTRL`` again. The conversion resumes at the boundary row in the entry. A core reset in the middle of a row, or a flagged burst, leaves the row with some columns converted while its boundary still names it unpaired. This is a known limit (section 7.7 of Tickseed-VLS Specification). Firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
 
@@ -82,7 +82,7 @@ While a row converts, a new request of the subchannel waits at the block's intak
 4.4 Errors
 ----------
 
-``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` count events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. For a stray beat and for an uncorrectable pass-through read, ``ERR_LOG_ADDR`` holds only the subchannel (bit 29). ``CTRL.PARITY_INVERT`` makes map writes carry bad parity, which tests the MAP_ERROR path.
+``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` are 32-bit counters of events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. For a stray beat and for an uncorrectable pass-through read, ``ERR_LOG_ADDR`` holds only the subchannel (bit 29). ``CTRL.PARITY_INVERT`` makes map writes carry bad parity, which tests the MAP_ERROR path.
 
 5 Physical integration
 ======================
@@ -124,15 +124,18 @@ Interface                  Clock             Outside the block   Inside the bloc
 Scheduler                  ``clk``, 909 ps   318.15 ps (35%)     590.85 ps
 Data path                  ``clk``, 909 ps   409.05 ps (45%)     499.95 ps
 Front end                  ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
-``rst_n``, ``scan_en``,    ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
+``scan_en``,               ``clk``, 909 ps   454.50 ps (50%)     454.50 ps
 ``scan_mode``, chains 0
 to 34
 AHB-Lite                   ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
-``hresetn``, chain 35      ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
-Every port, in shift       10 ns             5,000 ps (50%)      5,000 ps
+Chain 35                   ``hclk``, 2.5 ns  1,250 ps (50%)      1,250 ps
+``rst_n``, ``hresetn``     asynchronous      none                909 ps, no hold
+                                                                 check
+Every other port, in       10 ns             5,000 ps (50%)      5,000 ps
+shift
 =========================  ================  ==================  ================
 
-The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's registers, whose mean arrival after the ``clk`` pin is the insertion delay that the Liberty views carry and the run table records. Any skew between the two comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
+The reset ports take no share, because the block synchronizes them (section 2). Inside the block every path from either of them is bounded to 909 ps, ignoring clock latency, in every mode, including the scan bypass in shift. The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's registers, whose mean arrival after the ``clk`` pin is the insertion delay that the Liberty views carry and the run table records. Any skew between the two comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
 
 7 Hand-off
 ==========

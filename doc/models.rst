@@ -128,6 +128,8 @@ D15   A write-out beat is read from the holding buffer only in a free read cycle
       when the write beat register will be empty.
 ====  =====================================================================================
 
+The block departs from D10 and D15 in its write path. A burst's first write beat leaves with or after its command, which the message model, having no cycles, does not tell apart from after. A pass-through write leaves the intake once its beats are in the subchannel's write-beat queue of two places, and a write-out beat is read whenever that queue has a place for it. The pipeline model keeps the single write beat register, so the testbench alone checks the queue. Section 8 of Tickseed-VLS Specification lists these and the block's other departures.
+
 Both models assume the environment below, which the interface does not state.
 
 ====  =====================================================================================

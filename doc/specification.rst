@@ -80,13 +80,18 @@ Subchannel            ``g_sub[s].u_sub``              32 pair entries, 64 read a
 Read port             ``g_sub[s].u_sub.u_skid``       beat register and 2-beat skid    read beats in arrival order,
                                                                                        ``rd_ready``
 Command queue         ``g_sub[s].u_sub.u_cmd``        4 commands, 16 credits           commands in order, one a cycle
-                                                                                       under credits
-Write beats           ``g_sub[s].u_sub.u_wr_beat``    output register and 1-beat       write beats in command order
-                                                      buffer
+                                                                                       under credits. A pass-through
+                                                                                       command that finds the queue
+                                                                                       empty goes straight to the port
+                                                                                       register.
+Write beats           ``g_sub[s].u_sub.u_wr_beat``    output register and 1-beat       write beats in command order, the
+                                                      buffer                           first beat of a burst with or
+                                                                                       after its command
 Lane feed             ``u_tracker``                   lane input register, two         one second half at a time, in turns
                                                       words of 320 bits                between the subchannels
-Encode pass           ``u_encode``                    32 check symbols                 encodes one pair at a time and
-                                                                                       writes both halves out
+Encode pass           ``u_encode``                    two sets of 32 check symbols     encodes one pair at a time and
+                                                                                       writes out one pair in each
+                                                                                       subchannel
 Conversion sequencer  ``u_conv``                      one region pair                  converts a region pair row by row
 Response queue        ``u_rsp``                       8-place line queue (4,096 data   responses in order of their places,
                                                       bits), a table of 64 tags for    front-end output register
@@ -128,7 +133,7 @@ Cycle   Step
 11      ``fe_rsp_valid`` is high with the line.
 ======  ================================================================================================
 
-The response can transfer at edge 11, so the latency is 11 cycles. When the second half follows the first back to back on one port, the first half's beat 1 still sits at the head of the skid in cycle 1 and is stored then, and every step after it comes one cycle later. The latency is then 12 cycles, the limit. The testbench's ``latency`` run measures from the cycle of the beat transfer to the cycle in which ``fe_rsp_valid`` rises, and gives 11 cycles for isolated halves and 12 for back-to-back halves.
+The response can transfer at edge 11, so the latency is 11 cycles. When the second half follows the first back to back on one port, the first half's beat 1 still sits at the head of the skid in cycle 1 and is stored then, and every step after it comes one cycle later. The latency is then 12 cycles, the limit. The testbench's ``latency`` run measures from the cycle of the beat transfer to the cycle in which ``fe_rsp_valid`` rises, over 32 paired reads in both return orders, and reports the largest. On commit a951f96 it reports 12 cycles, and its trace shows 11 cycles for isolated halves and 12 for back-to-back halves.
 
 The budget holds because the lane pipeline never stalls. A second half enters the lanes only when a place in the response queue has been reserved for its line. Back-pressure on ``fe_rsp`` thus stops at the skids and at ``dpa_rd_ready`` and ``dpb_rd_ready``. When both subchannels have a second half ready in the same cycle, one of them waits in its skid for two cycles. The 12-cycle limit applies without such contention.
 
@@ -169,7 +174,9 @@ Conversion      Slot 0 holds the line of the lower-numbered bank and slot 1     
                 that of the higher-numbered bank.                               returned for both writes
 ==============  ==============================================================  ==========================
 
-The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first and the encode pass in the cycles left free. Each subchannel's read port has a beat register and a 2-beat skid in flip-flops, and ``rd_ready`` is high only while they hold fewer than three beats after the current cycle.
+The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first, then the write-out and then the encode pass (7.4).
+
+Read beats of each subchannel enter a beat register and a 2-beat skid in flip-flops, and ``rd_ready`` is high only while they hold fewer than three beats after the current cycle. While beat 1 of a burst leaves the skid, the beat behind it is classified as well. If that beat starts a second half, the stored beat 0 of its pair is read in the same cycle, unless the write-out or the encode pass is waiting for the read port. A second half then holds the skid for two cycles, as any other burst does, instead of three.
 
 4.2 Region map
 --------------
@@ -249,7 +256,23 @@ Response line queue (4,096 register bits)   11%
 Four encoder lanes                          9%
 ==========================================  ========
 
-``LANES`` stays 4. Four lanes take one beat a cycle without packing and meet 2.75 cycles, and the latency keeps a spare cycle for isolated halves. Three lanes would need codewords packed across pairs, which the feed does not do, and would put the line out at cycle 12 with no margin. Five and six lanes add cells and change neither bench figure. Three lanes would save roughly a quarter of the lane cells, about 8,000 of 79,250, so no value of ``LANES`` brings the block near the planned 50,000 cells. The ``full_load`` run of the testbench prints the measured pair interval.
+``LANES`` stays 4. Four lanes take one beat a cycle without packing and meet 2.75 cycles, and the latency keeps a spare cycle for isolated halves. Three lanes would need codewords packed across pairs, which the feed does not do, and would put the line out at cycle 12 with no margin. Five and six lanes add cells and change neither bench figure. Three lanes would save roughly a quarter of the lane cells, about 8,000 of 79,250, so no value of ``LANES`` brings the block near the planned 50,000 cells.
+
+The testbench measured the rates below on commit a951f96. In the peak phase and in the write test, each data path of the testbench moves at most one burst every 2.75 cycles, the DDR5-6400 peak.
+
+===================================  ===============================  ============  ================
+Figure                               Offered or required              Measured      Run
+===================================  ===============================  ============  ================
+Pair interval, saturating phase      at most 2.75 cycles              2.39 cycles   ``full_load``
+DRAM bursts of each subchannel,      0.3636 a cycle offered, at       0.357 a       ``full_load``
+peak phase                           least 97% carried                cycle
+Write beats of unpaired writes to    0.727 a cycle offered, at least  0.728 a       ``partial_load``
+one subchannel                       0.72 carried                     cycle
+===================================  ===============================  ============  ================
+
+The pair interval is longer than the lanes' 2.00 cycles because the two subchannels share the lanes and each skid serves its beats in order. A second half that waits for the lanes holds back the bursts behind it, and ``rd_ready`` held each data path in 15 to 16% of the cycles of the saturating phase.
+
+Read-modify-writes have no bench figure. A rate test outside the committed testbench, which no run repeats, put them about 6.9 cycles apart over both subchannels and 12.5 cycles apart on one subchannel. Both are slower than the DRAM, which moves the four bursts of a read-modify-write in 11 cycles on one subchannel and 5.5 cycles over two. The holding buffer's read port sets the one-subchannel figure, with ten reads for each read-modify-write (two for the decode, four for the encode pass and four for the write-out).
 
 7 Transactions
 ==============
@@ -264,14 +287,14 @@ The intake dispatches at most one request per cycle, for either subchannel, and 
 - Every request waits for a place in its subchannel's command queue, and while the conversion hold covers it (7.5).
 - A paired request waits for a free pair entry and while an active entry of its subchannel holds its pair.
 - A paired write also waits for the holding buffer's write port, and takes it for two cycles, one for each row of its data.
-- A pass-through write waits until the previous write beats of its subchannel have left and no write-out is in progress there.
+- A pass-through write waits until its subchannel's write-beat queue holds at most one beat and no write-out is in progress there. It sends its command and beat 0 in one cycle and beat 1 in the next cycle in which the queue again holds at most one beat. Into an empty queue it sends both beats in one cycle.
 
-A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a paired write. ``fe_req_ready`` is low during ``rst``, during the map walk, while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
+A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a write. ``fe_req_ready`` is low during ``rst``, during the map walk, while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
 
 7.2 Pass-through
 ----------------
 
-A pass-through request sends one command with ``raw = 0`` and tag {0, ``fe_req_tag``}. A read marks its tag as outstanding. When both of its returned beats are in the skid, it reserves a place in the line queue, waiting in the skid until one is free, and the two beats are joined into the line (data bits [255:0] of beat 0, then of beat 1). A write puts its two beats, with zero check positions, into the write-beat register and its buffer, and answers through the tag table when ``wdone`` returns its tag.
+A pass-through request sends one command with ``raw = 0`` and tag {0, ``fe_req_tag``}. When the command queue is empty and a credit is free, the command goes straight to the port register, and ``cmd_valid`` rises in the cycle after dispatch. A read marks its tag as outstanding. When both of its returned beats are in the skid, it reserves a place in the line queue, waiting in the skid until one is free, and the two beats are joined into the line (data bits [255:0] of beat 0, then of beat 1). A write sends its two beats, with zero check positions, into the write-beat queue as 7.1 gives. Beat 0 leaves with its command at the earliest. The write answers through the tag table when ``wdone`` returns its tag.
 
 7.3 Paired read
 ---------------
@@ -283,7 +306,9 @@ A paired read takes a free pair entry and sends two reads with ``raw = 1`` and t
 
 A paired write takes a pair entry and reads both halves with ``raw = 1``. Its 512 data bits go into the slot of half ``h``, and the first half to return goes into the other slot, whichever half it is (4.1). When the second half arrives the pair is decoded as for a read, and the lanes write the corrected data of the other half back into its slot. Both slots then hold their own half.
 
-The encode pass (``u_encode``) takes one entry at a time, in turns between the subchannels. It reads beat 0 of both halves, then beat 1 of both, in read cycles that the lanes leave free, and the encoder lanes compute the pair's 32 check symbols. The write-out then sends two writes with ``raw = 1``, half 0 first. For each half it queues the command and then reads the two beats from the slot, one at a time and only into an empty write-beat register, and sends them with the new check symbols in devices 8 and 9. The response (OK or CORRECTED, from the decode) takes a line-queue place when ``wdone`` has returned for both writes, and the entry retires at the same time. Retiring at both ``wdone`` keeps the entry's tags out of use while a write may still wait in the scheduler, and keeps a later request to the same pair behind the writes.
+The encode pass (``u_encode``) takes one entry at a time, in turns between the subchannels. It reads beat 0 of both halves, then beat 1 of both, in read cycles that the lanes and the write-outs leave free, and the encoder lanes compute the pair's 32 check symbols for the write-out of its subchannel. Each subchannel has its own write-out and its own check registers, so one pair is written out while the next is encoded. The pass reads half 1 of a beat only after the write-out has read the last beat that uses the old check symbols of that beat, because the new check symbols of that beat replace the old ones in the check registers three cycles after that read.
+
+The write-out queues both writes with ``raw = 1``, half 0 first, when the last check symbols have arrived and the command queue has two places. It then reads the four beats from the slots, half 0 first, one a cycle while the write-beat queue has a place and no pass-through write waits for its beat 1. It sends them with the new check symbols in devices 8 and 9. The two commands thus leave back to back when credits allow, and the beats follow, the first of them at the earliest with the second command. The response (OK or CORRECTED, from the decode) takes a line-queue place when ``wdone`` has returned for both writes, and the entry retires at the same time. Retiring at both ``wdone`` keeps the entry's tags out of use while a write may still wait in the scheduler, and keeps a later request to the same pair behind the writes.
 
 7.5 Conversion
 --------------
@@ -319,12 +344,15 @@ Stray beat                         A beat whose tag names a free entry, a half a
                                    subchannel as address.
 ``fe_rsp_ready`` low               Second halves wait in the skids for a response place, and the skids
                                    hold back ``rd_ready``. The lanes never stall.
-``wr_ready`` low                   Write beats wait in the write-beat register and its buffer. A
+``wr_ready`` low                   Write beats wait in the write-beat queue. Once it holds two beats, a
                                    pass-through write and the requests behind it wait at the intake, and
                                    a write-out waits before its next beat.
 Two second halves at once          One enters the lanes and the other waits in its skid for two cycles.
 Resource exhausted                 Without a command-queue place or a free entry, the intake waits at its
-                                   head. A line without a response place waits in its skid.
+                                   head. A line without a response place waits in its skid. The first
+                                   beat of a write burst stays in the write-beat queue, with ``wr_valid``
+                                   low, until its command has left, for example while the command waits
+                                   for a credit.
 Same pair again                    A request to a pair that an active entry holds waits at the intake
                                    until that entry retires.
 BIST start with traffic            Refused (13.2).
@@ -357,30 +385,32 @@ Rule       In this specification
 D1         Arrival order at the intake, and a waiting head holds the requests behind it (7.1).
 D2         A pair request waits while an active entry holds its pair (7.1). The block looks up to four
            requests ahead instead of refilling one map stage, and looks them up again after every
-           map write of the sequencer (4.2), so that no request leaves the intake with an entry older than the sequencer's last write.
+           map write of the sequencer (4.2), so that no request leaves the intake with an entry
+           older than the sequencer's last write.
 D3, D4     Retirement of a read when its line enters the response queue, and of a write at both
            ``wdone`` and its response (4.1, 7.3, 7.4).
 D5 to D8   The conversion drain, the hold of every new request of the subchannel, the row end at the
            last ``wdone``, and entries from the common pool (7.5).
 D9         Write-outs are queued ahead of new requests. The block sends half 0's read first, which is
            one of the orders that the model allows.
-D10        Write beats after their command, in command order. A pass-through write waits at the intake
-           until the previous beats have left (7.1, and section 2.4 of Tickseed-VLS Interface and
-           Registers).
+D10        Write beats in command order, each burst's first beat with or after its command, where
+           the model has it strictly after. A pass-through write leaves the intake once its beats are
+           in the write-beat queue instead of once they have left (7.1, 7.2, and section 2.4 of
+           Tickseed-VLS Interface and Registers).
 D11        A read's first half goes to the slot of its own half instead of slot 0 (4.1). A read's
            entry never stores a second half, so the choice has no other effect.
 D12, D13   The skid and the lane entry of second halves (3, 4.1).
 D14        The queue takes up to three places a cycle, one for the lanes and one for each
            subchannel, instead of one line a cycle.
-D15, P1    Port order of the holding buffer, and write-out reads only in free read cycles into an
-           empty write-beat register (4.1, 7.4).
+D15, P1    Port order of the holding buffer, and write-out reads only in free read cycles, into a
+           write-beat queue with a free place instead of an empty register (4.1, 7.4).
 P2, P3     No counterpart. The block does not merge or encode at lane entry. The lanes only write
            the corrected half back, and the encode pass reads the slots later in free read cycles.
 P4         A pass-through read reserves its place at its first beat and waits in the skid (7.2).
 P5         ``rd_ready`` counts the beat register and the skid together (4.1).
 =========  =========================================================================================
 
-The pipeline model therefore checks the lane bookings of a read-modify-write that the block does not use, and the encode pass is checked by the ``rmw`` run of the testbench only.
+The pipeline model therefore checks the lane bookings of a read-modify-write that the block does not use. The encode pass, the write-beat queue of two places and the read ahead of a second half are checked by the testbench only (the ``rmw``, ``partial_load`` and ``full_load`` runs).
 
 9 Clock gating and power
 ========================
@@ -391,11 +421,13 @@ Gating follows the hierarchy of the block. Each level and its enable are listed 
 Level         Covers                                        Enable
 ============  ============================================  ================================================
 Unit          lane feed and its bookkeeping, encode pass,   a pair entry active in either subchannel, a
-              all lanes                                     paired entry in the intake, conversion or the
-                                                            encode pass active, or data in the lanes
+              all lanes                                     paired entry in the intake, conversion, the
+                                                            encode pass or a write-out active, or data in
+                                                            the lanes
 Subchannel    one subchannel's holding buffer and its       an entry of that subchannel active, a paired
               write register                                request of it in the intake, a buffer write,
-                                                            or the encode pass working on it
+                                                            or the encode pass or its write-out working on
+                                                            it
 Lane          one decoder or encoder lane                   wake (from the tag check, two cycles ahead of
                                                             the data) or a codeword in flight
 Register      load-enabled registers, gated in synthesis    the register's own load enable
@@ -436,7 +468,7 @@ Signals cross between the domains only through ``vls_sync`` (the reset flags and
 11 Resets
 =========
 
-``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. The tracker, its subchannels and the response queue reset from a registered copy of ``rst``, one cycle later, so that the synchronizer's net stays small. The gate enables take ``rst`` itself, so every gate is open in the copy's cycles. A reset thus reaches every register by the fourth clock edge after its port is sampled low, and for this reason each clock must run for four cycles while its reset is asserted.
+``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. The tracker, its subchannels and the response queue reset from a registered copy of ``rst``, one cycle later, so that the synchronizer's net stays small. They therefore also leave reset one cycle after the rest of the block, and the front-end, scheduler and data-path ports, which all belong to the tracker, hold their reset values for that cycle. The gate enables take ``rst`` itself, so every gate is open in the copy's cycles. A reset thus reaches every register by the fourth clock edge after its port is sampled low, and for this reason each clock must run for four cycles while its reset is asserted.
 
 In ``scan_mode`` the synchronizers are bypassed and the reset comes straight from the port. The bypass is built from kit cells (two inverters and an AO22) instead of a multiplexer that synthesis could fold into other logic. The case analysis on ``scan_mode`` in ``func`` and ``mbist`` then cuts the reset ports' paths past the synchronizers, and no false path is needed.
 
@@ -578,15 +610,14 @@ Interface              Ports                           Period   Share  External 
 Scheduler              ``sch_a_*``, ``sch_b_*``        909 ps   35%    318.15 ps       565.85 ps
 Data path              ``dpa_*``, ``dpb_*``            909 ps   45%    409.05 ps       474.95 ps
 Front end              ``fe_*``                        909 ps   50%    454.50 ps       429.50 ps
-Core reset and test    ``rst_n``, ``scan_en``,         909 ps   50%    454.50 ps       429.50 ps
-                       ``scan_mode``, scan chains 0
-                       to 34
+Core test              ``scan_en``, ``scan_mode``,     909 ps   50%    454.50 ps       429.50 ps
+                       scan chains 0 to 34
 AHB-Lite               ``hsel`` to ``hresp``           2.5 ns   50%    1,250 ps        1,225 ps
-Fabric reset and test  ``hresetn``, scan chain 35      2.5 ns   50%    1,250 ps        1,225 ps
-Scan, in shift         every port                      10 ns    50%    5,000 ps        4,975 ps
+Fabric test            scan chain 35                   2.5 ns   50%    1,250 ps        1,225 ps
+Scan, in shift         every port but the resets       10 ns    50%    5,000 ps        4,975 ps
 =====================  ==============================  =======  =====  ==============  ===========
 
-Each input goes straight into a register and each output leaves from one. These paths therefore hold only wires and buffers. The exceptions are the ready inputs of output links. ``fe_rsp_ready`` drives the load enable of the 522 bits of the front-end output register and must settle in the 429.50 ps left. ``dpa_wr_ready`` and ``dpb_wr_ready`` each drive the load enable of their 329-bit write-beat register in 474.95 ps. These paths set the placement of the output registers beside their pins. The minimum delay is 0 at all ports. Hold at a port register then rests on the clock skew there, which sign-off checks. ``rst_n`` and ``hresetn`` are asynchronous, and their budget only bounds the path into the first stage of their synchronizers.
+Each input goes straight into a register and each output leaves from one. These paths therefore hold only wires and buffers. The exceptions are the ready inputs of output links. ``fe_rsp_ready`` drives the load enable of the 522 bits of the front-end output register and must settle in the 429.50 ps left. ``dpa_wr_ready`` and ``dpb_wr_ready`` each drive the load enable of the 329-bit output register of their write-beat queue in 474.95 ps. These paths set the placement of the output registers beside their pins. The minimum delay is 0 at all ports. Hold at a port register then rests on the clock skew there, which sign-off checks. ``rst_n`` and ``hresetn`` are asynchronous and take no share. Each has a zero input delay on its own clock, and every path from either port is bounded to one core period (909 ps), ignoring clock latency, without a hold check. In ``func`` and ``mbist`` the bound covers only the path into the first stage of the port's synchronizer. In ``shift`` the scan bypass takes both ports to registers of both clocks, and the same bound applies to all of those paths.
 
 15.4 IR budget
 --------------
