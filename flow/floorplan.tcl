@@ -19,8 +19,6 @@ source $flow_dir/kit.tcl
 
 file mkdir $build_dir/reports
 
-set_thread_count $threads
-
 set netlist $build_dir/synth/synth.v
 if {[info exists ::env(VLS_NETLIST)]} {
   set netlist $::env(VLS_NETLIST)
@@ -29,6 +27,11 @@ read_verilog $netlist
 link_design $design
 source $flow_dir/checks.tcl
 read_constraints $sdc
+
+# Scan inputs of the swapped flops stay open until the stitching, so the
+# constraints are checked on the netlist as read, before any layout work
+check_constraints
+
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
@@ -112,11 +115,14 @@ set_routing_layers -signal $signal_layers
 
 source $flow_dir/macros.tcl
 
+# The taps cut the rows under the macros, which the macro check needs
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] \
   -row_min_width $row_min_beside
+check_macros [list $xn $yn $x1 $y1]
 
 source $flow_dir/pdn.tcl
+check_supplies
 
 # ----------------------------------------------------------------------------
 # Pins and scan flops
@@ -124,18 +130,7 @@ source $flow_dir/pdn.tcl
 
 source $flow_dir/pins.tcl
 
-# Scan inputs of the swapped flops stay open until the stitching, so the
-# constraints are checked on the netlist as read
-check_constraints
-
 source $flow_dir/scan.tcl
 scan_swap
-
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-
-check_macros [list $xn $yn $x1 $y1]
-check_supplies
 
 write_db $build_dir/1_floorplan.odb

@@ -19,8 +19,6 @@ source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
 
-set_thread_count $threads
-
 read_db $build_dir/1_floorplan.odb
 read_constraints $sdc
 source $platform_dir/setRC.tcl
@@ -76,6 +74,9 @@ check_supplies 0
 
 write_db  $build_dir/2_place.odb
 write_def $build_dir/2_place.def
+
+# The netlist with its chains stitched, for the equivalence check
+write_verilog $build_dir/2_place.v
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -7,7 +7,6 @@
 # ----------------------------------------------------------------------------
 
 set design           vls
-set threads          4
 set site             asap7sc7p5t
 set flavours         {R L SL}
 set macro_cells      {fakeram7_256x32 fakeregfile_128x64}

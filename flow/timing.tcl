@@ -11,8 +11,6 @@ source $flow_dir/settings.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 
-set_thread_count $threads
-
 read_db $build_dir/2_place.odb
 read_constraints $flow_dir/../constraints/vls_$mode.sdc
 source $platform_dir/setRC.tcl

@@ -1,8 +1,8 @@
 # ============================================================================
-# settings_macro_overlap.tcl : channels too wide for the south leg
+# settings_macro_overlap.tcl : holding-buffer pairs pushed into each other
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
-# Both holding buffers then reach past the middle of the leg
-set macro_channel    30.0
+# Back-to-back pairs then overlap by 4 um, whatever the size of the core
+set macro_back_gap   -4.0
