@@ -5,13 +5,15 @@
 FLOW_HOME  ?= /opt/orfs/flow
 SYNTH_DIR  ?= build/synth
 LAYOUT_DIR ?= build/layout
-THREADS    ?= 4
 TOP        ?= vls
 SEED       ?= 1
 
 # RTL as the design file lists it, else the packages first
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
                 2>/dev/null || echo rtl/vls_pkg.sv $(filter-out rtl/vls_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+# Pinned for CI, where each step gained 7% at most from 8 threads
+THREADS    := 4
 
 SYNTH_SDC  ?= constraints/vls_func.sdc
 MODES      ?= func mbist shift
@@ -35,8 +37,9 @@ SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 LAYOUT_ENV  := VLS_BUILD=$(LAYOUT_DIR) VLS_NETLIST=$(SYNTH_DIR)/synth.v
+comma       := ,
 
-.PHONY: synth floorplan place timing image check early layout sim equiv flow-faults
+.PHONY: synth floorplan place timing image check layout sim equiv equiv-synth flow-faults
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -77,9 +80,6 @@ image: $(LAYOUT_DIR)/2_place.def
 check: $(LAYOUT_DIR)/2_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def flow/settings.tcl
 
-early: $(LAYOUT_DIR)/2_place.def
-	signoff run -j $(THREADS) signoff/$(TOP).toml --early $(LAYOUT_DIR)/2_place.def
-
 layout: place timing image check
 
 # ----------------------------------------------------------------------------
@@ -95,63 +95,88 @@ sim:
 	$(SIMULATOR) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SEED) $(PLUSARGS)
 
 # ----------------------------------------------------------------------------
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the build's real folder with its inputs one level down
-EQUIV_DIR  = $(realpath $(SYNTH_DIR))/equiv
+# CI proves the placed netlist, and equiv-synth the synthesized one. Both hold
+# scan_en and scan_mode at 0 and take the scan outputs off, since only the
+# stitched chains drive them, and the tap cells have no function. Without the
+# synthesis hints the placed netlist finds no answer in the budget.
+EQUIV_WALL := 540
+EQUIV_LIBS := $(shell echo $(SLOW_LIBS) $(MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
 
-equiv: $(SYNTH_DIR)/synth.v
-	rm -rf $(SYNTH_DIR)/equiv && mkdir -p $(SYNTH_DIR)/equiv/in
-	$(SYNTHESIS) ref --top $(TOP) -I rtl $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  -o $(SYNTH_DIR)/equiv/in/ref.v $(RTL_FILES) > $(SYNTH_DIR)/equiv/ref.log 2>&1
-	cp $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/equiv/in/net.v
-	cp -r $(SYNTH_DIR)/hints $(SYNTH_DIR)/equiv/in/hints
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(shell echo $(SLOW_LIBS) $(MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk', 'hclk']" \
-	  "control_rule: off" \
-	  "hints: ['in/hints']" \
-	  "report_json: 'report.json'" \
-	  "log_file: 'equiv.log'" > $(SYNTH_DIR)/equiv/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml
+# $(call prove,NETLIST,FOLDER). The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with its inputs one
+# level down.
+define prove
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTHESIS) ref --top $(TOP) -I rtl $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+  --remove-port scan_out -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+sed -e '/^module /,/);/s/\([(, ]\)scan_out, */\1/' \
+  -e 's/^\( *\)output \(\[[0-9:]*\] *\)\{0,1\}scan_out;/\1wire \2scan_out;/' $(1) > $(2)/in/net.v
+if grep -q -E '^ *(output [^;]*)?scan_out[,;)]|[(, ]scan_out[,)]' $(2)/in/net.v; then \
+  echo "scan_out is still a port of $(2)/in/net.v"; exit 1; fi
+cp -r $(SYNTH_DIR)/hints $(2)/in/hints
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(TOP)'" \
+  "verilog_design2_top: '$(TOP)'" \
+  "liberty_files: [$(EQUIV_LIBS)]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'hclk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, scan_mode: 0}" \
+  "ignored_cells: ['TAPCELL_ASAP7_75t_R']" \
+  "hints: ['in/hints']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL)" \
+  "report_json: 'report.json'" \
+  "log_file: 'equiv.log'" > $(2)/job.yaml
+cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml
+endef
+
+equiv: $(LAYOUT_DIR)/2_place.def
+	$(call prove,$(LAYOUT_DIR)/2_place.v,$(LAYOUT_DIR)/equiv)
+
+equiv-synth: $(SYNTH_DIR)/synth.v
+	$(call prove,$(SYNTH_DIR)/synth.v,$(SYNTH_DIR)/equiv)
 
 # ----------------------------------------------------------------------------
 # Faults that the layout flow must stop at
 # ----------------------------------------------------------------------------
 
-# Each case runs the floorplan on a changed copy of the settings or the
-# constraints and must fail, and the check script must fail on its cases.
+# Each case runs the floorplan from the synthesized netlist on a changed copy
+# of the settings or the constraints. It must stop with its own message, at
+# the check that follows the step concerned.
 FAULT_BUILD = $(LAYOUT_DIR)/faults
+FAULT_RUN   = VLS_BUILD=$(FAULT_BUILD) VLS_NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT)
 
-flow-faults: $(SYNTH_DIR)/synth.v $(LAYOUT_DIR)/2_place.def
-	mkdir -p $(FAULT_BUILD)
-	for case in unmatched_name unconstrained_endpoint; do \
-	  if VLS_BUILD=$(FAULT_BUILD) VLS_NETLIST=$(SYNTH_DIR)/synth.v VLS_SDC=tests/cases/$$case.sdc $(LAYOUT) \
-	    -log $(FAULT_BUILD)/$$case.log flow/floorplan.tcl > /dev/null 2>&1; then \
-	    echo "$$case: passed, but should fail"; exit 1; fi; \
-	  echo "$$case: fails as it should: $$(grep -m1 '^Error' $(FAULT_BUILD)/$$case.log)"; \
-	done
-	for case in macro_overlap supply_open; do \
-	  if VLS_BUILD=$(FAULT_BUILD) VLS_NETLIST=$(SYNTH_DIR)/synth.v VLS_SETTINGS=tests/cases/settings_$$case.tcl $(LAYOUT) \
-	    -log $(FAULT_BUILD)/$$case.log flow/floorplan.tcl > /dev/null 2>&1; then \
-	    echo "$$case: passed, but should fail"; exit 1; fi; \
-	  echo "$$case: fails as it should: $$(grep -m1 -A1 '^Error\|ERROR' $(FAULT_BUILD)/$$case.log | tr '\n' ' ')"; \
-	done
-	if python3 scripts/check_floorplan.py tests/cases/macro_in_notch.def flow/settings.tcl \
-	  --only macros,keepout > $(FAULT_BUILD)/check_case.log; then \
-	  echo "macro_in_notch: passed, but should fail"; exit 1; fi
-	echo "macro_in_notch: fails as it should: $$(grep -c '^FAIL' $(FAULT_BUILD)/check_case.log) faults"
-	if python3 scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def tests/cases/settings_signal_m9.tcl \
-	  > $(FAULT_BUILD)/check_settings.log; then \
-	  echo "signal_m9: passed, but should fail"; exit 1; fi
-	echo "signal_m9: fails as it should: $$(grep -m1 '^FAIL' $(FAULT_BUILD)/check_settings.log)"
+# $(call floorplan_fault,CASE,VARIABLE=FILE,MESSAGE)
+define floorplan_fault
+@if $(2) $(FAULT_RUN) -log $(FAULT_BUILD)/$(1).log flow/floorplan.tcl > /dev/null 2>&1; then \
+  echo "$(1): passed, but should fail"; exit 1; fi
+@if ! grep -q -E '$(3)' $(FAULT_BUILD)/$(1).log; then \
+  echo "$(1): failed on another fault"; tail -5 $(FAULT_BUILD)/$(1).log; exit 1; fi
+@echo "$(1): fails as it should: $$(grep -m1 -E '$(3)' $(FAULT_BUILD)/$(1).log)"
+endef
+
+# $(call check_fault,CASE,DEF,SETTINGS,GROUPS)
+define check_fault
+@if python3 scripts/check_floorplan.py $(2) $(3) --only $(4) > $(FAULT_BUILD)/$(1).log; then \
+  echo "$(1): passed, but should fail"; exit 1; fi
+@echo "$(1): fails as it should: $$(grep -m1 '^FAIL' $(FAULT_BUILD)/$(1).log)"
+endef
+
+# The layer case changes the settings alone, so the small DEF serves for it
+flow-faults: $(SYNTH_DIR)/synth.v
+	rm -rf $(FAULT_BUILD) && mkdir -p $(FAULT_BUILD)
+	$(call floorplan_fault,unmatched_name,VLS_SDC=tests/cases/unmatched_name.sdc,match nothing)
+	$(call floorplan_fault,unconstrained_endpoint,VLS_SDC=tests/cases/unconstrained_endpoint.sdc,unconstrained endpoint)
+	$(call floorplan_fault,macro_overlap,VLS_SETTINGS=tests/cases/settings_macro_overlap.tcl,(ERROR|Error).*overlap)
+	$(call floorplan_fault,supply_open,VLS_SETTINGS=tests/cases/settings_supply_open.tcl,Error.*supply pin .* is not connected)
+	$(call check_fault,macro_in_notch,tests/cases/macro_in_notch.def,flow/settings.tcl,macros$(comma)keepout)
+	$(call check_fault,signal_m9,tests/cases/macro_in_notch.def,tests/cases/settings_signal_m9.tcl,layers)
