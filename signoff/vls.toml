@@ -30,13 +30,17 @@ sdc  = ["constraints/vls_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The kit's timing with the specification's SRAM power (1.5 mW enabled,
+# 0.1 mW disabled), written by scripts/make_power_views.py (make views)
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+lib   = { typical = "build/views/fakeram7_256x32.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib   = { typical = "build/views/fakeregfile_128x64.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
