@@ -295,7 +295,7 @@ Conversion                  stops; firmware restarts it, and it resumes   unaffe
                             at the boundary row in the entry
 ==========================  ============================================  ============================================
 
-``map_valid`` is cleared only when both resets are asserted together, or by a BIST run, at its start and again at its end. The scheduler and the data paths share ``rst_n`` with the block.
+``map_valid`` is cleared only when both resets are asserted together, or by a BIST run, at its start and again at its end. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset.
 
 6 Registers
 ===========

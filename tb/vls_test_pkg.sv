@@ -844,6 +844,53 @@ package vls_test_pkg;
       knobs_default();
     endtask
 
+    // Paired writes of one status wait for late wdone on one subchannel while
+    // the other subchannel decodes a batch of pairs of the other status. Each
+    // write must answer with the status of its own decode, whichever entry it
+    // holds, so both batches are wide enough to cover the first fourteen.
+    task rmw_status_across();
+      pair_t p;
+      int    row;
+      int    c;
+      int    position;
+      sym_t  value;
+      addr_t reads [$];
+
+      for (int s = 0; s < 2; s++) begin
+        for (int corrected = 0; corrected < 2; corrected++) begin
+          knobs[s].wdone_min = 260;
+          knobs[s].wdone_max = 260;
+          for (int i = 0; i < 14; i++) begin
+            p   = random_pair(s);
+            row = rand_range(RNG_TEST, 0, ROWS - 1);
+            if (corrected == 1) begin
+              c        = rand_range(RNG_TEST, 0, 7);
+              position = extra_position(p.device);
+              value    = 8'(rand_range(RNG_TEST, 1, 255));
+              inject_symbol(p, row, i, c, position, value);
+            end
+            request(pair_line(p, i % 2, row, i), 1'b1);
+          end
+          for (int i = 0; i < 20; i++) begin
+            p   = random_pair(1 - s);
+            row = rand_range(RNG_TEST, 0, ROWS - 1);
+            if (corrected == 0) begin
+              c        = rand_range(RNG_TEST, 0, 7);
+              position = extra_position(p.device);
+              value    = 8'(rand_range(RNG_TEST, 1, 255));
+              inject_symbol(p, row, 64 + i, c, position, value);
+            end
+            reads.push_back(pair_line(p, i % 2, row, 64 + i));
+            request(reads[$], 1'b0, cycle + 70);
+          end
+          drain();
+          while (reads.size() > 0) restore_line(reads.pop_front());
+          knobs[s].wdone_min = 3;
+          knobs[s].wdone_max = 9;
+        end
+      end
+    endtask
+
     task test_rmw();
       pair_t        p;
       addr_t        a;
@@ -860,6 +907,7 @@ package vls_test_pkg;
       device_fault = 1'b1;
       rmw_late_writes();
       rmw_back_to_back();
+      rmw_status_across();
 
       // Both return orders for a write to either half
       for (int s = 0; s < 2; s++) begin
@@ -1701,6 +1749,36 @@ package vls_test_pkg;
       map_others_kept(0, region, $sformatf("core reset %0d cycles into a MAP_DATA write", delay));
     endtask
 
+    // A core reset while subchannel B decodes a batch of 26 paired reads, its
+    // edge moved a cycle further each time across the decodes of the upper
+    // entries (the 24th pair decodes about 160 cycles after the batch starts).
+    // Every entry must come back free: the batch's lines open again and the
+    // block goes idle.
+    task core_reset_in_decode();
+      logic [31:0] data;
+      addr_t       batch [$];
+      longint      start;
+
+      knobs[1].in_order         = 1'b1;
+      knobs[1].perform_min      = 1;
+      knobs[1].perform_max      = 1;
+      knobs[1].read_latency_min = 40;
+      knobs[1].read_latency_max = 40;
+      for (int delay = 0; delay < 16; delay++) begin
+        batch.delete();
+        for (int i = 0; i < 26; i++) batch.push_back(fresh_pair_line(1));
+        start = cycle + 4;
+        foreach (batch[i]) request(batch[i], 1'b0, start);
+        until_cycle(start + 146 + longint'(delay));
+        core_reset_pulse(6, 1'b0, 1'b0);
+        foreach (batch[i]) request(batch[i], 1'b0);
+        drain();
+        poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 400,
+             $sformatf("STATUS.IDLE after a core reset %0d cycles into the decodes", delay), data);
+      end
+      knobs_default();
+    endtask
+
     task test_core_reset();
       logic [31:0] data;
       entry_t      e;
@@ -1742,6 +1820,7 @@ package vls_test_pkg;
         request(mixed_line(i % 3 != 0, i % 2), i % 4 == 0);
       end
       drain();
+      core_reset_in_decode();
 
       // At the end of a row, across its boundary writes, with the reset
       // asserted at the falling edge or just before a rising edge
