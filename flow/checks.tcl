@@ -8,17 +8,59 @@ proc read_constraints {file} {
   read_sdc $file
   set log [utl::teeStringEnd]
   set misses [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $log]
+
+  # The fast corner's RVT library lacks some arcs of the slow one (STA-1122),
+  # which a read with the tree built reports first; that is no fault of
+  # the constraints
+  set misses [lsearch -all -inline -not $misses {*STA-1122*}]
   if {[llength $misses]} {
     error "constraints in $file match nothing:\n[join $misses \n]"
   }
 }
 
 # Every endpoint timed, every input and output delayed, no loop or stray clock
-proc check_constraints {} {
+proc check_constraints {{after_tree 0}} {
   with_output_to_variable found { check_setup -verbose }
+  if {$after_tree} {
+    set found [drop_idle_inputs $found]
+  }
   if {[string trim $found] ne ""} {
     error "check_setup:\n$found"
   }
+}
+
+# Once an input delay counts from a register's clock pin, an input port
+# that drives nothing is listed as an unconstrained endpoint. Such ports are
+# taken off the list, and any other name stays on it.
+proc drop_idle_inputs {text} {
+  set block [ord::get_db_block]
+  set kept {}
+  set names {}
+  set header ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} {
+      set header $line
+      continue
+    }
+    if {$header ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL" || [$port getIoType] ne "INPUT" ||
+          [llength [[$port getNet] getITerms]] > 0} {
+        lappend names $line
+      }
+      continue
+    }
+    if {[llength $names]} {
+      lappend kept "Warning: There are [llength $names] unconstrained endpoints." {*}$names
+    }
+    set header ""
+    set names {}
+    lappend kept $line
+  }
+  if {[llength $names]} {
+    lappend kept "Warning: There are [llength $names] unconstrained endpoints." {*}$names
+  }
+  return [join $kept \n]
 }
 
 # Every macro placed inside the L-shaped core, on the grid, apart from the

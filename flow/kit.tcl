@@ -13,16 +13,29 @@ foreach macro $macro_cells {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# Slow corner, RVT first for the units, macros last
-foreach flavour {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# Slow corner, RVT first for the units, macros last. A stage that sets
+# timing_corners (name and process of each) gets every corner, the macros'
+# one typical view in each.
+set lib_corners {{} SS}
+if {[info exists timing_corners]} {
+  define_corners {*}[dict keys $timing_corners]
+  set lib_corners $timing_corners
 }
-foreach macro $macro_cells {
-  read_liberty $lib_dir/$macro.lib
+foreach {corner process} $lib_corners {
+  set corner_option {}
+  if {$corner ne ""} {
+    set corner_option [list -corner $corner]
+  }
+  foreach flavour {RVT LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+  }
+  foreach macro $macro_cells {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 # The same cells as synthesis may use, and no scan cell until the swap

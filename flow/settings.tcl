@@ -96,3 +96,30 @@ set signal_layers    M2-M7
 set place_density    0.62
 set port_buffer      BUFx4_ASAP7_75t_R
 set seed             1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Slow corner for setup and fast corner for hold, each by its process
+set tree_corners     {slow SS fast FF}
+set clock_wire_layer M5
+
+# Skew bound of the tree builder and hold slack kept at repair, in ps; the
+# reach in um of a root gate's enable register
+set clock_max_skew   40
+set hold_margin      10
+set enable_reach     5.0
+set sram_clock_cell  BUFx6f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Clock wires above the pins' layers, as the tree's estimate on M5 assumes
+set clock_layers     M4-M7
+set layer_adjustment {M2 0.2 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
+set route_iterations 100
+
+# Overflow in tracks that the step accepts, at one macro corner
+set route_overflow   1

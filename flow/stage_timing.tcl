@@ -1,0 +1,56 @@
+# ============================================================================
+# stage_timing.tcl : timing of one mode after the tree or routes
+# ============================================================================
+
+set flow_dir  [file dirname [info script]]
+set build_dir $::env(VLS_BUILD)
+set stage     $::env(VLS_STAGE)
+set mode      $::env(VLS_MODE)
+set report    $build_dir/reports/${stage}_$mode.txt
+
+source $flow_dir/settings.tcl
+set timing_corners $tree_corners
+source $flow_dir/kit.tcl
+source $flow_dir/checks.tcl
+
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+read_constraints $flow_dir/../constraints/vls_$mode.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Wires by the global routes once they exist, else by placement
+if {[string match 4_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+check_constraints 1
+
+# Setup at the slow corner, hold at the fast one
+with_output_to_variable setup {
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1
+}
+with_output_to_variable hold {
+  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+}
+with_output_to_variable total { report_tns -digits 1 }
+
+# The worst of all path groups, as report_worst_slack has no corner
+set worst {}
+foreach {check paths corner} [list max $setup slow min $hold fast] {
+  set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} $paths]
+  set values [lmap {line value} $slacks { set value }]
+  set least [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
+  lappend worst "worst slack $check $least ($corner)"
+}
+
+set channel [open $report w]
+puts $channel [join $worst \n]
+puts $channel $total
+puts $channel $setup
+puts $channel $hold
+close $channel
+puts [join $worst \n]
