@@ -36,10 +36,11 @@ LAYOUT      := laypnr -exit -threads $(THREADS)
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+SHRINK      := convert -resize 700x -colors 64
 LAYOUT_ENV  := VLS_BUILD=$(LAYOUT_DIR) VLS_NETLIST=$(SYNTH_DIR)/synth.v
 comma       := ,
 
-.PHONY: synth floorplan place timing image check layout sim equiv equiv-synth flow-faults
+.PHONY: synth floorplan place timing image check layout cts groute sim equiv equiv-synth flow-faults
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -59,7 +60,11 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc)
+# Scripts of the stages after placement, which the earlier ones leave alone
+LATE_TCL   := flow/cts.tcl flow/clocks.tcl flow/groute.tcl flow/stage_timing.tcl
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v $(filter-out $(LATE_TCL),$(wildcard flow/*.tcl)) \
+                               $(wildcard constraints/*.sdc)
 	mkdir -p $(LAYOUT_DIR)/reports
 	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
@@ -81,6 +86,36 @@ check: $(LAYOUT_DIR)/2_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def flow/settings.tcl
 
 layout: place timing image check
+
+# ----------------------------------------------------------------------------
+# Clock trees and global routes
+# ----------------------------------------------------------------------------
+
+# $(call stage_timing,STAGE): setup at the slow corner and hold at the fast
+# one, in every mode
+define stage_timing
+for mode in $(MODES); do \
+  $(LAYOUT_ENV) VLS_STAGE=$(1) VLS_MODE=$$mode $(LAYOUT) -log $(LAYOUT_DIR)/$(1)_$$mode.log \
+    flow/stage_timing.tcl > /dev/null || exit 1; \
+  echo "$(1) $$mode: $$(grep 'worst slack' $(LAYOUT_DIR)/reports/$(1)_$$mode.txt | tr '\n' ' ')"; \
+done
+endef
+
+cts: $(LAYOUT_DIR)/3_cts.odb
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.def flow/cts.tcl flow/clocks.tcl flow/stage_timing.tcl
+	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl > /dev/null || { rm -f $@; exit 1; }
+	$(call stage_timing,3_cts)
+	$(LAYOUT_ENV) VLS_STAGE=3_cts $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_cts.log 2>&1
+	$(SHRINK) $(LAYOUT_DIR)/reports/3_cts.png $(LAYOUT_DIR)/reports/3_cts_small.png
+
+groute: $(LAYOUT_DIR)/4_groute.odb
+
+$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/3_cts.odb flow/groute.tcl
+	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/groute.log flow/groute.tcl > /dev/null || { rm -f $@; exit 1; }
+	$(call stage_timing,4_groute)
+	$(LAYOUT_ENV) VLS_STAGE=4_groute $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_groute.log 2>&1
+	$(SHRINK) $(LAYOUT_DIR)/reports/4_groute.png $(LAYOUT_DIR)/reports/4_groute_small.png
 
 # ----------------------------------------------------------------------------
 # Simulation
