@@ -118,12 +118,13 @@ set_output_delay {*}$fabric -min 0                                   $fabric_out
 
 # Both resets are asserted asynchronously and enter through synchronizers.
 # In func and mbist they reach only the first synchronizer stage; in shift
-# the scan bypass takes them to every register. A zero delay on their own
-# clocks keeps them timed, and each path is bounded to one core period.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric  -max 0 [get_ports hresetn]
-set_input_delay {*}$fabric  -min 0 [get_ports hresetn]
+# the scan bypass takes them to every register. A zero delay from the ideal
+# edge of their own clocks keeps them timed without counting the tree's
+# insertion delay, and each path is bounded to one core period.
+set_input_delay -clock clk  -max 0 [get_ports rst_n]
+set_input_delay -clock clk  -min 0 [get_ports rst_n]
+set_input_delay -clock hclk -max 0 [get_ports hresetn]
+set_input_delay -clock hclk -min 0 [get_ports hresetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
