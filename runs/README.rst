@@ -6,11 +6,13 @@ Each run that decided something has a record in this folder. The table below lis
 reached and its main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
 ideal clocks, unless the record says otherwise. A dash means that the stage does not give the figure.
 
-=====  =======  ==========  ==========  ========  =========  ========  ===  =============  =========================
+=====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
 Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)     Record
-=====  =======  ==========  ==========  ========  =========  ========  ===  =============  =========================
+=====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
 01     c1bbf21  synthesis   -112 (est)  \-        \-         \-        \-   16,696 cells   01-first-synthesis.rst
                                                                             and macros
 02     a951f96  placement   -25.7       -0.44     +6.5       \-        \-   39,477 core,   02-placement.rst
                                                                             50.0% used
-=====  =======  ==========  ==========  ========  =========  ========  ===  =============  =========================
+03     26e0717  global      +10.8       0         +10.0      1 track   \-   39,477 core    03-clock-tree-and-global-route.rst
+                route
+=====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
