@@ -49,7 +49,7 @@ The specification's targets and the latest measured results are listed below.
 | `model/` | reference model of the code and transactions, and the protocol models |
 | `tb/` | top-level testbench, unit benches and the four-state reset bench |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift` |
-| `flow/` | floorplan, macro, pin, power grid, scan and placement stages |
+| `flow/` | floorplan, macro, pin, power grid, scan, placement, clock-tree and global-routing stages |
 | `tools/` | everything that names the team's tools: synthesis script, make include, reset check, tool notes |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
@@ -65,4 +65,4 @@ The build needs the installed sign-off command `signoff`, which alone decides si
 
 `make ci` runs what continuous integration runs (`.ci/run` calls it): the sign-off command's lock, design and bench checks, synthesis, the layout flow through detailed placement with placed timing in every mode, the floorplan and scan check, the flow's fault cases, the equivalence check of the netlist against the RTL, and the early sign-off run on the placed design. It took 20 minutes on this machine.
 
-Other targets: `make bench` (every bench run in the simulator), `make checks` (gating share, Vt mix and the four-state reset check on the netlist), `make model` (protocol models, outside continuous integration), `make signoff` (the whole sign-off run).
+Other targets: `make bench` (every bench run in the simulator), `make checks` (gating share, Vt mix and the four-state reset check on the netlist), `make cts` and `make groute` (clock trees and global routing), `make model` (protocol models, outside continuous integration), `make signoff` (the whole sign-off run, which needs the routed layout still to come).
