@@ -42,13 +42,13 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := signoff-lock-design-bench-mutants synth place timing check flow-faults equiv early
+CI_STEPS := signoff-lock-design-bench-coverage-mutants synth place timing check flow-faults equiv early
 
 ci: ci-signoff ci-flow
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-signoff: views
-	signoff run -j 8 $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run -j 8 $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-flow: synth place timing check flow-faults equiv early
 

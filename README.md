@@ -23,6 +23,7 @@ The specification's targets and the latest measured results are listed below.
 | Utilization over the L-shaped core | 53% with tree and repair | 50.0% placed, before the tree | `scripts/check_floorplan.py` |
 | Idle and partial-load power | 15% and 35% of full load | not measured yet | |
 | Static IR drop | 3% at 1.25 times full-load power | not measured yet | |
+| RTL coverage by the bench: lines, branches | 90%, 90% | 98.8%, 98.3% | sign-off `coverage` |
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants` |
 | Placed netlist equal to the RTL | proved | proved (scan held off) | `make equiv` |
 | Detailed routing, DRC, LVS, extracted timing | sign-off | not run yet | |
@@ -63,6 +64,6 @@ The build needs the installed sign-off command `signoff`, which alone decides si
 
 ## Test command
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it): the sign-off command's lock, design and bench checks, synthesis, the layout flow through detailed placement with placed timing in every mode, the floorplan and scan check, the flow's fault cases, the equivalence check of the netlist against the RTL, and the early sign-off run on the placed design. It took 20 minutes on this machine.
+`make ci` runs what continuous integration runs (`.ci/run` calls it): the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout flow through detailed placement with placed timing in every mode, the floorplan and scan check, the flow's fault cases, the equivalence check of the netlist against the RTL, and the early sign-off run on the placed design. It took about 18 minutes on this machine.
 
 Other targets: `make bench` (every bench run in the simulator), `make checks` (gating share, Vt mix and the four-state reset check on the netlist), `make cts` and `make groute` (clock trees and global routing), `make model` (protocol models, outside continuous integration), `make signoff` (the whole sign-off run, which needs the routed layout still to come).
