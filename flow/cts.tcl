@@ -11,6 +11,8 @@ set timing_corners $tree_corners
 source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/clocks.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/scan_leaf.tcl
 
 read_db $build_dir/2_place.odb
 read_constraints $sdc
@@ -101,6 +103,18 @@ foreach {iterm net} $macro_clocks {
     -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by tree leaf
+# ----------------------------------------------------------------------------
+
+# Chains stitched by location before the trees cross from leaf to leaf at
+# almost every flop, and the skew between leaves then needs hold buffers on
+# the shift paths
+set chains [scan_restitch $scan_chains $scan_hclk_chains $scan_leaf_max_length]
+set channel [open $build_dir/reports/scan_chains_leaf.txt w]
+puts $channel [join $chains \n]
+close $channel
 
 # Double width and spacing on every net between the root and the last
 # buffers, whose nets at the registers keep the default rule
