@@ -51,3 +51,64 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+          "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]",
+          "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "htrans[0]", "hburst",
+          "hprot"]
+reason = "the slave decodes word addresses [11:2] of its 4 KB window; bursts, protection and SEQ against NONSEQ change nothing in it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[31]"]
+reason = "no register has a writable bit 31; MAP_DATA's bit 31 is the parity that the block computes"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted and released through two flops of their own domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.meta"]
+modes  = ["func", "mbist"]
+reason = "core reset, synchronized on clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_rst_fab.meta"]
+modes  = ["func", "mbist"]
+reason = "fabric reset, synchronized on hclk for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.xreq", "u_csr.xack"]
+reason = "request and acknowledge levels of the fabric-to-core register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.fab_map_valid", "u_csr.map_valid"]
+reason = "map_valid copy of each domain, reloaded from the other after a reset of its own domain alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_core.held", "u_rst_fab.held"]
+reason = "each domain's reset state, read as a level by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.xaddr", "u_ahb.xwdata", "u_ahb.xwrite"]
+reason = "held from the request until its acknowledge, and taken by the core when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.xrdata"]
+reason = "held from the core's acknowledge until the next request, and taken by the fabric when the synchronized acknowledge changes"
