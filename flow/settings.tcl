@@ -110,6 +110,9 @@ set clock_wire_layer M5
 set clock_max_skew   40
 set hold_margin      10
 set enable_reach     5.0
+
+# Chains cut again from whole tree leaves differ in length by up to a leaf
+set scan_leaf_max_length 640
 set sram_clock_cell  BUFx6f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -123,3 +126,10 @@ set route_iterations 100
 
 # Overflow in tracks that the step accepts, at one macro corner
 set route_overflow   1
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+
+set route_end_iterations 64
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
