@@ -66,6 +66,49 @@ checks: $(SYNTH_DIR)/synth.v
 	tools/xcheck.sh
 
 # ----------------------------------------------------------------------------
+# Gate-level scan shift and March C-
+# ----------------------------------------------------------------------------
+
+# The routed netlist by default, with the chains as the tree leaves cut them
+NETLIST     ?= $(LAYOUT_DIR)/final.v
+SCAN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains_leaf.txt
+
+.PHONY: scan-sim mbist-gate gate-faults
+
+scan-sim:
+	SCAN_REPORT=$(SCAN_REPORT) tools/gatesim.sh $(NETLIST) scan
+
+mbist-gate:
+	tools/gatesim.sh $(NETLIST) mbist
+	tools/gatesim.sh $(NETLIST) mbist-fault
+
+# Each case runs on a changed copy of the placed netlist, or with changed
+# cell models, and must end with exit 1
+GATE_FAULTS := build/gatesim/faults
+PLACED      := $(LAYOUT_DIR)/2_place.v
+PLACED_SCAN := SCAN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.txt
+
+# $(call gate_fault,CASE,COMMAND)
+define gate_fault
+@status=0; $(2) > $(GATE_FAULTS)/$(1).log 2>&1 || status=$$?; \
+  if [ $$status -ne 1 ]; then echo "$(1): exit $$status, want 1"; tail -5 $(GATE_FAULTS)/$(1).log; exit 1; fi; \
+  echo "$(1): fails as it should: $$(tail -1 $(GATE_FAULTS)/$(1).log)"
+endef
+
+gate-faults: $(LAYOUT_DIR)/2_place.def
+	rm -rf $(GATE_FAULTS) && mkdir -p $(GATE_FAULTS)
+	sed -f tests/cases/scan_cut_link.sed $(PLACED) > $(GATE_FAULTS)/scan_cut_link.v
+	python3 tests/cases/scan_swap_links.py $(PLACED) $(GATE_FAULTS)/scan_swap_links.v
+	sed -f tests/cases/mbist_swapped_read_bits.sed $(PLACED) > $(GATE_FAULTS)/mbist_swapped_read_bits.v
+	sed -f tests/cases/mbist_renamed_macro.sed $(PLACED) > $(GATE_FAULTS)/mbist_renamed_macro.v
+	$(call gate_fault,scan_cut_link,$(PLACED_SCAN) tools/gatesim.sh $(GATE_FAULTS)/scan_cut_link.v scan)
+	$(call gate_fault,scan_swap_links,$(PLACED_SCAN) tools/gatesim.sh $(GATE_FAULTS)/scan_swap_links.v scan)
+	$(call gate_fault,icg_without_se,$(PLACED_SCAN) tools/gatesim.sh --cell-sed tests/cases/icg_without_se.sed \
+	  $(PLACED) scan)
+	$(call gate_fault,mbist_swapped_read_bits,tools/gatesim.sh $(GATE_FAULTS)/mbist_swapped_read_bits.v mbist)
+	$(call gate_fault,mbist_renamed_macro,tools/gatesim.sh $(GATE_FAULTS)/mbist_renamed_macro.v mbist-fault)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

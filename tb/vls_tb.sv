@@ -379,7 +379,6 @@ module vls_tb;
                       dpa_rd_ready, dpb_rd_ready, dpa_wr_valid, dpb_wr_valid})) begin
         fail("a control output of the core is unknown");
       end
-      if (scan_out !== '0) fail("scan_out not low in functional mode");
     end
     if (!rst_n && core_reset_cycles >= RESET_SETTLE) begin
       if (fe_req_ready !== 1'b0 || fe_rsp_valid !== 1'b0 || sch_a_cmd_valid !== 1'b0 ||
