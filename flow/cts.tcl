@@ -111,7 +111,7 @@ detailed_placement
 # Chains stitched by location before the trees cross from leaf to leaf at
 # almost every flop, and the skew between leaves then needs hold buffers on
 # the shift paths
-set chains [scan_restitch $scan_chains $scan_hclk_chains $scan_leaf_max_length]
+set chains [scan_restitch $scan_chains $scan_hclk_chains $scan_max_length]
 set channel [open $build_dir/reports/scan_chains_leaf.txt w]
 puts $channel [join $chains \n]
 close $channel

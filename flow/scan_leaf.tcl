@@ -67,13 +67,14 @@ proc chain_tail {chain last} {
   return $tail
 }
 
-# Groups of flops cut into strips of about equal count, south to north, each
+# Groups of flops cut into strips of equal count, south to north, each
 # running east along its lower half and back west along its upper half. A
-# group is a list of x, y and its units.
+# group is a list of x, y and its units; the group at a strip's edge is
+# split between the two strips, between units.
 proc group_strips {groups count} {
-  set keyed [lsort -real -index 1 $groups]
+  set pending [lsort -real -index 1 $groups]
   set total 0
-  foreach group $keyed {
+  foreach group $pending {
     foreach unit [lindex $group 2] {
       incr total [llength $unit]
     }
@@ -81,18 +82,24 @@ proc group_strips {groups count} {
 
   set result {}
   set taken 0
-  set start 0
   for {set strip 1} {$strip <= $count} {incr strip} {
-    set goal [expr {double($total) * $strip / $count}]
-    set end $start
-    while {$end < [llength $keyed] && ($taken < $goal || $strip == $count)} {
-      foreach unit [lindex $keyed $end 2] {
+    set goal [expr {int(round(double($total) * $strip / $count))}]
+    set piece {}
+    while {[llength $pending] && $taken < $goal} {
+      lassign [lindex $pending 0] x y units
+      set part {}
+      while {[llength $units] && $taken < $goal} {
+        set units [lassign $units unit]
+        lappend part $unit
         incr taken [llength $unit]
       }
-      incr end
+      lappend piece [list $x $y $part]
+      if {[llength $units]} {
+        lset pending 0 [list $x $y $units]
+      } else {
+        set pending [lrange $pending 1 end]
+      }
     }
-    set piece [lrange $keyed $start [expr {$end - 1}]]
-    set start $end
     set half [expr {[llength $piece] / 2}]
     set lower [lsort -real -index 0 [lrange $piece 0 [expr {$half - 1}]]]
     set upper [lsort -real -decreasing -index 0 [lrange $piece $half end]]
@@ -117,7 +124,7 @@ proc nearest_order {units x y} {
     }
     set unit [lindex $units $best]
     set units [lreplace $units $best $best]
-    lappend order {*}$unit
+    lappend order $unit
     lassign [[lindex $unit end] getLocation] x y
   }
   return [list $order $x $y]
@@ -188,13 +195,16 @@ proc scan_restitch {chains hclk_chains max_length} {
       lappend keyed [list [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}] $units]
     }
 
+    # Each strip is one chain, which starts and ends on the west side
     set chain_numbers [lsort -integer [dict get $numbers $domain]]
     foreach chain $chain_numbers strip [group_strips $keyed [llength $chain_numbers]] {
       set order {}
       lassign [lindex $strip 0] x y
       foreach group $strip {
         lassign [nearest_order [lindex $group 2] $x $y] part x y
-        lappend order {*}$part
+        foreach unit $part {
+          lappend order {*}$unit
+        }
       }
       if {[llength $order] > $max_length} {
         error "scan chain $chain would hold [llength $order] flops, over $max_length"
@@ -214,7 +224,8 @@ proc scan_restitch {chains hclk_chains max_length} {
       $tail disconnect
       $tail connect $previous
       incr total [llength $order]
-      lappend report [format "%-3d %-5s %5d %4d" $chain $domain [llength $order] [llength $strip]]
+      set leaves [llength [lsort -unique [lmap inst $order { [$inst findITerm CLK] getNet }]]]
+      lappend report [format "%-3d %-5s %5d %4d" $chain $domain [llength $order] $leaves]
     }
   }
   if {$total != [llength [join [dict values $domains]]]} {
