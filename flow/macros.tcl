@@ -34,11 +34,40 @@ proc macro_height {inst} {
 }
 
 # The origin moves down to a multiple of the M4 pitch, which puts the macro's
-# M4 pins on their tracks
+# M4 pins on their tracks. It also moves by less than an M5 pitch so that the
+# pins stand halfway between two M5 tracks. A via on a track that crossed the
+# pins reached into the macro with its M4 enclosure, and met the macro's M4
+# supply bars and obstruction beside the pins.
 proc put_macro {inst x y orientation} {
-  set tech [ord::get_db_tech]
-  set pitch [expr {double([[$tech findLayer M4] getPitch]) / [$tech getDbUnitsPerMicron]}]
+  set tech  [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu   [$tech getDbUnitsPerMicron]
+  set pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
   set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
+
+  set m5        [$tech findLayer M5]
+  set m5_pitch  [$m5 getPitch]
+  set m5_origin [lindex [[$block findTrackGrid $m5] getGridX] 0]
+  set pin_width [[$tech findLayer M4] getWidth]
+  set left  [expr {int(round($x * $dbu))}]
+  set width [[$inst getMaster] getWidth]
+  if {$orientation eq "R0"} {
+    set centre [expr {$left + $pin_width / 2}]
+  } else {
+    set centre [expr {$left + $width - $pin_width / 2}]
+  }
+  set shift [expr {($m5_origin + $m5_pitch / 2 - $centre) % $m5_pitch}]
+  if {$shift >= $m5_pitch / 2} {
+    set shift [expr {$shift - $m5_pitch}]
+  }
+  set core [$block getCoreArea]
+  if {$left + $shift < [$core xMin]} {
+    incr shift $m5_pitch
+  } elseif {$left + $width + $shift > [$core xMax]} {
+    incr shift -$m5_pitch
+  }
+  set x [expr {double($left + $shift) / $dbu}]
+
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -39,10 +39,13 @@ add_pdn_connect -grid core -layers [list $m8 $m9] -cut_pitch $cut_pitch_m8_m9
 # Macro grid
 # ----------------------------------------------------------------------------
 
-# M5 straps across each macro pick up its M4 supply bars
+# M5 straps across each macro pick up its M4 supply bars. The core's M5
+# straps stop at the keep-out, since one that ran up to a micron outside a
+# macro's pins left the router markers at the pins that it could not clear.
 lassign $macro_strap strap_layer strap_width strap_pitch
+lassign $macro_halo halo_x halo_y
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
-  -halo 0.2
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_stripe -grid macros -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset 0.5 -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 add_pdn_connect -grid macros -layers [list M4 $strap_layer]

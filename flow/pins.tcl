@@ -21,10 +21,25 @@ proc ports_of {patterns} {
   lsort -dictionary $names
 }
 
+# The track of a layer nearest to a position along the edge, in um. Pins
+# between tracks leave the router a marker at each pin.
+proc on_track {layer axis position} {
+  set tech  [ord::get_db_tech]
+  set dbu   [$tech getDbUnitsPerMicron]
+  set grid  [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
+  if {$axis eq "y"} {
+    lassign [$grid getGridPatternY 0] origin lines step
+  } else {
+    lassign [$grid getGridPatternX 0] origin lines step
+  }
+  set track [expr {round(($position * $dbu - $origin) / double($step))}]
+  expr {double($origin + $track * $step) / $dbu}
+}
+
 # Spreads the ports evenly over one edge, alternating between two layers.
 # An edge along y stands at x = at, one along x at y = at, and inward is +1
 # where the die lies above or east of the edge, -1 where it lies below or west.
-# Each pin reaches pin_depth into the die, and place_pin puts it on a track.
+# Each pin reaches pin_depth into the die and stands on a track of its layer.
 proc spread {names layers axis at inward from to} {
   global pin_depth
   set tech [ord::get_db_tech]
@@ -33,9 +48,14 @@ proc spread {names layers axis at inward from to} {
   set count [llength $names]
   set step [expr {($to - $from) / double($count)}]
   set index 0
+  set taken {}
   foreach name $names {
-    set position [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set position [on_track $layer $axis [expr {$from + ($index + 0.5) * $step}]]
+    if {[dict exists $taken $layer $position]} {
+      error "ports [dict get $taken $layer $position] and $name share a track of $layer"
+    }
+    dict set taken $layer $position $name
     set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
     if {$axis eq "y"} {
       place_pin -pin_name $name -layer $layer -location [list $centre $position] \
@@ -47,9 +67,6 @@ proc spread {names layers axis at inward from to} {
     incr index
   }
 }
-
-# Snapping each pin to its track is routine
-suppress_message PPL 70
 
 # ----------------------------------------------------------------------------
 # West edge, south to north
