@@ -48,10 +48,11 @@ set placed_band      {0.47 0.53}
 # ----------------------------------------------------------------------------
 
 # Keep-out beside and above the macros, and the channel that faces their pins.
-# A channel of 17.5 um leaves 14.5 um of rows between the two halos, above the
-# 14 um below which rows beside a macro get no tap.
-set macro_halo       {1.5 1.08}
-set macro_channel    17.5
+# The 2.5 um beside a macro leave the router room to take the 212 pins of a
+# regfile off its edge. A channel of 20 um leaves 15 um of rows between the
+# two halos, above the 14 um below which rows beside a macro get no tap.
+set macro_halo       {2.5 1.08}
+set macro_channel    20.0
 set macro_back_gap   0.54
 set row_min_beside   14.0
 
@@ -110,9 +111,6 @@ set clock_wire_layer M5
 set clock_max_skew   40
 set hold_margin      10
 set enable_reach     5.0
-
-# Chains cut again from whole tree leaves differ in length by up to a leaf
-set scan_leaf_max_length 640
 set sram_clock_cell  BUFx6f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -124,12 +122,18 @@ set clock_layers     M4-M7
 set layer_adjustment {M2 0.2 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
 set route_iterations 100
 
-# Overflow in tracks that the step accepts, at one macro corner
-set route_overflow   1
+# Overflow in tracks past the adjusted capacity that the step accepts. The
+# router leaves one to three gcell edges on M2 in the south leg one track
+# over the share that the adjustment leaves, each with free tracks, and the
+# detailed router is the judge there.
+set route_overflow   3
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
 # ----------------------------------------------------------------------------
 
+# Each call of the router ends once its count of markers no longer falls
 set route_end_iterations 64
+set route_time_limit 1800
+set route_calls      4
 set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

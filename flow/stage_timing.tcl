@@ -19,8 +19,13 @@ read_constraints $flow_dir/../constraints/vls_$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Wires by the global routes once they exist, else by placement
-if {[string match 4_* $stage]} {
+# Extracted wires on the final database, read once for each corner, else
+# wires by the global routes once they exist, else by placement
+if {[string match 6_* $stage]} {
+  foreach corner [dict keys $tree_corners] {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+} elseif {[string match 4_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
