@@ -40,7 +40,7 @@ SHRINK      := convert -resize 700x -colors 64
 LAYOUT_ENV  := VLS_BUILD=$(LAYOUT_DIR) VLS_NETLIST=$(SYNTH_DIR)/synth.v
 comma       := ,
 
-.PHONY: synth floorplan place timing image check layout cts groute sim equiv equiv-synth flow-faults
+.PHONY: synth floorplan place timing image check layout cts groute route eco final sim equiv equiv-synth flow-faults
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -60,10 +60,11 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
-# Scripts of the stages after placement, which the earlier ones leave alone
-LATE_TCL   := flow/cts.tcl flow/clocks.tcl flow/groute.tcl flow/stage_timing.tcl
+# Scripts and settings of the stages up to placement
+EARLY_TCL  := $(addprefix flow/,settings.tcl kit.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl \
+                scan.tcl place.tcl timing.tcl image.tcl)
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v $(filter-out $(LATE_TCL),$(wildcard flow/*.tcl)) \
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v $(EARLY_TCL) \
                                $(wildcard constraints/*.sdc)
 	mkdir -p $(LAYOUT_DIR)/reports
 	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -103,7 +104,7 @@ endef
 
 cts: $(LAYOUT_DIR)/3_cts.odb
 
-$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.def flow/cts.tcl flow/clocks.tcl flow/stage_timing.tcl
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.def flow/cts.tcl flow/scan_leaf.tcl flow/clocks.tcl flow/stage_timing.tcl
 	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl > /dev/null || { rm -f $@; exit 1; }
 	$(call stage_timing,3_cts)
 	$(LAYOUT_ENV) VLS_STAGE=3_cts $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_cts.log 2>&1
@@ -116,6 +117,55 @@ $(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/3_cts.odb flow/groute.tcl
 	$(call stage_timing,4_groute)
 	$(LAYOUT_ENV) VLS_STAGE=4_groute $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_groute.log 2>&1
 	$(SHRINK) $(LAYOUT_DIR)/reports/4_groute.png $(LAYOUT_DIR)/reports/4_groute_small.png
+
+# ----------------------------------------------------------------------------
+# Detailed routes, fill and the final database
+# ----------------------------------------------------------------------------
+
+# The router gains from more threads than the other steps, and keeps a
+# pinned count so that its result repeats
+ROUTE_THREADS := 8
+LAYOUT_ROUTE  := laypnr -exit -threads $(ROUTE_THREADS)
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_groute.odb flow/route.tcl flow/routes.tcl
+	$(LAYOUT_ENV) $(LAYOUT_ROUTE) -log $(LAYOUT_DIR)/route.log flow/route.tcl > /dev/null
+	grep 'Routes:' $(LAYOUT_DIR)/route.log
+
+eco: $(LAYOUT_DIR)/5_eco.odb
+
+$(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl flow/routes.tcl
+	$(LAYOUT_ENV) $(LAYOUT_ROUTE) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl > /dev/null
+	grep -E 'ECO:|Routes:' $(LAYOUT_DIR)/eco.log
+
+final: $(LAYOUT_DIR)/6_final.odb
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
+	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/final.log flow/final.tcl > /dev/null || { rm -f $@; exit 1; }
+	$(call stage_timing,6_final)
+	$(LAYOUT_ENV) VLS_STAGE=final $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_final.log 2>&1
+	$(SHRINK) $(LAYOUT_DIR)/reports/final.png $(LAYOUT_DIR)/reports/final_small.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_CORNERS := slow fast
+
+.PHONY: handoff
+
+# Each corner's timing model in a session of its own
+handoff: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_ENV) VLS_STAGE=6_final VLS_CORNER=$$corner VLS_HANDOFF=$(HANDOFF_DIR) $(LAYOUT) \
+	    -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
+	ls -l $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Simulation
