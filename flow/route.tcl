@@ -7,52 +7,12 @@ set build_dir $::env(VLS_BUILD)
 
 source $flow_dir/settings.tcl
 source $flow_dir/kit.tcl
+source $flow_dir/routes.tcl
 
 read_db $build_dir/4_groute.odb
 
-# Markers in a router report, as a list of the rule and the layer of each.
-# A notch pin's end meets the die's outline, which the router takes for an
-# obstruction beside the pin; those markers are counted apart.
-proc read_markers {file} {
-  if {![file exists $file]} {
-    error "the router wrote no marker report"
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set markers {}
-  set outline {}
-  foreach {all rule sources} [regexp -all -inline -line {^\s*violation type: (.*)\n\s*srcs: (.*)} $text] {
-    if {[regexp {^net:(sch_[ab]_\S+) obstruction:$} [string trim $sources]]} {
-      lappend outline $rule
-    } else {
-      lappend markers $rule
-    }
-  }
-  set counted [regexp -all -line {^\s*violation type:} $text]
-  if {$counted != [llength $markers] + [llength $outline]} {
-    error "$file holds $counted markers, of which [expr {[llength $markers] + [llength $outline]}] were read"
-  }
-  return [list $markers $outline]
-}
-
-# ----------------------------------------------------------------------------
-# Routes
-# ----------------------------------------------------------------------------
-
-# The router stops a call once its count no longer falls, and a further
-# call goes on from the wires that it left
 set drc_report $build_dir/reports/route_drc.rpt
-for {set call 1} {$call <= $route_calls} {incr call} {
-  file delete $drc_report
-  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -droute_end_iter $route_end_iterations -droute_time_limit $route_time_limit \
-    -output_drc $drc_report -verbose 1
-  lassign [read_markers $drc_report] markers outline
-  puts "Routes: call $call leaves [llength $markers] markers, and [llength $outline] at notch pins"
-  if {[llength $markers] == 0} break
-}
+set markers [route_until_clean $drc_report]
 
 # The database is kept with any markers, so that an ECO can start from it
 write_db $build_dir/5_route.odb

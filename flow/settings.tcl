@@ -34,10 +34,10 @@ set core_margin      2.16
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 
-# A frozen outline, in rows and sites of the full height and width; empty
-# while the outline follows the netlist
-set core_rows        {}
-set core_sites       {}
+# The outline, in rows and sites of the full height and width, frozen with
+# the RTL at the figures that the netlist gave (280.908 x 187.380 um)
+set core_rows        694
+set core_sites       5202
 
 # Cells, taps and macros over the L-shaped core once placed, before the tree
 # and hold repair add about 9% of cell area (3 points)
@@ -136,4 +136,9 @@ set route_overflow   3
 set route_end_iterations 64
 set route_time_limit 1800
 set route_calls      4
-set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Setup slack that the ECO on the routed design aims for, in ps
+set eco_setup_margin 5
+# Fill of each Vt, since the filler takes the implant of its neighbours
+set fill_cells       [concat {*}[lmap flavour $flavours {
+                       list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]

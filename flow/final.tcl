@@ -1,0 +1,42 @@
+# ============================================================================
+# final.tcl : fill, supplies, final database and parasitics
+# ============================================================================
+
+set flow_dir  [file dirname [info script]]
+set build_dir $::env(VLS_BUILD)
+
+source $flow_dir/settings.tcl
+source $flow_dir/kit.tcl
+source $flow_dir/checks.tcl
+
+read_db $build_dir/5_eco.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only: decap cells after routing can break spacing to the wires.
+# The filler takes the implant of its neighbours, so each Vt has its own.
+filler_placement $fill_cells
+global_connect
+
+file delete $build_dir/reports/placement_faults.txt
+check_placement -verbose -report_file_name $build_dir/reports/placement_faults.txt
+if {[file exists $build_dir/reports/placement_faults.txt] &&
+    [file size $build_dir/reports/placement_faults.txt] > 0} {
+  error "placement is not legal, see $build_dir/reports/placement_faults.txt"
+}
+check_supplies 0
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db  $build_dir/6_final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [list $tap_cell {FILLER*}] $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_design_area
