@@ -66,6 +66,32 @@ checks: $(SYNTH_DIR)/synth.v
 	tools/xcheck.sh
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: gds gds-fault
+
+gds: $(LAYOUT_DIR)/final.gds
+
+# The final stage writes the DEF beside its database
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/6_final.odb scripts/stream_gds.py
+	python3 scripts/stream_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	grep -E '^(Black boxes|Wrote)' $(LAYOUT_DIR)/gds.log
+
+# A DEF that places a cell with no layout must stop the stream
+GDS_FAULT := build/gds-fault
+
+gds-fault:
+	rm -rf $(GDS_FAULT) && mkdir -p $(GDS_FAULT)
+	@if python3 scripts/stream_gds.py tests/cases/gds_cell_without_layout.def $(GDS_FAULT)/out.gds \
+	    > $(GDS_FAULT)/out.log 2>&1; then \
+	  echo "gds_cell_without_layout: passed, but should fail"; exit 1; fi
+	@grep -q '^FAIL cell' $(GDS_FAULT)/out.log \
+	  || { echo "gds_cell_without_layout: failed on another fault"; tail -3 $(GDS_FAULT)/out.log; exit 1; }
+	@echo "gds_cell_without_layout: fails as it should: $$(grep -m1 '^FAIL' $(GDS_FAULT)/out.log)"
+
+# ----------------------------------------------------------------------------
 # Gate-level scan shift and March C-
 # ----------------------------------------------------------------------------
 
