@@ -507,7 +507,9 @@ After the floorplan each functional flop is replaced by an SDFHx1 cell of its Vt
 
     N_hclk = ceil(F_hclk / 600),   N_clk = 36 - N_hclk,   length = ceil(F_clk / N_clk)
 
-which requires ``F_clk + F_hclk`` of at most 36 x 600 = 21,600 flops. In the placement that set the outline (15.1), the 20,562 flops gave 35 ``clk`` chains of 584 or 585 flops and one ``hclk`` chain of 91 flops. Scan shift is simulated through every chain on the netlist.
+which requires ``F_clk + F_hclk`` of at most 36 x 600 = 21,600 flops. The 20,990 flops of the frozen RTL give 35 ``clk`` chains of 597 or 598 flops and one ``hclk`` chain of 91 flops.
+
+Once the clock trees are built, the chains are stitched again by tree leaf. The flops of each domain are grouped by the net that clocks them, and the groups are laid in the same strips, each strip taking its exact share of flops and splitting the group at its edge. The shift path then crosses between leaves only where one leaf's flops end, about 3,500 times instead of at almost every flop, and the hold buffers that the skew between leaves calls for fell from 9,322 to about 6,000. Scan shift is simulated through every chain on the routed netlist (``make scan-sim``).
 
 13.2 Memory BIST
 ----------------
@@ -525,14 +527,14 @@ A start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and no
 14 Floorplan and power grid
 ===========================
 
-The core is a 3:2 rectangle without its north-east quarter. The scheduler sits in that notch, and its ports lie on the notch's two inner edges. Section 15.1 derives the size, 277.4 x 185.0 um with a notch of 138.7 x 92.6 um. The macros are fakeregfile_128x64 (8.36 x 33.6 um) and fakeram7_256x32 (8.36 x 42.0 um), both with all signal pins on the west edge on M4.
+The core is a 3:2 rectangle without its north-east quarter. The scheduler sits in that notch, and its ports lie on the notch's two inner edges. Section 15.1 derives the size, 280.9 x 187.4 um with a notch of 140.5 x 93.7 um. The macros are fakeregfile_128x64 (8.36 x 33.6 um) and fakeram7_256x32 (8.36 x 42.0 um), both with all signal pins on the west edge on M4.
 
-- South leg (277.4 x 92.3 um). The ten holding macros stand along the leg's north side, under the notch line. Subchannel A's five fill the west half from the core's west edge and B's the east half from its east edge. They come as facing pairs (MY and R0), so that the pins of a pair share one channel, which holds the read, write and BIST registers. Bank 4 of each side faces a channel that opens towards the middle of the leg, where the lanes lie between the two buffers. The data-path pins lie on the south edge under their subchannel.
-- North-west block (138.7 x 92.6 um). The two map macros stand as a facing pair at the north edge, centred in the block. The front-end and AHB-Lite pins lie on the west edge and the scheduler A pins on the notch's vertical edge.
+- South leg (280.9 x 93.7 um). The ten holding macros stand along the leg's north side, under the notch line. Subchannel A's five fill the west half from the core's west edge and B's the east half from its east edge. They come as facing pairs (MY and R0), so that the pins of a pair share one channel, which holds the read, write and BIST registers. Bank 4 of each side faces a channel that opens towards the middle of the leg, where the lanes lie between the two buffers. The data-path pins lie on the south edge under their subchannel.
+- North-west block (140.5 x 93.7 um). The two map macros stand as a facing pair at the north edge, centred in the block. The front-end and AHB-Lite pins lie on the west edge and the scheduler A pins on the notch's vertical edge.
 
-The macros are placed by name and the pins by interface. The standard cells are placed by timing-driven global placement, which draws each unit towards its pins and macros. Each macro has a halo of 1.5 um beside it and 1.08 um above and below it.
+The macros are placed by name and the pins by interface. The standard cells are placed by timing-driven global placement, which draws each unit towards its pins and macros. Each macro has a halo of 2.5 um beside it and 1.08 um above and below it, and the channel between a facing pair is 20 um wide, which leaves 15 um of rows. Every port pin stands on a track of its layer. Each macro is moved by less than one M5 pitch (48 nm) so that its M4 pins lie halfway between two M5 tracks. A via dropped on a track that crosses a pin reaches into the macro with its M4 enclosure and meets the macro's M4 supply bars, which left several hundred routing markers at each macro so placed.
 
-The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from bumps, with each rail's bumps on a 50 um grid. Over the L-shaped core of 38,457 um2 that is about 15 bumps per rail. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the layout settings and judged by the sign-off IR run.
+The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from bumps, with each rail's bumps on a 50 um grid. The M5 mesh stops at each macro's halo, which keeps the pins' exits free. Over the L-shaped core of 39,477 um2 that is about 16 bumps per rail. The sign-off configuration places 18 VDD and 12 VSS feed points on the M9 straps, each rail on its own 50 um grid. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the layout settings and judged by the sign-off IR run.
 
 15 Derivations
 ==============
@@ -548,20 +550,20 @@ The core area follows from the cell and macro areas at 53% utilization, with mac
     A_core = (A_cell + A_macro) / U
     H      = sqrt(A_core / 1.125),   W = 1.5 * H,   notch = W/2 x H/2
 
-The floorplan script computes the outline from the netlist that it reads, so only the inputs below change from one netlist to the next. It rounds ``H`` to whole rows (0.27 um) and ``W`` to whole sites (0.054 um). The layout settings hold no frozen outline until RTL freeze. The inputs of the placement that set the current outline are listed below.
+The floorplan script computed the outline from the netlist that it read until RTL freeze. The outline is now frozen in the layout settings as whole rows and sites, from the inputs of the frozen netlist listed below.
 
 ==========================  ===========  ==============================================================
 Input                       Value        Source
 ==========================  ===========  ==============================================================
-``A_std``                   13,181 um2   standard-cell area of the netlist, without macros
-``F``                       20,562       flip-flops swapped for scan cells
+``A_std``                   13,601 um2   standard-cell area of the netlist, without macros
+``F``                       20,990       flip-flops swapped for scan cells
 ``A_SDFHx1 - A_DFFHQNx1``   0.0729 um2   1.350 x 0.270 um less 1.080 x 0.270 um, from the kit's cell LEF
 ``g``                       0.15         growth for port buffers, repair and the clock tree
 ``A_macro``                 3,511.2 um2  10 x 8.36 x 33.6 um + 2 x 8.36 x 42.0 um, from the macros' LEF
 ``U``                       0.53         the requirement
 ==========================  ===========  ==============================================================
 
-``A_cell`` is 16,882 um2 and ``A_core`` 38,478 um2, so ``H`` is 184.94 um and ``W`` 277.41 um. Rounded, the core is 685 rows by 5,137 sites, 277.4 x 185.0 um, without a notch of 2,569 sites by 343 rows, 138.7 x 92.6 um. The L then covers 38,457 um2 at a utilization of 53.0%. The macros take 9.1% of it, and the cells fill 48.3% of the rest.
+``A_cell`` is 17,401 um2 and ``A_core`` 39,457 um2, so ``H`` is 187.28 um and ``W`` 280.92 um. Rounded, the core is 694 rows by 5,202 sites, 280.908 x 187.380 um, without a notch of 2,601 sites by 347 rows, 140.454 x 93.690 um. The L then covers 39,477 um2 at a planned utilization of 53.0%. The die adds the 2.16 um core margin on the west, south, east and north sides, 285.228 x 191.700 um without a notch of 140.454 x 93.690 um.
 
 The first synthesis (commit c1bbf21, ``LANES = 4``) gave 79,250 cells, 20,640 registers and 16,696 um2, which includes the 3,511.2 um2 of the 12 macros, so 13,185 um2 of standard cells. The plan had estimated 50,000 cells and 6,900 um2 after scan, tree and repair, which gave a core of 198 x 132 um. The netlist's planned cell area is 2.45 times that estimate, so the outline follows the netlist (section 6 gives why no lane count brings it back).
 
@@ -589,15 +591,15 @@ Pins on the west edge and on the notch's vertical inner edge use the horizontal 
 =================  ========  ==========================  =====  ======  ============  =============
 Edge segment       Length    Groups                      Pins   Layers  Pins a layer  Length used
 =================  ========  ==========================  =====  ======  ============  =============
-West               185.0 um  front end, AHB-Lite,        1,265  M4, M6  633, 632      60.8, 80.9 um
+West               187.4 um  front end, AHB-Lite,        1,265  M4, M6  633, 632      60.8, 80.9 um
                              clocks, resets, scan
-Notch, vertical    92.6 um   scheduler A                 48     M4, M6  24, 24        2.3, 3.1 um
-Notch, horizontal  138.7 um  scheduler B                 48     M5, M7  24, 24        2.3, 3.1 um
-South, west half   138.7 um  data path A                 661    M5, M7  331, 330      31.8, 42.2 um
-South, east half   138.7 um  data path B                 661    M5, M7  331, 330      31.8, 42.2 um
+Notch, vertical    93.7 um   scheduler A                 48     M4, M6  24, 24        2.3, 3.1 um
+Notch, horizontal  140.5 um  scheduler B                 48     M5, M7  24, 24        2.3, 3.1 um
+South, west half   140.5 um  data path A                 661    M5, M7  331, 330      31.8, 42.2 um
+South, east half   140.5 um  data path B                 661    M5, M7  331, 330      31.8, 42.2 um
 =================  ========  ==========================  =====  ======  ============  =============
 
-The tightest segment is the west edge, where the M6 pins take 80.9 of 185.0 um at two tracks a pin. The pin script spreads each segment's pins evenly, 2 um clear of each corner. On the west edge that leaves 0.29 um between two pins of one layer, which is 4.6 M6 or 6.1 M4 tracks. Every segment fits.
+The tightest segment is the west edge, where the M6 pins take 80.9 of 187.4 um at two tracks a pin. The pin script spreads each segment's pins evenly, 2 um clear of each corner, and puts each pin on the nearest track of its layer. On the west edge that leaves 0.30 um between two pins of one layer, which is 4.6 M6 or 6.2 M4 tracks. Every segment fits.
 
 15.3 Port budgets
 -----------------
