@@ -493,7 +493,7 @@ def check_scan(design, settings, outline, cells, faults):
             master = design["components"][inst]["master"]
             if master.startswith("ICG"):
                 net = net_of.get((inst, "CLK"))
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|HB|CKINV)", master):
                 net = net_of.get((inst, "A"))
             else:
                 return None

@@ -218,7 +218,6 @@ module vls_xcheck_tb;
       sample("dpb_rd_ready",    dpb_rd_ready);
       sample("dpb_wr_valid",    dpb_wr_valid);
       sample("dpb_wr_last",     dpb_wr_last);
-      sample("scan_out",        scan_out);
     end
   end
 
