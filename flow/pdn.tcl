@@ -14,6 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 lassign $mesh_low  m5 m5_width m5_pitch m6 m6_width m6_pitch
 lassign $mesh_high m8 m8_width m8_pitch m9 m9_width m9_pitch
+lassign $mesh_join m7 m7_width m7_pitch
 
 define_pdn_grid -name core -voltage_domains CORE -pins $m9
 
@@ -23,6 +24,8 @@ add_pdn_stripe -grid core -layer $m5 -width $m5_width -pitch $m5_pitch -offset 0
   -spacing [expr {$m5_pitch / 2.0 - $m5_width}]
 add_pdn_stripe -grid core -layer $m6 -width $m6_width -pitch $m6_pitch -offset 0.513 \
   -spacing [expr {$m6_pitch / 2.0 - $m6_width}]
+add_pdn_stripe -grid core -layer $m7 -width $m7_width -pitch $m7_pitch -offset 2.0 \
+  -spacing [expr {$m7_pitch / 2.0 - $m7_width}]
 add_pdn_stripe -grid core -layer $m8 -width $m8_width -pitch $m8_pitch -offset 4.0 \
   -spacing [expr {$m8_pitch / 2.0 - $m8_width}]
 add_pdn_stripe -grid core -layer $m9 -width $m9_width -pitch $m9_pitch -offset 4.0 \
@@ -32,7 +35,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $m5]
 add_pdn_connect -grid core -layers [list $m5 $m6]
 # The stock vias from M6 up stand closer than the kit's V6 and V8 spacing
-add_pdn_connect -grid core -layers [list $m6 $m8] -cut_pitch $cut_pitch_m6_m8
+add_pdn_connect -grid core -layers [list $m6 $m7] -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers [list $m7 $m8] -cut_pitch $cut_pitch_m6_m8
 add_pdn_connect -grid core -layers [list $m8 $m9] -cut_pitch $cut_pitch_m8_m9
 
 # ----------------------------------------------------------------------------

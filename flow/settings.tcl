@@ -76,8 +76,14 @@ set ground_pin       VSS
 set rail_width       0.018
 set mesh_low         {M5 0.12 5.4 M6 0.288 5.4}
 set mesh_high        {M8 1.6 25.0 M9 1.6 25.0}
+
+# M6 and M8 both run across, so M7 straps join them. Without these the
+# two meshes met only where an M6 strap lay under an M8 strap, and the
+# drop reached 20% of the supply.
+set mesh_join        {M7 0.544 10.8}
 set macro_strap      {M5 0.12 2.0}
 set cut_pitch_m6_m8  {0.34 0.08}
+set cut_pitch_m6_m7  {0.34 0.08}
 set cut_pitch_m8_m9  0.114
 
 # ----------------------------------------------------------------------------
