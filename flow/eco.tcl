@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
