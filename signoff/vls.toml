@@ -112,3 +112,44 @@ reason = "held from the request until its acknowledge, and taken by the core whe
 scheme = "qualified"
 from   = ["u_csr.xrdata"]
 reason = "held from the core's acknowledge until the next request, and taken by the fabric when the synchronized acknowledge changes"
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# Bumps of each rail on a 50 um grid, on every second M9 strap of the rail,
+# with the VSS grid set 12.5 um across and 25 um up from the VDD grid. A
+# bump's 16 um pad meets its strap over 14.4 um, given as five points.
+[power]
+sources.VDD = [
+  ["M9", 18.66, 18.6], ["M9", 18.66, 21.8], ["M9", 18.66, 25.0], ["M9", 18.66, 28.2], ["M9", 18.66, 31.4],
+  ["M9", 18.66, 68.6], ["M9", 18.66, 71.8], ["M9", 18.66, 75.0], ["M9", 18.66, 78.2], ["M9", 18.66, 81.4],
+  ["M9", 18.66, 118.6], ["M9", 18.66, 121.8], ["M9", 18.66, 125.0], ["M9", 18.66, 128.2], ["M9", 18.66, 131.4],
+  ["M9", 18.66, 168.6], ["M9", 18.66, 171.8], ["M9", 18.66, 175.0], ["M9", 18.66, 178.2], ["M9", 18.66, 181.4],
+  ["M9", 68.66, 18.6], ["M9", 68.66, 21.8], ["M9", 68.66, 25.0], ["M9", 68.66, 28.2], ["M9", 68.66, 31.4],
+  ["M9", 68.66, 68.6], ["M9", 68.66, 71.8], ["M9", 68.66, 75.0], ["M9", 68.66, 78.2], ["M9", 68.66, 81.4],
+  ["M9", 68.66, 118.6], ["M9", 68.66, 121.8], ["M9", 68.66, 125.0], ["M9", 68.66, 128.2], ["M9", 68.66, 131.4],
+  ["M9", 68.66, 168.6], ["M9", 68.66, 171.8], ["M9", 68.66, 175.0], ["M9", 68.66, 178.2], ["M9", 68.66, 181.4],
+  ["M9", 118.66, 18.6], ["M9", 118.66, 21.8], ["M9", 118.66, 25.0], ["M9", 118.66, 28.2], ["M9", 118.66, 31.4],
+  ["M9", 118.66, 68.6], ["M9", 118.66, 71.8], ["M9", 118.66, 75.0], ["M9", 118.66, 78.2], ["M9", 118.66, 81.4],
+  ["M9", 118.66, 118.6], ["M9", 118.66, 121.8], ["M9", 118.66, 125.0], ["M9", 118.66, 128.2], ["M9", 118.66, 131.4],
+  ["M9", 118.66, 168.6], ["M9", 118.66, 171.8], ["M9", 118.66, 175.0], ["M9", 118.66, 178.2], ["M9", 118.66, 181.4],
+  ["M9", 168.66, 18.6], ["M9", 168.66, 21.8], ["M9", 168.66, 25.0], ["M9", 168.66, 28.2], ["M9", 168.66, 31.4],
+  ["M9", 168.66, 68.6], ["M9", 168.66, 71.8], ["M9", 168.66, 75.0], ["M9", 168.66, 78.2], ["M9", 168.66, 81.4],
+  ["M9", 218.66, 18.6], ["M9", 218.66, 21.8], ["M9", 218.66, 25.0], ["M9", 218.66, 28.2], ["M9", 218.66, 31.4],
+  ["M9", 218.66, 68.6], ["M9", 218.66, 71.8], ["M9", 218.66, 75.0], ["M9", 218.66, 78.2], ["M9", 218.66, 81.4],
+  ["M9", 268.66, 18.6], ["M9", 268.66, 21.8], ["M9", 268.66, 25.0], ["M9", 268.66, 28.2], ["M9", 268.66, 31.4],
+  ["M9", 268.66, 68.6], ["M9", 268.66, 71.8], ["M9", 268.66, 75.0], ["M9", 268.66, 78.2], ["M9", 268.66, 81.4]]
+sources.VSS = [
+  ["M9", 31.16, 43.6], ["M9", 31.16, 46.8], ["M9", 31.16, 50.0], ["M9", 31.16, 53.2], ["M9", 31.16, 56.4],
+  ["M9", 31.16, 93.6], ["M9", 31.16, 96.8], ["M9", 31.16, 100.0], ["M9", 31.16, 103.2], ["M9", 31.16, 106.4],
+  ["M9", 31.16, 143.6], ["M9", 31.16, 146.8], ["M9", 31.16, 150.0], ["M9", 31.16, 153.2], ["M9", 31.16, 156.4],
+  ["M9", 81.16, 43.6], ["M9", 81.16, 46.8], ["M9", 81.16, 50.0], ["M9", 81.16, 53.2], ["M9", 81.16, 56.4],
+  ["M9", 81.16, 93.6], ["M9", 81.16, 96.8], ["M9", 81.16, 100.0], ["M9", 81.16, 103.2], ["M9", 81.16, 106.4],
+  ["M9", 81.16, 143.6], ["M9", 81.16, 146.8], ["M9", 81.16, 150.0], ["M9", 81.16, 153.2], ["M9", 81.16, 156.4],
+  ["M9", 131.16, 43.6], ["M9", 131.16, 46.8], ["M9", 131.16, 50.0], ["M9", 131.16, 53.2], ["M9", 131.16, 56.4],
+  ["M9", 131.16, 93.6], ["M9", 131.16, 96.8], ["M9", 131.16, 100.0], ["M9", 131.16, 103.2], ["M9", 131.16, 106.4],
+  ["M9", 131.16, 143.6], ["M9", 131.16, 146.8], ["M9", 131.16, 150.0], ["M9", 131.16, 153.2], ["M9", 131.16, 156.4],
+  ["M9", 181.16, 43.6], ["M9", 181.16, 46.8], ["M9", 181.16, 50.0], ["M9", 181.16, 53.2], ["M9", 181.16, 56.4],
+  ["M9", 231.16, 43.6], ["M9", 231.16, 46.8], ["M9", 231.16, 50.0], ["M9", 231.16, 53.2], ["M9", 231.16, 56.4],
+  ["M9", 281.16, 43.6], ["M9", 281.16, 46.8], ["M9", 281.16, 50.0], ["M9", 281.16, 53.2], ["M9", 281.16, 56.4]]
