@@ -102,7 +102,7 @@ South, west half              ``dpa_*``                                         
 South, east half              ``dpb_*``                                         M5, M7
 ============================  ================================================  ========
 
-Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. Each rail needs its bumps on a 50 um grid over the block, landing on the block's M9 straps of that rail, about 15 bumps per rail over the L-shaped core.
+Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. Each rail needs its bumps on a 50 um grid over the block, landing on the block's M9 straps of that rail. The block was judged with 18 bumps per rail in rows at y = 25 + 50 k um, VDD on the M9 straps at x = 18.66 + 50 i um and VSS 12.5 um east of them, each bump's pad meeting its strap over 14.4 um. The M9 straps of each rail run north to south every 25 um, VDD at x = 18.66 + 25 i um and VSS at x = 6.16 + 25 i um.
 
 The requirement allows a static drop of 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The block's own drop ``D_block``, from the M9 feed points under the bumps to its cells, is measured by the sign-off IR run and stands in the run table in ``runs/``. The levels above (bumps, package and any chip wiring up to the feed points) may then drop at most
 

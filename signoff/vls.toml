@@ -117,9 +117,12 @@ reason = "held from the core's acknowledge until the next request, and taken by 
 # Supply feed points
 # ----------------------------------------------------------------------------
 
-# Bumps of each rail on a 50 um grid, on every second M9 strap of the rail,
-# with the VSS grid set 12.5 um across and 25 um up from the VDD grid. A
-# bump's 16 um pad meets its strap over 14.4 um, given as five points.
+# Bumps of each rail on a 50 um grid, on every second M9 strap of the rail.
+# Both rails share the rows at y = 25 + 50 k, the VSS bumps 12.5 um east of
+# the VDD ones, so that each rail has two rows in the 93.7 um of the south
+# leg; with the VSS rows set 25 um up, the leg's north edge lay 44 um from
+# the nearest VSS bump and dropped 2.9%. A bump's 16 um pad meets its strap
+# over 14.4 um, given as five points.
 [power]
 sources.VDD = [
   ["M9", 18.66, 18.6], ["M9", 18.66, 21.8], ["M9", 18.66, 25.0], ["M9", 18.66, 28.2], ["M9", 18.66, 31.4],
@@ -141,15 +144,21 @@ sources.VDD = [
   ["M9", 268.66, 18.6], ["M9", 268.66, 21.8], ["M9", 268.66, 25.0], ["M9", 268.66, 28.2], ["M9", 268.66, 31.4],
   ["M9", 268.66, 68.6], ["M9", 268.66, 71.8], ["M9", 268.66, 75.0], ["M9", 268.66, 78.2], ["M9", 268.66, 81.4]]
 sources.VSS = [
-  ["M9", 31.16, 43.6], ["M9", 31.16, 46.8], ["M9", 31.16, 50.0], ["M9", 31.16, 53.2], ["M9", 31.16, 56.4],
-  ["M9", 31.16, 93.6], ["M9", 31.16, 96.8], ["M9", 31.16, 100.0], ["M9", 31.16, 103.2], ["M9", 31.16, 106.4],
-  ["M9", 31.16, 143.6], ["M9", 31.16, 146.8], ["M9", 31.16, 150.0], ["M9", 31.16, 153.2], ["M9", 31.16, 156.4],
-  ["M9", 81.16, 43.6], ["M9", 81.16, 46.8], ["M9", 81.16, 50.0], ["M9", 81.16, 53.2], ["M9", 81.16, 56.4],
-  ["M9", 81.16, 93.6], ["M9", 81.16, 96.8], ["M9", 81.16, 100.0], ["M9", 81.16, 103.2], ["M9", 81.16, 106.4],
-  ["M9", 81.16, 143.6], ["M9", 81.16, 146.8], ["M9", 81.16, 150.0], ["M9", 81.16, 153.2], ["M9", 81.16, 156.4],
-  ["M9", 131.16, 43.6], ["M9", 131.16, 46.8], ["M9", 131.16, 50.0], ["M9", 131.16, 53.2], ["M9", 131.16, 56.4],
-  ["M9", 131.16, 93.6], ["M9", 131.16, 96.8], ["M9", 131.16, 100.0], ["M9", 131.16, 103.2], ["M9", 131.16, 106.4],
-  ["M9", 131.16, 143.6], ["M9", 131.16, 146.8], ["M9", 131.16, 150.0], ["M9", 131.16, 153.2], ["M9", 131.16, 156.4],
-  ["M9", 181.16, 43.6], ["M9", 181.16, 46.8], ["M9", 181.16, 50.0], ["M9", 181.16, 53.2], ["M9", 181.16, 56.4],
-  ["M9", 231.16, 43.6], ["M9", 231.16, 46.8], ["M9", 231.16, 50.0], ["M9", 231.16, 53.2], ["M9", 231.16, 56.4],
-  ["M9", 281.16, 43.6], ["M9", 281.16, 46.8], ["M9", 281.16, 50.0], ["M9", 281.16, 53.2], ["M9", 281.16, 56.4]]
+  ["M9", 31.16, 18.6], ["M9", 31.16, 21.8], ["M9", 31.16, 25.0], ["M9", 31.16, 28.2], ["M9", 31.16, 31.4],
+  ["M9", 31.16, 68.6], ["M9", 31.16, 71.8], ["M9", 31.16, 75.0], ["M9", 31.16, 78.2], ["M9", 31.16, 81.4],
+  ["M9", 31.16, 118.6], ["M9", 31.16, 121.8], ["M9", 31.16, 125.0], ["M9", 31.16, 128.2], ["M9", 31.16, 131.4],
+  ["M9", 31.16, 168.6], ["M9", 31.16, 171.8], ["M9", 31.16, 175.0], ["M9", 31.16, 178.2], ["M9", 31.16, 181.4],
+  ["M9", 81.16, 18.6], ["M9", 81.16, 21.8], ["M9", 81.16, 25.0], ["M9", 81.16, 28.2], ["M9", 81.16, 31.4],
+  ["M9", 81.16, 68.6], ["M9", 81.16, 71.8], ["M9", 81.16, 75.0], ["M9", 81.16, 78.2], ["M9", 81.16, 81.4],
+  ["M9", 81.16, 118.6], ["M9", 81.16, 121.8], ["M9", 81.16, 125.0], ["M9", 81.16, 128.2], ["M9", 81.16, 131.4],
+  ["M9", 81.16, 168.6], ["M9", 81.16, 171.8], ["M9", 81.16, 175.0], ["M9", 81.16, 178.2], ["M9", 81.16, 181.4],
+  ["M9", 131.16, 18.6], ["M9", 131.16, 21.8], ["M9", 131.16, 25.0], ["M9", 131.16, 28.2], ["M9", 131.16, 31.4],
+  ["M9", 131.16, 68.6], ["M9", 131.16, 71.8], ["M9", 131.16, 75.0], ["M9", 131.16, 78.2], ["M9", 131.16, 81.4],
+  ["M9", 131.16, 118.6], ["M9", 131.16, 121.8], ["M9", 131.16, 125.0], ["M9", 131.16, 128.2], ["M9", 131.16, 131.4],
+  ["M9", 131.16, 168.6], ["M9", 131.16, 171.8], ["M9", 131.16, 175.0], ["M9", 131.16, 178.2], ["M9", 131.16, 181.4],
+  ["M9", 181.16, 18.6], ["M9", 181.16, 21.8], ["M9", 181.16, 25.0], ["M9", 181.16, 28.2], ["M9", 181.16, 31.4],
+  ["M9", 181.16, 68.6], ["M9", 181.16, 71.8], ["M9", 181.16, 75.0], ["M9", 181.16, 78.2], ["M9", 181.16, 81.4],
+  ["M9", 231.16, 18.6], ["M9", 231.16, 21.8], ["M9", 231.16, 25.0], ["M9", 231.16, 28.2], ["M9", 231.16, 31.4],
+  ["M9", 231.16, 68.6], ["M9", 231.16, 71.8], ["M9", 231.16, 75.0], ["M9", 231.16, 78.2], ["M9", 231.16, 81.4],
+  ["M9", 281.16, 18.6], ["M9", 281.16, 21.8], ["M9", 281.16, 25.0], ["M9", 281.16, 28.2], ["M9", 281.16, 31.4],
+  ["M9", 281.16, 68.6], ["M9", 281.16, 71.8], ["M9", 281.16, 75.0], ["M9", 281.16, 78.2], ["M9", 281.16, 81.4]]
