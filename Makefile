@@ -42,7 +42,8 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := signoff-lock-design-bench-coverage-mutants synth place timing check flow-faults equiv early
+CI_STEPS := signoff-lock-design-bench-coverage-mutants synth place timing check flow-faults gate-faults gds-fault \
+            equiv early
 
 ci: ci-signoff ci-flow
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -50,7 +51,7 @@ ci: ci-signoff ci-flow
 ci-signoff: views
 	signoff run -j 8 $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-flow: synth place timing check flow-faults equiv early
+ci-flow: synth place timing check flow-faults gate-faults gds-fault equiv early
 
 # Constraints and taps on the placed design; the exit code is the verdict
 early: views $(LAYOUT_DIR)/2_place.def
@@ -135,11 +136,55 @@ gate-faults: $(LAYOUT_DIR)/2_place.def
 	$(call gate_fault,mbist_renamed_macro,tools/gatesim.sh $(GATE_FAULTS)/mbist_renamed_macro.v mbist-fault)
 
 # ----------------------------------------------------------------------------
+# Power at three loads, IR drop at 1.25 times full load, port-register clocks
+# ----------------------------------------------------------------------------
+
+# The routed layout and its netlist unless given. ir reads power's full-load
+# activity, so power runs first.
+DB    ?= $(LAYOUT_DIR)/final.def
+SPEF  ?= $(LAYOUT_DIR)/final.spef
+POWER := build/power
+layout_inputs = --def $(DB) $(if $(SPEF),--spef $(SPEF))
+
+.PHONY: power ir port-skew own-checks
+
+power: views
+	python3 scripts/power_loads.py $(layout_inputs) --netlist $(NETLIST) --out $(POWER)
+
+ir: views
+	python3 scripts/ir_drop.py $(layout_inputs) --power $(POWER) --out $(POWER)/ir
+
+port-skew: views
+	python3 scripts/port_skew.py $(layout_inputs) --out $(POWER)/port_skew
+
+# The project's own checks on the routed design. Each runs, and the list of
+# those that missed or could not run ends the target.
+OWN_CHECKS := scan-sim mbist-gate power ir port-skew
+OWN_NETLIST_CHECKS := \
+  "python3 scripts/check_gating.py $(NETLIST)" \
+  "python3 scripts/check_vt.py $(NETLIST)" \
+  "tools/xcheck.sh $(NETLIST)" \
+  "python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def flow/settings.tcl"
+
+own-checks: views
+	@missed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; \
+	done; \
+	for command in $(OWN_NETLIST_CHECKS); do \
+	  $$command || missed="$$missed [$$command]"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "own checks missed or could not run:$$missed"; exit 1; fi; \
+	echo "own checks: all met"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: views layout
+# The whole sign-off run on the routed layout, then the project's own checks
+signoff: views final gds
 	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/synth build/layout build/signoff build/views
