@@ -53,12 +53,12 @@ R8   BIST starts with ten pairs outstanding.     high      A start is accepted o
 R9   A registered ``fe_rsp_ready`` or            high      The ready of an output link drives that     partial_load (write     none
      write-beat ready lets an output link move             output register's load enable directly,     link at 0.728 beats a
      one transfer every two cycles, against                within the port budget. Every other input   cycle against 0.727),
-     0.73 lines per cycle of unpaired traffic              is registered first.                        full_load, placed
-     at DDR5-6400.                                                                                     timing
+     0.73 lines per cycle of unpaired traffic              is registered first.                        full_load, sign-off
+     at DDR5-6400.                                                                                     slack (run 04)
 R10  The kit's macro Liberty charges 1.345 pJ    medium    The build derives macro power views with    sign-off power,         none
-     on every clock edge, about 23 mW for the              the specified energy and leakage and        sign-off ir
-     ten buffers at full load against 6 to 11              unchanged timing. The limits name the
-     mW at the specified figures, and IR would             power window, which leaves the saturating
+     on every clock edge, about 23 mW for the              the specified energy and leakage and        sign-off ir (run 04:
+     ten buffers at full load against 6 to 11              unchanged timing. The limits name the       SRAMs 17.1 of 64.1
+     mW at the specified figures, and IR would             power window, which leaves the saturating   mW, an estimate)
      be judged at too high a power. The                    phase out.
      saturating phase of the full-load run
      inflates the average too.
