@@ -4,7 +4,8 @@ Run table
 
 Each run that decided something has a record in this folder. The table below lists every run with the stage it
 reached and its main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
-ideal clocks, unless the record says otherwise. A dash means that the stage does not give the figure.
+ideal clocks, unless the record says otherwise. Run 04 gives the sign-off command's figures on extracted wires at both
+corners, with hold at the fast corner, and its DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
 
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
 Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)     Record
@@ -15,4 +16,6 @@ Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area
                                                                             50.0% used
 03     26e0717  global      +10.8       0         +10.0      1 track   \-   39,477 core    03-clock-tree-and-global-route.rst
                 route
+04     911b870  GDS and     +10.7       0         +11.8      2 tracks  0    39,477 core,   04-route-eco-and-signoff.rst
+                sign-off                                                    52.8% used
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
