@@ -99,7 +99,11 @@ the feed points of commit e4f3360 (``--only power,ir``) on the same layout.
                  0.3206 ns (at most 0.32)
     FAIL  ir
             fail drop/VSS: 2.9331 % (at most 2.4), 20.5 mV at u_hold_b.u_bank_3.u_gate_read.u_icg (220.536, 93.96)
-    (clocks, sdc, constrained, exceptions, goals and record had not reported when this record was written)
+    ERROR sdc, constrained, exceptions; OPEN clocks
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+                 see .../timing/func/SS/audit.log
+    PASS  goals        2 of 2 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
 
     --only power,ir with the feed points of e4f3360:
     power_mw 64.07 (internal 39.63, switching 23.09, leakage 1.35; clock 16.58; macros 17.12, estimate)
@@ -137,3 +141,7 @@ structure that this pass did not make.
 Global routing leaves 2 gcell edges on M2 one track over the adjusted capacity, each with free tracks; the route ends
 with no marker. The 96 notch pins give 192 router markers, where each pin's end meets the die outline; the sign-off
 routing check does not count them. The abstract LEF of the hand-off views still blocks the notch.
+
+The timing audit behind ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` took about 65 minutes for func at SS,
+beside three other runs on the machine, and timed out at 60 minutes, so these four checks were not judged on the routed
+block (they passed in the early run on the placed design). The configuration now sets patience to 6.

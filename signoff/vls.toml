@@ -5,6 +5,10 @@
 include = "signoff/vls.limits.toml"
 design  = "design.json"
 
+# The timing audit of the routed block, 100,000 cells and 600,000 fillers,
+# took about 65 minutes a mode and corner beside other runs
+patience = 6
+
 [files]
 synth = "build/synth/synth.v"
 def   = "build/layout/final.def"

@@ -4,7 +4,7 @@ Tickseed-VLS (`vls`) is the buddy-bank virtual lockstep unit of one DDR5 channel
 
 ![Routed layout](runs/final.png)
 
-**Status: not signed off.** The block is routed to GDS and the RTL is frozen. The first whole sign-off run in every mode (run 04) passed every check that had reported when this was written except `electrical` (five pins 0.6 ps over the slew limit), and IR, which passes with the bump rows of commit `e4f3360`; routing, DRC, LVS, slack and power passed and their pending rows are removed. The checks `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` had not yet reported. The layout figures come from commit `911b870` (run 04), the IR figures from a power and IR run on that layout with the feed points of commit `e4f3360`, and the bench figures from the frozen RTL of commit `a951f96`. Two own targets miss: idle and partial-load power.
+**Status: not signed off.** The block is routed to GDS and the RTL is frozen. In the first whole sign-off run in every mode (run 04), routing, DRC, LVS, slack, power, equivalence, crossings, gate-level simulation, coverage and mutants pass. `electrical` misses by 0.6 ps of slew on five pins, IR passes only with the bump rows of commit `e4f3360` (a follow-up power and IR run on the same layout), and `sdc`, `constrained`, `exceptions` and `clocks` were not judged, because the routed block's timing audit ran past its 60-minute time-out on a loaded machine (patience is now 6). The layout figures come from commit `911b870` (run 04), the IR figures from the follow-up run, and the bench figures from the frozen RTL of commit `a951f96`. Two own targets miss: idle and partial-load power.
 
 ## RTL freeze
 
@@ -47,6 +47,7 @@ The specification's targets and the latest measured results are listed below. Po
 
 `signoff/pending` lists every open item with its reason. In short:
 
+- The timing audit behind `sdc`, `constrained`, `exceptions` and `clocks` took about 65 minutes a mode and corner on the routed block and timed out at 60; these four passed in the early run on the placed design, and the port-register clocks measured by `make port-skew` spread by 31.0 ps at SS.
 - Slew: five `SE` pins of the `scan_en` tree are 0.6 ps over the 320 ps limit at SS. The ECO stage repairs slew under the func constraints, whose case analysis holds `scan_en`. Lifting the case analysis for that repair cleared it with two buffers in a trial build that was not signed off.
 - Idle power is 25.8% of full load and partial-load power 77.5%, against 15% and 35%. The clock tree is 9.6 of the 12.1 mW at idle: the root-level gates leave the tree above the 3,365 clock gates running, and every gate's clock pin toggles. Meeting the budgets needs the unit and subchannel gates at the root of the tree, with the lower gates behind them.
 - Global routing leaves 2 gcell edges on M2 one track over the adjusted capacity, each with free tracks; detailed routing ends with no marker.
