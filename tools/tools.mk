@@ -151,21 +151,46 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# Each mode's SDC is resolved with every corner loaded, and each corner's
+# timing model is written in a session of its own. The PDK's extraction
+# rules hold one model, so every corner's SPEF is the final extraction.
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_RUN      = $(LAYOUT_ENV) VLS_HANDOFF=$(HANDOFF_DIR) VLS_VIEWS=$(VIEWS) $(LAYOUT)
+HANDOFF_CHECK    = python3 scripts/check_handoff.py --def $(LAYOUT_DIR)/final.def
 
 .PHONY: handoff
 
-# Each corner's timing model in a session of its own
-handoff: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tcl
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+# $(call handoff_fault,CASE,CHECK,MESSAGE)
+define handoff_fault
+@if $(2) > $(HANDOFF_WORK)/$(1).log; then echo "$(1): passed, but should fail"; exit 1; fi
+@grep -q -E '$(3)' $(HANDOFF_WORK)/$(1).log \
+  || { echo "$(1): failed on another fault"; tail -3 $(HANDOFF_WORK)/$(1).log; exit 1; }
+@echo "$(1): fails as it should: $$(grep -m1 '^FAIL' $(HANDOFF_WORK)/$(1).log)"
+endef
+
+handoff: views $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	for mode in $(MODES); do \
+	  VLS_MODE=$$mode $(HANDOFF_RUN) -log $(HANDOFF_WORK)/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(LAYOUT_ENV) VLS_STAGE=6_final VLS_CORNER=$$corner VLS_HANDOFF=$(HANDOFF_DIR) $(LAYOUT) \
-	    -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	  VLS_CORNER=$$corner $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$$corner.log flow/handoff.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
+	  cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	done
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	ls -l $(HANDOFF_DIR)
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) --gds $(LAYOUT_DIR)/final.gds
+	mkdir -p $(HANDOFF_WORK)/faults/sdc
+	sed -f tests/cases/handoff_obstruction_in_notch.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/faults/notch.lef
+	cp $(HANDOFF_DIR)/sdc/*.sdc $(HANDOFF_WORK)/faults/sdc
+	sed -f tests/cases/handoff_sdc_unresolved.sed $(HANDOFF_DIR)/sdc/$(TOP)_func.sdc > $(HANDOFF_WORK)/faults/sdc/$(TOP)_func.sdc
+	$(call handoff_fault,handoff_obstruction_in_notch,\
+	  $(HANDOFF_CHECK) $(HANDOFF_DIR) --lef $(HANDOFF_WORK)/faults/notch.lef --only lef,^FAIL  M5 .* enters the notch)
+	$(call handoff_fault,handoff_sdc_unresolved,\
+	  $(HANDOFF_CHECK) $(HANDOFF_WORK)/faults --only sdc,^FAIL  SDC func: .*unresolved .clk_period)
 
 # ----------------------------------------------------------------------------
 # Simulation
