@@ -1,75 +1,119 @@
 # ============================================================================
-# handoff.tcl : abstract, netlist and timing model of one corner
+# handoff.tcl : timing model of one corner, abstract and netlists
 # ============================================================================
 
 set flow_dir    [file dirname [info script]]
 set build_dir   $::env(VLS_BUILD)
-set stage       $::env(VLS_STAGE)
 set corner      $::env(VLS_CORNER)
 set handoff_dir $::env(VLS_HANDOFF)
-file mkdir $handoff_dir
+set work_dir    $handoff_dir/work
+file mkdir $work_dir $handoff_dir/lib
 
 source $flow_dir/settings.tcl
 
-# One corner a session. With both loaded, the fast model takes the slow
-# corner's clock-to-output and hides hold misses at the top.
-if {![dict exists $tree_corners $corner]} {
-  error "no corner $corner in tree_corners ([dict keys $tree_corners])"
-}
-set timing_corners [list $corner [dict get $tree_corners $corner]]
-source $flow_dir/kit.tcl
+# One corner a session. With several loaded, the fast model gets the slow
+# corner's clock-to-output, which hides hold misses at the top.
+set kit_process $corner
+source $flow_dir/analysis_kit.tcl
 source $flow_dir/checks.tcl
 
-read_db $build_dir/$stage.odb
+read_db $build_dir/6_final.odb
+read_spef $build_dir/final.spef
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Abstract and netlists
 # ----------------------------------------------------------------------------
 
-# Run-time copies of the mission-mode SDC without set_driving_cell. The
-# model writer adds the input driver to every arc, the clock port's too,
-# and the top sets its own drivers.
-set sdc_dir $handoff_dir/sdc
-file mkdir $sdc_dir
-set dropped 0
-foreach name {vls_func vls_common} {
-  set channel [open $flow_dir/../constraints/$name.sdc]
-  set lines [split [read $channel] \n]
+# The same at every corner, so the SS session alone writes them
+if {$corner eq "SS"} {
+  # Decap cells hold devices, so the netlist with supplies keeps them for LVS
+  write_verilog -remove_cells [list $tap_cell {FILLER*} {DECAP*}] $handoff_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {FILLER*}] $handoff_dir/${design}_pg.v
+
+  # The abstract writer blocks each layer over the whole bounding box, the
+  # notch too. Each layer's obstruction is redrawn as the L-shaped outline,
+  # so that a top can place the scheduler in the notch.
+  write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
+  set dbu     [$block getDbUnitsPerMicron]
+  set outline {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    foreach coordinate $point {
+      lappend outline [format %.3f [expr {double($coordinate) / $dbu}]]
+    }
+  }
+
+  set channel [open $work_dir/abstract.lef]
+  set lef [read $channel]
   close $channel
-  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-  incr dropped [expr {[llength $lines] - [llength $kept]}]
-  set channel [open $sdc_dir/$name.sdc w]
-  puts -nonewline $channel [join $kept \n]
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $lef obstruction]} {
+    error "no OBS section in $work_dir/abstract.lef"
+  }
+  set layers [regexp -all -inline -line {^\s+LAYER (\S+) ;} [string range $lef {*}$obstruction]]
+  set text "\n  OBS\n"
+  foreach {line layer} $layers {
+    append text "    LAYER $layer ;\n      POLYGON $outline ;\n"
+  }
+  append text "  END\n"
+  set channel [open $handoff_dir/$design.lef w]
+  puts -nonewline $channel [string replace $lef {*}$obstruction $text]
   close $channel
-}
-puts "Constraints: $dropped set_driving_cell lines left out"
-
-set ::clock_tree_built 1
-read_constraints $sdc_dir/vls_func.sdc
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The routed database takes the extraction of the route stage. A trial on
-# an earlier stage takes the estimate of that stage.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-switch -glob $stage {
-  3_*     { estimate_parasitics -placement }
-  4_*     { estimate_parasitics -global_routing }
-  default { read_spef $build_dir/final.spef }
+  puts "Abstract: [expr {[llength $layers] / 2}] layers blocked over the outline $outline"
 }
 
 # ----------------------------------------------------------------------------
-# Views
+# Timing model
 # ----------------------------------------------------------------------------
 
-# Abstract and netlist are the same at every corner, so the slow session
-# alone writes them
-if {$corner eq [lindex $tree_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-  write_verilog -remove_cells [list $tap_cell {FILLER*}] $handoff_dir/$design.v
-}
+# Mission mode as handed over, less the input drivers. The model writer
+# adds the driver's delay to every arc, the clock port's too, and the top
+# sets its own drivers.
+set channel [open $handoff_dir/sdc/vls_func.sdc]
+set lines [split [read $channel] \n]
+close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+set channel [open $work_dir/model_$corner.sdc w]
+puts $channel [join $kept \n]
+close $channel
+puts "Constraints: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out"
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+read_constraints $work_dir/model_$corner.sdc
+write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/model_$corner.lib
+
+# Leakage in the model's power unit, with the SRAMs at their power views
+with_output_to_variable report { report_power -digits 6 -format json }
+if {![regexp {"Total"\s*:\s*\{[^\}]*"leakage"\s*:\s*([-0-9.eE+]+)} $report -> leakage]} {
+  error "no total leakage in the power report"
+}
+puts "Leakage: [format %.4f [expr {$leakage * 1e3}]] mW at $corner"
+
+# ----------------------------------------------------------------------------
+# Liberty with its power figure
+# ----------------------------------------------------------------------------
+
+set channel [open $work_dir/model_$corner.lib]
+set liberty [read $channel]
+close $channel
+if {![regexp {leakage_power_unit\s*:\s*"?1([munp]?)W"?} $liberty -> prefix]} {
+  error "no leakage_power_unit in $work_dir/model_$corner.lib"
+}
+set scale [dict get {m 1e3 u 1e6 n 1e9 p 1e12 "" 1.0} $prefix]
+set cell_line "cell (\"$design\") \{"
+if {[string first $cell_line $liberty] < 0} {
+  set cell_line "cell ($design) \{"
+}
+if {[string first $cell_line $liberty] < 0} {
+  error "no cell $design in $work_dir/model_$corner.lib"
+}
+set liberty [string map [list $cell_line \
+  "$cell_line\n    cell_leakage_power : [format %.1f [expr {$leakage * $scale}]];"] $liberty]
+
+set srams [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] isBlock }] 1]]
+set channel [open $handoff_dir/lib/${design}_$corner.lib w]
+puts $channel [join [list \
+  "/* $design timing model at $corner, mission mode, from the routed database and" \
+  "   its extracted wires. cell_leakage_power counts each of the $srams SRAMs at" \
+  "   0.1 mW, the specification's assumed SRAM figure when disabled, so the" \
+  "   power in this view is an estimate. */"] \n]
+puts -nonewline $channel $liberty
+close $channel
