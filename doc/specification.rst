@@ -96,8 +96,9 @@ Conversion sequencer  ``u_conv``                      one region pair           
 Response queue        ``u_rsp``                       8-place line queue (4,096 data   responses in order of their places,
                                                       bits), a table of 64 tags for    front-end output register
                                                       responses without data
-Clock gates           ``u_gate_unit``,                three gates                      unit and subchannel gating
-                      ``u_gate_sub_a``,                                                (section 9)
+Clock gates           ``u_gate_unit``,                four gates                       unit, traffic and subchannel
+                      ``u_gate_traffic``,                                              gating (section 9)
+                      ``u_gate_sub_a``,
                       ``u_gate_sub_b``
 ====================  ==============================  ===============================  ====================================
 
@@ -415,28 +416,180 @@ The pipeline model therefore checks the lane bookings of a read-modify-write tha
 9 Clock gating and power
 ========================
 
-Gating follows the hierarchy of the block. Each level and its enable are listed in the following table.
+9.1 Gate tree
+-------------
 
-============  ============================================  ================================================
-Level         Covers                                        Enable
-============  ============================================  ================================================
-Unit          lane feed and its bookkeeping, encode pass,   a pair entry active in either subchannel, a
-              all lanes                                     paired entry in the intake, conversion, the
-                                                            encode pass or a write-out active, or data in
-                                                            the lanes
-Subchannel    one subchannel's holding buffer and its       an entry of that subchannel active, a paired
-              write register                                request of it in the intake, a buffer write,
-                                                            or the encode pass or its write-out working on
-                                                            it
-Lane          one decoder or encoder lane                   wake (from the tag check, two cycles ahead of
-                                                            the data) or a codeword in flight
-Register      load-enabled registers, gated in synthesis    the register's own load enable
-SRAM port     one macro clock pin                           an access to that port
-============  ============================================  ================================================
+The tree of ``clk`` has a free-running branch and four root gates. Every register-level gate hangs behind the root gate of the block that it serves, or on the free-running branch for the registers that 9.2 places there, so that a closed root gate stops its whole subtree, the clock pins of the gates below it included. The levels are listed in the following table.
 
-Every unit, subchannel, lane and SRAM-port enable also holds the gate open during reset and while BIST runs, so that synchronous resets and the March C- engine reach all registers and macros behind a gate. Gates near the clock root lose the insertion delay on their enable path. Each unit and subchannel gate therefore takes its enable straight from a register beside it, computed one cycle ahead. The skids, the command queues and other control flops that must see every cycle stay on the free clock. All clock gates take ``scan_en`` on their ``SE`` pin.
+==========  ==================  ================================  ==================================  ==========================
+Level       Gates               Covers                            Enable                              Opens
+==========  ==================  ================================  ==================================  ==========================
+Free        none                registers that must see every     none                                always
+                                cycle (9.2)
+Port        register-level      first register of a request at    the register's load, with the       in the cycle of the load
+            gates on the        each port, skid and completion    port's valid where the port
+            free-running        tags, beat actions, error         loads it
+            branch              counters and log, firmware units
+Traffic     ``u_gate_traffic``  the request path after its first  reset, BIST, a request in the       one cycle ahead of the
+                                register: map entries of the      intake, or ``idle`` low             first load, which comes
+                                intake, skid data, outstanding                                        two cycles after the
+                                flags, command and write-beat                                         request is taken
+                                data, response queue, tag table,
+                                output register data
+Subchannel  ``u_gate_sub_a``,   entry table, entry and response   reset, BIST, an entry active, a     one cycle ahead of an
+            ``u_gate_sub_b``    picks, paired-write pointer,      PAIRED or CONVERTING entry in the   entry take
+                                buffer write register,            intake or leaving the map, a
+                                holding-buffer macro gates and    buffer write, the encode pass or
+                                BIST compares of one subchannel   write-out on it, or the sequencer
+                                                                  busy
+Unit        ``u_gate_unit``     lane feed and its bookkeeping,    reset, BIST, an entry active in     from the paired request's
+                                encode pass and write-out, all    either subchannel, a paired entry   lookup, long before its
+                                lanes                             in the intake, conversion, the      second half arrives
+                                                                  encode pass or a write-out, or
+                                                                  data in the lanes
+Lane        ``u_clock_gate``    one decoder or encoder lane,      wake from the tag check, or a       two cycles ahead of the
+            of each lane        behind the unit gate              codeword in flight                  first lane register
+                                                                                                      (section 3)
+Register    inferred ICGx1      groups of load-enabled bits       the group's load enable             with the load
+                                behind their block's root gate
+SRAM port   wrapper gates       one macro clock pin, behind the   an access to that port              with the access
+                                subchannel gate for the holding
+                                buffers and free-running for the
+                                maps
+==========  ==================  ================================  ==================================  ==========================
+
+A gate near the root gets its clock before the leaves do, and its enable path loses that insertion delay. Each root gate therefore takes its enable straight from a register beside it, computed one cycle ahead, and no root enable reads a port. The root, lane and SRAM-port enables also hold their gates open during reset and while BIST runs, so that synchronous resets and the March C- engine reach all registers and macros behind them. The load enable of a register-level gate contains the register's synchronous reset. All clock gates take ``scan_en`` on their ``SE`` pin, so all levels are open in scan shift.
+
+A request taken at edge ``n`` is first registered behind the traffic gate at edge ``n + 2``, when its map entry comes back. The traffic enable register reads the intake's pointers directly and so opens the gate for that edge. Later sources of work (an outstanding tag, a beat in a skid, a queued command or write beat, a queued response, an active entry, the sequencer, the encode pass or the lanes) reach it through ``idle``, which is registered and one cycle older. Work passes from one source to the next at a clock edge, so each state from the request to the end of its work holds a source, and ``idle`` keeps the gate open throughout. The gate closes two cycles after the last work ends. A credit needs no open gate, because the credit counters are free-running.
+
+A read beat arrives only for an outstanding read, which holds the traffic gate open, so the skid data hangs behind the traffic gate with ``rd_valid`` in its load enable. The earliest beat, two cycles after the read's dispatch, finds the gate open with no cycle to spare. A stray beat may be taken while the gate is closed. It is dropped without its data, while its tag and flags reach the count and the log.
+
+The subchannel gates open for the sequencer whenever it is busy, whichever subchannel it works on. The scan of the maps after a core reset (7.7) reads only the maps, whose gates are free-running. Any later work of the sequencer that takes an entry, the write-back of 7.7 included, must raise its busy signal (``CONV_STATUS.BUSY``) at least one cycle before its first take.
+
+The first register that a port loads gets no wake-up cycle. It stays on the free-running branch behind a register-level gate whose enable contains the port's valid. The request slots and the write-data buffers take ``fe_req_valid``, the skid tags ``rd_valid``, and the completion tag ``wdone_valid``. The head copy of the request, its map entry and the pair keys are loaded in every cycle, because the pop that selects their data comes late and must not become a gate enable.
+
+Registers are gated in groups by synthesis, which sizes each group from the timing of its enable. An always_ff block behind a root gate is clocked from that gate's output, so that the gates inferred for its load enables take their clock from it and nest in the tree. Flags that are set and cleared one at a time are written under one enable for each group, 16 tags of the outstanding flags or the state and flags of one pair entry. That enable is made of registered terms alone, so that a late acceptance stays in the data input and off the gate. The error counters and the log of ``u_csr`` load only on an event, a clear or a record.
+
+In simulation the RTL checks that every load behind a root gate finds that gate's enable register high, and that no skid data taken while the traffic gate was closed is ever read.
+
+9.2 Registers by gate
+---------------------
+
+The synthesized netlist holds 20,992 flops. The free-running branch of ``clk`` holds 484 of them and the ``hclk`` domain 91, which leaves 97.3% behind a gate. Each group of registers is listed in the following table with its clock. A port gate is a register-level gate on the free-running branch, and the last column names the port input in its enable where it has one.
+
+====================  ============================================  ============  ======  ==============================
+Group                 Registers                                     Loaded by a   Every   Clock
+                                                                    pass-through  cycle
+                                                                    line
+====================  ============================================  ============  ======  ==============================
+Intake slots          ``slot_addr``, ``slot_write``, ``slot_tag``,  yes           no      port gate, ``fe_req_valid``
+                      ``slot_buffer``
+Intake data buffers   ``buffer_data``                               writes        no      port gate, ``fe_req_valid``
+Head copy             ``head_addr_q``, ``head_write_q``,            yes           yes     free
+                      ``head_tag_q``, ``head_buffer_q``,
+                      ``head_entry_q``
+Pair keys             ``req_cam_key``, ``req_cam_banks``            yes           yes     free
+Map entries           ``slot_entry``                                yes           no      traffic
+Intake control        pointers, looked-up flags, phase, lookup      yes           yes     free
+                      state, ``fe_req_ready``
+Skid data             ``slot_0`` to ``slot_2``                      yes           no      traffic, ``rd_valid``
+Skid control          ``meta_q``, count, pointers, ``rd_ready``     yes           yes     free, ``meta_q`` behind port
+                                                                                          gates
+Beat actions          ``beat1_q``, ``action_*``, ``bad_q``,         yes           yes     free, ``action_*`` behind
+                      ``early_valid_q``, ``head_pass_q``                                  port gates
+Outstanding           ``read_out``, ``write_out``                   yes           no      traffic, 16 tags an enable
+Command data          queue places, ``cmd_addr``, ``cmd_tag``       yes           no      traffic
+Command control       counts, pointers, credits, ``cmd_valid``,     yes           yes     free
+                      ``cmd_write``, ``cmd_raw``
+Write-beat data       ``wr_data``, ``wr_tag``, ``buffer_data``,     writes        no      traffic
+                      ``buffer_tag``, ``buffer_last``
+Write-beat control    full and armed flags, ``sent_q``,             writes        yes     free
+                      ``wr_valid``, ``wr_last``, ``pass_phase``
+Completions           ``wdone_q``, ``wdone_tag_q``                  writes        yes     free, the tag behind a port
+                                                                                          gate, ``wdone_valid``
+Entry table           ``entry_*`` of 32 entries                     no            no      subchannel, one enable for
+                                                                                          each entry's state and flags
+Picks                 ``pick_q``, ``respond_q``, paired-write       no            no      subchannel
+                      pointer ``pair_data_*``
+Buffer write          ``stage_valid_q``, ``hold_wr_addr``,          no            no      subchannel
+                      ``hold_wr_data``, BIST compares of the
+                      holding buffers
+Lane feed             ``lane_low_q``, ``lane_high_q``,              no            no      unit
+                      ``lane_device_q``, ``feed_*``, ``turn_q``,
+                      ``meta_*``, ``out_addr_q``,
+                      ``first_worst_q``
+Lanes                 stages of the decoder and encoder lanes       no            no      lane
+Encode pass           ``u_encode``                                  no            no      unit
+Line queue            ``line_*``                                    reads         no      traffic
+Tag table             ``pending``, ``pending_status``,              writes        no      traffic
+                      ``pending_write``, ``short_head_tag``,
+                      ``short_head_status``, ``short_head_write``
+Output register       ``fe_rsp_data``, ``fe_rsp_tag``,              yes           no      traffic, ``fe_rsp_ready``
+                      ``fe_rsp_status``, ``fe_rsp_write``
+Response control      ``fe_rsp_valid``, ``output_valid``,           yes           yes     free
+                      pointers, ``used``, ``swap_q``,
+                      ``prefer_line_q``, ``short_head_valid``
+Gate enables          enable registers, ``dec_wake``, ``idle``,     yes           yes     free
+                      ``rst_local``
+Events and log        ``ev_*``, ``uncorrectable_backlog``,          errors        yes     free, the log record behind a
+                      ``log_valid``, ``log_kind``, ``log_addr``,                          port gate
+                      ``log_tag``
+Error counters and    ``count_*``, ``log_*`` of ``u_csr``           errors        no      port gates, on their events
+log
+Firmware units        other registers of ``u_csr``, ``u_conv``,     no            state   free, data behind port gates
+                      ``u_mbist``, walk of ``u_map``                                      where their enables allow
+====================  ============================================  ============  ======  ==============================
+
+The error counters and the log reset from a copy of the core reset that is one cycle late, because synthesis gates no register that the reset synchronizer's output resets. The map macros' gates stay free-running, because a lookup follows a request one cycle after it is taken. The ``hclk`` domain (``u_ahb``) is not gated.
+
+9.3 Pass-through path
+---------------------
+
+A pass-through line opens neither the unit gate nor a subchannel gate, so that it toggles no register of the lanes, the encode pass or the entry table. It is loaded into the intake's slot and head copy, its map entry, one group of outstanding flags, a command place and the command register. A read then loads both skid places, a line place of the response queue and the output register, and a write a data buffer and the write-beat queue. Logic in front of the closed blocks still sees its data, such as the skid's head beat at the lane feed and the buffer write register.
+
+The parts of the restructure listed below are not built. Each of them waits for its own change, with the reason given.
+
+================================  ============================================================================
+Part not built                    Reason
+================================  ============================================================================
+Split buses (skid head beat into  Each split adds an AND gate to every bit, about 246 um2 in all, against 0.2
+pass and pair buses, intake data  points of placement headroom. The area after the gate nesting is measured
+and dispatch fields by class)     first. The intake's split would also hang on the head's class, which comes
+                                  late.
+Line-queue skip (a read from      It needs a second read port of the skid and a pop of two beats, and is
+both skid places straight into    decided with the split buses.
+the output register)
+Load enables from the pop, the    A register-level gate sees its clock about 57 ps before its flops, and its
+dispatch acceptance or            enable needs 5 ps more setup than a data pin. The paths concerned had 23 to
+``fe_rsp_ready`` (head copy,      37 ps of slack in the routed layout of run 04, so these terms stay in the
+pair keys, command places         data inputs, and registers whose only enable would be such a term stay
+written only when stored, write   free-running.
+beats loaded only when taken,
+tag table in groups, output
+register zeros)
+Check bits of the skid and the    Their enables would add a tag decode to the port enables with 25 to 28 ps of
+write beats loaded apart          slack.
+Groups of up to 64 bits           Groups are sized by synthesis, which keeps the groups on tight enables
+                                  small.
+================================  ============================================================================
+
+9.4 Power targets
+-----------------
 
 Standard-cell power is taken from the testbench's activity on the final netlist. Idle power (the ``idle`` run) must stay at most 15% and partial-load power (``partial_load``, full request rate with one line in ten paired) at most 35% of full-load power (``full_load``, in its power window), and at least 90% of flops sit behind a gate. RVT is the default Vt. LVT and SLVT are used only where timing needs them, and SLVT stays at most 28% of cells. The first synthesis used 4.5% SLVT cells. The project's scripts measure these figures, and the run table in ``runs/`` holds them.
+
+The gate tree brings idle load down, but not partial load. A gate-level run of the synthesized netlist in the bench's power windows counted the clock edges that reach flops and gate clock pins, which are listed in the following table. The counts are estimates of register loads, not of power.
+
+=================  ================  =========  ========================  =========
+Run                Flop clock edges  Share of   Clock-pin edges a cycle,  Share of
+                   a cycle           full load  flops and gates           full load
+=================  ================  =========  ========================  =========
+``full_load``      4,769             100%       8,246                     100%
+``partial_load``   3,001             62.9%      6,057                     73.4%
+``idle``           517               10.8%      829                       10.1%
+=================  ================  =========  ========================  =========
+
+The partial-load figure rests on the bench's reading of full request rate. ``partial_load`` sends each subchannel a request whenever its data path can take the request's bursts at the DDR5-6400 peak, which is 0.632 requests a cycle over both subchannels and 2.17 times the 0.291 of the power window of ``full_load``. The traffic gate is then open in nearly every cycle, so the gate tree alone cannot bring partial load near its limit.
 
 The macros are counted at the specified 1.5 mW when enabled and 0.1 mW when disabled. Because the kit's macro Liberty charges 1.345 pJ on every clock edge, the build derives a power view of each macro with the same timing and these figures:
 

@@ -8,6 +8,7 @@ module vls_beat_fifo #(
   parameter int NEXT_W = 9
 ) (
   input  logic              clk,
+  input  logic              data_clk,
   input  logic              rst,
 
   // Port side
@@ -42,7 +43,9 @@ module vls_beat_fifo #(
   // Data
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // The data has a clock of its own, which the user may stop while no beat
+  // that it would read can arrive
+  always_ff @(posedge data_clk) begin
     if (push && tail_ptr == 2'd0) begin
       slot_0 <= push_data;
     end

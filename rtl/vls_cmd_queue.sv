@@ -6,6 +6,7 @@ module vls_cmd_queue
   import vls_pkg::*;
 (
   input  logic              clk,
+  input  logic              data_clk,
   input  logic              rst,
 
   // Up to two commands a cycle, in order: {write, raw, address, tag}. A
@@ -65,7 +66,7 @@ module vls_cmd_queue
   // The free places after the tail take an offered command whether it is
   // pushed or not, so that the late push moves only the pointers. A second
   // command always follows a first one that is stored.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (offer && count <= 3'd3) begin
       slot[tail_ptr] <= first_command;
     end
@@ -123,7 +124,7 @@ module vls_cmd_queue
 
   // The address and tag load on an offered command too, so that the late
   // push reaches only valid, write and raw
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (queue_send || (bypass && offer)) begin
       cmd_addr <= out_command[CMD_W+6:TAG_W];
       cmd_tag  <= out_command[TAG_W-1:0];

@@ -293,6 +293,17 @@ module vls_csr
   // Error counters and log
   // --------------------------------------------------------------------------
 
+  // The counters and the log reset from a copy of the core reset, one cycle
+  // behind it, because synthesis gates no register that the synchronizer's
+  // output resets and these load only on an event, a clear or a record. No
+  // event is lost at the release, since the tracker's events come from its
+  // own copy of the reset, which is just as late.
+  logic rst_data;
+
+  always_ff @(posedge clk) begin
+    rst_data <= rst;
+  end
+
   logic [1:0]  corrected_events;
   logic [1:0]  uncorrectable_events;
   logic [1:0]  stray_events;
@@ -332,18 +343,27 @@ module vls_csr
   assign clear_stray         = write_access & (address == REG_ERR_STRAY);
   assign clear_parity        = write_access & (address == REG_ERR_PARITY);
 
-  // A write clears the counter, and events of that cycle still count
+  // A write clears the counter, and events of that cycle still count. Each
+  // counter loads only on a clear or an event.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_data) begin
       count_corrected     <= '0;
       count_uncorrectable <= '0;
       count_stray         <= '0;
       count_parity        <= '0;
     end else begin
-      count_corrected     <= count_up(clear_corrected     ? '0 : count_corrected,     corrected_events);
-      count_uncorrectable <= count_up(clear_uncorrectable ? '0 : count_uncorrectable, uncorrectable_events);
-      count_stray         <= count_up(clear_stray         ? '0 : count_stray,         stray_events);
-      count_parity        <= count_up(clear_parity        ? '0 : count_parity,        {1'b0, parity_event});
+      if (clear_corrected || corrected_events != 2'b00) begin
+        count_corrected <= count_up(clear_corrected ? '0 : count_corrected, corrected_events);
+      end
+      if (clear_uncorrectable || uncorrectable_events != 2'b00) begin
+        count_uncorrectable <= count_up(clear_uncorrectable ? '0 : count_uncorrectable, uncorrectable_events);
+      end
+      if (clear_stray || stray_events != 2'b00) begin
+        count_stray <= count_up(clear_stray ? '0 : count_stray, stray_events);
+      end
+      if (clear_parity || parity_event) begin
+        count_parity <= count_up(clear_parity ? '0 : count_parity, {1'b0, parity_event});
+      end
     end
   end
 
@@ -353,7 +373,7 @@ module vls_csr
   logic              log_info_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_data) begin
       log_address    <= '0;
       log_info_kind  <= '0;
       log_info_tag   <= '0;

@@ -6,6 +6,7 @@ module vls_intake
   import vls_pkg::*;
 (
   input  logic                clk,
+  input  logic                traffic_clk,
   input  logic                rst,
   input  logic                walk_busy,
   input  logic                offline,
@@ -181,7 +182,7 @@ module vls_intake
 
   // The entry leaves the macro in the cycle after the grant and is
   // registered in its slot before any use
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     if (inflight_q && !flush) begin
       slot_entry[inflight_slot_q] <= lookup_entry;
     end

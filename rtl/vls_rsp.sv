@@ -6,6 +6,7 @@ module vls_rsp
   import vls_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         traffic_clk,
   input  logic                         rst,
 
   // Line places: port 0 serves the lanes, ports 1 and 2 subchannels A and B.
@@ -139,7 +140,7 @@ module vls_rsp
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     for (int i = 0; i < PLACES; i++) begin
       for (int p = 0; p < 3; p++) begin
         if (alloc_hit[p][i]) begin
@@ -161,7 +162,7 @@ module vls_rsp
   end
 
   // Line data, one load enable for each half of each place
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     for (int i = 0; i < PLACES; i++) begin
       for (int b = 0; b < 2; b++) begin
         for (int p = 0; p < 3; p++) begin
@@ -203,7 +204,7 @@ module vls_rsp
 
   assign short_load = ~short_head_valid | short_pop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
@@ -220,7 +221,7 @@ module vls_rsp
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     for (int t = 0; t < TAGS; t++) begin
       for (int p = 0; p < 3; p++) begin
         if (short_valid[p] && short_tag[p] == FE_TAG_W'(t)) begin
@@ -239,7 +240,7 @@ module vls_rsp
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     if (short_load && pick_valid) begin
       short_head_tag    <= pick;
       short_head_status <= pending_status[pick];
@@ -279,7 +280,7 @@ module vls_rsp
 
   // The ready only loads the register; the choice between a line and a
   // response without data is made before it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge traffic_clk) begin
     if (line_pop || short_pop) begin
       if (take_line) begin
         fe_rsp_tag    <= line_tag[head_ptr];

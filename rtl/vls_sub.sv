@@ -8,7 +8,8 @@ module vls_sub
   parameter logic SUB = 1'b0
 ) (
   input  logic                clk,
-  input  logic                buffer_clk,
+  input  logic                traffic_clk,
+  input  logic                sub_clk,
   input  logic                rst,
 
   // Scheduler
@@ -185,8 +186,8 @@ module vls_sub
 
   // The subchannel resets from a copy of the core reset, one cycle behind
   // it, so that the synchronizer's net stays small and the copy's tree can
-  // be built in synthesis. The buffer gate opens from the core reset a cycle
-  // ahead, as before.
+  // be built in synthesis. The subchannel gate opens from the core reset a
+  // cycle ahead, as before.
   logic rst_local;
 
   always_ff @(posedge clk) begin
@@ -249,7 +250,7 @@ module vls_sub
   logic       pick_valid_q;
   logic [4:0] pick_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sub_clk) begin
     if (rst_local) begin
       pick_valid_q <= 1'b0;
       pick_q       <= '0;
@@ -376,6 +377,7 @@ module vls_sub
 
   vls_cmd_queue u_cmd (
     .clk            (clk),
+    .data_clk       (traffic_clk),
     .rst            (rst_local),
     .offer          (dispatch_valid | encode_cmd_push),
     .push_direct    (accept_pt_read | accept_pt_write),
@@ -408,6 +410,7 @@ module vls_sub
 
   vls_wr_beat u_wr_beat (
     .clk          (clk),
+    .data_clk     (traffic_clk),
     .rst          (rst_local),
     .offer        (pass_offer | encode_beat_push),
     .push         (accept_pt_write | accept_pt_data | encode_beat_push),
@@ -440,32 +443,68 @@ module vls_sub
   assign pass_busy  = (|read_out) | (|write_out);
   assign pass_wdone = wdone_q & ~wdone_tag_q[6] & write_out[wdone_tag_q[5:0]];
 
-  always_ff @(posedge clk) begin
-    if (rst_local) begin
-      read_out  <= '0;
-      write_out <= '0;
-    end else begin
-      if (pass_read_done) begin
-        read_out[pass_read_done_tag] <= 1'b0;
-      end
-      if (pass_wdone) begin
-        write_out[wdone_tag_q[5:0]] <= 1'b0;
-      end
-      if (accept_pt_read) begin
-        read_out[dispatch_tag] <= 1'b1;
-      end
-      if (accept_pt_write) begin
-        write_out[dispatch_tag] <= 1'b1;
+  // The flags are loaded in groups of 16 tags. A group's enable takes only
+  // registered terms (the head's tag, the read that ends, the completion),
+  // so that the acceptance stays in the data and off the gate's enable.
+  logic [63:0] read_next;
+  logic [63:0] write_next;
+  logic [3:0]  read_group;
+  logic [3:0]  write_group;
+
+  always_comb begin
+    read_next  = read_out;
+    write_next = write_out;
+    if (pass_read_done) begin
+      read_next[pass_read_done_tag] = 1'b0;
+    end
+    if (pass_wdone) begin
+      write_next[wdone_tag_q[5:0]] = 1'b0;
+    end
+    if (accept_pt_read) begin
+      read_next[dispatch_tag] = 1'b1;
+    end
+    if (accept_pt_write) begin
+      write_next[dispatch_tag] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      read_group[g]  = (dispatch_tag[5:4] == 2'(g))
+                     | (pass_read_done & (pass_read_done_tag[5:4] == 2'(g)));
+      write_group[g] = (dispatch_tag[5:4] == 2'(g))
+                     | (wdone_q & ~wdone_tag_q[6] & (wdone_tag_q[5:4] == 2'(g)));
+    end
+  end
+
+  always_ff @(posedge traffic_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (rst_local) begin
+        read_out[16*g +: 16]  <= '0;
+        write_out[16*g +: 16] <= '0;
+      end else begin
+        if (read_group[g]) begin
+          read_out[16*g +: 16] <= read_next[16*g +: 16];
+        end
+        if (write_group[g]) begin
+          write_out[16*g +: 16] <= write_next[16*g +: 16];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
-      wdone_q     <= 1'b0;
-      wdone_tag_q <= '0;
+      wdone_q <= 1'b0;
     end else begin
-      wdone_q     <= wdone_valid;
+      wdone_q <= wdone_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      wdone_tag_q <= '0;
+    end else if (wdone_valid) begin
       wdone_tag_q <= wdone_tag;
     end
   end
@@ -494,6 +533,7 @@ module vls_sub
     .NEXT_W (TAG_W + 7)
   ) u_skid (
     .clk        (clk),
+    .data_clk   (traffic_clk),
     .rst        (rst_local),
     .push_valid (rd_valid),
     .push_data  (rd_data),
@@ -738,7 +778,7 @@ module vls_sub
     end
   end
 
-  always_ff @(posedge buffer_clk) begin
+  always_ff @(posedge sub_clk) begin
     if (rst_local) begin
       stage_valid_q <= 1'b0;
     end else begin
@@ -746,7 +786,7 @@ module vls_sub
     end
   end
 
-  always_ff @(posedge buffer_clk) begin
+  always_ff @(posedge sub_clk) begin
     if (stage_next) begin
       hold_wr_addr <= stage_addr_d;
       hold_wr_data <= stage_data_d;
@@ -755,7 +795,7 @@ module vls_sub
 
   assign hold_wr_en = stage_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sub_clk) begin
     if (accept_pair_write) begin
       pair_data_entry_q <= pick_q;
       pair_data_half_q  <= dispatch_half;
@@ -768,7 +808,7 @@ module vls_sub
 
   // A write's response takes a place in the line queue, so that it stays in
   // order with the lines of its pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sub_clk) begin
     if (rst_local) begin
       respond_valid_q <= 1'b0;
       respond_q       <= '0;
@@ -908,21 +948,42 @@ module vls_sub
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One update enable for each entry covers its state and flags. It is made
+  // of registered terms alone, so that the late take and commit stay in the
+  // data: the pick, the skid's head and beat-1 entries, the lanes' result,
+  // the encode pass, the completion and the response pick.
+  logic [ENTRIES-1:0] entry_update;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_update[e] = (pick_valid_q & (pick_q == 5'(e)))
+                      | ((skid_count != 2'd0) & (head_entry == 5'(e)))
+                      | (beat1_q & (action_entry_q == 5'(e)))
+                      | (done_valid & (done_entry == 5'(e)))
+                      | (encode_start & (encode_start_entry == 5'(e)))
+                      | (encode_finish & (encode_finish_entry == 5'(e)))
+                      | (wdone_q & (wdone_entry == 5'(e)))
+                      | (respond_valid_q & (respond_q == 5'(e)));
+    end
+  end
+
+  always_ff @(posedge sub_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst_local) begin
         entry_state[e] <= E_FREE;
-      end else if (take_hit[e]) begin
-        entry_state[e] <= E_WAIT;
-      end else if (grant_hit[e]) begin
-        entry_state[e] <= E_DECODE;
-      end else begin
-        entry_state[e] <= state_next[e];
+      end else if (entry_update[e]) begin
+        if (take_hit[e]) begin
+          entry_state[e] <= E_WAIT;
+        end else if (grant_hit[e]) begin
+          entry_state[e] <= E_DECODE;
+        end else begin
+          entry_state[e] <= state_next[e];
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sub_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (take_hit[e]) begin
         entry_kind[e]   <= (dispatch_kind == KIND_PAIR_READ)  ? K_READ
@@ -938,31 +999,55 @@ module vls_sub
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Flags after this cycle, loaded as one group under the entry's enable
+  logic [1:0] got_next    [ENTRIES];
+  logic       error_next  [ENTRIES];
+  logic       stored_next [ENTRIES];
+  logic [1:0] status_next [ENTRIES];
+  logic [1:0] wdone_next  [ENTRIES];
+
+  always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      got_next[e]    = entry_got[e];
+      error_next[e]  = entry_error[e];
+      stored_next[e] = entry_stored[e];
+      status_next[e] = entry_status[e];
+      wdone_next[e]  = entry_wdone[e];
       if (take_hit[e]) begin
-        entry_got[e]   <= 2'b00;
-        entry_error[e] <= 1'b0;
+        got_next[e]   = 2'b00;
+        error_next[e] = 1'b0;
       end else begin
         if (beat1_store && action_entry_q == 5'(e)) begin
-          entry_got[e][action_half_q] <= 1'b1;
-          entry_error[e]              <= entry_error[e] | action_err_q;
+          got_next[e][action_half_q] = 1'b1;
+          error_next[e]              = entry_error[e] | action_err_q;
         end
         if (grant_hit[e]) begin
-          entry_got[e][head_half] <= 1'b1;
+          got_next[e][head_half] = 1'b1;
         end
       end
       if (store_now && head_entry == 5'(e)) begin
-        entry_stored[e] <= slot_bit;
+        stored_next[e] = slot_bit;
       end
       if (done_valid && done_entry == 5'(e)) begin
-        entry_status[e] <= done_status;
+        status_next[e] = done_status;
       end
       if (encode_start && encode_start_entry == 5'(e)) begin
-        entry_wdone[e] <= 2'b00;
+        wdone_next[e] = 2'b00;
       end
       if (pair_wdone[e]) begin
-        entry_wdone[e][wdone_half] <= 1'b1;
+        wdone_next[e][wdone_half] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge sub_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_update[e]) begin
+        entry_got[e]    <= got_next[e];
+        entry_error[e]  <= error_next[e];
+        entry_stored[e] <= stored_next[e];
+        entry_status[e] <= status_next[e];
+        entry_wdone[e]  <= wdone_next[e];
       end
     end
   end

@@ -129,15 +129,27 @@ module vls_tracker
 
   logic       unit_enable_q;
   logic [1:0] sub_enable_q;
+  logic       traffic_enable_q;
   logic       unit_next;
   logic [1:0] sub_next;
+  logic       traffic_next;
+  logic       gclk_traffic;
 
-  // Both enables are registered beside their gates and computed one cycle
-  // ahead, from entries, paired lookups and the engines that use the clock
+  // The enables are registered beside their gates and computed one cycle
+  // ahead, from entries, paired lookups, the intake and the engines that use
+  // the clock
   always_ff @(posedge clk) begin
-    unit_enable_q <= unit_next;
-    sub_enable_q  <= sub_next;
+    unit_enable_q    <= unit_next;
+    sub_enable_q     <= sub_next;
+    traffic_enable_q <= traffic_next;
   end
+
+  vls_clock_gate u_gate_traffic (
+    .clk         (clk),
+    .enable      (traffic_enable_q),
+    .test_enable (scan_en),
+    .gclk        (gclk_traffic)
+  );
 
   vls_clock_gate u_gate_unit (
     .clk         (clk),
@@ -202,6 +214,7 @@ module vls_tracker
 
   vls_intake u_intake (
     .clk               (clk),
+    .traffic_clk       (gclk_traffic),
     .rst               (rst_local),
     .walk_busy         (walk_busy),
     .offline           (offline),
@@ -365,7 +378,8 @@ module vls_tracker
       .SUB (1'(s))
     ) u_sub (
       .clk                    (clk),
-      .buffer_clk             (gclk_sub[s]),
+      .traffic_clk            (gclk_traffic),
+      .sub_clk                (gclk_sub[s]),
       .rst                    (rst),
       .cmd_valid              (sch_cmd_valid[s]),
       .cmd_write              (sch_cmd_write[s]),
@@ -773,6 +787,7 @@ module vls_tracker
 
   vls_rsp u_rsp (
     .clk           (clk),
+    .traffic_clk   (gclk_traffic),
     .rst           (rst_local),
     .alloc_req     (alloc_req),
     .alloc_tag     (alloc_tag),
@@ -912,9 +927,96 @@ module vls_tracker
               | feed_busy_q | lane_valid_q | (|meta_valid);
     for (int s = 0; s < 2; s++) begin
       sub_next[s] = rst | bist_active | sub_active[s] | paired_pending[s] | stage_next[s]
-                  | encode_busy[s];
+                  | encode_busy[s] | conv_busy;
     end
   end
+
+  // A request is first registered behind the traffic gate two cycles after
+  // it is taken, so the intake's pointers open the gate in time. Later work
+  // keeps it open through idle, which is a cycle older.
+  assign traffic_next = rst | bist_active | ~intake_empty | ~idle;
+
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Loads behind the root gates
+  // --------------------------------------------------------------------------
+
+  // A register behind a closed gate keeps its value, so every load that
+  // matters must find its gate's enable register high at that edge. The
+  // checks start with the first reset.
+  logic reset_seen;
+  logic unchecked;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign unchecked = rst_local | ~reset_seen;
+
+  // Map entries of the intake
+  assert property (@(posedge clk) disable iff (unchecked)
+                   (u_intake.inflight_q & ~u_intake.flush) |-> traffic_enable_q)
+    else $error("intake map entry loaded behind the closed traffic gate");
+
+  // Response queue, tag table and output register data
+  assert property (@(posedge clk) disable iff (unchecked)
+                   ((|u_rsp.alloc_grant) | (|u_rsp.beat_valid) | (|u_rsp.short_valid)
+                    | (u_rsp.short_load & u_rsp.pick_valid) | u_rsp.line_pop | u_rsp.short_pop)
+                   |-> traffic_enable_q)
+    else $error("response queue loaded behind the closed traffic gate");
+
+  // Lane feed, bookkeeping and encode pass
+  assert property (@(posedge clk) disable iff (unchecked)
+                   (lane_load | (|meta_valid) | (|enc_ready[0]) | (|enc_ready[1]) | (|encode_busy))
+                   |-> unit_enable_q)
+    else $error("lane feed or encode pass loaded behind the closed unit gate");
+
+  for (genvar s = 0; s < 2; s++) begin : g_gate_check
+    logic [2:0] skid_blind;
+
+    // A beat taken while the traffic gate is closed leaves no data. Only a
+    // stray beat may do so, and its data is never read.
+    always_ff @(posedge clk) begin
+      if (g_sub[s].u_sub.u_skid.push) begin
+        skid_blind[g_sub[s].u_sub.u_skid.tail_ptr] <= ~traffic_enable_q;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (unchecked)
+                     (g_sub[s].u_sub.store_now | g_sub[s].u_sub.beat1_store | dec_grant[s]
+                      | g_sub[s].u_sub.beat1_decode | g_sub[s].u_sub.pass_now | g_sub[s].u_sub.beat1_pass)
+                     |-> !skid_blind[g_sub[s].u_sub.u_skid.head_ptr])
+      else $error("subchannel %0d read skid data that the closed traffic gate kept out", s);
+
+    // Outstanding flags, command data and write-beat data
+    assert property (@(posedge clk) disable iff (unchecked)
+                     ((g_sub[s].u_sub.read_next != g_sub[s].u_sub.read_out)
+                      | (g_sub[s].u_sub.write_next != g_sub[s].u_sub.write_out)
+                      | g_sub[s].u_sub.u_cmd.offer | g_sub[s].u_sub.u_cmd.queue_send
+                      | g_sub[s].u_sub.u_wr_beat.output_take | g_sub[s].u_sub.u_wr_beat.buffer_take)
+                     |-> traffic_enable_q)
+      else $error("subchannel %0d queue loaded behind the closed traffic gate", s);
+
+    // Entry table, picks and buffer write register. A pick is loaded again
+    // in the cycle after an entry changes between free and busy or turns to
+    // respond.
+    assert property (@(posedge clk) disable iff (unchecked)
+                     ((|g_sub[s].u_sub.take_hit) | (|g_sub[s].u_sub.grant_hit) | g_sub[s].u_sub.beat1_store
+                      | g_sub[s].u_sub.store_now | g_sub[s].u_sub.done_valid | g_sub[s].u_sub.encode_start
+                      | g_sub[s].u_sub.encode_finish | (|g_sub[s].u_sub.pair_wdone) | g_sub[s].u_sub.respond_take
+                      | (g_sub[s].u_sub.free_vector != $past(g_sub[s].u_sub.free_vector))
+                      | (g_sub[s].u_sub.respond_vector != $past(g_sub[s].u_sub.respond_vector))
+                      | stage_next[s] | g_sub[s].u_sub.stage_valid_q | hold_rd_en[s])
+                     |-> sub_enable_q[s])
+      else $error("subchannel %0d entry table or buffer loaded behind its closed gate", s);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst_local) begin

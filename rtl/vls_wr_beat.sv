@@ -6,6 +6,7 @@ module vls_wr_beat
   import vls_pkg::*;
 (
   input  logic               clk,
+  input  logic               data_clk,
   input  logic               rst,
 
   // One beat a cycle while the count is at most one, or both beats of a
@@ -134,7 +135,7 @@ module vls_wr_beat
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (output_take) begin
       wr_data <= buffer_valid ? buffer_data : push_data;
       wr_tag  <= buffer_valid ? buffer_tag  : push_tag;
@@ -160,7 +161,7 @@ module vls_wr_beat
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (buffer_take) begin
       buffer_data <= empty ? second_data : push_data;
       buffer_tag  <= push_tag;
