@@ -42,11 +42,18 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := signoff-lock-design-bench-coverage-mutants synth place timing check flow-faults gate-faults gds-fault \
-            equiv early
+CI_STEPS := ci-signoff synth place timing check flow-faults gate-faults gds-fault equiv early
 
-ci: ci-signoff ci-flow
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+# Each step runs in turn, and a step that fails stops the rest, which count
+# as not run. The line at the end counts the steps as they ended.
+ci:
+	@passed=""; failed=""; skipped=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$failed" ]; then skipped="$$skipped $$step"; continue; fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed="$$passed $$step"; else failed="$$step"; fi; \
+	done; \
+	echo "ci: passed:$${passed:- none}; failed: $${failed:-none}; not run:$${skipped:- none}"; \
+	[ -z "$$failed" ]
 
 ci-signoff: views
 	signoff run -j 8 $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -146,16 +153,26 @@ SPEF  ?= $(LAYOUT_DIR)/final.spef
 POWER := build/power
 layout_inputs = --def $(DB) $(if $(SPEF),--spef $(SPEF))
 
-.PHONY: power ir port-skew own-checks
+.PHONY: power ir port-skew power-breakdown own-checks
 
 power: views
 	python3 scripts/power_loads.py $(layout_inputs) --netlist $(NETLIST) --out $(POWER)
 
 ir: views
+	python3 scripts/bump_array.py --def $(DB) --check signoff/vls.toml
 	python3 scripts/ir_drop.py $(layout_inputs) --power $(POWER) --out $(POWER)/ir
 
 port-skew: views
 	python3 scripts/port_skew.py $(layout_inputs) --out $(POWER)/port_skew
+
+# Power of each unit and kind, and register loads per line, on any layout.
+# An empty NETLIST writes the netlist from the layout, and an empty SPEF
+# estimates the wires from the placement, for example
+#   make power-breakdown DB=build/layout/3_cts.def SPEF= NETLIST= BREAKDOWN_OUT=build/power_cts
+BREAKDOWN_OUT ?= build/power_breakdown
+
+power-breakdown: views
+	python3 scripts/power_breakdown.py $(layout_inputs) $(if $(NETLIST),--netlist $(NETLIST)) --out $(BREAKDOWN_OUT)
 
 # The project's own checks on the routed design. Each runs, and the list of
 # those that missed or could not run ends the target.

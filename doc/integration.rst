@@ -102,7 +102,24 @@ South, west half              ``dpa_*``                                         
 South, east half              ``dpb_*``                                         M5, M7
 ============================  ================================================  ========
 
-Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. Each rail needs its bumps on a 50 um grid over the block, landing on the block's M9 straps of that rail. The block was judged with 18 bumps per rail in rows at y = 25 + 50 k um, VDD on the M9 straps at x = 18.66 + 50 i um and VSS 12.5 um east of them, each bump's pad meeting its strap over 14.4 um. The M9 straps of each rail run north to south every 25 um, VDD at x = 18.66 + 25 i um and VSS at x = 6.16 + 25 i um.
+Chip wiring must not cross the block below M8, because its signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip's bumps feed directly. The M9 straps run north to south and are 1.9 um wide, VSS at x = 9.285 + 12.5 i um and VDD at x = 15.535 + 12.5 i um.
+
+The block takes its supply from one bump array at a 50 um pitch, with VDD and VSS alternating in both directions, so that adjacent bumps are 50 um apart and of opposite rails. Its offset from the block's origin is fixed as the following table gives, and the chip's bump array must keep it. Each 16 um pad lies midway between a VSS and a VDD strap, 3.125 um from each, and meets the strap of its own rail over 14.4 um. The array places 18 bumps over the L, 9 of each rail.
+
+=========================  ====================================================================
+Item                       Value
+=========================  ====================================================================
+Pitch                      50 um in x and y
+Pad                        16 um square
+First bump (VDD)           centre at (12.41, 25.00) um from the block's origin
+Rail of bump (i, j)        VDD where i + j is even, VSS where it is odd (i east, j north)
+Bumps over the block       rows y = 25 and 75 um at x = 12.41 + 50 i um, i = 0 to 5, and
+                           rows y = 125 and 175 um at i = 0 to 2 (west leg)
+Feed of a VDD bump         the VDD strap 3.125 um east of its centre
+Feed of a VSS bump         the VSS strap 3.125 um west of its centre
+=========================  ====================================================================
+
+``scripts/bump_array.py`` derives the bumps from the array in ``flow/settings.tcl`` and the layout's straps, and fails where a pad does not lie over exactly one strap of its rail. It writes the sign-off configuration's feed points, and the project's IR script takes the same bumps.
 
 The requirement allows a static drop of 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The block's own drop ``D_block``, from the M9 feed points under the bumps to its cells, is measured by the sign-off IR run and stands in the run table in ``runs/``. The levels above (bumps, package and any chip wiring up to the feed points) may then drop at most
 
@@ -140,19 +157,34 @@ The reset ports take no share, because the block synchronizes them (section 2). 
 7 Hand-off
 ==========
 
-The Makefile builds the views below into ``build/handoff/`` from a clean checkout.
+``make handoff`` builds the views below from the routed database into ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and reads them back with ``scripts/check_handoff.py``. Each view is made as the following table shows.
 
-========  ==========================================================================================
-View      Contents
-========  ==========================================================================================
-GDS       the merged layout of the block
-LEF       outline, pins with their layers, blockages on M1 to M7, power straps on M8 and M9
-Liberty   timing of the ports at the slow corner (SS, 0.63 V, 100 C) and at the fast corner (FF),
-          one view for each corner
-Netlist   the routed netlist, with scan chains
-SPEF      the extracted parasitics of the routed block
-SDC       the constraints of the modes func, mbist and shift
-========  ==========================================================================================
+=======  ============================================  ==========================================================
+View     File                                          How it is made
+=======  ============================================  ==========================================================
+GDS      ``vls.gds``                                   copy of the streamed layout that sign-off reads, equal to
+                                                       it by SHA-256
+LEF      ``vls.lef``                                   the router's abstract, with pins and layers as routed and
+                                                       the obstruction of every layer redrawn as the L-shaped die
+                                                       outline, so the notch stays free for the scheduler
+Liberty  ``lib/vls_SS.lib``, ``lib/vls_FF.lib``,       the router's extracted timing model in mission mode, one
+         ``lib/vls_TT.lib``                            session for each corner, with the cell's leakage from a
+                                                       power report that reads the SRAM power views
+Netlist  ``vls.v``, ``vls_pg.v``                       the routed netlist without and with supply connections,
+                                                       taps and fillers left out, decap cells kept only in the
+                                                       one with supplies, since they hold devices
+SPEF     ``vls_SS.spef``, ``vls_FF.spef``,             the final extraction, one file for each corner that
+         ``vls_TT.spef``                               sign-off times
+SDC      ``sdc/vls_func.sdc``, ``sdc/vls_mbist.sdc``,  each mode's constraints run once on the routed database
+         ``sdc/vls_shift.sdc``                         with SS, FF and TT loaded, and every constraint written
+                                                       as it was evaluated
+=======  ============================================  ==========================================================
+
+Each timing model is written in a session that loads only its own corner, because with several corners loaded the model writer gives the fast view the slow corner's clock-to-output, which hides hold misses at the chip. The model's session reads the mission-mode SDC without its ``set_driving_cell`` line, since the model writer adds the driver's delay to every arc, the clock port's too. The models keep the block's derates (5% on cells and wires, 10% on the SRAMs), so a chip that derates every cell should leave ``vls`` out. Their ``cell_leakage_power`` counts each SRAM at the assumed 0.1 mW, and a comment at the head of each file marks it as an estimate.
+
+The SDC files hold only constraint commands and object queries, with times in ps and loads in fF, and a chip can read them without this repository. Variables, loops and the port-budget helper are resolved. Port delays count from the register clock pin named by ``-reference_pin``, which the helper picked as the one nearest the mean clock arrival at all three corners. The drivers and loads of section 6 stay in these files.
+
+The PDK's extraction rules hold one model, so the three SPEF files are the same extraction. It is the router's extraction, which the flow's own timing reads. Sign-off extracts the layout again with its own tool, and on the layout of run 04 the router's total wire capacitance was 7.6% above that of sign-off.
 
 The timing, the power at the three loads (``full_load``, ``partial_load``, ``idle``), the IR results and the BIST simulation on the final netlist stand in the run table, with their sign-off reports. Power and IR figures are marked as estimates there.
 

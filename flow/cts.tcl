@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Enable registers beside the unit and subchannel gates
+# Enable registers beside the unit, traffic and subchannel gates
 # ----------------------------------------------------------------------------
 
 # Each gate near the root takes its enable from a register one cycle ahead.
@@ -32,7 +32,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # inverter that follows its QN.
 set reach [expr {int(round($enable_reach * $dbu))}]
 foreach gate [$block getInsts] {
-  if {![regexp {^u_tracker[./]u_gate_(unit|sub_[ab])[./]u_icg$} [$gate getName]]} continue
+  if {![regexp {^u_tracker[./]u_gate_(unit|traffic|sub_[ab])[./]u_icg$} [$gate getName]]} continue
   set gate_box [$gate getBBox]
   set x [$gate_box xMax]
   foreach cell [enable_cone $gate] {
@@ -139,7 +139,9 @@ read_constraints $sdc
 estimate_parasitics -placement
 
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 
 file delete $build_dir/reports/placement_faults.txt

@@ -11,6 +11,7 @@ set timing_corners $tree_corners
 source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/routes.tcl
+source $flow_dir/scan.tcl
 
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
@@ -26,6 +27,7 @@ set block [ord::get_db_block]
 
 # Wires as extracted from the routes, which the estimates of global
 # routing read about 20 ps too kind on the paths into the SRAMs
+set_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 foreach corner [dict keys $tree_corners] {
@@ -45,8 +47,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
+build_scan_trees $sdc $scan_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -15,8 +15,8 @@ read_db $build_dir/5_eco.odb
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fill only: decap cells after routing can break spacing to the wires.
-# The filler takes the implant of its neighbours, so each Vt has its own.
+# Decap cells and fillers of each Vt, as the kit's stock fill has them. The
+# router keeps signal wires off M1, where the decap cells have their shapes.
 filler_placement $fill_cells
 global_connect
 
@@ -35,8 +35,9 @@ check_supplies 0
 # Written before extraction, which drops the router's patches
 write_db  $build_dir/6_final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [list $tap_cell {FILLER*}] $build_dir/final.v
+write_verilog -remove_cells [list $tap_cell {FILLER*} {DECAP*}] $build_dir/final.v
 
+set_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 report_design_area

@@ -25,10 +25,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # only power.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Capacity held back from each layer, highest on M2 and M3 where the cells'
-# pins crowd the tracks. The overflow lay at the mouths of the macro
-# channels, where the SRAM pins leave on M4 and the routes turn onto M2,
-# M4 and M6, so those horizontal layers keep the most.
+# Capacity held back from each layer, most on M2, M3 and M5, where the
+# cells' and the SRAMs' pins crowd the tracks
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
@@ -52,8 +50,6 @@ set channel [open $build_dir/reports/groute_usage.txt w]
 puts $channel $table
 close $channel
 
-# A gcell that a macro's corner and keep-out clip can stay one track over on
-# M3, beside the SRAM pins; that much is left to the detailed router
 set overflow [lindex [split [string trim $table] \n] end end]
 puts "Routes: overflow $overflow"
 if {![string is integer -strict $overflow] || $overflow > $route_overflow} {
@@ -73,7 +69,9 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 

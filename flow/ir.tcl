@@ -19,10 +19,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Bumps
 # ----------------------------------------------------------------------------
 
-# Pitch of each rail's bumps, and the pad that meets a strap under a bump
+# Bumps of the array over the block, written by the bump script for each
+# rail from the array in the settings, and the pad that meets a strap
 set bump_layer [[ord::get_db_tech] findLayer M9]
-set bump_pitch 50.0
-set bump_size  16.0
+lassign $bump_array bump_pitch bump_size
 set voltages   [dict create VDD 0.7 VSS 0.0]
 
 # M9 straps of a net, each as x0 y0 x1 y1 in um
@@ -47,53 +47,9 @@ proc straps {net_name} {
   return [lsort -real -index 0 $boxes]
 }
 
-# Each rail has its bumps on a square grid of the bump pitch, the VDD grid
-# from the first VDD strap and half a pitch above the die's lower edge. The
-# VSS grid shares its rows and stands a quarter pitch to the right, as the
-# sign-off configuration places them. Each bump moves sideways onto the
-# nearest strap of its net, as the straps allow; a point with no strap
-# within half the strap pitch, or beyond the strap's ends, gets no bump.
+set origin  $::env(VLS_SOURCES)
 set sources $out_dir/$net_name.vsrc
-set origin  $sources
-if {[info exists ::env(VLS_SOURCES)] && $::env(VLS_SOURCES) ne ""} {
-  set origin $::env(VLS_SOURCES)
-  file copy -force $origin $sources
-} else {
-  set power_straps [straps VDD]
-  set own_straps   [straps $net_name]
-  set x_first [expr {([lindex $power_straps 0 0] + [lindex $power_straps 0 2]) / 2.0}]
-  set y_first [expr {double([[$block getDieArea] yMin]) / $dbu + $bump_pitch / 2.0}]
-  set x_last  [tcl::mathfunc::max {*}[lmap box $own_straps { lindex $box 2 }]]
-  set y_last  [tcl::mathfunc::max {*}[lmap box $own_straps { lindex $box 3 }]]
-  set centres [lsort -real -unique [lmap box $own_straps { expr {([lindex $box 0] + [lindex $box 2]) / 2.0} }]]
-  if {[llength $centres] < 2} {
-    error "$net_name has fewer than two [$bump_layer getName] straps"
-  }
-  set strap_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
-  if {$net_name ne "VDD"} {
-    set x_first [expr {$x_first + $bump_pitch / 4.0}]
-  }
-
-  set channel [open $sources w]
-  for {set x $x_first} {$x <= $x_last + $strap_pitch / 2.0} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $y_first} {$y <= $y_last} {set y [expr {$y + $bump_pitch}]} {
-      set best {}
-      foreach box $own_straps {
-        lassign $box x0 y0 x1 y1
-        set centre [expr {($x0 + $x1) / 2.0}]
-        set distance [expr {abs($centre - $x)}]
-        if {$distance > $strap_pitch / 2.0 || $y < $y0 || $y > $y1} continue
-        if {$best eq "" || $distance < [lindex $best 1]} {
-          set best [list $centre $distance]
-        }
-      }
-      if {$best ne ""} {
-        puts $channel [format "%.3f,%.3f,%.1f,%.2f" [lindex $best 0] $y $bump_size [dict get $voltages $net_name]]
-      }
-    }
-  }
-  close $channel
-}
+file copy -force $origin $sources
 
 # Every bump on a strap of its own net, at the net's voltage, and no two
 # closer than the bump pitch. The power grid analysis would take the nearest

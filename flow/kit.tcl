@@ -44,3 +44,19 @@ set_dont_use {
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
   *x1p*_ASAP7* *xp*_ASAP7*
 }
+
+# The technology LEF gives the cuts no resistance, so extraction would take
+# every via as a short. Each cut gets the kit's figure in ohms, as its RC
+# estimates use them (V9 as V8); the extracted paths then agree with
+# sign-off, which extracts the same way.
+proc set_via_resistance {} {
+  global via_resistance
+  set tech [ord::get_db_tech]
+  dict for {cut ohms} $via_resistance {
+    set layer [$tech findLayer $cut]
+    if {$layer eq "NULL"} {
+      error "no cut layer $cut"
+    }
+    $layer setResistance $ohms
+  }
+}

@@ -28,7 +28,10 @@ add_pdn_stripe -grid core -layer $m7 -width $m7_width -pitch $m7_pitch -offset 2
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}]
 add_pdn_stripe -grid core -layer $m8 -width $m8_width -pitch $m8_pitch -offset 4.0 \
   -spacing [expr {$m8_pitch / 2.0 - $m8_width}]
-add_pdn_stripe -grid core -layer $m9 -width $m9_width -pitch $m9_pitch -offset 4.0 \
+# The first M9 strap lies a quarter strap pitch west of the first bump, so
+# that every pad of the bump array lies midway between a strap of each rail
+set m9_offset [expr {[lindex $bump_array 2] - $m9_pitch / 4.0 - $core_margin}]
+add_pdn_stripe -grid core -layer $m9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr {$m9_pitch / 2.0 - $m9_width}]
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -39,8 +39,9 @@ proc on_track {layer axis position} {
 # Spreads the ports evenly over one edge, alternating between two layers.
 # An edge along y stands at x = at, one along x at y = at, and inward is +1
 # where the die lies above or east of the edge, -1 where it lies below or west.
-# Each pin reaches pin_depth into the die and stands on a track of its layer.
-proc spread {names layers axis at inward from to} {
+# Each pin reaches pin_depth into the die and stands on a track of its layer,
+# as wide as the layer's minimum unless widths gives it another.
+proc spread {names layers axis at inward from to {widths {}}} {
   global pin_depth
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -57,6 +58,9 @@ proc spread {names layers axis at inward from to} {
     }
     dict set taken $layer $position $name
     set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+    if {[dict exists $widths $layer]} {
+      set width [dict get $widths $layer]
+    }
     if {$axis eq "y"} {
       place_pin -pin_name $name -layer $layer -location [list $centre $position] \
         -pin_size [list $pin_depth $width]
@@ -115,10 +119,13 @@ spread [ports_of {dpb_*}] $pin_layers_south x 0 1 [expr {$die_middle + $pin_corn
 # Notch edges, scheduler A upright and B across
 # ----------------------------------------------------------------------------
 
+# The router takes the notch beyond these edges for an obstruction. A pin of
+# minimum width ends there in an end of line, which wants spacing from it,
+# so these pins take the layer's next legal width, whose end is no end of line.
 spread [ports_of {sch_a_*}] $pin_layers_west y $die_xn -1 [expr {$die_yn + $pin_corner_gap}] \
-  [expr {$die_y1 - $pin_corner_gap}]
+  [expr {$die_y1 - $pin_corner_gap}] $notch_pin_widths
 spread [ports_of {sch_b_*}] $pin_layers_south x $die_yn -1 [expr {$die_xn + $pin_corner_gap}] \
-  [expr {$die_x1 - $pin_corner_gap}]
+  [expr {$die_x1 - $pin_corner_gap}] $notch_pin_widths
 
 # Every port has a place
 foreach bterm [$block getBTerms] {

@@ -46,15 +46,42 @@ write_db $build_dir/2_1_global.odb
 estimate_parasitics -placement
 buffer_ports
 
+# Inputs whose only loads are register data pins carry no logic, and their
+# hold check against the registers' mean clock arrival took one or two hold
+# cells a bit (1,309 chains in the run before this step). Their port buffer
+# becomes the kit's delay cell of the same area, which costs such a path
+# about 35 ps of the slow corner's 500.
+set block [ord::get_db_block]
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match {BUF*} [[$buffer getMaster] getName]]} continue
+  set output [[$buffer findITerm Y] getNet]
+  set registers 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match {SDF*} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+      set registers 0
+    }
+  }
+  if {$registers} {
+    replace_cell [$buffer getName] $port_delay_cell
+    incr delayed
+  }
+}
+puts "Ports: $delayed input buffers with register loads alone are delay cells"
+
 # buffer_ports passes over the inputs under case analysis, though they switch
 # in shift
 foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# scan_en reaches every scan flop and clock gate, and needs a tree although
-# case analysis holds it
-repair_design -case_ports
+repair_design
+build_scan_trees $sdc $scan_slew_margin
 detailed_placement
 improve_placement
 

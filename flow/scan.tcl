@@ -254,3 +254,12 @@ proc scan_stitch {chains hclk_chains max_length} {
   global_connect
   return $report
 }
+
+# Functional case analysis holds scan_en and scan_mode, so repair passes over
+# their nets, which reach every scan flop and clock gate. Their trees are
+# built to the slew limit with it lifted, and the constraints read again.
+proc build_scan_trees {sdc slew_margin} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $slew_margin
+  read_constraints $sdc
+}

@@ -67,6 +67,9 @@ set pin_layers_south {M5 M7}
 set pin_corner_gap   2.0
 set pin_depth        0.2
 
+# Pins on the notch edges, at the layers' second legal width (width tables)
+set notch_pin_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
@@ -75,16 +78,28 @@ set power_pin        VDD
 set ground_pin       VSS
 set rail_width       0.018
 set mesh_low         {M5 0.12 5.4 M6 0.288 5.4}
-set mesh_high        {M8 1.6 25.0 M9 1.6 25.0}
+
+# M8 and M9 just under the deck's widest strap of 2 um, two of each rail in
+# each 25 um. With one 1.6 um strap a rail every 25 um, the bump array, with
+# half as many bumps a rail as before, left VSS 3.5% and VDD 2.5% down at
+# full load against 2.4%, most of it along the thin straps out from a bump.
+set mesh_high        {M8 1.9 12.5 M9 1.9 12.5}
 
 # M6 and M8 both run across, so M7 straps join them. Without these the
 # two meshes met only where an M6 strap lay under an M8 strap, and the
 # drop reached 20% of the supply.
 set mesh_join        {M7 0.544 10.8}
 set macro_strap      {M5 0.12 2.0}
+
 set cut_pitch_m6_m8  {0.34 0.08}
 set cut_pitch_m6_m7  {0.34 0.08}
 set cut_pitch_m8_m9  0.114
+
+# One bump array over the block at a 50 um pitch, VDD and VSS alternating in
+# both directions, given as pitch, pad and the first (VDD) bump's centre.
+# Each 16 um pad lies midway between an M9 strap of each rail, a quarter of
+# the strap pitch from both, so every bump lands on its own rail.
+set bump_array       {50.0 16.0 12.41 25.0}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -95,13 +110,22 @@ set scan_chains      36
 set scan_hclk_chains {35}
 set scan_max_length  600
 
+# Share of the slew limit, in percent, that the scan_en and scan_mode trees
+# keep in hand. They are built under no case analysis, after the functional
+# repair, and a routed tree read 0.2% over the limit without it.
+set scan_slew_margin 3
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set signal_layers    M2-M7
-set place_density    0.62
+# Target density of global placement. At 0.62 the dense centre of the south
+# leg left global routes one track over on M2 and M4 in six gcells; at 0.57
+# none, and setup after global routing gained 14 ps.
+set place_density    0.57
 set port_buffer      BUFx4_ASAP7_75t_R
+set port_delay_cell  HB4xp67_ASAP7_75t_R
 set seed             1
 
 # ----------------------------------------------------------------------------
@@ -113,11 +137,18 @@ set tree_corners     {slow SS fast FF}
 set clock_wire_layer M5
 
 # Skew bound of the tree builder and hold slack kept at repair, in ps; the
-# reach in um of a root gate's enable register
+# reach in um of a root gate's enable register. The constraints already hold
+# 8 ps of hold uncertainty, and the flow's hold figure at the fast corner came
+# within 1 ps of sign-off's (run 04), so repair keeps 4 ps on top; at 10 ps it
+# padded some 2,000 ends that met hold.
 set clock_max_skew   40
-set hold_margin      10
+set hold_margin      4
 set enable_reach     5.0
 set sram_clock_cell  BUFx6f_ASAP7_75t_R
+
+# The kit's delay cells, which the platform's pattern for weak cells bars,
+# are freed for hold repair alone: one stands for two or three buffers
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -125,14 +156,15 @@ set sram_clock_cell  BUFx6f_ASAP7_75t_R
 
 # Clock wires above the pins' layers, as the tree's estimate on M5 assumes
 set clock_layers     M4-M7
-set layer_adjustment {M2 0.2 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
+# Capacity held back on each layer for the detailed router's pin access.
+# M2 keeps 15%: at 20% the router left one to three gcell edges on M2 one
+# track over the held-back share, in pin-dense rows with real tracks free,
+# while M2 as a whole ran at 30% of its capacity.
+set layer_adjustment {M2 0.15 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
 set route_iterations 100
 
-# Overflow in tracks past the adjusted capacity that the step accepts. The
-# router leaves one to three gcell edges on M2 in the south leg one track
-# over the share that the adjustment leaves, each with free tracks, and the
-# detailed router is the judge there.
-set route_overflow   3
+# Overflow in tracks that the step accepts
+set route_overflow   0
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
@@ -143,8 +175,14 @@ set route_end_iterations 64
 set route_time_limit 1800
 set route_calls      4
 
+# Resistance of one cut of each via layer in ohms, for extraction
+set via_resistance   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Setup slack that the ECO on the routed design aims for, in ps
 set eco_setup_margin 5
-# Fill of each Vt, since the filler takes the implant of its neighbours
+# Fill of each Vt, since the filler takes the implant of its neighbours. The
+# decap cells come first, widest first: with the two fillers alone the block
+# had 600,065 of them, which the sign-off timing reads as instances too.
 set fill_cells       [concat {*}[lmap flavour $flavours {
-                       list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+                       lmap width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+                         string cat $width _ASAP7_75t_ $flavour } }]]

@@ -8,6 +8,7 @@ import csv
 import json
 import pathlib
 import re
+import subprocess
 import sys
 
 from sessions import ROOT, SessionError, side_by_side
@@ -86,7 +87,7 @@ def main():
                         help="folder of the power run, whose full-load activity is used")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/power/ir", help="report folder")
     parser.add_argument("--sources", action="append", default=[], metavar="NET=FILE",
-                        help="bump file of a net (x,y,size,volts a line, um), in place of the bump grid")
+                        help="bump file of a net (x,y,size,volts a line, um), in place of the bump array")
     arguments = parser.parse_args()
 
     activity = arguments.power / "full_load/activity.saif"
@@ -109,6 +110,12 @@ def main():
 
     out = arguments.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
+    array = subprocess.run([sys.executable, str(ROOT / "scripts/bump_array.py"), "--def", str(arguments.design),
+                            "--vsrc-dir", str(out / "bumps")], capture_output=True, text=True)
+    if array.returncode != 0:
+        raise IrError(f"bump array: {array.stderr.strip() or array.stdout.strip()}")
+    for net in NETS:
+        sources.setdefault(net, str(out / "bumps" / f"{net}.vsrc"))
     duty_file = out / "macro_duties.txt"
     duty_file.write_text("".join(f"{name} {item['duty']:.6f}\n" for name, item in sorted(duties.items())))
     base = {"VLS_DEF": str(arguments.design.resolve()), "VLS_VIEWS": str(arguments.views.resolve()),
@@ -120,8 +127,7 @@ def main():
     jobs = []
     for net in NETS:
         settings = dict(base, VLS_NET=net)
-        if net in sources:
-            settings["VLS_SOURCES"] = sources[net]
+        settings["VLS_SOURCES"] = sources[net]
         jobs.append((out / f"{net}.log", settings))
     side_by_side(ROOT / "flow/ir.tcl", jobs)
 
@@ -150,8 +156,8 @@ def main():
         f"Wires       {arguments.spef if arguments.spef else 'estimated from the placement'}",
         f"Activity    {activity}",
         "Corner      typical (TT, 0.7 V); M8 and M9 at the extraction rules' resistance",
-        "Bumps       each rail on a 50 um grid on its own M9 straps, the VSS grid in the same rows,",
-        "            a quarter pitch across, as the straps allow, 16 um pads",
+        "Bumps       one array at a 50 um pitch, VDD and VSS alternating in both directions,",
+        "            16 um pads, each on an M9 strap of its own rail (scripts/bump_array.py)",
         "",
         "The drop is solved at full-load power and scaled by 1.25, as the static grid is linear.",
         "",

@@ -5,9 +5,10 @@
 include = "signoff/vls.limits.toml"
 design  = "design.json"
 
-# The timing audit of the routed block, 100,000 cells and 600,000 fillers,
-# took about 65 minutes a mode and corner beside other runs
-patience = 6
+# The timing audit of the routed block ran past its time-out of 60 minutes
+# at patience 3 (run 04), as its port census takes several seconds a port
+# on a loaded machine; 10 gives it 200 minutes
+patience = 10
 
 [files]
 synth = "build/synth/synth.v"
@@ -121,48 +122,30 @@ reason = "held from the core's acknowledge until the next request, and taken by 
 # Supply feed points
 # ----------------------------------------------------------------------------
 
-# Bumps of each rail on a 50 um grid, on every second M9 strap of the rail.
-# Both rails share the rows at y = 25 + 50 k, the VSS bumps 12.5 um east of
-# the VDD ones, so that each rail has two rows in the 93.7 um of the south
-# leg; with the VSS rows set 25 um up, the leg's north edge lay 44 um from
-# the nearest VSS bump and dropped 2.9%. A bump's 16 um pad meets its strap
-# over 14.4 um, given as five points.
+# One bump array at a 50 um pitch, VDD and VSS alternating in both
+# directions, the first VDD bump at (12.41, 25.0) um: 9 bumps of each rail
+# over the L. Each 16 um pad lies midway between an M9 strap of each rail and
+# meets its own rail's strap over 14.4 um, given as five points. The points
+# below are written by scripts/bump_array.py --toml from flow/settings.tcl
+# and the grid; make ir checks them against both.
 [power]
 sources.VDD = [
-  ["M9", 18.66, 18.6], ["M9", 18.66, 21.8], ["M9", 18.66, 25.0], ["M9", 18.66, 28.2], ["M9", 18.66, 31.4],
-  ["M9", 18.66, 68.6], ["M9", 18.66, 71.8], ["M9", 18.66, 75.0], ["M9", 18.66, 78.2], ["M9", 18.66, 81.4],
-  ["M9", 18.66, 118.6], ["M9", 18.66, 121.8], ["M9", 18.66, 125.0], ["M9", 18.66, 128.2], ["M9", 18.66, 131.4],
-  ["M9", 18.66, 168.6], ["M9", 18.66, 171.8], ["M9", 18.66, 175.0], ["M9", 18.66, 178.2], ["M9", 18.66, 181.4],
-  ["M9", 68.66, 18.6], ["M9", 68.66, 21.8], ["M9", 68.66, 25.0], ["M9", 68.66, 28.2], ["M9", 68.66, 31.4],
-  ["M9", 68.66, 68.6], ["M9", 68.66, 71.8], ["M9", 68.66, 75.0], ["M9", 68.66, 78.2], ["M9", 68.66, 81.4],
-  ["M9", 68.66, 118.6], ["M9", 68.66, 121.8], ["M9", 68.66, 125.0], ["M9", 68.66, 128.2], ["M9", 68.66, 131.4],
-  ["M9", 68.66, 168.6], ["M9", 68.66, 171.8], ["M9", 68.66, 175.0], ["M9", 68.66, 178.2], ["M9", 68.66, 181.4],
-  ["M9", 118.66, 18.6], ["M9", 118.66, 21.8], ["M9", 118.66, 25.0], ["M9", 118.66, 28.2], ["M9", 118.66, 31.4],
-  ["M9", 118.66, 68.6], ["M9", 118.66, 71.8], ["M9", 118.66, 75.0], ["M9", 118.66, 78.2], ["M9", 118.66, 81.4],
-  ["M9", 118.66, 118.6], ["M9", 118.66, 121.8], ["M9", 118.66, 125.0], ["M9", 118.66, 128.2], ["M9", 118.66, 131.4],
-  ["M9", 118.66, 168.6], ["M9", 118.66, 171.8], ["M9", 118.66, 175.0], ["M9", 118.66, 178.2], ["M9", 118.66, 181.4],
-  ["M9", 168.66, 18.6], ["M9", 168.66, 21.8], ["M9", 168.66, 25.0], ["M9", 168.66, 28.2], ["M9", 168.66, 31.4],
-  ["M9", 168.66, 68.6], ["M9", 168.66, 71.8], ["M9", 168.66, 75.0], ["M9", 168.66, 78.2], ["M9", 168.66, 81.4],
-  ["M9", 218.66, 18.6], ["M9", 218.66, 21.8], ["M9", 218.66, 25.0], ["M9", 218.66, 28.2], ["M9", 218.66, 31.4],
-  ["M9", 218.66, 68.6], ["M9", 218.66, 71.8], ["M9", 218.66, 75.0], ["M9", 218.66, 78.2], ["M9", 218.66, 81.4],
-  ["M9", 268.66, 18.6], ["M9", 268.66, 21.8], ["M9", 268.66, 25.0], ["M9", 268.66, 28.2], ["M9", 268.66, 31.4],
-  ["M9", 268.66, 68.6], ["M9", 268.66, 71.8], ["M9", 268.66, 75.0], ["M9", 268.66, 78.2], ["M9", 268.66, 81.4]]
+  ["M9", 15.535, 17.8], ["M9", 15.535, 21.4], ["M9", 15.535, 25.0], ["M9", 15.535, 28.6], ["M9", 15.535, 32.2],
+  ["M9", 15.535, 117.8], ["M9", 15.535, 121.4], ["M9", 15.535, 125.0], ["M9", 15.535, 128.6], ["M9", 15.535, 132.2],
+  ["M9", 65.535, 67.8], ["M9", 65.535, 71.4], ["M9", 65.535, 75.0], ["M9", 65.535, 78.6], ["M9", 65.535, 82.2],
+  ["M9", 65.535, 167.8], ["M9", 65.535, 171.4], ["M9", 65.535, 175.0], ["M9", 65.535, 178.6], ["M9", 65.535, 182.2],
+  ["M9", 115.535, 17.8], ["M9", 115.535, 21.4], ["M9", 115.535, 25.0], ["M9", 115.535, 28.6], ["M9", 115.535, 32.2],
+  ["M9", 115.535, 117.8], ["M9", 115.535, 121.4], ["M9", 115.535, 125.0], ["M9", 115.535, 128.6], ["M9", 115.535, 132.2],
+  ["M9", 165.535, 67.8], ["M9", 165.535, 71.4], ["M9", 165.535, 75.0], ["M9", 165.535, 78.6], ["M9", 165.535, 82.2],
+  ["M9", 215.535, 17.8], ["M9", 215.535, 21.4], ["M9", 215.535, 25.0], ["M9", 215.535, 28.6], ["M9", 215.535, 32.2],
+  ["M9", 265.535, 67.8], ["M9", 265.535, 71.4], ["M9", 265.535, 75.0], ["M9", 265.535, 78.6], ["M9", 265.535, 82.2]]
 sources.VSS = [
-  ["M9", 31.16, 18.6], ["M9", 31.16, 21.8], ["M9", 31.16, 25.0], ["M9", 31.16, 28.2], ["M9", 31.16, 31.4],
-  ["M9", 31.16, 68.6], ["M9", 31.16, 71.8], ["M9", 31.16, 75.0], ["M9", 31.16, 78.2], ["M9", 31.16, 81.4],
-  ["M9", 31.16, 118.6], ["M9", 31.16, 121.8], ["M9", 31.16, 125.0], ["M9", 31.16, 128.2], ["M9", 31.16, 131.4],
-  ["M9", 31.16, 168.6], ["M9", 31.16, 171.8], ["M9", 31.16, 175.0], ["M9", 31.16, 178.2], ["M9", 31.16, 181.4],
-  ["M9", 81.16, 18.6], ["M9", 81.16, 21.8], ["M9", 81.16, 25.0], ["M9", 81.16, 28.2], ["M9", 81.16, 31.4],
-  ["M9", 81.16, 68.6], ["M9", 81.16, 71.8], ["M9", 81.16, 75.0], ["M9", 81.16, 78.2], ["M9", 81.16, 81.4],
-  ["M9", 81.16, 118.6], ["M9", 81.16, 121.8], ["M9", 81.16, 125.0], ["M9", 81.16, 128.2], ["M9", 81.16, 131.4],
-  ["M9", 81.16, 168.6], ["M9", 81.16, 171.8], ["M9", 81.16, 175.0], ["M9", 81.16, 178.2], ["M9", 81.16, 181.4],
-  ["M9", 131.16, 18.6], ["M9", 131.16, 21.8], ["M9", 131.16, 25.0], ["M9", 131.16, 28.2], ["M9", 131.16, 31.4],
-  ["M9", 131.16, 68.6], ["M9", 131.16, 71.8], ["M9", 131.16, 75.0], ["M9", 131.16, 78.2], ["M9", 131.16, 81.4],
-  ["M9", 131.16, 118.6], ["M9", 131.16, 121.8], ["M9", 131.16, 125.0], ["M9", 131.16, 128.2], ["M9", 131.16, 131.4],
-  ["M9", 131.16, 168.6], ["M9", 131.16, 171.8], ["M9", 131.16, 175.0], ["M9", 131.16, 178.2], ["M9", 131.16, 181.4],
-  ["M9", 181.16, 18.6], ["M9", 181.16, 21.8], ["M9", 181.16, 25.0], ["M9", 181.16, 28.2], ["M9", 181.16, 31.4],
-  ["M9", 181.16, 68.6], ["M9", 181.16, 71.8], ["M9", 181.16, 75.0], ["M9", 181.16, 78.2], ["M9", 181.16, 81.4],
-  ["M9", 231.16, 18.6], ["M9", 231.16, 21.8], ["M9", 231.16, 25.0], ["M9", 231.16, 28.2], ["M9", 231.16, 31.4],
-  ["M9", 231.16, 68.6], ["M9", 231.16, 71.8], ["M9", 231.16, 75.0], ["M9", 231.16, 78.2], ["M9", 231.16, 81.4],
-  ["M9", 281.16, 18.6], ["M9", 281.16, 21.8], ["M9", 281.16, 25.0], ["M9", 281.16, 28.2], ["M9", 281.16, 31.4],
-  ["M9", 281.16, 68.6], ["M9", 281.16, 71.8], ["M9", 281.16, 75.0], ["M9", 281.16, 78.2], ["M9", 281.16, 81.4]]
+  ["M9", 9.285, 67.8], ["M9", 9.285, 71.4], ["M9", 9.285, 75.0], ["M9", 9.285, 78.6], ["M9", 9.285, 82.2],
+  ["M9", 9.285, 167.8], ["M9", 9.285, 171.4], ["M9", 9.285, 175.0], ["M9", 9.285, 178.6], ["M9", 9.285, 182.2],
+  ["M9", 59.285, 17.8], ["M9", 59.285, 21.4], ["M9", 59.285, 25.0], ["M9", 59.285, 28.6], ["M9", 59.285, 32.2],
+  ["M9", 59.285, 117.8], ["M9", 59.285, 121.4], ["M9", 59.285, 125.0], ["M9", 59.285, 128.6], ["M9", 59.285, 132.2],
+  ["M9", 109.285, 67.8], ["M9", 109.285, 71.4], ["M9", 109.285, 75.0], ["M9", 109.285, 78.6], ["M9", 109.285, 82.2],
+  ["M9", 109.285, 167.8], ["M9", 109.285, 171.4], ["M9", 109.285, 175.0], ["M9", 109.285, 178.6], ["M9", 109.285, 182.2],
+  ["M9", 159.285, 17.8], ["M9", 159.285, 21.4], ["M9", 159.285, 25.0], ["M9", 159.285, 28.6], ["M9", 159.285, 32.2],
+  ["M9", 209.285, 67.8], ["M9", 209.285, 71.4], ["M9", 209.285, 75.0], ["M9", 209.285, 78.6], ["M9", 209.285, 82.2],
+  ["M9", 259.285, 17.8], ["M9", 259.285, 21.4], ["M9", 259.285, 25.0], ["M9", 259.285, 28.6], ["M9", 259.285, 32.2]]
