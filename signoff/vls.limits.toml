@@ -79,3 +79,7 @@ max = 2.75                              # full DDR5-6400 rate
 [[goal]]
 figure = "bench_max_read_latency_cycles" # second half's first beat to corrected line
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                 # frozen outline: 285.228 x 191.700 um bounding box, L-shaped core at 53%
+max = 54680
