@@ -199,8 +199,9 @@ own-checks: views
 # ----------------------------------------------------------------------------
 
 # The whole sign-off run on the routed layout, then the project's own checks
+# The whole sign-off run writes its figures to runs/signoff.csv
 signoff: views final gds
-	signoff run $(CONFIG)
+	signoff run -j 8 --record $(CONFIG)
 	$(MAKE) --no-print-directory own-checks
 
 clean:
