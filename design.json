@@ -79,7 +79,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=mbist",
-      "+test=mbist +sram_fault=uholdaubank2umacro"
+      "+test=mbist +sram_fault=uholdaubank2umacro +sram_fault_until_ns=6000"
     ]
   },
   "spec": "doc/specification.rst",

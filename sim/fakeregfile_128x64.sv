@@ -30,9 +30,15 @@ module fakeregfile_128x64 (
   // buffer A, in RTL and in a flat netlist alike:
   //   +sram_fault=u_hold_a.u_bank_2.u_macro
   //   +sram_fault=uholdaubank2umacro
+  // With +sram_fault_until_ns=T the fault is gone from time T (ns) on.
 
   string fault_text;
   bit    fault;
+  real   fault_until_ns = 1.0e12;
+
+  initial begin
+    void'($value$plusargs("sram_fault_until_ns=%f", fault_until_ns));
+  end
 
   function automatic string letters_and_digits(input string text);
     string kept;
@@ -101,7 +107,7 @@ module fakeregfile_128x64 (
       rdata_out        <= 'x;
     end else begin
       read_armed <= 1'b1;
-      if (ren_in && fault && raddr_in == 7'(FAULT_WORD)) begin
+      if (ren_in && fault && $realtime < fault_until_ns && raddr_in == 7'(FAULT_WORD)) begin
         rdata_out <= stored_word(raddr_in) | FAULT_BITS;
       end else if (ren_in) begin
         rdata_out <= stored_word(raddr_in);

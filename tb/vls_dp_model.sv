@@ -121,6 +121,9 @@ module vls_dp_model
       fail($sformatf("subchannel %0d: write beat with unknown tag or last", SUB));
       return;
     end
+    if (!wr_half && int'(wr_tag) == watch_write_tag[SUB] && watch_beat_cycle[SUB] < 0) begin
+      watch_beat_cycle[SUB] = cycle;
+    end
     if (!wr_ready) begin
       wr_held  = 1'b1;
       wr_shown = {wr_tag, wr_last, wr_data};

@@ -102,6 +102,9 @@ module vls_sched_model
         end
         if (index >= 2 * COLUMNS - 2) command.due += longint'(knobs[SUB].conv_tail_delay);
         queue.push_back(command);
+        if (cmd_write && int'(cmd_tag) == watch_write_tag[SUB] && watch_cmd_cycle[SUB] < 0) begin
+          watch_cmd_cycle[SUB] = cycle;
+        end
         if (cmd_write) begin
           wr_cmds_seen[SUB]++;
           wr_cmd_order[SUB].push_back(int'(cmd_tag));

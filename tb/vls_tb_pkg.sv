@@ -567,4 +567,9 @@ package vls_tb_pkg;
     last_activity = cycle;
   endfunction
 
+  // Cycles in which one watched write first shows its command and its beat 0
+  int     watch_write_tag  [2] = '{-1, -1};
+  longint watch_cmd_cycle  [2];
+  longint watch_beat_cycle [2];
+
 endpackage

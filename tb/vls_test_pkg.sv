@@ -768,7 +768,37 @@ package vls_test_pkg;
       $display("FIGURE read_latency_cycles %0d", latency_max);
       if (latency_samples != 32) fail($sformatf("%0d paired reads measured, want 32", latency_samples));
       if (latency_max > 12) fail($sformatf("read latency %0d cycles, above 12", latency_max));
+      write_beat_with_command();
       end_run();
+    endtask
+
+    // =========================================================================
+    // First write beat into an idle subchannel
+    // =========================================================================
+
+    // With the command queue and the write-beat queue empty and a credit
+    // free, the command goes straight to its port register and both beats
+    // into the empty queue, so beat 0 is valid in the cycle of its command.
+    task write_beat_with_command();
+      int tag;
+      drain();
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 3; i++) begin
+          tag                 = 40 + 4 * s + i;
+          watch_write_tag[s]  = tag;
+          watch_cmd_cycle[s]  = -1;
+          watch_beat_cycle[s] = -1;
+          request(random_unpaired_line(s, ROWS), 1'b1, 0, tag);
+          drain();
+          if (watch_cmd_cycle[s] < 0 || watch_beat_cycle[s] < 0) begin
+            fail($sformatf("subchannel %0d: write tag %h not seen at the ports", s, 7'(tag)));
+          end else if (watch_beat_cycle[s] != watch_cmd_cycle[s]) begin
+            fail($sformatf("subchannel %0d: beat 0 of write tag %h into an idle port valid %0d cycles after its command",
+                           s, 7'(tag), watch_beat_cycle[s] - watch_cmd_cycle[s]));
+          end
+          watch_write_tag[s] = -1;
+        end
+      end
     endtask
 
     // =========================================================================
@@ -1374,6 +1404,34 @@ package vls_test_pkg;
       device_fault = 1'b1;
     endtask
 
+    // =========================================================================
+    // Stray bursts beside a new pass-through read
+    // =========================================================================
+
+    // The skid checks its head against the outstanding reads a cycle ahead,
+    // and also against a read taken in that cycle. A stray burst whose tag
+    // differs from such a read in one bit must still be dropped. The stray
+    // leaves from three cycles before the read's request to four after it,
+    // which moves its last beat across the cycle in which the read is taken.
+    task stray_beside_new_read();
+      int         read_tag;
+      logic [5:0] stray_tag;
+      longint     first;
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 6; b++) begin
+          read_tag  = 6'h15 & ~(6'h1 << b);
+          stray_tag = 6'(read_tag) | (6'h1 << b);
+          for (int offset = 0; offset < 8; offset++) begin
+            first = cycle + 4;
+            request(random_unpaired_line(s, ROWS), 1'b0, first + 3, read_tag);
+            until_cycle(first + longint'(offset));
+            dp_stray(s, {1'b0, stray_tag}, 2);
+            drain();
+          end
+        end
+      end
+    endtask
+
     task test_errors();
       pair_t        p;
       addr_t        a;
@@ -1514,6 +1572,9 @@ package vls_test_pkg;
       knobs[0].read_latency_max = 14;
       reg_expect(R_ERR_LOG_INFO, {1'b1, 22'h0, 7'h14, 2'd1}, 32'h8000_01FF, "ERR_LOG_INFO after a long burst");
       reg_expect(R_ERR_LOG_ADDR, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_LOG_ADDR after a long burst on subchannel A");
+
+      // Strays one tag bit away from a read being taken
+      stray_beside_new_read();
 
       // Map write while requests to the region are in flight
       map_change_in_flight();
@@ -2029,6 +2090,7 @@ package vls_test_pkg;
 
     task test_mbist();
       string       fault;
+      real         until_ns;
       int          expected;
       logic [31:0] status;
       longint      mark;
@@ -2044,6 +2106,15 @@ package vls_test_pkg;
         bist_run(status);
         if (status[2]) fail("BIST passes with a stuck bit in one macro");
         reg_expect(R_BIST_FAIL, 32'h1 << expected, 32'hFFF, "BIST_FAIL with a stuck bit");
+
+        // A fault that goes away: the next run must not report the last one's fail flags
+        if ($value$plusargs("sram_fault_until_ns=%f", until_ns)) begin
+          if ($realtime >= until_ns) fail("the first BIST run ended after the fault went away");
+          while ($realtime < until_ns) next_cycle();
+          bist_run(status);
+          if (!status[2]) fail($sformatf("BIST_STATUS %h after the fault went away, want PASS", status));
+          reg_expect(R_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL after the fault went away");
+        end
         end_run();
       end
 
