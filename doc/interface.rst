@@ -215,11 +215,16 @@ Bits         Field        Meaning
 [6:2]        buddy        bank number of the buddy bank
 [10:7]       device       marked device, 0 to 9
 [24:11]      boundary     CONVERTING: rows of the region below this are paired
-[30:25]      reserved     written as zero
+[27:25]      window       CONVERTING: columns below 16 times this value in the
+                          boundary row are paired as well
+[28]         pending      the write-back of that window may have started (4.4).
+                          Set only by the block, cleared by a ``MAP_DATA``
+                          write
+[30:29]      reserved     written as zero
 [31]         parity       even parity over [31:0]
 ===========  ===========  =====================================================
 
-A PAIRED or CONVERTING entry whose buddy equals its own bank is a map error. A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary. Firmware programs both regions of a pair alike (each names the other's bank, with the same device and boundary). A marked device above 9 is taken as 9.
+A PAIRED or CONVERTING entry whose buddy equals its own bank is a map error. A request is paired when its entry is PAIRED, or CONVERTING with row[13:0] below the boundary, or equal to it and column[6:4] below the window. The pending bit does not change this. Firmware programs both regions of a pair alike (each names the other's bank, with the same device, boundary and window), and a conversion of whole rows starts with window 0. Once the pair's conversion has started, firmware must not change the boundary or window of either entry, also after a stop, because a restart resumes from them. Firmware that writes such an entry again reads it first through ``MAP_DATA`` and keeps both fields. A marked device above 9 is taken as 9.
 
 4 Transactions
 ==============
@@ -242,7 +247,11 @@ A paired write takes a pair entry, reads both halves, decodes the pair, replaces
 4.4 Conversion
 --------------
 
-Conversion turns the rows of a CONVERTING region and its buddy region into pairs, one row at a time from the entry's boundary up to the last row in ``CONV_LAST``. For each column it reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. At the end of each row it writes the next row into the boundary of both entries, and at the end of row 16383 it sets both entries to PAIRED. A burst flagged by ``rd_err`` stops the conversion at that row with ``CONV_STATUS.ERROR`` set and is logged, and leaves the earlier columns of the row converted. A start whose entries have bad parity, are not CONVERTING, or name their own bank as buddy ends at once with ERROR. A start whose boundary lies above ``CONV_LAST`` ends at once with DONE. Before it starts a row, the sequencer holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. A row ends when ``wdone`` has come for both writes of its last column. The boundaries are then written and the held requests released.
+Conversion turns the rows of a CONVERTING region and its buddy region into pairs, from the boundary row and window in the entries up to the last row in ``CONV_LAST``. A row is converted in eight windows of 16 columns, window ``w`` holding columns ``16*w`` to ``16*w + 15``. For each column the block reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. No write of a window is sent before both entries have pending set, and when ``wdone`` has come for all 32 writes of the window the block writes the next window with pending cleared into both entries. After window 7 that is window 0 of the next row, and after row 16383 the state PAIRED.
+
+Before it starts a row, the block holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. The held requests are released when the last window of the row is committed, or when the conversion stops. A start ends at once with ERROR if either entry has bad parity or is not CONVERTING, if an entry names its own bank as buddy, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. A start whose boundary lies above ``CONV_LAST`` ends at once with DONE. A start written while ``CONV_STATUS.BUSY`` is 1 is ignored.
+
+A burst flagged by ``rd_err`` stops the conversion with ``CONV_STATUS.ERROR`` set and is logged. The window of that burst is not written. A window that already has pending set is written back and committed first, so the entries then name the window of the flagged burst, every column below it is converted and every column from it on is unpaired. A core reset stops the conversion at any point. If it falls while a window has pending set, the block writes that window again, from the data that it had read before the reset, and commits it before ``fe_req_ready`` rises after the reset (section 5). It does so only if the pending entry has good parity and is CONVERTING, and its partner (the entry at the same row[16:14] in the bank that it names as buddy) has good parity, names it back and holds the same boundary and window, or the next window with pending clear, or PAIRED after window 7 of row 16383. For any other pending entry the block sets ``CONV_STATUS.ERROR``, logs the entry's region as a conversion error and writes nothing, and the entry stays pending until firmware writes it. In both cases requests are served by the entries, which match the lines as stored, and a start resumes at the window in the entries.
 
 4.5 Requests that meet
 ----------------------
@@ -260,8 +269,14 @@ Read and write to one unpaired line        Sent in arrival order. The scheduler 
 Map write while requests to the region     Requests looked up before the write use the old entry.
 are in flight                              Changing a region between UNPAIRED and PAIRED with traffic
                                            to it is a firmware error; conversion is the safe path.
-Conversion while requests to the region    See 4.4. Requests to rows already converted are paired.
-are in flight
+Conversion while requests to the region    See 4.4. Requests to windows already committed are
+are in flight                              paired.
+``MAP_DATA`` write to either entry of the  Dropped while ``CONV_STATUS.BUSY`` is 1, and the access
+pair under conversion or recovery          ends with an ERROR response. Reads are served.
+Conversion or BIST start during the scan   The conversion start is ignored and the BIST start is
+or recovery after a core reset             refused, because ``CONV_STATUS.BUSY`` reads 1 from the
+                                           release until the scan and any recovery are done
+                                           (section 5).
 Stray or duplicate beat tag                Dropped, counted and logged (3.3).
 Credits exhausted                          Commands wait. Requests behind them wait at the intake.
 Pair entries or slots exhausted            Paired requests wait at the intake.
@@ -282,20 +297,34 @@ BIST start with traffic present            Refused with ``BIST_STATUS.REFUSED``,
 ==========================  ============================================  ============================================
 Item                        ``rst_n`` alone                               ``hresetn`` alone
 ==========================  ============================================  ============================================
-Core ports                  no transfer accepted or sent; every pair      unaffected
-                            entry, credit and outstanding request lost
+Core ports                  commands and write beats may still be sent    unaffected
+                            up to edge 3 (below), and then no transfer
+                            is accepted or sent; every pair entry,
+                            credit and outstanding request lost
 Region map contents         kept                                          kept
 ``map_valid``               reloaded from the fabric copy                 reloaded from the core copy
-Map walk after release      only if ``map_valid`` is 0 (256 cycles,       none
+Holding-buffer contents     kept                                          kept
+Map walk or scan after      a walk if ``map_valid`` is 0, otherwise a     none
+release                     scan for a pending entry (256 cycles each,
                             ``fe_req_ready`` low)
 Core registers              reset values                                  kept
 AHB access to core          ERROR response                                the access in flight is dropped
 registers
-Conversion                  stops; firmware restarts it, and it resumes   unaffected
-                            at the boundary row in the entry
+Conversion                  stops. A window with pending set is written   unaffected
+                            again and committed before ``fe_req_ready``
+                            rises. Firmware restarts the conversion, and
+                            it resumes at the window in the entries
 ==========================  ============================================  ============================================
 
-``map_valid`` is cleared only when both resets are asserted together, or by a BIST run, at its start and again at its end. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset.
+``map_valid`` is cleared only when both resets are asserted together, or by a BIST run, at its start and again at its end. Edges here count from edge 0, the first rising edge of ``clk`` at which ``rst_n`` is sampled low. The block's scheduler and data-path ports can still send a command or a write beat at edges 1 to 3, because the reset reaches their registers through the synchronizer and one more register stage, and they are quiet from edge 4 until the block is out of reset. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset. For every command that the block sent up to edge 3 they must keep the rules below.
+
+- The command is performed ahead of every command that the block sends after the reset, or never.
+- No credit, ``wdone`` or read burst of it reaches the block after the reset.
+- The data path drops the write beats of a write that is not performed, and a write whose two beats did not both arrive is not performed.
+
+``rst_n`` does not stop the neighbours' DRAM side. Refresh, bursts already issued to the DRAM and the write data of issued writes go on. A DDR5 scheduler keeps the rules by dropping every command that it has not issued to the DRAM and finishing those that it has, which takes about 20 ns, well inside the 256 cycles (233 ns) of the walk or the scan before the block sends its next command.
+
+``STATUS.WALK_BUSY`` reads 1 during the walk or the scan. With ``map_valid`` at 1, ``CONV_STATUS.BUSY`` (and ``STATUS.CONV_BUSY``) reads 1 from the release until the scan has ended and, if the scan accepted a pending entry, on without a gap until the last commit write of that window, so that no conversion or BIST start is taken in that time.
 
 6 Registers
 ===========
@@ -317,7 +346,8 @@ Offset  Name                Access  Domain  Fields
                                             with parity made by the block
 0x020   ``CONV_CTRL``       WO      clk     write [0] = 1: start. [1] subchannel, [9:2] region
 0x024   ``CONV_LAST``       RW      clk     [13:0] last row to convert
-0x028   ``CONV_STATUS``     RO      clk     [0] BUSY, [1] DONE, [2] ERROR, [29:16] current row
+0x028   ``CONV_STATUS``     RO      clk     [0] BUSY, [1] DONE, [2] ERROR, [6:4] current
+                                            window, [29:16] current row
 0x030   ``ERR_CORRECTED``   RW      clk     pairs decoded as CORRECTED; a write clears it
 0x034   ``ERR_UNCORR``      RW      clk     UNCORRECTABLE responses; a write clears it
 0x038   ``ERR_STRAY``       RW      clk     dropped beats; a write clears it
@@ -333,4 +363,4 @@ Offset  Name                Access  Domain  Fields
                                             [10] map A, [11] map B
 ======  ==================  ======  ======  ====================================================
 
-Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.
+Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. The row and window in ``CONV_STATUS`` are those of the first window not committed, as the pair's entries hold them. They stay after a stop on an error, and after a core reset only the entries hold them. A conversion start written while ``CONV_STATUS.BUSY`` is 1 is ignored, and a ``MAP_DATA`` write to either entry of the pair under conversion or recovery is then dropped and ends with ERROR. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.

@@ -7,7 +7,7 @@ Tickseed-VLS Protocol Models
 
 The ordering rules of the pair tracker are model-checked with two Murphi models in ``model/``. Each is compiled by the Murphi model checker rumur into a C verifier, which explores every reachable state. ``make model`` builds and runs both through ``model/run_models.sh``, outside CI, and fails on any error, deadlock, uncovered case, time-out past 300 s or failed build.
 
-The message model (``vls_messages.m``) follows whole bursts between the front end, the pair tracker, the scheduler and the data path of one subchannel. The scheduler holds commands under credits, performs them in any order and reports each write on ``wdone``. The data path returns the two halves of a pair in either order and matches write beats to commands by tag. Pass-through requests run beside paired ones, and the conversion sequencer turns the pair row from UNPAIRED to PAIRED at a moment that firmware chooses.
+The message model (``vls_messages.m``) follows whole bursts between the front end, the pair tracker, the scheduler and the data path of one subchannel. The scheduler holds commands under credits, performs them in any order and reports each write on ``wdone``. The data path returns the two halves of a pair in either order and matches write beats to commands by tag. Pass-through requests run beside paired ones, and the conversion sequencer turns the pair row from UNPAIRED to PAIRED at a moment that firmware chooses. The row is one conversion window, and each half has its own map entry with a converted flag and a pending bit. On each path either one core reset falls after the window's reads, or the data path flags one conversion read. A core reset empties the block and drops every command that the scheduler has not performed, and keeps the map entries, the DRAM and the slots of the conversion entry. With an entry pending, the block then writes the window again from those slots before it takes a request.
 
 The pipeline model (``vls_pipeline.m``) follows the tracker cycle by cycle: intake, map stage, entry table, beat register and tag lookup, skid, holding-buffer read and write ports, lane bookings, lanes, and the response queue with its reservations. One clock rule moves every register of the block at once, and the front end, scheduler and data path change the block's inputs between clock edges.
 
@@ -30,13 +30,23 @@ Skid                       2 beats      1 burst                       2 beats
 Lane stages                6            none                          2
 Lines                      all          pair row (0, 1), unpaired 2   pairs (0, 1) and (2, 3),
                                                                       unpaired 4
+Conversion windows         8 a row      1, of one column              none
+Core resets and flagged    any          one of the two on each path   none
+conversion reads
 Data                       512 bits     1 bit on lines 0 and 1        1 bit on line 0
 =========================  ===========  ============================  ===============================
 
 1.2 What is left out
 --------------------
 
-Neither model has data-path errors, uncorrectable pairs, map parity, resets, BIST, the register block or the second subchannel. The message model has no cycles, beats or lane timing, and one row of one column. The pipeline model has a fixed map and therefore no conversion, sends no requests to line 3 and only reads line 2, has two lane stages instead of six, and lets the encoder write the two encoded halves of a beat in two consecutive cycles.
+Neither model has uncorrectable pairs, map parity, BIST, the register block or the second subchannel. The message model has no cycles, beats or lane timing, and one row of one column. Of the data-path errors it has only the flag on one conversion read. Its resets leave the following cases unchecked:
+
+- A reset during the recovery's own write-back, and two resets in a row. With ``CORE_RESETS = 1`` the branch of the reset rule for a reset during the recovery can never fire.
+- The 256-cycle scan after a reset. The model starts the recovery at once.
+- More than one window, and with it the reads of the next window during the write-back of the current one.
+- A reset during the window's reads or outside a conversion, and a reset and a flagged read on one path.
+
+The pipeline model has a fixed map and therefore no conversion, no resets and no data-path errors. It sends no requests to line 3 and only reads line 2, has two lane stages instead of six, and lets the encoder write the two encoded halves of a beat in two consecutive cycles.
 
 A cell holds its data bit, its format and, when paired, the pair data that its check symbols were made from. A pair decodes clean only when both halves are paired and encode the data that they carry. This stands for the code's view of two halves from different writes, which the decoder can neither correct nor be trusted on.
 
@@ -58,6 +68,10 @@ Data            A read returns a value that its line could hold: for a pair line
                 pair decode must be clean and no pass-through read may find a paired line,
                 so a pair with one half converted and the other not fails at the first read
                 that completes.
+Map             After a core reset or a flagged read, whenever no window is under way and
+                no write is in flight, each half's entry shows it converted and not
+                pending exactly when its line holds the paired layout, and a converted row
+                holds a clean pair. The two entries differ only while one is pending.
 Order           No response overtakes an earlier request to the same pair.
 Credits         Credits held, in flight and at the scheduler always add up to the total.
 Deadlock        The front end may stop sending at any point. From then on every rule moves
@@ -69,19 +83,19 @@ Lanes           In the pipeline model the lanes never stall: every line that lea
                 merge data and its booked write cycles.
 ==============  ===========================================================================
 
-Cover statements fail a run unless the colliding cases are reached. The message model must reach a row write that waits for a credit, and one queued at the scheduler, while conversion drains. It must also reach a pass-through read and a second half waiting in the skid, a pair read held behind its pair's unperformed write-back, and a pair read that starts right after a read-modify-write. The pipeline model must reach both entries busy on different pairs, a first half held for a booked write cycle, a full skid, a line in flight with every response place taken, a pass-through write holding the map stage for the write port, and two pairs in the lanes at once.
+Cover statements fail a run unless the colliding cases are reached. The message model must reach a row write that waits for a credit, and one queued at the scheduler, while conversion drains. It must also reach a pass-through read and a second half waiting in the skid, a pair read held behind its pair's unperformed write-back, and a pair read that starts right after a read-modify-write. It must reach a core reset before the window is marked, between the two mark writes, after one half of the window was written and between the two commit writes, then a pass-through and a paired request to the row after a reset, and a conversion started again after a flagged read. The pipeline model must reach both entries busy on different pairs, a first half held for a booked write cycle, a full skid, a line in flight with every response place taken, a pass-through write holding the map stage for the write port, and two pairs in the lanes at once.
 
 3 Results
 =========
 
-The figures below come from one run of ``model/run_models.sh --counterexamples`` on the 15-core development machine. The specified models ran with 15 verifier threads. Compiling the generated C takes about 30 s for the message model and 90 s for the pipeline model and is not included. The eleven counterexample runs of section 5 took from 1 s to 116 s each, and the whole command took 18 minutes, most of it compiling.
+The figures below come from one run of ``model/run_models.sh --counterexamples`` on the 15-core development machine, with four verifier threads for the specified models (``MODEL_THREADS=4``). Compiling the generated C takes about 40 s for the message model and two minutes for the pipeline model and is not included. The fourteen counterexample runs of section 5 took from under 1 s to 101 s each, and the whole command took 27 minutes, most of it compiling. The message model uses 256 s of the 300 s limit, which leaves little room for a larger model.
 
-===============  ===========  ==========  ==========  ==============
-Model            States       Rules       Run time    Result
-===============  ===========  ==========  ==========  ==============
-vls_messages     14,192,256   47,149,504  36 s        no error
-vls_pipeline     3,653,704    18,894,136  43 s        no error
-===============  ===========  ==========  ==========  ==============
+===============  ===========  ===========  ==========  ==============
+Model            States       Rules        Run time    Result
+===============  ===========  ===========  ==========  ==============
+vls_messages     34,110,496   114,442,480  256 s       no error
+vls_pipeline     3,653,704    18,894,136   71 s        no error
+===============  ===========  ===========  ==========  ==============
 
 4 Decisions
 ===========
@@ -106,9 +120,11 @@ D5    The sequencer counts a pass-through request as outstanding from its map lo
 D6    While it drains, the sequencer holds every new lookup of the subchannel, not only those
       to its region, so that the drain ends under steady pass-through traffic. The models
       cannot show this, since they check only that the end remains reachable.
-D7    A conversion row ends when ``wdone`` has come for both writes of its last column. The
-      boundary is written and the region's requests are released only then.
-D8    The conversion sequencer takes a pair entry and its two slots from the common pool.
+D7    A conversion window ends when ``wdone`` has come for every one of its writes. Its
+      commit writes are made, and at the end of a row the held requests are released, only
+      then.
+D8    Each column of a window takes a fixed pair entry (column mod 32 in the block, entry 0
+      in the model), so that its slots can be found again after a core reset.
 D9    A pair's two read commands go out in either order. Commands go out one per cycle, with
       write-backs first, then pair reads, then pass-through commands.
 D10   Write beats leave only after their command, in command order. A pass-through write
@@ -126,11 +142,21 @@ D14   The response queue takes one line per cycle: the lanes first, then a pass-
       line, then a write response.
 D15   A write-out beat is read from the holding buffer only in a free read cycle and only
       when the write beat register will be empty.
+D16   Once the window's reads are in, both entries are marked pending (half 0's first in the
+      model, the named region's first in the block), and no write of the window is sent
+      before both are marked.
+D17   The first commit write goes to an entry without pending set, if one of the two has
+      none, and otherwise to half 0's entry.
+D18   After a core reset with an entry pending, the window is written again from the slots of
+      the conversion entry and committed as D17 gives before the front end may send again.
+D19   A flagged conversion read stops the conversion. The window is neither marked nor
+      written, its entry is freed once its other read is in, and firmware may start the
+      conversion again.
 ====  =====================================================================================
 
 The block departs from D10 and D15 in its write path. A burst's first write beat leaves with or after its command, which the message model, having no cycles, does not tell apart from after. A pass-through write leaves the intake once its beats are in the subchannel's write-beat queue of two places, and a write-out beat is read whenever that queue has a place for it. The pipeline model keeps the single write beat register, so the testbench alone checks the queue. Section 8 of Tickseed-VLS Specification lists these and the block's other departures.
 
-Both models assume the environment below, which the interface does not state.
+Both models assume the environment below. E1 to E3 are not stated in the interface, and E4 is its rule for commands sent before a core reset (section 5 of Tickseed-VLS Interface and Registers).
 
 ====  =====================================================================================
 No.   Assumption
@@ -140,12 +166,14 @@ E2    The data path can hold as many returned read bursts as there are credits w
       ``rd_ready`` is low. The scheduler performs a read only when there is room.
 E3    ``wdone`` reports at most one write per cycle and has no ready, so the block takes it
       in the cycle in which it is valid.
+E4    At a core reset the scheduler and the data path drop every command that they have not
+      performed, and nothing of it reaches the block afterwards.
 ====  =====================================================================================
 
 5 Counterexamples
 =================
 
-Each rule below was found by removing it, and each model contains a constant that removes it again. ``model/run_models.sh --counterexamples`` rebuilds every such copy with one verifier thread, so that the trace is a shortest one, and requires it to fail with the message shown. The bench cases reproduce the same collisions at the ports.
+Each rule below was found by removing it, and each model contains a constant that removes it again. ``model/run_models.sh --counterexamples`` rebuilds every such copy and requires it to fail with the message shown. Each copy runs on one verifier thread, so that its trace is a shortest one, except M9, which lies deep and runs on four threads without flagged reads. M1 to M6 run without resets and flagged reads (``CORE_RESETS`` and ``READ_FLAGS`` at 0), which would otherwise reach the same faults through a restarted conversion. The bench cases reproduce the same collisions at the ports. M7 to M9 have no bench case yet, and each gets one once the RTL follows section 7.7 of Tickseed-VLS Specification.
 
 5.1 Message model
 -----------------
@@ -158,12 +186,18 @@ No.   Rule removed                  Steps  Failure                              
 M1    ``RETIRE_AT_WDONE``           22     command tag is still in use              D4     ``rmw``
 M2    ``RETIRE_AT_WDONE``, entries  28     pair decoded from halves of mixed        D4     ``rmw``
       taken in turn                        formats or of different writes
-M3    ``BOUNDARY_AT_WDONE``         21     command tag is still in use              D7     ``convert``
-M4    ``BOUNDARY_AT_WDONE``,        27     pair decoded from halves of mixed        D7     ``convert``
+M3    ``BOUNDARY_AT_WDONE``         24     command tag is still in use              D7     ``convert``
+M4    ``BOUNDARY_AT_WDONE``,        30     pair decoded from halves of mixed        D7     ``convert``
       entries taken in turn                formats or of different writes
-M5    ``DRAIN_FROM_LOOKUP``         18     pass-through read saw a paired line      D5     ``convert``
-M6    ``DRAIN_UNTIL_WDONE``         34     pair decoded from halves of mixed        D5     ``convert``
+M5    ``DRAIN_FROM_LOOKUP``         20     pass-through read saw a paired line      D5     ``convert``
+M6    ``DRAIN_UNTIL_WDONE``         37     pair decoded from halves of mixed        D5     ``convert``
                                            formats or of different writes
+M7    ``MARK_BEFORE_WRITE``         13     invariant "map entries match the lines   D16    none yet
+                                           in the DRAM" failed
+M8    ``UNMARKED_FIRST``            17     invariant "the two entries differ only   D17    none yet
+                                           while one is pending" failed
+M9    ``STALE_DROPPED``             43     invariant "a converted row holds a       E4     none yet
+                                           clean pair" failed
 ====  ============================  =====  =======================================  =====  ============
 
 In M1 and M2 the RMW entry retires once both write bursts have left. A write and then a read of line 0 arrive. The RMW reads both halves and writes both back, and the scheduler performs the write of half 0 but not yet that of half 1. The read takes the same entry and sends its half-1 read under the tag of the half-1 write that the scheduler still holds. When the next request takes the other entry instead (a second write to line 0 in the shortest trace), its half-0 read is performed after the first RMW's half-0 write and its half-1 read before that RMW's half-1 write, so it decodes halves of two different writes. The ``rmw`` case must write a pair and read it in the next request, with the scheduler model holding the second write back behind the read commands.
@@ -173,6 +207,12 @@ In M3 and M4 the row ends once both conversion write bursts have left, and the s
 In M5 the drain counts from command issue. A pass-through read of line 0 is looked up UNPAIRED and then waits at the intake. The sequencer sees no command outstanding and converts the row, and the read is performed with ``raw = 0`` after the conversion's write. A write to the row that waits in the same place is performed with ``raw = 0`` over the converted line, and the next pair read decodes mixed formats. The ``convert`` case must look up a pass-through read and a pass-through write to the row while the credits are exhausted, and start the conversion before the credits return.
 
 In M6 the drain counts a write only until its beats have left. A pass-through write to line 0 that is queued at the scheduler no longer holds the sequencer back. The scheduler performs the conversion's read and write of half 0 and then the pass-through write, which leaves line 0 unpaired in a paired row, and the next pair read decodes mixed formats. With a different data value the pass-through write is lost instead. The ``convert`` case must start the conversion while a pass-through write to the row sits at the scheduler model, which then performs it last.
+
+In M7 the window's writes may leave before its entries are marked. The sequencer reads both halves and sends the write of half 0, the scheduler performs it, and a core reset falls. Neither entry is pending, so nothing writes the window again, and line 0 holds the paired layout while both entries still show the row unpaired. The bench case must reset the block after the first write of a window has reached the DRAM model and then read every line of the window.
+
+In M8 the first commit write of the recovery goes to the pending entry. A core reset falls between the two mark writes, so only half 0's entry is pending. The block writes the window again and commits half 0's entry first, which leaves half 1's entry unconverted and neither entry pending, although both lines are paired. A second reset at that point would leave nothing to show that line 1 is paired. The bench case must reset the block between the two mark writes, and again between the two commit writes of the recovery.
+
+In M9 the scheduler keeps a conversion write over a core reset. The data path has taken the beats of the write of half 0 when the reset falls. The block writes the window again and commits it, and the front end then writes line 0. The read-modify-write reads both halves and writes both back, and the scheduler performs the new write of half 0 and after it the old conversion write, which puts back the old line with check symbols of the old pair. The pair then no longer decodes clean. The bench case must reset the block while a conversion write waits in the scheduler model, which drops it as E4 requires, and then write and read the same pair.
 
 5.2 Pipeline model
 ------------------
@@ -223,17 +263,27 @@ The cases below were checked with the message model, with the results shown.
 Case  Question                                     Result
 ====  ===========================================  ==============================================
 a     Can conversion of a row overtake a           No, with D5. The model reaches a row write
-      pass-through write to the same line that     waiting for a credit (34,048 states) and one
-      waits for a credit or is queued at the       queued at the scheduler (190,336 states) while
+      pass-through write to the same line that     waiting for a credit (102,144 states) and one
+      waits for a credit or is queued at the       queued at the scheduler (571,008 states) while
       scheduler?                                   the sequencer drains, and finds no error.
                                                    Counting from command issue or only until the
                                                    beats leave fails (section 5.1).
 b     Can the scheduler reorder a pair's reads     Yes, when the RMW entry retires at write-out
       around that pair's earlier writes?           (section 5.1). With retirement at both
                                                    ``wdone`` (D4) a pair read is held behind an
-                                                   unperformed write-back in 36,864 states, and
+                                                   unperformed write-back in 110,592 states, and
                                                    no error is found.
 c     Does a read of a pair right after a          Yes. The read waits at the intake until the
-      read-modify-write return the merged data?    RMW has responded, and is reached in 9,216
+      read-modify-write return the merged data?    RMW has responded, and is reached in 27,648
                                                    states with no error.
+d     Can a core reset at some point of a          No, with D16 to D18 and E4. The model reaches
+      conversion window lose a line, or leave      a reset before the marks (653,856 states),
+      entries that do not match the DRAM?          between them (896), after one half was
+                                                   written (1,408) and between the commit writes
+                                                   (896), then pass-through (129,472) and paired
+                                                   requests (1,075,840) to the row, and finds no
+                                                   error. Without a rule it fails as M7 to M9.
+e     Does a flagged conversion read leave the     Yes, with D19. The conversion is started again
+      row readable, and can the conversion start   after a flagged read in 4,321,472 states, and
+      again?                                       no error is found.
 ====  ===========================================  ==============================================

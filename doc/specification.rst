@@ -171,20 +171,21 @@ Paired write    Slot h holds the write data. The other slot holds the first     
                 half to return, whichever it is, and after the decode the       returned for both writes
                 corrected data of the other half.                               and the response has
                                                                                 entered the queue
-Conversion      Slot 0 holds the line of the lower-numbered bank and slot 1     when ``wdone`` has
-                that of the higher-numbered bank.                               returned for both writes
+Conversion      Slot 0 holds the line of the lower-numbered bank and slot 1     when both commit writes
+                that of the higher-numbered bank, as read with ``raw = 0``.     of its window are done
+                                                                                (7.5)
 ==============  ==============================================================  ==========================
 
-The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first, then the write-out and then the encode pass (7.4).
+The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first, then the write-out and then the encode pass (7.4). The macros keep their contents through a core reset, and the conversion relies on the slots of a marked window staying unwritten until its commit (7.7).
 
 Read beats of each subchannel enter a beat register and a 2-beat skid in flip-flops, and ``rd_ready`` is high only while they hold fewer than three beats after the current cycle. While beat 1 of a burst leaves the skid, the beat behind it is classified as well. If that beat starts a second half, the stored beat 0 of its pair is read in the same cycle, unless the write-out or the encode pass is waiting for the read port. A second half then holds the skid for two cycles, as any other burst does, instead of three.
 
 4.2 Region map
 --------------
 
-Map A (``u_map/u_sram_a``) holds the 256 entries of subchannel A and map B (``u_map/u_sram_b``) those of subchannel B, one fakeram7_256x32 each. An entry is indexed by {bank group, bank, row[16:14]} and has the format given in section 3.6 of Tickseed-VLS Interface and Registers. The map serves one access per cycle and gives priority to the walk, then to the conversion sequencer, then to register accesses and last to request lookups. Read data leaves the macro in the cycle after the grant and is registered before use.
+Map A (``u_map/u_sram_a``) holds the 256 entries of subchannel A and map B (``u_map/u_sram_b``) those of subchannel B, one fakeram7_256x32 each. An entry is indexed by {bank group, bank, row[16:14]} and has the format given in section 3.6 of Tickseed-VLS Interface and Registers. The map serves one access per cycle and gives priority to the walk and the scan after a reset, then to the conversion sequencer and its recovery, then to register accesses and last to request lookups. Read data leaves the macro in the cycle after the grant and is registered before use.
 
-Every accepted request makes one lookup, in the macro of its subchannel only. The intake looks up to four requests ahead of the head, in arrival order. Each map write of the conversion sequencer makes the intake look up every waiting request again. The sequencer reads the entries of both regions of a pair when it starts and writes both boundaries at the end of each row. Firmware reads and writes entries through ``MAP_INDEX`` and ``MAP_DATA``, and the block makes the parity. After ``rst`` is released with ``map_valid`` at 0, and at the end of a BIST run, the walk writes UNPAIRED with good parity into all 256 words of both macros at once, which takes 256 cycles.
+Every accepted request makes one lookup, in the macro of its subchannel only. The intake looks up to four requests ahead of the head, in arrival order. Each map write of the conversion sequencer makes the intake look up every waiting request again. The sequencer reads the entries of both regions of a pair when it starts, and writes both entries twice in each window, once to mark it and once to commit it (7.5). Firmware reads and writes entries through ``MAP_INDEX`` and ``MAP_DATA``, and the block makes the parity and clears the pending bit. While ``CONV_STATUS.BUSY`` is 1, a ``MAP_DATA`` write to either entry of the pair under conversion is dropped and the access ends with an ERROR response, so that firmware cannot clear the pending bit or move the boundary or window under the sequencer or the recovery. After ``rst`` is released with ``map_valid`` at 0, and at the end of a BIST run, the walk writes UNPAIRED with good parity into all 256 words of both macros at once, which takes 256 cycles. After ``rst`` is released with ``map_valid`` at 1, the scan reads all 256 words of both macros in the same way to find a pending entry (7.7).
 
 4.3 Enables
 -----------
@@ -290,7 +291,7 @@ The intake dispatches at most one request per cycle, for either subchannel, and 
 - A paired write also waits for the holding buffer's write port, and takes it for two cycles, one for each row of its data.
 - A pass-through write waits until its subchannel's write-beat queue holds at most one beat and no write-out is in progress there. It sends its command and beat 0 in one cycle and beat 1 in the next cycle in which the queue again holds at most one beat. Into an empty queue it sends both beats in one cycle.
 
-A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a write. ``fe_req_ready`` is low during ``rst``, during the map walk, while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
+A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a write. ``fe_req_ready`` is low during ``rst``, during the map walk or the scan and any recovery that follow it (7.7), while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
 
 7.2 Pass-through
 ----------------
@@ -314,9 +315,18 @@ The write-out queues both writes with ``raw = 1``, half 0 first, when the last c
 7.5 Conversion
 --------------
 
-Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank). If either has bad parity, the named region is not CONVERTING, or its buddy equals its own bank, the sequencer stops at once with ``CONV_STATUS.ERROR``. If the boundary lies beyond ``CONV_LAST``, it stops at once with DONE. Otherwise it works from the boundary row in the entry to the row in ``CONV_LAST``, one row of 128 columns at a time.
+Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank). It stops at once with ``CONV_STATUS.ERROR`` if either entry has bad parity or is not CONVERTING, if the buddy equals the region's own bank, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. If the boundary lies beyond ``CONV_LAST``, it stops at once with DONE. Otherwise it works from the boundary row and window in the entries to the end of the row in ``CONV_LAST``. A start written while ``CONV_STATUS.BUSY`` is 1, which includes the scan and recovery after a core reset (7.7), is ignored.
 
-Before each row the sequencer holds every new request of the subchannel at the intake and waits until no pass-through request of the subchannel is outstanding. A pass-through request counts from its map lookup until its response, and a write at least until its ``wdone``. For each column it takes a pair entry from the common pool, reads both lines with ``raw = 0`` and pair tags, stores them in the entry's slots, and runs the encode pass and write-out of a paired write. Devices 0 to 7 are written back unchanged, with the new check symbols in devices 8 and 9. The row ends when ``wdone`` has returned for both writes of every column. The sequencer then writes ``boundary = row + 1`` into both entries, or PAIRED after row 16383, and releases the hold. From then on requests to the row are paired. The next row starts 16 cycles later, so that requests held during the row are looked up again and go on first.
+A row is converted in eight windows of 16 columns. Window ``w`` holds columns ``16*w`` to ``16*w + 15``. Column ``c`` always uses pair entry ``c mod 32``, so that consecutive windows take entries 0 to 15 and 16 to 31 in turn, and the entries of a window can be found again after a core reset (7.7). Slot 0 of the entry holds the line of the lower-numbered bank and slot 1 that of the higher-numbered bank.
+
+Before each row the sequencer holds every new request of the subchannel at the intake and waits until no pass-through request of the subchannel is outstanding and all 32 pair entries of the subchannel are free. A pass-through request counts from its map lookup until its response, and a write at least until its ``wdone``. Each window then takes the four steps below.
+
+1. Read. Both lines of each column are read with ``raw = 0`` and pair tags into the slots of the column's entry.
+2. Mark. Once all 32 lines of the window are stored and the previous window is committed, the sequencer writes pending = 1 into the named region's entry and then into the buddy's entry.
+3. Write-back. Each of the 16 entries runs the encode pass and write-out of a paired write. Devices 0 to 7 are written back unchanged, with the new check symbols in devices 8 and 9. No write of the window is queued before both entries are marked.
+4. Commit. When ``wdone`` has returned for all 32 writes, the sequencer writes the next window, with pending = 0, into the named region's entry and then into the buddy's. The window after window 7 is window 0 of ``boundary + 1``, or the state PAIRED after row 16383.
+
+The reads of window ``w + 1`` are issued during steps 2 to 4 of window ``w``, into the other half of the entries, for windows 0 to 6 only. Reads never run ahead into the next row, whose window 0 is read only after the row has ended and the next row's start conditions hold. An entry of window ``w`` is not taken again until both commit writes of window ``w`` are done, because until then its slots hold the only copy of the window's lines as they were before any write. The commit of window 7 ends the row and releases the hold. The next row starts 16 cycles later, so that requests held during the row are looked up again and go on first. A request is paired once the window of its column is committed (section 3.6 of Tickseed-VLS Interface and Registers).
 
 7.6 Special cases
 -----------------
@@ -335,10 +345,11 @@ Uncorrectable pair on a write      Nothing is written back. The response carries
                                    ``ERR_UNCORR`` counts it, and the entry retires after the decode.
 ``rd_err`` on a pass-through read  The response carries UNCORRECTABLE and ``ERR_UNCORR`` counts it. The
                                    log holds only the subchannel as address.
-``rd_err`` during conversion       The sequencer sends no further column, lets the columns in flight
-                                   finish, and stops at that row without advancing the boundary. It sets
-                                   ``CONV_STATUS.ERROR`` and logs the line. The row is then left in the
-                                   state of section 7.7.
+``rd_err`` during conversion       The sequencer sends no further read. The flagged window is never
+                                   marked, and its entries are freed without a write, while a window
+                                   already marked is written back and committed. The sequencer then
+                                   sets ``CONV_STATUS.ERROR``, logs the line and stops, with the
+                                   entries naming the flagged window (7.7).
 Stray beat                         A beat whose tag names a free entry, a half already received or a
                                    pass-through read not outstanding, or a burst not of exactly two
                                    beats, is dropped, counted in ``ERR_STRAY`` and logged with only the
@@ -361,22 +372,49 @@ BIST start with traffic            Refused (13.2).
 
 The log takes one record per cycle and keeps the last. When errors meet in one cycle, the log records the first of a map error, an uncorrectable pair, a conversion error, an uncorrectable pass-through read and a stray beat, and the others are only counted.
 
-7.7 Known limit
----------------
+7.7 Stop inside a row
+---------------------
 
-The boundary is kept per row only. A core reset in the middle of a row, or a conversion stopped inside a row by ``rd_err``, leaves some of its columns converted while the boundary still names the row as unpaired. Pass-through requests to that row meet those lines in the paired layout. When firmware restarts the conversion, the sequencer starts the row again at column 0 and reads the converted lines with ``raw = 0``. The data path then checks them against check symbols that it did not write. It may flag the burst, which stops the conversion again with ``CONV_STATUS.ERROR``, or it may miscorrect it. This case is open.
+The windowed conversion of 7.5 and the rule of this section are specified and model-checked (section 8), but the block's RTL does not follow them yet. Until it does, the RTL keeps the boundary per row only, and a conversion stopped inside a row starts that row again at column 0 and reads its converted lines with ``raw = 0``, which the data path may flag or miscorrect.
+
+A conversion can stop inside a row on ``rd_err`` or on a core reset, and loses no line in either case. The sequencer keeps its progress in the map entries and its data in the holding buffers, which both keep their contents through a core reset. The entries name the first window that is not committed, and the pending bit shows whether its write-back may have started. While pending is set, the slots of the window's 16 entries hold its 32 lines as read with ``raw = 0`` before any of them was written.
+
+The holding buffers can still take writes in the first cycles of a reset, because their write enables come from registers that reset from the tracker's registered copy of ``rst`` (section 11). Such a write reaches only a slot that is being read into. The rule therefore rests on one invariant: no slot of a marked window is written from the window's first mark write until its second commit write, whether or not a reset falls. The RTL change adds a simulation assertion for it.
+
+A burst flagged by ``rd_err`` stops the reads of its window. That window is never marked, and its entries are freed without a write once their other reads have returned. A window that was already marked goes on to its commit. The sequencer then releases the hold, sets ``CONV_STATUS.ERROR`` and logs the line. Every column below the window named in the entries is then paired, and every column from that window on is unpaired, which is how requests are classified until firmware starts the sequencer again. The restart resumes at that window.
+
+A core reset drops the sequencer and every pair entry. When ``rst`` is released with ``map_valid`` at 1, the block reads all 256 entries of both maps at once (256 cycles) to find an entry with pending set. Only the pair under conversion can have one, unless a soft error has flipped the bit. The block therefore accepts a pending entry only if it has good parity and is CONVERTING, and its partner (the entry at the same row[16:14] in the bank that it names as buddy) has good parity, names it back and holds either the same boundary and window, or the next window with pending clear, or PAIRED when the window is window 7 of row 16383. For any other pending entry the block sets ``CONV_STATUS.ERROR``, logs the entry's region as a conversion error and writes nothing. The pending bit then stays until firmware writes the entry, and a start on that pair ends with ERROR (7.5).
+
+For an accepted entry the block runs steps 3 and 4 of that window again from the slots of its entries, with the addresses from the entries. Its first commit write goes to an entry without pending set, if one of the two has none, so that one entry stays pending until both are written. ``fe_req_ready`` stays low during the scan and this write-back. ``CONV_STATUS.BUSY`` reads 1 from the release until the scan has ended and, if the scan accepted a pending entry, on without a gap until the recovery's last commit write is done, so that a conversion start or a BIST start in that time is ignored or refused (7.5, 13.2). Writing the window again is safe whatever part of it reached the DRAM before the reset, because every write repeats the data and check symbols of the write that it may replace. A reset during this write-back leaves pending set, and the next release runs it again. Firmware then starts the sequencer again, and it resumes at the window in the entries.
+
+For each point of window ``w`` of row ``r`` at which a core reset can fall, the following table gives the entries after the reset, the window's lines in the DRAM and what the block does after the release. An entry is written as (boundary, window, pending), and after window 7 the entry (r, w + 1, 0) stands for (r + 1, 0, 0), or PAIRED after row 16383.
+
+==============================  =============================  =====================  =================
+Reset falls                     Named entry, buddy entry       Lines of the window    After the release
+==============================  =============================  =====================  =================
+during step 1                   (r, w, 0), (r, w, 0)           unpaired               nothing
+between the two mark writes     (r, w, 1), (r, w, 0)           unpaired               steps 3 and 4
+during step 3                   (r, w, 1), (r, w, 1)           any of the 32 writes   steps 3 and 4
+                                                               performed
+between the two commit writes   (r, w + 1, 0), (r, w, 1)       paired                 steps 3 and 4
+after step 4                    (r, w + 1, 0), (r, w + 1, 0)   paired                 nothing
+==============================  =============================  =====================  =================
+
+After each of these the entries match the DRAM, and the first request taken after the release is classified by them. The write-back after a release relies on the rule in section 5 of Tickseed-VLS Interface and Registers that every command that the block sent before its ports went quiet in the reset is performed ahead of every command sent after the reset, or never. A conversion write that the scheduler kept over the reset and performed after a later paired write of the same pair would leave one half with check symbols made from the old data.
+
+A BIST run, or a reset of both domains together, clears ``map_valid``, and the walk that follows sets every entry UNPAIRED, so the progress of a conversion is lost. A reset of both domains while a window is pending also leaves that window torn. Some of its lines may already hold the paired layout, and nothing left in the block shows which. Both are known limits.
 
 8 Protocol models
 =================
 
-Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
+Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer, with one core reset or one flagged conversion read on each path. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. The three counterexamples of the conversion restart (M7 to M9) have no testbench run yet, and each gets one once the RTL follows section 7.7. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
 
-============  ===========  ==========  ==========
-Model         States       Rules       Result
-============  ===========  ==========  ==========
-Messages      14,192,256   47,149,504  no error
-Pipeline      3,653,704    18,894,136  no error
-============  ===========  ==========  ==========
+============  ===========  ===========  ==========
+Model         States       Rules        Result
+============  ===========  ===========  ==========
+Messages      34,110,496   114,442,480  no error
+Pipeline      3,653,704    18,894,136   no error
+============  ===========  ===========  ==========
 
 The models' decisions (section 4 of Tickseed-VLS Protocol Models) and the rules of their counterexamples (section 5) stand in this specification as the following table gives.
 
@@ -390,8 +428,8 @@ D2         A pair request waits while an active entry holds its pair (7.1). The 
            older than the sequencer's last write.
 D3, D4     Retirement of a read when its line enters the response queue, and of a write at both
            ``wdone`` and its response (4.1, 7.3, 7.4).
-D5 to D8   The conversion drain, the hold of every new request of the subchannel, the row end at the
-           last ``wdone``, and entries from the common pool (7.5).
+D5 to D8   The conversion drain, the hold of every new request of the subchannel, the commit of a
+           window at its last ``wdone``, and the fixed entry ``c mod 32`` of each column (7.5).
 D9         Write-outs are queued ahead of new requests. The block sends half 0's read first, which is
            one of the orders that the model allows.
 D10        Write beats in command order, each burst's first beat with or after its command, where
@@ -409,6 +447,14 @@ P2, P3     No counterpart. The block does not merge or encode at lane entry. The
            the corrected half back, and the encode pass reads the slots later in free read cycles.
 P4         A pass-through read reserves its place at its first beat and waits in the skid (7.2).
 P5         ``rd_ready`` counts the beat register and the skid together (4.1).
+D16, D17   Both entries are marked pending before any write of a window, and the first commit write
+           of a recovery goes to an entry without pending set (7.5, 7.7). Without them the model
+           fails as M7 and M8.
+D18, D19   A pending window is written again from its slots after a core reset, before any request
+           is taken, and ``rd_err`` stops a window before its mark without a write (7.7).
+E4         Every command sent before a core reset is performed ahead of the commands sent after it,
+           or never (section 5 of Tickseed-VLS Interface and Registers). Without it the model fails
+           as M9.
 =========  =========================================================================================
 
 The pipeline model therefore checks the lane bookings of a read-modify-write that the block does not use. The encode pass, the write-beat queue of two places and the read ahead of a second half are checked by the testbench only (the ``rmw``, ``partial_load`` and ``full_load`` runs).
@@ -621,7 +667,7 @@ Signals cross between the domains only through ``vls_sync`` (the reset flags and
 11 Resets
 =========
 
-``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. The tracker, its subchannels and the response queue reset from a registered copy of ``rst``, one cycle later, so that the synchronizer's net stays small. They therefore also leave reset one cycle after the rest of the block, and the front-end, scheduler and data-path ports, which all belong to the tracker, hold their reset values for that cycle. The gate enables take ``rst`` itself, so every gate is open in the copy's cycles. A reset thus reaches every register by the fourth clock edge after its port is sampled low, and for this reason each clock must run for four cycles while its reset is asserted.
+``rst_n`` and ``hresetn`` are each synchronized to their own clock on assertion as well as on release, through two flip-flops in ``vls_reset_sync``. A reset that arrives near a clock edge therefore cannot write part of a map entry. The synchronized resets (``rst`` on ``clk`` and ``rst_fab`` on ``hclk``) reset all other registers synchronously, because ASAP7's scan flops have no reset pin. The tracker, its subchannels and the response queue reset from a registered copy of ``rst``, one cycle later, so that the synchronizer's net stays small. They therefore also leave reset one cycle after the rest of the block, and the front-end, scheduler and data-path ports, which all belong to the tracker, hold their reset values for that cycle. The gate enables take ``rst`` itself, so every gate is open in the copy's cycles. A reset thus reaches every register by the fourth clock edge after its port is sampled low, and for this reason each clock must run for four cycles while its reset is asserted. The scheduler and data-path ports can therefore still send a command or a write beat at the three edges after the one at which ``rst_n`` is first sampled low, and section 5 of Tickseed-VLS Interface and Registers states what the neighbours must do with those commands.
 
 In ``scan_mode`` the synchronizers are bypassed and the reset comes straight from the port. The bypass is built from kit cells (two inverters and an AO22) instead of a multiplexer that synthesis could fold into other logic. The case analysis on ``scan_mode`` in ``func`` and ``mbist`` then cuts the reset ports' paths past the synchronizers, and no false path is needed.
 
@@ -631,7 +677,7 @@ What a reset of each domain alone does is given in the table of section 5 of Tic
 - ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or a BIST run at its start and at its end, clear it.
 - The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
 
-After a core reset the front end stays not ready until the map walk, if one is needed, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the boundary row in the entry (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
+After a core reset the front end stays not ready until the map walk or the scan, and any write-back of a pending window after the scan, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the window in the entries (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
 
 12 Modes
 ========

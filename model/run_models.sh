@@ -11,6 +11,9 @@ time_limit=300
 passed=0
 failed=0
 
+# Verifier threads of the specified models, all cores when empty
+threads=${MODEL_THREADS:-}
+
 mkdir -p "$build_dir" || exit 1
 
 # ----------------------------------------------------------------------------
@@ -42,20 +45,23 @@ run() {
   echo "$name: exit $status in $seconds s, $states"
 }
 
-# copy SOURCE NAME CONSTANT...; writes NAME.m with each CONSTANT switched,
-# ALLOCATE_IN_TURN on and every other one off
+# copy SOURCE NAME SETTING...; writes NAME.m with each setting applied. A
+# CONSTANT alone is switched, ALLOCATE_IN_TURN on and every other one off,
+# and CONSTANT=VALUE sets a number.
 copy() {
   source=$1
   name=$2
   shift 2
   cp "$source" "$build_dir/$name.m"
-  for constant in "$@"; do
-    from=true
-    to=false
-    if [ "$constant" = ALLOCATE_IN_TURN ]; then
-      from=false
-      to=true
-    fi
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    from='true'
+    to=true
+    case "$setting" in
+      *=*)              from='[0-9]*'; to=${setting#*=} ;;
+      ALLOCATE_IN_TURN) from=false ;;
+      *)                to=false ;;
+    esac
     sed -i "s/^\(  $constant *:\) $from;/\1 $to;/" "$build_dir/$name.m"
     if ! grep -q "^  $constant *: $to;" "$build_dir/$name.m"; then
       echo "$name: no constant $constant in $source"
@@ -66,7 +72,7 @@ copy() {
 
 check_model() {
   name=$1
-  run "$name" "$model_dir/$name.m"
+  run "$name" "$model_dir/$name.m" ${threads:+--threads "$threads"}
   if [ "$status" -eq 0 ] && grep -q 'No error found' "$build_dir/$name.log"; then
     passed=$((passed + 1))
   else
@@ -76,15 +82,16 @@ check_model() {
   fi
 }
 
-# expect_failure MODEL MESSAGE CONSTANT...
+# expect_failure MODEL THREADS MESSAGE SETTING...
 expect_failure() {
   model=$1
-  message=$2
-  shift 2
-  name=$(echo "${model}_$*" | tr 'A-Z ' 'a-z_')
+  verifier_threads=$2
+  message=$3
+  shift 3
+  name=$(echo "${model}_$*" | tr 'A-Z =' 'a-z__')
   status=1
   if copy "$model_dir/$model.m" "$name" "$@"; then
-    run "$name" "$build_dir/$name.m" --threads 1
+    run "$name" "$build_dir/$name.m" --threads "$verifier_threads"
   fi
   if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -A 2 'error trace for' "$build_dir/$name.log" | grep -q "$message"; then
     echo "$name: fails as expected: $message"
@@ -107,19 +114,26 @@ check_model vls_pipeline
 # ----------------------------------------------------------------------------
 
 # With --counterexamples, a copy of the model without each rejected rule must
-# fail with its message. One thread gives the shortest trace.
+# fail with its message. One thread gives the shortest trace. The rules of the
+# drain and of retirement are checked without resets and flagged reads, which
+# would otherwise reach the same faults through a restarted conversion. The
+# stale-write case lies deep, so it runs on four threads without flagged reads.
 if [ "${1:-}" = --counterexamples ]; then
-  expect_failure vls_messages "command tag is still in use"                  RETIRE_AT_WDONE
-  expect_failure vls_messages "halves of mixed formats or of different"      RETIRE_AT_WDONE ALLOCATE_IN_TURN
-  expect_failure vls_messages "command tag is still in use"                  BOUNDARY_AT_WDONE
-  expect_failure vls_messages "halves of mixed formats or of different"      BOUNDARY_AT_WDONE ALLOCATE_IN_TURN
-  expect_failure vls_messages "pass-through read saw a paired line"          DRAIN_FROM_LOOKUP
-  expect_failure vls_messages "halves of mixed formats or of different"      DRAIN_UNTIL_WDONE
-  expect_failure vls_pipeline "two writes on the holding-buffer write port"  FIRST_HALF_YIELDS
-  expect_failure vls_pipeline "two lane bookings of one port cycle"          BOOK_ENCODER_WRITES
-  expect_failure vls_pipeline "two reads on the holding-buffer read port"    BOOK_MERGE_READ
-  expect_failure vls_pipeline "response queue overflow"                      RESERVE_PASS_READ
-  expect_failure vls_pipeline "skid overflow"                                RD_READY_AHEAD
+  plain="CORE_RESETS=0 READ_FLAGS=0"
+  expect_failure vls_messages 1 "command tag is still in use"                  RETIRE_AT_WDONE $plain
+  expect_failure vls_messages 1 "halves of mixed formats or of different"      RETIRE_AT_WDONE ALLOCATE_IN_TURN $plain
+  expect_failure vls_messages 1 "command tag is still in use"                  BOUNDARY_AT_WDONE $plain
+  expect_failure vls_messages 1 "halves of mixed formats or of different"      BOUNDARY_AT_WDONE ALLOCATE_IN_TURN $plain
+  expect_failure vls_messages 1 "pass-through read saw a paired line"          DRAIN_FROM_LOOKUP $plain
+  expect_failure vls_messages 1 "halves of mixed formats or of different"      DRAIN_UNTIL_WDONE $plain
+  expect_failure vls_messages 1 "map entries match the lines in the DRAM"      MARK_BEFORE_WRITE
+  expect_failure vls_messages 1 "the two entries differ only while one is"     UNMARKED_FIRST
+  expect_failure vls_messages 4 "a converted row holds a clean pair"           STALE_DROPPED READ_FLAGS=0
+  expect_failure vls_pipeline 1 "two writes on the holding-buffer write port"  FIRST_HALF_YIELDS
+  expect_failure vls_pipeline 1 "two lane bookings of one port cycle"          BOOK_ENCODER_WRITES
+  expect_failure vls_pipeline 1 "two reads on the holding-buffer read port"    BOOK_MERGE_READ
+  expect_failure vls_pipeline 1 "response queue overflow"                      RESERVE_PASS_READ
+  expect_failure vls_pipeline 1 "skid overflow"                                RD_READY_AHEAD
 fi
 
 echo "$passed passed, $failed failed"

@@ -5,11 +5,16 @@
 -- One subchannel with one pair row (lines 0 and 1, the two halves of one
 -- line pair) and one line of an unpaired region (line 2), which takes one
 -- data value only. The row starts either UNPAIRED, with a conversion that
--- firmware may start at any point, or PAIRED. A burst is one message.
+-- firmware may start at any point, or PAIRED. A burst is one message. The
+-- row is one conversion window, and each half has its own map entry with
+-- its converted flag and its pending bit. On each path either one core
+-- reset falls after the window's reads, or the data path flags one
+-- conversion read.
 --
--- Left out: cycles, beats and the lane pipeline, data-path errors and
--- uncorrectable pairs, map parity, resets, BIST, the register block, the
--- other subchannel, and other rows and columns.
+-- Left out: cycles, beats and the lane pipeline, data-path errors other
+-- than that flag, uncorrectable pairs, map parity, resets outside a
+-- conversion or during its reads, BIST, the register block, the other
+-- subchannel, and other rows, columns and windows.
 --
 -- A cell carries its data bit, its format and, when paired, the pair data
 -- that its check symbols were made from. A pair decodes clean only when both
@@ -31,6 +36,16 @@ const
   BOUNDARY_AT_WDONE : true;
   DRAIN_FROM_LOOKUP : true;
   DRAIN_UNTIL_WDONE : true;
+  MARK_BEFORE_WRITE : true;
+  UNMARKED_FIRST    : true;
+  STALE_DROPPED     : true;
+
+  -- core resets and flagged conversion reads on one path
+  CORE_RESETS : 1;
+  READ_FLAGS  : 1;
+
+  -- pair entry of the conversion window
+  CONV_ENTRY  : 0;
 
   -- true takes entries in turn instead of any free one
   ALLOCATE_IN_TURN  : false;
@@ -88,9 +103,22 @@ type
 
   pass_phase_t  : enum { PASS_IDLE, PASS_SENT, PASS_DONE };
   entry_kind_t  : enum { FREE, READ, WRITE, CONVERT };
-  entry_phase_t : enum { FETCH, WRITE_BACK, WAIT_DONE };
+  entry_phase_t : enum { FETCH, DISCARD, WRITE_BACK, WAIT_DONE, COMMIT };
   slot_kind_t   : enum { EMPTY, NEW_DATA, FIRST_HALF, ENCODED };
-  conv_phase_t  : enum { CONV_IDLE, CONV_DRAIN, CONV_BUSY, CONV_DONE };
+  conv_phase_t  : enum { CONV_IDLE, CONV_DRAIN, CONV_BUSY, CONV_RECOVER, CONV_DONE };
+
+  -- map entry of the region of one half
+  map_word_t : record
+    converted : boolean;
+    pending   : boolean;
+  end;
+
+  -- write that the scheduler kept over a reset
+  stale_t : record
+    valid : boolean;
+    line  : line_t;
+    cell  : cell_t;
+  end;
 
   slot_t : record
     kind : slot_kind_t;
@@ -147,8 +175,13 @@ var
   response       : array [response_i] of response_t;
   response_count : 0..RSP_QUEUE_SIZE;
   conv           : conv_phase_t;
-  row_paired     : boolean;
   last_entry     : entry_t;
+
+  -- kept over a core reset: the map entries and the conversion entry's slots
+  map_word       : array [half_t] of map_word_t;
+  journal        : array [half_t] of cell_t;
+  resets_left    : 0..CORE_RESETS;
+  flags_left     : 0..READ_FLAGS;
 
   -- scheduler, data path and DRAM
   scheduled    : array [tag_t] of command_t;
@@ -156,6 +189,7 @@ var
   read_queue   : array [queue_t] of burst_t;
   read_count   : 0..CREDIT_COUNT;
   dram         : array [line_t] of cell_t;
+  stale        : array [tag_t] of stale_t;
 
   -- checks only
   ghost         : array [fe_tag_t] of ghost_t;
@@ -244,7 +278,35 @@ begin
   return intake_count = 0 & response_count = 0 & !skid_full
        & (forall e : entry_t do entry[e].kind = FREE endforall)
        & (forall t : fe_tag_t do pass[t] = PASS_IDLE endforall)
-       & conv != CONV_DRAIN & conv != CONV_BUSY;
+       & conv != CONV_DRAIN & conv != CONV_BUSY & conv != CONV_RECOVER;
+end;
+
+-- no write of any kind is in flight, or still to be sent by an entry
+function WritesSettled() : boolean;
+begin
+  return write_count = 0
+       & (forall g : tag_t do
+            !(scheduled[g].valid & scheduled[g].write) & !write_buffer[g].valid & !stale[g].valid
+          endforall)
+       & (forall e : entry_t do
+            entry[e].kind = FREE | entry[e].phase != WRITE_BACK
+          endforall);
+end;
+
+-- a core reset or a flagged read has happened on this path
+function Interrupted() : boolean;
+begin
+  return resets_left < CORE_RESETS | flags_left < READ_FLAGS;
+end;
+
+function Marked() : boolean;
+begin
+  return map_word[0].pending & map_word[1].pending;
+end;
+
+function AnyPending() : boolean;
+begin
+  return map_word[0].pending | map_word[1].pending;
 end;
 
 function PairBusy() : boolean;
@@ -318,7 +380,7 @@ begin
   endif;
   e := TagEntry(b.tag);
   h := TagHalf(b.tag);
-  if entry[e].kind = FREE then
+  if entry[e].kind = FREE | entry[e].phase = DISCARD then
     return true;
   endif;
   if entry[e].phase != FETCH | !entry[e].sent[h] | entry[e].got[h] | !entry[e].got[1 - h] then
@@ -401,6 +463,10 @@ begin
   endfor;
   entry[e].slot[0].cell.data := data0;
   entry[e].slot[1].cell.data := data1;
+  if entry[e].kind = CONVERT then
+    journal[0] := entry[e].slot[0].cell;
+    journal[1] := entry[e].slot[1].cell;
+  endif;
   entry[e].phase := WRITE_BACK;
   entry[e].sent[0] := false;
   entry[e].sent[1] := false;
@@ -489,6 +555,14 @@ begin
   h := TagHalf(b.tag);
   if entry[e].kind = FREE then
     error "read burst for a free entry";
+  endif;
+  if entry[e].phase = DISCARD & entry[e].sent[h] & !entry[e].got[h] then
+    entry[e].got[h] := true;
+    if entry[e].got[1 - h] then
+      Free(e);
+      conv := CONV_IDLE;
+    endif;
+    return;
   endif;
   if entry[e].phase != FETCH | !entry[e].sent[h] | entry[e].got[h] then
     error "read burst for a half that is not expected";
@@ -591,7 +665,7 @@ end;
 
 ruleset t : fe_tag_t; l : line_t do
   rule "front end sends a read"
-    !quiet & !ghost[t].busy
+    !quiet & !ghost[t].busy & conv != CONV_RECOVER
   ==>
   begin
     request[t].line  := l;
@@ -601,7 +675,7 @@ ruleset t : fe_tag_t; l : line_t do
 
   ruleset v : value_t do
     rule "front end sends a write"
-      !quiet & !ghost[t].busy & (InRow(l) | v = 0)
+      !quiet & !ghost[t].busy & conv != CONV_RECOVER & (InRow(l) | v = 0)
     ==>
     begin
       request[t].line  := l;
@@ -694,7 +768,10 @@ rule "intake looks up the map"
 ==>
 begin
   looked_up   := true;
-  head_paired := InRow(request[intake[0]].line) & row_paired;
+  head_paired := InRow(request[intake[0]].line);
+  if head_paired then
+    head_paired := map_word[request[intake[0]].line].converted;
+  endif;
   ghost[intake[0]].passed := !head_paired;
 end;
 
@@ -763,6 +840,7 @@ ruleset e : entry_t; h : half_t do
 
   rule "entry sends a write command"
     entry[e].kind != FREE & entry[e].phase = WRITE_BACK & !entry[e].sent[h] & credits > 0
+    & (entry[e].kind != CONVERT | conv = CONV_RECOVER | !MARK_BEFORE_WRITE | Marked())
   ==>
   begin
     assert entry[e].slot[h].kind = ENCODED "write-back without its encoded half";
@@ -788,11 +866,43 @@ ruleset e : entry_t do
     if entry[e].kind = WRITE then
       PushResponse(entry[e].fe, true, 0);
       rmw_responded := true;
+      Free(e);
     else
-      row_paired := true;
-      conv       := CONV_DONE;
+      -- First commit write. It goes to an entry that is not pending, if
+      -- one is not, so that the other stays pending until it is written.
+      if UNMARKED_FIRST & map_word[0].pending & !map_word[1].pending then
+        entry[e].half := 0;
+      else
+        entry[e].half := 1;
+      endif;
+      map_word[1 - entry[e].half].converted := true;
+      map_word[1 - entry[e].half].pending   := false;
+      entry[e].phase := COMMIT;
     endif;
-    Free(e);
+  end;
+end;
+
+-- second commit write ends the window
+rule "sequencer commits the second entry"
+  entry[CONV_ENTRY].kind = CONVERT & entry[CONV_ENTRY].phase = COMMIT
+==>
+begin
+  map_word[entry[CONV_ENTRY].half].converted := true;
+  map_word[entry[CONV_ENTRY].half].pending   := false;
+  undefine journal;
+  conv := CONV_DONE;
+  Free(CONV_ENTRY);
+end;
+
+-- both entries are marked, half 0's first, before any write of the window
+ruleset h : half_t do
+  rule "sequencer marks an entry pending"
+    MARK_BEFORE_WRITE & conv = CONV_BUSY
+    & entry[CONV_ENTRY].kind = CONVERT & entry[CONV_ENTRY].phase = WRITE_BACK
+    & !map_word[h].pending & (h = 0 | map_word[0].pending)
+  ==>
+  begin
+    map_word[h].pending := true;
   end;
 end;
 
@@ -850,24 +960,167 @@ begin
   conv := CONV_DRAIN;
 end;
 
-ruleset e : entry_t do
-  rule "sequencer starts the row"
-    conv = CONV_DRAIN & !PassOutstanding() & Allocatable(e)
+-- the window always takes the same entry, so that its slots can be found
+-- again after a core reset
+rule "sequencer starts the row"
+  conv = CONV_DRAIN & !PassOutstanding() & entry[CONV_ENTRY].kind = FREE
+==>
+var e : entry_t;
+begin
+  e := CONV_ENTRY;
+  undefine entry[e];
+  entry[e].kind    := CONVERT;
+  entry[e].phase   := FETCH;
+  entry[e].sent[0] := false;
+  entry[e].sent[1] := false;
+  entry[e].got[0]  := false;
+  entry[e].got[1]  := false;
+  entry[e].slot[0].kind := EMPTY;
+  entry[e].slot[1].kind := EMPTY;
+  if ALLOCATE_IN_TURN then
+    last_entry := e;
+  endif;
+  conv := CONV_BUSY;
+end;
+
+-- The data path flags a conversion read. The window is not written, its
+-- entry is freed once both halves are in, and the conversion stops.
+rule "read port takes a flagged conversion burst"
+  flags_left > 0 & resets_left = CORE_RESETS & read_count > 0 & IsPairTag(read_queue[0].tag)
+  & entry[TagEntry(read_queue[0].tag)].kind = CONVERT
+  & entry[TagEntry(read_queue[0].tag)].phase = FETCH
+==>
+var b : burst_t;
+    e : entry_t;
+    h : half_t;
+begin
+  b := read_queue[0];
+  for i : queue_t do
+    if i + 1 < read_count then
+      read_queue[i] := read_queue[i + 1];
+    endif;
+  endfor;
+  read_count := read_count - 1;
+  undefine read_queue[read_count];
+  flags_left := flags_left - 1;
+  e := TagEntry(b.tag);
+  h := TagHalf(b.tag);
+  if !entry[e].sent[h] | entry[e].got[h] then
+    error "read burst for a half that is not expected";
+  endif;
+  if b.err then
+    error "conversion read a line that is already paired";
+  endif;
+  entry[e].got[h] := true;
+  for k : half_t do
+    undefine entry[e].slot[k];
+    entry[e].slot[k].kind := EMPTY;
+  endfor;
+  if entry[e].got[1 - h] | !entry[e].sent[1 - h] then
+    Free(e);
+    conv := CONV_IDLE;
+  else
+    entry[e].phase := DISCARD;
+  endif;
+end;
+
+-- A core reset empties the block, and the scheduler and the data path drop
+-- every command that they have not performed. The map entries, the DRAM and
+-- the slots of the conversion entry stay.
+rule "core reset"
+  resets_left > 0 & flags_left = READ_FLAGS
+  & (conv = CONV_RECOVER
+     | (conv = CONV_BUSY & entry[CONV_ENTRY].phase != FETCH & entry[CONV_ENTRY].phase != DISCARD))
+==>
+var l : line_t;
+begin
+  resets_left := resets_left - 1;
+
+  -- the front end's requests are lost, and a lost write may have landed
+  for t : fe_tag_t do
+    if ghost[t].busy then
+      l := request[t].line;
+      if request[t].write then
+        line_ghost[l].writes := line_ghost[l].writes - 1;
+        line_ghost[l].seen[request[t].value] := true;
+        if line_ghost[l].writes = 0 then
+          for v : value_t do
+            line_ghost[l].stable[v] := line_ghost[l].stable[v] | line_ghost[l].seen[v];
+            line_ghost[l].seen[v]   := false;
+          endfor;
+        endif;
+      endif;
+      undefine ghost[t];
+      ghost[t].busy := false;
+      undefine request[t];
+    endif;
+    pass[t] := PASS_IDLE;
+  endfor;
+  undefine intake;
+  intake_count := 0;
+  looked_up    := false;
+  undefine head_paired;
+
+  -- tracker
+  for e : entry_t do
+    Free(e);
+  endfor;
+  credits       := CREDIT_COUNT;
+  credit_return := 0;
+  undefine skid;
+  skid_full := false;
+  undefine write_queue;
+  write_count := 0;
+  undefine response;
+  response_count := 0;
+  rmw_responded  := false;
+
+  -- scheduler and data path
+  for g : tag_t do
+    if !STALE_DROPPED & scheduled[g].valid & scheduled[g].write & write_buffer[g].valid then
+      stale[g].valid := true;
+      stale[g].line  := scheduled[g].line;
+      stale[g].cell  := write_buffer[g].cell;
+    endif;
+    undefine scheduled[g];
+    scheduled[g].valid := false;
+    undefine write_buffer[g];
+    write_buffer[g].valid := false;
+  endfor;
+  undefine read_queue;
+  read_count := 0;
+
+  -- a marked window is written back from its slots before requests are taken
+  if MARK_BEFORE_WRITE & AnyPending() then
+    conv := CONV_RECOVER;
+    undefine entry[CONV_ENTRY];
+    entry[CONV_ENTRY].kind  := CONVERT;
+    entry[CONV_ENTRY].phase := WRITE_BACK;
+    for h : half_t do
+      entry[CONV_ENTRY].sent[h]      := false;
+      entry[CONV_ENTRY].got[h]       := false;
+      entry[CONV_ENTRY].slot[h].kind := ENCODED;
+      entry[CONV_ENTRY].slot[h].half := h;
+      entry[CONV_ENTRY].slot[h].cell := journal[h];
+    endfor;
+  else
+    undefine journal;
+    if map_word[0].converted & map_word[1].converted then
+      conv := CONV_DONE;
+    else
+      conv := CONV_IDLE;
+    endif;
+  endif;
+end;
+
+ruleset g : tag_t do
+  rule "scheduler performs a write kept over the reset"
+    stale[g].valid
   ==>
   begin
-    undefine entry[e];
-    entry[e].kind    := CONVERT;
-    entry[e].phase   := FETCH;
-    entry[e].sent[0] := false;
-    entry[e].sent[1] := false;
-    entry[e].got[0]  := false;
-    entry[e].got[1]  := false;
-    entry[e].slot[0].kind := EMPTY;
-    entry[e].slot[1].kind := EMPTY;
-    if ALLOCATE_IN_TURN then
-      last_entry := e;
-    endif;
-    conv := CONV_BUSY;
+    dram[stale[g].line] := stale[g].cell;
+    undefine stale[g];
+    stale[g].valid := false;
   end;
 end;
 
@@ -978,13 +1231,21 @@ begin
   else
     conv := CONV_IDLE;
   endif;
-  row_paired := converted;
+  for h : half_t do
+    map_word[h].converted := converted;
+    map_word[h].pending   := false;
+  endfor;
+  undefine journal;
+  resets_left := CORE_RESETS;
+  flags_left  := READ_FLAGS;
 
   for g : tag_t do
     undefine scheduled[g];
     scheduled[g].valid := false;
     undefine write_buffer[g];
     write_buffer[g].valid := false;
+    undefine stale[g];
+    stale[g].valid := false;
   endfor;
   undefine read_queue;
   read_count := 0;
@@ -1027,6 +1288,23 @@ invariant "pass-through tag owned by a busy front-end tag"
     pass[t] != PASS_IDLE -> ghost[t].busy
   endforall;
 
+-- After an interrupted conversion the entries describe the lines as stored
+-- whenever no window is under way. Without an interruption the decode checks
+-- find the same faults later, as the counterexamples of the drain show.
+invariant "map entries match the lines in the DRAM"
+  (Interrupted() & (conv = CONV_IDLE | conv = CONV_DONE) & WritesSettled())
+  -> forall h : half_t do
+       dram[h].paired = map_word[h].converted & !map_word[h].pending
+     endforall;
+
+invariant "the two entries differ only while one is pending"
+  MARK_BEFORE_WRITE
+  -> (map_word[0].converted = map_word[1].converted | AnyPending());
+
+invariant "a converted row holds a clean pair"
+  (Interrupted() & conv = CONV_DONE & WritesSettled())
+  -> Clean(dram[0], dram[1]);
+
 -- conversion meets a row write
 cover "conversion waits for a row write that waits for a credit"
   conv = CONV_DRAIN & intake_count > 0 & looked_up & credits = 0
@@ -1052,6 +1330,31 @@ cover "pair read waits while the pair's writes are unperformed"
   & exists e : entry_t do
       entry[e].kind = WRITE & entry[e].phase = WAIT_DONE & !entry[e].got[0]
     endexists;
+
+-- a core reset at each point of the window
+cover "core reset between the two mark writes"
+  conv = CONV_RECOVER & map_word[0].pending & !map_word[1].pending;
+
+cover "core reset after one half of the window was written"
+  conv = CONV_RECOVER & dram[0].paired != dram[1].paired;
+
+cover "core reset between the two commit writes"
+  conv = CONV_RECOVER & map_word[0].converted & !map_word[1].converted;
+
+cover "core reset before the window was marked"
+  resets_left = 0 & conv = CONV_IDLE & !dram[0].paired & !dram[1].paired;
+
+-- requests after the reset, before and after the restart
+cover "pass-through request to the row after a reset"
+  resets_left = 0 & conv = CONV_IDLE & intake_count > 0 & looked_up & !head_paired
+  & InRow(request[intake[0]].line);
+
+cover "paired request to the row after a reset"
+  resets_left = 0 & CORE_RESETS > 0 & conv = CONV_DONE & intake_count > 0 & looked_up & head_paired;
+
+-- a flagged read stops the window, and the conversion is started again
+cover "conversion started again after a flagged read"
+  flags_left = 0 & READ_FLAGS > 0 & conv = CONV_BUSY;
 
 -- pair read right after a read-modify-write
 cover "pair read follows a read-modify-write"

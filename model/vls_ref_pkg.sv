@@ -27,6 +27,8 @@ package vls_ref_pkg;
 
   localparam int ROWS        = 16384;
   localparam int COLUMNS     = 128;
+  localparam int WINDOWS     = 8;
+  localparam int WINDOW_SIZE = COLUMNS / WINDOWS;
   localparam int DEVICES     = 10;
   localparam int POSITIONS   = 20;
   localparam int CODEWORDS   = 8;
@@ -100,9 +102,10 @@ package vls_ref_pkg;
   // ==========================================================================
 
   function automatic entry_t make_entry(logic [1:0] state, logic [4:0] buddy, logic [3:0] device,
-                                        logic [13:0] boundary);
+                                        logic [13:0] boundary, logic [2:0] window = 3'd0,
+                                        logic pending = 1'b0);
     entry_t e;
-    e      = {1'b0, 6'b0, boundary, device, buddy, state};
+    e      = {1'b0, 2'b0, pending, window, boundary, device, buddy, state};
     e[31]  = ^e[30:0];
     return e;
   endfunction
@@ -121,6 +124,14 @@ package vls_ref_pkg;
 
   function automatic logic [13:0] entry_boundary(entry_t e);
     return e[24:11];
+  endfunction
+
+  function automatic logic [2:0] entry_window(entry_t e);
+    return e[27:25];
+  endfunction
+
+  function automatic logic entry_pending(entry_t e);
+    return e[28];
   endfunction
 
   function automatic bit entry_parity_ok(entry_t e);
@@ -414,15 +425,33 @@ package vls_ref_pkg;
 
   // How the block serves a request, from its region's entry at lookup
   function automatic req_kind_t classify(entry_t e, addr_t a);
-    logic [1:0] state;
-    bit         paired;
+    logic [1:0]  state;
+    logic [6:0]  column;
+    bit          paired;
     if (!entry_parity_ok(e)) return REQ_MAP_ERROR;
     state  = entry_state(e);
+    column = addr_column(a);
     paired = (state == MAP_PAIRED) ||
-             (state == MAP_CONVERTING && addr_row(a) < entry_boundary(e));
+             (state == MAP_CONVERTING &&
+              {addr_row(a), column[6:4]} < {entry_boundary(e), entry_window(e)});
     if (!paired) return REQ_PASS;
     if (entry_buddy(e) == addr_bank(a)) return REQ_MAP_ERROR;
     return REQ_PAIRED;
+  endfunction
+
+  // Conversion entry of a column, the same for every row
+  function automatic int conversion_entry(logic [6:0] column);
+    return int'(column) % 32;
+  endfunction
+
+  // Position after one committed window: the next window, the next row, or
+  // past the last row, where the entries turn PAIRED
+  function automatic void next_window(input logic [13:0] boundary, input logic [2:0] window,
+                                      output logic [13:0] next_boundary, output logic [2:0] next_window_index,
+                                      output bit paired);
+    paired            = (window == 3'd7) && (boundary == 14'h3FFF);
+    next_boundary     = (window == 3'd7) ? boundary + 14'd1 : boundary;
+    next_window_index = window + 3'd1;
   endfunction
 
   // Half 0 lives in the lower-numbered bank
