@@ -74,6 +74,24 @@ R12  ``LANES`` of 5 or 6 adds cells and          medium    Taken. ``LANES`` is 4
      3`` needs packing across pairs for 2.67               gives. Packing across pairs is not built,
      cycles and puts the line out in cycle 12,             so 3 is not available.
      with no margin.
+R13  The plan put each rail's bumps on its own   high      One bump array at a 50 um pitch, VDD and    sign-off ir at full     none
+     50 um grid, which doubles the supply bumps            VSS alternating in both directions, its     load, own IR at 1.25
+     that a 50 um pitch gives. The layout then             offset fixed in the integration notes and   times (run 06)
+     placed VSS feed points 12.5 um from VDD               taken from flow/settings.tcl by the power
+     ones, so two 16 um pads overlap, and the              grid, the sign-off configuration and the
+     IR figures rested on a bump map that                  own IR script. The array left VSS 3.5%
+     cannot be built.                                      down with the old grid, so M8 and M9 carry
+                                                           two straps of each rail in 25 um at 1.9
+                                                           um.
+R14  The plan listed the gating levels but not   high      A traffic gate joins the unit and           idle, partial_load,     none
+     how they nest in the tree. The first                  subchannel gates at the root, and the       full_load on the tree-
+     routed block had 3,365 gates, 2,335 of                register-level gates of the intake,         built and the routed
+     them hung from the free-running tree, so              subchannels, response queue and queues      design (run 06)
+     at idle the tree above them and every                 hang behind it (section 9 of Tickseed-VLS
+     gate's clock pin kept toggling: idle 25.8%            Specification). Partial load stays over
+     and partial load 77.5% of full load,                  its limit (section 2 below, G1 and G2).
+     against 15% and 35%.
+
 ===  ==========================================  ========  ==========================================  ======================  ====================
 
 2 Review of the changes
@@ -97,13 +115,203 @@ S2   Without a write completion an entry         high      Each scheduler port h
 S3   A fabric reset clears ``map_valid``, and a  high      Each domain keeps a copy of ``map_valid``,  core_reset (fabric and  none (no resets)
      later core reset then walks the map and               reloaded from the other on its own reset.   then core reset)
      erases the paired regions.
-S4   A core reset in the middle of a converting  high      Open. The boundary is kept per row only     convert (restart after  none (no resets)
-     row. The restart begins the row again and             and the resume restarts the row. Listed as  a stop inside a row)
-     reads its converted lines with ``raw =                a known limit.
-     0``, in the wrong format.
+S4   A core reset in the middle of a converting  high      Specified and reviewed (C1 to C9 below),    convert (restart after  message model, no
+     row. The restart begins the row again and             RTL pending. Progress is kept per window    a stop inside a row)    error, and M7 to M9
+     reads its converted lines with ``raw =                of 16 columns with a pending bit in both                            without the rules
+     0``, in the wrong format.                             entries, and a window whose write-back may
+                                                           have started is written again from its
+                                                           slots after a core reset (7.5 and 7.7 of
+                                                           Tickseed-VLS Specification).
 S5   A reset asserted asynchronously near a      high      The reset synchronizers synchronize         core_reset (reset       none (no resets)
      clock edge reaches some bits of a map                 assertion as well as release.               during a ``MAP_DATA``
      write and misses others.                                                                          write), crossing check
 ===  ==========================================  ========  ==========================================  ======================  ====================
 
-S4 stands as a known limit in section 7.7 of Tickseed-VLS Specification. A conversion that ``rd_err`` stops inside a row leaves the row in the same state, and the ``convert`` run restarts such a row.
+The block's RTL does not follow the rule of S4 yet. It still starts a row stopped by a core reset or by ``rd_err`` again at column 0, and the ``convert`` run restarts such a row.
+
+The clock-gating change of section 9 of Tickseed-VLS Specification (R14) had its own review, by a reader who had no part in it, before its RTL was written. The findings and what was taken are listed in the following table.
+
+===  ==========================================  ========  ==========================================  ======================  ====================
+ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
+===  ==========================================  ========  ==========================================  ======================  ====================
+G1   Partial load stays far over 35%. At the     high      None in this change, which is not the       partial_load,           none
+     bench's partial load each subchannel gets             partial-load fix. The miss stays listed     full_load (run 06)
+     0.032 paired requests a cycle, and a                  with its figure and its cause
+     paired entry lives about 23 cycles, so the            (signoff/pending).
+     subchannel gates are open about half the
+     time, the unit gate three quarters and the
+     traffic gate nearly always. The tree and
+     gate clock pins under them run as at full
+     load.
+G2   The proposal's floor of 47% for partial     high      The figure is stated as an estimate of      partial_load (run 06)   none
+     load is a ratio of register loads, not of             register loads in section 9. The bench
+     power. It rests on the bench's reading of             keeps the workload as specified.
+     the full request rate: both data paths at
+     the DDR5-6400 peak give 0.632 requests a
+     cycle, 2.17 times the full-load run's
+     rate.
+G3   New gate enables from late terms fail       high      Taken. Pop, acceptance and fe_rsp_ready     sign-off slack, func    none
+     setup. A register-level gate sees its                 stay in the data-input mux. Registers       SS (run 06)
+     clock about 57 ps before its flops and its            whose only enable would be such a term
+     enable setup is 5 ps longer, so a path                stay on the free branch (head copy, pair
+     moved from D to a gate enable loses about             keys, tag table).
+     62 ps: u_rsp.pending from fe_rsp_ready
+     (+23.5 ps), head_addr_q from the pop
+     (+31.0), req_cam_key (+36.6), the dispatch
+     acceptance into wr_valid (+34.7).
+G4   Larger gate groups deepen the tree after    medium    Taken. Synthesis keeps its own grouping of  sign-off slack (run     none
+     the gate on enable paths with +25 to +37              about six flops a gate; no 64-bit groups,   07)
+     ps (dpa_wr_ready, dpb_rd_valid,                       no check-bit split.
+     fe_rsp_ready, the skid tag register,
+     head_entry_q).
+G5   The zero-margin case, a read beat two       medium    Simulation-only assertions: each group's    every bench run         none
+     cycles after dispatch, is never simulated:            load condition implies its gate's enable    (assertions)
+     the bench's models return a beat at least             register, seen to fail on a copy with a
+     six cycles after dispatch.                            term left out. The zero-delay run is not
+                                                           written; the bench's twelve runs are the
+                                                           limit of sign-off.
+G6   Area headroom is 0.2 points of              low       Taken. Split buses and the line-queue skip  utilization (run 06)    none
+     utilization; the split buses alone take               are not built.
+     about 0.6.
+G7   The intake's split would be driven by the   low       Not built (G6).                             none                    none
+     head's class, a state decode and a 14-bit
+     compare on paths with +31 to +37 ps.
+G8   Section 9.1's enable lists left out the     low       The subchannel gates open while the         convert                 none
+     conversion restart's own work after a                 sequencer is busy, whichever subchannel it
+     reset.                                                works on.
+===  ==========================================  ========  ==========================================  ======================  ====================
+
+The conversion restart of S4 (sections 7.5 and 7.7 of Tickseed-VLS Specification) was reviewed the same way before its RTL was written. The review found that the reset table of section 7.7 holds at every point of a window, through two resets in a row and a reset during the recovery, as does the stop on ``rd_err`` in each phase, and that the holding-buffer slots keep a marked window's lines through a core reset. Its findings are listed in the following table, where a bare section number refers to Tickseed-VLS Specification and "Interface" to Tickseed-VLS Interface and Registers.
+
+===  ==========================================  ========  ==========================================  ======================  ====================
+ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
+===  ==========================================  ========  ==========================================  ======================  ====================
+C1   A conversion start during the 256-cycle     high      Taken into 7.5 and 7.7, and Interface 4.4,  none yet (RTL pending)  none (no scan or
+     scan after a core reset is taken. After a             5 and 6. ``CONV_STATUS.BUSY`` reads 1 from                          registers)
+     reset in step 3 both entries read (r, w,              the release through the scan and the
+     1), the start checks pass, and the                    recovery, a conversion start is ignored
+     sequencer reads window w with ``raw = 0``             and a BIST start refused in that time, and
+     over partly paired lines. It can                      a start ends with ERROR when either entry
+     miscorrect without ``rd_err`` and write               is pending.
+     wrong data back with valid check symbols.
+     A BIST start between the scan and the
+     recovery overwrites the slots.
+C2   A soft error sets bit 28 of an UNPAIRED     medium    Taken into 7.7 and Interface 4.4. A         none yet (RTL pending)  none (no map parity)
+     entry, and a core reset follows. The                  pending entry is taken only with good
+     recovery writes stale slot contents with              parity, CONVERTING, and a partner that
+     fresh check symbols into 32 lines of an               names it back at the same window, or one
+     unconverted region, at a row taken from a             window on with pending clear, or PAIRED.
+     garbage boundary.                                     Otherwise the block sets ERROR, logs it
+                                                           and writes nothing.
+C3   Firmware rewrites both entries of the pair  medium    Taken into 4.2, and Interface 4.5 and 6.    none yet (RTL pending)  none (no registers)
+     during step 3, which clears pending in                While ``CONV_STATUS.BUSY`` is 1, a
+     both. A core reset follows, the scan finds            ``MAP_DATA`` write to either entry of the
+     nothing, and window w is left torn under              pair is dropped and ends with an ERROR
+     (r, w, 0). Interface 4.5 gave no outcome              response.
+     for this meeting.
+C4   The neighbour rule covered only commands    medium    Taken into 11 and Interface 5. The rule     none yet (RTL pending)  message model, E4,
+     accepted before ``rst_n`` fell. The                   covers every command sent up to edge 3,                             and M9 without it
+     tracker resets from a registered copy of              and the table says so. ``rst_n`` leaves
+     ``rst``, so command and write-beat valids             the neighbours' DRAM side running, and a
+     can stay high for three cycles after                  DDR5 scheduler keeps the rule by dropping
+     ``rst_n`` is first sampled low, against               unissued commands and finishing issued
+     the reset table's "no transfer sent".                 ones (about 20 ns, inside the 256-cycle
+                                                           scan).
+C5   The reads of window w + 1 ran during        low       Taken into 7.5. The reads never run ahead   none yet (RTL pending)  none (one window)
+     window w with no limit for w = 7. Reads of            into the next row.
+     row r + 1 would take entries 0 to 15 and
+     the row start would wait forever, or a
+     held pass-through write released at the
+     row end would be overwritten by the copy
+     read ahead.
+C6   7.7 gave as its reason that neither memory  low       Taken into 4.1 and 7.7, which state that    none yet (RTL pending)  none (no cycles)
+     is written while ``rst`` is asserted. The             invariant: no slot of a marked window is
+     holding buffers' write enables reset from             written from its mark until its commit. A
+     the tracker's copy of ``rst``, so writes              simulation assertion for it comes with the
+     land at the first two edges of a reset.               RTL change.
+     The rule held only because those writes
+     never reach a marked window's slots.
+C7   With ``CORE_RESETS = 1`` the model never    low       Taken into 8 and Tickseed-VLS Protocol      none yet (RTL pending)  message model, no
+     resets during the recovery, so that reset,            Models (1.2, 3, 5 and 6). The cases are                             error (34,110,496
+     two resets in a row and the scan go                   listed as left out, the figures come from                           states)
+     unchecked. Section 8 and Tickseed-VLS                 the last run, and M7 to M9 get testbench
+     Protocol Models gave the figures of the               runs once the RTL exists.
+     model before the change and did not list
+     M7 to M9, which have no testbench runs.
+C8   ``CONV_STATUS`` showed the row but not the  low       Taken into 7.7, and Interface 3.6 and 6.    none yet (RTL pending)  none (no registers)
+     window, so firmware that rebuilds the                 ``CONV_STATUS`` shows the window, firmware
+     entries with window 0 restarts a                      must not change the boundary or window of
+     half-converted row. A reset of both                   a stopped pair, and the torn window stands
+     domains while a window is pending leaves              as a known limit.
+     that window torn, not only its progress
+     lost.
+C9   The intake holds only the pair's two        low       None in the text, which already states the  none yet (RTL pending)  none (one
+     regions, but the fixed entry c mod 32 and             hold of the whole subchannel. The RTL                               subchannel, no other
+     a row start with all 32 entries free need             change builds it.                                                   regions)
+     the hold of the whole subchannel that 7.5
+     states. Paired requests to other regions
+     would take a window's entries inside the
+     row.
+===  ==========================================  ========  ==========================================  ======================  ====================
+
+
+3 Surviving mutants
+===================
+
+The mutant check of the sign-off changes one bit of the RTL at a time and repeats every testbench run on each change. The survivors of its last draw are listed in the following table, each with the test that now catches it or the reason that no legal stimulus can tell it from the design. Numbers are those of the draw.
+
+===  ==========================================  ==========================================================  ==================
+No.  Change                                      Test, or reason that no run fails                           Caught by
+===  ==========================================  ==========================================================  ==================
+9    ``SE`` of the unit clock gate               Every register behind the unit gate loads under its own     none, shows only
+     (``u_tracker.u_gate_unit``) stuck at 1,     enable, which is low while the gate is closed, or is a      in clock power
+     which holds the gate open in every cycle.   copy that nothing reads before a valid flag loaded in the
+                                                 same edge, or feeds only the enable of a lane's own gate.
+                                                 The extra edges therefore change no port in any cycle,
+                                                 only the clock power while the block is idle. The
+                                                 testbench may not reach into the block, and it also runs
+                                                 on the netlists, where the gate's names differ, so no run
+                                                 can count the gate's edges.
+23   ``entry_state[e] == E_WDONE`` stuck at 1    The writes of an entry leave only after its encode pass     none needed
+     in ``pair_wdone``, so that a pair tag's     has started, and the entry retires at the second
+     ``wdone`` is taken in every state of its    ``wdone``. The scheduler reports each write exactly once,
+     entry.                                      drops every valid in the first cycle of ``rst_n`` and
+                                                 raises none before the block leaves reset (sections 2.3
+                                                 and 5 of Tickseed-VLS Interface and Registers). A pair
+                                                 tag's ``wdone`` thus meets its entry only in ENCODING or
+                                                 WDONE. The flag that the mutant sets in any other state is
+                                                 cleared by the next encode start before WDONE reads it, so
+                                                 no legal stimulus changes a port.
+32   Bit 3 of the skid head's tag stuck at 0     A stray burst under pass-through tag 0x1D that completes    ``errors``
+     where subchannel A compares it with a       in the skid in the cycle in which read 0x15 is taken is
+     pass-through read taken in the same         passed on as a response with tag 0x1D, which has no
+     cycle.                                      request, and ``ERR_STRAY`` misses it. The ``errors`` run
+                                                 sends a stray one tag bit away from a new read, for each
+                                                 of the six bits on both subchannels, from three cycles
+                                                 before the read's request to four after it.
+33   ``!out_beat`` stuck at 1 in the load of     The two beats of a pair leave the lanes in consecutive      none needed
+     ``first_worst_q``, which then also loads    cycles, and the pair's status is read only with beat 1
+     at beat 1 of a pair.                        (the response status, the entry's decode result, the
+                                                 error counters and the log). In that cycle the register
+                                                 holds the worst status of beat 0, loaded one cycle
+                                                 earlier with or without the mutant. The value that beat 1
+                                                 leaves behind is overwritten by the next beat 0 before any
+                                                 beat 1 reads it. After a pair with CORRECTED in beat 0 and
+                                                 OK in beat 1, for example, the register holds OK instead
+                                                 of CORRECTED until the next pair starts.
+94   The load enable of ``ERR_CORRECTED``        Without an event or a clear the counter loads its own       none needed
+     (``corrected_events != 2'b00``) stuck at    value, because an added zero never saturates it. A count
+     1, so that the counter loads in every       of 5 in an idle cycle, for example, loads 5 again. The
+     cycle.                                      enable only saves the load.
+100  The core reset of subchannel B stuck at 0   The local reset lasts as many cycles as ``rst_n`` was       none needed
+     where the state of entry 23 is reset        sampled low, which is at least four (section 5 of
+     ahead of a commit to the lanes, so that a   Tickseed-VLS Interface and Registers). A commit can come
+     commit in a reset cycle moves the entry to  only in the first of them, because that cycle empties the
+     DECODE.                                     skid, and every later one sets the entry back to FREE.
+                                                 Only a reset of one cycle differs, for example ``rst_n``
+                                                 low at one edge while subchannel B commits the second
+                                                 half of entry 23. The entry then stays in DECODE, and the
+                                                 subchannel never returns to idle. The ``core_reset`` run
+                                                 resets with legal lengths across the decodes of that
+                                                 entry.
+===  ==========================================  ==========================================================  ==================
