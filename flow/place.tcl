@@ -80,7 +80,7 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-repair_design
+repair_design -max_wire_length $max_wire_length
 build_scan_trees $sdc $scan_slew_margin
 detailed_placement
 improve_placement

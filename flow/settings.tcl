@@ -126,6 +126,11 @@ set signal_layers    M2-M7
 set place_density    0.57
 set port_buffer      BUFx4_ASAP7_75t_R
 set port_delay_cell  HB4xp67_ASAP7_75t_R
+
+# Longest unbuffered net, in um. A holding buffer's read data reached the
+# encode logic beside the other buffer 175 um away on one net, 60 fF, which
+# detailed routing made 64 ps late at the slow corner and the ECO left alone.
+set max_wire_length  100
 set seed             1
 
 # ----------------------------------------------------------------------------
