@@ -162,17 +162,18 @@ set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # Clock wires above the pins' layers, as the tree's estimate on M5 assumes
 set clock_layers     M4-M7
 # Capacity held back on each layer for the detailed router's pin access.
-# M2 keeps 10%: at 20% and at 15% the router left one to three gcell edges
-# on M2 one track over the held-back share, in pin-dense rows with real
-# tracks free, while M2 as a whole ran at 31% of its capacity, and the
-# detailed router closed them without a marker.
-set layer_adjustment {M2 0.10 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
+# M2 keeps 15%: at 20% the router left one to three gcell edges on M2 one
+# track over the held-back share, in pin-dense rows with real tracks free,
+# while M2 as a whole ran at 30% of its capacity. At 10% global routing put
+# more on M2 beside the westmost macro, where the detailed router kept 30
+# markers after four calls.
+set layer_adjustment {M2 0.15 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
 set route_iterations 100
 
 # Overflow in tracks that the step accepts. Zero was reached on the frozen
-# RTL (run 06); on the closing layout the router's last one or two single
-# tracks only moved as M2's held-back share fell from 20% to 10%, and the
-# detailed router closes them without a marker.
+# RTL (run 06); on the closing layout the router's last two single tracks
+# only moved as M2's held-back share went from 15% to 10%, and the detailed
+# router closes them without a marker.
 set route_overflow   2
 
 # ----------------------------------------------------------------------------
