@@ -76,7 +76,7 @@ R12  ``LANES`` of 5 or 6 adds cells and          medium    Taken. ``LANES`` is 4
      with no margin.
 R13  The plan put each rail's bumps on its own   high      One bump array at a 50 um pitch, VDD and    sign-off ir at full     none
      50 um grid, which doubles the supply bumps            VSS alternating in both directions, its     load, own IR at 1.25
-     that a 50 um pitch gives. The layout then             offset fixed in the integration notes and   times (run 06)
+     that a 50 um pitch gives. The layout then             offset fixed in the integration notes and   times (run 07)
      placed VSS feed points 12.5 um from VDD               taken from flow/settings.tcl by the power
      ones, so two 16 um pads overlap, and the              grid, the sign-off configuration and the
      IR figures rested on a bump map that                  own IR script. The array left VSS 3.5%

@@ -52,9 +52,10 @@ lies midway between a VSS and a VDD strap 3.125 um from each.
 **Notch pins.** The router takes the notch, which lies outside the L-shaped outline but inside its bounding box, for
 an obstruction. A pin of minimum width ends there in an end of line, which wants 0.024 um of spacing, and the
 obstruction overlaps the outline by one database unit, so each of the 96 pins had two markers. Pins of the layer's
-second legal width (06a) removed the end-of-line marker and kept the short. While the router runs, the die is now the
-bounding box and the notch an obstruction on every routing layer with a minimum spacing of zero, and the L-shaped
-outline comes back before the database is written. 06b routed with no marker at all.
+second legal width (06a) removed the end-of-line marker and kept the short. Routing on the bounding box with the notch
+as an obstruction of zero spacing (06b) left no marker at all, but it let signal wires run up to the notch edge, and
+the sign-off routing check of run 07 found 24 spacing faults there. Routing keeps the outline again, and the 96 pin
+shorts are counted apart, half of run 04's 192. Nothing else is counted apart.
 
 **Scan enable slew.** The ECO repaired slew under the functional case analysis, which holds ``scan_en``, so its tree
 was left 0.6 ps over the limit. The scan_en and scan_mode trees are now built in a step of their own with the case

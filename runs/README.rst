@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record in this folder. The table below lists every run with the stage it
 reached and its main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
 ideal clocks, unless the record says otherwise. Run 04 gives the sign-off command's figures on extracted wires at both
-corners, with hold at the fast corner, and its DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
+corners, with hold at the fast corner, as do runs 07 and 07b, and their DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
 
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
 Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)     Record
@@ -18,4 +18,12 @@ Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area
                 route
 04     911b870  GDS and     +10.7       0         +11.8      2 tracks  0    39,477 core,   04-route-eco-and-signoff.rst
                 sign-off                                                    52.8% used
+05     911b870  power       \-          \-        \-         \-        \-   \-             05-power-breakdown.rst
+                breakdown
+06     31d19ac  GDS, four   +2.2 to     \-        +12.3 to   0 to 6    \-   39,477 core,   06-closure-flow.rst
+       27ac877  layouts     +5.6                  +12.6      tracks         51.9 to 52%
+07     0ef9ff1  GDS and     +15.4       0         +6.9       2 tracks  0    39,477 core,   07-closing-run.rst
+                sign-off                                                    51.9% used
+07b    2f2820b  GDS, some   +18.8       0         +6.9       2 tracks  0    39,477 core,   07-closing-run.rst
+                sign-off                                                    51.9% used
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================

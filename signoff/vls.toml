@@ -5,10 +5,10 @@
 include = "signoff/vls.limits.toml"
 design  = "design.json"
 
-# The timing audit of the routed block ran past its time-out of 60 minutes
-# at patience 3 (run 04), as its port census takes several seconds a port
-# on a loaded machine; 10 gives it 200 minutes
-patience = 10
+# The timing audit of the routed block counts its ports, about 2,700, one by one,
+# about 16 a minute with the three modes' audits side by side (run 07), which
+# is about three hours; 12 gives it 240 minutes
+patience = 12
 
 [files]
 synth = "build/synth/synth.v"
