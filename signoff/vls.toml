@@ -5,10 +5,10 @@
 include = "signoff/vls.limits.toml"
 design  = "design.json"
 
-# The timing audit of the routed block counts its ports, about 2,700, one by one,
-# about 16 a minute with the three modes' audits side by side (run 07), which
-# is about three hours; 12 gives it 240 minutes
-patience = 12
+# The longest single runs are gate-level simulations of up to 17 minutes
+# against a base time-out of 20. The routed block's timing audit needs about
+# seven hours whatever the patience allows (signoff/pending)
+patience = 2
 
 [files]
 synth = "build/synth/synth.v"
