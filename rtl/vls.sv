@@ -135,6 +135,7 @@ module vls
   logic [8:0]  map_index;
   logic [30:0] map_wdata;
   logic        map_grant;
+  logic        map_dropped;
   logic [31:0] map_rdata;
   logic        conv_start;
   logic        conv_sub;
@@ -144,6 +145,7 @@ module vls
   logic        conv_done;
   logic        conv_error;
   logic [13:0] conv_row;
+  logic [2:0]  conv_window;
   logic [1:0]  ev_corrected;
   logic [1:0]  ev_uncorrectable;
   logic [1:0]  ev_stray;
@@ -207,6 +209,7 @@ module vls
     .map_index            (map_index),
     .map_wdata            (map_wdata),
     .map_grant            (map_grant),
+    .map_dropped          (map_dropped),
     .map_rdata            (map_rdata),
     .conv_start           (conv_start),
     .conv_sub             (conv_sub),
@@ -216,6 +219,7 @@ module vls
     .conv_done            (conv_done),
     .conv_error           (conv_error),
     .conv_row             (conv_row),
+    .conv_window          (conv_window),
     .ev_corrected         (ev_corrected),
     .ev_uncorrectable     (ev_uncorrectable),
     .ev_stray             (ev_stray),
@@ -285,6 +289,15 @@ module vls
   logic [30:0] seq_wdata;
   logic        seq_grant;
   logic [31:0] seq_rdata;
+  logic        guard_valid;
+  logic [8:0]  guard_own;
+  logic [8:0]  guard_buddy;
+  logic        scan_busy;
+  logic        scan_again;
+  logic        scan_valid;
+  logic [7:0]  scan_index;
+  logic [31:0] scan_entry_a;
+  logic [31:0] scan_entry_b;
 
   vls_map u_map (
     .clk           (clk),
@@ -306,10 +319,20 @@ module vls
     .csr_wdata     (map_wdata),
     .parity_invert (parity_invert),
     .csr_grant     (map_grant),
+    .csr_dropped   (map_dropped),
     .csr_rdata     (map_rdata),
+    .guard_valid   (guard_valid),
+    .guard_own     (guard_own),
+    .guard_buddy   (guard_buddy),
     .map_valid     (map_valid),
     .walk_start    (walk_start),
     .walk_busy     (walk_busy),
+    .scan_busy     (scan_busy),
+    .scan_again    (scan_again),
+    .scan_valid    (scan_valid),
+    .scan_index    (scan_index),
+    .scan_entry_a  (scan_entry_a),
+    .scan_entry_b  (scan_entry_b),
     .bist_sel      (bist_sel),
     .bist_en       (bist_map_en),
     .bist_we       (bist_map_we),
@@ -393,6 +416,15 @@ module vls
     .seq_rdata        (seq_rdata),
     .walk_busy        (walk_busy),
     .offline          (offline),
+    .guard_valid      (guard_valid),
+    .guard_own        (guard_own),
+    .guard_buddy      (guard_buddy),
+    .scan_busy        (scan_busy),
+    .scan_again       (scan_again),
+    .scan_valid       (scan_valid),
+    .scan_index       (scan_index),
+    .scan_entry_a     (scan_entry_a),
+    .scan_entry_b     (scan_entry_b),
     .conv_start       (conv_start),
     .conv_sub         (conv_sub),
     .conv_region      (conv_region),
@@ -401,6 +433,7 @@ module vls
     .conv_done        (conv_done),
     .conv_error       (conv_error),
     .conv_row         (conv_row),
+    .conv_window      (conv_window),
     .ev_corrected     (ev_corrected),
     .ev_uncorrectable (ev_uncorrectable),
     .ev_stray         (ev_stray),
@@ -504,5 +537,82 @@ module vls
       .out_check (enc_check[k])
     );
   end
+
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Slots of a marked window
+  // --------------------------------------------------------------------------
+
+  // No slot of a window may be written from the window's first mark write
+  // until its second commit write, through any core reset, since the slots
+  // hold the only copy of its lines as they were before the write-back. A
+  // copy of each map entry's pending bit and window half follows every
+  // functional map write and is never reset, and each subchannel counts its
+  // pending entries by half. The check starts with the first reset.
+  logic             pending_copy [2][256];
+  logic             half_copy    [2][256];
+  int               marked_count [2][2];
+  logic             check_on;
+  logic [1:0]       map_write_now;
+  logic [1:0]       slot_write_now;
+  logic [1:0][4:0]  slot_write_entry;
+  logic [1:0]       marked_slot_write;
+  int               count_low;
+  int               count_high;
+
+  initial begin
+    check_on = 1'b0;
+    for (int m = 0; m < 2; m++) begin
+      marked_count[m][0] = 0;
+      marked_count[m][1] = 0;
+      for (int i = 0; i < 256; i++) begin
+        pending_copy[m][i] = 1'b0;
+        half_copy[m][i]    = 1'b0;
+      end
+    end
+  end
+
+  assign map_write_now[0]    = u_map.enable_a & u_map.macro_write & ~bist_sel;
+  assign map_write_now[1]    = u_map.enable_b & u_map.macro_write & ~bist_sel;
+  assign slot_write_now[0]   = u_hold_a.u_bank_0.write_access & ~scan_en;
+  assign slot_write_now[1]   = u_hold_b.u_bank_0.write_access & ~scan_en;
+  assign slot_write_entry[0] = u_hold_a.u_bank_0.write_address[6:2];
+  assign slot_write_entry[1] = u_hold_b.u_bank_0.write_address[6:2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      marked_slot_write[s] = check_on & slot_write_now[s] & (marked_count[s][slot_write_entry[s][4]] != 0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      check_on <= 1'b1;
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (map_write_now[m]) begin
+        count_low  = marked_count[m][0];
+        count_high = marked_count[m][1];
+        if (pending_copy[m][u_map.macro_address]) begin
+          if (half_copy[m][u_map.macro_address]) count_high--;
+          else count_low--;
+        end
+        if (u_map.macro_data[MAP_PENDING]) begin
+          if (u_map.macro_data[MAP_WINDOW_LO]) count_high++;
+          else count_low++;
+        end
+        marked_count[m][0]                   <= count_low;
+        marked_count[m][1]                   <= count_high;
+        pending_copy[m][u_map.macro_address] <= u_map.macro_data[MAP_PENDING];
+        half_copy[m][u_map.macro_address]    <= u_map.macro_data[MAP_WINDOW_LO];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_marked_check
+    assert property (@(posedge clk) !marked_slot_write[s])
+      else $error("subchannel %0d wrote slot entry %0d of a window marked pending", s, slot_write_entry[s]);
+  end
+`endif
 
 endmodule

@@ -156,9 +156,14 @@ module vls_ahb (
         end
 
         // A core reset abandons the handshake. The core side ignores a
-        // request that was already high when its reset ended.
+        // request that was already high when its reset ended. A write comes
+        // back with its outcome in bit 0, set when the core dropped it.
         S_WAIT: begin
           if (core_reset_sync) begin
+            state <= S_ERROR;
+            hresp <= 1'b1;
+            xreq  <= 1'b0;
+          end else if (ack_sync && xwrite && xrdata[0]) begin
             state <= S_ERROR;
             hresp <= 1'b1;
             xreq  <= 1'b0;

@@ -33,6 +33,7 @@ module vls_csr
   output logic [8:0]         map_index,
   output logic [30:0]        map_wdata,
   input  logic               map_grant,
+  input  logic               map_dropped,
   input  logic [31:0]        map_rdata,
 
   // Conversion
@@ -44,6 +45,7 @@ module vls_csr
   input  logic               conv_done,
   input  logic               conv_error,
   input  logic [13:0]        conv_row,
+  input  logic [2:0]         conv_window,
 
   // Error events, one bit for each subchannel, and the log record
   input  logic [1:0]         ev_corrected,
@@ -212,9 +214,10 @@ module vls_csr
     end
   end
 
+  // The block makes the parity and clears the pending bit
   always_ff @(posedge clk) begin
     if (state == S_ACCESS && address == REG_MAP_DATA) begin
-      map_wdata <= wdata[30:0];
+      map_wdata <= {wdata[30:MAP_PENDING + 1], 1'b0, wdata[MAP_PENDING - 1:0]};
     end
   end
 
@@ -261,14 +264,19 @@ module vls_csr
     end
   end
 
+  // A start is ignored while the sequencer, the scan or the recovery is busy
+  logic conv_accept;
+
+  assign conv_accept = write_access & (address == REG_CONV_CTRL) & wdata[0] & ~conv_busy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       conv_start  <= 1'b0;
       conv_sub    <= 1'b0;
       conv_region <= '0;
     end else begin
-      conv_start <= write_access & (address == REG_CONV_CTRL) & wdata[0];
-      if (write_access && address == REG_CONV_CTRL && wdata[0]) begin
+      conv_start <= conv_accept;
+      if (conv_accept) begin
         conv_sub    <= wdata[1];
         conv_region <= wdata[9:2];
       end
@@ -398,7 +406,7 @@ module vls_csr
       REG_STATUS:        read_value = {28'd0, bist_busy, conv_busy, walk_busy, idle};
       REG_MAP_INDEX:     read_value = {23'd0, map_index};
       REG_CONV_LAST:     read_value = {18'd0, conv_last};
-      REG_CONV_STATUS:   read_value = {2'd0, conv_row, 13'd0, conv_error, conv_done, conv_busy};
+      REG_CONV_STATUS:   read_value = {2'd0, conv_row, 9'd0, conv_window, 1'b0, conv_error, conv_done, conv_busy};
       REG_ERR_CORRECTED: read_value = count_corrected;
       REG_ERR_UNCORR:    read_value = count_uncorrectable;
       REG_ERR_STRAY:     read_value = count_stray;
@@ -411,11 +419,15 @@ module vls_csr
     endcase
   end
 
+  // For a write the returned word is its outcome, with bit 0 set when the
+  // map write was dropped, so that the fabric answers with ERROR
   always_ff @(posedge clk) begin
     if (rst) begin
       xrdata <= '0;
     end else if (state == S_ACCESS) begin
       xrdata <= write ? '0 : read_value;
+    end else if (state == S_MAP_GRANT && map_grant && write) begin
+      xrdata <= {31'd0, map_dropped};
     end else if (state == S_MAP_READ) begin
       xrdata <= map_rdata;
     end

@@ -26,11 +26,9 @@ module vls_intake
   input  logic [31:0]         lookup_entry,
   input  logic                flush,
 
-  // Conversion hold
+  // Conversion hold of one subchannel
   input  logic                hold,
   input  logic                hold_sub,
-  input  logic [7:0]          hold_region,
-  input  logic [7:0]          hold_buddy_region,
 
   // Head request
   output logic                req_valid,
@@ -313,6 +311,7 @@ module vls_intake
   logic [4:0]        own;
   logic [3:0]        device;
   logic [13:0]       boundary;
+  logic [2:0]        window;
   logic              pair_state;
   logic              bad;
   logic              paired;
@@ -328,15 +327,15 @@ module vls_intake
   assign buddy      = head_entry[MAP_BUDDY_LO +: 5];
   assign device     = head_entry[MAP_DEVICE_LO +: 4];
   assign boundary   = head_entry[MAP_BOUNDARY_LO +: 14];
+  assign window     = head_entry[MAP_WINDOW_LO +: 3];
   assign own        = head_addr[28:24];
 
   // State 3 reads as UNPAIRED. The buddy check applies where the buddy is used.
   assign pair_state = (state == MAP_PAIRED) | (state == MAP_CONVERTING);
   assign bad        = (^head_entry) | (pair_state & (buddy == own));
   assign paired     = (state == MAP_PAIRED)
-                    | ((state == MAP_CONVERTING) & (head_addr[20:7] < boundary));
-  assign held       = hold & (head_addr[29] == hold_sub)
-                    & ((head_addr[28:21] == hold_region) | (head_addr[28:21] == hold_buddy_region));
+                    | ((state == MAP_CONVERTING) & (head_addr[20:4] < {boundary, window}));
+  assign held       = hold & (head_addr[29] == hold_sub);
 
   always_comb begin
     if (phase_q) begin

@@ -42,6 +42,8 @@ package vls_pkg;
   localparam int MAP_BUDDY_LO    = 2;
   localparam int MAP_DEVICE_LO   = 7;
   localparam int MAP_BOUNDARY_LO = 11;
+  localparam int MAP_WINDOW_LO   = 25;
+  localparam int MAP_PENDING     = 28;
   localparam int MAP_PARITY      = 31;
 
   // Error log kinds

@@ -123,6 +123,13 @@ module vls_sub
   output logic                pass_whole,
 
   // Conversion
+  input  logic                conv_owned,
+  input  logic                conv_recover,
+  input  logic [4:0]          conv_entry,
+  input  logic                conv_release,
+  input  logic                conv_free,
+  input  logic                conv_half,
+  output logic                conv_stored,
   output logic                conv_retire,
   output logic                conv_fail,
   output logic                conv_log_valid,
@@ -148,6 +155,7 @@ module vls_sub
   localparam logic [2:0] KIND_PAIR_DATA  = 3'd4;
   localparam logic [2:0] KIND_CONV       = 3'd5;
   localparam logic [2:0] KIND_PT_DATA    = 3'd6;
+  localparam logic [2:0] KIND_RECOVER    = 3'd7;
 
   // Entry states
   localparam logic [2:0] E_FREE      = 3'd0;
@@ -205,7 +213,6 @@ module vls_sub
   logic                entry_stored   [ENTRIES];
   logic [1:0]          entry_status   [ENTRIES];
   logic [1:0]          entry_wdone    [ENTRIES];
-  logic                entry_error    [ENTRIES];
   logic [FE_TAG_W-1:0] entry_tag      [ENTRIES];
   logic [3:0]          entry_device   [ENTRIES];
   logic [16:0]         entry_row      [ENTRIES];
@@ -246,7 +253,8 @@ module vls_sub
   assign active  = ~&free_vector;
 
   // Free entry, picked a cycle ahead. The last pick is left out, so that a
-  // pick used in this cycle is never offered again.
+  // pick used in this cycle is never offered again. While the sequencer owns
+  // the entries, the pick is the entry of its next column (column mod 32).
   logic       pick_valid_q;
   logic [4:0] pick_q;
 
@@ -254,6 +262,9 @@ module vls_sub
     if (rst_local) begin
       pick_valid_q <= 1'b0;
       pick_q       <= '0;
+    end else if (conv_owned) begin
+      pick_valid_q <= free_vector[conv_entry] & ~(pick_valid_q & (pick_q == conv_entry));
+      pick_q       <= conv_entry;
     end else begin
       pick_valid_q <= 1'b0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
@@ -309,6 +320,7 @@ module vls_sub
   logic accept_pair_write;
   logic accept_pair_data;
   logic accept_conv;
+  logic accept_recover;
   logic accept_new_pair;
 
   // A pass-through write sends its command and beat 0 in its first cycle
@@ -333,6 +345,7 @@ module vls_sub
       KIND_PAIR_DATA:  dispatch_ready = ready_pair_data;
       KIND_PT_DATA:    dispatch_ready = ready_pt_data;
       KIND_CONV:       dispatch_ready = ready_conv;
+      KIND_RECOVER:    dispatch_ready = pick_valid_q;
       default:         dispatch_ready = 1'b0;
     endcase
   end
@@ -344,6 +357,7 @@ module vls_sub
   assign accept_pair_data  = dispatch_valid & (dispatch_kind == KIND_PAIR_DATA)  & ready_pair_data;
   assign accept_pt_data    = dispatch_valid & (dispatch_kind == KIND_PT_DATA)    & ready_pt_data;
   assign accept_conv       = dispatch_valid & (dispatch_kind == KIND_CONV)       & ready_conv;
+  assign accept_recover    = dispatch_valid & (dispatch_kind == KIND_RECOVER)    & pick_valid_q;
   assign accept_new_pair   = accept_pair_read | accept_pair_write | accept_conv;
 
   assign dispatch_write = dispatch_kind == KIND_PT_WRITE;
@@ -558,7 +572,6 @@ module vls_sub
   logic [5:0] action_tag_q;
   logic       action_conv_q;
   logic       action_other_got_q;
-  logic       action_prior_error_q;
   logic       bad_q;
   logic       early_valid_q;
 
@@ -649,7 +662,6 @@ module vls_sub
       action_tag_q         <= '0;
       action_conv_q        <= 1'b0;
       action_other_got_q   <= 1'b0;
-      action_prior_error_q <= 1'b0;
       bad_q                <= 1'b0;
     end else begin
       if (drop_single) begin
@@ -668,7 +680,6 @@ module vls_sub
         action_tag_q         <= head_tag[5:0];
         action_conv_q        <= head_kind == K_CONV;
         action_other_got_q   <= head_got[~head_half];
-        action_prior_error_q <= entry_error[class_entry];
         if (store_now) begin
           action_q <= A_STORE;
         end else if (dec_grant) begin
@@ -872,7 +883,6 @@ module vls_sub
   logic [ENTRIES-1:0] pair_wdone;
   logic [ENTRIES-1:0] wdone_complete;
   logic               conv_both;
-  logic               conv_bad;
 
   // Write completions are decoded by entry, so that no entry's state is
   // selected by the tag first
@@ -887,10 +897,10 @@ module vls_sub
     end
   end
 
-  // The other half's flag and the entry's error cannot change between a
-  // beat and the next, so both are taken with the first beat
+  // The other half's flag cannot change between a beat and the next, so it
+  // is taken with the first beat. A conversion entry with both halves stored
+  // waits in its state until the sequencer marks its window or frees it.
   assign conv_both = beat1_store & action_conv_q & action_other_got_q;
-  assign conv_bad  = action_prior_error_q | action_err_q;
 
   always_comb begin
     conv_retire = 1'b0;
@@ -899,24 +909,32 @@ module vls_sub
     end
   end
 
-  assign conv_fail = conv_both & conv_bad;
+  assign conv_stored = conv_both;
+  assign conv_fail   = conv_log_valid;
 
   // A new pair takes a free entry and a commit to the lanes finds its entry
   // waiting, so neither meets another event of its entry. Both come late and
-  // are applied last.
+  // are applied last. The recovery takes the entries of its window with the
+  // slots already filled, so they wait for the encode pass at once. Nothing
+  // else takes an entry while it runs.
   logic [ENTRIES-1:0] take_hit;
   logic [ENTRIES-1:0] grant_hit;
   logic [2:0]         state_next [ENTRIES];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      take_hit[e]   = accept_new_pair & (pick_q == 5'(e));
+      take_hit[e]   = (accept_new_pair | accept_recover) & (pick_q == 5'(e));
       grant_hit[e]  = dec_grant & (head_entry == 5'(e));
       state_next[e] = entry_state[e];
 
-      // Both conversion halves stored
-      if (conv_both && action_entry_q == 5'(e)) begin
-        state_next[e] = conv_bad ? E_FREE : E_ENC_READY;
+      // A marked window goes on to its write-back. A committed window, or
+      // one that is never marked, frees its entries.
+      if (conv_release && conv_half == e[4] && entry_kind[e] == K_CONV && entry_state[e] == E_WAIT) begin
+        state_next[e] = E_ENC_READY;
+      end
+      if (conv_free && conv_half == e[4] && entry_kind[e] == K_CONV
+          && (entry_state[e] == E_WAIT || entry_state[e] == E_WDONE)) begin
+        state_next[e] = E_FREE;
       end
 
       // Decoded: a read is queued, a write goes on to encode or answers
@@ -937,9 +955,10 @@ module vls_sub
         state_next[e] = E_WDONE;
       end
 
-      // Both writes performed
-      if (wdone_complete[e]) begin
-        state_next[e] = (entry_kind[e] == K_CONV) ? E_FREE : E_RESPOND;
+      // Both writes performed. A conversion entry keeps its slots until the
+      // commit of its window.
+      if (wdone_complete[e] && entry_kind[e] != K_CONV) begin
+        state_next[e] = E_RESPOND;
       end
 
       if (respond_take && respond_q == 5'(e)) begin
@@ -963,7 +982,8 @@ module vls_sub
                       | (encode_start & (encode_start_entry == 5'(e)))
                       | (encode_finish & (encode_finish_entry == 5'(e)))
                       | (wdone_q & (wdone_entry == 5'(e)))
-                      | (respond_valid_q & (respond_q == 5'(e)));
+                      | (respond_valid_q & (respond_q == 5'(e)))
+                      | ((conv_release | conv_free) & (conv_half == e[4]));
     end
   end
 
@@ -973,7 +993,7 @@ module vls_sub
         entry_state[e] <= E_FREE;
       end else if (entry_update[e]) begin
         if (take_hit[e]) begin
-          entry_state[e] <= E_WAIT;
+          entry_state[e] <= conv_recover ? E_ENC_READY : E_WAIT;
         end else if (grant_hit[e]) begin
           entry_state[e] <= E_DECODE;
         end else begin
@@ -1001,7 +1021,6 @@ module vls_sub
 
   // Flags after this cycle, loaded as one group under the entry's enable
   logic [1:0] got_next    [ENTRIES];
-  logic       error_next  [ENTRIES];
   logic       stored_next [ENTRIES];
   logic [1:0] status_next [ENTRIES];
   logic [1:0] wdone_next  [ENTRIES];
@@ -1009,17 +1028,14 @@ module vls_sub
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       got_next[e]    = entry_got[e];
-      error_next[e]  = entry_error[e];
       stored_next[e] = entry_stored[e];
       status_next[e] = entry_status[e];
       wdone_next[e]  = entry_wdone[e];
       if (take_hit[e]) begin
-        got_next[e]   = 2'b00;
-        error_next[e] = 1'b0;
+        got_next[e] = 2'b00;
       end else begin
         if (beat1_store && action_entry_q == 5'(e)) begin
           got_next[e][action_half_q] = 1'b1;
-          error_next[e]              = entry_error[e] | action_err_q;
         end
         if (grant_hit[e]) begin
           got_next[e][head_half] = 1'b1;
@@ -1044,7 +1060,6 @@ module vls_sub
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_update[e]) begin
         entry_got[e]    <= got_next[e];
-        entry_error[e]  <= error_next[e];
         entry_stored[e] <= stored_next[e];
         entry_status[e] <= status_next[e];
         entry_wdone[e]  <= wdone_next[e];

@@ -62,6 +62,17 @@ module vls_tracker
   input  logic [31:0]                    seq_rdata,
   input  logic                           walk_busy,
   input  logic                           offline,
+  output logic                           guard_valid,
+  output logic [8:0]                     guard_own,
+  output logic [8:0]                     guard_buddy,
+
+  // Scan of the map after a core reset
+  input  logic                           scan_busy,
+  output logic                           scan_again,
+  input  logic                           scan_valid,
+  input  logic [7:0]                     scan_index,
+  input  logic [31:0]                    scan_entry_a,
+  input  logic [31:0]                    scan_entry_b,
 
   // Conversion control
   input  logic                           conv_start,
@@ -72,6 +83,7 @@ module vls_tracker
   output logic                           conv_done,
   output logic                           conv_error,
   output logic [13:0]                    conv_row,
+  output logic [2:0]                     conv_window,
 
   // Events, log and status
   output logic [1:0]                     ev_corrected,
@@ -108,6 +120,7 @@ module vls_tracker
   localparam logic [2:0] KIND_PAIR_DATA = 3'd4;
   localparam logic [2:0] KIND_CONV      = 3'd5;
   localparam logic [2:0] KIND_PT_DATA   = 3'd6;
+  localparam logic [2:0] KIND_RECOVER   = 3'd7;
 
   // --------------------------------------------------------------------------
   // Local reset
@@ -205,7 +218,10 @@ module vls_tracker
   logic                hold_sub;
   logic [7:0]          hold_region;
   logic [7:0]          hold_buddy_region;
+  logic                conv_active;
+  logic                conv_recovering;
   logic                conv_req_valid;
+  logic                conv_req_recover;
   logic [16:0]         conv_req_row;
   logic [6:0]          conv_req_column;
   logic [4:0]          conv_req_low;
@@ -213,49 +229,47 @@ module vls_tracker
   logic                conv_accept;
 
   vls_intake u_intake (
-    .clk               (clk),
-    .traffic_clk       (gclk_traffic),
-    .rst               (rst_local),
-    .walk_busy         (walk_busy),
-    .offline           (offline),
-    .fe_req_valid      (fe_req_valid),
-    .fe_req_ready      (fe_req_ready),
-    .fe_req_addr       (fe_req_addr),
-    .fe_req_write      (fe_req_write),
-    .fe_req_tag        (fe_req_tag),
-    .fe_req_data       (fe_req_data),
-    .lookup_valid      (lookup_valid),
-    .lookup_index      (lookup_index),
-    .lookup_grant      (lookup_grant),
-    .lookup_entry      (lookup_entry),
-    .flush             (flush),
-    .hold              (hold),
-    .hold_sub          (hold_sub),
-    .hold_region       (hold_region),
-    .hold_buddy_region (hold_buddy_region),
-    .req_valid         (intake_valid),
-    .req_kind          (intake_kind),
-    .req_sub           (intake_sub),
-    .req_addr          (intake_addr),
-    .req_tag           (intake_tag),
-    .req_row           (intake_row),
-    .req_column        (intake_column),
-    .req_bank_low      (intake_low),
-    .req_bank_high     (intake_high),
-    .req_half          (intake_half),
-    .req_cam_key       (intake_cam_key),
-    .req_cam_banks     (intake_cam_banks),
-    .req_second_row    (intake_second_row),
-    .req_device        (intake_device),
-    .req_data          (intake_data),
-    .req_accept        (intake_accept),
-    .req_whole         (pass_whole[intake_sub]),
-    .map_error         (map_error),
-    .map_error_tag     (map_error_tag),
-    .map_error_write   (map_error_write),
-    .map_error_addr    (map_error_addr),
-    .paired_pending    (paired_pending),
-    .empty             (intake_empty)
+    .clk             (clk),
+    .traffic_clk     (gclk_traffic),
+    .rst             (rst_local),
+    .walk_busy       (walk_busy | conv_recovering),
+    .offline         (offline),
+    .fe_req_valid    (fe_req_valid),
+    .fe_req_ready    (fe_req_ready),
+    .fe_req_addr     (fe_req_addr),
+    .fe_req_write    (fe_req_write),
+    .fe_req_tag      (fe_req_tag),
+    .fe_req_data     (fe_req_data),
+    .lookup_valid    (lookup_valid),
+    .lookup_index    (lookup_index),
+    .lookup_grant    (lookup_grant),
+    .lookup_entry    (lookup_entry),
+    .flush           (flush),
+    .hold            (hold),
+    .hold_sub        (hold_sub),
+    .req_valid       (intake_valid),
+    .req_kind        (intake_kind),
+    .req_sub         (intake_sub),
+    .req_addr        (intake_addr),
+    .req_tag         (intake_tag),
+    .req_row         (intake_row),
+    .req_column      (intake_column),
+    .req_bank_low    (intake_low),
+    .req_bank_high   (intake_high),
+    .req_half        (intake_half),
+    .req_cam_key     (intake_cam_key),
+    .req_cam_banks   (intake_cam_banks),
+    .req_second_row  (intake_second_row),
+    .req_device      (intake_device),
+    .req_data        (intake_data),
+    .req_accept      (intake_accept),
+    .req_whole       (pass_whole[intake_sub]),
+    .map_error       (map_error),
+    .map_error_tag   (map_error_tag),
+    .map_error_write (map_error_write),
+    .map_error_addr  (map_error_addr),
+    .paired_pending  (paired_pending),
+    .empty           (intake_empty)
   );
 
   logic       use_conv;
@@ -275,7 +289,7 @@ module vls_tracker
                                                        | (intake_kind == KIND_PT_DATA)));
   assign dispatch_any    = use_conv | intake_valid;
   assign dispatch_sub    = use_conv ? hold_sub        : intake_sub;
-  assign dispatch_kind   = use_conv ? KIND_CONV       : intake_kind;
+  assign dispatch_kind   = use_conv ? (conv_req_recover ? KIND_RECOVER : KIND_CONV) : intake_kind;
   assign dispatch_row    = use_conv ? conv_req_row    : intake_row;
   assign dispatch_column = use_conv ? conv_req_column : intake_column;
   assign dispatch_low    = use_conv ? conv_req_low    : intake_low;
@@ -359,8 +373,15 @@ module vls_tracker
   logic [1:0][1:0]            beat_count;
   logic [1:0]                 pass_phase;
 
+  logic [1:0]                 conv_owned;
+  logic [1:0]                 conv_release;
+  logic [1:0]                 conv_free;
+  logic                       conv_half;
+  logic [1:0]                 conv_stored;
   logic [1:0]                 conv_retire;
   logic [1:0]                 conv_fail;
+  logic                       seq_log_valid;
+  logic [ADDR_W-1:0]          seq_log_addr;
   logic [1:0]                 conv_log_valid;
   logic [1:0][ADDR_W-1:0]     conv_log_addr;
   logic [1:0][TAG_W-1:0]      conv_log_tag;
@@ -475,6 +496,13 @@ module vls_tracker
       .beat_count             (beat_count[s]),
       .pass_phase             (pass_phase[s]),
       .pass_whole             (pass_whole[s]),
+      .conv_owned             (conv_owned[s]),
+      .conv_recover           (conv_req_recover),
+      .conv_entry             (conv_req_column[4:0]),
+      .conv_release           (conv_release[s]),
+      .conv_free              (conv_free[s]),
+      .conv_half              (conv_half),
+      .conv_stored            (conv_stored[s]),
       .conv_retire            (conv_retire[s]),
       .conv_fail              (conv_fail[s]),
       .conv_log_valid         (conv_log_valid[s]),
@@ -749,9 +777,18 @@ module vls_tracker
     .start_region      (conv_region),
     .last_row          (conv_last),
     .busy              (conv_busy),
+    .active            (conv_active),
+    .recovering        (conv_recovering),
     .done              (conv_done),
     .error             (conv_error),
     .row               (conv_row),
+    .window            (conv_window),
+    .scan_busy         (scan_busy),
+    .scan_again        (scan_again),
+    .scan_valid        (scan_valid),
+    .scan_index        (scan_index),
+    .scan_entry_a      (scan_entry_a),
+    .scan_entry_b      (scan_entry_b),
     .seq_valid         (seq_valid),
     .seq_write         (seq_write),
     .seq_index         (seq_index),
@@ -764,15 +801,30 @@ module vls_tracker
     .hold_region       (hold_region),
     .hold_buddy_region (hold_buddy_region),
     .pass_busy         (pass_busy),
+    .entries_busy      (sub_active),
     .req_valid         (conv_req_valid),
+    .req_recover       (conv_req_recover),
     .req_row           (conv_req_row),
     .req_column        (conv_req_column),
     .req_bank_low      (conv_req_low),
     .req_bank_high     (conv_req_high),
     .req_accept        (conv_accept),
+    .entries_owned     (conv_owned),
+    .release_window    (conv_release),
+    .free_window       (conv_free),
+    .window_half       (conv_half),
+    .stored            (conv_stored),
     .retire            (conv_retire),
-    .fail              (conv_fail)
+    .fail              (conv_fail),
+    .log_valid         (seq_log_valid),
+    .log_addr          (seq_log_addr)
   );
+
+  // Register writes to the pair's entries are dropped while the sequencer
+  // or its recovery works on them
+  assign guard_valid = conv_active;
+  assign guard_own   = {hold_sub, hold_region};
+  assign guard_buddy = {hold_sub, hold_buddy_region};
 
   // --------------------------------------------------------------------------
   // Response queue
@@ -881,6 +933,10 @@ module vls_tracker
       other_kind = LOG_CONVERSION;
       other_addr = conv_log_addr[1];
       other_tag  = conv_log_tag[1];
+    end else if (seq_log_valid) begin
+      other_kind = LOG_CONVERSION;
+      other_addr = seq_log_addr;
+      other_tag  = '0;
     end else if (pass_uncorrectable[0]) begin
       other_kind = LOG_UNCORRECTABLE;
       other_addr = '0;
@@ -923,11 +979,11 @@ module vls_tracker
   // --------------------------------------------------------------------------
 
   always_comb begin
-    unit_next = rst | bist_active | (|sub_active) | (|paired_pending) | conv_busy | (|encode_busy)
+    unit_next = rst | bist_active | (|sub_active) | (|paired_pending) | conv_active | (|encode_busy)
               | feed_busy_q | lane_valid_q | (|meta_valid);
     for (int s = 0; s < 2; s++) begin
       sub_next[s] = rst | bist_active | sub_active[s] | paired_pending[s] | stage_next[s]
-                  | encode_busy[s] | conv_busy;
+                  | encode_busy[s] | conv_active;
     end
   end
 
@@ -1022,7 +1078,7 @@ module vls_tracker
     if (rst_local) begin
       idle <= 1'b0;
     end else begin
-      idle <= intake_empty & (&sub_idle) & rsp_empty & ~conv_busy & ~(|encode_busy)
+      idle <= intake_empty & (&sub_idle) & rsp_empty & ~conv_active & ~(|encode_busy)
             & ~feed_busy_q & ~lane_valid_q & ~(|meta_valid);
     end
   end
