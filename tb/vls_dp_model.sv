@@ -33,6 +33,7 @@ module vls_dp_model
   longint       wr_first_cycle = 0;
   bit           wr_held        = 1'b0;
   logic [327:0] wr_shown       = '0;
+  int           reset_edge     = -1;
 
   initial begin
     rd_valid = 1'b0;
@@ -51,17 +52,30 @@ module vls_dp_model
     int eligible [$];
     int pick;
 
+    // Core reset: write beats up to edge 3 are taken when the case asks for
+    // them, and the port must be quiet from edge 4
     if (!rst_n_drive) begin
+      reset_edge++;
       sending  = 1'b0;
-      wr_half  = 1'b0;
       wr_held  = 1'b0;
       rd_valid = 1'b0;
       rd_last  = 1'b0;
       rd_err   = 1'b0;
-      wr_ready = 1'b0;
       dp_sending[SUB] = 1'b0;
+      if (reset_edge <= 3 && knobs[SUB].reset_wr_ready) begin
+        wr_ready = 1'b1;
+        if (wr_valid === 1'b1 && !$isunknown({wr_tag, wr_last})) write_beat();
+      end else begin
+        wr_ready = 1'b0;
+        wr_half  = 1'b0;
+        if (reset_edge >= 4 && wr_valid !== 1'b0) begin
+          fail($sformatf("subchannel %0d: write beat valid at edge %0d of a core reset", SUB, reset_edge));
+        end
+      end
       return;
     end
+    if (reset_edge >= 0) wr_half = 1'b0;
+    reset_edge = -1;
 
     // Next burst: any that is ready, or the oldest when in order
     if (!sending && !gap_step(GAP_BURST + SUB, knobs[SUB].burst_gap_pct, knobs[SUB].burst_gap_max)) begin
@@ -103,6 +117,7 @@ module vls_dp_model
         sending = 1'b0;
         if (!current.stray) begin
           tag_in_use[SUB][current.tag] = 1'b0;
+          pair_event(SUB, EV_READ_BACK, current.addr, current.tag, current.raw, current.err);
           vls_scoreboard::burst(SUB, current.tag, current.addr, current.raw, current.data, current.err,
                                 current.dirty, first_beat, cycle);
         end
@@ -129,6 +144,11 @@ module vls_dp_model
       wr_shown = {wr_tag, wr_last, wr_data};
       return;
     end
+    write_beat();
+  endfunction
+
+  // One write beat taken from the block
+  function automatic void write_beat();
     wr_beats[SUB]++;
     trace_line($sformatf("wr%0d  tag %h last %0d", SUB, wr_tag, wr_last));
     if (wr_beat_first[SUB] < 0) wr_beat_first[SUB] = cycle;
@@ -157,6 +177,7 @@ module vls_dp_model
                        SUB, wr_tag));
       end
       wr_bursts[SUB][int'(wr_tag)] = {wr_data, wr_first};
+      pair_event(SUB, EV_BEATS, write_addr[SUB][wr_tag], wr_tag, 1'b1);
       wr_beat_order[SUB].push_back(int'(wr_tag));
       write_order_check(SUB);
     end

@@ -90,6 +90,7 @@ package vls_sb_pkg;
   longint     conv_rows       [2][int];
   int         conv_row_cmds   [2][int];
   int         conv_row_wdones [2][int];
+  int         conv_row_need   [2][int];
   bit         conv_write_tag  [2][128];
   int         conv_write_row  [2][128];
   longint     conv_row_first  [2][int];
@@ -133,7 +134,7 @@ package vls_sb_pkg;
         return (entry_buddy(e) == addr_bank(a)) ? KIND_MAP_ERROR : KIND_PAIRED;
       end
       MAP_CONVERTING: begin
-        if (int'(addr_row(a)) < first_paired_row[a[29]][addr_region(a)]) begin
+        if (line_converted(a)) begin
           return (entry_buddy(e) == addr_bank(a)) ? KIND_MAP_ERROR : KIND_PAIRED;
         end
         return conversion_running ? KIND_CONVERTING : KIND_PASS;
@@ -296,22 +297,32 @@ package vls_sb_pkg;
       conv_rows[sub].delete();
       conv_row_cmds[sub].delete();
       conv_row_wdones[sub].delete();
+      conv_row_need[sub].delete();
       for (int t = 0; t < 128; t++) conv_write_tag[sub][t] = 1'b0;
     endfunction
 
-    // Firmware starts a stopped conversion again
+    // The sequencer has stopped, or firmware starts it again
     static function void conversion_restart(int sub);
       conv_flagged[sub] = 1'b0;
       conv_rows[sub].delete();
       conv_row_cmds[sub].delete();
       conv_row_wdones[sub].delete();
+      conv_row_need[sub].delete();
     endfunction
 
     static function bit conversion_last_wdone(int sub, logic [6:0] tag);
       int row;
       if (!conv_write_tag[sub][tag]) return 1'b0;
       row = conv_write_row[sub][tag];
-      return conv_row_wdones[sub].exists(row) && conv_row_wdones[sub][row] == 2 * COLUMNS - 1;
+      return conv_row_wdones[sub].exists(row) && conv_row_wdones[sub][row] == conv_row_need[sub][row] - 1;
+    endfunction
+
+    // Conversion writes of the row still to come after the one with this index
+    static function int conversion_writes_after(int sub, addr_t a, int index);
+      int row;
+      row = int'(addr_row(a));
+      if (!conv_row_need[sub].exists(row)) return 2 * COLUMNS;
+      return conv_row_need[sub][row] - 1 - index;
     endfunction
 
     // First read of a row: every pass-through request of the subchannel that
@@ -330,6 +341,9 @@ package vls_sb_pkg;
       conv_row_cmds[sub][row]   = 0;
       conv_row_wdones[sub][row] = 0;
       conv_row_first[sub][row]  = cycle + 1;
+
+      // A row that resumes inside it writes only the windows from its first read on
+      conv_row_need[sub][row]   = 2 * WINDOW_SIZE * (WINDOWS - int'(addr_column(a)) / WINDOW_SIZE);
       trace_line($sformatf("conv subchannel %0d row %0d starts", sub, row));
       for (int t = 0; t < tags; t++) begin
         if (!reqs[t].active || reqs[t].addr[29] != 1'(sub) || reqs[t].commands == 0) continue;
@@ -343,7 +357,10 @@ package vls_sb_pkg;
     static function void conversion_row_end(int sub, int row);
       conv_rows[sub].delete(row);
       for (int i = 0; i < 2; i++) begin
-        if (first_paired_row[sub][conv_region[sub][i]] < row + 1) first_paired_row[sub][conv_region[sub][i]] = row + 1;
+        if (first_paired_row[sub][conv_region[sub][i]] < row + 1) begin
+          first_paired_row[sub][conv_region[sub][i]]    = row + 1;
+          first_paired_window[sub][conv_region[sub][i]] = 0;
+        end
         first_buddy[sub][conv_region[sub][i]] = conv_region[sub][1 - i][7:3];
       end
       trace_line($sformatf("conv subchannel %0d row %0d ends", sub, row));
@@ -385,7 +402,7 @@ package vls_sb_pkg;
         if (reqs[t].kind == KIND_PAIRED || reqs[t].kind == KIND_MAP_ERROR) begin
           fail($sformatf("pass-through command for tag %0d, whose region is paired or bad", t));
         end
-        if (reqs[t].kind == KIND_CONVERTING && int'(addr_row(a)) < first_paired_row[sub][addr_region(a)]) begin
+        if (reqs[t].kind == KIND_CONVERTING && line_converted(a)) begin
           fail($sformatf("pass-through command for tag %0d to %h, whose row has been converted", t, a));
         end
         if (conv_active(sub)) begin
@@ -443,8 +460,7 @@ package vls_sb_pkg;
       for (int t = 0; t < tags; t++) begin
         if (!reqs[t].active || reqs[t].addr[29] != a[29]) continue;
         if (reqs[t].kind != KIND_PAIRED &&
-            !(reqs[t].kind == KIND_CONVERTING &&
-              int'(addr_row(reqs[t].addr)) < first_paired_row[a[29]][addr_region(reqs[t].addr)])) continue;
+            !(reqs[t].kind == KIND_CONVERTING && line_converted(reqs[t].addr))) continue;
         if (owner >= 0 && reqs[t].order > reqs[owner].order) continue;
         for (int h = 0; h < 2; h++) begin
           if (half_addr(t, h) != a) continue;
@@ -543,7 +559,7 @@ package vls_sb_pkg;
         h = conv_write_row[sub][tag];
         if (conv_row_wdones[sub].exists(h)) begin
           conv_row_wdones[sub][h]++;
-          if (conv_row_wdones[sub][h] == 2 * COLUMNS && conv_rows[sub].exists(h)) conversion_row_end(sub, h);
+          if (conv_row_wdones[sub][h] == conv_row_need[sub][h] && conv_rows[sub].exists(h)) conversion_row_end(sub, h);
         end
         return;
       end

@@ -40,12 +40,80 @@ module vls_sched_model
   wdone_t   wdones [$];
   int       taken      = 0;
   int       owed       = 0;
+  int       reset_edge = -1;
 
   initial begin
     credit      = 1'b0;
     wdone_valid = 1'b0;
     wdone_tag   = '0;
   end
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // A command sent at edges 0 to 3 of a core reset joins the queue without
+  // the scoreboard, which has dropped every request by then
+  function automatic void reset_command();
+    command_t command;
+    if ($isunknown({cmd_write, cmd_raw, cmd_addr, cmd_tag})) begin
+      fail($sformatf("subchannel %0d: command with unknown fields in a core reset", SUB));
+      return;
+    end
+    commands[SUB]++;
+    if (taken >= CREDITS) fail($sformatf("subchannel %0d: command sent without a credit", SUB));
+    taken++;
+    if (tag_in_use[SUB][cmd_tag]) begin
+      fail($sformatf("subchannel %0d: command tag %h reused before its command finished", SUB, cmd_tag));
+    end
+    tag_in_use[SUB][cmd_tag] = 1'b1;
+    command.write = cmd_write;
+    command.raw   = cmd_raw;
+    command.addr  = {1'(SUB), cmd_addr};
+    command.tag   = cmd_tag;
+    command.due   = cycle;
+    queue.push_back(command);
+    write_addr[SUB][cmd_tag] = command.addr;
+    trace_line($sformatf("cmd%0d tag %h %s raw %0d %h in reset", SUB, cmd_tag, rw(cmd_write), cmd_raw,
+                         command.addr));
+    pair_event(SUB, cmd_write ? EV_WRITE_CMD : EV_READ_CMD, command.addr, cmd_tag, cmd_raw);
+    if (cmd_write) begin
+      wr_cmds_seen[SUB]++;
+      wr_cmd_order[SUB].push_back(int'(cmd_tag));
+      write_order_check(SUB);
+    end
+  endfunction
+
+  function automatic bit kept(command_t command);
+    case (knobs[SUB].reset_keep)
+      KEEP_ALL:   return 1'b1;
+      KEEP_HALF0: return command.tag[6] && !command.tag[0];
+      KEEP_HALF1: return command.tag[6] && command.tag[0];
+      default:    return 1'b0;
+    endcase
+  endfunction
+
+  // Kept writes reach the DRAM now, ahead of every later command, if both
+  // of their beats have arrived. Everything else is dropped with its beats.
+  // A kept read has no effect that the block could see.
+  function automatic void reset_settle();
+    foreach (queue[i]) begin
+      if (queue[i].write && kept(queue[i]) && wr_bursts[SUB].exists(int'(queue[i].tag))) begin
+        trace_line($sformatf("do%0d  tag %h kept over the reset", SUB, queue[i].tag));
+        pair_event(SUB, EV_RESET_KEPT, queue[i].addr, queue[i].tag, queue[i].raw);
+        dram_writes[SUB]++;
+        dp_write(SUB, queue[i].tag, queue[i].addr, queue[i].raw);
+      end else begin
+        pair_event(SUB, EV_RESET_DROP, queue[i].addr, queue[i].tag, queue[i].raw);
+      end
+    end
+    queue.delete();
+    taken = 0;
+    owed  = 0;
+    for (int t = 0; t < 128; t++) tag_in_use[SUB][t] = 1'b0;
+    exchange_reset(SUB);
+    sched_backlog[SUB] = 0;
+  endfunction
 
   // ==========================================================================
   // One cycle, called at the falling edge of clk
@@ -59,19 +127,26 @@ module vls_sched_model
     int       found;
     int       index;
 
+    // Core reset: commands up to edge 3 are still taken, then the queue is
+    // settled once the ports must be quiet
     if (!rst_n_drive) begin
-      queue.delete();
-      wdones.delete();
-      taken       = 0;
-      owed        = 0;
-      credit      = 1'b0;
-      wdone_valid = 1'b0;
-      for (int t = 0; t < 128; t++) tag_in_use[SUB][t] = 1'b0;
-      exchange_reset(SUB);
-      vls_scoreboard::conversion_reset(SUB);
-      sched_backlog[SUB] = 0;
+      reset_edge++;
+      if (reset_edge == 0) begin
+        wdones.delete();
+        credit      = 1'b0;
+        wdone_valid = 1'b0;
+        vls_scoreboard::conversion_reset(SUB);
+      end
+      if (reset_edge == 4) reset_settle();
+      if (reset_edge <= 3) begin
+        if (cmd_valid === 1'b1) reset_command();
+      end else if (cmd_valid !== 1'b0) begin
+        fail($sformatf("subchannel %0d: command valid at edge %0d of a core reset", SUB, reset_edge));
+      end
       return;
     end
+    if (reset_edge >= 0 && reset_edge < 4) reset_settle();
+    reset_edge = -1;
 
     // Command from the block in this cycle
     if (core_live && cmd_valid === 1'b1) begin
@@ -94,13 +169,17 @@ module vls_sched_model
                                                         knobs[SUB].perform_max));
         trace_line($sformatf("cmd%0d tag %h %s raw %0d %h", SUB, cmd_tag, rw(cmd_write),
                              cmd_raw, command.addr));
+        write_addr[SUB][cmd_tag] = command.addr;
+        pair_event(SUB, cmd_write ? EV_WRITE_CMD : EV_READ_CMD, command.addr, cmd_tag, cmd_raw);
         index = vls_scoreboard::command(SUB, cmd_write, cmd_raw, command.addr, cmd_tag);
 
         // Held writes: one half of a pair, or the last writes of a conversion row
         if (cmd_write && cmd_raw && cmd_tag[6] && index < 0) begin
           command.due += longint'(knobs[SUB].write_delay[cmd_tag[0]]);
         end
-        if (index >= 2 * COLUMNS - 2) command.due += longint'(knobs[SUB].conv_tail_delay);
+        if (index >= 0 && vls_scoreboard::conversion_writes_after(SUB, command.addr, index) < 2) begin
+          command.due += longint'(knobs[SUB].conv_tail_delay);
+        end
         queue.push_back(command);
         if (cmd_write && int'(cmd_tag) == watch_write_tag[SUB] && watch_cmd_cycle[SUB] < 0) begin
           watch_cmd_cycle[SUB] = cycle;
@@ -118,7 +197,7 @@ module vls_sched_model
     if (knobs[SUB].hold_all || !bus_ready(SUB)) limit = 0;
     for (int i = 0; i < limit; i++) begin
       if (queue[i].due <= cycle &&
-          (!queue[i].write || wr_bursts[SUB].exists(int'(queue[i].tag))) &&
+          (!queue[i].write || (wr_bursts[SUB].exists(int'(queue[i].tag)) && !knobs[SUB].hold_writes)) &&
           !(hold_line_on && queue[i].write && !queue[i].tag[6] && queue[i].addr == hold_line)) begin
         eligible.push_back(i);
       end
@@ -184,6 +263,7 @@ module vls_sched_model
       wdone_tag   = wdones[found].tag;
       tag_in_use[SUB][wdones[found].tag] = 1'b0;
       trace_line($sformatf("wdn%0d tag %h", SUB, wdones[found].tag));
+      pair_event(SUB, EV_WDONE, wdones[found].addr, wdones[found].tag, 1'b1);
       vls_scoreboard::wdone(SUB, wdones[found].tag, wdones[found].addr, cycle);
       wdones.delete(found);
     end

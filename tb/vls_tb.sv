@@ -335,11 +335,14 @@ module vls_tb;
     if (!rst_n) begin
       core_reset_cycles++;
       core_live = 1'b0;
+      fe_ready_rose = -1;
     end else begin
       if (core_reset_cycles >= 4) core_live = 1'b1;
+      if (core_reset_cycles > 0) core_released = cycle;
       core_reset_cycles = 0;
     end
     fe_ready_now = (fe_req_ready === 1'b1);
+    if (rst_n && fe_ready_now && fe_ready_rose < 0) fe_ready_rose = cycle;
 
     u_sched_a.tick();
     u_sched_b.tick();

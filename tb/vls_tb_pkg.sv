@@ -182,10 +182,20 @@ package vls_tb_pkg;
     int write_delay [2];
     bit in_order;
     bit hold_all;
+    bit hold_writes;
     bit peak_rate;
     int conv_tail_delay;
     bit conv_wdone_gate;
+    int reset_keep;
+    bit reset_wr_ready;
   } sub_knobs_t;
+
+  // Commands that the scheduler still holds when a core reset quiets the
+  // ports are performed ahead of everything after the reset, or never
+  localparam int KEEP_NONE  = 0;
+  localparam int KEEP_ALL   = 1;
+  localparam int KEEP_HALF0 = 2;
+  localparam int KEEP_HALF1 = 3;
 
   sub_knobs_t  knobs [2];
   int          rsp_gap_pct        = 0;
@@ -217,9 +227,12 @@ package vls_tb_pkg;
       knobs[s].write_delay      = '{0, 0};
       knobs[s].in_order         = 1'b0;
       knobs[s].hold_all         = 1'b0;
+      knobs[s].hold_writes      = 1'b0;
       knobs[s].peak_rate        = 1'b0;
       knobs[s].conv_tail_delay  = 0;
       knobs[s].conv_wdone_gate  = 1'b0;
+      knobs[s].reset_keep       = KEEP_NONE;
+      knobs[s].reset_wr_ready   = 1'b0;
     end
     for (int g = 0; g < GAPS; g++) gap_left[g] = 0;
     rsp_gap_pct  = 0;
@@ -234,6 +247,7 @@ package vls_tb_pkg;
 
   entry_t      map_copy [2][256];
   int          first_paired_row [2][256];
+  int          first_paired_window [2][256];
   logic [4:0]  first_buddy      [2][256];
   int          failed_device    [2][256];
   bit          conversion_running = 1'b0;
@@ -243,6 +257,7 @@ package vls_tb_pkg;
       for (int r = 0; r < 256; r++) begin
         map_copy[s][r]         = '0;
         first_paired_row[s][r] = 0;
+        first_paired_window[s][r] = 0;
         first_buddy[s][r]      = '0;
         failed_device[s][r]    = -1;
       end
@@ -251,6 +266,15 @@ package vls_tb_pkg;
 
   function automatic entry_t entry_of(addr_t a);
     return map_copy[a[29]][addr_region(a)];
+  endfunction
+
+  // A line below the boundary row, or in it below the boundary window
+  function automatic bit line_converted(addr_t a);
+    int row;
+    row = int'(addr_row(a));
+    return row < first_paired_row[a[29]][addr_region(a)] ||
+           (row == first_paired_row[a[29]][addr_region(a)] &&
+            int'(addr_column(a)) < WINDOW_SIZE * first_paired_window[a[29]][addr_region(a)]);
   endfunction
 
   // ==========================================================================
@@ -295,7 +319,7 @@ package vls_tb_pkg;
 
     static function burst_t first_value(addr_t a);
       logic [4:0] buddy;
-      if (int'(addr_row(a)) < first_paired_row[a[29]][addr_region(a)]) begin
+      if (line_converted(a)) begin
         buddy = first_buddy[a[29]][addr_region(a)];
         return paired(a, buddy, init_line(a), init_line(other_bank(a, buddy)));
       end
@@ -349,6 +373,7 @@ package vls_tb_pkg;
 
   rd_burst_t  rd_pending      [2][$];
   bit         tag_in_use      [2][128];
+  addr_t      write_addr      [2][128];
   int         sched_backlog   [2];
   bit         dp_sending      [2];
   burst_t     wr_bursts       [2][int];
@@ -362,6 +387,33 @@ package vls_tb_pkg;
   int         paired_conversion_reads = 0;
   int         strays_bursts           = 0;
   int         strays_beats            = 0;
+
+  // Pair-tag traffic at the ports, kept while a test asks for it
+  localparam int EV_READ_CMD    = 0;
+  localparam int EV_WRITE_CMD   = 1;
+  localparam int EV_READ_BACK   = 2;
+  localparam int EV_BEATS       = 3;
+  localparam int EV_PERFORMED   = 4;
+  localparam int EV_WDONE       = 5;
+  localparam int EV_RESET_KEPT  = 6;
+  localparam int EV_RESET_DROP  = 7;
+
+  typedef struct {
+    longint     cycle;
+    int         kind;
+    addr_t      addr;
+    logic [6:0] tag;
+    bit         raw;
+    bit         err;
+  } pair_event_t;
+
+  bit          pair_log_on = 1'b0;
+  pair_event_t pair_log [2][$];
+
+  function automatic void pair_event(int sub, int kind, addr_t a, logic [6:0] tag, bit raw, bit err = 1'b0);
+    if (!pair_log_on || !tag[6]) return;
+    pair_log[sub].push_back('{cycle: cycle, kind: kind, addr: a, tag: tag, raw: raw, err: err});
+  endfunction
 
   // DRAM bus of each subchannel: at DDR5-6400 a BL16 burst, read or write,
   // takes 2.5 ns, which is 2.75 cycles of clk.
@@ -444,8 +496,7 @@ package vls_tb_pkg;
     end else begin
 
       // The data path's own code flags a line that holds the paired layout.
-      // A conversion meets one only when it starts a row again over columns
-      // that it had converted, which the test expects where it happens.
+      // A conversion meets one only if it reads a converted column again.
       if (!vls_dram::is_unpaired(item.data)) begin
         item.err = 1'b1;
         if (!tag[6]) begin
@@ -482,6 +533,7 @@ package vls_tb_pkg;
     burst_t beats;
     beats = wr_bursts[sub][int'(tag)];
     wr_bursts[sub].delete(int'(tag));
+    pair_event(sub, EV_PERFORMED, a, tag, raw);
     if (raw) begin
       vls_dram::put(a, beats);
     end else begin
@@ -566,6 +618,11 @@ package vls_tb_pkg;
   function automatic void activity();
     last_activity = cycle;
   endfunction
+
+  // Cycle in which rst_n last rose, and the first cycle after it with
+  // fe_req_ready high
+  longint core_released = -1;
+  longint fe_ready_rose = -1;
 
   // Cycles in which one watched write first shows its command and its beat 0
   int     watch_write_tag  [2] = '{-1, -1};

@@ -69,6 +69,30 @@ package vls_test_pkg;
   localparam pair_t CONV_R  = '{sub: 0, bank0: 5,  bank1: 13, group: 3, device: 4};
   localparam pair_t CONV_M  = '{sub: 1, bank0: 8,  bank1: 27, group: 4, device: 1};
 
+  // Pairs of the conv_restart run, one for each case, half 0 in bank0
+  localparam pair_t RESTART_FIRST  = '{sub: 0, bank0: 4,  bank1: 21, group: 0, device: 7};
+  localparam pair_t RESTART_MID    = '{sub: 1, bank0: 2,  bank1: 29, group: 1, device: 3};
+  localparam pair_t RESTART_END    = '{sub: 0, bank0: 10, bank1: 26, group: 6, device: 0};
+  localparam pair_t RESTART_HALF   = '{sub: 1, bank0: 14, bank1: 18, group: 2, device: 9};
+  localparam pair_t RESTART_MARK   = '{sub: 0, bank0: 7,  bank1: 15, group: 4, device: 5};
+  localparam pair_t RESTART_COMMIT = '{sub: 1, bank0: 6,  bank1: 24, group: 6, device: 4};
+  localparam pair_t RESTART_FLAG   = '{sub: 1, bank0: 3,  bank1: 11, group: 5, device: 2};
+
+  // Both entries of a pair after a core reset, as the named region's entry
+  // and its buddy's entry stand to each other
+  localparam int ENTRIES_BAD           = 0;
+  localparam int ENTRIES_IDLE          = 1;
+  localparam int ENTRIES_MARKED        = 2;
+  localparam int ENTRIES_MARK_HALF     = 3;
+  localparam int ENTRIES_COMMIT_HALF   = 4;
+  localparam int ENTRIES_RECOVERY_HALF = 5;
+
+  localparam int TRIGGER_EVENTS  = 0;
+  localparam int TRIGGER_COLUMNS = 1;
+
+  localparam int RESTART_RESET_CYCLES = 10;
+  localparam int RESTART_ATTEMPTS     = 40;
+
   // Sequences run from a class, so that the simulator keeps each task as one
   // routine instead of copying it into every caller.
   class vls_test;
@@ -246,6 +270,8 @@ package vls_test_pkg;
       r1 = region_of(p.bank1, p.group);
       first_paired_row[p.sub][r0] = (state == MAP_PAIRED) ? ROWS : (state == MAP_CONVERTING) ? boundary : 0;
       first_paired_row[p.sub][r1] = first_paired_row[p.sub][r0];
+      first_paired_window[p.sub][r0] = 0;
+      first_paired_window[p.sub][r1] = 0;
       first_buddy[p.sub][r0]      = 5'(p.bank1);
       first_buddy[p.sub][r1]      = 5'(p.bank0);
       map_write(p.sub, r0, make_entry(state, 5'(p.bank1), 4'(p.device), 14'(boundary)));
@@ -1231,6 +1257,15 @@ package vls_test_pkg;
       program_pair(PAIR_B0, MAP_PAIRED, 0);
       program_pair(CONV_B, MAP_CONVERTING, ROWS - 2);
       program_pair(CONV_A, MAP_CONVERTING, 200);
+
+      // Pairs of the stops inside a row, which end the run
+      program_pair(RESTART_FIRST, MAP_CONVERTING, 1000);
+      program_pair(RESTART_MID, MAP_CONVERTING, 2000);
+      program_pair(RESTART_END, MAP_CONVERTING, 3000);
+      program_pair(RESTART_HALF, MAP_CONVERTING, 4000);
+      program_pair(RESTART_MARK, MAP_CONVERTING, 5000);
+      program_pair(RESTART_COMMIT, MAP_CONVERTING, 6000);
+      program_pair(RESTART_FLAG, MAP_CONVERTING, 7000);
       map_valid_on();
       device_fault = 1'b1;
       conversion_running = 1'b1;
@@ -1314,29 +1349,15 @@ package vls_test_pkg;
       request(pair_line(CONV_A, 0, 199, 50), 1'b0);
       drain();
 
-      // Firmware starts it again. The boundary is kept per row only, so the
-      // columns converted before the stop are read again with raw 0 and the
-      // data path flags them, as the specification's known limit allows. The
-      // bench then puts the row back in the unpaired layout and starts again.
+      // Firmware starts it again, and the sequencer resumes at the window in
+      // the entries without reading a converted line with raw 0
       converted = conversion_writes_done(CONV_A, 200);
       vls_scoreboard::conversion_restart(CONV_A.sub);
       conversion_start(CONV_A, 1, 200);
-      poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, "conversion started again", data);
-      if (data[2] && data[29:16] == 14'd200 && converted > 0) begin
-        note($sformatf("restart after the flagged burst stopped again at row 200, %0d lines converted before",
-                       converted));
-        for (int column = 0; column < COLUMNS; column++) begin
-          for (int h = 0; h < 2; h++) begin
-            a = pair_line(CONV_A, h, 200, column);
-            vls_dram::put(a, vls_dram::unpaired(golden_get(a)));
-          end
-        end
-        vls_scoreboard::conversion_restart(CONV_A.sub);
-        conversion_start(CONV_A, 0, 200);
-        wait_done(40000, "conversion started after the row was put back", data);
-      end else if (data[2:0] != 3'b010) begin
-        fail($sformatf("conversion started again: CONV_STATUS %h, want DONE, or ERROR at row 200 after %0d lines",
-                       data, converted));
+      wait_done(40000, "conversion started again", data);
+      if (paired_conversion_reads != 0) begin
+        fail($sformatf("restart after the flagged burst read %0d converted lines again, of %0d converted before the stop",
+                       paired_conversion_reads, converted));
       end
       conversion_entries(CONV_A, MAP_CONVERTING, 201, "after the restart");
       audit_rows(CONV_A, 200, 200);
@@ -1351,6 +1372,9 @@ package vls_test_pkg;
       convert_without_credits(CONV_A, 203, 1'b0);
       audit_rows(CONV_A, 201, 203);
       conversion_running = 1'b0;
+
+      // Stops inside a row, on pairs of their own
+      conv_restart_cases();
       end_run();
     endtask
 
@@ -1701,16 +1725,21 @@ package vls_test_pkg;
       end
       until_cycle(start + longint'(length));
 
-      // A request waits for the first cycle after the release
+      // A request waits from the first cycle after the release. The scan for a
+      // pending entry holds it for 256 cycles, and a recovery after a reset
+      // inside a conversion window for longer.
       if (first_request) request(pair_line(PAIR_A0, 1, 4000, 40), 1'b0);
       core_reset_req = 1'b0;
       start = cycle;
       while (fe_queue.size() > 0 || fe_busy) begin
         next_cycle();
-        if (cycle - start > 40) begin
-          fail($sformatf("no request taken %0d cycles after the core reset (a map walk?)", cycle - start));
+        if (cycle - start > WALK_CYCLES + (conversion_running ? 2000 : 40)) begin
+          fail($sformatf("no request taken %0d cycles after the core reset", cycle - start));
           break;
         end
+      end
+      if (first_request && cycle - start < WALK_CYCLES) begin
+        fail($sformatf("request taken %0d cycles after the core reset, before the scan could end", cycle - start));
       end
       poll(R_CORE_RESET, 32'h1, 32'h0, 2000, "CORE_RESET after the core reset", data);
     endtask
@@ -1908,8 +1937,7 @@ package vls_test_pkg;
       for (int i = 0; i < 60; i++) request(fresh_pair_line(1), i % 4 == 0, cycle + 3 * i);
       cycles(150);
 
-      // A reset inside the row would restart it over converted lines, which
-      // the specification leaves open, so the row is then left to finish.
+      // The drain holds the row back, so the reset falls before its first read
       if (conv_row_first[0].exists(last)) begin
         fail($sformatf("row %0d started while a pass-through read of its subchannel was outstanding", last));
         wait_done(40000, "conversion that did not wait", data);
@@ -2198,6 +2226,891 @@ package vls_test_pkg;
     endtask
 
     // =========================================================================
+    // conv_restart: a core reset or a flagged burst inside a conversion row
+    // =========================================================================
+
+    longint reset_asserted = 0;
+
+    function bit pair_holds(pair_t p, addr_t a);
+      return a[29] == 1'(p.sub) && a[23:21] == 3'(p.group) &&
+             (a[28:24] == 5'(p.bank0) || a[28:24] == 5'(p.bank1));
+    endfunction
+
+    function int line_position(addr_t a);
+      return int'(addr_row(a)) * WINDOWS + int'(addr_column(a)) / WINDOW_SIZE;
+    endfunction
+
+    function string position_text(int position);
+      return $sformatf("row %0d window %0d", position / WINDOWS, position % WINDOWS);
+    endfunction
+
+    function addr_t window_line(pair_t p, int half, int position, int column);
+      return pair_line(p, half, position / WINDOWS, (position % WINDOWS) * WINDOW_SIZE + column);
+    endfunction
+
+    function entry_t entry_at(pair_t p, int half, int position, bit pending);
+      return make_entry(MAP_CONVERTING, 5'(half == 0 ? p.bank1 : p.bank0), 4'(p.device),
+                        14'(position / WINDOWS), 3'(position % WINDOWS), pending);
+    endfunction
+
+    function string entry_text(entry_t e);
+      return $sformatf("%h (row %0d window %0d pending %0d)", e, entry_boundary(e), entry_window(e),
+                       entry_pending(e));
+    endfunction
+
+    // The bench's view: lines below the position are paired
+    function void paired_below(pair_t p, int position);
+      for (int h = 0; h < 2; h++) begin
+        first_paired_row[p.sub][region_of(h == 0 ? p.bank0 : p.bank1, p.group)]    = position / WINDOWS;
+        first_paired_window[p.sub][region_of(h == 0 ? p.bank0 : p.bank1, p.group)] = position % WINDOWS;
+      end
+    endfunction
+
+    // =========================================================================
+    // Pair-tag events at the ports
+    // =========================================================================
+
+    function int first_event(int sub, longint since);
+      int low;
+      int high;
+      int middle;
+      low  = 0;
+      high = pair_log[sub].size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (pair_log[sub][middle].cycle < since) low = middle + 1;
+        else                                     high = middle;
+      end
+      return low;
+    endfunction
+
+    // Events of a kind for the pair from one cycle up to another, in one
+    // window, or in every window when the position is negative
+    function int events_in(pair_t p, int kind, int position, longint since, longint ending = -1);
+      int count;
+      count = 0;
+      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
+        if (ending >= 0 && pair_log[p.sub][i].cycle >= ending) break;
+        if (pair_log[p.sub][i].kind != kind || !pair_holds(p, pair_log[p.sub][i].addr)) continue;
+        if (position >= 0 && line_position(pair_log[p.sub][i].addr) != position) continue;
+        count++;
+      end
+      return count;
+    endfunction
+
+    // Cycle of the last event of a kind in a window, or -1
+    function longint last_event(pair_t p, int kind, int position, longint since);
+      longint at;
+      at = -1;
+      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
+        if (pair_log[p.sub][i].kind == kind && pair_holds(p, pair_log[p.sub][i].addr) &&
+            line_position(pair_log[p.sub][i].addr) == position) at = pair_log[p.sub][i].cycle;
+      end
+      return at;
+    endfunction
+
+    // Conversion reads of the pair below a position, or beyond another
+    function int reads_outside(pair_t p, int lowest, int highest, longint since, string what);
+      int     count;
+      int     position;
+      addr_t  a;
+      count = 0;
+      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
+        a = pair_log[p.sub][i].addr;
+        if (pair_log[p.sub][i].kind != EV_READ_CMD || pair_log[p.sub][i].raw || !pair_holds(p, a)) continue;
+        position = line_position(a);
+        if (position < lowest || position > highest) begin
+          count++;
+          if (count <= 2) fail($sformatf("%s: conversion read of %h (%s) outside %s to %s", what, a,
+                                         position_text(position), position_text(lowest), position_text(highest)));
+        end
+      end
+      return count;
+    endfunction
+
+    // Write commands of a window after a cycle: each of its 32 halves once,
+    // with raw 1 and the tag of entry c mod 32 and its half
+    function int window_writes(pair_t p, int position, longint since, string what);
+      bit         seen [WINDOW_SIZE][2];
+      int         count;
+      int         column;
+      int         half;
+      addr_t      a;
+      logic [6:0] tag;
+      count = 0;
+      for (int c = 0; c < WINDOW_SIZE; c++) seen[c] = '{1'b0, 1'b0};
+      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
+        a = pair_log[p.sub][i].addr;
+        if (pair_log[p.sub][i].kind != EV_WRITE_CMD || !pair_holds(p, a) || line_position(a) != position) continue;
+        column = int'(addr_column(a));
+        half   = (int'(addr_bank(a)) == p.bank0) ? 0 : 1;
+        tag    = pair_log[p.sub][i].tag;
+        if (!pair_log[p.sub][i].raw || tag[6] != 1'b1 || int'(tag[5:1]) != conversion_entry(7'(column)) ||
+            int'(tag[0]) != half) begin
+          fail($sformatf("%s: conversion write of %h with tag %h raw %0d, want entry %0d half %0d and raw 1",
+                         what, a, tag, pair_log[p.sub][i].raw, conversion_entry(7'(column)), half));
+        end
+        if (seen[column % WINDOW_SIZE][half]) begin
+          fail($sformatf("%s: second write of %h in %s", what, a, position_text(position)));
+        end else begin
+          seen[column % WINDOW_SIZE][half] = 1'b1;
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Waits until a window shows a number of events of a kind, or of columns
+    // with both halves in such events, counting from a cycle on
+    task wait_trigger(input pair_t p, input int trigger, input int kind, input int position, input int count,
+                      input longint since, input string what, output bit reached);
+      bit     seen [WINDOW_SIZE][2];
+      int     found;
+      int     next;
+      int     column;
+      longint start;
+      addr_t  a;
+      for (int c = 0; c < WINDOW_SIZE; c++) seen[c] = '{1'b0, 1'b0};
+      found   = 0;
+      next    = first_event(p.sub, since);
+      start   = cycle;
+      reached = 1'b0;
+      while (!reached) begin
+        while (next < pair_log[p.sub].size()) begin
+          a = pair_log[p.sub][next].addr;
+          if (pair_log[p.sub][next].kind == kind && pair_holds(p, a) && line_position(a) == position) begin
+            if (trigger == TRIGGER_EVENTS) begin
+              found++;
+            end else begin
+              column = int'(addr_column(a)) % WINDOW_SIZE;
+              seen[column][(int'(addr_bank(a)) == p.bank0) ? 0 : 1] = 1'b1;
+              if (seen[column][0] && seen[column][1]) begin
+                seen[column] = '{1'b0, 1'b0};
+                found++;
+              end
+            end
+          end
+          next++;
+        end
+        if (found >= count) begin
+          reached = 1'b1;
+        end else if (cycle - start > 30000) begin
+          fail($sformatf("%s: %s never showed %0d of the awaited events", what, position_text(position), count));
+          return;
+        end else begin
+          next_cycle();
+        end
+      end
+    endtask
+
+    // =========================================================================
+    // Entries
+    // =========================================================================
+
+    task entries_read(input pair_t p, input int named, output entry_t named_entry, output entry_t buddy_entry);
+      map_read(p.sub, region_of(named == 0 ? p.bank0 : p.bank1, p.group), named_entry);
+      map_read(p.sub, region_of(named == 0 ? p.bank1 : p.bank0, p.group), buddy_entry);
+    endtask
+
+    function int entries_class(pair_t p, int named, entry_t named_entry, entry_t buddy_entry,
+                               output int position);
+      int buddy;
+      buddy    = 1 - named;
+      position = int'(entry_boundary(named_entry)) * WINDOWS + int'(entry_window(named_entry));
+      if (named_entry == entry_at(p, named, position, 1'b0) && buddy_entry == entry_at(p, buddy, position, 1'b0)) begin
+        return ENTRIES_IDLE;
+      end
+      if (named_entry == entry_at(p, named, position, 1'b1) && buddy_entry == entry_at(p, buddy, position, 1'b1)) begin
+        return ENTRIES_MARKED;
+      end
+      if (named_entry == entry_at(p, named, position, 1'b1) && buddy_entry == entry_at(p, buddy, position, 1'b0)) begin
+        return ENTRIES_MARK_HALF;
+      end
+      if (named_entry == entry_at(p, named, position, 1'b1) &&
+          buddy_entry == entry_at(p, buddy, position + 1, 1'b0)) begin
+        return ENTRIES_RECOVERY_HALF;
+      end
+      if (position > 0 && named_entry == entry_at(p, named, position, 1'b0) &&
+          buddy_entry == entry_at(p, buddy, position - 1, 1'b1)) begin
+        position = position - 1;
+        return ENTRIES_COMMIT_HALF;
+      end
+      return ENTRIES_BAD;
+    endfunction
+
+    function string class_text(int kind);
+      case (kind)
+        ENTRIES_IDLE:          return "both unmarked";
+        ENTRIES_MARKED:        return "both pending";
+        ENTRIES_MARK_HALF:     return "named pending, buddy unmarked";
+        ENTRIES_COMMIT_HALF:   return "named committed, buddy pending";
+        ENTRIES_RECOVERY_HALF: return "buddy committed, named pending";
+        default:               return "inconsistent";
+      endcase
+    endfunction
+
+    // Both entries at a position without pending, taken into the bench's copy
+    task entries_expect(pair_t p, int position, string what);
+      entry_t e;
+      for (int h = 0; h < 2; h++) begin
+        map_read(p.sub, region_of(h == 0 ? p.bank0 : p.bank1, p.group), e);
+        if (e !== entry_at(p, h, position, 1'b0)) begin
+          fail($sformatf("%s: entry of half %0d reads %s, want %s", what, h, entry_text(e),
+                         entry_text(entry_at(p, h, position, 1'b0))));
+        end
+        map_copy[p.sub][region_of(h == 0 ? p.bank0 : p.bank1, p.group)] = e;
+      end
+    endtask
+
+    // =========================================================================
+    // Core reset inside a row, and the release after it
+    // =========================================================================
+
+    // A conversion start and a BIST start while the scan or the recovery
+    // holds CONV_STATUS.BUSY. CTRL.OFFLINE is set so that only BUSY can
+    // refuse the BIST start.
+    task starts_refused(pair_t p, int named, bit scan, string what);
+      logic [31:0] status;
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_OFFLINE);
+      reg_write(R_BIST_CTRL, 32'h1);
+      reg_write(R_CONV_CTRL, {22'h0, 8'(region_of(named == 0 ? p.bank1 : p.bank0, p.group)), 1'(p.sub), 1'b1});
+      reg_read(R_STATUS, status);
+      if (status[2] !== 1'b1 || status[1] !== scan) begin
+        fail($sformatf("%s: STATUS %h after the starts, want CONV_BUSY and WALK_BUSY %0d", what, status, scan));
+      end
+      reg_expect(R_BIST_STATUS, 32'h8, 32'h9, {"BIST start refused ", what});
+      reg_expect(R_CONV_STATUS, 32'h1, 32'h7, {"conversion start ignored ", what});
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+    endtask
+
+    // A MAP_DATA write to an entry of the pair while BUSY is dropped
+    task map_write_refused(pair_t p, int half, string what);
+      entry_t      e;
+      logic [31:0] unused;
+      bit          error;
+      bit          dropped;
+      reg_write(R_MAP_INDEX, {23'h0, 1'(p.sub), 8'(region_of(half == 0 ? p.bank0 : p.bank1, p.group))});
+      ahb(R_MAP_DATA, 1'b1, 32'h0, 3'd2, unused, error, dropped);
+      if (!error) fail($sformatf("%s: MAP_DATA write to the entry of half %0d ended without ERROR", what, half));
+      reg_read(R_MAP_DATA, e);
+      if (entry_state(e) != MAP_CONVERTING) begin
+        fail($sformatf("%s: MAP_DATA write to the entry of half %0d took effect, entry %s", what, half, entry_text(e)));
+      end
+    endtask
+
+    // Asserts rst_n now and releases it with the scheduler holding every
+    // command, so that a recovery waits for its writes while the bench reads
+    // both entries. Writes of the window that the entries show unmarked must
+    // not have been sent since the given cycle (a negative one skips it).
+    task reset_in_row(input pair_t p, input int named, input longint since, input bit starts,
+                      input string what, output int kind, output int position);
+      entry_t      named_entry;
+      entry_t      buddy_entry;
+      logic [31:0] data;
+      logic [31:0] status;
+      int          writes;
+
+      core_reset_req = 1'b1;
+      do next_cycle(); while (rst_n_drive);
+      reset_asserted = cycle;
+      vls_scoreboard::core_reset();
+      strays_bursts = 0;
+      strays_beats  = 0;
+      fe_queue.delete();
+      knobs[p.sub].hold_all    = 1'b1;
+      knobs[p.sub].hold_writes = 1'b0;
+      cycles(RESTART_RESET_CYCLES);
+      knobs[p.sub].reset_keep     = KEEP_NONE;
+      knobs[p.sub].reset_wr_ready = 1'b0;
+      core_reset_req = 1'b0;
+      do next_cycle(); while (!rst_n_drive);
+      reg_read(R_CORE_RESET, data);
+      while (data[0] && cycle - core_released < 2000) reg_read(R_CORE_RESET, data);
+      if (data[0]) fail($sformatf("%s: CORE_RESET still reads 1", what));
+
+      // Scan: BUSY reads 1 while it runs
+      reg_read(R_CONV_STATUS, data);
+      reg_read(R_STATUS, status);
+      if (status[1] && data[0] !== 1'b1) fail($sformatf("%s: CONV_STATUS %h during the scan, want BUSY", what, data));
+      if (!status[1]) note($sformatf("%s: the scan had ended %0d cycles after the release", what, cycle - core_released));
+      if (starts) starts_refused(p, named, 1'b1, {what, ", scan"});
+
+      // Register reads of the map wait for the scan
+      entries_read(p, named, named_entry, buddy_entry);
+      kind = entries_class(p, named, named_entry, buddy_entry, position);
+      note($sformatf("%s: %s, named %s, buddy %s", what, class_text(kind), entry_text(named_entry),
+                     entry_text(buddy_entry)));
+      if (kind == ENTRIES_BAD) begin
+        fail($sformatf("%s: entries named %s and buddy %s differ other than while one is pending", what,
+                       entry_text(named_entry), entry_text(buddy_entry)));
+        return;
+      end
+
+      // No write of a window before both entries are marked
+      if (since >= 0 && (kind == ENTRIES_IDLE || kind == ENTRIES_MARK_HALF)) begin
+        writes = events_in(p, EV_WRITE_CMD, position, since, core_released);
+        if (writes > 0) begin
+          fail($sformatf("%s: %0d writes of %s sent, but the entries show it %s", what, writes,
+                         position_text(position), class_text(kind)));
+        end
+      end
+
+      // The recovery holds BUSY and the front end until its last commit write
+      if (kind != ENTRIES_IDLE) begin
+        reg_read(R_CONV_STATUS, data);
+        if (data[0] !== 1'b1) fail($sformatf("%s: CONV_STATUS %h while the recovery waits, want BUSY", what, data));
+        if (fe_ready_rose >= 0) fail($sformatf("%s: fe_req_ready rose before the recovery of %s", what,
+                                               position_text(position)));
+        if (starts) begin
+          starts_refused(p, named, 1'b0, {what, ", recovery"});
+          map_write_refused(p, 1 - named, {what, ", recovery"});
+        end
+      end
+    endtask
+
+    // Lets the recovery run, if the entries asked for one, and checks what
+    // the ports saw. Returns the position that the entries name after it.
+    task recovery_finish(input pair_t p, input int kind, input int position, input string what,
+                         output int target);
+      logic [31:0] data;
+      bit          recovering;
+      int          writes;
+      int          wdones;
+      int          others;
+      longint      last_wdone;
+
+      recovering = kind != ENTRIES_IDLE;
+      target     = recovering ? position + 1 : position;
+
+      // The first requests after the release see the entries after the recovery
+      conversion_running = 1'b0;
+      paired_below(p, target);
+      request(window_line(p, 0, position, 5), 1'b0);
+      request(window_line(p, 1, position, 11), 1'b0);
+      knobs[p.sub].hold_all = 1'b0;
+      poll(R_CONV_STATUS, 32'h1, 32'h0, 8000, {what, ": CONV_STATUS.BUSY after the release"}, data);
+      if (recovering && (data[2:0] != 3'b000 || data[29:16] != 14'(target / WINDOWS) ||
+                         data[6:4] != 3'(target % WINDOWS))) begin
+        fail($sformatf("%s: CONV_STATUS %h after the recovery, want %s and BUSY, DONE and ERROR clear", what, data,
+                       position_text(target)));
+      end
+      if (!recovering && data != 32'h0) fail($sformatf("%s: CONV_STATUS %h after the scan, want zero", what, data));
+      wdones = events_in(p, EV_WDONE, position, core_released);
+      writes = window_writes(p, position, core_released, what);
+      others = events_in(p, EV_WRITE_CMD, -1, core_released) - events_in(p, EV_WRITE_CMD, position, core_released) +
+               events_in(p, EV_READ_CMD, -1, core_released, fe_ready_rose);
+      if (others > 0) fail($sformatf("%s: %0d other commands to the pair after the release", what, others));
+      if (recovering) begin
+        if (writes != 2 * WINDOW_SIZE) begin
+          fail($sformatf("%s: recovery of %s sent %0d of its 32 writes", what, position_text(position), writes));
+        end
+        if (wdones != 2 * WINDOW_SIZE) begin
+          fail($sformatf("%s: BUSY fell after %0d of the recovery's 32 wdone", what, wdones));
+        end
+        last_wdone = last_event(p, EV_WDONE, position, core_released);
+        if (fe_ready_rose >= 0 && fe_ready_rose <= last_wdone) begin
+          fail($sformatf("%s: fe_req_ready rose in cycle %0d, before the recovery's last wdone in cycle %0d", what,
+                         fe_ready_rose, last_wdone));
+        end
+      end else if (writes > 0) begin
+        fail($sformatf("%s: %0d writes of %s after the release without a pending entry", what, writes,
+                       position_text(position)));
+      end
+      if (fe_ready_rose >= 0 && fe_ready_rose - core_released < WALK_CYCLES) begin
+        fail($sformatf("%s: fe_req_ready rose %0d cycles after the release, before the scan could end", what,
+                       fe_ready_rose - core_released));
+      end
+      entries_expect(p, target, {what, ", after the release"});
+      drain();
+      if (fe_ready_rose < 0) fail($sformatf("%s: fe_req_ready never rose after the release", what));
+    endtask
+
+    // =========================================================================
+    // Starting again, running to the end and reading back
+    // =========================================================================
+
+    task resume(input pair_t p, input int named, input int last_row, output longint since);
+      conversion_running = 1'b1;
+      since = cycle;
+      conversion_start(p, named, last_row);
+    endtask
+
+    // Runs from the entries' position to the end of the last row. The
+    // sequencer never reads below where it resumed.
+    task run_to_done(pair_t p, int named, int last_row, int position, string what);
+      longint      since;
+      logic [31:0] data;
+      resume(p, named, last_row, since);
+      wait_done(60000, what, data);
+      if (data[29:16] != 14'(last_row + 1) || data[6:4] != 3'd0) begin
+        fail($sformatf("%s: CONV_STATUS %h after the run, want row %0d window 0", what, data, last_row + 1));
+      end
+      void'(reads_outside(p, position, (last_row + 1) * WINDOWS - 1, since, what));
+      entries_expect(p, (last_row + 1) * WINDOWS, {what, ", after the run"});
+      conversion_running = 1'b0;
+      paired_below(p, (last_row + 1) * WINDOWS);
+    endtask
+
+    // Every line of the rows, in the layout that the bench's view gives it
+    task audit_pair_rows(pair_t p, int first, int last);
+      addr_t a;
+      for (int r = first; r <= last; r++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          for (int h = 0; h < 2; h++) begin
+            a = pair_line(p, h, r, column);
+            vls_scoreboard::audit_line(a, line_converted(a), 5'(h == 0 ? p.bank1 : p.bank0));
+          end
+        end
+      end
+    endtask
+
+    // Reads every line of the rows through the front end
+    task read_back(pair_t p, int first, int last);
+      conversion_running = 1'b0;
+      for (int r = first; r <= last; r++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          request(pair_line(p, 0, r, column), 1'b0);
+          request(pair_line(p, 1, r, column), 1'b0);
+        end
+      end
+      drain();
+      audit_pair_rows(p, first, last);
+    endtask
+
+    // Rows below the position are read back whole, and a row that the
+    // position splits is run to its end first
+    task finish_case(pair_t p, int named, int first_row, int position, string what);
+      int last;
+      last = position / WINDOWS;
+      if (position % WINDOWS != 0) run_to_done(p, named, last, position, what);
+      else                         last = last - 1;
+      read_back(p, first_row, last);
+    endtask
+
+    // =========================================================================
+    // The cases
+    // =========================================================================
+
+    // Reset once the first column of a row is written back, with a
+    // conversion start and a BIST start during the scan and the recovery
+    task restart_first_column();
+      pair_t  p;
+      int     row;
+      int     kind;
+      int     position;
+      int     target;
+      longint since;
+      bit     reached;
+      string  what;
+      p    = RESTART_FIRST;
+      row  = 1000;
+      what = "reset after the first column of a row";
+      pair_log[p.sub].delete();
+      resume(p, 0, row, since);
+      wait_trigger(p, TRIGGER_COLUMNS, EV_PERFORMED, row * WINDOWS, 1, since, what, reached);
+      if (!reached) abort();
+      reset_in_row(p, 0, since, 1'b1, what, kind, position);
+      if (kind != ENTRIES_MARKED || position != row * WINDOWS) begin
+        fail($sformatf("%s: entries %s at %s, want both pending at %s", what, class_text(kind),
+                       position_text(position), position_text(row * WINDOWS)));
+      end
+      recovery_finish(p, kind, position, what, target);
+      reg_expect(R_CONV_STATUS, 32'h0, 32'h7, {what, ": the starts during the scan and the recovery were taken"});
+      finish_case(p, 1, row, target, what);
+    endtask
+
+    // Reset in the middle of a window's write-back. The scheduler performs
+    // every write whose beats have arrived, also beats taken up to edge 3.
+    task restart_mid_window();
+      pair_t  p;
+      int     row;
+      int     kind;
+      int     position;
+      int     target;
+      longint since;
+      bit     reached;
+      string  what;
+      p    = RESTART_MID;
+      row  = 2000;
+      what = "reset in the write-back of window 3";
+      pair_log[p.sub].delete();
+      resume(p, 1, row, since);
+      wait_trigger(p, TRIGGER_EVENTS, EV_PERFORMED, row * WINDOWS + 3, 4, since, what, reached);
+      if (!reached) abort();
+
+      // Later writes wait at the scheduler, so that some are kept over the reset
+      knobs[p.sub].perform_min = 20;
+      knobs[p.sub].perform_max = 40;
+      map_write_refused(p, 0, what);
+      wait_trigger(p, TRIGGER_EVENTS, EV_PERFORMED, row * WINDOWS + 3, WINDOW_SIZE, since, what, reached);
+      if (!reached) abort();
+      knobs[p.sub].perform_min    = 1;
+      knobs[p.sub].perform_max    = 6;
+      knobs[p.sub].reset_keep     = KEEP_ALL;
+      knobs[p.sub].reset_wr_ready = 1'b1;
+      reset_in_row(p, 1, since, 1'b0, what, kind, position);
+      note($sformatf("%s: %0d commands kept over the reset, %0d dropped", what,
+                     events_in(p, EV_RESET_KEPT, -1, reset_asserted), events_in(p, EV_RESET_DROP, -1, reset_asserted)));
+      if (events_in(p, EV_RESET_KEPT, -1, reset_asserted) == 0) fail($sformatf("%s: no write was kept over the reset", what));
+      if (kind != ENTRIES_MARKED || position != row * WINDOWS + 3) begin
+        fail($sformatf("%s: entries %s at %s, want both pending at %s", what, class_text(kind),
+                       position_text(position), position_text(row * WINDOWS + 3)));
+      end
+      recovery_finish(p, kind, position, what, target);
+      finish_case(p, 0, row, target, what);
+    endtask
+
+    // Reset with one column of the row left to write, and the next row after it
+    task restart_before_row_end();
+      pair_t  p;
+      int     row;
+      int     kind;
+      int     position;
+      int     target;
+      longint since;
+      bit     reached;
+      string  what;
+      p    = RESTART_END;
+      row  = 3000;
+      what = "reset one column before the end of a row";
+      pair_log[p.sub].delete();
+      resume(p, 0, row, since);
+      wait_trigger(p, TRIGGER_COLUMNS, EV_PERFORMED, row * WINDOWS + 7, WINDOW_SIZE - 1, since, what, reached);
+      if (!reached) abort();
+      reset_in_row(p, 0, since, 1'b0, what, kind, position);
+      if (kind != ENTRIES_MARKED || position != row * WINDOWS + 7) begin
+        fail($sformatf("%s: entries %s at %s, want both pending at %s", what, class_text(kind),
+                       position_text(position), position_text(row * WINDOWS + 7)));
+      end
+      recovery_finish(p, kind, position, what, target);
+      run_to_done(p, 1, row + 1, target, {what, ", next row"});
+      read_back(p, row, row + 1);
+    endtask
+
+    // Reset while both writes of a column wait at the scheduler, which then
+    // performs the one of the given half and drops the other. The pair is
+    // then written and read through the front end.
+    task reset_one_half(pair_t p, int named, int position, int keep, output int target);
+      int     kind;
+      int     seen;
+      int     split;
+      int     column;
+      longint since;
+      bit     reached;
+      bit     paired [2];
+      string  what;
+      what = $sformatf("reset in a column's writes of %s, the scheduler keeping half %0d", position_text(position),
+                       keep == KEEP_HALF0 ? 0 : 1);
+      resume(p, named, position / WINDOWS, since);
+      wait_trigger(p, TRIGGER_EVENTS, EV_WRITE_CMD, position, 1, since, what, reached);
+      if (!reached) abort();
+      knobs[p.sub].hold_writes = 1'b1;
+      wait_trigger(p, TRIGGER_COLUMNS, EV_BEATS, position, 1, since, what, reached);
+      if (!reached) abort();
+      knobs[p.sub].reset_keep = keep;
+      reset_in_row(p, named, since, 1'b0, what, kind, seen);
+
+      // Columns with one half written and the other not
+      split  = 0;
+      column = -1;
+      for (int c = 0; c < WINDOW_SIZE; c++) begin
+        for (int h = 0; h < 2; h++) paired[h] = !vls_dram::is_unpaired(vls_dram::get(window_line(p, h, position, c)));
+        if (paired[0] != paired[1]) begin
+          split++;
+          if (paired[keep == KEEP_HALF0 ? 0 : 1]) column = c;
+        end
+      end
+      if (column < 0) fail($sformatf("%s: no column with only the kept half in the paired layout", what));
+      note($sformatf("%s: %0d columns with one half written", what, split));
+      if (kind != ENTRIES_MARKED || seen != position) begin
+        fail($sformatf("%s: entries %s at %s, want both pending at %s", what, class_text(kind),
+                       position_text(seen), position_text(position)));
+      end
+      recovery_finish(p, kind, seen, what, target);
+      if (column < 0) return;
+
+      // A write that the scheduler dropped must not come back over these
+      request(window_line(p, 0, position, column), 1'b1);
+      request(window_line(p, 1, position, column), 1'b1);
+      request(window_line(p, 1, position, column), 1'b0);
+      request(window_line(p, 0, position, column), 1'b0);
+      drain();
+    endtask
+
+    task restart_one_half();
+      pair_t p;
+      int    row;
+      int    target;
+      p   = RESTART_HALF;
+      row = 4000;
+      pair_log[p.sub].delete();
+      reset_one_half(p, 0, row * WINDOWS + 2, KEEP_HALF1, target);
+      reset_one_half(p, 1, target + 3, KEEP_HALF0, target);
+      finish_case(p, 0, row, target, "resets in a column's writes");
+    endtask
+
+    // Second resets at growing delays after the last wdone of a recovery
+    // that began between the mark writes, until one falls between its two
+    // commit writes. Its first commit write must go to the entry that had
+    // no pending set, here the buddy's.
+    task recovery_commits(input pair_t p, input int position, inout int delay, output bit split,
+                          output int target);
+      int    kind;
+      int    seen;
+      bit    reached;
+      string what;
+      split  = 1'b0;
+      target = position;
+      for (int attempt = 0; attempt < RESTART_ATTEMPTS; attempt++) begin
+        what = $sformatf("second reset %0d cycles after the recovery's last wdone in %s", delay,
+                         position_text(position));
+        knobs[p.sub].hold_all = 1'b0;
+        wait_trigger(p, TRIGGER_EVENTS, EV_WDONE, position, 2 * WINDOW_SIZE, core_released, what, reached);
+        if (!reached) abort();
+        cycles(delay);
+        reset_in_row(p, 0, -1, 1'b0, what, kind, seen);
+        if (kind == ENTRIES_MARK_HALF && seen == position) begin
+          delay++;
+          continue;
+        end
+        if (kind == ENTRIES_RECOVERY_HALF && seen == position) split = 1'b1;
+        else if (!(kind == ENTRIES_IDLE && seen == position + 1)) begin
+          fail($sformatf("%s: entries %s at %s", what, class_text(kind), position_text(seen)));
+        end
+        if (kind == ENTRIES_IDLE && delay > 0) delay--;
+        recovery_finish(p, kind, seen, what, target);
+        return;
+      end
+      fail("second resets never passed the recovery's commit writes");
+      abort();
+    endtask
+
+    // Resets at growing delays after the reads of window 0, until one falls
+    // between the two mark writes, then the second resets above
+    task restart_between_marks();
+      pair_t  p;
+      int     row;
+      int     kind;
+      int     position;
+      int     target;
+      int     delay;
+      int     second;
+      int     attempt;
+      bit     marks_split;
+      bit     commits_split;
+      bit     split;
+      bit     reached;
+      longint since;
+      string  what;
+      p             = RESTART_MARK;
+      row           = 5000;
+      delay         = 0;
+      second        = 0;
+      marks_split   = 1'b0;
+      commits_split = 1'b0;
+      pair_log[p.sub].delete();
+      attempt       = 0;
+      // The outcome is judged inside the loop, because one simulator read the
+      // flags' first values once the loop had ended
+      forever begin
+        if (attempt == RESTART_ATTEMPTS) begin
+          if (!marks_split) fail("no reset fell between the two mark writes");
+          if (!commits_split) fail("no second reset fell between the recovery's two commit writes");
+          break;
+        end
+        attempt++;
+        what = $sformatf("reset %0d cycles after the last read of %s", delay, position_text(row * WINDOWS));
+        resume(p, 0, row, since);
+        wait_trigger(p, TRIGGER_EVENTS, EV_READ_BACK, row * WINDOWS, 2 * WINDOW_SIZE, since, what, reached);
+        if (!reached) abort();
+        cycles(delay);
+        reset_in_row(p, 0, since, 1'b0, what, kind, position);
+        if (position != row * WINDOWS || kind == ENTRIES_BAD || kind == ENTRIES_COMMIT_HALF ||
+            kind == ENTRIES_RECOVERY_HALF) begin
+          fail($sformatf("%s: entries %s at %s", what, class_text(kind), position_text(position)));
+          abort();
+        end
+        if (kind == ENTRIES_IDLE) begin
+          recovery_finish(p, kind, position, what, target);
+          delay++;
+          continue;
+        end
+        if (kind == ENTRIES_MARK_HALF) begin
+          marks_split = 1'b1;
+          recovery_commits(p, position, second, split, target);
+          commits_split = split;
+        end else begin
+          recovery_finish(p, kind, position, what, target);
+          if (delay > 0) delay--;
+        end
+        run_to_done(p, 1, row, target, what);
+        row++;
+        if (commits_split) break;
+      end
+      read_back(p, 5000, row - 1);
+    endtask
+
+    // Resets at growing delays after the last wdone of a window, until one
+    // falls between the two commit writes
+    task restart_between_commits();
+      pair_t  p;
+      int     position;
+      int     kind;
+      int     seen;
+      int     target;
+      int     delay;
+      int     attempt;
+      bit     split;
+      bit     reached;
+      longint since;
+      string  what;
+      p        = RESTART_COMMIT;
+      position = 6000 * WINDOWS;
+      delay    = 0;
+      split = 1'b0;
+      pair_log[p.sub].delete();
+      attempt  = 0;
+      forever begin
+        if (attempt == RESTART_ATTEMPTS) begin
+          fail("no reset fell between the two commit writes");
+          break;
+        end
+        attempt++;
+        what = $sformatf("reset %0d cycles after the last wdone of %s", delay, position_text(position));
+        resume(p, 1, 6007, since);
+        wait_trigger(p, TRIGGER_EVENTS, EV_WDONE, position, 2 * WINDOW_SIZE, since, what, reached);
+        if (!reached) abort();
+        cycles(delay);
+        reset_in_row(p, 1, since, 1'b0, what, kind, seen);
+        if (kind == ENTRIES_COMMIT_HALF && seen == position) begin
+          split = 1'b1;
+        end else if (kind == ENTRIES_MARKED && seen == position) begin
+          delay++;
+        end else if (seen == position + 1 &&
+                     (kind == ENTRIES_IDLE || kind == ENTRIES_MARK_HALF || kind == ENTRIES_MARKED)) begin
+          if (delay > 0) delay--;
+        end else begin
+          fail($sformatf("%s: entries %s at %s", what, class_text(kind), position_text(seen)));
+          abort();
+        end
+        recovery_finish(p, kind, seen, what, target);
+        position = target;
+        if (split) break;
+      end
+      finish_case(p, 1, 6000, position, "resets after a window's last wdone");
+    endtask
+
+    // A flagged burst stops the row. The entries and CONV_STATUS name the
+    // flagged window, or the one before it when that was not yet marked.
+    // Requests then see each line as stored, and a start resumes there.
+    task flag_in_row(input pair_t p, input int named, input int row, input int column, input int half,
+                     output int position);
+      addr_t       flagged;
+      logic [31:0] data;
+      entry_t      named_entry;
+      entry_t      buddy_entry;
+      int          kind;
+      int          window;
+      longint      since;
+      longint      flag_at;
+      int          late;
+      string       what;
+      flagged = pair_line(p, half, row, column);
+      window  = row * WINDOWS + column / WINDOW_SIZE;
+      what    = $sformatf("flagged read of %h in %s", flagged, position_text(window));
+      rd_err_once[flagged] = 1'b1;
+
+      // Credits come back slowly, so that the flag returns while the
+      // window's reads are still being sent
+      knobs[p.sub].credit_gap_pct = 60;
+      knobs[p.sub].credit_gap_max = 12;
+      resume(p, named, row, since);
+      poll(R_CONV_STATUS, 32'h1, 32'h0, 40000, what, data);
+      knobs[p.sub].credit_gap_pct = 0;
+      knobs[p.sub].credit_gap_max = 0;
+      conversion_running = 1'b0;
+      vls_scoreboard::conversion_restart(p.sub);
+      entries_read(p, named, named_entry, buddy_entry);
+      kind = entries_class(p, named, named_entry, buddy_entry, position);
+      note($sformatf("%s: CONV_STATUS %h, entries %s at %s", what, data, class_text(kind), position_text(position)));
+      if (kind != ENTRIES_IDLE || (position != window && position != window - 1) || position < row * WINDOWS) begin
+        fail($sformatf("%s: entries named %s and buddy %s, want both unmarked at the flagged window or the one before",
+                       what, entry_text(named_entry), entry_text(buddy_entry)));
+      end
+      if (data[2:0] != 3'b100 || data[29:16] != 14'(position / WINDOWS) || data[6:4] != 3'(position % WINDOWS)) begin
+        fail($sformatf("%s: CONV_STATUS %h, want ERROR alone at %s", what, data, position_text(position)));
+      end
+      reg_expect(R_ERR_LOG_INFO, 32'h8000_0003, 32'h8000_0003, {what, ": ERR_LOG_INFO"});
+      reg_expect(R_ERR_LOG_ADDR, {2'b00, flagged}, 32'h3FFF_FFFF, {what, ": ERR_LOG_ADDR"});
+
+      // No write from the named window on, no read beyond the flagged one,
+      // and no read after the flag beyond those already queued
+      for (int w = position; w <= window + 1; w++) begin
+        if (events_in(p, EV_WRITE_CMD, w, since) > 0) begin
+          fail($sformatf("%s: writes of %s, which the entries show unconverted", what, position_text(w)));
+        end
+      end
+      void'(reads_outside(p, row * WINDOWS, window, since, what));
+      flag_at = -1;
+      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
+        if (pair_log[p.sub][i].kind == EV_READ_BACK && pair_log[p.sub][i].err && pair_log[p.sub][i].addr == flagged) begin
+          flag_at = pair_log[p.sub][i].cycle;
+        end
+      end
+      late = events_in(p, EV_READ_CMD, -1, flag_at + 2);
+      note($sformatf("%s: %0d reads of %s sent, %0d after the flagged burst", what, events_in(p, EV_READ_CMD, window, since),
+                     position_text(window), late));
+      if (flag_at < 0) fail($sformatf("%s: the flagged burst was never sent", what));
+      else if (late > 5) fail($sformatf("%s: %0d reads sent after the flagged burst", what, late));
+      entries_expect(p, position, what);
+      poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 2000, {what, ": STATUS.IDLE after the stop"}, data);
+
+      // Requests between the stop and the restart
+      paired_below(p, position);
+      request(pair_line(p, 0, row, 9), 1'b1);
+      request(pair_line(p, 1, row, column), 1'b1);
+      request(pair_line(p, 0, row, 127), 1'b1);
+      request(pair_line(p, 1, row, 40), 1'b1);
+      drain();
+      read_back(p, row, row);
+    endtask
+
+    task restart_after_flag();
+      pair_t p;
+      int    position;
+      p = RESTART_FLAG;
+      pair_log[p.sub].delete();
+      flag_in_row(p, 0, 7000, 64, 0, position);
+      run_to_done(p, 1, 7000, position, "start after a flagged read in row 7000");
+      read_back(p, 7000, 7000);
+      flag_in_row(p, 1, 7001, 3, 0, position);
+      run_to_done(p, 0, 7001, position, "start after a flagged read in row 7001");
+      read_back(p, 7001, 7001);
+    endtask
+
+    task conv_restart_cases();
+      logic [6:0] cases;
+      pair_log_on  = 1'b1;
+
+      // One case alone with +cases=MASK, bit 0 for the first
+      if (!$value$plusargs("cases=%d", cases)) cases = 7'h7F;
+      if (cases[0]) restart_first_column();
+      if (cases[1]) restart_mid_window();
+      if (cases[2]) restart_before_row_end();
+      if (cases[3]) restart_one_half();
+      if (cases[4]) restart_between_marks();
+      if (cases[5]) restart_between_commits();
+      if (cases[6]) restart_after_flag();
+
+      // Converted lines are never read again with raw 0
+      if (paired_conversion_reads != 0) begin
+        fail($sformatf("%0d conversion reads with raw 0 found the paired layout", paired_conversion_reads));
+      end
+      for (int i = 0; i < 60; i++) request(fresh_pair_line(i % 2), i % 4 == 0);
+      drain();
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -2251,3 +3164,4 @@ package vls_test_pkg;
   endclass
 
 endpackage
+
