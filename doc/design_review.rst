@@ -97,7 +97,7 @@ R14  The plan listed the gating levels but not   high      A traffic gate joins 
 2 Review of the changes
 =======================
 
-The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit.
+The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit, except the cases of the conversion restart (S4) at the end of ``convert``, which came with its RTL.
 
 ===  ==========================================  ========  ==========================================  ======================  ====================
 ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
@@ -115,19 +115,18 @@ S2   Without a write completion an entry         high      Each scheduler port h
 S3   A fabric reset clears ``map_valid``, and a  high      Each domain keeps a copy of ``map_valid``,  core_reset (fabric and  none (no resets)
      later core reset then walks the map and               reloaded from the other on its own reset.   then core reset)
      erases the paired regions.
-S4   A core reset in the middle of a converting  high      Specified and reviewed (C1 to C9 below),    convert (restart after  message model, no
-     row. The restart begins the row again and             RTL pending. Progress is kept per window    a stop inside a row)    error, and M7 to M9
-     reads its converted lines with ``raw =                of 16 columns with a pending bit in both                            without the rules
-     0``, in the wrong format.                             entries, and a window whose write-back may
-                                                           have started is written again from its
-                                                           slots after a core reset (7.5 and 7.7 of
-                                                           Tickseed-VLS Specification).
+S4   A core reset in the middle of a converting  high      Specified, reviewed (C1 to C9 below) and    convert, core_reset,    message model, no
+     row. The restart begins the row again and             followed by the RTL. Progress is kept per                           error, and M7 to M9
+     reads its converted lines with ``raw =                window of 16 columns with a pending bit in                          without the rules
+     0``, in the wrong format.                             both entries, and a window whose
+                                                           write-back may have started is written
+                                                           again from its slots after a core reset
+                                                           (7.5 and 7.7 of Tickseed-VLS
+                                                           Specification).
 S5   A reset asserted asynchronously near a      high      The reset synchronizers synchronize         core_reset (reset       none (no resets)
      clock edge reaches some bits of a map                 assertion as well as release.               during a ``MAP_DATA``
      write and misses others.                                                                          write), crossing check
 ===  ==========================================  ========  ==========================================  ======================  ====================
-
-The block's RTL does not follow the rule of S4 yet. It still starts a row stopped by a core reset or by ``rd_err`` again at column 0, and the ``convert`` run restarts such a row.
 
 The clock-gating change of section 9 of Tickseed-VLS Specification (R14) had its own review, by a reader who had no part in it, before its RTL was written. The findings and what was taken are listed in the following table.
 
@@ -186,9 +185,9 @@ The conversion restart of S4 (sections 7.5 and 7.7 of Tickseed-VLS Specification
 ===  ==========================================  ========  ==========================================  ======================  ====================
 ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
 ===  ==========================================  ========  ==========================================  ======================  ====================
-C1   A conversion start during the 256-cycle     high      Taken into 7.5 and 7.7, and Interface 4.4,  none yet (RTL pending)  none (no scan or
-     scan after a core reset is taken. After a             5 and 6. ``CONV_STATUS.BUSY`` reads 1 from                          registers)
-     reset in step 3 both entries read (r, w,              the release through the scan and the
+C1   A conversion start during the 256-cycle     high      Taken into 7.5 and 7.7, and Interface 4.4,  convert (starts         none (no scan or
+     scan after a core reset is taken. After a             5 and 6. ``CONV_STATUS.BUSY`` reads 1 from  refused during the      registers)
+     reset in step 3 both entries read (r, w,              the release through the scan and the        scan and the recovery)
      1), the start checks pass, and the                    recovery, a conversion start is ignored
      sequencer reads window w with ``raw = 0``             and a BIST start refused in that time, and
      over partly paired lines. It can                      a start ends with ERROR when either entry
@@ -196,64 +195,125 @@ C1   A conversion start during the 256-cycle     high      Taken into 7.5 and 7.
      wrong data back with valid check symbols.
      A BIST start between the scan and the
      recovery overwrites the slots.
-C2   A soft error sets bit 28 of an UNPAIRED     medium    Taken into 7.7 and Interface 4.4. A         none yet (RTL pending)  none (no map parity)
+C2   A soft error sets bit 28 of an UNPAIRED     medium    Taken into 7.7 and Interface 4.4. A         none (no bench case)    none (no map parity)
      entry, and a core reset follows. The                  pending entry is taken only with good
      recovery writes stale slot contents with              parity, CONVERTING, and a partner that
      fresh check symbols into 32 lines of an               names it back at the same window, or one
      unconverted region, at a row taken from a             window on with pending clear, or PAIRED.
      garbage boundary.                                     Otherwise the block sets ERROR, logs it
                                                            and writes nothing.
-C3   Firmware rewrites both entries of the pair  medium    Taken into 4.2, and Interface 4.5 and 6.    none yet (RTL pending)  none (no registers)
-     during step 3, which clears pending in                While ``CONV_STATUS.BUSY`` is 1, a
-     both. A core reset follows, the scan finds            ``MAP_DATA`` write to either entry of the
+C3   Firmware rewrites both entries of the pair  medium    Taken into 4.2, and Interface 4.5 and 6.    convert                 none (no registers)
+     during step 3, which clears pending in                While ``CONV_STATUS.BUSY`` is 1, a          (``MAP_DATA`` write
+     both. A core reset follows, the scan finds            ``MAP_DATA`` write to either entry of the   ends with ERROR)
      nothing, and window w is left torn under              pair is dropped and ends with an ERROR
      (r, w, 0). Interface 4.5 gave no outcome              response.
      for this meeting.
-C4   The neighbour rule covered only commands    medium    Taken into 11 and Interface 5. The rule     none yet (RTL pending)  message model, E4,
-     accepted before ``rst_n`` fell. The                   covers every command sent up to edge 3,                             and M9 without it
-     tracker resets from a registered copy of              and the table says so. ``rst_n`` leaves
-     ``rst``, so command and write-beat valids             the neighbours' DRAM side running, and a
-     can stay high for three cycles after                  DDR5 scheduler keeps the rule by dropping
+C4   The neighbour rule covered only commands    medium    Taken into 11 and Interface 5. The rule     convert                 message model, E4,
+     accepted before ``rst_n`` fell. The                   covers every command sent up to edge 3,     (scheduler and          and M9 without it
+     tracker resets from a registered copy of              and the table says so. ``rst_n`` leaves     data-path models keep
+     ``rst``, so command and write-beat valids             the neighbours' DRAM side running, and a    or drop commands at
+     can stay high for three cycles after                  DDR5 scheduler keeps the rule by dropping   reset edges 0 to 3)
      ``rst_n`` is first sampled low, against               unissued commands and finishing issued
      the reset table's "no transfer sent".                 ones (about 20 ns, inside the 256-cycle
                                                            scan).
-C5   The reads of window w + 1 ran during        low       Taken into 7.5. The reads never run ahead   none yet (RTL pending)  none (one window)
-     window w with no limit for w = 7. Reads of            into the next row.
-     row r + 1 would take entries 0 to 15 and
+C5   The reads of window w + 1 ran during        low       Taken into 7.5. The reads never run ahead   convert (no             none (one window)
+     window w with no limit for w = 7. Reads of            into the next row.                          conversion read past
+     row r + 1 would take entries 0 to 15 and                                                          the last row)
      the row start would wait forever, or a
      held pass-through write released at the
      row end would be overwritten by the copy
      read ahead.
-C6   7.7 gave as its reason that neither memory  low       Taken into 4.1 and 7.7, which state that    none yet (RTL pending)  none (no cycles)
-     is written while ``rst`` is asserted. The             invariant: no slot of a marked window is
-     holding buffers' write enables reset from             written from its mark until its commit. A
-     the tracker's copy of ``rst``, so writes              simulation assertion for it comes with the
-     land at the first two edges of a reset.               RTL change.
+C6   7.7 gave as its reason that neither memory  low       Taken into 4.1 and 7.7, which state that    convert,                none (no cycles)
+     is written while ``rst`` is asserted. The             invariant: no slot of a marked window is    core_reset (simulation
+     holding buffers' write enables reset from             written from its mark until its commit. A   assertion)
+     the tracker's copy of ``rst``, so writes              simulation assertion in ``vls`` checks it.
+     land at the first two edges of a reset.
      The rule held only because those writes
      never reach a marked window's slots.
-C7   With ``CORE_RESETS = 1`` the model never    low       Taken into 8 and Tickseed-VLS Protocol      none yet (RTL pending)  message model, no
-     resets during the recovery, so that reset,            Models (1.2, 3, 5 and 6). The cases are                             error (34,110,496
-     two resets in a row and the scan go                   listed as left out, the figures come from                           states)
-     unchecked. Section 8 and Tickseed-VLS                 the last run, and M7 to M9 get testbench
-     Protocol Models gave the figures of the               runs once the RTL exists.
+C7   With ``CORE_RESETS = 1`` the model never    low       Taken into 8 and Tickseed-VLS Protocol      convert (second         message model, no
+     resets during the recovery, so that reset,            Models (1.2, 3, 5 and 6). The cases are     resets during the       error (34,110,496
+     two resets in a row and the scan go                   listed as left out, the figures come from   recovery)               states)
+     unchecked. Section 8 and Tickseed-VLS                 the last run, and M7 to M9 have the
+     Protocol Models gave the figures of the               convert run.
      model before the change and did not list
-     M7 to M9, which have no testbench runs.
-C8   ``CONV_STATUS`` showed the row but not the  low       Taken into 7.7, and Interface 3.6 and 6.    none yet (RTL pending)  none (no registers)
-     window, so firmware that rebuilds the                 ``CONV_STATUS`` shows the window, firmware
-     entries with window 0 restarts a                      must not change the boundary or window of
+     M7 to M9, which had no testbench runs.
+C8   ``CONV_STATUS`` showed the row but not the  low       Taken into 7.7, and Interface 3.6 and 6.    convert                 none (no registers)
+     window, so firmware that rebuilds the                 ``CONV_STATUS`` shows the window, firmware  (``CONV_STATUS``
+     entries with window 0 restarts a                      must not change the boundary or window of   window)
      half-converted row. A reset of both                   a stopped pair, and the torn window stands
      domains while a window is pending leaves              as a known limit.
      that window torn, not only its progress
      lost.
-C9   The intake holds only the pair's two        low       None in the text, which already states the  none yet (RTL pending)  none (one
+C9   The intake holds only the pair's two        low       None in the text, which already states the  none (no bench case)    none (one
      regions, but the fixed entry c mod 32 and             hold of the whole subchannel. The RTL                               subchannel, no other
-     a row start with all 32 entries free need             change builds it.                                                   regions)
+     a row start with all 32 entries free need             builds it.                                                          regions)
      the hold of the whole subchannel that 7.5
      states. Paired requests to other regions
      would take a window's entries inside the
      row.
 ===  ==========================================  ========  ==========================================  ======================  ====================
 
+Writing the RTL and the testbench of the restart brought out the faults of the text listed in the following table. Each fix was taken into the section named, where a bare section number refers to Tickseed-VLS Specification and "Interface" to Tickseed-VLS Interface and Registers.
+
+===  ==========================================  ========  ==========================================  ======================  ====================
+ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
+===  ==========================================  ========  ==========================================  ======================  ====================
+T1   The partner check of 7.7 gave no state for  medium    Taken into 7.7 and Interface 4.4. The       none (no bench case)    none (no scan)
+     a partner at the same or the next window.             partner must be CONVERTING at the same
+     A pending entry whose partner read                    window, or at the next one with pending
+     UNPAIRED, or the reserved state, with                 clear, or PAIRED after the last window.
+     matching buddy, boundary and window
+     passed, and the recovery wrote 32 lines of
+     that region in the paired layout.
+T2   A pending CONVERTING entry that names its   medium    Taken into 7.7. The scan refuses such an    none (no bench case)    none (no scan)
+     own bank as buddy is its own partner. It              entry as it reads it.
+     names itself back at the same window and
+     passed, and the recovery wrote both halves
+     of each column to one bank.
+T3   The text did not say which of several       medium    Taken into 7.7 and Interface 5. Entries     none (no bench case)    none (no scan)
+     pending entries the scan takes. With the              are taken in index order, map A first. A
+     pair's entry and a second one set by a                refused candidate is followed by a scan
+     soft error, a scan that takes the second              from behind it, 256 cycles more, and only
+     and refuses it on its partner leaves the              one pair is recovered.
+     pair's window unrecovered. Interface 5
+     gave the scan 256 cycles in every case.
+T4   After a core reset and its recovery,        low       Taken into Interface 6. They read zero      convert                 none (no registers)
+     Interface 6 said only that the entries                after a core reset, and the window after    (``CONV_STATUS`` after
+     hold the row and window. ``CONV_STATUS``              the recovered one after a recovery.         the scan and the
+     could read zero or the window after the                                                           recovery)
+     recovered one, and a testbench written for
+     one fails on the other.
+T5   A refused pending entry has no line, and    low       Taken into Interface 6. Only [29:21], the   none (no bench case)    none (no registers)
+     ``ERR_LOG_ADDR`` was defined only for a               subchannel and the region, are set.
+     line or for the subchannel alone, so the
+     logged region had no field.
+T6   7.5 sent the reads of window w + 1 during   medium    Taken into 7.5, 7.7 and Interface 4.4.      convert (flagged        none (one window)
+     steps 2 to 4 of window w, so a flag on one            Those reads start after the first mark      reads, entries at the
+     of them could come before window w was                write of window w, which then finishes its  flagged window or the
+     marked. The text said neither whether                 write-back and commit, and the entries      one before)
+     window w is then written or freed, nor                name window w + 1.
+     which window the entries name.
+T7   7.5 drained only before each row. A start   high      Taken into 7.5 and Interface 4.4. Such a    convert (drain          message model, no
+     that resumes inside a row after a stop                start holds the subchannel's requests and   checked at the first    error in case e
+     could read window w while a pass-through              drains as before each row.                  read of each resumed
+     write to it, sent after the stop, still                                                           row)
+     waited at the scheduler, so the converted
+     pair would hold the old data.
+T8   Interface 5 did not say whether the data    medium    Taken into Interface 5. The data path may   convert (the            none (no cycles)
+     path takes the write beats that the block             do either, and the block works with both.   data-path model takes
+     sends at edges 0 to 3 of a core reset. A                                                          them in one case and
+     block that needs them taken fails with a                                                          not in the others)
+     data path that holds ``wr_ready`` low, and
+     the other way round.
+T9   ``ERR_LOG_INFO`` has a tag field, but a     low       Taken into Interface 6. The command tag of  none (the bench checks  none (no registers)
+     conversion error has no front-end tag, and            the flagged burst, or zero for a refused    only the kind)
+     the text gave no value for it.                        pending entry.
+T10  After a run to DONE, ``CONV_STATUS`` named  low       Taken into Interface 6. The row after       convert                 none (no registers)
+     the first window not committed, which                 ``CONV_LAST`` and window 0, which reads as  (``CONV_STATUS`` after
+     after row 16383 does not exist, and the               row 0 after row 16383.                      each run to DONE)
+     text did not say whether it shows the last
+     row or the next.
+===  ==========================================  ========  ==========================================  ======================  ====================
 
 3 Surviving mutants
 ===================

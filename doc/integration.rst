@@ -69,7 +69,7 @@ A region that already holds data, or that has traffic, must not be switched betw
 3. Write ``CONV_CTRL`` with bit 0 set, the subchannel in bit 1 and either region's index in bits [9:2].
 4. Poll ``CONV_STATUS`` until BUSY is 0. The start has cleared DONE and ERROR, so both report on this run. DONE reports success. ERROR reports either entries that are not a sound CONVERTING pair, at once, or a burst that the data path flagged, whose line ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name.
 
-While a row converts, a new request of the subchannel waits at the block's intake, and so do the requests behind it of either subchannel, because the intake serves requests in arrival order. After a core reset, write ``CONV_CTRL`` again. The conversion resumes at the boundary row in the entry. A core reset in the middle of a row, or a flagged burst, leaves the row with some columns converted while its boundary still names it unpaired. This is a known limit (section 7.7 of Tickseed-VLS Specification). Firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
+While a row converts, a new request of the subchannel waits at the block's intake, and so do the requests behind it of either subchannel, because the intake serves requests in arrival order. After a core reset, or a stop on a flagged burst, write ``CONV_CTRL`` again once ``CONV_STATUS.BUSY`` is 0. The conversion resumes at the window in the entries, also inside a row (section 7.7 of Tickseed-VLS Specification). Firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
 
 4.3 Memory BIST
 ---------------
@@ -232,5 +232,4 @@ At 1.25 times, SRAMs at 1.5 and 0.1 mW        1.93%     1.98%     3%
 The items that stand open, each with its figure, are listed in the README and in ``signoff/pending``. Those that concern a chip are the following.
 
 - Partial-load power is 76.6% of full load against 35%. The chip's power budget for a channel at full request rate with few paired lines should take the measured figure.
-- The conversion restart inside a row (section 7.7 of Tickseed-VLS Specification) is specified but not built. Until it is, firmware must not rely on a conversion that a core reset or an ``rd_err`` stop interrupted inside a row; it should convert again from the boundary row only with the row's lines known to be unconverted.
 - The block expects the neighbour rule of section 5 of Tickseed-VLS Interface and Registers for commands sent around ``rst_n``.

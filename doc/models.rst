@@ -173,16 +173,16 @@ E4    At a core reset the scheduler and the data path drop every command that th
 5 Counterexamples
 =================
 
-Each rule below was found by removing it, and each model contains a constant that removes it again. ``model/run_models.sh --counterexamples`` rebuilds every such copy and requires it to fail with the message shown. Each copy runs on one verifier thread, so that its trace is a shortest one, except M9, which lies deep and runs on four threads without flagged reads. M1 to M6 run without resets and flagged reads (``CORE_RESETS`` and ``READ_FLAGS`` at 0), which would otherwise reach the same faults through a restarted conversion. The bench cases reproduce the same collisions at the ports. M7 to M9 have no bench case yet, and each gets one once the RTL follows section 7.7 of Tickseed-VLS Specification.
+Each rule below was found by removing it, and each model contains a constant that removes it again. ``model/run_models.sh --counterexamples`` rebuilds every such copy and requires it to fail with the message shown. Each copy runs on one verifier thread, so that its trace is a shortest one, except M9, which lies deep and runs on four threads without flagged reads. M1 to M6 run without resets and flagged reads (``CORE_RESETS`` and ``READ_FLAGS`` at 0), which would otherwise reach the same faults through a restarted conversion. The bench cases reproduce the same collisions at the ports. The ``convert``      case reproduces M7 to M9.
 
 5.1 Message model
 -----------------
 
 The message model's counterexamples are listed below. Steps count the rules fired after reset, and each failure is quoted as the model reports it.
 
-====  ============================  =====  =======================================  =====  ============
+====  ============================  =====  =======================================  =====  ================
 No.   Rule removed                  Steps  Failure                                  Fix    Bench case
-====  ============================  =====  =======================================  =====  ============
+====  ============================  =====  =======================================  =====  ================
 M1    ``RETIRE_AT_WDONE``           22     command tag is still in use              D4     ``rmw``
 M2    ``RETIRE_AT_WDONE``, entries  28     pair decoded from halves of mixed        D4     ``rmw``
       taken in turn                        formats or of different writes
@@ -192,13 +192,13 @@ M4    ``BOUNDARY_AT_WDONE``,        30     pair decoded from halves of mixed    
 M5    ``DRAIN_FROM_LOOKUP``         20     pass-through read saw a paired line      D5     ``convert``
 M6    ``DRAIN_UNTIL_WDONE``         37     pair decoded from halves of mixed        D5     ``convert``
                                            formats or of different writes
-M7    ``MARK_BEFORE_WRITE``         13     invariant "map entries match the lines   D16    none yet
+M7    ``MARK_BEFORE_WRITE``         13     invariant "map entries match the lines   D16    ``convert``     
                                            in the DRAM" failed
-M8    ``UNMARKED_FIRST``            17     invariant "the two entries differ only   D17    none yet
+M8    ``UNMARKED_FIRST``            17     invariant "the two entries differ only   D17    ``convert``     
                                            while one is pending" failed
-M9    ``STALE_DROPPED``             43     invariant "a converted row holds a       E4     none yet
+M9    ``STALE_DROPPED``             43     invariant "a converted row holds a       E4     ``convert``     
                                            clean pair" failed
-====  ============================  =====  =======================================  =====  ============
+====  ============================  =====  =======================================  =====  ================
 
 In M1 and M2 the RMW entry retires once both write bursts have left. A write and then a read of line 0 arrive. The RMW reads both halves and writes both back, and the scheduler performs the write of half 0 but not yet that of half 1. The read takes the same entry and sends its half-1 read under the tag of the half-1 write that the scheduler still holds. When the next request takes the other entry instead (a second write to line 0 in the shortest trace), its half-0 read is performed after the first RMW's half-0 write and its half-1 read before that RMW's half-1 write, so it decodes halves of two different writes. The ``rmw`` case must write a pair and read it in the next request, with the scheduler model holding the second write back behind the read commands.
 
@@ -208,11 +208,11 @@ In M5 the drain counts from command issue. A pass-through read of line 0 is look
 
 In M6 the drain counts a write only until its beats have left. A pass-through write to line 0 that is queued at the scheduler no longer holds the sequencer back. The scheduler performs the conversion's read and write of half 0 and then the pass-through write, which leaves line 0 unpaired in a paired row, and the next pair read decodes mixed formats. With a different data value the pass-through write is lost instead. The ``convert`` case must start the conversion while a pass-through write to the row sits at the scheduler model, which then performs it last.
 
-In M7 the window's writes may leave before its entries are marked. The sequencer reads both halves and sends the write of half 0, the scheduler performs it, and a core reset falls. Neither entry is pending, so nothing writes the window again, and line 0 holds the paired layout while both entries still show the row unpaired. The bench case must reset the block after the first write of a window has reached the DRAM model and then read every line of the window.
+In M7 the window's writes may leave before its entries are marked. The sequencer reads both halves and sends the write of half 0, the scheduler performs it, and a core reset falls. Neither entry is pending, so nothing writes the window again, and line 0 holds the paired layout while both entries still show the row unpaired. The ``convert``      case resets the block after writes of a window have reached the DRAM model, checks that no write of a window was sent before both entries were marked, and reads every line of the window back.
 
-In M8 the first commit write of the recovery goes to the pending entry. A core reset falls between the two mark writes, so only half 0's entry is pending. The block writes the window again and commits half 0's entry first, which leaves half 1's entry unconverted and neither entry pending, although both lines are paired. A second reset at that point would leave nothing to show that line 1 is paired. The bench case must reset the block between the two mark writes, and again between the two commit writes of the recovery.
+In M8 the first commit write of the recovery goes to the pending entry. A core reset falls between the two mark writes, so only half 0's entry is pending. The block writes the window again and commits half 0's entry first, which leaves half 1's entry unconverted and neither entry pending, although both lines are paired. A second reset at that point would leave nothing to show that line 1 is paired. The ``convert``      case resets the block between the two mark writes, and again between the two commit writes of the recovery, and checks that the entry without pending set was committed first.
 
-In M9 the scheduler keeps a conversion write over a core reset. The data path has taken the beats of the write of half 0 when the reset falls. The block writes the window again and commits it, and the front end then writes line 0. The read-modify-write reads both halves and writes both back, and the scheduler performs the new write of half 0 and after it the old conversion write, which puts back the old line with check symbols of the old pair. The pair then no longer decodes clean. The bench case must reset the block while a conversion write waits in the scheduler model, which drops it as E4 requires, and then write and read the same pair.
+In M9 the scheduler keeps a conversion write over a core reset. The data path has taken the beats of the write of half 0 when the reset falls. The block writes the window again and commits it, and the front end then writes line 0. The read-modify-write reads both halves and writes both back, and the scheduler performs the new write of half 0 and after it the old conversion write, which puts back the old line with check symbols of the old pair. The pair then no longer decodes clean. The ``convert``      case resets the block while both writes of a column wait in the scheduler model, which performs one and drops the other as E4 allows, and then writes and reads both lines of that column, which must read back clean.
 
 5.2 Pipeline model
 ------------------

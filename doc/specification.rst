@@ -319,14 +319,14 @@ Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. T
 
 A row is converted in eight windows of 16 columns. Window ``w`` holds columns ``16*w`` to ``16*w + 15``. Column ``c`` always uses pair entry ``c mod 32``, so that consecutive windows take entries 0 to 15 and 16 to 31 in turn, and the entries of a window can be found again after a core reset (7.7). Slot 0 of the entry holds the line of the lower-numbered bank and slot 1 that of the higher-numbered bank.
 
-Before each row the sequencer holds every new request of the subchannel at the intake and waits until no pass-through request of the subchannel is outstanding and all 32 pair entries of the subchannel are free. A pass-through request counts from its map lookup until its response, and a write at least until its ``wdone``. Each window then takes the four steps below.
+Before each row, and at a start that resumes inside a row, the sequencer holds every new request of the subchannel at the intake and waits until no pass-through request of the subchannel is outstanding and all 32 pair entries of the subchannel are free. A pass-through request counts from its map lookup until its response, and a write at least until its ``wdone``. Each window then takes the four steps below.
 
 1. Read. Both lines of each column are read with ``raw = 0`` and pair tags into the slots of the column's entry.
 2. Mark. Once all 32 lines of the window are stored and the previous window is committed, the sequencer writes pending = 1 into the named region's entry and then into the buddy's entry.
 3. Write-back. Each of the 16 entries runs the encode pass and write-out of a paired write. Devices 0 to 7 are written back unchanged, with the new check symbols in devices 8 and 9. No write of the window is queued before both entries are marked.
 4. Commit. When ``wdone`` has returned for all 32 writes, the sequencer writes the next window, with pending = 0, into the named region's entry and then into the buddy's. The window after window 7 is window 0 of ``boundary + 1``, or the state PAIRED after row 16383.
 
-The reads of window ``w + 1`` are issued during steps 2 to 4 of window ``w``, into the other half of the entries, for windows 0 to 6 only. Reads never run ahead into the next row, whose window 0 is read only after the row has ended and the next row's start conditions hold. An entry of window ``w`` is not taken again until both commit writes of window ``w`` are done, because until then its slots hold the only copy of the window's lines as they were before any write. The commit of window 7 ends the row and releases the hold. The next row starts 16 cycles later, so that requests held during the row are looked up again and go on first. A request is paired once the window of its column is committed (section 3.6 of Tickseed-VLS Interface and Registers).
+The reads of window ``w + 1`` start once the first mark write of window ``w`` is done, into the other half of the entries, for windows 0 to 6 only. Reads never run ahead into the next row, whose window 0 is read only after the row has ended and the next row's start conditions hold. An entry of window ``w`` is not taken again until both commit writes of window ``w`` are done, because until then its slots hold the only copy of the window's lines as they were before any write. The commit of window 7 ends the row and releases the hold. The next row starts 16 cycles later, so that requests held during the row are looked up again and go on first. In the ``convert`` run a row takes about 1,702 to 1,714 cycles, against 1,502 when progress was kept per row, because the write-back of each window waits for the last ``wdone`` of the window before it and for the commit and mark writes between them. A request is paired once the window of its column is committed (section 3.6 of Tickseed-VLS Interface and Registers).
 
 7.6 Special cases
 -----------------
@@ -375,15 +375,17 @@ The log takes one record per cycle and keeps the last. When errors meet in one c
 7.7 Stop inside a row
 ---------------------
 
-The windowed conversion of 7.5 and the rule of this section are specified and model-checked (section 8), but the block's RTL does not follow them yet. Until it does, the RTL keeps the boundary per row only, and a conversion stopped inside a row starts that row again at column 0 and reads its converted lines with ``raw = 0``, which the data path may flag or miscorrect.
+The windowed conversion of 7.5 and the rule of this section are model-checked (section 8), and the block's RTL follows them.
 
 A conversion can stop inside a row on ``rd_err`` or on a core reset, and loses no line in either case. The sequencer keeps its progress in the map entries and its data in the holding buffers, which both keep their contents through a core reset. The entries name the first window that is not committed, and the pending bit shows whether its write-back may have started. While pending is set, the slots of the window's 16 entries hold its 32 lines as read with ``raw = 0`` before any of them was written.
 
-The holding buffers can still take writes in the first cycles of a reset, because their write enables come from registers that reset from the tracker's registered copy of ``rst`` (section 11). Such a write reaches only a slot that is being read into. The rule therefore rests on one invariant: no slot of a marked window is written from the window's first mark write until its second commit write, whether or not a reset falls. The RTL change adds a simulation assertion for it.
+The holding buffers can still take writes in the first cycles of a reset, because their write enables come from registers that reset from the tracker's registered copy of ``rst`` (section 11). Such a write reaches only a slot that is being read into. The rule therefore rests on one invariant: no slot of a marked window is written from the window's first mark write until its second commit write, whether or not a reset falls. A simulation assertion in ``vls`` checks it at the macros' write ports.
 
-A burst flagged by ``rd_err`` stops the reads of its window. That window is never marked, and its entries are freed without a write once their other reads have returned. A window that was already marked goes on to its commit. The sequencer then releases the hold, sets ``CONV_STATUS.ERROR`` and logs the line. Every column below the window named in the entries is then paired, and every column from that window on is unpaired, which is how requests are classified until firmware starts the sequencer again. The restart resumes at that window.
+A burst flagged by ``rd_err`` stops the reads of its window. That window is never marked, and its entries are freed without a write once their other reads have returned. A window that was already marked goes on to its commit. A flag on a read of window ``w + 1`` always finds window ``w`` marked, or between its two mark writes, because those reads start only after the first mark write of window ``w`` (7.5). Window ``w`` then completes its second mark write, if it is still to come, its write-back and its commit, and the entries name window ``w + 1``. The sequencer then releases the hold, sets ``CONV_STATUS.ERROR`` and logs the line. Every column below the window named in the entries is then paired, and every column from that window on is unpaired, which is how requests are classified until firmware starts the sequencer again. The restart resumes at that window.
 
-A core reset drops the sequencer and every pair entry. When ``rst`` is released with ``map_valid`` at 1, the block reads all 256 entries of both maps at once (256 cycles) to find an entry with pending set. Only the pair under conversion can have one, unless a soft error has flipped the bit. The block therefore accepts a pending entry only if it has good parity and is CONVERTING, and its partner (the entry at the same row[16:14] in the bank that it names as buddy) has good parity, names it back and holds either the same boundary and window, or the next window with pending clear, or PAIRED when the window is window 7 of row 16383. For any other pending entry the block sets ``CONV_STATUS.ERROR``, logs the entry's region as a conversion error and writes nothing. The pending bit then stays until firmware writes the entry, and a start on that pair ends with ERROR (7.5).
+A core reset drops the sequencer and every pair entry. When ``rst`` is released with ``map_valid`` at 1, the block reads all 256 entries of both maps at once (256 cycles) to find an entry with pending set. Only the pair under conversion can have one, unless a soft error has flipped the bit. The block therefore accepts a pending entry only if it has good parity, is CONVERTING and names another bank as buddy, and its partner (the entry at the same row[16:14] in the bank that it names as buddy) has good parity, names it back and is either CONVERTING with the same boundary and window, or CONVERTING with the next window and pending clear, or PAIRED when the window is window 7 of row 16383. For any other pending entry the block sets ``CONV_STATUS.ERROR``, logs the entry's region as a conversion error and writes nothing. The pending bit then stays until firmware writes the entry, and a start on that pair ends with ERROR (7.5).
+
+The scan takes the entries in the order of their index, map A before map B. A pending entry with bad parity, or not CONVERTING, or naming its own bank, is refused as it is read. The first other pending entry becomes the candidate, and its partner is read and checked once the scan has ended. If the check fails and the scan has seen a further pending entry other than a partner that names the candidate back, the scan runs again from behind the candidate, which adds 256 cycles for each refused candidate. Only one pair is recovered, so a pending entry outside the accepted pair is refused as well.
 
 For an accepted entry the block runs steps 3 and 4 of that window again from the slots of its entries, with the addresses from the entries. Its first commit write goes to an entry without pending set, if one of the two has none, so that one entry stays pending until both are written. ``fe_req_ready`` stays low during the scan and this write-back. ``CONV_STATUS.BUSY`` reads 1 from the release until the scan has ended and, if the scan accepted a pending entry, on without a gap until the recovery's last commit write is done, so that a conversion start or a BIST start in that time is ignored or refused (7.5, 13.2). Writing the window again is safe whatever part of it reached the DRAM before the reset, because every write repeats the data and check symbols of the write that it may replace. A reset during this write-back leaves pending set, and the next release runs it again. Firmware then starts the sequencer again, and it resumes at the window in the entries.
 
@@ -407,7 +409,7 @@ A BIST run, or a reset of both domains together, clears ``map_valid``, and the w
 8 Protocol models
 =================
 
-Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer, with one core reset or one flagged conversion read on each path. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. The three counterexamples of the conversion restart (M7 to M9) have no testbench run yet, and each gets one once the RTL follows section 7.7. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
+Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer, with one core reset or one flagged conversion read on each path. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. The three counterexamples of the conversion restart (M7 to M9) are reproduced by the ``convert``      run. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
 
 ============  ===========  ===========  ==========
 Model         States       Rules        Result
@@ -510,7 +512,7 @@ A request taken at edge ``n`` is first registered behind the traffic gate at edg
 
 A read beat arrives only for an outstanding read, which holds the traffic gate open, so the skid data hangs behind the traffic gate with ``rd_valid`` in its load enable. The earliest beat, two cycles after the read's dispatch, finds the gate open with no cycle to spare. A stray beat may be taken while the gate is closed. It is dropped without its data, while its tag and flags reach the count and the log.
 
-The subchannel gates open for the sequencer whenever it is busy, whichever subchannel it works on. The scan of the maps after a core reset (7.7) reads only the maps, whose gates are free-running. Any later work of the sequencer that takes an entry, the write-back of 7.7 included, must raise its busy signal (``CONV_STATUS.BUSY``) at least one cycle before its first take.
+The subchannel gates open for the sequencer whenever it is active, whichever subchannel it works on. Active covers every state from a start, or from the recovery's partner read after a core reset, until the sequencer is idle again, but not the scan of the maps after a core reset (7.7), which reads only the maps, whose gates are free-running. ``CONV_STATUS.BUSY`` covers the scan as well. Any work of the sequencer that takes an entry, the write-back of 7.7 included, is active at least one cycle before its first take.
 
 The first register that a port loads gets no wake-up cycle. It stays on the free-running branch behind a register-level gate whose enable contains the port's valid. The request slots and the write-data buffers take ``fe_req_valid``, the skid tags ``rd_valid``, and the completion tag ``wdone_valid``. The head copy of the request, its map entry and the pair keys are loaded in every cycle, because the pop that selects their data comes late and must not become a gate enable.
 
@@ -521,7 +523,7 @@ In simulation the RTL checks that every load behind a root gate finds that gate'
 9.2 Registers by gate
 ---------------------
 
-The synthesized netlist holds 20,992 flops. The free-running branch of ``clk`` holds 484 of them and the ``hclk`` domain 91, which leaves 97.3% behind a gate. Each group of registers is listed in the following table with its clock. A port gate is a register-level gate on the free-running branch, and the last column names the port input in its enable where it has one.
+The synthesized netlist holds 21,078 flops. The free-running branch of ``clk`` holds 499 of them and the ``hclk`` domain 90, which leaves 97.2% behind a gate. These are figures of synthesis, and the routed netlist may differ slightly. Each group of registers is listed in the following table with its clock. A port gate is a register-level gate on the free-running branch, and the last column names the port input in its enable where it has one.
 
 ====================  ============================================  ============  ======  ==============================
 Group                 Registers                                     Loaded by a   Every   Clock
