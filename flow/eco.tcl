@@ -49,6 +49,30 @@ global_route -start_incremental
 repair_design
 build_scan_trees $sdc $scan_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Input budgets count from the registers' mean clock arrival, and a register
+# behind the traffic gate alone is clocked up to 80 ps before it. Where such
+# an input capture still misses setup, a buffer on its clock pin clocks it
+# later, nearer the mean.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+  if {![[get_property $path_end startpoint] is_top_level_port]} continue
+  set register [[get_property $path_end endpoint] instance]
+  set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {[llength $clock_pin] != 1} continue
+  set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+  lassign [[sta::sta_to_db_inst $register] getLocation] x y
+  insert_buffer -buffer_cell $capture_skew_cell -net $clock_net -load_pins $clock_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name capture_skew_$skewed -net_name capture_skew_net_$skewed
+  incr skewed
+}
+puts "ECO: $skewed input captures clocked later"
+if {$skewed > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -50,8 +50,10 @@ set placed_band      {0.47 0.53}
 # Keep-out beside and above the macros, and the channel that faces their pins.
 # The 2.5 um beside a macro leave the router room to take the 212 pins of a
 # regfile off its edge. A channel of 20 um leaves 15 um of rows between the
-# two halos, above the 14 um below which rows beside a macro get no tap.
-set macro_halo       {2.5 1.08}
+# two halos, above the 14 um below which rows beside a macro get no tap. The
+# four rows above and below keep cells out of the corners where the pin
+# edge's routes turn, which global routing left a track over.
+set macro_halo       {2.5 2.16}
 set macro_channel    20.0
 set macro_back_gap   0.54
 set row_min_beside   14.0
@@ -121,9 +123,11 @@ set scan_slew_margin 3
 
 set signal_layers    M2-M7
 # Target density of global placement. At 0.62 the dense centre of the south
-# leg left global routes one track over on M2 and M4 in six gcells; at 0.57
-# none, and setup after global routing gained 14 ps.
-set place_density    0.57
+# leg left global routes one track over on M2 and M4 in six gcells, and at
+# 0.57 none on the frozen RTL. The conversion-restart RTL left three at 0.57,
+# at the macros' pin corners and in the south leg, and one at 0.53 with the
+# wider halo.
+set place_density    0.53
 set port_buffer      BUFx4_ASAP7_75t_R
 set port_delay_cell  HB4xp67_ASAP7_75t_R
 
@@ -190,6 +194,8 @@ set via_resistance   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 
 # Setup slack that the ECO on the routed design aims for, in ps
 set eco_setup_margin 5
+# Clock buffer that the ECO puts before an input capture clocked early
+set capture_skew_cell BUFx2_ASAP7_75t_R
 # Fill of each Vt, since the filler takes the implant of its neighbours. The
 # decap cells come first, widest first: with the two fillers alone the block
 # had 600,065 of them, which the sign-off timing reads as instances too.
