@@ -71,8 +71,8 @@ reason = "the slave decodes word addresses [11:2] of its 4 KB window; bursts, pr
 
 [[allow]]
 what   = "unread_input"
-names  = ["hwdata[31]"]
-reason = "no register has a writable bit 31; MAP_DATA's bit 31 is the parity that the block computes"
+names  = ["hwdata[28]", "hwdata[31]"]
+reason = "no register has a writable bit 28 or 31; MAP_DATA's bit 28 is the pending mark that only the conversion sequencer sets, and bit 31 the parity that the block computes"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
