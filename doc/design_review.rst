@@ -318,7 +318,7 @@ T10  After a run to DONE, ``CONV_STATUS`` named  low       Taken into Interface 
 3 Surviving mutants
 ===================
 
-The mutant check of the sign-off changes one bit of the RTL at a time and repeats every testbench run on each change. The survivors of its last draw are listed in the following table, each with the test that now catches it or the reason that no legal stimulus can tell it from the design. Numbers are those of the draw.
+The mutant check of the sign-off changes one bit of the RTL at a time and repeats every testbench run on each change. The survivors of an earlier draw are listed in the following table, each with the test that now catches it or the reason that no legal stimulus can tell it from the design. Numbers are those of that draw.
 
 ===  ==========================================  ==========================================================  ==================
 No.  Change                                      Test, or reason that no run fails                           Caught by
@@ -359,10 +359,6 @@ No.  Change                                      Test, or reason that no run fai
                                                  beat 1 reads it. After a pair with CORRECTED in beat 0 and
                                                  OK in beat 1, for example, the register holds OK instead
                                                  of CORRECTED until the next pair starts.
-94   The load enable of ``ERR_CORRECTED``        Without an event or a clear the counter loads its own       none needed
-     (``corrected_events != 2'b00``) stuck at    value, because an added zero never saturates it. A count
-     1, so that the counter loads in every       of 5 in an idle cycle, for example, loads 5 again. The
-     cycle.                                      enable only saves the load.
 100  The core reset of subchannel B stuck at 0   The local reset lasts as many cycles as ``rst_n`` was       none needed
      where the state of entry 23 is reset        sampled low, which is at least four (section 5 of
      ahead of a commit to the lanes, so that a   Tickseed-VLS Interface and Registers). A commit can come
@@ -374,4 +370,48 @@ No.  Change                                      Test, or reason that no run fai
                                                  subchannel never returns to idle. The ``core_reset`` run
                                                  resets with legal lengths across the decodes of that
                                                  entry.
+===  ==========================================  ==========================================================  ==================
+
+The latest draw on the present RTL leaves the survivors in the next table. Three of them are faults of the first table under new numbers, and mutant 102 is the fault of row 100. Each survivor was also applied to a copy of the RTL, and every output port matched the design's in every cycle of all twelve testbench runs, unknown values included.
+
+===  ==========================================  ==========================================================  ==================
+No.  Change                                      Test, or reason that no run fails                           Caught by
+===  ==========================================  ==========================================================  ==================
+8    ``SE`` of the unit clock gate               The argument of row 9 holds for the present RTL. The gate   none, shows only
+     (``u_tracker.u_gate_unit``) stuck at 1,     opens from ``rst`` one cycle into a reset, which lasts at   in clock power
+     the fault of row 9.                         least four edges, so every register behind it is reset as
+                                                 in the design. Outside reset, a register that the gate
+                                                 clocks loads under its own enable, which is low while the
+                                                 gate is closed, or is a copy that nothing reads before a
+                                                 valid flag loaded in the same edge, or feeds only the
+                                                 enable of a lane's own gate. Only the clock power while
+                                                 the block is idle changes.
+22   ``entry_state[e] == E_WDONE`` stuck at 1    A pair tag's ``wdone`` meets its entry only in ENCODING or  none needed
+     in ``pair_wdone`` of subchannel A, the      WDONE, because the scheduler reports each write exactly
+     fault of row 23.                            once and none from before a core reset (sections 2.3 and 5
+                                                 of Tickseed-VLS Interface and Registers). In both states
+                                                 the term is 1 in the design as well.
+32   ``!out_beat`` stuck at 1 in the load of     The pair's status is read only with beat 1, by the          none needed
+     ``first_worst_q``, the fault of row 33.     response queue, the entry's decode result, the error
+                                                 counters and the log. Beat 1 leaves the lanes in the cycle
+                                                 after beat 0 of the same pair, so ``first_worst_q`` then
+                                                 holds the worst status of beat 0 with or without the
+                                                 mutant.
+94   The load enable of ``ERR_CORRECTED``        The mutant changes no next state. Without an event the      none needed
+     (``corrected_events != 2'b00``) stuck at    counter loads ``count_up`` of its own value and zero,
+     1, so that the counter loads in every       which is that value because an added zero never saturates
+     cycle.                                      it, and a clear loads zero as before. The enable only
+                                                 saves the load. The check's analysis lets a sum this wide
+                                                 take any value, so it cannot show this.
+102  The core reset of subchannel B stuck at 0   The local reset lasts as many cycles as ``rst_n`` was       none needed
+     where a commit to the lanes writes DECODE   sampled low, which is at least four (section 5 of
+     into the state of entry 23, the fault of    Tickseed-VLS Interface and Registers). A commit can come
+     row 100.                                    only in the first of them, because that cycle empties the
+                                                 skid, and the next one sets the entry back to FREE while
+                                                 the rest of the subchannel is still in reset. The
+                                                 ``core_reset`` run commits in a reset cycle (entry 25 of
+                                                 subchannel A). It also resets once with all 32 entries of
+                                                 subchannel B taken, so that a reset lost for any single
+                                                 entry, 30 and 31 included, leaves traffic that never
+                                                 drains.
 ===  ==========================================  ==========================================================  ==================

@@ -1866,6 +1866,20 @@ package vls_test_pkg;
         poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 400,
              $sformatf("STATUS.IDLE after a core reset %0d cycles into the decodes", delay), data);
       end
+
+      // Every entry of subchannel B taken. Entries are taken lowest first, so
+      // only a batch this deep has entries 30 and 31 busy at the reset.
+      knobs[1].read_latency_min = 400;
+      knobs[1].read_latency_max = 400;
+      batch.delete();
+      for (int i = 0; i < 36; i++) batch.push_back(fresh_pair_line(1));
+      start = cycle + 4;
+      foreach (batch[i]) request(batch[i], 1'b0, start);
+      until_cycle(start + 250);
+      core_reset_pulse(6, 1'b0, 1'b0);
+      foreach (batch[i]) request(batch[i], 1'b0);
+      drain();
+      poll(R_STATUS, STATUS_IDLE, STATUS_IDLE, 400, "STATUS.IDLE after a core reset with every entry taken", data);
       knobs_default();
     endtask
 
