@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record in this folder. The table below lists every run with the stage it
 reached and its main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
 ideal clocks, unless the record says otherwise. Run 04 gives the sign-off command's figures on extracted wires at both
-corners, with hold at the fast corner, as do runs 07 and 07b, and their DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
+corners, with hold at the fast corner, as do runs 07, 07b and 08, and their DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
 
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
 Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)     Record
@@ -26,4 +26,6 @@ Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area
                 sign-off                                                    51.9% used
 07b    2f2820b  GDS, some   +18.8       0         +6.9       2 tracks  0    39,477 core,   07-closing-run.rst
                 sign-off                                                    51.9% used
+08     2fce4b8  GDS and     +2.6        0         +6.9       1 track   0    39,477 core,   08-closing-run.rst
+       967691c  sign-off                                                    52.5% used
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
