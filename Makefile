@@ -42,7 +42,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-signoff synth place timing check flow-faults gate-faults gds-fault equiv early
+CI_STEPS := ci-signoff idle-gates idle-gates-fault synth place timing check flow-faults gate-faults gds-fault equiv early
 
 # Each step runs in turn, and a step that fails stops the rest, which count
 # as not run. The line at the end counts the steps as they ended.
@@ -148,6 +148,34 @@ gate-faults: $(LAYOUT_DIR)/2_place.def
 	$(call gate_fault,mbist_renamed_macro,tools/gatesim.sh $(GATE_FAULTS)/mbist_renamed_macro.v mbist-fault)
 
 # ----------------------------------------------------------------------------
+# Clock gates at idle
+# ----------------------------------------------------------------------------
+
+# The bench's idle run on the RTL, with an edge counter bound to every clock
+# gate. The fault case runs a copy of the RTL whose unit gate has SE tied
+# high, and must fail on that gate alone.
+IDLE_GATES := build/idle_gates
+IDLE_FAULT := $(IDLE_GATES)/fault
+
+.PHONY: idle-gates idle-gates-fault
+
+idle-gates:
+	python3 scripts/check_idle_gates.py --out $(IDLE_GATES)/design
+
+idle-gates-fault:
+	rm -rf $(IDLE_FAULT) && mkdir -p $(IDLE_FAULT)
+	sed -f tests/cases/idle_gate_held_open.sed rtl/vls_tracker.sv > $(IDLE_FAULT)/vls_tracker.sv
+	@if cmp -s rtl/vls_tracker.sv $(IDLE_FAULT)/vls_tracker.sv; then \
+	  echo "idle_gate_held_open: the edit changed nothing"; exit 1; fi
+	@status=0; python3 scripts/check_idle_gates.py --replace $(IDLE_FAULT)/vls_tracker.sv --out $(IDLE_FAULT)/run \
+	    > $(IDLE_FAULT)/check.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "idle_gate_held_open: exit $$status, want 1"; tail -3 $(IDLE_FAULT)/check.log; exit 1; fi; \
+	  if ! grep -q '^FAIL  u_tracker\.u_gate_unit: ' $(IDLE_FAULT)/check.log \
+	      || ! grep -q '^FIGURE idle_open_gates 1$$' $(IDLE_FAULT)/check.log; then \
+	    echo "idle_gate_held_open: failed on another fault"; cat $(IDLE_FAULT)/check.log; exit 1; fi; \
+	  echo "idle_gate_held_open: fails as it should: $$(grep -m1 '^FAIL' $(IDLE_FAULT)/check.log)"
+
+# ----------------------------------------------------------------------------
 # Power at three loads, IR drop at 1.25 times full load, port-register clocks
 # ----------------------------------------------------------------------------
 
@@ -179,9 +207,9 @@ BREAKDOWN_OUT ?= build/power_breakdown
 power-breakdown: views
 	python3 scripts/power_breakdown.py $(layout_inputs) $(if $(NETLIST),--netlist $(NETLIST)) --out $(BREAKDOWN_OUT)
 
-# The project's own checks on the routed design. Each runs, and the list of
-# those that missed or could not run ends the target.
-OWN_CHECKS := scan-sim mbist-gate power ir port-skew early-final
+# The project's own checks, all but the idle gates on the routed design. Each
+# runs, and the list of those that missed or could not run ends the target.
+OWN_CHECKS := idle-gates idle-gates-fault scan-sim mbist-gate power ir port-skew early-final
 OWN_NETLIST_CHECKS := \
   "python3 scripts/check_gating.py $(NETLIST)" \
   "python3 scripts/check_vt.py $(NETLIST)" \

@@ -377,15 +377,20 @@ The latest draw on the present RTL leaves the survivors in the next table. Three
 ===  ==========================================  ==========================================================  ==================
 No.  Change                                      Test, or reason that no run fails                           Caught by
 ===  ==========================================  ==========================================================  ==================
-8    ``SE`` of the unit clock gate               The argument of row 9 holds for the present RTL. The gate   none, shows only
-     (``u_tracker.u_gate_unit``) stuck at 1,     opens from ``rst`` one cycle into a reset, which lasts at   in clock power
+8    ``SE`` of the unit clock gate               The argument of row 9 holds for the present RTL. The gate   ``idle-gates``
+     (``u_tracker.u_gate_unit``) stuck at 1,     opens from ``rst`` one cycle into a reset, which lasts at   (project check)
      the fault of row 9.                         least four edges, so every register behind it is reset as
                                                  in the design. Outside reset, a register that the gate
                                                  clocks loads under its own enable, which is low while the
                                                  gate is closed, or is a copy that nothing reads before a
                                                  valid flag loaded in the same edge, or feeds only the
                                                  enable of a lane's own gate. Only the clock power while
-                                                 the block is idle changes.
+                                                 the block is idle changes. The ``idle-gates`` check
+                                                 counts the edges of every clock gate in the idle stretch
+                                                 of the ``idle`` run on the RTL, and fails on this fault
+                                                 with 2,499 edges at the unit gate. The mutant check of
+                                                 the sign-off still lists it, because its testbench
+                                                 cannot reach inside the block.
 22   ``entry_state[e] == E_WDONE`` stuck at 1    A pair tag's ``wdone`` meets its entry only in ENCODING or  none needed
      in ``pair_wdone`` of subchannel A, the      WDONE, because the scheduler reports each write exactly
      fault of row 23.                            once and none from before a core reset (sections 2.3 and 5
