@@ -5,10 +5,10 @@
 include = "signoff/vls.limits.toml"
 design  = "design.json"
 
-# The routed block's timing audit searches once from each input port, 5 to
-# 8 s a search on one thread, and needs four to six hours against a base
-# time-out of one hour
-patience = 8
+# The longest single runs are gate-level simulations of up to 17 minutes
+# against a base time-out of 20. The routed block's timing audit needs four
+# to eleven hours whatever the patience allows (signoff/pending)
+patience = 2
 
 [files]
 synth = "build/synth/synth.v"
