@@ -28,4 +28,6 @@ Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area
                 sign-off                                                    51.9% used
 08     2fce4b8  GDS and     +2.6        0         +6.9       1 track   0    39,477 core,   08-closing-run.rst
        967691c  sign-off                                                    52.5% used
+09     60457c8  sign-off,   \-          \-        \-         \-        0    run 08's       09-timing-audit.rst
+                stopped                                                     layout
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================

@@ -4,7 +4,7 @@ Tickseed-VLS (`vls`) is the buddy-bank virtual lockstep unit of one DDR5 channel
 
 ![Routed layout](runs/final.png)
 
-**Status: not signed off.** The closing run (run 08) took commit `967691c` from a clean checkout to GDS and through a whole sign-off run and the project's own checks. It ended with `SIGNOFF OPEN vls (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions`: every check that it judged passed, among them slack at every mode and corner, DRC, LVS, routing, IR and the gate-level bench. The four checks behind the sign-off command's timing audit of the routed block (`sdc`, `constrained`, `exceptions`, `clocks`) stand open as tool rows: the audit searches once for each input port and needs close to seven hours on this block, and the command's early run on the routed netlist and `make port-skew` stand in for them. Of the own checks, all pass but partial-load power (76.7% of full load against 35%). The conversion restart inside a row is now built and tested.
+**Status: not signed off.** The closing run (run 08) took commit `967691c` from a clean checkout to GDS and through a whole sign-off run and the project's own checks. It ended with `SIGNOFF OPEN vls (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions`: every check that it judged passed, among them slack at every mode and corner, DRC, LVS, routing, IR and the gate-level bench. The four checks behind the sign-off command's timing audit of the routed block (`sdc`, `constrained`, `exceptions`, `clocks`) stand open as tool rows: the audit searches once for each input port, and each search visits all 18.9 million endpoint paths of the block, so it needs four to eleven hours a mode (run 09). The command's early run on the routed netlist and `make port-skew` stand in for them. Of the own checks, all pass but partial-load power (76.7% of full load against 35%). The conversion restart inside a row is now built and tested.
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ The specification's targets and the closing run's results are listed below. All 
 
 `signoff/pending` lists every open item with its reason. In short:
 
-- `sdc`, `constrained`, `exceptions` and `clocks` are tool rows. Their timing audit searches the paths from each input port on its own, on one thread, and each search on the routed block derives the arrivals of the whole design again (about 8 s, measured), so the audit's 1,352 inputs, twice, need close to seven hours. Patience is 2, which the longest gate-level simulation needs. Stand-ins: the command's early run on the routed netlist (`make early-final`, ideal clocks) passes `sdc`, `constrained` and `exceptions`, and `make port-skew` gives the port registers' insertion at SS and FF. Clock slew at the typical corner and the tree checks of `clocks` have no stand-in.
+- `sdc`, `constrained`, `exceptions` and `clocks` are tool rows. Their timing audit searches the paths from each input port on its own, on one thread, before and after the path exceptions. Each search visits the paths of every endpoint, 18.9 million, because the timer keeps one clock arrival for each launching register (42,188) to remove reconvergence pessimism. A search takes 5.4 s with the session alone on the machine and 14.6 s beside the rest of the whole run, so the audit's 2 x 1,352 searches a mode need four to eleven hours. A whole run with patience 8 reached 128 inputs of the first pass in 50 minutes and was stopped. Patience is 2, which the longest gate-level simulation needs. Stand-ins: the command's early run on the routed netlist (`make early-final`, ideal clocks) passes `sdc`, `constrained` and `exceptions`, and `make port-skew` gives the port registers' insertion at SS and FF. Clock slew at the typical corner and the tree checks of `clocks` have no stand-in.
 - Partial-load power is 76.7% of full load against 35% (estimate), after three attempts. The traffic gate (first attempt) brought idle power from 25.8% to 6.5% and left partial load near 77%. Judged after the clock trees against 76.2%, a pass-through read loaded into the output register without a line entry (second) gave 76.5%, because the output register's new input logic sees every beat, and a clock gate for each skid slot (third) gave 76.1%, and 75.3% with the second; neither is in this run's RTL. The bench's partial load offers 2.17 times the full load's requests with the traffic and subchannel gates open, which limits any register-based pass-through path.
 - Global routing ends one track over the held-back capacity on one gcell edge, with free tracks; detailed routing closes it. Placement density 0.62, 0.57 and 0.53, routability-driven placement, M2's held-back share of 20%, 15% and 10%, and wider macro keep-outs were tried.
 - The 96 notch pins each leave one short in the flow's router report, where the router's notch obstruction overlaps the outline by one database unit; the flow counts them apart. Sign-off `routing` judges the layout as drawn.
