@@ -76,7 +76,7 @@
       "+test=convert",
       "+test=errors",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset +sram_fault=usrambumacro +sram_fault_word=173 +sram_fault_bit=28 +sram_fault_from_ns=45000",
       "+test=fabric_reset",
       "+test=mbist",
       "+test=mbist +sram_fault=uholdaubank2umacro +sram_fault_until_ns=6000"

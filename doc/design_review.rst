@@ -195,12 +195,12 @@ C1   A conversion start during the 256-cycle     high      Taken into 7.5 and 7.
      wrong data back with valid check symbols.
      A BIST start between the scan and the
      recovery overwrites the slots.
-C2   A soft error sets bit 28 of an UNPAIRED     medium    Taken into 7.7 and Interface 4.4. A         none (no bench case)    none (no map parity)
-     entry, and a core reset follows. The                  pending entry is taken only with good
-     recovery writes stale slot contents with              parity, CONVERTING, and a partner that
-     fresh check symbols into 32 lines of an               names it back at the same window, or one
-     unconverted region, at a row taken from a             window on with pending clear, or PAIRED.
-     garbage boundary.                                     Otherwise the block sets ERROR, logs it
+C2   A soft error sets bit 28 of an UNPAIRED     medium    Taken into 7.7 and Interface 4.4. A         core_reset (a map B     none (no map parity)
+     entry, and a core reset follows. The                  pending entry is taken only with good       word's pending bit
+     recovery writes stale slot contents with              parity, CONVERTING, and a partner that      stuck at 1, refused
+     fresh check symbols into 32 lines of an               names it back at the same window, or one    for parity and state,
+     unconverted region, at a row taken from a             window on with pending clear, or PAIRED.    for parity alone and
+     garbage boundary.                                     Otherwise the block sets ERROR, logs it     for state alone)
                                                            and writes nothing.
 C3   Firmware rewrites both entries of the pair  medium    Taken into 4.2, and Interface 4.5 and 6.    convert                 none (no registers)
      during step 3, which clears pending in                While ``CONV_STATUS.BUSY`` is 1, a          (``MAP_DATA`` write
@@ -244,13 +244,13 @@ C8   ``CONV_STATUS`` showed the row but not the  low       Taken into 7.7, and I
      domains while a window is pending leaves              as a known limit.
      that window torn, not only its progress
      lost.
-C9   The intake holds only the pair's two        low       None in the text, which already states the  none (no bench case)    none (one
-     regions, but the fixed entry c mod 32 and             hold of the whole subchannel. The RTL                               subchannel, no other
-     a row start with all 32 entries free need             builds it.                                                          regions)
-     the hold of the whole subchannel that 7.5
-     states. Paired requests to other regions
-     would take a window's entries inside the
-     row.
+C9   The intake holds only the pair's two        low       None in the text, which already states the  convert (row 204 with   none (one
+     regions, but the fixed entry c mod 32 and             hold of the whole subchannel. The RTL       paired and unpaired     subchannel, no other
+     a row start with all 32 entries free need             builds it. The testbench fails any command  requests to other       regions)
+     the hold of the whole subchannel that 7.5             of the held subchannel, other than the      regions and to
+     states. Paired requests to other regions              row's own, between the row's first read     subchannel B, and a
+     would take a window's entries inside the              and its last wdone.                         paired write holding
+     row.                                                                                              entry 1 at the start)
 ===  ==========================================  ========  ==========================================  ======================  ====================
 
 Writing the RTL and the testbench of the restart brought out the faults of the text listed in the following table. Each fix was taken into the section named, where a bare section number refers to Tickseed-VLS Specification and "Interface" to Tickseed-VLS Interface and Registers.

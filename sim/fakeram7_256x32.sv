@@ -11,9 +11,7 @@ module fakeram7_256x32 (
   output logic [31:0] rd_out
 );
 
-  localparam int          WORDS      = 256;
-  localparam int          FAULT_WORD = 17;
-  localparam logic [31:0] FAULT_BITS = 32'h20;
+  localparam int WORDS = 256;
 
   logic [31:0] memory [WORDS];
 
@@ -27,9 +25,14 @@ module fakeram7_256x32 (
   // flat netlist alike:
   //   +sram_fault=u_map.u_sram_b.u_macro
   //   +sram_fault=umapusrambumacro
+  // +sram_fault_word=W and +sram_fault_bit=B move the stuck bit to bit B of
+  // word W. With +sram_fault_from_ns=T it reads as 1 only from time T (ns) on.
 
   string fault_text;
   bit    fault;
+  int    fault_word    = 17;
+  int    fault_bit     = 5;
+  real   fault_from_ns = 0.0;
 
   function automatic string letters_and_digits(input string text);
     string kept;
@@ -57,11 +60,14 @@ module fakeram7_256x32 (
 
   initial begin
     fault = 1'b0;
+    void'($value$plusargs("sram_fault_word=%d", fault_word));
+    void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+    void'($value$plusargs("sram_fault_from_ns=%f", fault_from_ns));
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
       fault = path_ends_with($sformatf("%m"), fault_text);
     end
     if (fault) begin
-      $display("%m: stuck-at-one on bit 5 of word %0d", FAULT_WORD);
+      $display("%m: stuck-at-one on bit %0d of word %0d from %0.0f ns", fault_bit, fault_word, fault_from_ns);
     end
   end
 
@@ -91,8 +97,8 @@ module fakeram7_256x32 (
       armed <= 1'b1;
       if (ce_in && we_in) begin
         memory[addr_in] <= wd_in;
-      end else if (ce_in && fault && addr_in == 8'(FAULT_WORD)) begin
-        rd_out <= memory[addr_in] | FAULT_BITS;
+      end else if (ce_in && fault && $realtime >= fault_from_ns && addr_in == 8'(fault_word)) begin
+        rd_out <= memory[addr_in] | (32'h1 << fault_bit);
       end else if (ce_in) begin
         rd_out <= memory[addr_in];
       end

@@ -94,6 +94,9 @@ package vls_sb_pkg;
   bit         conv_write_tag  [2][128];
   int         conv_write_row  [2][128];
   longint     conv_row_first  [2][int];
+  longint     conv_row_last   [2][int];
+  int         conv_head_tag   [2];
+  longint     conv_head_order [2];
 
   // A row is converting from its first command until both wdone of its last column
   function automatic bit conv_active(int sub);
@@ -298,6 +301,7 @@ package vls_sb_pkg;
       conv_row_cmds[sub].delete();
       conv_row_wdones[sub].delete();
       conv_row_need[sub].delete();
+      conv_head_tag[sub] = -1;
       for (int t = 0; t < 128; t++) conv_write_tag[sub][t] = 1'b0;
     endfunction
 
@@ -308,6 +312,7 @@ package vls_sb_pkg;
       conv_row_cmds[sub].delete();
       conv_row_wdones[sub].delete();
       conv_row_need[sub].delete();
+      conv_head_tag[sub] = -1;
     endfunction
 
     static function bit conversion_last_wdone(int sub, logic [6:0] tag);
@@ -326,9 +331,11 @@ package vls_sb_pkg;
     endfunction
 
     // First read of a row: every pass-through request of the subchannel that
-    // the block has looked up must have answered
+    // the block has looked up must have answered, and every pair entry of
+    // the subchannel must be free
     static function void conversion_read(int sub, addr_t a);
       int row;
+      int head;
       row = int'(addr_row(a));
       if (conv_rows[sub].exists(row) || (conv_flagged[sub] && row == conv_row[sub])) return;
       if (conv_active(sub)) note($sformatf("subchannel %0d: conversion of row %0d begins before row %0d ends",
@@ -352,10 +359,43 @@ package vls_sb_pkg;
                          sub, row, rw(reqs[t].write), reqs[t].addr, t));
         end
       end
+
+      // A paired request that has sent a command holds its entry at least
+      // until both halves are back, and a write until both wdone
+      for (int t = 0; t < tags; t++) begin
+        if (!reqs[t].active || reqs[t].addr[29] != 1'(sub)) continue;
+        if (!half_read[t][0] && !half_read[t][1]) continue;
+        if (!could_be_queued(t)) begin
+          fail($sformatf("subchannel %0d: row %0d started while paired %s %h tag %0d still held its pair entry",
+                         sub, row, rw(reqs[t].write), reqs[t].addr, t));
+        end
+      end
+
+      // Requests held over the last row go on before the next row starts
+      head = conv_head_tag[sub];
+      if (head >= 0 && reqs[head].active && reqs[head].order == conv_head_order[sub] && !reqs[head].started) begin
+        fail($sformatf("subchannel %0d: row %0d started before %s %h tag %0d, held at the head of the intake over the last row, went on",
+                       sub, row, rw(reqs[head].write), reqs[head].addr, head));
+      end
+      conv_head_tag[sub] = -1;
     endfunction
 
+    // The oldest request not yet sent is the head of the intake. When it
+    // belongs to this subchannel, it was held by the row.
     static function void conversion_row_end(int sub, int row);
+      int head;
       conv_rows[sub].delete(row);
+      conv_row_last[sub][row] = cycle;
+      head = -1;
+      for (int t = 0; t < tags; t++) begin
+        if (!reqs[t].active || reqs[t].started || reqs[t].kind == KIND_MAP_ERROR) continue;
+        if (head < 0 || reqs[t].order < reqs[head].order) head = t;
+      end
+      conv_head_tag[sub] = -1;
+      if (head >= 0 && reqs[head].addr[29] == 1'(sub)) begin
+        conv_head_tag[sub]   = head;
+        conv_head_order[sub] = reqs[head].order;
+      end
       for (int i = 0; i < 2; i++) begin
         if (first_paired_row[sub][conv_region[sub][i]] < row + 1) begin
           first_paired_row[sub][conv_region[sub][i]]    = row + 1;
@@ -425,6 +465,7 @@ package vls_sb_pkg;
         if (write || !conversion_running || entry_state(e) != MAP_CONVERTING) begin
           fail($sformatf("pair command tag %h to %h with raw 0 outside a conversion", tag, a));
         end else begin
+          conversion_tag_check(a, tag);
           conversion_read(sub, a);
         end
         return -1;
@@ -434,21 +475,36 @@ package vls_sb_pkg;
           (addr_region(a) == conv_region[sub][0] || addr_region(a) == conv_region[sub][1])) begin
         fail($sformatf("pair %s of %h tag %h before the conversion of its row ended", rw(write), a, tag));
       end
+
+      // The hold covers every request of the subchannel, whenever it was taken
       if (owner >= 0) begin
-        if (conv_active(sub) && reqs[owner].accepted >= conv_first_cmd(sub)) begin
-          fail($sformatf("%s %h tag %0d, taken during the conversion of row %0d, sent a command before the row ended",
-                         rw(reqs[owner].write), reqs[owner].addr, owner, conv_row[sub]));
+        if (conv_active(sub)) begin
+          fail($sformatf("%s %h tag %0d, taken %s the first read of row %0d, sent a command while that row of subchannel %0d converts",
+                         rw(reqs[owner].write), reqs[owner].addr, owner,
+                         either(reqs[owner].accepted >= conv_first_cmd(sub), "after", "before"), conv_row[sub], sub));
         end
         order_check(owner);
         return -1;
       end
       if (write && entry_state(e) == MAP_CONVERTING && conversion_running &&
           conv_row_cmds[sub].exists(int'(addr_row(a)))) begin
+        conversion_tag_check(a, tag);
         conv_write_tag[sub][tag] = 1'b1;
         conv_write_row[sub][tag] = int'(addr_row(a));
         return conv_row_cmds[sub][int'(addr_row(a))]++;
       end
+      if (conv_active(sub)) begin
+        fail($sformatf("pair %s of %h tag %h raw 1 while row %0d of subchannel %0d converts, and not one of its writes",
+                       rw(write), a, tag, conv_row[sub], sub));
+      end
       return -1;
+    endfunction
+
+    // Column c of a conversion always uses pair entry c mod 32
+    static function void conversion_tag_check(addr_t a, logic [6:0] tag);
+      if (int'(tag[5:1]) != conversion_entry(addr_column(a))) begin
+        fail($sformatf("conversion %h with tag %h, want entry %0d", a, tag, conversion_entry(addr_column(a))));
+      end
     endfunction
 
     // The oldest paired request of the pair that still needs this half

@@ -1181,6 +1181,94 @@ package vls_test_pkg;
       drain();
     endtask
 
+    // Requests beside a row: the other subchannel's first, then paired and
+    // unpaired reads and writes to other regions of the converting
+    // subchannel, then the other subchannel's again. The first two are
+    // served while the row runs. The next four wait at the intake until the
+    // row has ended, and the head of them goes on before the next row
+    // starts, so paired requests never take a window's entries c mod 32.
+    task convert_beside_row(pair_t p, pair_t neighbour, pair_t across, int row);
+      int          tags_sent [8];
+      longint      order [8];
+      longint      taken [8];
+      longint      waited;
+      addr_t       lines [8];
+      bit          writes [8];
+      logic [31:0] data;
+      longint      start;
+      longint      ended;
+
+      lines[0] = pair_line(across, 1, 300, 17);
+      lines[1] = random_unpaired_line(across.sub, ROWS);
+      lines[2] = pair_line(neighbour, 0, 310, 20);
+      lines[3] = pair_line(neighbour, 1, 311, 21);
+      lines[4] = random_unpaired_line(p.sub, ROWS);
+      lines[5] = random_unpaired_line(p.sub, ROWS);
+      lines[6] = pair_line(across, 0, 320, 22);
+      lines[7] = random_unpaired_line(across.sub, ROWS);
+      writes   = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+
+      // A paired write of the subchannel still holds entry 1 at the start,
+      // its writes held at the scheduler, while entry 0 is free again. The
+      // row must wait for the write's wdone.
+      knobs[p.sub].write_delay = '{400, 400};
+      request(pair_line(neighbour, 1, 330, 40), 1'b0, 0, 58);
+      request(pair_line(neighbour, 0, 331, 41), 1'b1, 0, 59);
+      accepted_order(59, waited);
+      while (reqs[59].order == waited && (!half_write[59][0] || !half_write[59][1])) next_cycle();
+      knobs[p.sub].write_delay = '{0, 0};
+      conversion_start(p, 0, row + 1);
+      if (!reqs[59].active || reqs[59].order != waited || half_wdone[59][0] >= 0 || half_wdone[59][1] >= 0) begin
+        fail($sformatf("the paired write of subchannel %0d had its wdone before the start, so the drain went untested",
+                       p.sub));
+      end
+      start = cycle;
+      while (!conv_row_first[p.sub].exists(row)) begin
+        next_cycle();
+        if (cycle - start > 4000) begin
+          fail($sformatf("row %0d never started", row));
+          abort();
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        tags_sent[i] = 50 + i;
+        request(lines[i], writes[i], 0, tags_sent[i]);
+      end
+      for (int i = 0; i < 6; i++) begin
+        accepted_order(tags_sent[i], order[i]);
+        taken[i] = reqs[tags_sent[i]].accepted;
+      end
+
+      // Row end: the last wdone of window 7
+      while (!conv_row_last[p.sub].exists(row)) begin
+        next_cycle();
+        if (cycle - start > 40000) begin
+          fail($sformatf("row %0d never ended", row));
+          abort();
+        end
+      end
+      ended = conv_row_last[p.sub][row];
+      for (int i = 0; i < 2; i++) begin
+        if (!finished_at.exists(order[i])) begin
+          fail($sformatf("%s %h to the other subchannel, sent ahead of the held requests, not answered while row %0d ran",
+                         rw(writes[i]), lines[i], row));
+        end
+      end
+      for (int i = 2; i < 6; i++) begin
+        if (taken[i] >= ended) begin
+          fail($sformatf("%s %h was taken only after row %0d ended, so the hold went untested", rw(writes[i]),
+                         lines[i], row));
+        end else if (finished_at.exists(order[i]) || reqs[tags_sent[i]].started) begin
+          fail($sformatf("%s %h to subchannel %0d went on while row %0d ran", rw(writes[i]), lines[i], p.sub, row));
+        end
+      end
+
+      wait_done(40000, "conversion beside requests to other regions", data);
+      conversion_entries(p, MAP_CONVERTING, row + 2, "conversion beside requests to other regions");
+      drain();
+      read_back(p, row, row + 1);
+    endtask
+
     // Starts that end at once: entries that cannot be converted end with
     // ERROR, and a boundary beyond CONV_LAST with DONE. Neither sends a
     // command or changes an entry.
@@ -1371,6 +1459,9 @@ package vls_test_pkg;
       convert_without_credits(CONV_A, 202, 1'b1);
       convert_without_credits(CONV_A, 203, 1'b0);
       audit_rows(CONV_A, 201, 203);
+
+      // Requests to other regions and to the other subchannel during a row (C9)
+      convert_beside_row(CONV_A, PAIR_A0, PAIR_B0, 204);
       conversion_running = 1'b0;
 
       // Stops inside a row, on pairs of their own
@@ -1990,7 +2081,134 @@ package vls_test_pkg;
       for (int i = 0; i < 60; i++) request(fresh_pair_line(i % 2), i % 4 == 0);
       for (int i = 0; i < 6; i++) request(pair_line(CONV_R, i % 2, 100 + i, 3 * i), 1'b0);
       drain();
+
+      // A soft error on the pending bit of an UNPAIRED entry (C2)
+      soft_error_pending();
       end_run();
+    endtask
+
+    // =========================================================================
+    // Soft error on a pending bit, then a core reset
+    // =========================================================================
+
+    // The run's fault plusargs name a map macro, the word and the bit, and
+    // the time from which that bit reads as 1
+    task soft_error_fault(output int sub, output int region, output real from_ns);
+      string text;
+      int    bit_index;
+      sub     = -1;
+      region  = -1;
+      from_ns = 0.0;
+      if (!$value$plusargs("sram_fault=%s", text) || !$value$plusargs("sram_fault_word=%d", region) ||
+          !$value$plusargs("sram_fault_bit=%d", bit_index) || !$value$plusargs("sram_fault_from_ns=%f", from_ns)) begin
+        fail("the soft-error case needs +sram_fault, +sram_fault_word, +sram_fault_bit and +sram_fault_from_ns");
+        return;
+      end
+      case (fault_bit(text))
+        10:      sub = 0;
+        11:      sub = 1;
+        default: fail($sformatf("soft error in %s, which is not a map macro", text));
+      endcase
+      if (bit_index != 28) fail($sformatf("soft error on bit %0d, want the pending bit 28", bit_index));
+      if (region < 0 || region > 255) fail($sformatf("soft error in word %0d of a 256-word map", region));
+    endtask
+
+    // Scan after a core reset over the refused entry: ERROR, the region in
+    // the log, both entries as they were, and no write to the lines that a
+    // recovery of the entry would write
+    task soft_error_reset(int sub, int region, int buddy_region, addr_t lines [$], burst_t earlier [$],
+                          string what);
+      longint reset_at;
+      reset_at = cycle;
+      core_reset_pulse(20, 1'b0);
+      reg_expect(R_CONV_STATUS, 32'h4, 32'hFFFF_FFFF, {what, ": CONV_STATUS after the scan"});
+      reg_expect(R_STATUS, 32'h0, STATUS_WALK | STATUS_CONV, {what, ": STATUS after the scan"});
+      reg_expect(R_ERR_LOG_INFO, 32'h8000_0003, 32'hFFFF_FFFF, {what, ": ERR_LOG_INFO"});
+      reg_expect(R_ERR_LOG_ADDR, {2'b00, 1'(sub), 8'(region), 21'h0}, 32'hFFFF_FFFF, {what, ": ERR_LOG_ADDR"});
+      map_kept(sub, region, {what, ": the refused entry"});
+      map_kept(sub, buddy_region, {what, ": the entry of its buddy"});
+      foreach (lines[i]) begin
+        if (command_at.exists(lines[i]) && command_at[lines[i]] >= reset_at) begin
+          fail($sformatf("%s: command to %h after the core reset", what, lines[i]));
+        end
+        if (vls_dram::get(lines[i]) != earlier[i]) begin
+          fail($sformatf("%s: line %h changed over the core reset", what, lines[i]));
+        end
+      end
+    endtask
+
+    // The entry names a buddy whose CONVERTING entry names it back at the
+    // same boundary and window. The scan must refuse it for its parity and
+    // state, then for its parity alone (a CONVERTING entry of an idle pair),
+    // and then for its state alone.
+    task soft_error_pending();
+      int     sub;
+      int     region;
+      int     bank;
+      int     group;
+      int     buddy;
+      int     buddy_region;
+      real    from_ns;
+      entry_t stored;
+      addr_t  lines [$];
+      burst_t earlier [$];
+
+      soft_error_fault(sub, region, from_ns);
+      if (sub < 0 || region < 0) return;
+      if ($realtime >= from_ns) begin
+        fail($sformatf("the soft error began at %0.0f ns, before its case at %0.0f ns", from_ns, $realtime));
+        return;
+      end
+      note($sformatf("soft error on bit 28 of word %0d of map %s from %0.0f ns, case begins at %0.0f ns", region,
+                     either(sub == 1, "B", "A"), from_ns, $realtime));
+      bank         = region / 8;
+      group        = region % 8;
+      buddy        = (bank + 9) % 32;
+      buddy_region = region_of(buddy, group);
+      if (map_copy[sub][region] != '0 || map_copy[sub][buddy_region] != '0) begin
+        fail($sformatf("soft error in region %0d, whose pair the run already uses", region));
+        return;
+      end
+      stored = make_entry(MAP_UNPAIRED, 5'(buddy), 4'd3, 14'd0);
+      map_write(sub, region, stored);
+      map_write(sub, buddy_region, make_entry(MAP_CONVERTING, 5'(bank), 4'd3, 14'd0));
+
+      // A recovery would write window 0 of row 0 in both regions
+      for (int column = 0; column < COLUMNS; column++) begin
+        lines.push_back(make_addr(1'(sub), 5'(bank), 3'(group), 14'd0, 7'(column)));
+        lines.push_back(make_addr(1'(sub), 5'(buddy), 3'(group), 14'd0, 7'(column)));
+      end
+      foreach (lines[i]) earlier.push_back(vls_dram::get(lines[i]));
+
+      // One bit flipped, so the parity is bad, and a read of the region gets MAP_ERROR
+      while ($realtime < from_ns) next_cycle();
+      map_copy[sub][region] = stored | (32'h1 << 28);
+      map_kept(sub, region, "entry with its pending bit flipped");
+      soft_error_reset(sub, region, buddy_region, lines, earlier, "pending bit flipped in an UNPAIRED entry");
+      request(lines[6], 1'b0);
+      request(lines[7], 1'b0);
+      drain();
+
+      map_write(sub, region, make_entry(MAP_CONVERTING, 5'(buddy), 4'd3, 14'd0));
+      map_copy[sub][region] = map_copy[sub][region] | (32'h1 << 28);
+      map_kept(sub, region, "CONVERTING entry with its pending bit flipped");
+      soft_error_reset(sub, region, buddy_region, lines, earlier, "pending bit flipped in a CONVERTING entry");
+
+      // Written with bad parity first, so that the flip leaves it good
+      reg_write(R_CTRL, CTRL_MAP_VALID | CTRL_PARITY_INV);
+      parity_invert = 1'b1;
+      map_write(sub, region, stored);
+      parity_invert = 1'b0;
+      reg_write(R_CTRL, CTRL_MAP_VALID);
+      map_copy[sub][region] = map_copy[sub][region] | (32'h1 << 28);
+      map_kept(sub, region, "entry with its pending and parity bits flipped");
+      soft_error_reset(sub, region, buddy_region, lines, earlier, "pending and parity bits flipped in an UNPAIRED entry");
+
+      // Every line of row 0 in both regions reads back unchanged
+      foreach (lines[i]) request(lines[i], 1'b0);
+      drain();
+      foreach (lines[i]) vls_scoreboard::audit_line(lines[i], 1'b0, '0);
+      map_write(sub, buddy_region, '0);
     endtask
 
     // =========================================================================
