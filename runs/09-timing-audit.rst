@@ -86,7 +86,27 @@ unchanged: ``make early-final`` (the command's early run on the routed netlist, 
 ``constrained`` and ``exceptions``, and ``make port-skew`` for the port registers of ``clocks``. Run 08 stays the
 closing run of this layout.
 
-4 Not done or not checked
+4 Bench cases after the run
+===========================
+
+Commit c291e8f adds the bench cases of design review C9 (the whole-subchannel hold of a conversion row, in
+``convert``) and C2 (a soft error in a pending mark, in ``core_reset``, through the map model's new word, bit and
+start plusargs). Each new check failed once on a changed copy of the RTL. The sign-off command then ran these
+checks of the new bench against run 08's netlists, with the layout unchanged.
+
+::
+
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 97 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  mutants      2 of 2 items passed, 481 s
+    PASS  gatesim      24 of 24 items passed, 1239 s
+
+The first four lines come from CI's run of the commit, the last from ``--only gatesim,mutants`` on run 08's
+synthesized and routed netlists. Coverage rose to 97.85% of lines and 97.42% of branches, and the mutant draw left
+the same five survivors.
+
+5 Not done or not checked
 =========================
 
 - No audit ended, so ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` are still not judged on the routed block.
@@ -94,4 +114,4 @@ closing run of this layout.
 - The audit's time was measured on one layout and at two machine loads. A run of the four checks alone, started
   when nothing else runs, would take about four hours a mode by the lower figure, which is longer than a session
   leaves after the flow and the rest of the sign-off.
-- The own checks were not run again, because the layout is run 08's.
+- The own checks were not run again, because the layout is run 08's. ``make idle-gates`` is new and runs in CI.

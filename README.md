@@ -42,6 +42,7 @@ The specification's targets and the closing run's results are listed below. All 
 | Cells | about 50,000 (limit 100,000 synthesized) | 83,160 synthesized, 104,742 routed, 5,059 of them hold cells | run 08 |
 | SLVT share | at most 28% | 7.3% of cells routed | `scripts/check_vt.py` |
 | Flops behind clock gates | at least 90% | 97.2% (3,537 gates) | `scripts/check_gating.py` |
+| Clock gates still while idle, RTL | 34 of 34 | 34 of 34 pass no edge in the idle stretch; the unit gate held open shows 2,499 | `make idle-gates`, `make idle-gates-fault` |
 | Scan shift through every chain, routed netlist | 36 of 36 | 36 of 36, longest 600 | `make scan-sim` |
 | March C- on the routed netlist, with and without a stuck bit | pass, and found | pass, and found | `make mbist-gate` |
 | Control outputs unknown after reset, routed netlist | 0 | 0 | `tools/xcheck.sh` |
@@ -60,8 +61,8 @@ The specification's targets and the closing run's results are listed below. All 
 - The 96 notch pins each leave one short in the flow's router report, where the router's notch obstruction overlaps the outline by one database unit; the flow counts them apart. Sign-off `routing` judges the layout as drawn.
 - Hold cells are 5,059 (run 04: 8,534). The largest class is flop data pins (2,638), among them input-port paths into port registers clocked after the mean arrival that the budgets count from. The ECO now clocks early input captures later (12 registers); the late ones are not balanced.
 - Scan: the 35 `clk` chains hold 599 or 600 flops, so the 36 scan ports leave room for 12 more `clk` flops at 600 a chain.
-- The conversion restart's bench cases do not cover a pending entry that the scan refuses (design review C2) or the whole-subchannel hold on its own (C9).
-- Mutants 8, 22, 32, 94 and 102 of run 08's draw survive with the bars met; design review section 3 gives the case for each, from a trace of every output port in every cycle of the 12 runs with each mutant applied, which is not a formal proof. The core_reset run now also resets a subchannel with every entry taken (after run 08).
+- The bench cases for a pending mark set by a soft error (design review C2, in `core_reset`) and for the whole-subchannel hold of a conversion row (C9, in `convert`) came after run 08. They pass in both simulators, and the sign-off command's `gatesim` passes them on run 08's synthesized and routed netlists (24 of 24 runs, with `--only gatesim,mutants` at commit `c291e8f`; the mutant bars are met with the same five survivors); the whole sign-off run has not been repeated with them.
+- Mutants 8, 22, 32, 94 and 102 of run 08's draw survive with the bars met; design review section 3 gives the case for each, from a trace of every output port in every cycle of the 12 runs with each mutant applied, which is not a formal proof. The sign-off bench cannot reach inside the block, so mutant 8 (the unit clock gate's test enable held at 1) stays a survivor there; the own check `make idle-gates` counts every clock gate's edges through the idle run on the RTL and fails on it.
 - The release (version 1.0) waits for a run with nothing open, which the tool rows rule out for now. The hand-off views build from this run's final database (`make handoff`).
 
 ## Layout of the repository
@@ -71,7 +72,7 @@ The specification's targets and the closing run's results are listed below. All 
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the two SRAM macros and the clock-gate cell |
 | `model/` | reference model of the code and transactions, and the protocol models |
-| `tb/` | top-level testbench, unit benches and the four-state reset bench |
+| `tb/` | top-level testbench, unit benches, the four-state reset bench and the clock-gate edge counter of `make idle-gates` |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift` |
 | `flow/` | floorplan, macro, pin, power grid, scan, placement, clock-tree, routing, ECO, final, hand-off, power, IR and port-clock stages |
 | `tools/` | everything that names the team's tools: synthesis script, make include, simulation wrappers, tool notes |
