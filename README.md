@@ -4,7 +4,7 @@ Tickseed-VLS (`vls`) is the buddy-bank virtual lockstep unit of one DDR5 channel
 
 ![Routed layout](runs/final.png)
 
-**Status: not signed off.** The closing run (run 08) took commit `967691c` from a clean checkout to GDS and through a whole sign-off run and the project's own checks. It ended with `SIGNOFF OPEN vls (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions`: every check that it judged passed, among them slack at every mode and corner, DRC, LVS, routing, IR and the gate-level bench. The four checks behind the sign-off command's timing audit of the routed block (`sdc`, `constrained`, `exceptions`, `clocks`) stand open as tool rows: the audit searches once for each input port, and each search visits all 18.9 million endpoint paths of the block, so it needs four to eleven hours a mode (run 09). The command's early run on the routed netlist and `make port-skew` stand in for them. Of the own checks, all pass but partial-load power (76.7% of full load against 35%). The conversion restart inside a row is now built and tested.
+**Status: not signed off.** The closing run (run 08) took commit `967691c` from a clean checkout to GDS and through a whole sign-off run and the project's own checks. It ended with `SIGNOFF OPEN vls (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions`: every check that it judged passed, among them slack at every mode and corner, DRC, LVS, routing, IR and the gate-level bench. The four checks behind the sign-off command's timing audit of the routed block (`sdc`, `constrained`, `exceptions`, `clocks`) stand open as tool rows: the audit searches once for each input port, and each search visits all 18.9 million endpoint paths of the block, so it needs four to eleven hours a mode (run 09). The command's early run on the routed netlist and `make port-skew` stand in for them. Of the own checks, all pass but partial-load power (76.7% of full load against 35%). The conversion restart inside a row is built and tested. Run 09 repeated the whole run from a clean checkout with patience 8 and passed every check that it reached before the audit's measured pace (14.6 s a port) showed that it could not end inside a session, and run 10 found the causes of the notch-pin markers and of the last global-routing overflow without a layout that clears both yet.
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The specification's targets and the closing run's results are listed below. All 
 | Cells | about 50,000 (limit 100,000 synthesized) | 83,160 synthesized, 104,742 routed, 5,059 of them hold cells | run 08 |
 | SLVT share | at most 28% | 7.3% of cells routed | `scripts/check_vt.py` |
 | Flops behind clock gates | at least 90% | 97.2% (3,537 gates) | `scripts/check_gating.py` |
-| Clock gates still while idle, RTL | 34 of 34 | 34 of 34 pass no edge in the idle stretch; the unit gate held open shows 2,499 | `make idle-gates`, `make idle-gates-fault` |
+| Clock gates still while idle, RTL | 34 of 34 | 34 of 34 pass no edge in the idle stretch; the unit gate held open shows 2,499 (CI of commit `c291e8f`, after run 08) | `make idle-gates`, `make idle-gates-fault` |
 | Scan shift through every chain, routed netlist | 36 of 36 | 36 of 36, longest 600 | `make scan-sim` |
 | March C- on the routed netlist, with and without a stuck bit | pass, and found | pass, and found | `make mbist-gate` |
 | Control outputs unknown after reset, routed netlist | 0 | 0 | `tools/xcheck.sh` |
