@@ -5,8 +5,7 @@ Run 10: notch-pin markers and global routing study
 Two items of the flow stay open after run 08: the router's 96 markers at the notch pins, which the flow counts apart,
 and global routing that ends one track over the held-back capacity. This run finds the cause of each on a small
 test case and on the block's layout from commit 9614b4d with the flow's own steps. No change from it is in the
-repository yet, because none reached zero overflow with the notch fix in, and a changed layout needs a whole sign-off
-run of its own.
+repository yet: the one variant that reached zero overflow with the notch fix in broke the IR limit.
 
 1 Notch pins
 ============
@@ -95,6 +94,36 @@ does not repair. Variant 3 meets timing, but its overflow is 2 and the IR drop o
 One placement of variant 3 also stopped the scan step, because a synchronizer pair that fell across a chain's share
 gave that chain 601 flops.
 
+A fourth change keeps the M5 pitch and removes the cause in the strap columns: each M2 rail keeps its via stack at
+every second strap of its net, staggered from rail to rail, so that an M4 pad stands in every fourth row of a strap
+column instead of every second (5,837 of 11,674 stacks kept on VDD, 5,942 of 11,884 on VSS). With variant 1's thinned
+corners and the notch fix, global routing ended with no overflow at seeds 1 and 2, and setup after its repair was
++10.7 ps at seed 1. A commit holding it, kept off the main line, was taken from a clean checkout through the flow to GDS (14 minutes)
+and through every sign-off check but the four of the timing audit.
+
+=====================================  ==========================================================
+Figure                                 Variant 4
+=====================================  ==========================================================
+Global routing overflow                0
+Router markers by call                 153, 118, 96, 0; 0 after the ECO; none counted apart
+Final setup / hold, flow (ps)          +5.8 / +7.3 (func and mbist), +149.8 / +7.3 (shift)
+Standard cells after the ECO           105,256, of them 5,309 hold cells; 5,213 taps
+=====================================  ==========================================================
+
+::
+
+    PASS  slack        54 of 54 items passed, 1763 s
+    PASS  gatesim      24 of 24 items passed, 2671 s
+    FAIL  ir           1 of 2 items passed, 2747 s
+            fail drop/VSS: 2.9823 % (at most 2.4), 20.9 mV at u_hold_b.u_bank_1.u_gate_read.u_icg (257.796, 94.5)
+    PASS  routing      6 of 6 items passed, 2965 s
+
+Every other check that ran passed, among them ``lvs``, ``equiv``, ``electrical`` and ``power``; ``routing`` passes
+the notch pins' pockets. The own IR check at 1.25 times full load read VDD 2.73% and VSS 3.46% against 3%. The worst
+drop lies in the channel between ``u_hold_b.u_bank_1`` and ``u_hold_b.u_bank_0`` at the top of the macro row, where
+the core's M5 straps stop at the macros' keep-out and the rails reach few straps, so halving their stacks there
+doubles the rail's run. The change is not in the repository.
+
 .. figure:: 10-groute-variant3.png
 
    Variant 3 after global routing, seed 1.
@@ -103,13 +132,15 @@ gave that chain 601 flops.
 =========
 
 The notch fix removes the markers at their cause, but it cannot go in alone, because the flow's global routing then
-overflows beyond its limit of two tracks at two of three seeds. Zero overflow was not reached. The strap via stacks
-are the larger cause in the south leg, and the next change to judge is a grid whose M5 straps reach the rails with
-fewer stacks in the middle band, with sign-off ``ir`` and the own IR check run on it.
+overflows beyond its limit of two tracks at two of three seeds. Fewer rail stacks everywhere reach zero overflow and
+meet timing, but break the IR limit on VSS in the macro channels. The next change to judge is the same stagger only
+in the south leg's middle band, where the overflow lay and the cells are 35 to 40% dense, with every stack kept in
+the channels beside the macros.
 
 4 Not done or not checked
 =========================
 
-- No layout of this run was taken through sign-off, and none replaces run 08's.
+- Variant 4 was taken through every sign-off check but the timing audit's four, and failed ``ir``; no layout of this
+  run replaces run 08's.
 - IR drop and the power grid checks were not run on variant 3.
 - The small test case has no power grid, and its geometry check measures distance to the notch, not the rule deck.

@@ -30,6 +30,6 @@ Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area
        967691c  sign-off                                                    52.5% used
 09     60457c8  sign-off,   \-          \-        \-         \-        0    run 08's       09-timing-audit.rst
                 stopped                                                     layout
-10     9614b4d  GDS, study  -15.5 to    \-        +6.3 to    1 to 4    0    39,477 core,   10-notch-pins-and-global-route.rst
-                            +3.0                  +7.1       tracks         52.5 to 52.6%
+10     9614b4d  GDS, study  -15.5 to    \-        +6.3 to    0 to 4    0    39,477 core    10-notch-pins-and-global-route.rst
+                            +5.8                  +7.3       tracks
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
