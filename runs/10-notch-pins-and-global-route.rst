@@ -133,9 +133,13 @@ doubles the rail's run. The change is not in the repository.
 
 The notch fix removes the markers at their cause, but it cannot go in alone, because the flow's global routing then
 overflows beyond its limit of two tracks at two of three seeds. Fewer rail stacks everywhere reach zero overflow and
-meet timing, but break the IR limit on VSS in the macro channels. The next change to judge is the same stagger only
-in the south leg's middle band, where the overflow lay and the cells are 35 to 40% dense, with every stack kept in
-the channels beside the macros.
+meet timing, but break the IR limit on VSS in the macro channels. A fifth change keeps every stack inside the box of each
+holding-buffer row's keep-outs and staggers them elsewhere (6,248 of 11,674 kept on VDD, 6,317 of 11,884 on VSS).
+Its global routing ended 0, 1 and 1 tracks over at seeds 1, 2 and 3, the own IR check at 1.25 times full load read
+VDD 2.05% and VSS 2.00% at seed 1, and the flow missed setup by 1.5 ps in ``func`` at SS on ``fe_req_addr[11]``
+into ``u_tracker.u_intake.slot_addr[0][11]`` through four hold cells, which the ECO did not repair. It was not taken
+through sign-off. It is the starting point for the next closing layout, together with the repair of that input
+path.
 
 4 Not done or not checked
 =========================
