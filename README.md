@@ -57,13 +57,13 @@ The specification's targets and the closing run's results are listed below. All 
 
 - `sdc`, `constrained`, `exceptions` and `clocks` are tool rows. Their timing audit searches the paths from each input port on its own, on one thread, before and after the path exceptions. Each search visits the paths of every endpoint, 18.9 million, because the timer keeps one clock arrival for each launching register (42,188) to remove reconvergence pessimism. A search takes 5.4 s with the session alone on the machine and 14.6 s beside the rest of the whole run, so the audit's 2 x 1,352 searches a mode need four to eleven hours. A whole run with patience 8 reached 128 inputs of the first pass in 50 minutes and was stopped. Patience is 2, which the longest gate-level simulation needs. Stand-ins: the command's early run on the routed netlist (`make early-final`, ideal clocks) passes `sdc`, `constrained` and `exceptions`, and `make port-skew` gives the port registers' insertion at SS and FF. Clock slew at the typical corner and the tree checks of `clocks` have no stand-in.
 - Partial-load power is 76.7% of full load against 35% (estimate), after three attempts. The traffic gate (first attempt) brought idle power from 25.8% to 6.5% and left partial load near 77%. Judged after the clock trees against 76.2%, a pass-through read loaded into the output register without a line entry (second) gave 76.5%, because the output register's new input logic sees every beat, and a clock gate for each skid slot (third) gave 76.1%, and 75.3% with the second; neither is in this run's RTL. The bench's partial load offers 2.17 times the full load's requests with the traffic and subchannel gates open, which limits any register-based pass-through path.
-- Global routing ends one track over the held-back capacity on one gcell edge, with free tracks; detailed routing closes it. Placement density 0.62, 0.57 and 0.53, routability-driven placement, M2's held-back share of 20%, 15% and 10%, and wider macro keep-outs were tried, and in run 10 cells thinned in front of the macros' pin corners and a sparser M5 grid, each at three placement seeds (1 to 3 tracks). Run 10 found two causes: the inner holding buffers' read data leave the lowest part of their pin edges where the macros take M3 out of the gcell column, and the M5 straps' via stacks cut the horizontal capacity of the south leg's middle by a fifth. Halving the rail stacks everywhere gave zero overflow and met timing, but VSS then dropped 2.98% against 2.4% in sign-off `ir`, in a channel between macros, so it is not in this flow.
+- Global routing ends one track over the held-back capacity on one gcell edge, with free tracks; detailed routing closes it. Placement density 0.62, 0.57 and 0.53, routability-driven placement, M2's held-back share of 20%, 15% and 10%, and wider macro keep-outs were tried, and in run 10 cells thinned in front of the macros' pin corners and a sparser M5 grid, each at three placement seeds (1 to 3 tracks). Run 10 found two causes: the inner holding buffers' read data leave the lowest part of their pin edges where the macros take M3 out of the gcell column, and the M5 straps' via stacks cut the horizontal capacity of the south leg's middle by a fifth. Halving the rail stacks everywhere gave zero overflow and met timing, but VSS then dropped 2.98% against 2.4% in sign-off `ir`, in a channel between macros, so it is not in this flow. Keeping every stack beside the holding buffers passed the own IR check (2.05% and 2.00% at 1.25 times) with 0, 1 and 1 tracks at three seeds, and missed setup in the flow by 1.5 ps on one input path through four hold cells; it has not been through sign-off.
 - The 96 notch pins each leave one short in the flow's router report, which the flow counts apart; sign-off `routing` judges the layout as drawn. The cause is that each pin abuts the notch's reserved obstruction, which the router's checker takes for a short (run 10). Cutting the obstruction back in front of each pin by the layer's spacing removes every such marker, but the changed placement then overflows global routing by 2 to 4 tracks, so the change waits for the overflow fix.
 - Hold cells are 5,059 (run 04: 8,534). The largest class is flop data pins (2,638), among them input-port paths into port registers clocked after the mean arrival that the budgets count from. The ECO now clocks early input captures later (12 registers); the late ones are not balanced.
 - Scan: the 35 `clk` chains hold 599 or 600 flops, so the 36 scan ports leave room for 12 more `clk` flops at 600 a chain.
 - The bench cases for a pending mark set by a soft error (design review C2, in `core_reset`) and for the whole-subchannel hold of a conversion row (C9, in `convert`) came after run 08. They pass in both simulators, and the sign-off command's `gatesim` passes them on run 08's synthesized and routed netlists (24 of 24 runs, with `--only gatesim,mutants` at commit `c291e8f`; the mutant bars are met with the same five survivors); the whole sign-off run has not been repeated with them.
 - Mutants 8, 22, 32, 94 and 102 of run 08's draw survive with the bars met; design review section 3 gives the case for each, from a trace of every output port in every cycle of the 12 runs with each mutant applied, which is not a formal proof. The sign-off bench cannot reach inside the block, so mutant 8 (the unit clock gate's test enable held at 1) stays a survivor there; the own check `make idle-gates` counts every clock gate's edges through the idle run on the RTL and fails on it.
-- The release (version 1.0) waits for a run with nothing open, which the tool rows rule out for now. The hand-off views build from this run's final database (`make handoff`).
+- The release (version 1.0) waits for a run with nothing open, which the tool rows rule out for now. A release run is a whole run; with the machine otherwise quiet, its three audits (5.2 to 5.7 s a search side by side, measured) would need about four hours after the other checks, about six hours in all. The hand-off views build from run 08's final database (`make handoff`).
 
 ## Layout of the repository
 
