@@ -117,9 +117,13 @@ Standard cells after the ECO           105,256, of them 5,309 hold cells; 5,213 
     FAIL  ir           1 of 2 items passed, 2747 s
             fail drop/VSS: 2.9823 % (at most 2.4), 20.9 mV at u_hold_b.u_bank_1.u_gate_read.u_icg (257.796, 94.5)
     PASS  routing      6 of 6 items passed, 2965 s
+    PASS  drc          3 of 3 items passed, 3299 s
+    PASS  mutants      2 of 2 items passed, 3474 s
+    SIGNOFF FAIL vls (not signed off): 23 passed; failed: ir; not applicable: record; not run: frozen, antenna,
+    clocks, sdc, constrained, exceptions, rebuilt, levels, faults
 
-Every other check that ran passed, among them ``lvs``, ``equiv``, ``electrical`` and ``power``; ``routing`` passes
-the notch pins' pockets. The own IR check at 1.25 times full load read VDD 2.73% and VSS 3.46% against 3%. The worst
+Every other check that ran passed, among them ``lvs``, ``equiv``, ``electrical`` and ``power``; ``routing`` and
+``drc`` pass the notch pins' pockets. The own IR check at 1.25 times full load read VDD 2.73% and VSS 3.46% against 3%. The worst
 drop lies in the channel between ``u_hold_b.u_bank_1`` and ``u_hold_b.u_bank_0`` at the top of the macro row, where
 the core's M5 straps stop at the macros' keep-out and the rails reach few straps, so halving their stacks there
 doubles the rail's run. The change is not in the repository.
