@@ -72,6 +72,30 @@ proc spread {names layers axis at inward from to {widths {}}} {
   }
 }
 
+# Rectangles of a box less the cuts, in dbu
+proc box_less {box cuts} {
+  set pieces [list $box]
+  foreach cut $cuts {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$cut_x1 <= $x0 || $cut_x0 >= $x1 || $cut_y1 <= $y0 || $cut_y0 >= $y1} {
+        lappend kept $piece
+        continue
+      }
+      set middle_x0 [expr {max($x0, $cut_x0)}]
+      set middle_x1 [expr {min($x1, $cut_x1)}]
+      if {$cut_x0 > $x0} { lappend kept [list $x0 $y0 $cut_x0 $y1] }
+      if {$cut_x1 < $x1} { lappend kept [list $cut_x1 $y0 $x1 $y1] }
+      if {$cut_y0 > $y0} { lappend kept [list $middle_x0 $y0 $middle_x1 $cut_y0] }
+      if {$cut_y1 < $y1} { lappend kept [list $middle_x0 $cut_y1 $middle_x1 $y1] }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+
 # ----------------------------------------------------------------------------
 # West edge, south to north
 # ----------------------------------------------------------------------------
@@ -126,6 +150,44 @@ spread [ports_of {sch_a_*}] $pin_layers_west y $die_xn -1 [expr {$die_yn + $pin_
   [expr {$die_y1 - $pin_corner_gap}] $notch_pin_widths
 spread [ports_of {sch_b_*}] $pin_layers_south x $die_yn -1 [expr {$die_xn + $pin_corner_gap}] \
   [expr {$die_x1 - $pin_corner_gap}] $notch_pin_widths
+
+# Each notch pin's layer is cleared of the die's notch obstruction in front
+# of the pin, as deep and as far to each side as the layer's spacing between
+# the pin and the notch, because the router takes a pin end that abuts the
+# obstruction for a short. Other metal keeps that spacing from both.
+set keepouts {}
+foreach bterm [$block getBTerms] {
+  if {![string match sch_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend keepouts [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
+    }
+  }
+}
+set cleared 0
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} continue
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {![dict exists $keepouts [$layer getName]]} continue
+  set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set notch_width [expr {min([$box getDX], [$box getDY])}]
+  set cuts {}
+  foreach pin [dict get $keepouts [$layer getName]] {
+    lassign $pin x0 y0 x1 y1 width
+    set space [$layer getSpacing $notch_width $width]
+    lappend cuts [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
+  }
+  set pieces [box_less $notch $cuts]
+  if {$pieces eq [list $notch]} continue
+  odb::dbObstruction_destroy $obstruction
+  foreach piece $pieces {
+    [odb::dbObstruction_create $block $layer {*}$piece] setIsSystemReserved 1
+  }
+  incr cleared
+}
+puts "Pins: notch obstructions cleared in front of [llength [ports_of {sch_*}]] pins on $cleared layers"
 
 # Every port has a place
 foreach bterm [$block getBTerms] {

@@ -27,7 +27,36 @@ source $platform_dir/setRC.tcl
 # Global placement
 # ----------------------------------------------------------------------------
 
+# A holding buffer's read data leave the lowest part of its pin edge and turn
+# down past the keep-out's corner to the lanes, where global routing ran out
+# of tracks. Cells in front of that corner are thinned out, so that their own
+# wires leave those tracks to the read data. The legalizer takes such a
+# blockage for a full one, so it stands during global placement alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $macro_halo halo_x halo_y
+lassign $corner_blockage corner_width corner_depth corner_height corner_density
+set corners {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_hold_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  if {[$inst getOrient] eq "R0"} {
+    set right [expr {double([$box xMin]) / $dbu - $halo_x}]
+    set left [expr {$right - $corner_width}]
+  } else {
+    set left [expr {double([$box xMax]) / $dbu + $halo_x}]
+    set right [expr {$left + $corner_width}]
+  }
+  lappend corners [create_blockage -max_density $corner_density \
+    -region [list $left [expr {$bottom - $halo_y - $corner_depth}] $right [expr {$bottom + $corner_height}]]]
+}
+
 global_placement -timing_driven -density $place_density -random_seed $seed
+
+foreach blockage $corners {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -51,7 +80,6 @@ buffer_ports
 # cells a bit (1,309 chains in the run before this step). Their port buffer
 # becomes the kit's delay cell of the same area, which costs such a path
 # about 35 ps of the slow corner's 500.
-set block [ord::get_db_block]
 set delayed 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue

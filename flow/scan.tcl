@@ -153,13 +153,18 @@ proc strips {units count} {
     incr total [llength [lindex $item 2]]
   }
 
+  # A synchronizer pair that straddles a strip's goal would put the strip one
+  # flop over the even share, so no strip but the last takes more than that
+  set limit [expr {($total + $count - 1) / $count}]
   set result {}
   set taken 0
   set start 0
   for {set strip 1} {$strip <= $count} {incr strip} {
     set goal [expr {double($total) * $strip / $count}]
+    set first $taken
     set end $start
-    while {$end < [llength $keyed] && ($taken < $goal || $strip == $count)} {
+    while {$end < [llength $keyed] && ($strip == $count ||
+           ($taken < $goal && $taken - $first + [llength [lindex $keyed $end 2]] <= $limit))} {
       incr taken [llength [lindex $keyed $end 2]]
       incr end
     }

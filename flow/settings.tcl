@@ -81,6 +81,10 @@ set ground_pin       VSS
 set rail_width       0.018
 set mesh_low         {M5 0.12 5.4 M6 0.288 5.4}
 
+# Outside the holding-buffer rows each rail meets every second M5 strap of
+# its net through a via stack, so one every 10.8 um
+set rail_tap_step    2
+
 # M8 and M9 just under the deck's widest strap of 2 um, two of each rail in
 # each 25 um. With one 1.6 um strap a rail every 25 um, the bump array, with
 # half as many bumps a rail as before, left VSS 3.5% and VDD 2.5% down at
@@ -128,6 +132,13 @@ set signal_layers    M2-M7
 # at the macros' pin corners and in the south leg, and one at 0.53 with the
 # wider halo.
 set place_density    0.53
+
+# Cells thinned out in front of each holding buffer's pin corner during
+# global placement: width beyond the keep-out, depth below it and height up
+# the pin edge in um, and the highest density in percent. An inner bank's
+# read data took 14 of the 18 routes on the gcell edge below its corner.
+set corner_blockage  {5.0 5.0 10.0 30}
+
 set port_buffer      BUFx4_ASAP7_75t_R
 set port_delay_cell  HB4xp67_ASAP7_75t_R
 
@@ -175,9 +186,9 @@ set layer_adjustment {M2 0.15 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
 set route_iterations 100
 
 # Overflow in tracks that the step accepts. Zero was reached on the frozen
-# RTL (run 06); on the closing layout the router's last two single tracks
-# only moved as M2's held-back share went from 15% to 10%, and the detailed
-# router closes them without a marker.
+# RTL (run 06). On the closing layout one or two single tracks are left, on an
+# inner bank's pin column or on an M5 strap, wherever the placement of the
+# lanes crowds them, and the detailed router closes them without a marker.
 set route_overflow   2
 
 # ----------------------------------------------------------------------------
