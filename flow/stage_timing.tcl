@@ -10,19 +10,27 @@ set report    $build_dir/reports/${stage}_$mode.txt
 
 source $flow_dir/settings.tcl
 set timing_corners $tree_corners
+
+# With VLS_CORNER, one corner alone, as sign-off loads them: with both
+# loaded, the register that the port budgets count from is the one nearest
+# the mean at both corners, and an input path's slack moved by 2.5 ps
+set only_corner [expr {[info exists ::env(VLS_CORNER)] ? $::env(VLS_CORNER) : ""}]
+if {$only_corner ne ""} {
+  set timing_corners [dict create $only_corner [dict get $tree_corners $only_corner]]
+  set report $build_dir/reports/${stage}_${mode}_$only_corner.txt
+}
 source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/vls_$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Extracted wires on the final database, read once for each corner, else
 # wires by the global routes once they exist, else by placement
 if {[string match 6_* $stage]} {
-  foreach corner [dict keys $tree_corners] {
+  foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $build_dir/final.spef
   }
 } elseif {[string match 4_* $stage]} {
@@ -31,21 +39,35 @@ if {[string match 6_* $stage]} {
   estimate_parasitics -placement
 }
 
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the constraints pick from the wires known when they are read, as
+# sign-off does after its extraction. Read before the wires, they picked a
+# register from estimated clock wires, and on the final database the slack
+# of an input path moved by up to 7.6 ps against a read after them.
+read_constraints $flow_dir/../constraints/vls_$mode.sdc
+
 check_constraints 1
 
 # Setup at the slow corner, hold at the fast one
-with_output_to_variable setup {
-  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1
+set checks {}
+if {[dict exists $timing_corners slow]} {
+  with_output_to_variable setup {
+    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1
+  }
+  lappend checks max $setup slow
 }
-with_output_to_variable hold {
-  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+if {[dict exists $timing_corners fast]} {
+  with_output_to_variable hold {
+    report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+  }
+  lappend checks min $hold fast
 }
 with_output_to_variable total { report_tns -digits 1 }
 
 # The worst of all path groups, as report_worst_slack has no corner
 set worst {}
-foreach {check paths corner} [list max $setup slow min $hold fast] {
+foreach {check paths corner} $checks {
   set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} $paths]
   set values [lmap {line value} $slacks { set value }]
   set least [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
@@ -55,7 +77,8 @@ foreach {check paths corner} [list max $setup slow min $hold fast] {
 set channel [open $report w]
 puts $channel [join $worst \n]
 puts $channel $total
-puts $channel $setup
-puts $channel $hold
+foreach {check paths corner} $checks {
+  puts $channel $paths
+}
 close $channel
 puts [join $worst \n]
