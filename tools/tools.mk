@@ -102,6 +102,19 @@ for mode in $(MODES); do \
 done
 endef
 
+# $(call final_timing,STAGE): the same on extracted wires, one corner a
+# session as sign-off loads them
+define final_timing
+for mode in $(MODES); do \
+  for corner in slow fast; do \
+    $(LAYOUT_ENV) VLS_STAGE=$(1) VLS_MODE=$$mode VLS_CORNER=$$corner $(LAYOUT) \
+      -log $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.log flow/stage_timing.tcl > /dev/null || exit 1; \
+  done; \
+  echo "$(1) $$mode: $$(grep -h 'worst slack' $(LAYOUT_DIR)/reports/$(1)_$${mode}_slow.txt \
+    $(LAYOUT_DIR)/reports/$(1)_$${mode}_fast.txt | tr '\n' ' ')"; \
+done
+endef
+
 cts: $(LAYOUT_DIR)/3_cts.odb
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.def flow/cts.tcl flow/scan_leaf.tcl flow/clocks.tcl flow/stage_timing.tcl
@@ -143,7 +156,7 @@ final: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
 	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/final.log flow/final.tcl > /dev/null || { rm -f $@; exit 1; }
-	$(call stage_timing,6_final)
+	$(call final_timing,6_final)
 	$(LAYOUT_ENV) VLS_STAGE=final $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_final.log 2>&1
 	$(SHRINK) $(LAYOUT_DIR)/reports/final.png $(LAYOUT_DIR)/reports/final_small.png
 
