@@ -185,11 +185,11 @@ set clock_layers     M4-M7
 set layer_adjustment {M2 0.15 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.1}
 set route_iterations 100
 
-# Overflow in tracks that the step accepts. Zero was reached on the frozen
-# RTL (run 06). On the closing layout one or two single tracks are left, on an
-# inner bank's pin column or on an M5 strap, wherever the placement of the
-# lanes crowds them, and the detailed router closes them without a marker.
-set route_overflow   2
+# Overflow in tracks that the step accepts. The last single tracks sat on an
+# inner bank's pin column and beside the M5 straps' via stacks (run 10); with
+# the pin corners thinned and the stacks kept to the holding-buffer rows the
+# closing layout has none, and the step now accepts none.
+set route_overflow   0
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
