@@ -6,13 +6,10 @@ include = "signoff/vls.limits.toml"
 design  = "design.json"
 
 # The longest single runs are gate-level simulations of up to 17 minutes
-# against a base time-out of 20. The routed block's timing audit searches
-# once from each input port, 2 x 1,352 searches a mode, at 5.2 to 5.7 s a
-# search with the three mode audits side by side on an otherwise quiet
-# machine (run 09): about 4.3 hours against a base time-out of 60 minutes.
-# Patience 6 gives it six hours. Beside other work a search took 14.6 s, so
-# a whole run needs the machine to itself.
-patience = 6
+# against a base time-out of 20. The routed block's timing audit needs 4.5 to
+# 6.5 hours a mode (run 11), more than a session leaves whatever the patience,
+# so its four checks are tool rows (signoff/pending)
+patience = 2
 
 [files]
 synth = "build/synth/synth.v"
