@@ -6,8 +6,8 @@ include = "signoff/vls.limits.toml"
 design  = "design.json"
 
 # The longest single runs are gate-level simulations of up to 17 minutes
-# against a base time-out of 20. The routed block's timing audit needs 4.5 to
-# 6.5 hours a mode (run 11), more than a session leaves whatever the patience,
+# against a base time-out of 20. The routed block's timing audit needs 4.4 to
+# 6.2 hours a mode (run 11), more than a session leaves whatever the patience,
 # so its four checks are tool rows (signoff/pending)
 patience = 2
 
