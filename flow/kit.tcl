@@ -38,11 +38,15 @@ foreach {corner process} $lib_corners {
   }
 }
 
-# The same cells as synthesis may use, and no scan cell until the swap
-set_dont_use {
-  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-  *x1p*_ASAP7* *xp*_ASAP7*
+# The same cells as synthesis may use, and no scan cell until the swap. A
+# stage that only times (timing_only) repairs nothing and sets no list, which
+# OpenROAD accepts only once a design is read.
+if {![info exists timing_only]} {
+  set_dont_use {
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    *x1p*_ASAP7* *xp*_ASAP7*
+  }
 }
 
 # The technology LEF gives the cuts no resistance, so extraction would take

@@ -19,19 +19,35 @@ if {$only_corner ne ""} {
   set timing_corners [dict create $only_corner [dict get $tree_corners $only_corner]]
   set report $build_dir/reports/${stage}_${mode}_$only_corner.txt
 }
+# The final database is timed in OpenROAD from its DEF, with OpenROAD's
+# extraction (extract.tcl), as sign-off times it: the router's extraction
+# reads 8% more capacitance, and the router's timer picks another register
+# for the port budgets to count from (tools/README.rst)
+set final_stage [string match 6_* $stage]
+if {$final_stage} {
+  set timing_only 1
+}
 source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 
-read_db $build_dir/$stage.odb
+if {$final_stage} {
+  read_def $build_dir/final.def
+} else {
+  read_db $build_dir/$stage.odb
+}
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Extracted wires on the final database, read once for each corner, else
 # wires by the global routes once they exist, else by placement
-if {[string match 6_* $stage]} {
+if {$final_stage} {
+  set spef_file $build_dir/final_openroad.spef
+  if {![file exists $spef_file]} {
+    error "no extraction $spef_file"
+  }
   foreach corner [dict keys $timing_corners] {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $spef_file
   }
 } elseif {[string match 4_* $stage]} {
   estimate_parasitics -global_routing
