@@ -102,14 +102,26 @@ for mode in $(MODES); do \
 done
 endef
 
-# $(call final_timing,STAGE): the same on extracted wires, one corner a
-# session as sign-off loads them
+# $(call final_timing,STAGE): the final database in OpenROAD, as sign-off
+# reads it: its DEF extracted again (flow/extract.tcl), then each mode and
+# corner in a session of its own, the six side by side (3.5 GB and 5.5
+# minutes each). laypnr's extraction reads 8% more capacitance, and its
+# timer picks another register for the port budgets to count from.
+TIMING := openroad -exit -no_splash -threads 2
+
 define final_timing
+$(LAYOUT_ENV) $(TIMING) flow/extract.tcl > $(LAYOUT_DIR)/extract.log 2>&1 \
+  || { tail -3 $(LAYOUT_DIR)/extract.log; exit 1; }
+pids=""; \
 for mode in $(MODES); do \
   for corner in slow fast; do \
-    $(LAYOUT_ENV) VLS_STAGE=$(1) VLS_MODE=$$mode VLS_CORNER=$$corner $(LAYOUT) \
-      -log $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.log flow/stage_timing.tcl > /dev/null || exit 1; \
+    $(LAYOUT_ENV) VLS_STAGE=$(1) VLS_MODE=$$mode VLS_CORNER=$$corner $(TIMING) \
+      flow/stage_timing.tcl > $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
   done; \
+done; \
+failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+[ $$failed = 0 ] || { grep -h -m1 '^Error' $(LAYOUT_DIR)/$(1)_*_*.log; exit 1; }; \
+for mode in $(MODES); do \
   echo "$(1) $$mode: $$(grep -h 'worst slack' $(LAYOUT_DIR)/reports/$(1)_$${mode}_slow.txt \
     $(LAYOUT_DIR)/reports/$(1)_$${mode}_fast.txt | tr '\n' ' ')"; \
 done
@@ -154,7 +166,7 @@ $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl flow/routes.tcl
 
 final: $(LAYOUT_DIR)/6_final.odb
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl flow/extract.tcl flow/stage_timing.tcl
 	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/final.log flow/final.tcl > /dev/null || { rm -f $@; exit 1; }
 	$(call final_timing,6_final)
 	$(LAYOUT_ENV) VLS_STAGE=final $(PICTURE) flow/image.tcl > $(LAYOUT_DIR)/image_final.log 2>&1
