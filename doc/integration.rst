@@ -152,7 +152,7 @@ Every other port, in       10 ns             5,000 ps (50%)      5,000 ps
 shift
 =========================  ================  ==================  ================
 
-The reset ports take no share, because the block synchronizes them (section 2). Inside the block every path from either of them is bounded to 909 ps, ignoring clock latency, in every mode, including the scan bypass in shift. The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's registers, whose mean arrival after the ``clk`` pin is the insertion delay that the Liberty views carry and the run table records. Any skew between the two comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
+The reset ports take no share, because the block synchronizes them (section 2). Inside the block every path from either of them is bounded to 909 ps, ignoring clock latency, in every mode, including the scan bypass in shift. The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's port registers, whose mean arrival after the ``clk`` pin is the insertion delay that section 9 gives and the port budgets count from. The Liberty views carry the earliest and the latest arrival at any register of the block instead (``min_clock_tree_path`` and ``max_clock_tree_path``, 442.8 and 589.9 ps for ``clk`` at SS in run 12), which bound the tree but are not the figure to balance to. Any skew between the chip's tree and the port registers' mean comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
 
 7 Hand-off
 ==========
@@ -184,7 +184,7 @@ Each timing model is written in a session that loads only its own corner, becaus
 
 The SDC files hold only constraint commands and object queries, with times in ps and loads in fF, and a chip can read them without this repository. Variables, loops and the port-budget helper are resolved. Port delays count from the register clock pin named by ``-reference_pin``, which the helper picked as the one nearest the mean clock arrival at all three corners. The drivers and loads of section 6 stay in these files.
 
-The PDK's extraction rules hold one model, so the three SPEF files are the same extraction. It is the router's extraction, which the flow's own timing reads. Sign-off extracts the layout again with its own tool, and on the layout of run 04 the router's total wire capacitance was 7.6% above that of sign-off.
+The PDK's extraction rules hold one model, so the three SPEF files are the same extraction. It is the router's extraction, which the flow's own timing reads. Sign-off extracts the layout again with its own tool, and on the layout of run 12 the router's extraction read 8% more net capacitance in total than sign-off's, and 12% more on the median net, so the SPEF files are on the safe side.
 
 The timing, the power at the three loads (``full_load``, ``partial_load``, ``idle``), the IR results and the BIST simulation on the final netlist stand in the run table, with their sign-off reports. Power and IR figures are marked as estimates there.
 
@@ -196,15 +196,15 @@ The 36 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, wit
 9 Measured figures
 ==================
 
-The figures below come from the closing run (run 08, commit ``967691c``): the whole sign-off run and the project's own checks on the routed block. The clock insertion is the mean arrival after the clock pin at the registers of the port paths, with the spread among them, as ``make port-skew`` measures it.
+The figures below come from the closing run (run 12, commit ``ff7f9c3``): the whole sign-off run and the project's own checks on the routed block. The clock insertion is the mean arrival after the clock pin at the registers of the port paths, with the spread among them, as ``make port-skew`` measures it.
 
 =====================================  ===========================  ===========================
 Figure                                 Slow corner (SS)             Fast corner (FF)
 =====================================  ===========================  ===========================
-``clk`` insertion, port registers      548.6 ps, spread 40.6 ps     255.4 ps, spread 19.9 ps
-``hclk`` insertion, port registers     83.0 ps, spread 1.4 ps       38.6 ps, spread 1.0 ps
-Worst setup slack, every mode          +2.6 ps (func and mbist)     \-
-Worst hold slack, every mode           \-                           +6.9 ps
+``clk`` insertion, port registers      550.8 ps, spread 38.0 ps     256.4 ps, spread 18.7 ps
+``hclk`` insertion, port registers     83.8 ps, spread 1.0 ps       39.0 ps, spread 0.9 ps
+Worst setup slack, every mode          +17.7 ps (func and mbist)    \-
+Worst hold slack, every mode           \-                           +7.4 ps
 =====================================  ===========================  ===========================
 
 Standard-cell power at the three loads of the bench, at the typical corner, is listed below. The SRAMs add 15.9 mW at full load at the assumed figures. All power and IR figures are estimates.
@@ -212,9 +212,9 @@ Standard-cell power at the three loads of the bench, at the typical corner, is l
 ================  ===============  ==================
 Load              Cells (mW)       Share of full load
 ================  ===============  ==================
-``full_load``     46.36            100%
-``partial_load``  35.57            76.7% (limit 35%)
-``idle``          3.00             6.5% (limit 15%)
+``full_load``     46.64            100%
+``partial_load``  35.79            76.7% (limit 35%)
+``idle``          2.91             6.2% (limit 15%)
 ================  ===============  ==================
 
 The static IR drop of each rail is listed below, with the bump array of section 5.
@@ -222,8 +222,8 @@ The static IR drop of each rail is listed below, with the bump array of section 
 ===========================================  ========  ========  =======
 Figure                                       VDD       VSS       Limit
 ===========================================  ========  ========  =======
-At full load (sign-off)                      1.83%     1.85%     2.4%
-At 1.25 times, SRAMs at 1.5 and 0.1 mW        2.14%     2.04%     3%
+At full load (sign-off)                      1.81%     1.82%     2.4%
+At 1.25 times, SRAMs at 1.5 and 0.1 mW        2.07%     2.00%     3%
 ===========================================  ========  ========  =======
 
 10 Open items
