@@ -163,6 +163,18 @@ Items from ``report.json``:
     coverage branches     97.417 % (at least 90), 792 of 813 covered
     goals die_area_um2    54678 (at most 54680)
 
+The five worst setup paths of ``func`` at SS in sign-off's report (``timing/func/SS/setup.rpt``), in ps:
+
+=========  =====================================================  ==================================================
+Slack      Startpoint                                             Endpoint
+=========  =====================================================  ==================================================
++17.7      ``u_tracker.g_sub[1].u_sub.entry_high[4][2]``          ``u_tracker.u_intake.head_tag_q[4]``
++18.3      ``u_tracker.g_sub[1].u_sub.entry_high[4][2]``          ``u_tracker.u_intake.head_tag_q[2]``
++20.0      ``fe_req_addr[18]`` (input port)                       ``u_tracker.u_intake.slot_addr[1][18]``
++21.1      ``fe_req_addr[18]`` (input port)                       ``u_tracker.u_intake.slot_addr[2][18]``
++21.9      ``u_tracker.g_sub[1].u_sub.entry_high[4][2]``          ``u_tracker.u_intake.head_tag_q[1]``
+=========  =====================================================  ==================================================
+
 The mutant draw left survivors 8, 22, 32, 94 and 102 with the bars met, as in run 11. Sign-off's full-load power,
 63.69 mW, counts the SRAMs by their views and is an estimate.
 
