@@ -19,18 +19,22 @@ if {$only_corner ne ""} {
   set timing_corners [dict create $only_corner [dict get $tree_corners $only_corner]]
   set report $build_dir/reports/${stage}_${mode}_$only_corner.txt
 }
-# The final database is timed in OpenROAD from its DEF, with OpenROAD's
-# extraction (extract.tcl), as sign-off times it: the router's extraction
-# reads 8% more capacitance, and the router's timer picks another register
-# for the port budgets to count from (tools/README.rst)
+# The final database is timed on OpenROAD's extraction (extract.tcl), as
+# sign-off extracts it: the router's own reads 8% more capacitance. With
+# VLS_FROM_DEF the session is OpenROAD itself, reading the DEF, since the
+# router's timer also picks another register for the port budgets to count
+# from (tools/README.rst). OpenSTA passes no edge through a clock gate whose
+# test enable is held at 1, so in shift it would leave the gated registers
+# untimed (27,340 endpoints): shift stays with the router's timer.
 set final_stage [string match 6_* $stage]
-if {$final_stage} {
+set from_def [expr {[info exists ::env(VLS_FROM_DEF)] && $::env(VLS_FROM_DEF) eq "1"}]
+if {$from_def} {
   set timing_only 1
 }
 source $flow_dir/kit.tcl
 source $flow_dir/checks.tcl
 
-if {$final_stage} {
+if {$from_def} {
   read_def $build_dir/final.def
 } else {
   read_db $build_dir/$stage.odb
