@@ -102,25 +102,35 @@ for mode in $(MODES); do \
 done
 endef
 
-# $(call final_timing,STAGE): the final database in OpenROAD, as sign-off
-# reads it: its DEF extracted again (flow/extract.tcl), then each mode and
-# corner in a session of its own, the six side by side (3.5 GB and 5.5
-# minutes each). laypnr's extraction reads 8% more capacitance, and its
-# timer picks another register for the port budgets to count from.
-TIMING := openroad -exit -no_splash -threads 2
+# $(call final_timing,STAGE): the final database on a second extraction in
+# openroad (flow/extract.tcl), as sign-off extracts it, then each mode and
+# corner in a session of its own, the six side by side. func and mbist are
+# timed in openroad from the DEF (3.5 GB and 5.5 minutes a session), since
+# laypnr's timer picks other registers for the port budgets to count from;
+# shift stays in laypnr, since OpenSTA passes no edge through a clock gate
+# whose test enable is held at 1. A failed session removes the database.
+TIMING         := openroad -exit -no_splash -threads 2
+DEF_TIMED_MODES := func mbist
 
 define final_timing
 $(LAYOUT_ENV) $(TIMING) flow/extract.tcl > $(LAYOUT_DIR)/extract.log 2>&1 \
-  || { tail -3 $(LAYOUT_DIR)/extract.log; exit 1; }
+  || { tail -3 $(LAYOUT_DIR)/extract.log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 pids=""; \
 for mode in $(MODES); do \
   for corner in slow fast; do \
-    $(LAYOUT_ENV) VLS_STAGE=$(1) VLS_MODE=$$mode VLS_CORNER=$$corner $(TIMING) \
-      flow/stage_timing.tcl > $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+    log=$(LAYOUT_DIR)/$(1)_$${mode}_$$corner.log; \
+    if echo " $(DEF_TIMED_MODES) " | grep -q " $$mode "; then \
+      $(LAYOUT_ENV) VLS_FROM_DEF=1 VLS_STAGE=$(1) VLS_MODE=$$mode VLS_CORNER=$$corner $(TIMING) \
+        flow/stage_timing.tcl > $$log 2>&1 & \
+    else \
+      $(LAYOUT_ENV) VLS_STAGE=$(1) VLS_MODE=$$mode VLS_CORNER=$$corner $(LAYOUT) -log $$log \
+        flow/stage_timing.tcl > /dev/null & \
+    fi; \
+    pids="$$pids $$!"; \
   done; \
 done; \
 failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-[ $$failed = 0 ] || { grep -h -m1 '^Error' $(LAYOUT_DIR)/$(1)_*_*.log; exit 1; }; \
+[ $$failed = 0 ] || { grep -h -m1 '^Error' $(LAYOUT_DIR)/$(1)_*_*.log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }; \
 for mode in $(MODES); do \
   echo "$(1) $$mode: $$(grep -h 'worst slack' $(LAYOUT_DIR)/reports/$(1)_$${mode}_slow.txt \
     $(LAYOUT_DIR)/reports/$(1)_$${mode}_fast.txt | tr '\n' ' ')"; \
