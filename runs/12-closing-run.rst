@@ -63,20 +63,22 @@ this run's ``final.def``:
   (556 ps) and reads +68.5 ps.
 
 Commits 85420ca and a4933ad therefore time the final stage in OpenROAD from the DEF, on a second extraction, one
-mode and corner a session. Run on this run's layout (``final.def`` equal by MD5), it reads the figures below, against
-sign-off's:
+mode and corner a session. A clean rebuild of commit 8a38b1c (``make views final gds``) then stopped at that stage
+in ``shift``: OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it left 27,340 endpoints
+of gated registers untimed, and the flow's constraint check refused them. Commits 3ec6d29 and c5ce02a keep ``shift``
+with the layout tool's timer, on OpenROAD's extraction. Run on this run's layout (the rebuild's ``final.def`` equal
+to this run's by MD5, final stage 10 minutes), the final stage reads the figures below, against sign-off's:
 
 =========  ======================  ======================  ======================
-Mode       Flow, layout tool       Flow, OpenROAD          Sign-off
+Mode       Flow, layout tool       Flow, final stage now   Sign-off
 =========  ======================  ======================  ======================
 func       +6.1 / +7.3             +17.7 / +7.4            +17.7 / +7.4
 mbist      +8.3 / +7.3             +17.7 / +7.4            +17.7 / +7.4
-shift      +106.7 / +7.3           +106.7 / +7.3           +108.1 / +7.4
+shift      +106.7 / +7.3           +108.3 / +7.2           +108.1 / +7.4
 =========  ======================  ======================  ======================
 
-Setup and hold agree to the tenth of a picosecond in ``func`` and ``mbist``, on the same paths. In ``shift`` both
-report the same worst path, from ``rst_n`` into ``u_map.u_sram_b.u_macro/wd_in[28]``, 1.4 ps apart; that difference
-was not traced. The ECO still repairs by the layout tool's figures, which are harsher on long wires; its margin stays
+Setup and hold agree to the tenth of a picosecond in ``func`` and ``mbist``, on the same paths, and within 0.2 ps in
+``shift``. The ECO still repairs by the layout tool's figures, which are harsher on long wires; its margin stays
 on the safe side.
 
 =================================  ==============================  ==============================
@@ -235,5 +237,5 @@ mean arrival, which the port budgets count from, is in section 3 (``make port-sk
   minutes at patience 2, as run 11's pace foretold (section 2). The early run on the routed netlist and ``make port-skew`` stand in for it; clock slew at the typical corner and the tree checks of
   ``clocks`` have no stand-in.
 - The ECO judges by the layout tool's extraction and timer, not by sign-off's; the final stage's figures come from
-  commit a4933ad, run on this layout after the run, not from ``make final`` of commit ff7f9c3.
+  commit c5ce02a, run on this layout after the run, not from ``make final`` of commit ff7f9c3.
 - The hand-off SPEF and timing models come from the layout tool's extraction, which is the harsher one.

@@ -57,7 +57,7 @@ The specification's targets and the closing run's results are listed below. All 
 
 - `sdc`, `constrained`, `exceptions` and `clocks` are tool rows. Their timing audit searches the paths from each input port on its own, on one thread, before and after the path exceptions. Each search visits the paths of every endpoint, 18.9 million, because the timer keeps one clock arrival for each launching register (42,188) to remove reconvergence pessimism. In run 11, with patience 6 and the machine otherwise quiet, each mode had searched from 670 of its 1,350 inputs 93 minutes after its searches began (5.8 to 8.3 s an input), so the whole run would need 5.6 to 7.0 hours; it was stopped. Run 12 ran it again at patience 2 (it timed out after 120 minutes, each mode with 760 to 782 of the 1,350 inputs of its first pass searched, about 8.3 s an input, as in run 11). Stand-ins: the command's early run on the routed netlist (`make early-final`, ideal clocks) passes `sdc`, `constrained` and `exceptions`, and `make port-skew` gives the port registers' insertion at SS and FF. Clock slew at the typical corner and the tree checks of `clocks` have no stand-in.
 - Partial-load power is 76.7% of full load against 35% (estimate), after three attempts. The traffic gate (first attempt) brought idle power from 25.8% to 6.5% and left partial load near 77%. Judged after the clock trees against 76.2%, a pass-through read loaded into the output register without a line entry (second) gave 76.5%, because the output register's new input logic sees every beat, and a clock gate for each skid slot (third) gave 76.1%, and 75.3% with the second; neither is in this RTL. The bench's partial load offers 2.17 times the full load's requests with the traffic and subchannel gates open, which limits any register-based pass-through path.
-- The flow's repair (the ECO) judges by the layout tool's own extraction and timer, which read harsher than sign-off: 8% more net capacitance (about 22 ps on the long paths into the SRAMs), and for port paths another register for the budgets to count from (`tools/README.rst`). The final stage now extracts and times the layout as sign-off does and reads its figures (+17.7 ps setup in `func` at SS); the ECO keeps its margin on the safe side.
+- The flow's repair (the ECO) judges by the layout tool's own extraction and timer, which read harsher than sign-off: 8% more net capacitance (about 22 ps on the long paths into the SRAMs), and for port paths another register for the budgets to count from (`tools/README.rst`). The final stage now extracts the layout as sign-off does and times `func` and `mbist` in OpenROAD, reading sign-off's figures (+17.7 ps setup at SS, +7.4 ps hold at FF); `shift` stays with the layout tool's timer on that extraction (+108.3 and +7.2 ps against +108.1 and +7.4), because OpenSTA passes no edge through a clock gate whose test enable is held at 1 (commit `c5ce02a`, on run 12's layout). The ECO keeps its margin on the safe side.
 - Hold cells are 4,704 (run 04: 8,534): flop data pins 2,055, scan inputs 1,830, SRAM inputs 702, other 85, output ports 26 and clock-gate enables 5.
 - Scan: the 35 `clk` chains hold 599 or 600 flops, so the 36 scan ports leave room for 12 more `clk` flops at 600 a chain.
 - Mutants 8, 22, 32, 94 and 102 of the draw survive with the bars met; design review section 3 gives the case for each, from a trace of every output port in every cycle of the 12 runs with each mutant applied, which is not a formal proof. The sign-off bench cannot reach inside the block, so mutant 8 (the unit clock gate's test enable held at 1) stays a survivor there; the own check `make idle-gates` counts every clock gate's edges through the idle run on the RTL and fails on it.
