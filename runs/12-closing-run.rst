@@ -78,7 +78,8 @@ shift      +106.7 / +7.3           +108.3 / +7.2           +108.1 / +7.4
 =========  ======================  ======================  ======================
 
 Setup and hold agree to the tenth of a picosecond in ``func`` and ``mbist``, on the same paths, and within 0.2 ps in
-``shift``. The ECO still repairs by the layout tool's figures, which are harsher on long wires; its margin stays
+``shift``. A clean rebuild of commit 9ce23e3 (``make views final gds``, 21.8 minutes beside a CI run) gave the same
+``final.def`` and the same final-stage figures. The ECO still repairs by the layout tool's figures, which are harsher on long wires; its margin stays
 on the safe side.
 
 =================================  ==============================  ==============================

@@ -88,4 +88,4 @@ The build needs the installed sign-off command `signoff`, which alone decides si
 
 `make ci` runs what continuous integration runs (`.ci/run` calls it): the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout flow through detailed placement with placed timing in every mode, the floorplan and scan check, the flow's fault cases, the gate-level and GDS fault cases, the equivalence check of the placed netlist against the RTL, and the early sign-off run on the placed design. Its last line names the steps that passed, the one that failed and those not run. It took about 25 minutes on this machine with other work beside it.
 
-Other targets: `make final gds` (the layout to the routed, filled database and its GDS, about 20 minutes from synthesis), `make signoff` (the whole sign-off run with `--record`, about two and a half hours, then the project's own checks with `make own-checks`, about 50 minutes), `make scan-sim`, `make mbist-gate`, `make power`, `make ir`, `make port-skew` and `make early-final` (the own checks one by one, the last the sign-off command's early run on the routed netlist), `make power-breakdown` (power by unit and kind on any layout), `make handoff` (GDS, abstract LEF free over the notch, Liberty for SS, FF and TT, netlists, SPEF and SDC for each mode, with a read-back check), `make bench`, `make checks` and `make model` (protocol models, outside continuous integration).
+Other targets: `make final gds` (the layout to the routed, filled database and its GDS, about 22 minutes from synthesis), `make signoff` (the whole sign-off run with `--record`, about two and a half hours, then the project's own checks with `make own-checks`, about 50 minutes), `make scan-sim`, `make mbist-gate`, `make power`, `make ir`, `make port-skew` and `make early-final` (the own checks one by one, the last the sign-off command's early run on the routed netlist), `make power-breakdown` (power by unit and kind on any layout), `make handoff` (GDS, abstract LEF free over the notch, Liberty for SS, FF and TT, netlists, SPEF and SDC for each mode, with a read-back check), `make bench`, `make checks` and `make model` (protocol models, outside continuous integration).
