@@ -186,14 +186,19 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl flow/extract.t
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each mode's SDC is resolved with every corner loaded, and each corner's
-# timing model is written in a session of its own. The PDK's extraction
-# rules hold one model, so every corner's SPEF is the final extraction.
+# The views come from the final DEF and the final stage's second extraction
+# (final_openroad.spef), timed in openroad, the timer and the extraction that
+# sign-off runs. Each mode's SDC is resolved with every corner loaded, and
+# each corner's timing model is written in a session of its own. The PDK's
+# extraction rules hold one model, so every corner's SPEF is that extraction.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
-HANDOFF_RUN      = $(LAYOUT_ENV) VLS_HANDOFF=$(HANDOFF_DIR) VLS_VIEWS=$(VIEWS) $(LAYOUT)
+HANDOFF_RUN      = $(LAYOUT_ENV) VLS_HANDOFF=$(HANDOFF_DIR) VLS_VIEWS=$(VIEWS) VLS_SIGNOFF=$(HANDOFF_SIGNOFF) $(TIMING)
 HANDOFF_CHECK    = python3 scripts/check_handoff.py --def $(LAYOUT_DIR)/final.def
+# The model's slack on named port paths is held to a whole sign-off run's
+HANDOFF_AGREE_CORNERS := SS FF
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 
 .PHONY: handoff
 
@@ -207,17 +212,38 @@ endef
 
 handoff: views $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
-	for mode in $(MODES); do \
-	  VLS_MODE=$$mode $(HANDOFF_RUN) -log $(HANDOFF_WORK)/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
-	    || { tail -5 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
-	done
+	pids=""; for mode in $(MODES); do \
+	  VLS_MODE=$$mode $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ] || { tail -n 3 $(HANDOFF_WORK)/sdc_*.log; exit 1; }
+	pids=""; for corner in $(HANDOFF_CORNERS); do \
+	  VLS_CORNER=$$corner $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ] || { tail -n 3 $(HANDOFF_WORK)/model_*.log; exit 1; }
+	pids=""; for corner in $(HANDOFF_AGREE_CORNERS); do \
+	  VLS_CORNER=$$corner $(HANDOFF_RUN) flow/handoff_agree.tcl > $(HANDOFF_WORK)/agree_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ] || { tail -n 3 $(HANDOFF_WORK)/agree_*.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	  VLS_CORNER=$$corner $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$$corner.log flow/handoff.tcl > /dev/null \
-	    || { tail -5 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
-	  cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	  cp $(LAYOUT_DIR)/final_openroad.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	done
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	$(HANDOFF_CHECK) $(HANDOFF_DIR) --gds $(LAYOUT_DIR)/final.gds
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) --gds $(LAYOUT_DIR)/final.gds --spef $(LAYOUT_DIR)/final_openroad.spef \
+	  --signoff $(HANDOFF_SIGNOFF) > $(HANDOFF_WORK)/check.log; \
+	  status=$$?; cat $(HANDOFF_WORK)/check.log; [ $$status -le 1 ] || exit $$status
+	mkdir -p $(HANDOFF_WORK)/faults/work
+	cp $(HANDOFF_WORK)/agree_FF.tsv $(HANDOFF_WORK)/faults/work
+	for corner in $(HANDOFF_CORNERS); do ln -sf ../../$(TOP)_$$corner.spef $(HANDOFF_WORK)/faults; done
+	sed -f tests/cases/handoff_agree_shifted.sed $(HANDOFF_WORK)/agree_SS.tsv > $(HANDOFF_WORK)/faults/work/agree_SS.tsv
+	$(call handoff_fault,handoff_agree_shifted,\
+	  $(HANDOFF_CHECK) $(HANDOFF_WORK)/faults --signoff $(HANDOFF_SIGNOFF) --only agree,^FAIL  agree SS setup .* more than)
+	$(call handoff_fault,handoff_spef_of_router,\
+	  $(HANDOFF_CHECK) $(HANDOFF_DIR) --gds $(LAYOUT_DIR)/final.gds --spef $(LAYOUT_DIR)/final.spef --only files,^FAIL  .*_SS.spef differs)
+	@tail -n 1 $(HANDOFF_WORK)/check.log | grep -q ' 0 failed$$' \
+	  || { echo "handoff: the views are built, and their read-back check failed:"; grep '^FAIL' $(HANDOFF_WORK)/check.log; exit 1; }
 	mkdir -p $(HANDOFF_WORK)/faults/sdc
 	sed -f tests/cases/handoff_obstruction_in_notch.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/faults/notch.lef
 	cp $(HANDOFF_DIR)/sdc/*.sdc $(HANDOFF_WORK)/faults/sdc
