@@ -157,7 +157,7 @@ The reset ports take no share, because the block synchronizes them (section 2). 
 7 Hand-off
 ==========
 
-``make handoff`` builds the views below from the routed database into ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and reads them back with ``scripts/check_handoff.py``. Each view is made as the following table shows.
+``make handoff`` builds the views below from the routed layout into ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and reads them back with ``scripts/check_handoff.py``. The timing views come from the final DEF and the final stage's second extraction, timed in OpenROAD: the extraction and the timer that sign-off runs. Each view is made as the following table shows.
 
 =======  ============================================  ==========================================================
 View     File                                          How it is made
@@ -167,24 +167,43 @@ GDS      ``vls.gds``                                   copy of the streamed layo
 LEF      ``vls.lef``                                   the router's abstract, with pins and layers as routed and
                                                        the obstruction of every layer redrawn as the L-shaped die
                                                        outline, so the notch stays free for the scheduler
-Liberty  ``lib/vls_SS.lib``, ``lib/vls_FF.lib``,       the router's extracted timing model in mission mode, one
-         ``lib/vls_TT.lib``                            session for each corner, with the cell's leakage from a
-                                                       power report that reads the SRAM power views
+Liberty  ``lib/vls_SS.lib``, ``lib/vls_FF.lib``,       OpenROAD's extracted timing model in mission mode on the
+         ``lib/vls_TT.lib``                            final extraction, one session for each corner, with the
+                                                       cell's leakage from a power report that reads the SRAM
+                                                       power views
 Netlist  ``vls.v``, ``vls_pg.v``                       the routed netlist without and with supply connections,
                                                        taps and fillers left out, decap cells kept only in the
                                                        one with supplies, since they hold devices
-SPEF     ``vls_SS.spef``, ``vls_FF.spef``,             the final extraction, one file for each corner that
-         ``vls_TT.spef``                               sign-off times
-SDC      ``sdc/vls_func.sdc``, ``sdc/vls_mbist.sdc``,  each mode's constraints run once on the routed database
-         ``sdc/vls_shift.sdc``                         with SS, FF and TT loaded, and every constraint written
-                                                       as it was evaluated
+SPEF     ``vls_SS.spef``, ``vls_FF.spef``,             the final stage's second extraction (OpenROAD, from the
+         ``vls_TT.spef``                               DEF), one file for each corner that sign-off times
+SDC      ``sdc/vls_func.sdc``, ``sdc/vls_mbist.sdc``,  each mode's constraints run once in OpenROAD on the
+         ``sdc/vls_shift.sdc``                         routed layout with SS, FF and TT loaded, and every
+                                                       constraint written as it was evaluated
 =======  ============================================  ==========================================================
 
 Each timing model is written in a session that loads only its own corner, because with several corners loaded the model writer gives the fast view the slow corner's clock-to-output, which hides hold misses at the chip. The model's session reads the mission-mode SDC without its ``set_driving_cell`` line, since the model writer adds the driver's delay to every arc, the clock port's too. The models keep the block's derates (5% on cells and wires, 10% on the SRAMs), so a chip that derates every cell should leave ``vls`` out. Their ``cell_leakage_power`` counts each SRAM at the assumed 0.1 mW, and a comment at the head of each file marks it as an estimate.
 
 The SDC files hold only constraint commands and object queries, with times in ps and loads in fF, and a chip can read them without this repository. Variables, loops and the port-budget helper are resolved. Port delays count from the register clock pin named by ``-reference_pin``, which the helper picked as the one nearest the mean clock arrival at all three corners. The drivers and loads of section 6 stay in these files.
 
-The PDK's extraction rules hold one model, so the three SPEF files are the same extraction. It is the router's extraction, which the flow's own timing reads. Sign-off extracts the layout again with its own tool, and on the layout of run 12 the router's extraction read 8% more net capacitance in total than sign-off's, and 12% more on the median net, so the SPEF files are on the safe side.
+The PDK's extraction rules hold one model, so the three SPEF files are the same extraction. It is OpenROAD's extraction of the final DEF (``flow/extract.tcl``), which the final stage's timing reads, and the read-back check holds each file equal to sign-off's extraction of the same corner, line for line but for the ``*DATE`` line. The layout tool's own extraction, on which the flow's ECO repairs, reads 8% more net capacitance in total and is not handed over.
+
+The read-back check also times each model as a top would (``flow/handoff_agree.tcl``): the model in a wrapper with the block's ports, under ``sdc/vls_func.sdc`` with its drivers and loads, each port budget counted from the clock arrival, in the routed block, at the register that sign-off counted that clock's budgets from at that corner. It compares the worst slack at ten named ports with sign-off's, setup at SS and hold at FF. On the layout of run 12 (the DEF of commit ``ff7f9c3``, rebuilt), against the sign-off command's slack run on the same DEF, the model reads as follows (difference = model minus sign-off).
+
+=====================  ======  ============================  ============================
+Port                   Clock   Setup at SS (ps)              Hold at FF (ps)
+=====================  ======  ============================  ============================
+``fe_req_addr[18]``    clk     49.8 against 20.0, +29.9      54.0 against 35.3, +18.7
+``dpa_rd_data[0]``     clk     189.2 against 164.5, +24.7    55.1 against 35.7, +19.4
+``dpb_rd_valid``       clk     87.3 against 58.2, +29.1      42.6 against 24.9, +17.7
+``hwdata[0]``          hclk    1113.9 against 1106.8, +7.1   13.3 against 8.9, +4.4
+``fe_rsp_data[0]``     clk     237.3 against 262.4, -25.2    46.8 against 58.6, -11.8
+``sch_a_cmd_valid``    clk     311.3 against 333.4, -22.1    76.1 against 87.8, -11.6
+``dpb_wr_data[5]``     clk     191.9 against 212.3, -20.3    84.0 against 94.3, -10.3
+``hrdata[0]``          hclk    1061.1 against 1054.4, +6.7   59.7 against 58.3, +1.4
+``hreadyout``          hclk    1058.6 against 1051.8, +6.8   61.0 against 59.6, +1.4
+=====================  ======  ============================  ============================
+
+The views do not agree within a few ps, and the check fails on every ``clk`` port and on three ``hclk`` figures (limit 5 ps). The model holds one clock arrival for each register, from its late analysis with the block's derates. Sign-off captures an input's data with the early clock arrival for setup and the late one for hold, and removes the clock-path pessimism that a port register shares with the register that the budget counts from. So the model reads each ``clk`` input up to 30 ps better than sign-off at setup and 19 ps at hold, and each ``clk`` output up to 25 and 12 ps worse. Setting the clock paths' derates to 1.0 in the model's session gave the same model to the hundredth of a ps, and the model writer takes no early or late choice. Until a view with early and late arcs exists, a top should take 30 ps of setup margin (SS) and 20 ps of hold margin (FF) off each path into a ``clk`` input of the block, and 8 ps and 5 ps into an ``hclk`` input. The outputs' figures lie on the safe side.
 
 The timing, the power at the three loads (``full_load``, ``partial_load``, ``idle``), the IR results and the BIST simulation on the final netlist stand in the run table, with their sign-off reports. Power and IR figures are marked as estimates there.
 

@@ -17,8 +17,11 @@ set kit_process $corner
 source $flow_dir/analysis_kit.tcl
 source $flow_dir/checks.tcl
 
-read_db $build_dir/6_final.odb
-read_spef $build_dir/final.spef
+# The routed layout from its DEF and the final stage's second extraction
+# (flow/extract.tcl), which is the extraction that sign-off reads: the timer
+# and the wires of the model are those that sign-off judges
+read_def $build_dir/final.def
+read_spef $build_dir/final_openroad.spef
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -35,12 +38,23 @@ if {$corner eq "SS"} {
   # notch too. Each layer's obstruction is redrawn as the L-shaped outline,
   # so that a top can place the scheduler in the notch.
   write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
+  # The die's polygon as the DEF gives it
   set dbu     [$block getDbUnitsPerMicron]
+  set channel [open $build_dir/final.def]
+  set points  ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^DIEAREA (.*) ;$} $line -> points]} break
+  }
+  close $channel
+  if {$points eq ""} {
+    error "no DIEAREA in $build_dir/final.def"
+  }
   set outline {}
-  foreach point [[$block getDieAreaPolygon] getPoints] {
-    foreach coordinate $point {
-      lappend outline [format %.3f [expr {double($coordinate) / $dbu}]]
-    }
+  foreach {x y} [regexp -all -inline {[-0-9]+} $points] {
+    lappend outline [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]
+  }
+  if {[llength $outline] < 8} {
+    error "the DIEAREA of $build_dir/final.def has fewer than four points"
   }
 
   set channel [open $work_dir/abstract.lef]
@@ -78,7 +92,45 @@ close $channel
 puts "Constraints: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out"
 
 read_constraints $work_dir/model_$corner.sdc
+
+# The model holds one clock arrival for each register, from the late
+# analysis with the block's derates, and no register that port budgets
+# count from, so against sign-off an input's setup and hold read better and
+# an output's worse (section 7 of the integration notes gives the figures).
 write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/model_$corner.lib
+
+# The clock arrival at each register pin that a port budget counts from,
+# with the ports' drivers set again as the mode sets them, for the check
+# that times the model as a top would (handoff_agree.tcl)
+set channel [open $work_dir/drivers_$corner.sdc w]
+puts $channel [join [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}] \n]
+close $channel
+read_sdc $work_dir/drivers_$corner.sdc
+# Sign-off reads each corner in a session of its own and picks the register
+# nearest the mean at that corner, which the constraints it read show
+# (VLS_SIGNOFF names a sign-off run's folder); the hand-off SDC names one
+# register for all three corners. Both are measured.
+set pattern {\-reference_pin \[get_pins \{([^\}]+)\}\]}
+set references [lmap {match name} [regexp -all -inline $pattern [join $lines \n]] { set name }]
+if {[info exists ::env(VLS_SIGNOFF)]} {
+  set judged $::env(VLS_SIGNOFF)/timing/func/$corner/effective.sdc
+  if {![file exists $judged]} {
+    error "no constraints as sign-off read them: $judged"
+  }
+  set channel [open $judged]
+  set text [read $channel]
+  close $channel
+  lappend references {*}[lmap {match name} [regexp -all -inline $pattern $text] { set name }]
+}
+set references [lsort -unique $references]
+with_output_to_variable ignored { report_checks -path_delay max }
+set channel [open $work_dir/reference_$corner.tsv w]
+foreach name $references {
+  set pin [get_pins $name]
+  puts $channel [join [list $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+}
+close $channel
+puts "References: [llength $references] register clock pins written to $work_dir/reference_$corner.tsv"
 
 # Leakage in the model's power unit, with the SRAMs at their power views
 with_output_to_variable report { report_power -digits 6 -format json }

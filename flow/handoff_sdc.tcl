@@ -10,11 +10,15 @@ set sdc_file    [file normalize $flow_dir/../constraints/vls_$mode.sdc]
 
 source $flow_dir/settings.tcl
 set timing_corners {SS SS FF FF TT TT}
+set timing_only 1
 source $flow_dir/kit.tcl
 
-read_db $build_dir/6_final.odb
+# The routed layout from its DEF and the final stage's second extraction,
+# in the timer that sign-off runs, so that the reference pins of the port
+# budgets are those that sign-off picks
+read_def $build_dir/final.def
 foreach corner [dict keys $timing_corners] {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/final_openroad.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -51,22 +55,24 @@ proc from_sdc_file {frame} {
   expr {[dict exists $frame file] && [file normalize [dict get $frame file]] in $::sdc_files}
 }
 
+# The wrappers hold no {*}: the timer reads the command text of each frame
+# as a list when it looks for the SDC line behind an exception.
 foreach command $commands {
   rename ::$command ::sdc_$command
   proc ::$command {args} [string map [list COMMAND $command] {
     if {[from_sdc_file [info frame [expr {[info frame] - 1}]]]} {
-      lappend ::constraints [list COMMAND {*}$args]
+      lappend ::constraints [linsert $args 0 COMMAND]
     }
-    uplevel 1 [list ::sdc_COMMAND {*}$args]
+    uplevel 1 [linsert $args 0 ::sdc_COMMAND]
   }]
 }
 
 foreach command $query_commands {
   rename ::$command ::sdc_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    set objects [uplevel 1 [list ::sdc_COMMAND {*}$args]]
+    set objects [uplevel 1 [linsert $args 0 ::sdc_COMMAND]]
     if {$objects ne "" && [from_sdc_file [info frame [expr {[info frame] - 1}]]]} {
-      dict set ::queries $objects "\[[list COMMAND {*}$args]\]"
+      dict set ::queries $objects "\[[linsert $args 0 COMMAND]\]"
     }
     return $objects
   }]

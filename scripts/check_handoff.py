@@ -14,13 +14,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from make_power_views import LibertyError, read_liberty  # noqa: E402
 
 TOP = "vls"
-GROUPS = ["files", "lef", "netlist", "sdc", "liberty"]
+GROUPS = ["files", "lef", "netlist", "sdc", "liberty", "agree"]
 CORNERS = ["SS", "FF", "TT"]
 MODES = ["func", "mbist", "shift"]
 CLOCKS = ["clk", "hclk"]
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+
+# The model timed as a top would (flow/handoff_agree.tcl) against sign-off's
+# slack on the same port paths: setup at SS, hold at FF, mission mode
+AGREE_CORNERS = {"SS": ("setup", "max"), "FF": ("hold", "min")}
+AGREE_PS = 5.0
 
 # Commands that a resolved SDC may hold, and the queries that may stand in
 # its brackets
@@ -405,20 +410,29 @@ def word_faults(word):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_files(report, folder, gds):
+def sha256(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 22), b""):
+                digest.update(block)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def check_files(report, folder, gds, spef):
     view = os.path.join(folder, f"{TOP}.gds")
-    digests = []
-    for path in (view, gds):
-        digest = hashlib.sha256()
-        try:
-            with open(path, "rb") as handle:
-                for block in iter(lambda: handle.read(1 << 22), b""):
-                    digest.update(block)
-        except OSError as error:
-            raise CannotRun(f"cannot read {path}: {error.strerror}")
-        digests.append(digest.hexdigest())
+    digests = [sha256(view), sha256(gds)]
     report.check(digests[0] == digests[1], f"GDS is the routed layout's (sha256 {digests[0][:16]})",
                  f"{view} differs from {gds}")
+
+    extraction = sha256(spef)
+    for corner in CORNERS:
+        path = os.path.join(folder, f"{TOP}_{corner}.spef")
+        report.check(sha256(path) == extraction,
+                     f"SPEF {corner} is the final extraction {os.path.basename(spef)} (sha256 {extraction[:16]})",
+                     f"{path} differs from {spef}")
 
     for corner in CORNERS:
         path = os.path.join(folder, f"{TOP}_{corner}.spef")
@@ -635,6 +649,83 @@ def check_liberty(report, folder, ports):
                      f"{clock} insertion does not order by corner: {delays}")
 
 
+def read_agree(path):
+    """Slack of each named port path through the model: {(port, check): ps}."""
+    found = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("setup", "hold"):
+            raise CannotRun(f"{path}:{number}: unparsed line {line!r}")
+        try:
+            found[(fields[0], fields[1])] = float(fields[2])
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: no slack in {line!r}")
+    if not found:
+        raise CannotRun(f"{path} holds no port path")
+    return found
+
+
+def read_signoff_slack(path, delay):
+    """Sign-off's worst slack at each port, in ps, from its timing facts:
+    {port: ps} for paths from an input port and to an output port."""
+    worst = {}
+    rows = 0
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or len(fields) < 7 or fields[1] != delay:
+            continue
+        rows += 1
+        try:
+            slack = float(fields[4]) * 1000.0
+        except ValueError:
+            raise CannotRun(f"{path}: no slack in {line!r}")
+        endpoint, startpoint = fields[5], fields[6]
+        for name in (endpoint, startpoint):
+            if "/" not in name:
+                worst[name] = min(slack, worst.get(name, slack))
+    if rows == 0:
+        raise CannotRun(f"{path} holds no {delay} slack rows")
+    return worst
+
+
+def spef_digest(path):
+    """sha256 of a SPEF without its *DATE line, which is all that two
+    extractions of one layout at different times differ in."""
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            for line in handle:
+                if not line.startswith(b"*DATE "):
+                    digest.update(line)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def check_agree(report, folder, signoff):
+    for corner in CORNERS:
+        view = os.path.join(folder, f"{TOP}_{corner}.spef")
+        judged = os.path.join(signoff, "parasitics", f"{corner}.spef")
+        same = spef_digest(view) == spef_digest(judged)
+        report.check(same, f"SPEF {corner} equals sign-off's extraction {corner}.spef but for its date",
+                     f"{view} differs from sign-off's {judged}")
+    for corner, (check, delay) in AGREE_CORNERS.items():
+        model = read_agree(os.path.join(folder, "work", f"agree_{corner}.tsv"))
+        flat = read_signoff_slack(os.path.join(signoff, "timing", "func", corner, "sta.tsv"), delay)
+        for (port, kind), slack in sorted(model.items()):
+            if kind != check:
+                continue
+            if port not in flat:
+                report.check(False, "", f"agree {corner} {check} {port}: sign-off has no path at this port")
+                continue
+            difference = slack - flat[port]
+            report.check(abs(difference) <= AGREE_PS,
+                         f"agree {corner} {check} {port}: model {slack:.1f}, sign-off {flat[port]:.1f}, "
+                         f"difference {difference:+.1f} ps",
+                         f"agree {corner} {check} {port}: model {slack:.1f}, sign-off {flat[port]:.1f}, "
+                         f"difference {difference:+.1f} ps, more than {AGREE_PS:.0f}")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -645,6 +736,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die outline")
     parser.add_argument("--gds", help="the routed layout's GDS, which the hand-off copy must equal")
     parser.add_argument("--lef", help="abstract to read in place of the folder's")
+    parser.add_argument("--signoff", help="a sign-off run's folder, whose func timing facts the model's slack must agree with")
+    parser.add_argument("--spef", help="the extraction that every corner's hand-off SPEF must equal")
     parser.add_argument("--only", default=",".join(GROUPS), help="groups, parted by commas: " + ", ".join(GROUPS))
     arguments = parser.parse_args()
     groups = arguments.only.split(",")
@@ -660,7 +753,9 @@ def main():
         if "files" in groups:
             if not arguments.gds:
                 raise CannotRun("the files group needs --gds")
-            check_files(report, arguments.folder, arguments.gds)
+            if not arguments.spef:
+                raise CannotRun("the files group needs --spef")
+            check_files(report, arguments.folder, arguments.gds, arguments.spef)
         if "netlist" in groups:
             check_netlists(report, arguments.folder)
         if "lef" in groups:
@@ -669,6 +764,10 @@ def main():
             check_sdc(report, arguments.folder)
         if "liberty" in groups:
             check_liberty(report, arguments.folder, ports)
+        if "agree" in groups:
+            if not arguments.signoff:
+                raise CannotRun("the agree group needs --signoff")
+            check_agree(report, arguments.folder, arguments.signoff)
     except CannotRun as error:
         print(f"ERROR {error}")
         print("FIGURE handoff_faults unknown")
