@@ -231,11 +231,19 @@ own-checks: views
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run on the routed layout, then the project's own checks
-# The whole sign-off run writes its figures to runs/signoff.csv
+# The whole sign-off run on the routed layout, with the project's own checks
+# beside it, so that the target ends when the sign-off run's timing audit
+# ends. The own checks write to build/own-checks.log, whose last line is
+# printed at the end; the run writes its figures to runs/signoff.csv. The
+# target fails if either fails.
+OWN_CHECKS_LOG := build/own-checks.log
+
 signoff: views final gds
-	signoff run -j 8 --record $(CONFIG)
-	$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
+	signoff run -j 8 --record $(CONFIG); run=$$?; \
+	wait $$checks; own=$$?; \
+	echo "own checks ($(OWN_CHECKS_LOG)): $$(tail -1 $(OWN_CHECKS_LOG))"; \
+	[ $$run = 0 ] && [ $$own = 0 ]
 
 clean:
 	rm -rf build/synth build/layout build/signoff build/views

@@ -5,11 +5,15 @@
 include = "signoff/vls.limits.toml"
 design  = "design.json"
 
-# The longest single runs are gate-level simulations of up to 17 minutes
-# against a base time-out of 20. The routed block's timing audit needs 4.4 to
-# 6.2 hours a mode (run 11), more than a session leaves whatever the patience,
-# so its four checks are tool rows (signoff/pending)
-patience = 2
+# Each tool's time-out is its base time multiplied by the patience. The
+# routed block's timing audit searches from each of the 1,350 inputs twice a
+# mode, once before and once after the path exceptions, at up to 8.3 s a
+# search on one thread (run 11): 2 x 1,350 x 8.3 s = 22,410 s = 6.2 hours,
+# and its sessions first read the design for about 12 minutes. Its base
+# time-out is one hour (at patience 2 it stopped at 120 minutes, run 12), so
+# patience 7 gives it seven hours. The longest other runs, gate-level
+# simulations of up to 17 minutes against a base of 20, stay far inside theirs.
+patience = 7
 
 [files]
 synth = "build/synth/synth.v"
