@@ -242,8 +242,6 @@ handoff: views $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tc
 	  $(HANDOFF_CHECK) $(HANDOFF_WORK)/faults --signoff $(HANDOFF_SIGNOFF) --only agree,^FAIL  agree SS setup .* more than)
 	$(call handoff_fault,handoff_spef_of_router,\
 	  $(HANDOFF_CHECK) $(HANDOFF_DIR) --gds $(LAYOUT_DIR)/final.gds --spef $(LAYOUT_DIR)/final.spef --only files,^FAIL  .*_SS.spef differs)
-	@tail -n 1 $(HANDOFF_WORK)/check.log | grep -q ' 0 failed$$' \
-	  || { echo "handoff: the views are built, and their read-back check failed:"; grep '^FAIL' $(HANDOFF_WORK)/check.log; exit 1; }
 	mkdir -p $(HANDOFF_WORK)/faults/sdc
 	sed -f tests/cases/handoff_obstruction_in_notch.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/faults/notch.lef
 	cp $(HANDOFF_DIR)/sdc/*.sdc $(HANDOFF_WORK)/faults/sdc
@@ -252,6 +250,8 @@ handoff: views $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tc
 	  $(HANDOFF_CHECK) $(HANDOFF_DIR) --lef $(HANDOFF_WORK)/faults/notch.lef --only lef,^FAIL  M5 .* enters the notch)
 	$(call handoff_fault,handoff_sdc_unresolved,\
 	  $(HANDOFF_CHECK) $(HANDOFF_WORK)/faults --only sdc,^FAIL  SDC func: .*unresolved .clk_period)
+	@tail -n 1 $(HANDOFF_WORK)/check.log | grep -q ' 0 failed$$' \
+	  || { echo "handoff: the views are built, and their read-back check failed:"; grep '^FAIL' $(HANDOFF_WORK)/check.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Simulation
