@@ -3,6 +3,8 @@
 # ============================================================================
 
 FLOW_HOME  ?= /opt/orfs/flow
+# The scripts and the layout tools read it from the environment
+export FLOW_HOME
 SYNTH_DIR  ?= build/synth
 LAYOUT_DIR ?= build/layout
 TOP        ?= vls
