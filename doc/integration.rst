@@ -196,6 +196,7 @@ Port                   Clock   Setup at SS (ps)              Hold at FF (ps)
 ``dpa_rd_data[0]``     clk     189.2 against 164.5, +24.7    55.1 against 35.7, +19.4
 ``dpb_rd_valid``       clk     87.3 against 58.2, +29.1      42.6 against 24.9, +17.7
 ``hwdata[0]``          hclk    1113.9 against 1106.8, +7.1   13.3 against 8.9, +4.4
+``hwdata[16]``         hclk    1114.9 against 1107.9, +7.1   12.6 against 8.2, +4.4
 ``fe_rsp_data[0]``     clk     237.3 against 262.4, -25.2    46.8 against 58.6, -11.8
 ``sch_a_cmd_valid``    clk     311.3 against 333.4, -22.1    76.1 against 87.8, -11.6
 ``dpb_wr_data[5]``     clk     191.9 against 212.3, -20.3    84.0 against 94.3, -10.3
@@ -203,7 +204,7 @@ Port                   Clock   Setup at SS (ps)              Hold at FF (ps)
 ``hreadyout``          hclk    1058.6 against 1051.8, +6.8   61.0 against 59.6, +1.4
 =====================  ======  ============================  ============================
 
-The views do not agree within a few ps, and the check fails on every ``clk`` port and on three ``hclk`` figures (limit 5 ps). The model holds one clock arrival for each register, from its late analysis with the block's derates. Sign-off captures an input's data with the early clock arrival for setup and the late one for hold, and removes the clock-path pessimism that a port register shares with the register that the budget counts from. So the model reads each ``clk`` input up to 30 ps better than sign-off at setup and 19 ps at hold, and each ``clk`` output up to 25 and 12 ps worse. Setting the clock paths' derates to 1.0 in the model's session gave the same model to the hundredth of a ps, and the model writer takes no early or late choice. Until a view with early and late arcs exists, a top should take 30 ps of setup margin (SS) and 20 ps of hold margin (FF) off each path into a ``clk`` input of the block, and 8 ps and 5 ps into an ``hclk`` input. The outputs' figures lie on the safe side.
+The views do not agree within a few ps, and the check fails on every ``clk`` port and on four ``hclk`` setup figures (limit 5 ps); ``make handoff`` ends on that miss once the views are built and the fault cases have run. The differences fit a model that holds one clock arrival for each register, for launch and capture alike, and no register for the budgets to count from. Sign-off captures an input's data with the early clock arrival for setup and the late one for hold, and removes the clock-path pessimism that a port register shares with the register that the budget counts from. So the model reads each ``clk`` input up to 30 ps better than sign-off at setup and 19 ps at hold, and each ``clk`` output up to 25 and 12 ps worse. Setting the clock paths' derates to 1.0 in the model's session gave the same model to the hundredth of a ps, and the model writer takes no early or late choice. Until a view with early and late arcs exists, a top should take 30 ps of setup margin (SS) and 20 ps of hold margin (FF) off each path into a ``clk`` input of the block, and 8 ps and 5 ps into an ``hclk`` input. The outputs' figures lie on the safe side.
 
 The timing, the power at the three loads (``full_load``, ``partial_load``, ``idle``), the IR results and the BIST simulation on the final netlist stand in the run table, with their sign-off reports. Power and IR figures are marked as estimates there.
 
@@ -215,7 +216,7 @@ The 36 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, wit
 9 Measured figures
 ==================
 
-The figures below come from the closing run (run 12, commit ``ff7f9c3``): the whole sign-off run and the project's own checks on the routed block. The clock insertion is the mean arrival after the clock pin at the registers of the port paths, with the spread among them, as ``make port-skew`` measures it.
+The figures below come from the release candidate's run (run 13, commit ``8287bde``), whose layout equals run 12's: the sign-off run's timing facts and the project's own checks on the routed block. The clock insertion is the mean arrival after the clock pin at the registers of the port paths, with the spread among them, as ``make port-skew`` measures it.
 
 =====================================  ===========================  ===========================
 Figure                                 Slow corner (SS)             Fast corner (FF)
@@ -250,6 +251,7 @@ At 1.25 times, SRAMs at 1.5 and 0.1 mW        2.07%     2.00%     3%
 
 The items that stand open, each with its figure, are listed in the README and in ``signoff/pending``. Those that concern a chip are the following.
 
+- The timing models read ``clk`` inputs up to 30 ps (setup, SS) and 19 ps (hold, FF) better than sign-off, and ``clk`` outputs up to 25 and 12 ps worse (section 7). A chip takes 30 ps of setup and 20 ps of hold off each path into a ``clk`` input of the block, and 8 and 5 ps into an ``hclk`` input.
 - Partial-load power is 76.7% of full load against 35%. The chip's power budget for a channel at full request rate with few paired lines should take the measured figure.
 - The block expects the neighbour rule of section 5 of Tickseed-VLS Interface and Registers for commands sent around ``rst_n``.
 - The port budgets, constraints and exceptions passed the sign-off command's early run on the routed netlist, with ideal clocks, and not its whole run, whose timing audit of the routed block does not finish in a working day. The port registers' insertion above comes from the project's own measurement, so a chip that balances its tree to the block should take it with that caveat.
