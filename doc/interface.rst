@@ -132,7 +132,7 @@ Port             Dir    Width  Description
 ``hresp``        out    1      1 for ERROR, given over two cycles
 ===============  =====  =====  ===================================================
 
-``hreadyout`` is low while the synchronized fabric reset is active, which starts two ``hclk`` cycles after ``hresetn`` falls and ends two cycles after it rises, and for one cycle more, so that a transfer started then waits. A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
+``hreadyout`` is low while the synchronized fabric reset is active, which starts two ``hclk`` cycles after ``hresetn`` falls and ends two cycles after it rises, and for one cycle more, so that a transfer started then waits. On a bus whose ``hready`` comes from the slave that owns the data phase, a transfer can be taken at the first ``hclk`` edge after the one that samples ``hresetn`` high, while the synchronized reset is still active. The block holds it and serves it once the reset has ended. A transfer with ``hsize`` other than 2 ends with ERROR. An address with no register reads zero and ignores writes.
 
 3 Formats
 =========
@@ -244,10 +244,12 @@ A paired read takes a pair entry and sends two reads with ``raw = 1``, one for e
 
 A paired write takes a pair entry, reads both halves, decodes the pair, replaces the requested line's data and writes both halves back with ``raw = 1`` and new check symbols. It responds with OK or CORRECTED once ``wdone`` has come for both writes. If the decode is UNCORRECTABLE, nothing is written and the response carries UNCORRECTABLE.
 
+A core reset can fall while the two writes are in flight. If the block had started to encode the pair before the reset, it writes both halves again after the release, before ``fe_req_ready`` rises, and sends no response. The line then holds its new value, and the other line of the pair keeps its value in every case. A write that had not reached that point is lost, and the line keeps its old value.
+
 4.4 Conversion
 --------------
 
-Conversion turns the rows of a CONVERTING region and its buddy region into pairs, from the boundary row and window in the entries up to the last row in ``CONV_LAST``. A row is converted in eight windows of 16 columns, window ``w`` holding columns ``16*w`` to ``16*w + 15``. For each column the block reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. No write of a window is sent before both entries have pending set, and when ``wdone`` has come for all 32 writes of the window the block writes the next window with pending cleared into both entries. After window 7 that is window 0 of the next row, and after row 16383 the state PAIRED.
+Conversion turns the rows of a CONVERTING region and its buddy region into pairs, from the boundary row and window in the entries up to the last row in ``CONV_LAST``. A run ends at the end of the first row at or beyond ``CONV_LAST``, so a lower value written during the run ends it with the row being converted. A row is converted in eight windows of 16 columns, window ``w`` holding columns ``16*w`` to ``16*w + 15``. For each column the block reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. No write of a window is sent before both entries have pending set, and when ``wdone`` has come for all 32 writes of the window the block writes the next window with pending cleared into both entries. After window 7 that is window 0 of the next row, and after row 16383 the state PAIRED.
 
 Before it starts a row, and at a start that resumes inside a row, the block holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. The held requests are released when the last window of the row is committed, or when the conversion stops. A start ends at once with ERROR if either entry has bad parity or is not CONVERTING, if an entry names its own bank as buddy, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. A start whose boundary lies above ``CONV_LAST`` ends at once with DONE. A start written while ``CONV_STATUS.BUSY`` is 1 is ignored.
 
@@ -314,6 +316,9 @@ release                     scan for a pending entry, with
 Core registers              reset values                                  kept
 AHB access to core          ERROR response                                the access in flight is dropped
 registers
+Paired write                lost, or written again after the release,     unaffected
+                            before ``fe_req_ready`` rises, if the block
+                            had started to encode the pair (4.3)
 Conversion                  stops. A window with pending set is written   unaffected
                             again and committed before ``fe_req_ready``
                             rises. Firmware restarts the conversion, and
@@ -369,4 +374,4 @@ Offset  Name                Access  Domain  Fields
                                             [10] map A, [11] map B
 ======  ==================  ======  ======  ====================================================
 
-Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. The row and window in ``CONV_STATUS`` are those of the first window not committed, as the pair's entries hold them. They stay after a stop on an error. After a run that ends with DONE they name row ``CONV_LAST`` + 1 and window 0, which reads as row 0 after row 16383, and a start that ends at once with DONE shows the boundary and window of the entries. After a core reset they read zero, and after a recovery the window that follows the recovered one, while the entries hold them. A conversion start written while ``CONV_STATUS.BUSY`` is 1 is ignored, and a ``MAP_DATA`` write to either entry of the pair under conversion or recovery is then dropped and ends with ERROR. For a conversion error the tag in ``ERR_LOG_INFO`` is the command tag of the flagged burst ({1, entry, half}, 3.3), and zero for a pending entry refused after a core reset. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.
+Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. The row and window in ``CONV_STATUS`` are those of the first window not committed, as the pair's entries hold them. They stay after a stop on an error. After a run that ends with DONE they name window 0 of the row after the last row converted, which is row ``CONV_LAST`` + 1 unless ``CONV_LAST`` was lowered during the run, and reads as row 0 after row 16383, and a start that ends at once with DONE shows the boundary and window of the entries. After a core reset they read zero, and after a recovery the window that follows the recovered one, while the entries hold them. A conversion start written while ``CONV_STATUS.BUSY`` is 1 is ignored, and a ``MAP_DATA`` write to either entry of the pair under conversion or recovery is then dropped and ends with ERROR. For a conversion error the tag in ``ERR_LOG_INFO`` is the command tag of the flagged burst ({1, entry, half}, 3.3), and zero for a pending entry refused after a core reset. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect, or with its own result, since the returned word is held through the reset. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.

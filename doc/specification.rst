@@ -176,7 +176,7 @@ Conversion      Slot 0 holds the line of the lower-numbered bank and slot 1     
                                                                                 (7.5)
 ==============  ==============================================================  ==========================
 
-The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first, then the write-out and then the encode pass (7.4). The macros keep their contents through a core reset, and the conversion relies on the slots of a marked window staying unwritten until its commit (7.7).
+The write port serves, in this order, the lanes' write-back of a corrected half, the second row of a paired write's data, a first-half beat from the skid and the first row of a paired write's data. The read port serves the lanes first, then the write-out and then the encode pass (7.4). The macros keep their contents through a core reset. The conversion relies on the slots of a marked window staying unwritten until its commit (7.7), and a paired write on its slots staying unwritten from its encode pass until its last ``wdone`` (7.4).
 
 Read beats of each subchannel enter a beat register and a 2-beat skid in flip-flops, and ``rd_ready`` is high only while they hold fewer than three beats after the current cycle. While beat 1 of a burst leaves the skid, the beat behind it is classified as well. If that beat starts a second half, the stored beat 0 of its pair is read in the same cycle, unless the write-out or the encode pass is waiting for the read port. A second half then holds the skid for two cycles, as any other burst does, instead of three.
 
@@ -312,10 +312,12 @@ The encode pass (``u_encode``) takes one entry at a time, in turns between the s
 
 The write-out queues both writes with ``raw = 1``, half 0 first, when the last check symbols have arrived and the command queue has two places. It then reads the four beats from the slots, half 0 first, one a cycle while the write-beat queue has a place and no pass-through write waits for its beat 1. It sends them with the new check symbols in devices 8 and 9. The two commands thus leave back to back when credits allow, and the beats follow, the first of them at the earliest with the second command. The response (OK or CORRECTED, from the decode) takes a line-queue place when ``wdone`` has returned for both writes, and the entry retires at the same time. Retiring at both ``wdone`` keeps the entry's tags out of use while a write may still wait in the scheduler, and keeps a later request to the same pair behind the writes.
 
+From the start of its encode pass until ``wdone`` has returned for both writes, the slots of a paired write hold both halves in full and nothing writes them. A core reset in that time holds the entry instead of freeing it, and the entry keeps its row, column and banks, so that the pair is written again after the reset (7.7). Without this, a reset between the two writes would leave one half with check symbols made from the old data of the other, and both lines of the pair would decode as UNCORRECTABLE.
+
 7.5 Conversion
 --------------
 
-Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank). It stops at once with ``CONV_STATUS.ERROR`` if either entry has bad parity or is not CONVERTING, if the buddy equals the region's own bank, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. If the boundary lies beyond ``CONV_LAST``, it stops at once with DONE. Otherwise it works from the boundary row and window in the entries to the end of the row in ``CONV_LAST``. A start written while ``CONV_STATUS.BUSY`` is 1, which includes the scan and recovery after a core reset (7.7), is ignored.
+Firmware starts the sequencer with ``CONV_CTRL``, naming one region of a pair. The sequencer reads that region's entry and its buddy region's entry (same row[16:14], the buddy's bank). It stops at once with ``CONV_STATUS.ERROR`` if either entry has bad parity or is not CONVERTING, if the buddy equals the region's own bank, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. If the boundary lies beyond ``CONV_LAST``, it stops at once with DONE. Otherwise it works from the boundary row and window in the entries and stops with DONE at the end of the first row at or beyond ``CONV_LAST``, which firmware may write during the run. A start written while ``CONV_STATUS.BUSY`` is 1, which includes the scan and recovery after a core reset (7.7), is ignored.
 
 A row is converted in eight windows of 16 columns. Window ``w`` holds columns ``16*w`` to ``16*w + 15``. Column ``c`` always uses pair entry ``c mod 32``, so that consecutive windows take entries 0 to 15 and 16 to 31 in turn, and the entries of a window can be found again after a core reset (7.7). Slot 0 of the entry holds the line of the lower-numbered bank and slot 1 that of the higher-numbered bank.
 
@@ -403,6 +405,8 @@ after step 4                    (r, w + 1, 0), (r, w + 1, 0)   paired           
 ==============================  =============================  =====================  =================
 
 After each of these the entries match the DRAM, and the first request taken after the release is classified by them. The write-back after a release relies on the rule in section 5 of Tickseed-VLS Interface and Registers that every command that the block sent before its ports went quiet in the reset is performed ahead of every command sent after the reset, or never. A conversion write that the scheduler kept over the reset and performed after a later paired write of the same pair would leave one half with check symbols made from the old data.
+
+A paired write whose entry the reset held (7.4) is written again in the same way. Once the scan has ended, each held entry runs the encode pass and the write-out again from its slots, which hold the new data of the requested half and the corrected data of the other, and is freed without a response when ``wdone`` has returned for both writes. This runs beside any recovery of a window, and ``fe_req_ready`` stays low until both are done. Writing the pair again is safe for the same reason as the window's write-back, and the rule of section 5 of Tickseed-VLS Interface and Registers keeps the writes sent before the reset ahead of it. The written line therefore holds its new value if its encode pass had started before the reset, and its old value otherwise, and the other line of the pair keeps its value. A reset during this write-out holds the entries again, and the next release runs it again. The walk frees every held entry, and so does a reset while ``map_valid`` is 0, which is followed by the walk.
 
 A BIST run, or a reset of both domains together, clears ``map_valid``, and the walk that follows sets every entry UNPAIRED, so the progress of a conversion is lost. A reset of both domains while a window is pending also leaves that window torn. Some of its lines may already hold the paired layout, and nothing left in the block shows which. Both are known limits.
 
@@ -664,7 +668,7 @@ Clock     Domain                                                      func     m
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% derates early and late on cells and nets, and 10% on the macros, which have only a typical view. Uncertainty is 25 ps for setup and 8 ps for hold. Port delays count from the mean clock arrival at the registers.
 
-Signals cross between the domains only through ``vls_sync`` (the reset flags and the two ``map_valid`` copies) and through the four-phase register handshake, whose request and acknowledge are synchronized while address and data are held stable. Each crossing path is bounded to one core period (909 ps), ignoring clock latency, and has no hold check. The reason stands beside each of these exceptions in the constraints.
+Signals cross between the domains only through ``vls_sync`` (the reset flags and the two ``map_valid`` copies) and through the four-phase register handshake, whose request and acknowledge are synchronized while address and data are held stable. The address, write data and returned word have no reset, so that neither domain's reset changes them while the other domain may still take them. Each crossing path is bounded to one core period (909 ps), ignoring clock latency, and has no hold check. The reason stands beside each of these exceptions in the constraints.
 
 11 Resets
 =========
@@ -679,7 +683,7 @@ What a reset of each domain alone does is given in the table of section 5 of Tic
 - ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or a BIST run at its start and at its end, clear it.
 - The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
 
-After a core reset the front end stays not ready until the map walk or the scan, and any write-back of a pending window after the scan, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the window in the entries (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
+After a core reset the front end stays not ready until the map walk or the scan, and any write-back of a pending window or a held paired write after the scan, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the window in the entries (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
 
 12 Modes
 ========
