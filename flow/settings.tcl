@@ -51,7 +51,7 @@ set placed_band      {0.47 0.53}
 # The 2.5 um beside a macro leave the router room to take the 212 pins of a
 # regfile off its edge. A channel of 20 um leaves 15 um of rows between the
 # two halos, above the 14 um below which rows beside a macro get no tap. The
-# four rows above and below keep cells out of the corners where the pin
+# eight rows above and below keep cells out of the corners where the pin
 # edge's routes turn, which global routing left a track over.
 set macro_halo       {2.5 2.16}
 set macro_channel    20.0

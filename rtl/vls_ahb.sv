@@ -49,6 +49,8 @@ module vls_ahb (
 
   state_t     state;
   logic       ready_q;
+  logic       taken;
+  logic       taken_in_reset;
   logic [2:0] size;
   logic       core_register;
   logic       ack_sync;
@@ -98,6 +100,26 @@ module vls_ahb (
   end
 
   // --------------------------------------------------------------------------
+  // Address phase
+  // --------------------------------------------------------------------------
+
+  // Where hready comes from the slave that owns the data phase, a transfer
+  // can be taken at the last edge of the synchronized reset. It is held and
+  // served once the reset has ended. The crossing fields have no reset, so
+  // that a fabric reset cannot change them while the core may still see an
+  // abandoned request.
+  assign taken = hsel & hready & htrans[1];
+
+  always_ff @(posedge hclk) begin
+    taken_in_reset <= rst_fab & taken;
+    if (taken) begin
+      xaddr  <= haddr[11:2];
+      xwrite <= hwrite;
+      size   <= hsize;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Transfer control
   // --------------------------------------------------------------------------
 
@@ -111,31 +133,23 @@ module vls_ahb (
   always_ff @(posedge hclk) begin
     if (rst_fab) begin
       state     <= S_IDLE;
-      size      <= '0;
       ready_q   <= 1'b0;
       hresp     <= 1'b0;
       hrdata    <= '0;
       xreq      <= 1'b0;
-      xaddr     <= '0;
-      xwrite    <= 1'b0;
-      xwdata    <= '0;
     end else begin
       case (state)
         S_IDLE: begin
           hresp     <= 1'b0;
           ready_q   <= 1'b1;
-          if (hsel && hready && htrans[1]) begin
+          if (taken || taken_in_reset) begin
             state     <= S_DECIDE;
             ready_q   <= 1'b0;
-            xaddr     <= haddr[11:2];
-            xwrite    <= hwrite;
-            size      <= hsize;
           end
         end
 
         // A core access waits here until the previous acknowledge has dropped
         S_DECIDE: begin
-          xwdata <= hwdata;
           if (size != 3'd2 || (core_register && core_reset_sync)) begin
             state <= S_ERROR;
             hresp <= 1'b1;
@@ -185,6 +199,12 @@ module vls_ahb (
           state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == S_DECIDE) begin
+      xwdata <= hwdata;
     end
   end
 

@@ -409,7 +409,7 @@ module vls_conv
             end else if (row_end) begin
               hold    <= 1'b0;
               owned_q <= 1'b0;
-              if (final_q || row == last_row) begin
+              if (final_q || row >= last_row) begin
                 state <= S_IDLE;
                 done  <= 1'b1;
               end else begin

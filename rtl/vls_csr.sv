@@ -420,11 +420,11 @@ module vls_csr
   end
 
   // For a write the returned word is its outcome, with bit 0 set when the
-  // map write was dropped, so that the fabric answers with ERROR
+  // map write was dropped, so that the fabric answers with ERROR. It is never
+  // reset, because the fabric may take it after a core reset has cleared the
+  // acknowledge.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      xrdata <= '0;
-    end else if (state == S_ACCESS) begin
+    if (state == S_ACCESS) begin
       xrdata <= write ? '0 : read_value;
     end else if (state == S_MAP_GRANT && map_grant && write) begin
       xrdata <= {31'd0, map_dropped};

@@ -116,12 +116,12 @@ reason = "each domain's reset state, read as a level by the other domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.xaddr", "u_ahb.xwdata", "u_ahb.xwrite"]
-reason = "held from the request until its acknowledge, and taken by the core when the synchronized request changes"
+reason = "loaded before the request rises and held, with no reset, until the next transfer, and taken by the core when the synchronized request changes"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr.xrdata"]
-reason = "held from the core's acknowledge until the next request, and taken by the fabric when the synchronized acknowledge changes"
+reason = "loaded before the acknowledge rises and held, with no reset, until the next request, and taken by the fabric when the synchronized acknowledge changes"
 
 # ----------------------------------------------------------------------------
 # Supply feed points
