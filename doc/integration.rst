@@ -23,7 +23,7 @@ Port           Requirement
 ``scan_en``    0 in functional use, 1 to shift the scan chains
 =============  ==========================================================================================
 
-Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted together, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits, and one taken in that time from a bus whose ``hready`` comes from another slave is served once the reset ends. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
+Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up the two resets must overlap, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits, and one taken in that time from a bus whose ``hready`` comes from another slave is served once the reset ends. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
 
 3 Neighbours
 ============
@@ -69,7 +69,7 @@ A region that already holds data, or that has traffic, must not be switched betw
 3. Write ``CONV_CTRL`` with bit 0 set, the subchannel in bit 1 and either region's index in bits [9:2].
 4. Poll ``CONV_STATUS`` until BUSY is 0. The start has cleared DONE and ERROR, so both report on this run. DONE reports success. ERROR reports either entries that are not a sound CONVERTING pair, at once, or a burst that the data path flagged, whose line ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` (kind 3) name.
 
-While a row converts, a new request of the subchannel waits at the block's intake, and so do the requests behind it of either subchannel, because the intake serves requests in arrival order. After a core reset, or a stop on a flagged burst, write ``CONV_CTRL`` again once ``CONV_STATUS.BUSY`` is 0. The conversion resumes at the window in the entries, also inside a row (section 7.7 of Tickseed-VLS Specification). Firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
+While a row converts, a new request of the subchannel waits at the block's intake, and so do the requests behind it of either subchannel, because the intake serves requests in arrival order. After a core reset, or a stop on a flagged burst, write ``CONV_CTRL`` again once ``CONV_STATUS.BUSY`` is 0. A core reset clears ``CONV_LAST``, so after one write ``CONV_LAST`` again before ``CONV_CTRL``, or the start ends at once with DONE. The conversion resumes at the window in the entries, also inside a row (section 7.7 of Tickseed-VLS Specification). Firmware should avoid resetting the core while ``CONV_STATUS.BUSY`` is 1.
 
 4.3 Memory BIST
 ---------------
@@ -82,12 +82,12 @@ While a row converts, a new request of the subchannel waits at the block's intak
 4.4 Errors
 ----------
 
-``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` are 32-bit counters of events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. For a stray beat and for an uncorrectable pass-through read, ``ERR_LOG_ADDR`` holds only the subchannel (bit 29). ``CTRL.PARITY_INVERT`` makes map writes carry bad parity, which tests the MAP_ERROR path.
+``ERR_CORRECTED``, ``ERR_UNCORR``, ``ERR_STRAY`` and ``ERR_PARITY`` are 32-bit counters of events and stop at their largest value. A write clears a counter. ``ERR_LOG_ADDR`` and ``ERR_LOG_INFO`` hold the last error. For a stray beat and for an uncorrectable pass-through read, ``ERR_LOG_ADDR`` holds only the subchannel (bit 29). ``CTRL.PARITY_INVERT`` makes ``MAP_DATA`` writes carry bad parity, which tests the MAP_ERROR path.
 
 5 Physical integration
 ======================
 
-The block's LEF gives the outline, the pins and the blockages. The core is 277.4 x 185.0 um with a notch of 138.7 x 92.6 um, derived in section 15.1 of Tickseed-VLS Specification. The outline follows the netlist until RTL freeze and is frozen then. The pins lie on the edges listed below.
+The block's LEF gives the outline, the pins and the blockages. The core is 280.908 x 187.380 um with a notch of 140.454 x 93.690 um, derived in section 15.1 of Tickseed-VLS Specification. The outline follows the netlist until RTL freeze and is frozen then. The pins lie on the edges listed below.
 
 ============================  ================================================  ========
 Edge                          Ports, south to north or west to east             Layers

@@ -237,7 +237,7 @@ A request to an unpaired region sends one command with ``raw = 0`` and tag {0, `
 4.2 Paired read
 ---------------
 
-A paired read takes a pair entry and sends two reads with ``raw = 1``, one for each half. The halves may return in either order. The pair is decoded and the response carries the corrected data of the requested line. The latency from the transfer of the second-arriving half's first beat to ``fe_rsp_valid`` is at most 12 cycles while ``fe_rsp_ready`` is high and neither subchannel is decoding.
+A paired read takes a pair entry and sends two reads with ``raw = 1``, one for each half. The halves may return in either order. The pair is decoded and the response carries the corrected data of the requested line. The latency from the transfer of the second-arriving half's first beat to ``fe_rsp_valid`` is at most 12 cycles when beat 1 of the second half follows beat 0 in the next cycle, ``fe_rsp_ready`` is high and neither subchannel is decoding. If the pair is UNCORRECTABLE, each codeword that decodes is corrected and each other codeword passes as received.
 
 4.3 Paired write
 ----------------
@@ -249,11 +249,11 @@ A core reset can fall while the two writes are in flight. If the block had start
 4.4 Conversion
 --------------
 
-Conversion turns the rows of a CONVERTING region and its buddy region into pairs, from the boundary row and window in the entries up to the last row in ``CONV_LAST``. A run ends at the end of the first row at or beyond ``CONV_LAST``, so a lower value written during the run ends it with the row being converted. A row is converted in eight windows of 16 columns, window ``w`` holding columns ``16*w`` to ``16*w + 15``. For each column the block reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. No write of a window is sent before both entries have pending set, and when ``wdone`` has come for all 32 writes of the window the block writes the next window with pending cleared into both entries. After window 7 that is window 0 of the next row, and after row 16383 the state PAIRED.
+Conversion turns the rows of a CONVERTING region and its buddy region into pairs, from the boundary row and window in the entries up to the last row in ``CONV_LAST``. A run ends at the end of the first row at or beyond ``CONV_LAST``, so a lower value written during the run ends it with the row being converted. A row is converted in eight windows of 16 columns, window ``w`` holding columns ``16*w`` to ``16*w + 15``. For each column the block reads both lines with ``raw = 0``, encodes the pair and writes both halves with ``raw = 1``. No write of a window is sent before both entries have pending set, and when ``wdone`` has come for all 32 writes of the window the block writes the next window with pending cleared into both entries. After window 7 that is window 0 of the next row, and after row 16383 the state PAIRED, with boundary, window and pending zero.
 
-Before it starts a row, and at a start that resumes inside a row, the block holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. The held requests are released when the last window of the row is committed, or when the conversion stops. A start ends at once with ERROR if either entry has bad parity or is not CONVERTING, if an entry names its own bank as buddy, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. A start whose boundary lies above ``CONV_LAST`` ends at once with DONE. A start written while ``CONV_STATUS.BUSY`` is 1 is ignored.
+Before it starts a row, and at a start that resumes inside a row, the block holds every new request of the subchannel and waits until no pass-through request of the subchannel is outstanding, counting a request from its map lookup until its response, so that no unpaired access can overtake or follow the conversion of that row. The held requests are released when the last window of the row is committed, or when the conversion stops. A start ends at once with ERROR if either entry has bad parity or is not CONVERTING, if an entry names its own bank as buddy, if the two entries do not name each other's bank or differ in boundary or window, or if either entry has pending set. A start whose boundary lies above ``CONV_LAST`` ends at once with DONE. A start that ends at once with ERROR or DONE writes no log record. A start written while ``CONV_STATUS.BUSY`` is 1 is ignored.
 
-A burst flagged by ``rd_err`` stops the conversion with ``CONV_STATUS.ERROR`` set and is logged. The window of that burst is not written. A window that already has pending set is written back and committed first. Within a row, the reads of window ``w + 1`` are sent only after the named region's entry has pending set for window ``w``, so a burst flagged in window ``w + 1`` always lets window ``w`` finish. The entries then name the window of the flagged burst, every column below it is converted and every column from it on is unpaired. A core reset stops the conversion at any point. If it falls while a window has pending set, the block writes that window again, from the data that it had read before the reset, and commits it before ``fe_req_ready`` rises after the reset (section 5). It does so only if the pending entry has good parity, is CONVERTING and names another bank as buddy, and its partner (the entry at the same row[16:14] in the bank that it names as buddy) has good parity, names it back and is CONVERTING with the same boundary and window, or CONVERTING with the next window and pending clear, or PAIRED after window 7 of row 16383. For any other pending entry the block sets ``CONV_STATUS.ERROR``, logs the entry's region as a conversion error and writes nothing, and the entry stays pending until firmware writes it. In both cases requests are served by the entries, which match the lines as stored, and a start resumes at the window in the entries.
+A burst flagged by ``rd_err`` stops the conversion with ``CONV_STATUS.ERROR`` set and is logged. The window of that burst is not written. Reads of the flagged window that are already queued may still be sent, and their data is dropped. A window that already has pending set is written back and committed first. Within a row, the reads of window ``w + 1`` are sent only after the named region's entry has pending set for window ``w``, so a burst flagged in window ``w + 1`` always lets window ``w`` finish. The entries then name the window of the flagged burst, every column below it is converted and every column from it on is unpaired. A core reset stops the conversion at any point. If it falls while a window has pending set, the block writes that window again, from the data that it had read before the reset, and commits it before ``fe_req_ready`` rises after the reset (section 5). It does so only if the pending entry has good parity, is CONVERTING and names another bank as buddy, and its partner (the entry at the same row[16:14] in the bank that it names as buddy) has good parity, names it back and is CONVERTING with the same boundary and window, or CONVERTING with the next window and pending clear, or PAIRED after window 7 of row 16383. For any other pending entry the block sets ``CONV_STATUS.ERROR``, logs the entry's region as a conversion error and writes nothing, and the entry stays pending until firmware writes it. In both cases requests are served by the entries, which match the lines as stored, and a start resumes at the window in the entries.
 
 4.5 Requests that meet
 ----------------------
@@ -312,20 +312,25 @@ release                     scan for a pending entry, with
                             cycles. The scan takes 256 cycles, and 256
                             more each time that it refuses a candidate
                             and scans again (7.7 of Tickseed-VLS
-                            Specification)
+                            Specification). ``fe_req_ready`` rises 256
+                            to 261 cycles after the first ``clk`` edge
+                            that samples ``rst_n`` high, unless the scan
+                            refuses a candidate or a recovery follows
 Core registers              reset values                                  kept
-AHB access to core          ERROR response                                the access in flight is dropped
-registers
+AHB access to core          ERROR response                                the access in flight gets no response, and a
+registers                                                                 write to a core register may still take
+                                                                          effect
 Paired write                lost, or written again after the release,     unaffected
                             before ``fe_req_ready`` rises, if the block
                             had started to encode the pair (4.3)
 Conversion                  stops. A window with pending set is written   unaffected
                             again and committed before ``fe_req_ready``
-                            rises. Firmware restarts the conversion, and
-                            it resumes at the window in the entries
+                            rises. Firmware writes ``CONV_LAST`` again
+                            before it restarts the conversion, which
+                            resumes at the window in the entries
 ==========================  ============================================  ============================================
 
-``map_valid`` is cleared only when both resets are asserted together, or by a BIST run, at its start and again at its end. Edges here count from edge 0, the first rising edge of ``clk`` at which ``rst_n`` is sampled low. The block's scheduler and data-path ports can still send a command or a write beat at edges 1 to 3, because the reset reaches their registers through the synchronizer and one more register stage, and they are quiet from edge 4 until the block is out of reset. The data path may take those write beats, with ``wr_ready`` high at edges 0 to 3, or hold ``wr_ready`` low from edge 0, and the block works with either. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset. For every command that the block sent up to edge 3 they must keep the rules below.
+``map_valid`` is cleared only when the two resets overlap, in either order, or by a BIST run, at its start and again at its end. Edges here count from edge 0, the first rising edge of ``clk`` at which ``rst_n`` is sampled low. The block's scheduler and data-path ports can still send a command or a write beat at edges 1 to 3, because the reset reaches their registers through the synchronizer and one more register stage, and they are quiet from edge 4 until the block is out of reset. The data path may take those write beats, with ``wr_ready`` high at edges 0 to 3, or hold ``wr_ready`` low from edge 0, and the block works with either. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset. For every command that the block sent up to edge 3 they must keep the rules below.
 
 - The command is performed ahead of every command that the block sends after the reset, or never.
 - No credit, ``wdone`` or read burst of it reaches the block after the reset.
@@ -345,8 +350,8 @@ Offset  Name                Access  Domain  Fields
 ======  ==================  ======  ======  ====================================================
 0x000   ``ID``              RO      hclk    0x564C5301
 0x004   ``CTRL``            RW      clk     [0] OFFLINE: holds ``fe_req_ready`` low.
-                                            [1] MAP_VALID. [2] PARITY_INVERT: map writes get
-                                            bad parity
+                                            [1] MAP_VALID. [2] PARITY_INVERT: ``MAP_DATA``
+                                            writes get bad parity
 0x008   ``STATUS``          RO      clk     [0] IDLE: no entry, pass-through request or response
                                             pending. [1] WALK_BUSY. [2] CONV_BUSY. [3] BIST_BUSY
 0x00C   ``CORE_RESET``      RO      hclk    [0] core is in reset
@@ -374,4 +379,4 @@ Offset  Name                Access  Domain  Fields
                                             [10] map A, [11] map B
 ======  ==================  ======  ======  ====================================================
 
-Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. The row and window in ``CONV_STATUS`` are those of the first window not committed, as the pair's entries hold them. They stay after a stop on an error. After a run that ends with DONE they name window 0 of the row after the last row converted, which is row ``CONV_LAST`` + 1 unless ``CONV_LAST`` was lowered during the run, and reads as row 0 after row 16383, and a start that ends at once with DONE shows the boundary and window of the entries. After a core reset they read zero, and after a recovery the window that follows the recovered one, while the entries hold them. A conversion start written while ``CONV_STATUS.BUSY`` is 1 is ignored, and a ``MAP_DATA`` write to either entry of the pair under conversion or recovery is then dropped and ends with ERROR. For a conversion error the tag in ``ERR_LOG_INFO`` is the command tag of the flagged burst ({1, entry, half}, 3.3), and zero for a pending entry refused after a core reset. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. An access to ``MAP_DATA`` during a BIST run waits until the run ends. A core-register access ends with ERROR until ``CORE_RESET`` reads 0, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect, or with its own result, since the returned word is held through the reset. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.
+Registers reset to zero, except ``CTRL.MAP_VALID`` (section 5). A write to an RO register is ignored, and a WO register reads zero. The error counters are 32 bits wide and stop at their largest value. A conversion start clears ``CONV_STATUS.DONE`` and ``ERROR``; a run sets DONE when it finishes, and ERROR alone when it stops on an error. The row and window in ``CONV_STATUS`` are those of the first window not committed, as the pair's entries hold them. They stay after a stop on an error. After a run that ends with DONE they name window 0 of the row after the last row converted, which is row ``CONV_LAST`` + 1 unless ``CONV_LAST`` was lowered during the run, and reads as row 0 after row 16383, and a start that ends at once with DONE shows the boundary and window of the entries. After a core reset they read zero, and after a recovery the window that follows the recovered one, while the entries hold them. A conversion start written while ``CONV_STATUS.BUSY`` is 1 is ignored, and a ``MAP_DATA`` write to either entry of the pair under conversion or recovery is then dropped and ends with ERROR. For a conversion error the tag in ``ERR_LOG_INFO`` is the command tag of the flagged burst ({1, entry, half}, 3.3), and zero for a pending entry refused after a core reset. [8:2] holds {1, entry, h} (3.3) for an uncorrectable pair, where h is the requested half of a read and the other half of a write, {0, ``fe_req_tag``} for a map error and for an uncorrectable pass-through read, and the beat's tag for a stray beat. A counter write in the same cycle as an event clears the counter and then counts that event. A BIST start is accepted only while ``CTRL.OFFLINE`` and ``STATUS.IDLE`` are 1 and ``BIST_BUSY``, ``WALK_BUSY`` and ``CONV_BUSY`` are 0, and is refused otherwise. A start write sets REFUSED when it is refused and clears it when it is accepted. An accepted start clears DONE, PASS and ``BIST_FAIL``. An access to ``MAP_DATA`` during a BIST run waits until the run ends. An access that starts while ``CORE_RESET`` reads 1 ends with ERROR, or is served if the core has left reset meanwhile. Once ``CORE_RESET`` reads 0, every access is served, so firmware polls it after a core reset. If a core reset arrives after the core has made an access but before the fabric has seen its acknowledge, the access ends with ERROR although it took effect, or with its own result, since the returned word is held through the reset. A run applies March C- with a solid and then a checkerboard background to all 12 SRAMs at once, then runs the map walk and clears ``map_valid``.

@@ -267,10 +267,14 @@ Figure                               Offered or required              Measured  
 ===================================  ===============================  ============  ================
 Pair interval, saturating phase      at most 2.75 cycles              2.39 cycles   ``full_load``
 DRAM bursts of each subchannel,      0.3636 a cycle offered, at       0.357 a       ``full_load``
-peak phase                           least 97% carried                cycle
+peak phase, requests alternating     least 97% carried                cycle
+between the subchannels, each paced
+at its data path's peak
 Write beats of unpaired writes to    0.727 a cycle offered, at least  0.728 a       ``partial_load``
 one subchannel                       0.72 carried                     cycle
 ===================================  ===============================  ============  ================
+
+Because the intake serves requests in arrival order (7.1), a stream that sends one subchannel more requests than its pair entries hold keeps the other subchannel waiting, and less is carried.
 
 The pair interval is longer than the lanes' 2.00 cycles because the two subchannels share the lanes and each skid serves its beats in order. A second half that waits for the lanes holds back the bursts behind it, and ``rd_ready`` held each data path in 15 to 16% of the cycles of the saturating phase.
 
@@ -341,10 +345,12 @@ Case                               Handling inside the block
 Map error                          Bad parity, or a PAIRED or CONVERTING entry whose buddy equals the
                                    request's own bank, gives a MAP_ERROR response without a DRAM access.
                                    ``ERR_PARITY`` counts it and the log records the request's address.
-Uncorrectable pair on a read       The response carries UNCORRECTABLE and the received data.
+Uncorrectable pair on a read       The response carries UNCORRECTABLE. Each codeword that decodes is
+                                   corrected and each other codeword passes as received.
                                    ``ERR_UNCORR`` counts it and the log records the requested line.
 Uncorrectable pair on a write      Nothing is written back. The response carries UNCORRECTABLE,
-                                   ``ERR_UNCORR`` counts it, and the entry retires after the decode.
+                                   ``ERR_UNCORR`` counts it, the log records the requested line, and
+                                   the entry retires after the decode.
 ``rd_err`` on a pass-through read  The response carries UNCORRECTABLE and ``ERR_UNCORR`` counts it. The
                                    log holds only the subchannel as address.
 ``rd_err`` during conversion       The sequencer sends no further read. The flagged window is never
@@ -408,7 +414,7 @@ After each of these the entries match the DRAM, and the first request taken afte
 
 A paired write whose entry the reset held (7.4) is written again in the same way. Once the scan has ended, each held entry runs the encode pass and the write-out again from its slots, which hold the new data of the requested half and the corrected data of the other, and is freed without a response when ``wdone`` has returned for both writes. This runs beside any recovery of a window, and ``fe_req_ready`` stays low until both are done. Writing the pair again is safe for the same reason as the window's write-back, and the rule of section 5 of Tickseed-VLS Interface and Registers keeps the writes sent before the reset ahead of it. The written line therefore holds its new value if its encode pass had started before the reset, and its old value otherwise, and the other line of the pair keeps its value. A reset during this write-out holds the entries again, and the next release runs it again. The walk frees every held entry, and so does a reset while ``map_valid`` is 0, which is followed by the walk.
 
-A BIST run, or a reset of both domains together, clears ``map_valid``, and the walk that follows sets every entry UNPAIRED, so the progress of a conversion is lost. A reset of both domains while a window is pending also leaves that window torn. Some of its lines may already hold the paired layout, and nothing left in the block shows which. Both are known limits.
+A BIST run, or two resets that overlap, clear ``map_valid``, and the walk that follows sets every entry UNPAIRED, so the progress of a conversion is lost. A reset of both domains while a window is pending also leaves that window torn. Some of its lines may already hold the paired layout, and nothing left in the block shows which. Both are known limits.
 
 8 Protocol models
 =================
@@ -680,7 +686,7 @@ In ``scan_mode`` the synchronizers are bypassed and the reset comes straight fro
 What a reset of each domain alone does is given in the table of section 5 of Tickseed-VLS Interface and Registers, and the registers' reset values in its section 6. Inside the block it follows from three rules:
 
 - Each domain sees the other's reset only through a synchronizer (``core_in_reset`` in ``u_ahb``, ``fab_in_reset`` in ``u_csr``).
-- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. Only both resets together, or a BIST run at its start and at its end, clear it.
+- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. It is cleared only when the two resets overlap, in either order, or by a BIST run at its start and at its end.
 - The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
 
 After a core reset the front end stays not ready until the map walk or the scan, and any write-back of a pending window or a held paired write after the scan, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the window in the entries (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.
@@ -737,9 +743,9 @@ The core is a 3:2 rectangle without its north-east quarter. The scheduler sits i
 - South leg (280.9 x 93.7 um). The ten holding macros stand along the leg's north side, under the notch line. Subchannel A's five fill the west half from the core's west edge and B's the east half from its east edge. They come as facing pairs (MY and R0), so that the pins of a pair share one channel, which holds the read, write and BIST registers. Bank 4 of each side faces a channel that opens towards the middle of the leg, where the lanes lie between the two buffers. The data-path pins lie on the south edge under their subchannel.
 - North-west block (140.5 x 93.7 um). The two map macros stand as a facing pair at the north edge, centred in the block. The front-end and AHB-Lite pins lie on the west edge and the scheduler A pins on the notch's vertical edge.
 
-The macros are placed by name and the pins by interface. The standard cells are placed by timing-driven global placement, which draws each unit towards its pins and macros. Each macro has a halo of 2.5 um beside it and 1.08 um above and below it, and the channel between a facing pair is 20 um wide, which leaves 15 um of rows. Every port pin stands on a track of its layer. Each macro is moved by less than one M5 pitch (48 nm) so that its M4 pins lie halfway between two M5 tracks. A via dropped on a track that crosses a pin reaches into the macro with its M4 enclosure and meets the macro's M4 supply bars, which left several hundred routing markers at each macro so placed.
+The macros are placed by name and the pins by interface. The standard cells are placed by timing-driven global placement, which draws each unit towards its pins and macros. Each macro has a halo of 2.5 um beside it and 2.16 um above and below it, and the channel between a facing pair is 20 um wide, which leaves 15 um of rows. Every port pin stands on a track of its layer. Each macro is moved by less than one M5 pitch (48 nm) so that its M4 pins lie halfway between two M5 tracks. A via dropped on a track that crosses a pin reaches into the macro with its M4 enclosure and meets the macro's M4 supply bars, which left several hundred routing markers at each macro so placed.
 
-The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from bumps, with each rail's bumps on a 50 um grid. The M5 mesh stops at each macro's halo, which keeps the pins' exits free. Over the L-shaped core of 39,477 um2 that is about 16 bumps per rail. The sign-off configuration places 18 VDD and 12 VSS feed points on the M9 straps, each rail on its own 50 um grid. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the layout settings and judged by the sign-off IR run.
+The power grid has M1 and M2 followpins, an M5/M6 mesh, M5 straps over the macros down to their M4 power pins, and an M8/M9 mesh fed from one bump array at a 50 um pitch, with VDD and VSS alternating in both directions. The M5 mesh stops at each macro's halo, which keeps the pins' exits free. The array places 9 bumps of each rail over the L-shaped core, and the sign-off configuration feeds each bump through five points on the M9 strap under it, 45 for each rail. Section 5 of Tickseed-VLS Integration Notes gives the array's offset and pads. Signals use M1 to M7 only, and M8 and M9 carry nothing but power. Strap widths and pitches are set in the layout settings and judged by the sign-off IR run.
 
 15 Derivations
 ==============
