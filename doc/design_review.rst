@@ -97,7 +97,7 @@ R14  The plan listed the gating levels but not   high      A traffic gate joins 
 2 Review of the changes
 =======================
 
-The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit, except the cases of the conversion restart (S4) at the end of ``convert``, which came with its RTL.
+The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit, except the cases of the conversion restart (S4) at the end of ``convert``, which came with its RTL, and the cases of the paired-write rewrite (S6), which came with its RTL.
 
 ===  ==========================================  ========  ==========================================  ======================  ====================
 ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
@@ -126,6 +126,15 @@ S4   A core reset in the middle of a converting  high      Specified, reviewed (
 S5   A reset asserted asynchronously near a      high      The reset synchronizers synchronize         core_reset (reset       none (no resets)
      clock edge reaches some bits of a map                 assertion as well as release.               during a ``MAP_DATA``
      write and misses others.                                                                          write), crossing check
+S6   A core reset falls between the two writes   high      Specified, reviewed (U1 to U8 below) and    core_reset (reset       message model, being
+     of a paired write. Half 0 is performed                followed by the RTL. A core reset holds     between the two         extended (U7)
+     with new check symbols and the scheduler              the entry of a paired write from its        writes, in both
+     drops half 1 at the reset, as section 5 of            encode pass to its last ``wdone``, and      orders)
+     Tickseed-VLS Interface and Registers                  after the scan the pair is written again
+     allows, so every codeword has two wrong               from its slots before ``fe_req_ready``
+     symbols and both lines of the pair read               rises (7.4 and 7.7 of Tickseed-VLS
+     UNCORRECTABLE. The mirror cases fail                  Specification, 4.3 and 5 of Tickseed-VLS
+     alike.                                                Interface and Registers).
 ===  ==========================================  ========  ==========================================  ======================  ====================
 
 The clock-gating change of section 9 of Tickseed-VLS Specification (R14) had its own review, by a reader who had no part in it, before its RTL was written. The findings and what was taken are listed in the following table.
@@ -313,6 +322,81 @@ T10  After a run to DONE, ``CONV_STATUS`` named  low       Taken into Interface 
      after row 16383 does not exist, and the               row 0 after row 16383.                      each run to DONE)
      text did not say whether it shows the last
      row or the next.
+===  ==========================================  ========  ==========================================  ======================  ====================
+
+The hold of a paired write through a core reset (S6) was reviewed the same way while its RTL was being written, and its findings are listed in the following table, where a bare section number refers to Tickseed-VLS Specification, "Interface" to Tickseed-VLS Interface and Registers and "Integration" to Tickseed-VLS Integration Notes.
+
+===  ==========================================  ========  ==========================================  ======================  ====================
+ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
+===  ==========================================  ========  ==========================================  ======================  ====================
+U1   The plan gave each of the 64 pair entries   high      Taken in the RTL, which holds the entry in  none (scan check of     none
+     a mark flop, and the chains have room for             the unused eighth code of its state and     the placed design)
+     12 more ``clk`` flops (13.1). The 35                  adds no flop.
+     ``clk`` chains would then hold 21,052
+     flops, 602 in the longest, over the limit
+     of 600 that the scan check of the placed
+     design enforces.
+U2   A second core reset falls while the         high      A rewrite entry is held by a reset in       core_reset (second      none (one reset on a
+     rewrite runs. The held entries have all               every state but free, as 7.7 requires.      reset while held pairs  path)
+     moved to encode-ready at once, and the                                                            wait for the encode
+     shared encode pass takes them one at a                                                            pass)
+     time, so most of them wait there. The
+     reset holds only entries that are
+     encoding, waiting for ``wdone`` or held,
+     frees the waiting ones, and their pairs
+     stay torn as in S6.
+U3   A core reset begins in the last             medium    Taken into 11 and the RTL. The core copy    core_reset (core reset  none (no fabric
+     nanoseconds of a fabric reset. The core               of ``map_valid``, once it has reloaded 0    as a fabric reset       reset)
+     still sees the fabric reset in its first              in a reset, keeps 0 to the end of that      ends, pairs held)
+     reset cycles and reloads ``map_valid`` as             reset. Entries freed in a reset then
+     0, then as 1, because the fabric copy was             always meet a walk, and such resets
+     kept. The held entries are freed in those             overlap, which lets them clear the map.
+     first cycles, the release scans, and the
+     pair stays torn as in S6.
+U4   After the scan each held pair needs eight   medium    Taken into Interface 5, which adds the      core_reset (32 pairs    none (no cycles)
+     reads of its holding buffer, four for the             held write to the exceptions and has        held in one
+     encode pass and four for the write-out,               ``fe_req_ready`` rise only after ``wdone``  subchannel)
+     and then the scheduler's write latency.               has come for every write sent again. The
+     With 32 pairs held in one subchannel,                 run is to time the wait from that last
+     ``fe_req_ready`` stays low for 256 cycles             ``wdone``.
+     and more after the scan. Interface 5 has
+     it rise within 261 cycles of the release
+     with no exception for a held write, and
+     the ``core_reset`` run fails a request not
+     taken 40 cycles after the scan.
+U5   Interface 4.3 and the reset table make the  medium    Taken into Interface 4.3 and 5, which       core_reset (reset at    none
+     outcome depend on whether the block had               state the outcome at the ports. The line    each step of the
+     started to encode the pair, which no port             holds its new value when a write command    write-out, with either
+     shows. A write whose commands had not left            of the pair was sent up to edge 3, and its  write performed)
+     by the reset may end with either value,               old or new value otherwise. The other line
+     and a testbench written from the text                 keeps its value.
+     cannot tell which one to expect.
+U6   A reset of both domains clears              low       None in the design, because after a power-  none (known limit)      none (no fabric
+     ``map_valid``, and the walk frees the held            up the entries' states and addresses are                            reset)
+     entries. A pair whose writes the reset                unknown and must not be written. 7.7 lists
+     split stays torn, and both of its lines               the torn pair as a known limit, and
+     read UNCORRECTABLE once firmware pairs the            Interface 4.3 speaks of a core reset
+     region again. Interface 4.3 says that the             alone.
+     other line keeps its value in every case.
+U7   The message model passed with the fault of  medium    Being taken. The message model gets one     core_reset              message model, being
+     S6 in the design, because its one core                core reset during a paired write, and its                           extended
+     reset fell only after the reads of a                  constant ``REWRITE_MARKED`` must fail as
+     conversion window (1.2 of Tickseed-VLS                S6 does. Its figures, its counterexample
+     Protocol Models). The rewrite is a replay             as a ``core_reset`` case and what it
+     rule of the tracker and was checked by no             leaves out, a second reset as in U2 among
+     model.                                                them, go into 8 and Tickseed-VLS Protocol
+                                                           Models.
+U8   At power-up ``rst_n`` is held low for four  low       Taken into Integration 2, which requires    none (no run releases   none (no power-up)
+     ``clk`` cycles and ``hresetn`` for four               that at power-up ``rst_n`` is released no   ``rst_n`` first at
+     ``hclk`` cycles from the same moment,                 earlier than ``hresetn``, both after at     power-up)
+     which overlaps as Integration 2 asks.                 least four ``hclk`` cycles, which is the
+     ``rst`` falls about 5.5 ns later, while               case that the four-state reset check runs.
+     the fabric reset can reach the core copy              ``map_valid`` had the same exposure before
+     of ``map_valid`` only after two ``hclk``              this change.
+     and three ``clk`` edges, up to 7.7 ns. The
+     walk decision and the entries' states are
+     then unknown, and so are the commands of a
+     rewrite after the walk.
 ===  ==========================================  ========  ==========================================  ======================  ====================
 
 3 Surviving mutants
