@@ -23,7 +23,7 @@ Port           Requirement
 ``scan_en``    0 in functional use, 1 to shift the scan chains
 =============  ==========================================================================================
 
-Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up the two resets must overlap, which clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits, and one taken in that time from a bus whose ``hready`` comes from another slave is served once the reset ends. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
+Both resets may be asserted and released at any time, because each is synchronized to its own clock on assertion and on release. Each clock must keep toggling for at least four of its cycles while its reset is asserted. At power-up both resets must be asserted for at least four ``hclk`` cycles, and ``rst_n`` must be released no earlier than ``hresetn``. The overlap clears ``map_valid`` so that the map is walked to UNPAIRED. The scheduler and the data paths must take the same ``rst_n`` as the block, so that credits and outstanding tags restart together on both sides. ``hreadyout`` stays low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, so an AHB-Lite transfer started then waits, and one taken in that time from a bus whose ``hready`` comes from another slave is served once the reset ends. What a reset of one domain alone does is given in section 5 of Tickseed-VLS Interface and Registers.
 
 3 Neighbours
 ============

@@ -244,7 +244,7 @@ A paired read takes a pair entry and sends two reads with ``raw = 1``, one for e
 
 A paired write takes a pair entry, reads both halves, decodes the pair, replaces the requested line's data and writes both halves back with ``raw = 1`` and new check symbols. It responds with OK or CORRECTED once ``wdone`` has come for both writes. If the decode is UNCORRECTABLE, nothing is written and the response carries UNCORRECTABLE.
 
-A core reset can fall while the two writes are in flight. If the block had started to encode the pair before the reset, it writes both halves again after the release, before ``fe_req_ready`` rises, and sends no response. The line then holds its new value, and the other line of the pair keeps its value in every case. A write that had not reached that point is lost, and the line keeps its old value.
+A core reset alone can fall while the two writes are in flight. The block then sends no response. The line holds its new value if a write command of the pair was sent up to edge 3 (section 5), and its old or its new value otherwise, and the other line of the pair keeps its value. The block writes both halves again after the release, before ``fe_req_ready`` rises, once it had started to encode the pair. Resets of both domains that overlap can leave the pair torn (7.7 of Tickseed-VLS Specification).
 
 4.4 Conversion
 --------------
@@ -315,14 +315,19 @@ release                     scan for a pending entry, with
                             Specification). ``fe_req_ready`` rises 256
                             to 261 cycles after the first ``clk`` edge
                             that samples ``rst_n`` high, unless the scan
-                            refuses a candidate or a recovery follows
+                            refuses a candidate, a recovery follows or a
+                            paired write is written again. It then rises
+                            only after ``wdone`` has come for every
+                            write sent again
 Core registers              reset values                                  kept
 AHB access to core          ERROR response                                the access in flight gets no response, and a
 registers                                                                 write to a core register may still take
                                                                           effect
-Paired write                lost, or written again after the release,     unaffected
-                            before ``fe_req_ready`` rises, if the block
-                            had started to encode the pair (4.3)
+Paired write                no response. The line holds its new value     unaffected
+                            if a write command of the pair was sent up
+                            to edge 3, its old or new value otherwise
+                            (4.3), and any rewrite ends before
+                            ``fe_req_ready`` rises
 Conversion                  stops. A window with pending set is written   unaffected
                             again and committed before ``fe_req_ready``
                             rises. Firmware writes ``CONV_LAST`` again

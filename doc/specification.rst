@@ -412,9 +412,9 @@ after step 4                    (r, w + 1, 0), (r, w + 1, 0)   paired           
 
 After each of these the entries match the DRAM, and the first request taken after the release is classified by them. The write-back after a release relies on the rule in section 5 of Tickseed-VLS Interface and Registers that every command that the block sent before its ports went quiet in the reset is performed ahead of every command sent after the reset, or never. A conversion write that the scheduler kept over the reset and performed after a later paired write of the same pair would leave one half with check symbols made from the old data.
 
-A paired write whose entry the reset held (7.4) is written again in the same way. Once the scan has ended, each held entry runs the encode pass and the write-out again from its slots, which hold the new data of the requested half and the corrected data of the other, and is freed without a response when ``wdone`` has returned for both writes. This runs beside any recovery of a window, and ``fe_req_ready`` stays low until both are done. Writing the pair again is safe for the same reason as the window's write-back, and the rule of section 5 of Tickseed-VLS Interface and Registers keeps the writes sent before the reset ahead of it. The written line therefore holds its new value if its encode pass had started before the reset, and its old value otherwise, and the other line of the pair keeps its value. A reset during this write-out holds the entries again, and the next release runs it again. The walk frees every held entry, and so does a reset while ``map_valid`` is 0, which is followed by the walk.
+A paired write whose entry the reset held (7.4) is written again in the same way. Once the scan has ended, each held entry runs the encode pass and the write-out again from its slots, which hold the new data of the requested half and the corrected data of the other, and is freed without a response when ``wdone`` has returned for both writes. This runs beside any recovery of a window, and ``fe_req_ready`` stays low until both are done. Writing the pair again is safe for the same reason as the window's write-back, and the rule of section 5 of Tickseed-VLS Interface and Registers keeps the writes sent before the reset ahead of it. The written line therefore holds its new value if its encode pass had started before the reset, and its old value otherwise, and the other line of the pair keeps its value. A reset before an entry's rewrite is done holds the entry again, also while it waits for the encode pass, and the next release runs it again. The walk frees every held entry, and so does a reset in which the core copy of ``map_valid`` has read 0, which keeps it at 0 and is followed by the walk.
 
-A BIST run, or two resets that overlap, clear ``map_valid``, and the walk that follows sets every entry UNPAIRED, so the progress of a conversion is lost. A reset of both domains while a window is pending also leaves that window torn. Some of its lines may already hold the paired layout, and nothing left in the block shows which. Both are known limits.
+A BIST run, or two resets that overlap, clear ``map_valid``, and the walk that follows sets every entry UNPAIRED, so the progress of a conversion is lost. A reset of both domains while a window is pending also leaves that window torn. Some of its lines may already hold the paired layout, and nothing left in the block shows which. Overlapping resets free a held paired write in the same way, and its pair can be left torn. These are known limits.
 
 8 Protocol models
 =================
@@ -686,7 +686,7 @@ In ``scan_mode`` the synchronizers are bypassed and the reset comes straight fro
 What a reset of each domain alone does is given in the table of section 5 of Tickseed-VLS Interface and Registers, and the registers' reset values in its section 6. Inside the block it follows from three rules:
 
 - Each domain sees the other's reset only through a synchronizer (``core_in_reset`` in ``u_ahb``, ``fab_in_reset`` in ``u_csr``).
-- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. It is cleared only when the two resets overlap, in either order, or by a BIST run at its start and at its end.
+- ``map_valid`` has one copy in each domain, and each copy is reloaded from the other when its domain leaves reset. A fabric reset followed later by a core reset therefore keeps a programmed map. It is cleared only when the two resets overlap, in either order, or by a BIST run at its start and at its end. Once the core copy reloads 0 in a reset, it keeps 0 until that reset ends.
 - The scheduler and the data paths share ``rst_n`` with the block, and credits and outstanding tags restart together on both sides.
 
 After a core reset the front end stays not ready until the map walk or the scan, and any write-back of a pending window or a held paired write after the scan, has ended. A core reset during conversion stops the sequencer, and a restart resumes at the window in the entries (7.7). ``hreadyout`` is low during a fabric reset and for three ``hclk`` cycles after ``hresetn`` rises, as section 2.5 of Tickseed-VLS Interface and Registers gives.

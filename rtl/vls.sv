@@ -540,7 +540,7 @@ module vls
 
 `ifndef SYNTHESIS
   // --------------------------------------------------------------------------
-  // Slots of a marked window
+  // Slots of a marked window or write-out
   // --------------------------------------------------------------------------
 
   // No slot of a window may be written from the window's first mark write
@@ -548,7 +548,9 @@ module vls
   // hold the only copy of its lines as they were before the write-back. A
   // copy of each map entry's pending bit and window half follows every
   // functional map write and is never reset, and each subchannel counts its
-  // pending entries by half. The check starts with the first reset.
+  // pending entries by half. The slots of a paired write from its encode
+  // pass to its last wdone, which a core reset holds for a rewrite, are
+  // checked in the same way. The check starts with the first reset.
   logic             pending_copy [2][256];
   logic             half_copy    [2][256];
   int               marked_count [2][2];
@@ -557,6 +559,7 @@ module vls
   logic [1:0]       slot_write_now;
   logic [1:0][4:0]  slot_write_entry;
   logic [1:0]       marked_slot_write;
+  logic [1:0][31:0] pair_written;
   int               count_low;
   int               count_high;
 
@@ -579,9 +582,14 @@ module vls
   assign slot_write_entry[0] = u_hold_a.u_bank_0.write_address[6:2];
   assign slot_write_entry[1] = u_hold_b.u_bank_0.write_address[6:2];
 
+  assign pair_written[0] = u_tracker.g_sub[0].u_sub.pair_written;
+  assign pair_written[1] = u_tracker.g_sub[1].u_sub.pair_written;
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      marked_slot_write[s] = check_on & slot_write_now[s] & (marked_count[s][slot_write_entry[s][4]] != 0);
+      marked_slot_write[s] = check_on & slot_write_now[s]
+                           & ((marked_count[s][slot_write_entry[s][4]] != 0)
+                              | (pair_written[s][slot_write_entry[s]] === 1'b1));
     end
   end
 
@@ -611,7 +619,8 @@ module vls
 
   for (genvar s = 0; s < 2; s++) begin : g_marked_check
     assert property (@(posedge clk) !marked_slot_write[s])
-      else $error("subchannel %0d wrote slot entry %0d of a window marked pending", s, slot_write_entry[s]);
+      else $error("subchannel %0d wrote slot entry %0d of a window marked pending or of a write-out",
+                  s, slot_write_entry[s]);
   end
 `endif
 

@@ -256,7 +256,7 @@ module vls_csr
   // the map instead of keeping the March data.
   always_ff @(posedge clk) begin
     if (rst) begin
-      map_valid <= fab_map_valid_sync & ~fab_reset_sync;
+      map_valid <= map_valid & fab_map_valid_sync & ~fab_reset_sync;
     end else if (bist_clear_map_valid | bist_start) begin
       map_valid <= 1'b0;
     end else if (write_access && address == REG_CTRL) begin

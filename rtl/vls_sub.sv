@@ -136,6 +136,11 @@ module vls_sub
   output logic [ADDR_W-1:0]   conv_log_addr,
   output logic [TAG_W-1:0]    conv_log_tag,
 
+  // Paired writes written again after a core reset
+  input  logic                rewrite_clear,
+  input  logic                rewrite_go,
+  output logic                rewriting,
+
   // Events and status
   output logic                ev_stray,
   output logic [TAG_W-1:0]    stray_tag,
@@ -165,11 +170,13 @@ module vls_sub
   localparam logic [2:0] E_ENCODING  = 3'd4;
   localparam logic [2:0] E_WDONE     = 3'd5;
   localparam logic [2:0] E_RESPOND   = 3'd6;
+  localparam logic [2:0] E_HELD      = 3'd7;
 
   // Entry kinds
-  localparam logic [1:0] K_READ  = 2'd0;
-  localparam logic [1:0] K_WRITE = 2'd1;
-  localparam logic [1:0] K_CONV  = 2'd2;
+  localparam logic [1:0] K_READ    = 2'd0;
+  localparam logic [1:0] K_WRITE   = 2'd1;
+  localparam logic [1:0] K_CONV    = 2'd2;
+  localparam logic [1:0] K_REWRITE = 2'd3;
 
   // Actions on beat 1 of an accepted burst
   localparam logic [1:0] A_STORE  = 2'd0;
@@ -219,6 +226,8 @@ module vls_sub
   logic [6:0]          entry_column   [ENTRIES];
   logic [4:0]          entry_low      [ENTRIES];
   logic [4:0]          entry_high     [ENTRIES];
+  logic [ENTRIES-1:0]  pair_written;
+  logic [ENTRIES-1:0]  rewrite_take;
 
   logic [ENTRIES-1:0]  free_vector;
   logic [ENTRIES-1:0]  respond_vector;
@@ -956,9 +965,18 @@ module vls_sub
       end
 
       // Both writes performed. A conversion entry keeps its slots until the
-      // commit of its window.
-      if (wdone_complete[e] && entry_kind[e] != K_CONV) begin
+      // commit of its window, and a rewrite has no response.
+      if (wdone_complete[e] && entry_kind[e] == K_REWRITE) begin
+        state_next[e] = E_FREE;
+      end else if (wdone_complete[e] && entry_kind[e] != K_CONV) begin
         state_next[e] = E_RESPOND;
+      end
+
+      if (rewrite_take[e]) begin
+        state_next[e] = E_ENC_READY;
+      end
+      if (rewrite_clear && entry_state[e] == E_HELD) begin
+        state_next[e] = E_FREE;
       end
 
       if (respond_take && respond_q == 5'(e)) begin
@@ -983,14 +1001,16 @@ module vls_sub
                       | (encode_finish & (encode_finish_entry == 5'(e)))
                       | (wdone_q & (wdone_entry == 5'(e)))
                       | (respond_valid_q & (respond_q == 5'(e)))
-                      | ((conv_release | conv_free) & (conv_half == e[4]));
+                      | ((conv_release | conv_free) & (conv_half == e[4]))
+                      | rewrite_take[e]
+                      | (rewrite_clear & (entry_state[e] == E_HELD));
     end
   end
 
   always_ff @(posedge sub_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst_local) begin
-        entry_state[e] <= E_FREE;
+        entry_state[e] <= (pair_written[e] && !rewrite_clear) ? E_HELD : E_FREE;
       end else if (entry_update[e]) begin
         if (take_hit[e]) begin
           entry_state[e] <= conv_recover ? E_ENC_READY : E_WAIT;
@@ -1015,6 +1035,8 @@ module vls_sub
         entry_column[e] <= dispatch_column;
         entry_low[e]    <= dispatch_bank_low;
         entry_high[e]   <= dispatch_bank_high;
+      end else if (rewrite_take[e]) begin
+        entry_kind[e]   <= K_REWRITE;
       end
     end
   end
@@ -1064,6 +1086,30 @@ module vls_sub
         entry_status[e] <= status_next[e];
         entry_wdone[e]  <= wdone_next[e];
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rewrite after a core reset
+  // --------------------------------------------------------------------------
+
+  // From its encode pass to its last wdone a paired write may be half
+  // written, and its slots hold both halves in full. A core reset then holds
+  // the entry with its address instead of freeing it, and once the scan has
+  // ended the entry runs its encode pass and write-out again. A rewrite is
+  // held again in any state. The walk frees held entries, and so does a
+  // reset with map_valid at 0, which also gives the states a value at
+  // power-up.
+  always_comb begin
+    rewriting = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pair_written[e] = ((entry_kind[e] == K_WRITE)
+                         & ((entry_state[e] == E_ENCODING) | (entry_state[e] == E_WDONE)))
+                      | ((entry_kind[e] == K_REWRITE) & (entry_state[e] != E_FREE))
+                      | (entry_state[e] == E_HELD);
+      rewrite_take[e] = rewrite_go & (entry_state[e] == E_HELD);
+      rewriting       = rewriting | (entry_state[e] == E_HELD)
+                      | ((entry_kind[e] == K_REWRITE) & (entry_state[e] != E_FREE));
     end
   end
 

@@ -227,12 +227,18 @@ module vls_tracker
   logic [4:0]          conv_req_low;
   logic [4:0]          conv_req_high;
   logic                conv_accept;
+  logic                rewrite_clear;
+  logic [1:0]          rewriting;
+
+  // Write-out marks are cleared by the walk, and while the reset holds with
+  // the walk chosen
+  assign rewrite_clear = walk_busy & ~scan_busy;
 
   vls_intake u_intake (
     .clk             (clk),
     .traffic_clk     (gclk_traffic),
     .rst             (rst_local),
-    .walk_busy       (walk_busy | conv_recovering),
+    .walk_busy       (walk_busy | conv_recovering | (|rewriting)),
     .offline         (offline),
     .fe_req_valid    (fe_req_valid),
     .fe_req_ready    (fe_req_ready),
@@ -508,6 +514,9 @@ module vls_tracker
       .conv_log_valid         (conv_log_valid[s]),
       .conv_log_addr          (conv_log_addr[s]),
       .conv_log_tag           (conv_log_tag[s]),
+      .rewrite_clear          (rewrite_clear),
+      .rewrite_go             (~walk_busy),
+      .rewriting              (rewriting[s]),
       .ev_stray               (sub_stray[s]),
       .stray_tag              (stray_tag[s]),
       .ev_pass_uncorrectable  (pass_uncorrectable[s]),
