@@ -13,7 +13,7 @@ module vls_ahb_master
   output logic [2:0]  hburst,
   output logic [3:0]  hprot,
   output logic [31:0] hwdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic [31:0] hrdata,
   input  logic        hresp
 );
@@ -85,12 +85,12 @@ module vls_ahb_master
 
     if (!fabric_live) return;
 
-    if (data_busy && hreadyout === 1'b0 && hresp === 1'b1) error_first = 1'b1;
-    if (data_busy && hreadyout === 1'b1 && hresp === 1'b1 && !error_first) begin
+    if (data_busy && hready === 1'b0 && hresp === 1'b1) error_first = 1'b1;
+    if (data_busy && hready === 1'b1 && hresp === 1'b1 && !error_first) begin
       fail($sformatf("AHB ERROR at %h given in one cycle", data_op.addr));
     end
 
-    if (hreadyout === 1'b1) begin
+    if (hready === 1'b1) begin
       if (data_busy) begin
         if ($isunknown(hresp) || (!data_op.write && hresp !== 1'b1 && $isunknown(hrdata))) begin
           fail($sformatf("AHB transfer at %h ended with unknown response or data", data_op.addr));
@@ -112,9 +112,9 @@ module vls_ahb_master
         finish_op(data_op, 1'b1, 1'b1, '0);
         data_busy = 1'b0;
       end
-    end else if (hreadyout !== 1'b1 && address_busy) begin
+    end else if (hready !== 1'b1 && address_busy) begin
       waited++;
-      if (waited == WAIT_MAX) fail("AHB hreadyout stays low with no transfer");
+      if (waited == WAIT_MAX) fail("AHB hready stays low with no transfer");
     end
   endfunction
 

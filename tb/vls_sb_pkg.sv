@@ -76,6 +76,10 @@ package vls_sb_pkg;
   // Lines whose DRAM state a core reset left open, restored by the test
   addr_t  reset_lines [$];
 
+  // Halves of paired writes cut by a core reset, which the block may write
+  // again before it takes the next request
+  bit     reset_rewrites [addr_t];
+
   // The other entry of a region whose map write is in flight
   bit     map_window = 1'b0;
   entry_t map_other  [2][256];
@@ -190,6 +194,7 @@ package vls_sb_pkg;
       req_t r;
       int   s;
       if (reqs[tag].active) fail($sformatf("tag %0d reused while outstanding", tag));
+      reset_rewrites.delete();
       s = int'(a[29]);
       r.active   = 1'b1;
       r.addr     = a;
@@ -528,6 +533,7 @@ package vls_sb_pkg;
         end
       end
       if (owner < 0) begin
+        if (write && reset_rewrites.exists(a)) return -1;
         if (entry_parity_ok(e) && entry_state(e) == MAP_PAIRED) begin
           fail($sformatf("pair %s of %h with tag %h that no request is waiting for",
                          rw(write), a, tag));
@@ -808,6 +814,11 @@ package vls_sb_pkg;
           reset_lines.push_back(reqs[t].addr);
           golden[reqs[t].addr] = committed_get(reqs[t].addr);
           if (pending.exists(reqs[t].addr)) pending.delete(reqs[t].addr);
+        end
+        if (reqs[t].active && reqs[t].write &&
+            (reqs[t].kind == KIND_PAIRED || (reqs[t].kind == KIND_CONVERTING && line_converted(reqs[t].addr)))) begin
+          reset_rewrites[half_addr(t, 0)] = 1'b1;
+          reset_rewrites[half_addr(t, 1)] = 1'b1;
         end
         reqs[t].active = 1'b0;
         candidates[t].delete();

@@ -88,8 +88,17 @@ module vls_tb;
   logic [31:0]  hrdata;
   logic         hresp;
 
-  // One slave on the bus, so its own ready closes the loop
-  assign hready = hreadyout;
+  // One slave on the bus, so its own ready closes the loop. With the
+  // default slave beside it, hready is the ready of the slave that owns the
+  // data phase, and the default slave answers every data phase at once.
+  logic block_data_phase = 1'b0;
+
+  assign hready = (ahb_default_slave && !block_data_phase) ? 1'b1 : hreadyout;
+
+  always @(posedge hclk) begin
+    if (!hresetn)    block_data_phase <= 1'b0;
+    else if (hready) block_data_phase <= hsel;
+  end
 
   // ==========================================================================
   // Block and its environment
@@ -242,7 +251,7 @@ module vls_tb;
     .hburst    (hburst),
     .hprot     (hprot),
     .hwdata    (hwdata),
-    .hreadyout (hreadyout),
+    .hready    (hready),
     .hrdata    (hrdata),
     .hresp     (hresp)
   );
@@ -289,6 +298,8 @@ module vls_tb;
 
   // The fabric clock is offset by half a picosecond, so that no edge of it
   // meets an edge of clk and both simulators order the crossings alike.
+  // A test may move the fabric clock against clk by stretching one low phase
+  // by whole picoseconds, which keeps the half-picosecond offset.
   initial begin
     #(370.5ps);
     forever begin
@@ -296,6 +307,10 @@ module vls_tb;
       #(1250ps);
       hclk = 1'b0;
       #(1250ps);
+      if (hclk_shift_ps > 0) begin
+        #(hclk_shift_ps * 1ps);
+        hclk_shift_ps = 0;
+      end
     end
   end
 

@@ -205,7 +205,9 @@ package vls_tb_pkg;
   bit          hold_line_on       = 1'b0;
   logic [29:0] hold_line          = '0;
   bit          ahb_through_reset  = 1'b0;
+  bit          ahb_default_slave  = 1'b0;
   int          core_reset_lead_ps = 0;
+  int          hclk_shift_ps      = 0;
 
   function automatic void knobs_default();
     for (int s = 0; s < 2; s++) begin

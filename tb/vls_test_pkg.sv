@@ -78,6 +78,11 @@ package vls_test_pkg;
   localparam pair_t RESTART_COMMIT = '{sub: 1, bank0: 6,  bank1: 24, group: 6, device: 4};
   localparam pair_t RESTART_FLAG   = '{sub: 1, bank0: 3,  bank1: 11, group: 5, device: 2};
 
+  // How a paired write meets the core reset
+  localparam int CUT_HALF0_DONE  = 0;
+  localparam int CUT_HALF1_DONE  = 1;
+  localparam int CUT_SECOND_HELD = 2;
+
   // Both entries of a pair after a core reset, as the named region's entry
   // and its buddy's entry stand to each other
   localparam int ENTRIES_BAD           = 0;
@@ -1466,6 +1471,9 @@ package vls_test_pkg;
 
       // Stops inside a row, on pairs of their own
       conv_restart_cases();
+
+      // CONV_LAST lowered during a run
+      conversion_last_lowered();
       end_run();
     endtask
 
@@ -2084,6 +2092,10 @@ package vls_test_pkg;
 
       // A soft error on the pending bit of an UNPAIRED entry (C2)
       soft_error_pending();
+
+      // Paired writes and register accesses cut by a core reset
+      paired_writes_cut();
+      crossing_cut_by_reset();
       end_run();
     endtask
 
@@ -2212,6 +2224,271 @@ package vls_test_pkg;
     endtask
 
     // =========================================================================
+    // Paired writes cut by a core reset
+    // =========================================================================
+
+    function string cut_text(int variant);
+      case (variant)
+        CUT_HALF0_DONE: return "half 0 performed, half 1 dropped";
+        CUT_HALF1_DONE: return "half 1 performed, half 0 dropped";
+        default:        return "half 0 performed, half 1 not yet sent";
+      endcase
+    endfunction
+
+    // The front end writes line X (half 0) and the core reset falls between
+    // the scheduler's two writes, or before the second write command has
+    // left the block. The scheduler performs one half at once and drops the
+    // rest at the reset, which section 5 of Tickseed-VLS Interface and
+    // Registers allows. After the release Y keeps its data and X holds its
+    // old or its new data.
+    task paired_write_cut(pair_t p, int row, int column, int variant);
+      addr_t        lines [2];
+      line_t        earlier [2];
+      line_t        written;
+      addr_t        kept [$];
+      longint       since;
+      int           position;
+      int           performed;
+      bit           reached;
+      pair_result_t stored;
+      string        what;
+
+      lines[0] = pair_line(p, 0, row, column);
+      lines[1] = pair_line(p, 1, row, column);
+      position = line_position(lines[0]);
+      what     = $sformatf("paired write of %h cut by a core reset (device %0d, %s)", lines[0], p.device,
+                           cut_text(variant));
+      for (int h = 0; h < 2; h++) earlier[h] = golden_get(lines[h]);
+      request(lines[1], 1'b0);
+      drain();
+
+      // The scheduler returns no credit, so thirteen reads and the pair's two
+      // leave the block one credit, for the first write command only
+      if (variant == CUT_SECOND_HELD) begin
+        knobs[p.sub].credit_gap_pct = 100;
+        knobs[p.sub].credit_gap_max = 1;
+        for (int i = 0; i < 13; i++) request(random_unpaired_line(p.sub, ROWS), 1'b0);
+        while (fe_queue.size() > 0 || fe_busy || active_count() > 0) next_cycle();
+      end
+
+      // The other half's write waits at the scheduler past the reset
+      knobs[p.sub].perform_min = 1;
+      knobs[p.sub].perform_max = 1;
+      knobs[p.sub].write_delay = (variant == CUT_HALF1_DONE) ? '{2000, 0} : '{0, 2000};
+      pair_log_on = 1'b1;
+      since = cycle;
+      request(lines[0], 1'b1);
+      written = fe_queue[fe_queue.size() - 1].data;
+      wait_trigger(p, TRIGGER_EVENTS, EV_PERFORMED, position, 1, since, what, reached);
+      if (!reached) abort();
+      if (variant == CUT_SECOND_HELD) begin
+        cycles(40);
+        if (events_in(p, EV_WRITE_CMD, position, since) != 1) begin
+          fail($sformatf("%s: the second write command left the block, so the reset came too late", what));
+        end
+      end else begin
+        wait_trigger(p, TRIGGER_EVENTS, EV_BEATS, position, 2, since, what, reached);
+        if (!reached) abort();
+      end
+      performed = -1;
+      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
+        if (pair_log[p.sub][i].kind == EV_PERFORMED) performed = (pair_log[p.sub][i].addr == lines[0]) ? 0 : 1;
+      end
+      if (performed != ((variant == CUT_HALF1_DONE) ? 1 : 0)) begin
+        fail($sformatf("%s: the scheduler performed half %0d before the reset", what, performed));
+      end
+
+      // Core reset of ten cycles, the scheduler dropping what it still holds
+      core_reset_req = 1'b1;
+      do next_cycle(); while (rst_n_drive);
+      vls_scoreboard::core_reset();
+      strays_bursts = 0;
+      strays_beats  = 0;
+      fe_queue.delete();
+      knobs[p.sub].write_delay    = '{0, 0};
+      knobs[p.sub].credit_gap_pct = 0;
+      knobs[p.sub].credit_gap_max = 0;
+      knobs[p.sub].perform_min    = 1;
+      knobs[p.sub].perform_max    = 6;
+      cycles(10);
+      core_reset_req = 1'b0;
+      do next_cycle(); while (!rst_n_drive);
+      while (fe_ready_rose < 0) begin
+        next_cycle();
+        if (cycle - core_released > 4000) begin
+          fail($sformatf("%s: fe_req_ready still low %0d cycles after the release", what, cycle - core_released));
+          abort();
+        end
+      end
+      pair_log_on = 1'b0;
+
+      // X stays as the block left it, whatever the reset cut
+      foreach (reset_lines[i]) if (reset_lines[i] != lines[0]) kept.push_back(reset_lines[i]);
+      reset_lines = kept;
+      restore_reset_lines();
+
+      stored = stored_decode(p, row, column);
+      if (stored.status == ST_UNCORRECTABLE) begin
+        fail($sformatf("%s: the pair in the DRAM is UNCORRECTABLE", what));
+      end else if (stored.line1 != earlier[1] || (stored.line0 != earlier[0] && stored.line0 != written)) begin
+        fail($sformatf("%s: the pair in the DRAM decodes with Y %s and X %s", what,
+                       either(stored.line1 == earlier[1], "kept", "changed"),
+                       either(stored.line0 == written, "new", either(stored.line0 == earlier[0], "old", "neither"))));
+      end else begin
+        note($sformatf("%s: X holds its %s data", what, either(stored.line0 == written, "new", "old")));
+        if (stored.line0 == written) begin
+          golden[lines[0]]    = written;
+          committed[lines[0]] = written;
+        end
+      end
+
+      // Y, then X, through the front end
+      request(lines[1], 1'b0);
+      request(lines[0], 1'b0);
+      drain();
+
+      // A torn pair is put back, so that it fails only here
+      if (stored.status == ST_UNCORRECTABLE) restore_line(lines[0]);
+    endtask
+
+    // Two regions of a group that no line of the run has touched yet, so
+    // that the DRAM holds every line of them in the paired layout
+    function pair_t untouched_pair(int sub, int device);
+      bit    used [256];
+      pair_t p;
+      foreach (used[r]) used[r] = map_copy[sub][r] != '0 || first_paired_row[sub][r] != 0;
+      foreach (dram[a]) if (a[29] == 1'(sub)) used[addr_region(a)] = 1'b1;
+      foreach (golden[a]) if (a[29] == 1'(sub)) used[addr_region(a)] = 1'b1;
+      for (int group = 7; group >= 0; group--) begin
+        for (int bank0 = 0; bank0 < 31; bank0++) begin
+          for (int bank1 = 31; bank1 > bank0; bank1--) begin
+            if (!used[region_of(bank0, group)] && !used[region_of(bank1, group)]) begin
+              p = '{sub: sub, bank0: bank0, bank1: bank1, group: group, device: device};
+              return p;
+            end
+          end
+        end
+      end
+      fail($sformatf("no untouched pair of regions left in subchannel %0d", sub));
+      return '{sub: sub, bank0: 0, bank1: 1, group: 0, device: device};
+    endfunction
+
+    task paired_writes_cut();
+      pair_t cut [3];
+      for (int i = 0; i < 3; i++) begin
+        cut[i] = untouched_pair(i % 2, 1 + 3 * i);
+        program_pair(cut[i], MAP_PAIRED, 0);
+      end
+      foreach (cut[i]) begin
+        for (int variant = CUT_HALF0_DONE; variant <= CUT_SECOND_HELD; variant++) begin
+          paired_write_cut(cut[i], 600 + variant, 17 * variant + 5, variant);
+        end
+      end
+    endtask
+
+    // =========================================================================
+    // Register accesses cut by a core reset
+    // =========================================================================
+
+    int crossing_okay  = 0;
+    int crossing_error = 0;
+
+    // Returns at the edge of hclk that takes the address phase of the access
+    // just queued
+    task address_phase();
+      while (ahb_phase != 1) next_cycle();
+      next_hcycle();
+    endtask
+
+    // A read ends with ERROR, or OKAY with the register's value
+    task read_cut(logic [31:0] addr, logic [31:0] want, int delay, string what);
+      int id;
+      id = ahb_next_id++;
+      ahb_queue.push_back('{id: id, addr: addr, write: 1'b0, wdata: 32'h0, size: 3'd2});
+      address_phase();
+      cycles(delay);
+      core_reset_pulse(8, 1'b0, 1'b0);
+      while (!ahb_done.exists(id)) next_hcycle();
+      if (ahb_dropped[id]) begin
+        fail($sformatf("%s: read of %h with a core reset %0d cycles after its address phase was dropped", what,
+                       addr, delay));
+      end else if (ahb_error[id]) begin
+        crossing_error++;
+      end else begin
+        crossing_okay++;
+        if (ahb_rdata[id] !== want) begin
+          fail($sformatf("%s: read of %h with a core reset %0d cycles after its address phase ended OKAY with %h, want %h or ERROR",
+                         what, addr, delay, ahb_rdata[id], want));
+        end
+      end
+      ahb_done.delete(id);
+      ahb_rdata.delete(id);
+      ahb_error.delete(id);
+      ahb_dropped.delete(id);
+    endtask
+
+    // A MAP_DATA write to an entry of the pair under conversion is dropped
+    // and must end with ERROR, also when a core reset follows its
+    // acknowledge. A pass-through read held at the scheduler keeps the
+    // sequencer draining, so CONV_STATUS.BUSY stays 1 without a row.
+    task dropped_write_cut(int delay);
+      int          id;
+      int          region;
+      logic [31:0] data;
+      string       what;
+      what   = $sformatf("MAP_DATA write dropped while BUSY, with a core reset %0d cycles after its address phase",
+                         delay);
+      region = region_of(CONV_R.bank0, CONV_R.group);
+      knobs[0].hold_all = 1'b1;
+      request(random_unpaired_line(0, ROWS), 1'b0, 0, 50);
+      while (!reqs[50].active || reqs[50].commands == 0) next_cycle();
+      conversion_start(CONV_R, 0, int'(entry_boundary(map_copy[0][region])));
+      reg_write(R_MAP_INDEX, {23'h0, 1'b0, 8'(region)});
+
+      id = ahb_next_id++;
+      ahb_queue.push_back('{id: id, addr: R_MAP_DATA, write: 1'b1, wdata: 32'h0, size: 3'd2});
+      address_phase();
+      cycles(delay);
+      core_reset_pulse(8, 1'b0, 1'b0);
+      knobs[0].hold_all = 1'b0;
+      while (!ahb_done.exists(id)) next_hcycle();
+      if (!ahb_error[id]) fail($sformatf("%s: ended OKAY", what));
+      ahb_done.delete(id);
+      ahb_rdata.delete(id);
+      ahb_error.delete(id);
+      ahb_dropped.delete(id);
+      poll(R_STATUS, STATUS_WALK, 32'h0, 2000, {what, ": the scan after the reset"}, data);
+      map_kept(0, region, what);
+    endtask
+
+    // Reads of CTRL and of a map entry, and a dropped MAP_DATA write, with the
+    // reset swept over the crossing. The fabric clock moves by a third of a
+    // core cycle between the sweeps of the reads.
+    task crossing_cut_by_reset();
+      int          region;
+      logic [31:0] data;
+      string       what;
+      region = region_of(PAIR_A0.bank1, PAIR_A0.group);
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'hFFFF_FFFF, "CTRL before the reads cut by a core reset");
+      for (int phase = 0; phase < 3; phase++) begin
+        hclk_shift_ps = (phase == 0) ? 0 : 303;
+        hcycles(2);
+        what = $sformatf("fabric clock moved by %0d ps", 303 * phase);
+        for (int delay = 0; delay <= 43; delay++) begin
+          read_cut(R_CTRL, CTRL_MAP_VALID, delay, what);
+          reg_write(R_MAP_INDEX, {23'h0, 1'b0, 8'(region)});
+          poll(R_STATUS, STATUS_WALK, 32'h0, 2000, {what, ": the scan after the reset"}, data);
+          read_cut(R_MAP_DATA, map_copy[0][region], delay, what);
+        end
+      end
+      note($sformatf("reads cut by a core reset: %0d OKAY, %0d ERROR", crossing_okay, crossing_error));
+      poll(R_STATUS, STATUS_WALK, 32'h0, 2000, "the scan after the last read cut by a core reset", data);
+      for (int delay = 0; delay <= 43; delay++) dropped_write_cut(delay);
+      reg_expect(R_CTRL, CTRL_MAP_VALID, 32'hFFFF_FFFF, "CTRL after the accesses cut by a core reset");
+      map_kept(0, region, "map entry after the accesses cut by a core reset");
+    endtask
+
+    // =========================================================================
     // fabric_reset: hresetn alone in mid-traffic and during an access
     // =========================================================================
 
@@ -2243,6 +2520,62 @@ package vls_test_pkg;
         hcycles(3);
       end
       fabric_reset_req = 1'b0;
+    endtask
+
+    // A default slave owns the data phase while hresetn is asserted, so hready
+    // is high when the master starts a transfer to the block in the cycle
+    // after edge 0, the first edge that samples hresetn high. The address
+    // phase is taken at edge 1, and the block's data phase must then wait
+    // and end with the transfer's own result.
+    task access_after_fabric_reset(input int length, input logic [31:0] addr, input bit write,
+                                   input logic [31:0] wdata, inout logic [31:0] want);
+      int          id;
+      logic [31:0] data;
+      string       what;
+      what = $sformatf("%s of %h in the cycle after a fabric reset of %0d cycles", rw(write), addr, length);
+      next_hcycle();
+      fabric_reset_req = 1'b1;
+      hcycles(length);
+      fabric_reset_req = 1'b0;
+      next_hcycle();
+
+      id = ahb_next_id++;
+      ahb_queue.push_back('{id: id, addr: addr, write: write, wdata: wdata, size: 3'd2});
+      while (!ahb_done.exists(id)) next_hcycle();
+      if (ahb_dropped[id]) begin
+        fail($sformatf("%s: the transfer was dropped", what));
+      end else if (ahb_error[id]) begin
+        fail($sformatf("%s: ERROR response", what));
+      end else if (!write && ahb_rdata[id] !== want) begin
+        fail($sformatf("%s: OKAY with %h, want %h", what, ahb_rdata[id], want));
+      end
+      ahb_done.delete(id);
+      ahb_rdata.delete(id);
+      ahb_error.delete(id);
+      ahb_dropped.delete(id);
+
+      // The register's true value, so that a lost write fails only once
+      if (write) begin
+        reg_read(addr, data);
+        if (data !== want) fail($sformatf("%s: reads back %h, want %h", what, data, want));
+        want = data;
+      end
+    endtask
+
+    task accesses_after_fabric_reset();
+      logic [31:0] id_value;
+      logic [31:0] last_row;
+      id_value = ID_VALUE;
+      last_row = 32'h0A5;
+      reg_write(R_CONV_LAST, last_row);
+      ahb_default_slave = 1'b1;
+      for (int length = 4; length <= 10; length++) begin
+        access_after_fabric_reset(length, R_ID, 1'b0, 32'h0, id_value);
+        access_after_fabric_reset(length, R_CONV_LAST, 1'b0, 32'h0, last_row);
+        last_row = 32'h2000 + 32'(length * 37);
+        access_after_fabric_reset(length, R_CONV_LAST, 1'b1, last_row, last_row);
+      end
+      ahb_default_slave = 1'b0;
     endtask
 
     task test_fabric_reset();
@@ -2281,6 +2614,9 @@ package vls_test_pkg;
       reg_expect(R_MAP_DATA, map_copy[0][region_of(PAIR_A0.bank1, PAIR_A0.group)], 32'hFFFF_FFFF,
                  "map entry after the fabric resets");
       drain();
+
+      // Accesses taken at edge 1 on a bus with a default slave
+      accesses_after_fabric_reset();
       end_run();
     endtask
 
@@ -3318,6 +3654,66 @@ package vls_test_pkg;
       flag_in_row(p, 1, 7001, 3, 0, position);
       run_to_done(p, 0, 7001, position, "start after a flagged read in row 7001");
       read_back(p, 7001, 7001);
+    endtask
+
+    // Firmware lowers CONV_LAST below the boundary while row b + 1 converts.
+    // The run must end with DONE at the end of that row, the first at or
+    // beyond CONV_LAST, and later requests are classified by the entries.
+    // A sequencer that runs on is stopped by a core reset, so that the rest
+    // of the run sees settled entries.
+    task conversion_last_lowered();
+      pair_t       p;
+      int          row;
+      int          kind;
+      int          position;
+      int          target;
+      longint      since;
+      longint      start;
+      logic [31:0] data;
+      string       what;
+      p    = untouched_pair(0, 6);
+      row  = 40;
+      what = $sformatf("CONV_LAST lowered to %0d while row %0d converts", row - 1, row + 1);
+      program_pair(p, MAP_CONVERTING, row);
+      pair_log[p.sub].delete();
+      resume(p, 0, row + 1, since);
+      start = cycle;
+      while (!conv_row_first[p.sub].exists(row + 1)) begin
+        next_cycle();
+        if (cycle - start > 8000) begin
+          fail($sformatf("%s: row %0d never started", what, row + 1));
+          abort();
+        end
+      end
+      reg_write(R_CONV_LAST, row - 1);
+      while (!conv_row_last[p.sub].exists(row + 1)) begin
+        next_cycle();
+        if (cycle - start > 12000) begin
+          fail($sformatf("%s: row %0d never ended", what, row + 1));
+          abort();
+        end
+      end
+      until_cycle(conv_row_last[p.sub][row + 1] + 200);
+      reg_read(R_CONV_STATUS, data);
+
+      if (data[0]) begin
+        fail($sformatf("%s: CONV_STATUS %h, still BUSY 200 cycles after the last wdone of row %0d", what, data,
+                       row + 1));
+        if (conv_row_first[p.sub].exists(row + 2)) fail($sformatf("%s: row %0d started", what, row + 2));
+        reset_in_row(p, 0, -1, 1'b0, what, kind, position);
+        recovery_finish(p, kind, position, what, target);
+      end else begin
+        if (data[2:0] != 3'b010) fail($sformatf("%s: CONV_STATUS %h, want DONE alone", what, data));
+        target = (row + 2) * WINDOWS;
+        entries_expect(p, target, {what, ", after the run"});
+        conversion_running = 1'b0;
+        paired_below(p, target);
+      end
+
+      // Requests on both sides of the entries' boundary
+      for (int i = 0; i < 8; i++) request(pair_line(p, i % 2, row + 1 + (i / 2) % 2, (19 * i) % COLUMNS), 1'b1);
+      drain();
+      read_back(p, row + 1, row + 2);
     endtask
 
     task conv_restart_cases();
