@@ -146,6 +146,7 @@ module vls_sched_model
       return;
     end
     if (reset_edge >= 0 && reset_edge < 4) reset_settle();
+    if (reset_edge >= 0) resent_start(SUB);
     reset_edge = -1;
 
     // Command from the block in this cycle
@@ -188,6 +189,7 @@ module vls_sched_model
           wr_cmds_seen[SUB]++;
           wr_cmd_order[SUB].push_back(int'(cmd_tag));
           write_order_check(SUB);
+          resent_command(SUB, cmd_tag);
         end
       end
     end
@@ -265,6 +267,7 @@ module vls_sched_model
       trace_line($sformatf("wdn%0d tag %h", SUB, wdones[found].tag));
       pair_event(SUB, EV_WDONE, wdones[found].addr, wdones[found].tag, 1'b1);
       vls_scoreboard::wdone(SUB, wdones[found].tag, wdones[found].addr, cycle);
+      resent_done(SUB, wdones[found].tag);
       wdones.delete(found);
     end
   endfunction

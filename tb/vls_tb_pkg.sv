@@ -626,6 +626,39 @@ package vls_tb_pkg;
   longint core_released = -1;
   longint fe_ready_rose = -1;
 
+  // Writes that the block sends after the release of a core reset, up to the
+  // cycle in which fe_req_ready rises. No request has been taken by then, so
+  // each of them rewrites a held pair or recovers a conversion window.
+  bit     resent_open    [2][128];
+  int     resent_count   [2];
+  int     resent_pending [2];
+  longint resent_first   [2];
+  longint resent_wdone   [2];
+
+  function automatic void resent_start(int sub);
+    for (int t = 0; t < 128; t++) resent_open[sub][t] = 1'b0;
+    resent_count[sub]   = 0;
+    resent_pending[sub] = 0;
+    resent_first[sub]   = -1;
+    resent_wdone[sub]   = -1;
+  endfunction
+
+  // A command seen in the cycle in which fe_req_ready rose left with it
+  function automatic void resent_command(int sub, logic [6:0] tag);
+    if (core_released < 0 || (fe_ready_rose >= 0 && fe_ready_rose != cycle)) return;
+    if (resent_first[sub] < 0) resent_first[sub] = cycle;
+    resent_count[sub]++;
+    resent_pending[sub]++;
+    resent_open[sub][tag] = 1'b1;
+  endfunction
+
+  function automatic void resent_done(int sub, logic [6:0] tag);
+    if (!resent_open[sub][tag]) return;
+    resent_open[sub][tag] = 1'b0;
+    resent_pending[sub]--;
+    resent_wdone[sub] = cycle;
+  endfunction
+
   // Cycles in which one watched write first shows its command and its beat 0
   int     watch_write_tag  [2] = '{-1, -1};
   longint watch_cmd_cycle  [2];

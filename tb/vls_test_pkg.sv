@@ -47,6 +47,11 @@ package vls_test_pkg;
 
   localparam longint WALK_CYCLES = 256;
 
+  // After writes sent again the specification gives no figure for the rise
+  // of fe_req_ready, so the bench allows the first request the margin that
+  // it allows it after the scan, counted from the last wdone.
+  localparam longint READY_MARGIN = 40;
+
   // ==========================================================================
   // Regions used by the runs
   // ==========================================================================
@@ -1825,22 +1830,77 @@ package vls_test_pkg;
       until_cycle(start + longint'(length));
 
       // A request waits from the first cycle after the release. The scan for a
-      // pending entry holds it for 256 cycles, and a recovery after a reset
-      // inside a conversion window for longer.
+      // pending entry holds it for 256 cycles, and a refused candidate for
+      // longer. Writes sent again, by a recovery or a held paired write, hold
+      // it until their last wdone, and the margin then counts from there.
       if (first_request) request(pair_line(PAIR_A0, 1, 4000, 40), 1'b0);
       core_reset_req = 1'b0;
       start = cycle;
+      if (first_request) ready_wait("first request after the core reset", WALK_CYCLES + 4000);
       while (fe_queue.size() > 0 || fe_busy) begin
         next_cycle();
-        if (cycle - start > WALK_CYCLES + (conversion_running ? 2000 : 40)) begin
+        if (cycle - start > WALK_CYCLES + 4000) break;
+      end
+      if (first_request) begin
+        if (resent_writes() > 0) begin
+          note($sformatf("first request after the core reset taken at edge %0d, %0d cycles after the last wdone of %0d writes sent again",
+                         cycle - core_released - 1, cycle - resent_last_wdone(), resent_writes()));
+          if (cycle - resent_last_wdone() > READY_MARGIN) begin
+            fail($sformatf("no request taken %0d cycles after the last wdone of %0d writes sent again after the core reset",
+                           cycle - resent_last_wdone(), resent_writes()));
+          end
+        end else if (cycle - start > WALK_CYCLES + (conversion_running ? 2000 : 40)) begin
           fail($sformatf("no request taken %0d cycles after the core reset", cycle - start));
-          break;
+        end
+        if (cycle - start < WALK_CYCLES) begin
+          fail($sformatf("request taken %0d cycles after the core reset, before the scan could end", cycle - start));
         end
       end
-      if (first_request && cycle - start < WALK_CYCLES) begin
-        fail($sformatf("request taken %0d cycles after the core reset, before the scan could end", cycle - start));
-      end
       poll(R_CORE_RESET, 32'h1, 32'h0, 2000, "CORE_RESET after the core reset", data);
+    endtask
+
+    // =========================================================================
+    // Release of a core reset
+    // =========================================================================
+
+    function int resent_writes();
+      return resent_count[0] + resent_count[1];
+    endfunction
+
+    function longint resent_last_wdone();
+      return (resent_wdone[0] > resent_wdone[1]) ? resent_wdone[0] : resent_wdone[1];
+    endfunction
+
+    // Edge after the release at which fe_req_ready rose, counted from the
+    // first edge of clk that samples rst_n high
+    function longint ready_edge();
+      return fe_ready_rose - core_released - 1;
+    endfunction
+
+    // Waits for fe_req_ready after the release. Writes sent again must follow
+    // the scan and have their wdone before the rise, so the wait watches
+    // every cycle and sees a wdone that comes with the rise or after it.
+    task ready_wait(string what, longint limit);
+      longint first;
+      while (!rst_n_drive) next_cycle();
+      while (fe_ready_rose < 0) begin
+        next_cycle();
+        if (cycle - core_released > limit) begin
+          fail($sformatf("%s: fe_req_ready still low %0d cycles after the release", what, cycle - core_released));
+          return;
+        end
+      end
+      if (resent_writes() == 0) return;
+      if (resent_pending[0] + resent_pending[1] > 0 || resent_last_wdone() >= fe_ready_rose) begin
+        fail($sformatf("%s: fe_req_ready rose at edge %0d before the wdone of every one of %0d writes sent again",
+                       what, ready_edge(), resent_writes()));
+      end
+      first = resent_first[0];
+      if (first < 0 || (resent_first[1] >= 0 && resent_first[1] < first)) first = resent_first[1];
+      if (first - core_released - 1 < WALK_CYCLES) begin
+        fail($sformatf("%s: write sent again at edge %0d after the release, before the scan could end", what,
+                       first - core_released - 1));
+      end
     endtask
 
     function void restore_reset_lines();
