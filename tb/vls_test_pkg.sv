@@ -47,9 +47,11 @@ package vls_test_pkg;
 
   localparam longint WALK_CYCLES = 256;
 
-  // After writes sent again the specification gives no figure for the rise
-  // of fe_req_ready, so the bench allows the first request the margin that
-  // it allows it after the scan, counted from the last wdone.
+  // fe_req_ready after a core reset rises at edges 256 to 261 after the
+  // release when only the walk or the scan holds it. After writes sent again
+  // the specification gives no figure, so the bench allows the margin that
+  // it allows the first request after the scan, counted from the last wdone.
+  localparam longint READY_LATEST = 261;
   localparam longint READY_MARGIN = 40;
 
   // ==========================================================================
@@ -83,10 +85,30 @@ package vls_test_pkg;
   localparam pair_t RESTART_COMMIT = '{sub: 1, bank0: 6,  bank1: 24, group: 6, device: 4};
   localparam pair_t RESTART_FLAG   = '{sub: 1, bank0: 3,  bank1: 11, group: 5, device: 2};
 
-  // How a paired write meets the core reset
-  localparam int CUT_HALF0_DONE  = 0;
-  localparam int CUT_HALF1_DONE  = 1;
-  localparam int CUT_SECOND_HELD = 2;
+  // How a paired write meets the core reset, in the order of its write-out
+  localparam int CUT_NONE_SENT   = 0;
+  localparam int CUT_IN_RESET    = 1;
+  localparam int CUT_FIRST_HELD  = 2;
+  localparam int CUT_FIRST_KEPT  = 3;
+  localparam int CUT_SECOND_HELD = 4;
+  localparam int CUT_HALF0_DONE  = 5;
+  localparam int CUT_HALF1_DONE  = 6;
+  localparam int CUT_BOTH_HELD   = 7;
+  localparam int CUT_BOTH_DONE   = 8;
+  localparam int CUT_VARIANTS    = 9;
+
+  // A paired write cut by a core reset, with both lines of its pair as they
+  // were before it
+  typedef struct {
+    pair_t  p;
+    int     row;
+    int     column;
+    int     half;
+    line_t  old_line;
+    line_t  old_other;
+    line_t  written;
+    longint since;
+  } held_write_t;
 
   // Both entries of a pair after a core reset, as the named region's entry
   // and its buddy's entry stand to each other
@@ -1903,6 +1925,38 @@ package vls_test_pkg;
       end
     endtask
 
+    // The rise itself: within the scan's range, or within the margin after
+    // the last wdone of the writes sent again
+    task ready_expect(string what);
+      ready_wait(what, 4000);
+      if (fe_ready_rose < 0) return;
+      if (resent_writes() > 0) begin
+        if (fe_ready_rose - resent_last_wdone() > READY_MARGIN) begin
+          fail($sformatf("%s: fe_req_ready rose %0d cycles after the last wdone of %0d writes sent again", what,
+                         fe_ready_rose - resent_last_wdone(), resent_writes()));
+        end
+      end else if (ready_edge() < WALK_CYCLES || ready_edge() > READY_LATEST) begin
+        fail($sformatf("%s: fe_req_ready rose at edge %0d after the release, with no write sent again", what,
+                       ready_edge()));
+      end
+    endtask
+
+    // Asserts the core reset and returns once the block sees it, every
+    // request dropped
+    task core_reset_assert();
+      core_reset_req = 1'b1;
+      do next_cycle(); while (rst_n_drive);
+      vls_scoreboard::core_reset();
+      strays_bursts = 0;
+      strays_beats  = 0;
+      fe_queue.delete();
+    endtask
+
+    task core_reset_release();
+      core_reset_req = 1'b0;
+      do next_cycle(); while (!rst_n_drive);
+    endtask
+
     function void restore_reset_lines();
       while (reset_lines.size() > 0) restore_line(reset_lines.pop_front());
     endfunction
@@ -2289,126 +2343,259 @@ package vls_test_pkg;
 
     function string cut_text(int variant);
       case (variant)
-        CUT_HALF0_DONE: return "half 0 performed, half 1 dropped";
-        CUT_HALF1_DONE: return "half 1 performed, half 0 dropped";
-        default:        return "half 0 performed, half 1 not yet sent";
+        CUT_NONE_SENT:   return "before either write command left";
+        CUT_IN_RESET:    return "half 0's command leaving as the reset falls";
+        CUT_FIRST_HELD:  return "between the commands, half 0 dropped";
+        CUT_FIRST_KEPT:  return "between the commands, half 0 kept over the reset";
+        CUT_SECOND_HELD: return "between the commands, half 0 performed";
+        CUT_HALF0_DONE:  return "between the performances, half 0 performed, half 1 dropped";
+        CUT_HALF1_DONE:  return "between the performances, half 1 performed, half 0 dropped";
+        CUT_BOTH_HELD:   return "both commands sent, both dropped";
+        default:         return "after both performances, before wdone";
       endcase
     endfunction
 
-    // The front end writes line X (half 0) and the core reset falls between
-    // the scheduler's two writes, or before the second write command has
-    // left the block. The scheduler performs one half at once and drops the
-    // rest at the reset, which section 5 of Tickseed-VLS Interface and
-    // Registers allows. After the release Y keeps its data and X holds its
-    // old or its new data.
-    task paired_write_cut(pair_t p, int row, int column, int variant);
-      addr_t        lines [2];
-      line_t        earlier [2];
-      line_t        written;
-      addr_t        kept [$];
-      longint       since;
-      int           position;
-      int           performed;
-      bit           reached;
+    // A paired write of one half, queued at the front end
+    function held_write_t held_write(pair_t p, int row, int column, int half);
+      held_write_t w;
+      w.p         = p;
+      w.row       = row;
+      w.column    = column;
+      w.half      = half;
+      w.old_line  = golden_get(pair_line(p, half, row, column));
+      w.old_other = golden_get(pair_line(p, 1 - half, row, column));
+      request(pair_line(p, half, row, column), 1'b1);
+      w.written   = fe_queue[fe_queue.size() - 1].data;
+      w.since     = cycle;
+      return w;
+    endfunction
+
+    // Events of a kind at one half of the pair, or at either half, from one
+    // cycle up to another
+    function int held_events(held_write_t w, int kind, int half, longint since, longint ending);
+      int    count;
+      addr_t a;
+      count = 0;
+      for (int i = first_event(w.p.sub, since); i < pair_log[w.p.sub].size(); i++) begin
+        if (pair_log[w.p.sub][i].cycle >= ending) break;
+        a = pair_log[w.p.sub][i].addr;
+        if (pair_log[w.p.sub][i].kind != kind) continue;
+        if ((half != 1 && a == pair_line(w.p, 0, w.row, w.column)) ||
+            (half != 0 && a == pair_line(w.p, 1, w.row, w.column))) count++;
+      end
+      return count;
+    endfunction
+
+    task held_wait(input held_write_t w, input int kind, input int count, input string what, output bit reached);
+      longint start;
+      start   = cycle;
+      reached = 1'b0;
+      while (held_events(w, kind, -1, w.since, cycle + 1) < count) begin
+        if (cycle - start > 4000) begin
+          fail($sformatf("%s: the pair never showed %0d events of kind %0d at the ports", what, count, kind));
+          return;
+        end
+        next_cycle();
+      end
+      reached = 1'b1;
+    endtask
+
+    // The pair in the DRAM once the block has settled after the last release.
+    // Both lines must decode clean and the other line keep its value. The
+    // written line holds its new value once a write command of the pair has
+    // left the block, and its old or new value otherwise (section 4.3 of
+    // Tickseed-VLS Interface and Registers).
+    function bit held_outcome(held_write_t w, longint released, string what);
       pair_result_t stored;
-      string        what;
+      line_t        mine;
+      line_t        other;
+      int           sent;
+      stored = stored_decode(w.p, w.row, w.column);
+      mine   = (w.half == 0) ? stored.line0 : stored.line1;
+      other  = (w.half == 0) ? stored.line1 : stored.line0;
+      sent   = held_events(w, EV_WRITE_CMD, -1, w.since, released);
+      if (stored.status != ST_OK) begin
+        fail($sformatf("%s: the pair of %h in the DRAM decodes with status %0d", what,
+                       pair_line(w.p, w.half, w.row, w.column), stored.status));
+      end else if (other != w.old_other) begin
+        fail($sformatf("%s: the other line of %h changed", what, pair_line(w.p, w.half, w.row, w.column)));
+      end else if (mine != w.written && (sent > 0 || mine != w.old_line)) begin
+        fail($sformatf("%s: %h holds %s data after %0d write commands of its pair had left", what,
+                       pair_line(w.p, w.half, w.row, w.column), either(mine == w.old_line, "its old", "neither old nor new"),
+                       sent));
+      end
+      if (stored.status == ST_OK && mine == w.written) begin
+        golden[pair_line(w.p, w.half, w.row, w.column)]    = w.written;
+        committed[pair_line(w.p, w.half, w.row, w.column)] = w.written;
+      end
+      return mine == w.written;
+    endfunction
 
-      lines[0] = pair_line(p, 0, row, column);
-      lines[1] = pair_line(p, 1, row, column);
-      position = line_position(lines[0]);
-      what     = $sformatf("paired write of %h cut by a core reset (device %0d, %s)", lines[0], p.device,
-                           cut_text(variant));
-      for (int h = 0; h < 2; h++) earlier[h] = golden_get(lines[h]);
-      request(lines[1], 1'b0);
+    // Lines of held writes keep what the block left in the DRAM, and the
+    // other lines cut by the reset are put back
+    function void reset_lines_settle(held_write_t held [$]);
+      addr_t kept [$];
+      bit    checked;
+      foreach (reset_lines[i]) begin
+        checked = 1'b0;
+        foreach (held[j]) checked |= reset_lines[i] == pair_line(held[j].p, held[j].half, held[j].row, held[j].column);
+        if (!checked) kept.push_back(reset_lines[i]);
+      end
+      reset_lines = kept;
+      restore_reset_lines();
+    endfunction
+
+    // Both lines of each pair through the front end, the written one last
+    task held_read_back(held_write_t held [$]);
+      foreach (held[i]) begin
+        request(pair_line(held[i].p, 1 - held[i].half, held[i].row, held[i].column), 1'b0);
+        request(pair_line(held[i].p, held[i].half, held[i].row, held[i].column), 1'b0);
+      end
       drain();
+    endtask
 
-      // The scheduler returns no credit, so thirteen reads and the pair's two
-      // leave the block one credit, for the first write command only
-      if (variant == CUT_SECOND_HELD) begin
+    // The front end writes line X (half 0) and a core reset of ten cycles
+    // falls at one step of the write-out. Credits are withheld so that no
+    // write command, or only the first, can leave. The scheduler performs,
+    // drops or keeps each command as section 5 of Tickseed-VLS Interface and
+    // Registers allows.
+    task paired_write_cut(pair_t p, int row, int column, int variant);
+      held_write_t w;
+      held_write_t held [$];
+      longint      reset_at;
+      int          commands_before;
+      int          commands_in;
+      int          performed [2];
+      int          want_commands;
+      int          want_performed [2];
+      bit          reached;
+      bit          written;
+      string       what;
+
+      what = $sformatf("paired write of %h cut by a core reset (device %0d, %s)", pair_line(p, 0, row, column),
+                       p.device, cut_text(variant));
+      want_commands  = 2;
+      want_performed = '{0, 0};
+      case (variant)
+        CUT_NONE_SENT, CUT_IN_RESET:     want_commands = 0;
+        CUT_FIRST_HELD, CUT_FIRST_KEPT:  want_commands = 1;
+        CUT_SECOND_HELD:                 begin want_commands = 1; want_performed = '{1, 0}; end
+        CUT_HALF0_DONE:                  want_performed = '{1, 0};
+        CUT_HALF1_DONE:                  want_performed = '{0, 1};
+        CUT_BOTH_DONE:                   want_performed = '{1, 1};
+        default:                         ;
+      endcase
+      pair_log[p.sub].delete();
+
+      // The scheduler returns no credit, so pass-through reads and the pair's
+      // two reads leave the block one credit, or none
+      if (want_commands < 2) begin
         knobs[p.sub].credit_gap_pct = 100;
         knobs[p.sub].credit_gap_max = 1;
-        for (int i = 0; i < 13; i++) request(random_unpaired_line(p.sub, ROWS), 1'b0);
+        for (int i = 0; i < 14 - want_commands; i++) request(random_unpaired_line(p.sub, ROWS), 1'b0);
         while (fe_queue.size() > 0 || fe_busy || active_count() > 0) next_cycle();
       end
 
-      // The other half's write waits at the scheduler past the reset
+      // Writes that are to wait at the scheduler past the reset
       knobs[p.sub].perform_min = 1;
       knobs[p.sub].perform_max = 1;
-      knobs[p.sub].write_delay = (variant == CUT_HALF1_DONE) ? '{2000, 0} : '{0, 2000};
+      case (variant)
+        CUT_FIRST_HELD, CUT_FIRST_KEPT, CUT_HALF1_DONE: knobs[p.sub].write_delay = '{2000, 0};
+        CUT_SECOND_HELD, CUT_HALF0_DONE:                knobs[p.sub].write_delay = '{0, 2000};
+        CUT_BOTH_HELD:                                  knobs[p.sub].write_delay = '{2000, 2000};
+        default:                                        knobs[p.sub].write_delay = '{0, 0};
+      endcase
+      if (variant == CUT_BOTH_DONE) begin
+        knobs[p.sub].wdone_min = 2000;
+        knobs[p.sub].wdone_max = 2000;
+      end
+      knobs[p.sub].reset_keep = (variant == CUT_FIRST_KEPT) ? KEEP_HALF0 : KEEP_NONE;
       pair_log_on = 1'b1;
-      since = cycle;
-      request(lines[0], 1'b1);
-      written = fe_queue[fe_queue.size() - 1].data;
-      wait_trigger(p, TRIGGER_EVENTS, EV_PERFORMED, position, 1, since, what, reached);
-      if (!reached) abort();
-      if (variant == CUT_SECOND_HELD) begin
-        cycles(40);
-        if (events_in(p, EV_WRITE_CMD, position, since) != 1) begin
-          fail($sformatf("%s: the second write command left the block, so the reset came too late", what));
+      w = held_write(p, row, column, 0);
+      held.push_back(w);
+
+      // The step of the write-out at which the reset falls
+      case (variant)
+        CUT_NONE_SENT, CUT_IN_RESET: begin
+          held_wait(w, EV_READ_BACK, 2, what, reached);
+          cycles(40);
         end
-      end else begin
-        wait_trigger(p, TRIGGER_EVENTS, EV_BEATS, position, 2, since, what, reached);
-        if (!reached) abort();
-      end
-      performed = -1;
-      for (int i = first_event(p.sub, since); i < pair_log[p.sub].size(); i++) begin
-        if (pair_log[p.sub][i].kind == EV_PERFORMED) performed = (pair_log[p.sub][i].addr == lines[0]) ? 0 : 1;
-      end
-      if (performed != ((variant == CUT_HALF1_DONE) ? 1 : 0)) begin
-        fail($sformatf("%s: the scheduler performed half %0d before the reset", what, performed));
+        CUT_FIRST_HELD, CUT_FIRST_KEPT: begin
+          held_wait(w, EV_BEATS, 1, what, reached);
+          cycles(10);
+        end
+        CUT_SECOND_HELD: begin
+          held_wait(w, EV_PERFORMED, 1, what, reached);
+          cycles(40);
+        end
+        CUT_HALF0_DONE, CUT_HALF1_DONE: begin
+          held_wait(w, EV_PERFORMED, 1, what, reached);
+          if (reached) held_wait(w, EV_BEATS, 2, what, reached);
+        end
+        CUT_BOTH_HELD: begin
+          held_wait(w, EV_BEATS, 2, what, reached);
+          cycles(4);
+        end
+        default: begin
+          held_wait(w, EV_PERFORMED, 2, what, reached);
+          cycles(2);
+        end
+      endcase
+      if (!reached) abort();
+
+      // One credit in the cycle before rst_n falls, so that the first write
+      // command leaves at the edges that the reset still lets through
+      if (variant == CUT_IN_RESET) begin
+        knobs[p.sub].credit_gap_pct = 0;
+        next_cycle();
+        knobs[p.sub].credit_gap_pct = 100;
       end
 
-      // Core reset of ten cycles, the scheduler dropping what it still holds
-      core_reset_req = 1'b1;
-      do next_cycle(); while (rst_n_drive);
-      vls_scoreboard::core_reset();
-      strays_bursts = 0;
-      strays_beats  = 0;
-      fe_queue.delete();
+      // Core reset of ten cycles
+      core_reset_assert();
+      reset_at = cycle - 1;
       knobs[p.sub].write_delay    = '{0, 0};
       knobs[p.sub].credit_gap_pct = 0;
       knobs[p.sub].credit_gap_max = 0;
       knobs[p.sub].perform_min    = 1;
       knobs[p.sub].perform_max    = 6;
+      knobs[p.sub].wdone_min      = 3;
+      knobs[p.sub].wdone_max      = 9;
       cycles(10);
-      core_reset_req = 1'b0;
-      do next_cycle(); while (!rst_n_drive);
-      while (fe_ready_rose < 0) begin
-        next_cycle();
-        if (cycle - core_released > 4000) begin
-          fail($sformatf("%s: fe_req_ready still low %0d cycles after the release", what, cycle - core_released));
-          abort();
-        end
+
+      // The scheduler settles what it holds at the fourth edge of the reset,
+      // so the choice to keep half 0 stays until then
+      knobs[p.sub].reset_keep     = KEEP_NONE;
+      core_reset_release();
+
+      // What the ports showed before the reset and in it
+      commands_before = held_events(w, EV_WRITE_CMD, -1, w.since, reset_at);
+      commands_in     = held_events(w, EV_WRITE_CMD, -1, reset_at, core_released);
+      for (int h = 0; h < 2; h++) performed[h] = held_events(w, EV_PERFORMED, h, w.since, reset_at);
+      if (commands_before != want_commands || performed[0] != want_performed[0] || performed[1] != want_performed[1]) begin
+        fail($sformatf("%s: %0d write commands and performances %0d and %0d before the reset, want %0d, %0d and %0d",
+                       what, commands_before, performed[0], performed[1], want_commands, want_performed[0],
+                       want_performed[1]));
       end
+      if (variant == CUT_IN_RESET && commands_in == 0) begin
+        fail($sformatf("%s: no write command left in the reset", what));
+      end
+      ready_expect(what);
       pair_log_on = 1'b0;
 
-      // X stays as the block left it, whatever the reset cut
-      foreach (reset_lines[i]) if (reset_lines[i] != lines[0]) kept.push_back(reset_lines[i]);
-      reset_lines = kept;
-      restore_reset_lines();
-
-      stored = stored_decode(p, row, column);
-      if (stored.status == ST_UNCORRECTABLE) begin
-        fail($sformatf("%s: the pair in the DRAM is UNCORRECTABLE", what));
-      end else if (stored.line1 != earlier[1] || (stored.line0 != earlier[0] && stored.line0 != written)) begin
-        fail($sformatf("%s: the pair in the DRAM decodes with Y %s and X %s", what,
-                       either(stored.line1 == earlier[1], "kept", "changed"),
-                       either(stored.line0 == written, "new", either(stored.line0 == earlier[0], "old", "neither"))));
-      end else begin
-        note($sformatf("%s: X holds its %s data", what, either(stored.line0 == written, "new", "old")));
-        if (stored.line0 == written) begin
-          golden[lines[0]]    = written;
-          committed[lines[0]] = written;
+      written = held_outcome(w, core_released, what);
+      note($sformatf("%s: %0d write commands in the reset, %0d writes sent again, X holds its %s data", what,
+                     commands_in, resent_writes(), either(written, "new", "old")));
+      if (commands_in > 0) begin
+        for (int i = first_event(p.sub, reset_at); i < pair_log[p.sub].size(); i++) begin
+          if (pair_log[p.sub][i].kind != EV_WRITE_CMD) continue;
+          note($sformatf("%s: write command of %h at edge %0d of the reset", what, pair_log[p.sub][i].addr,
+                         pair_log[p.sub][i].cycle - reset_at - 1));
+          break;
         end
       end
-
-      // Y, then X, through the front end
-      request(lines[1], 1'b0);
-      request(lines[0], 1'b0);
-      drain();
-
-      // A torn pair is put back, so that it fails only here
-      if (stored.status == ST_UNCORRECTABLE) restore_line(lines[0]);
+      reset_lines_settle(held);
+      held_read_back(held);
     endtask
 
     // Two regions of a group that no line of the run has touched yet, so
@@ -2440,7 +2627,7 @@ package vls_test_pkg;
         program_pair(cut[i], MAP_PAIRED, 0);
       end
       foreach (cut[i]) begin
-        for (int variant = CUT_HALF0_DONE; variant <= CUT_SECOND_HELD; variant++) begin
+        for (int variant = 0; variant < CUT_VARIANTS; variant++) begin
           paired_write_cut(cut[i], 600 + variant, 17 * variant + 5, variant);
         end
       end
