@@ -2209,6 +2209,8 @@ package vls_test_pkg;
 
       // Paired writes and register accesses cut by a core reset
       paired_writes_cut();
+      many_pairs_held();
+      second_reset_in_rewrite();
       crossing_cut_by_reset();
       end_run();
     endtask
@@ -2630,6 +2632,168 @@ package vls_test_pkg;
         for (int variant = 0; variant < CUT_VARIANTS; variant++) begin
           paired_write_cut(cut[i], 600 + variant, 17 * variant + 5, variant);
         end
+      end
+    endtask
+
+    // =========================================================================
+    // Held pairs over one or two core resets
+    // =========================================================================
+
+    // Paired writes to a number of pairs in one row, alternating the written
+    // half. wdone is withheld so that no entry retires, and half 1 waits at
+    // the scheduler for a while, so that the reset finds some pairs with only
+    // half 0 performed. The reset falls once every pair has sent its half 0
+    // command, which puts every entry past its encode pass.
+    task hold_writes(input pair_t p, input int row, input int count, input string what,
+                     output held_write_t held [$]);
+      longint start;
+      int     sent;
+      int     next;
+      held.delete();
+      pair_log[p.sub].delete();
+      pair_log_on = 1'b1;
+      knobs[p.sub].perform_min = 1;
+      knobs[p.sub].perform_max = 1;
+      knobs[p.sub].wdone_min   = 3000;
+      knobs[p.sub].wdone_max   = 3000;
+      knobs[p.sub].write_delay = '{0, 60};
+      for (int i = 0; i < count; i++) held.push_back(held_write(p, row, 4 * i + 1, i % 2));
+      start = cycle;
+      sent  = 0;
+      next  = 0;
+      do begin
+        next_cycle();
+        while (next < pair_log[p.sub].size()) begin
+          if (pair_log[p.sub][next].kind == EV_WRITE_CMD && !pair_log[p.sub][next].tag[0]) sent++;
+          next++;
+        end
+        if (cycle - start > 8000) begin
+          fail($sformatf("%s: only %0d of %0d pairs sent a write command", what, sent, count));
+          abort();
+        end
+      end while (sent < count);
+      core_reset_assert();
+      knobs[p.sub].perform_max = 6;
+      knobs[p.sub].wdone_min   = 3;
+      knobs[p.sub].wdone_max   = 9;
+      knobs[p.sub].write_delay = '{0, 0};
+    endtask
+
+    // Pairs whose half 1 the reset found not yet performed
+    function int torn_at(held_write_t held [$], longint reset_at);
+      int count;
+      count = 0;
+      foreach (held[i]) count += (held_events(held[i], EV_PERFORMED, 1, held[i].since, reset_at) == 0);
+      return count;
+    endfunction
+
+    // Every pair is written again after the release, each half once, before
+    // fe_req_ready rises. A pair whose earlier rewrite had both wdone before
+    // the last reset was freed by them and is not written again.
+    task rewrites_expect(held_write_t held [$], longint rewrites_from, string what);
+      int count;
+      int want;
+      int total;
+      total = 0;
+      foreach (held[i]) begin
+        want = 1;
+        for (int h = 0; h < 2; h++) begin
+          if (held_events(held[i], EV_WDONE, h, rewrites_from, core_released) > 0) want = 0;
+        end
+        total += 2 * want;
+        for (int h = 0; h < 2; h++) begin
+          count = held_events(held[i], EV_WRITE_CMD, h, core_released, fe_ready_rose + 1);
+          if (count != want) begin
+            fail($sformatf("%s: half %0d of the pair of %h written %0d times after the release, want %0d", what, h,
+                           pair_line(held[i].p, held[i].half, held[i].row, held[i].column), count, want));
+          end
+        end
+      end
+      if (resent_writes() != total) begin
+        fail($sformatf("%s: %0d writes sent again after the release, want %0d", what, resent_writes(), total));
+      end
+    endtask
+
+    task held_outcomes(held_write_t held [$], string what);
+      int written;
+      written = 0;
+      foreach (held[i]) written += held_outcome(held[i], core_released, what);
+      note($sformatf("%s: %0d of %0d written lines hold their new data", what, written, held.size()));
+      reset_lines_settle(held);
+      held_read_back(held);
+    endtask
+
+    // Every entry of one subchannel holds a paired write at the reset (U4).
+    // After the scan the 32 pairs are written again, and fe_req_ready must
+    // stay low until the last of their 64 wdone.
+    task many_pairs_held();
+      pair_t       p;
+      held_write_t held [$];
+      longint      reset_at;
+      string       what;
+      p    = untouched_pair(1, 2);
+      what = "32 paired writes held by one core reset";
+      program_pair(p, MAP_PAIRED, 0);
+      hold_writes(p, 700, 32, what, held);
+      reset_at = cycle - 1;
+      cycles(10);
+      core_reset_release();
+      ready_expect(what);
+      pair_log_on = 1'b0;
+      rewrites_expect(held, core_released, what);
+      note($sformatf("%s, %0d with half 1 not performed: fe_req_ready rose at edge %0d, %0d cycles after the last of %0d wdone",
+                     what, torn_at(held, reset_at), ready_edge(), fe_ready_rose - resent_last_wdone(),
+                     resent_writes()));
+      held_outcomes(held, what);
+    endtask
+
+    // A second core reset while the pairs held by the first are written
+    // again (U2). Most of them still wait for the encode pass, and each must
+    // be held again and written after the second release.
+    task second_reset_in_rewrite();
+      pair_t       p;
+      held_write_t held [$];
+      longint      reset_at;
+      longint      second_at;
+      longint      first_release;
+      int          waiting;
+      string       what;
+      p = untouched_pair(0, 5);
+      program_pair(p, MAP_PAIRED, 0);
+      for (int variant = 0; variant < 3; variant++) begin
+        case (variant)
+          0:       what = "second core reset just after the scan";
+          1:       what = "second core reset at the first rewrite command";
+          default: what = "second core reset at the fifth rewrite command";
+        endcase
+        hold_writes(p, 710 + variant, 12, what, held);
+        reset_at = cycle - 1;
+        cycles(10);
+        core_reset_release();
+        first_release = core_released;
+
+        // The second reset, shortly after the scan has ended
+        case (variant)
+          0:       until_cycle(core_released + 1 + WALK_CYCLES + 4);
+          1:       while (resent_writes() < 1 && cycle - core_released < 2000) next_cycle();
+          default: while (resent_writes() < 5 && cycle - core_released < 2000) next_cycle();
+        endcase
+        if (fe_ready_rose >= 0) begin
+          fail($sformatf("%s: fe_req_ready rose at edge %0d, before the held pairs were written again", what,
+                         ready_edge()));
+        end
+        waiting = 0;
+        foreach (held[i]) waiting += (held_events(held[i], EV_WRITE_CMD, -1, first_release, cycle + 1) == 0);
+        second_at = cycle;
+        core_reset_assert();
+        cycles(10);
+        core_reset_release();
+        ready_expect(what);
+        pair_log_on = 1'b0;
+        rewrites_expect(held, first_release, what);
+        note($sformatf("%s (edge %0d): %0d of 12 pairs not yet written again, %0d with half 1 not performed at the first reset, %0d writes sent again after the second",
+                       what, second_at - first_release - 1, waiting, torn_at(held, reset_at), resent_writes()));
+        held_outcomes(held, what);
       end
     endtask
 
