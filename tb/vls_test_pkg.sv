@@ -2212,6 +2212,9 @@ package vls_test_pkg;
       many_pairs_held();
       second_reset_in_rewrite();
       crossing_cut_by_reset();
+
+      // A core reset at the end of a fabric reset, which clears the map
+      overlapping_resets_held();
       end_run();
     endtask
 
@@ -2795,6 +2798,103 @@ package vls_test_pkg;
                        what, second_at - first_release - 1, waiting, torn_at(held, reset_at), resent_writes()));
         held_outcomes(held, what);
       end
+    endtask
+
+    // =========================================================================
+    // Overlapping resets with a paired write held
+    // =========================================================================
+
+    // A core reset that begins in the last cycles of a fabric reset, while a
+    // paired write has half 0 performed and half 1 waiting at the scheduler
+    // (U3). The resets overlap, so map_valid is cleared and the walk follows.
+    // Every entry must read UNPAIRED, nothing may be written again, and
+    // fe_req_ready rises as after any walk. The pair may be left torn, which
+    // is a known limit, so its decode is only reported.
+    task overlap_with_held_write(pair_t p, int row, int lead, entry_t saved [2][256], int fault_sub,
+                                 int fault_region);
+      held_write_t  w;
+      held_write_t  held [$];
+      pair_result_t stored;
+      line_t        mine;
+      bit           reached;
+      string        what;
+
+      what = $sformatf("core reset %0d cycles before the end of a fabric reset, with a paired write held", lead);
+      program_pair(p, MAP_PAIRED, 0);
+      map_valid_on();
+      pair_log[p.sub].delete();
+      pair_log_on = 1'b1;
+      knobs[p.sub].perform_min = 1;
+      knobs[p.sub].perform_max = 1;
+      knobs[p.sub].write_delay = '{0, 2000};
+      w = held_write(p, row, 3, 0);
+      held.push_back(w);
+      held_wait(w, EV_PERFORMED, 1, what, reached);
+      if (reached) held_wait(w, EV_BEATS, 2, what, reached);
+      if (!reached) abort();
+
+      // The resets overlap at the pins for lead cycles of clk and part of a
+      // cycle of hclk
+      next_hcycle();
+      fabric_reset_req = 1'b1;
+      hcycles(6);
+      core_reset_assert();
+      cycles(lead);
+      fabric_reset_req = 1'b0;
+      knobs[p.sub].write_delay = '{0, 0};
+      knobs[p.sub].perform_max = 6;
+      cycles(10);
+      core_reset_release();
+      ready_expect(what);
+      pair_log_on = 1'b0;
+      if (resent_writes() != 0) fail($sformatf("%s: %0d writes sent again after the walk", what, resent_writes()));
+
+      // Walked to UNPAIRED, the stuck map bit of the soft-error case aside
+      reg_expect(R_CTRL, 32'h0, CTRL_MAP_VALID, {what, ": CTRL.MAP_VALID after the resets"});
+      map_expect(p.sub, region_of(p.bank0, p.group), '0, {what, ": entry of the written line"});
+      map_expect(p.sub, region_of(p.bank1, p.group), '0, {what, ": entry of the other line"});
+      for (int s = 0; s < 2; s++) begin
+        for (int r = 0; r < 256; r++) begin
+          if (saved[s][r] != '0 && !(s == fault_sub && r == fault_region)) map_expect(s, r, '0, {what, ": map entry"});
+          map_copy[s][r] = '0;
+        end
+      end
+      if (fault_sub >= 0) map_read(fault_sub, fault_region, map_copy[fault_sub][fault_region]);
+
+      stored = stored_decode(p, row, 3);
+      mine   = stored.line0;
+      note($sformatf("%s: fe_req_ready rose at edge %0d, the pair decodes with status %0d, X %s", what, ready_edge(),
+                     stored.status, either(mine == w.written, "new", either(mine == w.old_line, "old", "neither"))));
+
+      // The pair is put back as it was before the write, and is programmed
+      // again with the rest of the map at the end
+      reset_lines_settle(held);
+      vls_dram::put_pair(pair_line(p, 0, row, 3), 5'(p.bank1), w.old_line, w.old_other);
+    endtask
+
+    task overlapping_resets_held();
+      entry_t saved [2][256];
+      pair_t  trial [$];
+      int     fault_sub;
+      int     fault_region;
+      real    from_ns;
+      soft_error_fault(fault_sub, fault_region, from_ns);
+      saved = map_copy;
+      for (int lead = 0; lead < 4; lead++) begin
+        trial.push_back(untouched_pair(lead % 2, 2 * lead + 1));
+        overlap_with_held_write(trial[lead], 720, lead, saved, fault_sub, fault_region);
+      end
+
+      // The map as it was, and the pairs of the cases
+      for (int s = 0; s < 2; s++) begin
+        for (int r = 0; r < 256; r++) begin
+          if (saved[s][r] != '0 && !(s == fault_sub && r == fault_region)) map_write(s, r, saved[s][r]);
+        end
+      end
+      foreach (trial[i]) program_pair(trial[i], MAP_PAIRED, 0);
+      map_valid_on();
+      foreach (trial[i]) request(pair_line(trial[i], 0, 720, 3), 1'b0);
+      drain();
     endtask
 
     // =========================================================================
