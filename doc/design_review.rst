@@ -97,7 +97,7 @@ R14  The plan listed the gating levels but not   high      A traffic gate joins 
 2 Review of the changes
 =======================
 
-The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit, except the cases of the conversion restart (S4) at the end of ``convert``, which came with its RTL, and the cases of the paired-write rewrite (S6), which came with its RTL.
+The changes to the architecture that followed were reviewed the same way. The cases of that review are listed below. Their testbench runs pass on the same commit, except the cases of the conversion restart (S4) at the end of ``convert``, which came with its RTL, and the cases of the paired-write rewrite (S6), which came with its RTL and pass in ``core_reset``.
 
 ===  ==========================================  ========  ==========================================  ======================  ====================
 ID   Failing case                                Severity  Fix, or reason for none                     Covered by              Protocol model
@@ -357,7 +357,7 @@ U4   After the scan each held pair needs eight   medium    Taken into Interface 
      reads of its holding buffer, four for the             held write to the exceptions and has        held in one
      encode pass and four for the write-out,               ``fe_req_ready`` rise only after ``wdone``  subchannel)
      and then the scheduler's write latency.               has come for every write sent again. The
-     With 32 pairs held in one subchannel,                 run is to time the wait from that last
+     With 32 pairs held in one subchannel,                 run times the wait from that last
      ``fe_req_ready`` stays low for 256 cycles             ``wdone``.
      and more after the scan. Interface 5 has
      it rise within 261 cycles of the release
