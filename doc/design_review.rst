@@ -126,9 +126,9 @@ S4   A core reset in the middle of a converting  high      Specified, reviewed (
 S5   A reset asserted asynchronously near a      high      The reset synchronizers synchronize         core_reset (reset       none (no resets)
      clock edge reaches some bits of a map                 assertion as well as release.               during a ``MAP_DATA``
      write and misses others.                                                                          write), crossing check
-S6   A core reset falls between the two writes   high      Specified, reviewed (U1 to U8 below) and    core_reset (reset       message model, being
-     of a paired write. Half 0 is performed                followed by the RTL. A core reset holds     between the two         extended (U7)
-     with new check symbols and the scheduler              the entry of a paired write from its        writes, in both
+S6   A core reset falls between the two writes   high      Specified, reviewed (U1 to U8 below) and    core_reset (reset       message model, no
+     of a paired write. Half 0 is performed                followed by the RTL. A core reset holds     between the two         error, and M10
+     with new check symbols and the scheduler              the entry of a paired write from its        writes, in both         without D20
      drops half 1 at the reset, as section 5 of            encode pass to its last ``wdone``, and      orders)
      Tickseed-VLS Interface and Registers                  after the scan the pair is written again
      allows, so every codeword has two wrong               from its slots before ``fe_req_ready``
@@ -378,14 +378,15 @@ U6   A reset of both domains clears              low       None in the design, b
      read UNCORRECTABLE once firmware pairs the            Interface 4.3 speaks of a core reset
      region again. Interface 4.3 says that the             alone.
      other line keeps its value in every case.
-U7   The message model passed with the fault of  medium    Being taken. The message model gets one     core_reset              message model, being
-     S6 in the design, because its one core                core reset during a paired write, and its                           extended
-     reset fell only after the reads of a                  constant ``REWRITE_MARKED`` must fail as
-     conversion window (1.2 of Tickseed-VLS                S6 does. Its figures, its counterexample
-     Protocol Models). The rewrite is a replay             as a ``core_reset`` case and what it
-     rule of the tracker and was checked by no             leaves out, a second reset as in U2 among
-     model.                                                them, go into 8 and Tickseed-VLS Protocol
-                                                           Models.
+U7   The message model passed with the fault of  medium    Taken into 8 and Tickseed-VLS Protocol      core_reset              message model, no
+     S6 in the design, because its one core                Models. The message model has one core                              error, and M10
+     reset fell only after the reads of a                  reset in a paired write on each path
+     conversion window (1.2 of Tickseed-VLS                (D20), and without the rule
+     Protocol Models). The rewrite is a replay             (``REWRITE_MARKED``) it fails as M10,
+     rule of the tracker and was checked by no             which ``core_reset`` reproduces. It leaves
+     model.                                                out a second reset as in U2, several held
+                                                           entries and the rewrite beside a window's
+                                                           recovery, which the bench covers.
 U8   At power-up ``rst_n`` is held low for four  low       Taken into Integration 2, which requires    none (no run releases   none (no power-up)
      ``clk`` cycles and ``hresetn`` for four               that at power-up ``rst_n`` is released no   ``rst_n`` first at
      ``hclk`` cycles from the same moment,                 earlier than ``hresetn``, both after at     power-up)

@@ -271,6 +271,8 @@ Read and write to one unpaired line        Sent in arrival order. The scheduler 
 Map write while requests to the region     Requests looked up before the write use the old entry.
 are in flight                              Changing a region between UNPAIRED and PAIRED with traffic
                                            to it is a firmware error; conversion is the safe path.
+                                           A paired write that is written again after a core reset
+                                           counts as traffic until ``STATUS.IDLE`` reads 1.
 Conversion while requests to the region    See 4.4. Requests to windows already committed are
 are in flight                              paired.
 ``MAP_DATA`` write to either entry of the  Dropped while ``CONV_STATUS.BUSY`` is 1, and the access

@@ -7,7 +7,7 @@ Tickseed-VLS Protocol Models
 
 The ordering rules of the pair tracker are model-checked with two Murphi models in ``model/``. Each is compiled by the Murphi model checker rumur into a C verifier, which explores every reachable state. ``make model`` builds and runs both through ``model/run_models.sh``, outside CI, and fails on any error, deadlock, uncovered case, time-out past 300 s or failed build.
 
-The message model (``vls_messages.m``) follows whole bursts between the front end, the pair tracker, the scheduler and the data path of one subchannel. The scheduler holds commands under credits, performs them in any order and reports each write on ``wdone``. The data path returns the two halves of a pair in either order and matches write beats to commands by tag. Pass-through requests run beside paired ones, and the conversion sequencer turns the pair row from UNPAIRED to PAIRED at a moment that firmware chooses. The row is one conversion window, and each half has its own map entry with a converted flag and a pending bit. On each path either one core reset falls after the window's reads, or the data path flags one conversion read. A core reset empties the block and drops every command that the scheduler has not performed, and keeps the map entries, the DRAM and the slots of the conversion entry. With an entry pending, the block then writes the window again from those slots before it takes a request.
+The message model (``vls_messages.m``) follows whole bursts between the front end, the pair tracker, the scheduler and the data path of one subchannel. The scheduler holds commands under credits, performs them in any order and reports each write on ``wdone``. The data path returns the two halves of a pair in either order and matches write beats to commands by tag. Pass-through requests run beside paired ones, and the conversion sequencer turns the pair row from UNPAIRED to PAIRED at a moment that firmware chooses. The row is one conversion window, and each half has its own map entry with a converted flag and a pending bit. On each path at most one of three events happens: a core reset after the window's reads, a core reset during a paired write, or a flag on one conversion read. A core reset empties the block and drops every command that the scheduler has not performed. It keeps the map entries, the DRAM and the slots of the conversion entry, and it holds a paired write whose pair has been encoded and for which ``wdone`` has not yet come for both writes. Before the block takes a request again, it writes a pending window again from its slots, and it writes a held pair again from the slots of its entry without a response.
 
 The pipeline model (``vls_pipeline.m``) follows the tracker cycle by cycle: intake, map stage, entry table, beat register and tag lookup, skid, holding-buffer read and write ports, lane bookings, lanes, and the response queue with its reservations. One clock rule moves every register of the block at once, and the front end, scheduler and data path change the block's inputs between clock edges.
 
@@ -31,8 +31,9 @@ Lane stages                6            none                          2
 Lines                      all          pair row (0, 1), unpaired 2   pairs (0, 1) and (2, 3),
                                                                       unpaired 4
 Conversion windows         8 a row      1, of one column              none
-Core resets and flagged    any          one of the two on each path   none
-conversion reads
+Resets and flagged reads   any          one on each path, in the      none
+                                        window or a paired write, or
+                                        a flagged read
 Data                       512 bits     1 bit on lines 0 and 1        1 bit on line 0
 =========================  ===========  ============================  ===============================
 
@@ -41,10 +42,11 @@ Data                       512 bits     1 bit on lines 0 and 1        1 bit on l
 
 Neither model has uncorrectable pairs, map parity, BIST, the register block or the second subchannel. The message model has no cycles, beats or lane timing, and one row of one column. Of the data-path errors it has only the flag on one conversion read. Its resets leave the following cases unchecked:
 
-- A reset during the recovery's own write-back, and two resets in a row. With ``CORE_RESETS = 1`` the branch of the reset rule for a reset during the recovery can never fire.
-- The 256-cycle scan after a reset. The model starts the recovery at once.
-- More than one window, and with it the reads of the next window during the write-back of the current one.
-- A reset during the window's reads or outside a conversion, and a reset and a flagged read on one path.
+- A reset during the recovery's own write-back or during the rewrite of a held pair, and two resets in a row. With ``CORE_RESETS`` and ``WRITE_RESETS`` at 1 the branch of the reset rule for a reset during the recovery can never fire, and a rewrite is never held again.
+- The 256-cycle scan after a reset. The model starts the recovery and the rewrite at once.
+- More than one window, and with it the reads of the next window during the write-back of the current one. With one pair, at most one paired write is held, and a rewrite never runs beside a recovery.
+- A reset during the window's reads, during a paired read or a pass-through request alone, and a reset and a flagged read on one path.
+- The time between the decode of a paired write and its encode pass. The model encodes the pair as the second half arrives, so a reset can fall only before the decode, when the write is lost, or after the encode, when the entry is held.
 
 The pipeline model has a fixed map and therefore no conversion, no resets and no data-path errors. It sends no requests to line 3 and only reads line 2, has two lane stages instead of six, and lets the encoder write the two encoded halves of a beat in two consecutive cycles.
 
@@ -68,10 +70,15 @@ Data            A read returns a value that its line could hold: for a pair line
                 pair decode must be clean and no pass-through read may find a paired line,
                 so a pair with one half converted and the other not fails at the first read
                 that completes.
-Map             After a core reset or a flagged read, whenever no window is under way and
-                no write is in flight, each half's entry shows it converted and not
-                pending exactly when its line holds the paired layout, and a converted row
-                holds a clean pair. The two entries differ only while one is pending.
+Map             After a core reset in a window or a flagged read, whenever no window is
+                under way and no write is in flight, each half's entry shows it converted
+                and not pending exactly when its line holds the paired layout, and a
+                converted row holds a clean pair. The two entries differ only while one is
+                pending.
+Held write      After a core reset in a paired write, whenever no write is in flight, the
+                pair decodes clean and the other line keeps its value. The written line
+                holds its new value if the reset held its entry, and its old or its new
+                value otherwise. Reads after the reset are checked against the same values.
 Order           No response overtakes an earlier request to the same pair.
 Credits         Credits held, in flight and at the scheduler always add up to the total.
 Deadlock        The front end may stop sending at any point. From then on every rule moves
@@ -83,18 +90,18 @@ Lanes           In the pipeline model the lanes never stall: every line that lea
                 merge data and its booked write cycles.
 ==============  ===========================================================================
 
-Cover statements fail a run unless the colliding cases are reached. The message model must reach a row write that waits for a credit, and one queued at the scheduler, while conversion drains. It must also reach a pass-through read and a second half waiting in the skid, a pair read held behind its pair's unperformed write-back, and a pair read that starts right after a read-modify-write. It must reach a core reset before the window is marked, between the two mark writes, after one half of the window was written and between the two commit writes, then a pass-through and a paired request to the row after a reset, and a conversion started again after a flagged read. The pipeline model must reach both entries busy on different pairs, a first half held for a booked write cycle, a full skid, a line in flight with every response place taken, a pass-through write holding the map stage for the write port, and two pairs in the lanes at once.
+Cover statements fail a run unless the colliding cases are reached. The message model must reach a row write that waits for a credit, and one queued at the scheduler, while conversion drains. It must also reach a pass-through read and a second half waiting in the skid, a pair read held behind its pair's unperformed write-back, and a pair read that starts right after a read-modify-write. It must reach a core reset before the window is marked, between the two mark writes, after one half of the window was written and between the two commit writes, then a pass-through and a paired request to the row after a reset, and a conversion started again after a flagged read. It must also reach a core reset in a paired write before its encode and between its two writes, and a paired request to the row after such a reset. The pipeline model must reach both entries busy on different pairs, a first half held for a booked write cycle, a full skid, a line in flight with every response place taken, a pass-through write holding the map stage for the write port, and two pairs in the lanes at once.
 
 3 Results
 =========
 
-The figures below come from one run of ``model/run_models.sh --counterexamples`` on the 15-core development machine, with four verifier threads for the specified models (``MODEL_THREADS=4``). Compiling the generated C takes about 40 s for the message model and two minutes for the pipeline model and is not included. The fourteen counterexample runs of section 5 took from under 1 s to 101 s each, and the whole command took 27 minutes, most of it compiling. The message model uses 256 s of the 300 s limit, which leaves little room for a larger model.
+The figures below come from one run of ``model/run_models.sh --counterexamples`` on the 15-core development machine, with four verifier threads for the specified models (``MODEL_THREADS=4``). The script builds these two verifiers with unpacked states, which cut the message model's run from 244 s to 203 s and raised its memory from 3.2 GB to 3.9 GB. Compiling the generated C takes about 13 s for the message model and 51 s for the pipeline model and is not included. The fifteen counterexample runs of section 5 took from 1 s to 82 s each, and the whole command took 17 minutes, about half of it compiling. The message model uses 203 s of the 300 s limit. Its resets in a paired write added 4.9 million states to the 34.1 million that it had without them.
 
 ===============  ===========  ===========  ==========  ==============
 Model            States       Rules        Run time    Result
 ===============  ===========  ===========  ==========  ==============
-vls_messages     34,110,496   114,442,480  256 s       no error
-vls_pipeline     3,653,704    18,894,136   71 s        no error
+vls_messages     38,968,144   134,288,168  203 s       no error
+vls_pipeline     3,653,704    18,894,136   45 s        no error
 ===============  ===========  ===========  ==========  ==============
 
 4 Decisions
@@ -152,6 +159,10 @@ D18   After a core reset with an entry pending, the window is written again from
 D19   A flagged conversion read stops the conversion. The window is neither marked nor
       written, its entry is freed once its other read is in, and firmware may start the
       conversion again.
+D20   A core reset holds the entry of a paired write from its encode until ``wdone`` has
+      come for both writes. After the reset the held entry writes both halves again from
+      its slots and is freed without a response, and the front end may send again only
+      once it is free.
 ====  =====================================================================================
 
 The block departs from D10 and D15 in its write path. A burst's first write beat leaves with or after its command, which the message model, having no cycles, does not tell apart from after. A pass-through write leaves the intake once its beats are in the subchannel's write-beat queue of two places, and a write-out beat is read whenever that queue has a place for it. The pipeline model keeps the single write beat register, so the testbench alone checks the queue. Section 8 of Tickseed-VLS Specification lists these and the block's other departures.
@@ -173,7 +184,7 @@ E4    At a core reset the scheduler and the data path drop every command that th
 5 Counterexamples
 =================
 
-Each rule below was found by removing it, and each model contains a constant that removes it again. ``model/run_models.sh --counterexamples`` rebuilds every such copy and requires it to fail with the message shown. Each copy runs on one verifier thread, so that its trace is a shortest one, except M9, which lies deep and runs on four threads without flagged reads. M1 to M6 run without resets and flagged reads (``CORE_RESETS`` and ``READ_FLAGS`` at 0), which would otherwise reach the same faults through a restarted conversion. The bench cases reproduce the same collisions at the ports. The ``convert``      case reproduces M7 to M9.
+Each rule below was found by removing it, and each model contains a constant that removes it again. ``model/run_models.sh --counterexamples`` rebuilds every such copy and requires it to fail with the message shown. Each copy runs on one verifier thread, so that its trace is a shortest one, except M9, which lies deep and runs on four threads without flagged reads. M1 to M6 run without resets and flagged reads (``CORE_RESETS``, ``WRITE_RESETS`` and ``READ_FLAGS`` at 0), which would otherwise reach the same faults through a restarted conversion or a reset in a paired write. M9 also runs without resets in a paired write, because a paired write that the scheduler keeps over a reset breaks the row in the same way, and its copy would then end on either invariant. The bench cases reproduce the same collisions at the ports. The ``convert``      case reproduces M7 to M9, and the ``core_reset`` case M10.
 
 5.1 Message model
 -----------------
@@ -198,6 +209,8 @@ M8    ``UNMARKED_FIRST``            17     invariant "the two entries differ onl
                                            while one is pending" failed
 M9    ``STALE_DROPPED``             43     invariant "a converted row holds a       E4     ``convert``     
                                            clean pair" failed
+M10   ``REWRITE_MARKED``            14     invariant "the row decodes clean after   D20    ``core_reset``
+                                           a reset in a paired write" failed
 ====  ============================  =====  =======================================  =====  ================
 
 In M1 and M2 the RMW entry retires once both write bursts have left. A write and then a read of line 0 arrive. The RMW reads both halves and writes both back, and the scheduler performs the write of half 0 but not yet that of half 1. The read takes the same entry and sends its half-1 read under the tag of the half-1 write that the scheduler still holds. When the next request takes the other entry instead (a second write to line 0 in the shortest trace), its half-0 read is performed after the first RMW's half-0 write and its half-1 read before that RMW's half-1 write, so it decodes halves of two different writes. The ``rmw`` case must write a pair and read it in the next request, with the scheduler model holding the second write back behind the read commands.
@@ -213,6 +226,8 @@ In M7 the window's writes may leave before its entries are marked. The sequencer
 In M8 the first commit write of the recovery goes to the pending entry. A core reset falls between the two mark writes, so only half 0's entry is pending. The block writes the window again and commits half 0's entry first, which leaves half 1's entry unconverted and neither entry pending, although both lines are paired. A second reset at that point would leave nothing to show that line 1 is paired. The ``convert``      case resets the block between the two mark writes, and again between the two commit writes of the recovery, and checks that the entry without pending set was committed first.
 
 In M9 the scheduler keeps a conversion write over a core reset. The data path has taken the beats of the write of half 0 when the reset falls. The block writes the window again and commits it, and the front end then writes line 0. The read-modify-write reads both halves and writes both back, and the scheduler performs the new write of half 0 and after it the old conversion write, which puts back the old line with check symbols of the old pair. The pair then no longer decodes clean. The ``convert``      case resets the block while both writes of a column wait in the scheduler model, which performs one and drops the other as E4 allows, and then writes and reads both lines of that column, which must read back clean.
+
+In M10 a core reset frees the entry of a paired write after its pair was encoded. The row starts PAIRED and the front end writes 1 to line 0. The entry reads and decodes both halves and sends the write of half 0, and the scheduler performs it while the write of half 1 still waits for a credit. The reset then falls, and the write of half 1 is never sent. Line 0 holds the new data with check symbols made from it, and line 1 holds check symbols made from the old data of line 0, so the pair no longer decodes clean and both lines would read UNCORRECTABLE. The same happens when half 1 is performed and the scheduler drops half 0. The ``core_reset`` case writes line X of three PAIRED pairs and resets the block after the scheduler model has performed half 0 and dropped half 1, performed half 1 and dropped half 0, or performed half 0 while the command of half 1 still waits in the block for a credit. After the release the pair in the DRAM must decode with Y unchanged and X old or new, and the front end then reads Y and X.
 
 5.2 Pipeline model
 ------------------
@@ -271,10 +286,10 @@ a     Can conversion of a row overtake a           No, with D5. The model reache
 b     Can the scheduler reorder a pair's reads     Yes, when the RMW entry retires at write-out
       around that pair's earlier writes?           (section 5.1). With retirement at both
                                                    ``wdone`` (D4) a pair read is held behind an
-                                                   unperformed write-back in 110,592 states, and
+                                                   unperformed write-back in 147,456 states, and
                                                    no error is found.
 c     Does a read of a pair right after a          Yes. The read waits at the intake until the
-      read-modify-write return the merged data?    RMW has responded, and is reached in 27,648
+      read-modify-write return the merged data?    RMW has responded, and is reached in 36,864
                                                    states with no error.
 d     Can a core reset at some point of a          No, with D16 to D18 and E4. The model reaches
       conversion window lose a line, or leave      a reset before the marks (653,856 states),
@@ -286,4 +301,10 @@ d     Can a core reset at some point of a          No, with D16 to D18 and E4. T
 e     Does a flagged conversion read leave the     Yes, with D19. The conversion is started again
       row readable, and can the conversion start   after a flagged read in 4,321,472 states, and
       again?                                       no error is found.
+f     Can a core reset in a paired write leave     No, with D20 and E4. The model reaches a reset
+      the pair unreadable, or change the line      before the encode (2,896,256 resets) and
+      that was not written?                        between the two writes (128 states), then
+                                                   paired requests to the row (1,049,536 states),
+                                                   and finds no error. Without D20 it fails as
+                                                   M10.
 ====  ===========================================  ==============================================

@@ -295,7 +295,7 @@ The intake dispatches at most one request per cycle, for either subchannel, and 
 - A paired write also waits for the holding buffer's write port, and takes it for two cycles, one for each row of its data.
 - A pass-through write waits until its subchannel's write-beat queue holds at most one beat and no write-out is in progress there. It sends its command and beat 0 in one cycle and beat 1 in the next cycle in which the queue again holds at most one beat. Into an empty queue it sends both beats in one cycle.
 
-A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a write. ``fe_req_ready`` is low during ``rst``, during the map walk or the scan and any recovery that follow it (7.7), while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
+A column of the conversion sequencer is dispatched ahead of the intake, except between the two cycles of a write. ``fe_req_ready`` is low during ``rst``, during the map walk or the scan and any recovery or rewrite that follow it (7.7), while ``CTRL.OFFLINE`` is 1, and while the request slots or the data buffers are full.
 
 7.2 Pass-through
 ----------------
@@ -387,7 +387,7 @@ The windowed conversion of 7.5 and the rule of this section are model-checked (s
 
 A conversion can stop inside a row on ``rd_err`` or on a core reset, and loses no line in either case. The sequencer keeps its progress in the map entries and its data in the holding buffers, which both keep their contents through a core reset. The entries name the first window that is not committed, and the pending bit shows whether its write-back may have started. While pending is set, the slots of the window's 16 entries hold its 32 lines as read with ``raw = 0`` before any of them was written.
 
-The holding buffers can still take writes in the first cycles of a reset, because their write enables come from registers that reset from the tracker's registered copy of ``rst`` (section 11). Such a write reaches only a slot that is being read into. The rule therefore rests on one invariant: no slot of a marked window is written from the window's first mark write until its second commit write, whether or not a reset falls. A simulation assertion in ``vls`` checks it at the macros' write ports.
+The holding buffers can still take writes in the first cycles of a reset, because their write enables come from registers that reset from the tracker's registered copy of ``rst`` (section 11). Such a write reaches only a slot that is being read into. The rule therefore rests on one invariant: no slot of a marked window is written from the window's first mark write until its second commit write, whether or not a reset falls. The same holds for the slots of a paired write from its encode pass until its last ``wdone`` (7.4). A simulation assertion in ``vls`` checks both at the macros' write ports.
 
 A burst flagged by ``rd_err`` stops the reads of its window. That window is never marked, and its entries are freed without a write once their other reads have returned. A window that was already marked goes on to its commit. A flag on a read of window ``w + 1`` always finds window ``w`` marked, or between its two mark writes, because those reads start only after the first mark write of window ``w`` (7.5). Window ``w`` then completes its second mark write, if it is still to come, its write-back and its commit, and the entries name window ``w + 1``. The sequencer then releases the hold, sets ``CONV_STATUS.ERROR`` and logs the line. Every column below the window named in the entries is then paired, and every column from that window on is unpaired, which is how requests are classified until firmware starts the sequencer again. The restart resumes at that window.
 
@@ -419,12 +419,12 @@ A BIST run, or two resets that overlap, clear ``map_valid``, and the walk that f
 8 Protocol models
 =================
 
-Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer, with one core reset or one flagged conversion read on each path. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. The three counterexamples of the conversion restart (M7 to M9) are reproduced by the ``convert``      run. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
+Ordering is a main job of the pair tracker, and its protocol is model-checked. The message model covers the messages between the front end, the tracker, the scheduler with its credits and ``wdone``, the data path and the conversion sequencer, with one core reset in a conversion window, one core reset in a paired write or one flagged conversion read on each path. The pipeline model covers the tracker cycle by cycle with its tables. Tickseed-VLS Protocol Models gives their sizes, what they leave out, the choices their writer made, and each counterexample with its fix and the testbench run that reproduces it. The three counterexamples of the conversion restart (M7 to M9) are reproduced by the ``convert`` run, and that of the paired-write rewrite (M10) by the ``core_reset`` run. Both models reach every required collision and end without an error, as listed below (section 3 of that document).
 
 ============  ===========  ===========  ==========
 Model         States       Rules        Result
 ============  ===========  ===========  ==========
-Messages      34,110,496   114,442,480  no error
+Messages      38,968,144   134,288,168  no error
 Pipeline      3,653,704    18,894,136   no error
 ============  ===========  ===========  ==========
 
@@ -464,6 +464,9 @@ D16, D17   Both entries are marked pending before any write of a window, and the
            fails as M7 and M8.
 D18, D19   A pending window is written again from its slots after a core reset, before any request
            is taken, and ``rd_err`` stops a window before its mark without a write (7.7).
+D20        A core reset holds the entry of a paired write from its encode pass until both ``wdone``
+           have returned, and the pair is written again from its slots before any request is taken
+           (7.4, 7.7). Without it the model fails as M10.
 E4         Every command sent before a core reset is performed ahead of the commands sent after it,
            or never (section 5 of Tickseed-VLS Interface and Registers). Without it the model fails
            as M9.

@@ -70,9 +70,11 @@ copy() {
   done
 }
 
+# Unpacked states run the message model about a fifth faster, in 3.9 GB
+# instead of 3.2 GB.
 check_model() {
   name=$1
-  run "$name" "$model_dir/$name.m" ${threads:+--threads "$threads"}
+  run "$name" "$model_dir/$name.m" --pack-state off ${threads:+--threads "$threads"}
   if [ "$status" -eq 0 ] && grep -q 'No error found' "$build_dir/$name.log"; then
     passed=$((passed + 1))
   else
@@ -116,10 +118,12 @@ check_model vls_pipeline
 # With --counterexamples, a copy of the model without each rejected rule must
 # fail with its message. One thread gives the shortest trace. The rules of the
 # drain and of retirement are checked without resets and flagged reads, which
-# would otherwise reach the same faults through a restarted conversion. The
-# stale-write case lies deep, so it runs on four threads without flagged reads.
+# would otherwise reach the same faults through a restarted conversion or a
+# torn paired write. The stale-write case lies deep, so it runs on four
+# threads without flagged reads and without resets in a paired write, whose
+# kept writes would break the row in the same way.
 if [ "${1:-}" = --counterexamples ]; then
-  plain="CORE_RESETS=0 READ_FLAGS=0"
+  plain="CORE_RESETS=0 WRITE_RESETS=0 READ_FLAGS=0"
   expect_failure vls_messages 1 "command tag is still in use"                  RETIRE_AT_WDONE $plain
   expect_failure vls_messages 1 "halves of mixed formats or of different"      RETIRE_AT_WDONE ALLOCATE_IN_TURN $plain
   expect_failure vls_messages 1 "command tag is still in use"                  BOUNDARY_AT_WDONE $plain
@@ -128,7 +132,8 @@ if [ "${1:-}" = --counterexamples ]; then
   expect_failure vls_messages 1 "halves of mixed formats or of different"      DRAIN_UNTIL_WDONE $plain
   expect_failure vls_messages 1 "map entries match the lines in the DRAM"      MARK_BEFORE_WRITE
   expect_failure vls_messages 1 "the two entries differ only while one is"     UNMARKED_FIRST
-  expect_failure vls_messages 4 "a converted row holds a clean pair"           STALE_DROPPED READ_FLAGS=0
+  expect_failure vls_messages 4 "a converted row holds a clean pair"           STALE_DROPPED WRITE_RESETS=0 READ_FLAGS=0
+  expect_failure vls_messages 1 "the row decodes clean after a reset in a"     REWRITE_MARKED
   expect_failure vls_pipeline 1 "two writes on the holding-buffer write port"  FIRST_HALF_YIELDS
   expect_failure vls_pipeline 1 "two lane bookings of one port cycle"          BOOK_ENCODER_WRITES
   expect_failure vls_pipeline 1 "two reads on the holding-buffer read port"    BOOK_MERGE_READ

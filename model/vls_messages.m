@@ -7,14 +7,15 @@
 -- data value only. The row starts either UNPAIRED, with a conversion that
 -- firmware may start at any point, or PAIRED. A burst is one message. The
 -- row is one conversion window, and each half has its own map entry with
--- its converted flag and its pending bit. On each path either one core
--- reset falls after the window's reads, or the data path flags one
--- conversion read.
+-- its converted flag and its pending bit. On each path at most one of
+-- these happens: a core reset after the window's reads, a core reset
+-- during a paired write, or a flagged conversion read.
 --
 -- Left out: cycles, beats and the lane pipeline, data-path errors other
--- than that flag, uncorrectable pairs, map parity, resets outside a
--- conversion or during its reads, BIST, the register block, the other
--- subchannel, and other rows, columns and windows.
+-- than that flag, uncorrectable pairs, map parity, resets during the
+-- window's reads, outside a window or a paired write, or during a
+-- recovery, BIST, the register block, the other subchannel, and other
+-- rows, columns and windows.
 --
 -- A cell carries its data bit, its format and, when paired, the pair data
 -- that its check symbols were made from. A pair decodes clean only when both
@@ -39,10 +40,13 @@ const
   MARK_BEFORE_WRITE : true;
   UNMARKED_FIRST    : true;
   STALE_DROPPED     : true;
+  REWRITE_MARKED    : true;
 
-  -- core resets and flagged conversion reads on one path
-  CORE_RESETS : 1;
-  READ_FLAGS  : 1;
+  -- core resets in a window and in a paired write, and flagged conversion
+  -- reads, on one path
+  CORE_RESETS  : 1;
+  WRITE_RESETS : 1;
+  READ_FLAGS   : 1;
 
   -- pair entry of the conversion window
   CONV_ENTRY  : 0;
@@ -102,7 +106,7 @@ type
   end;
 
   pass_phase_t  : enum { PASS_IDLE, PASS_SENT, PASS_DONE };
-  entry_kind_t  : enum { FREE, READ, WRITE, CONVERT };
+  entry_kind_t  : enum { FREE, READ, WRITE, REWRITE, CONVERT };
   entry_phase_t : enum { FETCH, DISCARD, WRITE_BACK, WAIT_DONE, COMMIT };
   slot_kind_t   : enum { EMPTY, NEW_DATA, FIRST_HALF, ENCODED };
   conv_phase_t  : enum { CONV_IDLE, CONV_DRAIN, CONV_BUSY, CONV_RECOVER, CONV_DONE };
@@ -177,11 +181,13 @@ var
   conv           : conv_phase_t;
   last_entry     : entry_t;
 
-  -- kept over a core reset: the map entries and the conversion entry's slots
-  map_word       : array [half_t] of map_word_t;
-  journal        : array [half_t] of cell_t;
-  resets_left    : 0..CORE_RESETS;
-  flags_left     : 0..READ_FLAGS;
+  -- kept over a core reset: the map entries, the conversion entry's slots
+  -- and the slots of a held paired write
+  map_word          : array [half_t] of map_word_t;
+  journal           : array [half_t] of cell_t;
+  resets_left       : 0..CORE_RESETS;
+  write_resets_left : 0..WRITE_RESETS;
+  flags_left        : 0..READ_FLAGS;
 
   -- scheduler, data path and DRAM
   scheduled    : array [tag_t] of command_t;
@@ -293,10 +299,31 @@ begin
           endforall);
 end;
 
--- a core reset or a flagged read has happened on this path
+-- a core reset in a window or a flagged read has happened on this path
 function Interrupted() : boolean;
 begin
   return resets_left < CORE_RESETS | flags_left < READ_FLAGS;
+end;
+
+-- A paired write is held through a core reset from its encode pass until
+-- wdone has come for both writes. The model encodes when the second half
+-- arrives, so the hold starts with WRITE_BACK.
+function Held(e : entry_t) : boolean;
+begin
+  return (entry[e].kind = WRITE | entry[e].kind = REWRITE)
+       & (entry[e].phase = WRITE_BACK
+          | (entry[e].phase = WAIT_DONE & !(entry[e].got[0] & entry[e].got[1])));
+end;
+
+function InPairedWrite() : boolean;
+begin
+  return exists e : entry_t do entry[e].kind = WRITE endexists;
+end;
+
+-- the front end is held while the block writes a window or a pair again
+function Recovering() : boolean;
+begin
+  return conv = CONV_RECOVER | exists e : entry_t do entry[e].kind = REWRITE endexists;
 end;
 
 function Marked() : boolean;
@@ -345,6 +372,17 @@ begin
   return half0.paired & half1.paired
        & half0.code[0] = half0.data & half0.code[1] = half1.data
        & half1.code[0] = half0.data & half1.code[1] = half1.data;
+end;
+
+-- the old value of a line, or one that a request writes or may have written
+function MayHold(l : line_t; v : value_t) : boolean;
+begin
+  if line_ghost[l].stable[v] | line_ghost[l].seen[v] then
+    return true;
+  endif;
+  return exists t : fe_tag_t do
+           ghost[t].busy & request[t].write & request[t].line = l & request[t].value = v
+         endexists;
 end;
 
 -- a pass-through request counts from its lookup until it has responded
@@ -665,7 +703,7 @@ end;
 
 ruleset t : fe_tag_t; l : line_t do
   rule "front end sends a read"
-    !quiet & !ghost[t].busy & conv != CONV_RECOVER
+    !quiet & !ghost[t].busy & !Recovering()
   ==>
   begin
     request[t].line  := l;
@@ -675,7 +713,7 @@ ruleset t : fe_tag_t; l : line_t do
 
   ruleset v : value_t do
     rule "front end sends a write"
-      !quiet & !ghost[t].busy & conv != CONV_RECOVER & (InRow(l) | v = 0)
+      !quiet & !ghost[t].busy & !Recovering() & (InRow(l) | v = 0)
     ==>
     begin
       request[t].line  := l;
@@ -846,8 +884,12 @@ ruleset e : entry_t; h : half_t do
     assert entry[e].slot[h].kind = ENCODED "write-back without its encoded half";
     SendCommand(PairTag(e, h), h, true, true);
     QueueWrite(PairTag(e, h), entry[e].slot[h].cell);
-    undefine entry[e].slot[h];
-    entry[e].slot[h].kind := EMPTY;
+
+    -- a paired write keeps its slots for a write-out after a core reset
+    if entry[e].kind = CONVERT then
+      undefine entry[e].slot[h];
+      entry[e].slot[h].kind := EMPTY;
+    endif;
     entry[e].sent[h] := true;
     if entry[e].sent[0] & entry[e].sent[1] then
       entry[e].phase := WAIT_DONE;
@@ -860,12 +902,14 @@ ruleset e : entry_t do
     entry[e].kind != FREE & entry[e].phase = WAIT_DONE
     & ((entry[e].got[0] & entry[e].got[1])
        | (EarlyRetire(e) & !WriteQueued(PairTag(e, 0)) & !WriteQueued(PairTag(e, 1))))
-    & (entry[e].kind = CONVERT | ResponseRoom())
+    & (entry[e].kind != WRITE | ResponseRoom())
   ==>
   begin
     if entry[e].kind = WRITE then
       PushResponse(entry[e].fe, true, 0);
       rmw_responded := true;
+      Free(e);
+    elsif entry[e].kind = REWRITE then
       Free(e);
     else
       -- First commit write. It goes to an entry that is not pending, if
@@ -986,7 +1030,8 @@ end;
 -- The data path flags a conversion read. The window is not written, its
 -- entry is freed once both halves are in, and the conversion stops.
 rule "read port takes a flagged conversion burst"
-  flags_left > 0 & resets_left = CORE_RESETS & read_count > 0 & IsPairTag(read_queue[0].tag)
+  flags_left > 0 & resets_left = CORE_RESETS & write_resets_left = WRITE_RESETS
+  & read_count > 0 & IsPairTag(read_queue[0].tag)
   & entry[TagEntry(read_queue[0].tag)].kind = CONVERT
   & entry[TagEntry(read_queue[0].tag)].phase = FETCH
 ==>
@@ -1025,16 +1070,36 @@ begin
 end;
 
 -- A core reset empties the block, and the scheduler and the data path drop
--- every command that they have not performed. The map entries, the DRAM and
--- the slots of the conversion entry stay.
+-- every command that they have not performed. The map entries, the DRAM,
+-- the slots of the conversion entry and a held paired write stay.
 rule "core reset"
-  resets_left > 0 & flags_left = READ_FLAGS
-  & (conv = CONV_RECOVER
-     | (conv = CONV_BUSY & entry[CONV_ENTRY].phase != FETCH & entry[CONV_ENTRY].phase != DISCARD))
+  flags_left = READ_FLAGS
+  & ((resets_left > 0 & write_resets_left = WRITE_RESETS
+      & (conv = CONV_RECOVER
+         | (conv = CONV_BUSY & entry[CONV_ENTRY].phase != FETCH & entry[CONV_ENTRY].phase != DISCARD)))
+     | (write_resets_left > 0 & resets_left = CORE_RESETS & InPairedWrite()))
 ==>
-var l : line_t;
+var l    : line_t;
+    held : array [entry_t] of boolean;
+    kept : array [entry_t] of entry_rec_t;
 begin
-  resets_left := resets_left - 1;
+  cover "core reset in a paired write before its encode pass"
+    InPairedWrite() & !(exists e : entry_t do Held(e) endexists);
+  if InPairedWrite() then
+    write_resets_left := write_resets_left - 1;
+  else
+    resets_left := resets_left - 1;
+  endif;
+
+  -- entries that the reset holds
+  for e : entry_t do
+    held[e] := REWRITE_MARKED & Held(e);
+    if held[e] then
+      kept[e] := entry[e];
+    else
+      undefine kept[e];
+    endif;
+  endfor;
 
   -- the front end's requests are lost, and a lost write may have landed
   for t : fe_tag_t do
@@ -1060,6 +1125,16 @@ begin
   intake_count := 0;
   looked_up    := false;
   undefine head_paired;
+
+  -- a held write is written again, so its line ends with exactly its value
+  for e : entry_t do
+    if held[e] & kept[e].kind = WRITE then
+      l := kept[e].half;
+      for v : value_t do
+        line_ghost[l].stable[v] := v = kept[e].slot[l].cell.data;
+      endfor;
+    endif;
+  endfor;
 
   -- tracker
   for e : entry_t do
@@ -1089,6 +1164,19 @@ begin
   endfor;
   undefine read_queue;
   read_count := 0;
+
+  -- a held paired write is encoded and written out again, without a response
+  for e : entry_t do
+    if held[e] then
+      entry[e].kind  := REWRITE;
+      entry[e].phase := WRITE_BACK;
+      for h : half_t do
+        entry[e].sent[h] := false;
+        entry[e].got[h]  := false;
+        entry[e].slot[h] := kept[e].slot[h];
+      endfor;
+    endif;
+  endfor;
 
   -- a marked window is written back from its slots before requests are taken
   if MARK_BEFORE_WRITE & AnyPending() then
@@ -1236,8 +1324,9 @@ begin
     map_word[h].pending   := false;
   endfor;
   undefine journal;
-  resets_left := CORE_RESETS;
-  flags_left  := READ_FLAGS;
+  resets_left       := CORE_RESETS;
+  write_resets_left := WRITE_RESETS;
+  flags_left        := READ_FLAGS;
 
   for g : tag_t do
     undefine scheduled[g];
@@ -1305,6 +1394,15 @@ invariant "a converted row holds a clean pair"
   (Interrupted() & conv = CONV_DONE & WritesSettled())
   -> Clean(dram[0], dram[1]);
 
+-- After a core reset in a paired write, whenever no write is in flight, the
+-- row decodes clean and the other line keeps its value. The written line
+-- holds its new value if the reset held its entry, and its old or its new
+-- value otherwise.
+invariant "the row decodes clean after a reset in a paired write"
+  (write_resets_left < WRITE_RESETS & WritesSettled())
+  -> Clean(dram[0], dram[1])
+     & forall h : half_t do MayHold(h, dram[h].data) endforall;
+
 -- conversion meets a row write
 cover "conversion waits for a row write that waits for a credit"
   conv = CONV_DRAIN & intake_count > 0 & looked_up & credits = 0
@@ -1343,6 +1441,16 @@ cover "core reset between the two commit writes"
 
 cover "core reset before the window was marked"
   resets_left = 0 & conv = CONV_IDLE & !dram[0].paired & !dram[1].paired;
+
+-- a core reset in a paired write, and a request after it
+cover "core reset between the two writes of a paired write"
+  !Clean(dram[0], dram[1])
+  & exists e : entry_t do
+      entry[e].kind = REWRITE & !entry[e].sent[0] & !entry[e].sent[1]
+    endexists;
+
+cover "paired request to the row after a reset in a paired write"
+  write_resets_left = 0 & WRITE_RESETS > 0 & intake_count > 0 & looked_up & head_paired;
 
 -- requests after the reset, before and after the restart
 cover "pass-through request to the row after a reset"
