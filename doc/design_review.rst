@@ -457,7 +457,7 @@ No.  Change                                      Test, or reason that no run fai
                                                  entry.
 ===  ==========================================  ==========================================================  ==================
 
-The latest draw on the present RTL leaves the survivors in the next table. Three of them are faults of the first table under new numbers, and mutant 102 is the fault of row 100. Each survivor was also applied to a copy of the RTL, and every output port matched the design's in every cycle of all twelve testbench runs, unknown values included.
+The draw on the RTL of run 13 left the survivors in the next table. Three of them are faults of the first table under new numbers, and mutant 102 is the fault of row 100. Each survivor was also applied to a copy of that RTL, and every output port matched the design's in every cycle of all twelve testbench runs, unknown values included.
 
 ===  ==========================================  ==========================================================  ==================
 No.  Change                                      Test, or reason that no run fails                           Caught by
@@ -505,3 +505,5 @@ No.  Change                                      Test, or reason that no run fai
                                                  entry, 30 and 31 included, leaves traffic that never
                                                  drains.
 ===  ==========================================  ==========================================================  ==================
+
+The draw on the RTL of run 14, which holds a paired write through a core reset, leaves mutants 8, 22 and 95, with 28 of 30 caught and 19 of 20 control mutants. They are the faults of rows 8, 22 and 94 of the table above, and the arguments there hold. For row 22, an entry that a core reset holds gets no ``wdone`` either, because none from before the reset reaches the block, and it sends its writes again only after its encode pass has started. The faults of rows 32 and 102 are not in this draw. The port trace of each survivor was not repeated on this RTL.

@@ -152,7 +152,7 @@ Every other port, in       10 ns             5,000 ps (50%)      5,000 ps
 shift
 =========================  ================  ==================  ================
 
-The reset ports take no share, because the block synchronizes them (section 2). Inside the block every path from either of them is bounded to 909 ps, ignoring clock latency, in every mode, including the scan bypass in shift. The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's port registers, whose mean arrival after the ``clk`` pin is the insertion delay that section 9 gives and the port budgets count from. The Liberty views carry the earliest and the latest arrival at any register of the block instead (``min_clock_tree_path`` and ``max_clock_tree_path``, 442.8 and 589.9 ps for ``clk`` at SS in run 12), which bound the tree but are not the figure to balance to. Any skew between the chip's tree and the port registers' mean comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
+The reset ports take no share, because the block synchronizes them (section 2). Inside the block every path from either of them is bounded to 909 ps, ignoring clock latency, in every mode, including the scan bypass in shift. The minimum external delay is 0 at every port. The chip's clock tree must be balanced to the block's port registers, whose mean arrival after the ``clk`` pin is the insertion delay that section 9 gives and the port budgets count from. The Liberty views carry the earliest and the latest arrival at any register of the block instead (``min_clock_tree_path`` and ``max_clock_tree_path``, 402.5 and 557.9 ps for ``clk`` at SS in run 14), which bound the tree but are not the figure to balance to. Any skew between the chip's tree and the port registers' mean comes out of these budgets. The Liberty views leave out the drivers and loads that the block's constraints assume at its ports (BUFx4_ASAP7_75t_R and 5 fF), so the chip's own drivers and loads time the boundary.
 
 7 Hand-off
 ==========
@@ -187,44 +187,44 @@ The SDC files hold only constraint commands and object queries, with times in ps
 
 The PDK's extraction rules hold one model, so the three SPEF files are the same extraction. It is OpenROAD's extraction of the final DEF (``flow/extract.tcl``), which the final stage's timing reads, and the read-back check holds each file equal to sign-off's extraction of the same corner, line for line but for the ``*DATE`` line. The layout tool's own extraction, on which the flow's ECO repairs, reads 8% more net capacitance in total and is not handed over.
 
-The read-back check also times each model as a top would (``flow/handoff_agree.tcl``): the model in a wrapper with the block's ports, under ``sdc/vls_func.sdc`` with its drivers and loads, each port budget counted from the clock arrival, in the routed block, at the register that sign-off counted that clock's budgets from at that corner. It compares the worst slack at ten named ports with sign-off's, setup at SS and hold at FF. On the layout of run 12 (the DEF of commit ``ff7f9c3``, rebuilt), against the sign-off command's slack run on the same DEF, the model reads as follows (difference = model minus sign-off).
+The read-back check also times each model as a top would (``flow/handoff_agree.tcl``): the model in a wrapper with the block's ports, under ``sdc/vls_func.sdc`` with its drivers and loads, each port budget counted from the clock arrival, in the routed block, at the register that sign-off counted that clock's budgets from at that corner. It compares the worst slack at ten named ports with sign-off's, setup at SS and hold at FF. On the layout of run 14 (commit ``8dbd113``), against that run's whole sign-off run on the same DEF, the model reads as follows (difference = model minus sign-off).
 
 =====================  ======  ============================  ============================
 Port                   Clock   Setup at SS (ps)              Hold at FF (ps)
 =====================  ======  ============================  ============================
-``fe_req_addr[18]``    clk     49.8 against 20.0, +29.9      54.0 against 35.3, +18.7
-``dpa_rd_data[0]``     clk     189.2 against 164.5, +24.7    55.1 against 35.7, +19.4
-``dpb_rd_valid``       clk     87.3 against 58.2, +29.1      42.6 against 24.9, +17.7
-``hwdata[0]``          hclk    1113.9 against 1106.8, +7.1   13.3 against 8.9, +4.4
-``hwdata[16]``         hclk    1114.9 against 1107.9, +7.1   12.6 against 8.2, +4.4
-``fe_rsp_data[0]``     clk     237.3 against 262.4, -25.2    46.8 against 58.6, -11.8
-``sch_a_cmd_valid``    clk     311.3 against 333.4, -22.1    76.1 against 87.8, -11.6
-``dpb_wr_data[5]``     clk     191.9 against 212.3, -20.3    84.0 against 94.3, -10.3
-``hrdata[0]``          hclk    1061.1 against 1054.4, +6.7   59.7 against 58.3, +1.4
-``hreadyout``          hclk    1058.6 against 1051.8, +6.8   61.0 against 59.6, +1.4
+``fe_req_addr[18]``    clk     131.1 against 142.0, -10.9    43.2 against 25.4, +17.8
+``dpa_rd_data[0]``     clk     167.4 against 143.3, +24.2    58.9 against 39.6, +19.4
+``dpb_rd_valid``       clk     91.4 against 65.4, +26.1      43.8 against 27.2, +16.6
+``hwdata[0]``          hclk    1073.9 against 1065.0, +8.9   34.3 against 27.4, +6.9
+``hwdata[16]``         hclk    1078.5 against 1069.9, +8.6   28.9 against 21.9, +7.0
+``fe_rsp_data[0]``     clk     156.2 against 174.3, -18.2    76.7 against 88.1, -11.4
+``sch_a_cmd_valid``    clk     313.9 against 333.1, -19.2    64.6 against 76.4, -11.7
+``dpb_wr_data[5]``     clk     206.9 against 224.7, -17.8    89.1 against 98.4, -9.3
+``hrdata[0]``          hclk    1053.4 against 1051.6, +1.8   58.8 against 59.8, -1.1
+``hreadyout``          hclk    1042.9 against 1040.7, +2.2   65.2 against 65.7, -0.4
 =====================  ======  ============================  ============================
 
-The views do not agree within a few ps, and the check fails on every ``clk`` port and on four ``hclk`` setup figures (limit 5 ps); ``make handoff`` ends on that miss once the views are built and the fault cases have run. The differences fit a model that holds one clock arrival for each register, for launch and capture alike, and no register for the budgets to count from. Sign-off captures an input's data with the early clock arrival for setup and the late one for hold, and removes the clock-path pessimism that a port register shares with the register that the budget counts from. So the model reads each ``clk`` input up to 30 ps better than sign-off at setup and 19 ps at hold, and each ``clk`` output up to 25 and 12 ps worse. Setting the clock paths' derates to 1.0 in the model's session gave the same model to the hundredth of a ps, and the model writer takes no early or late choice. Until a view with early and late arcs exists, a top should take 30 ps of setup margin (SS) and 20 ps of hold margin (FF) off each path into a ``clk`` input of the block, and 8 ps and 5 ps into an ``hclk`` input. The outputs' figures lie on the safe side.
+The views do not agree within a few ps, and the check fails on every ``clk`` port and on the setup and hold of both ``hclk`` inputs (limit 5 ps); ``make handoff`` ends on that miss once the views are built and the fault cases have run. The differences fit a model that holds one clock arrival for each register, for launch and capture alike, and no register for the budgets to count from. Sign-off captures an input's data with the early clock arrival for setup and the late one for hold, and removes the clock-path pessimism that a port register shares with the register that the budget counts from. So the model reads ``clk`` inputs up to 26 ps better than sign-off at setup and 19 ps at hold, and ``clk`` outputs up to 19 and 12 ps worse. One ``clk`` input, ``fe_req_addr[18]``, reads 11 ps worse at setup on this layout. Setting the clock paths' derates to 1.0 in the model's session gave the same model to the hundredth of a ps, and the model writer takes no early or late choice. Until a view with early and late arcs exists, a top should take 30 ps of setup margin (SS) and 20 ps of hold margin (FF) off each path into a ``clk`` input of the block, and 10 ps and 8 ps into an ``hclk`` input. The outputs' figures lie on the safe side.
 
 The timing, the power at the three loads (``full_load``, ``partial_load``, ``idle``), the IR results and the BIST simulation on the final netlist stand in the run table, with their sign-off reports. Power and IR figures are marked as estimates there.
 
 8 Test
 ======
 
-The 36 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, with one clock domain per chain and at most 600 flops per chain. Chains 0 to 34 hold the ``clk`` flops (599 or 600 each) and chain 35 the 90 ``hclk`` flops. The chains invert, because the scan cells have only a QN output. Each ``scan_out`` is the last flop of its chain in every mode. In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``hresetn`` directly. The memory BIST is started over AHB-Lite as in 4.3.
+The 36 scan chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, with one clock domain per chain and at most 600 flops per chain. Chains 0 to 34 hold the ``clk`` flops (599 or 600 each) and chain 35 the 91 ``hclk`` flops. The chains invert, because the scan cells have only a QN output. Each ``scan_out`` is the last flop of its chain in every mode. In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``hresetn`` directly. The memory BIST is started over AHB-Lite as in 4.3.
 
 9 Measured figures
 ==================
 
-The figures below come from the release candidate's run (run 13, commit ``8287bde``), whose layout equals run 12's: the sign-off run's timing facts and the project's own checks on the routed block. The clock insertion is the mean arrival after the clock pin at the registers of the port paths, with the spread among them, as ``make port-skew`` measures it.
+The figures below come from run 14 (commit ``8dbd113``): the sign-off run's timing facts and the project's own checks on the routed block. The clock insertion is the mean arrival after the clock pin at the registers of the port paths, with the spread among them, as ``make port-skew`` measures it.
 
 =====================================  ===========================  ===========================
 Figure                                 Slow corner (SS)             Fast corner (FF)
 =====================================  ===========================  ===========================
-``clk`` insertion, port registers      550.8 ps, spread 38.0 ps     256.4 ps, spread 18.7 ps
-``hclk`` insertion, port registers     83.8 ps, spread 1.0 ps       39.0 ps, spread 0.9 ps
-Worst setup slack, every mode          +17.7 ps (func and mbist)    \-
-Worst hold slack, every mode           \-                           +7.4 ps
+``clk`` insertion, port registers      517.8 ps, spread 45.6 ps     249.2 ps, spread 21.5 ps
+``hclk`` insertion, port registers     120.9 ps, spread 5.0 ps      54.4 ps, spread 3.0 ps
+Worst setup slack, every mode          +20.1 ps (func and mbist)    \-
+Worst hold slack, every mode           \-                           +9.4 ps
 =====================================  ===========================  ===========================
 
 Standard-cell power at the three loads of the bench, at the typical corner, is listed below. The SRAMs add 15.9 mW at full load at the assumed figures. All power and IR figures are estimates.
@@ -232,9 +232,9 @@ Standard-cell power at the three loads of the bench, at the typical corner, is l
 ================  ===============  ==================
 Load              Cells (mW)       Share of full load
 ================  ===============  ==================
-``full_load``     46.64            100%
-``partial_load``  35.79            76.7% (limit 35%)
-``idle``          2.91             6.2% (limit 15%)
+``full_load``     45.20            100%
+``partial_load``  34.14            75.5% (limit 35%)
+``idle``          2.72             6.0% (limit 15%)
 ================  ===============  ==================
 
 The static IR drop of each rail is listed below, with the bump array of section 5.
@@ -242,8 +242,8 @@ The static IR drop of each rail is listed below, with the bump array of section 
 ===========================================  ========  ========  =======
 Figure                                       VDD       VSS       Limit
 ===========================================  ========  ========  =======
-At full load (sign-off)                      1.81%     1.82%     2.4%
-At 1.25 times, SRAMs at 1.5 and 0.1 mW        2.07%     2.00%     3%
+At full load (sign-off)                      2.01%     2.05%     2.4%
+At 1.25 times, SRAMs at 1.5 and 0.1 mW        2.46%     2.29%     3%
 ===========================================  ========  ========  =======
 
 10 Open items
@@ -251,8 +251,7 @@ At 1.25 times, SRAMs at 1.5 and 0.1 mW        2.07%     2.00%     3%
 
 The items that stand open, each with its figure, are listed in the README and in ``signoff/pending``. Those that concern a chip are the following.
 
-- The timing models read ``clk`` inputs up to 30 ps (setup, SS) and 19 ps (hold, FF) better than sign-off, and ``clk`` outputs up to 25 and 12 ps worse (section 7). A chip takes 30 ps of setup and 20 ps of hold off each path into a ``clk`` input of the block, and 8 and 5 ps into an ``hclk`` input.
-- Partial-load power is 76.7% of full load against 35%. The chip's power budget for a channel at full request rate with few paired lines should take the measured figure.
+- The timing models read ``clk`` inputs up to 26 ps (setup, SS) and 19 ps (hold, FF) better than sign-off, ``hclk`` inputs up to 9 and 7 ps better, and ``clk`` outputs up to 19 and 12 ps worse (section 7). A chip takes 30 ps of setup and 20 ps of hold off each path into a ``clk`` input of the block, and 10 and 8 ps into an ``hclk`` input.
+- Partial-load power is 75.5% of full load against 35%. The chip's power budget for a channel at full request rate with few paired lines should take the measured figure.
 - The block expects the neighbour rule of section 5 of Tickseed-VLS Interface and Registers for commands sent around ``rst_n``.
-- The port budgets, constraints and exceptions passed the sign-off command's early run on the routed netlist, with ideal clocks, and not its whole run, whose timing audit of the routed block does not finish in a working day. The port registers' insertion above comes from the project's own measurement, so a chip that balances its tree to the block should take it with that caveat.
-- After a core reset with ``map_valid`` at 1, ``fe_req_ready`` stays low for the 256-cycle scan of the region map and, if a conversion window was pending, until its write-back ends (section 5 of Tickseed-VLS Interface and Registers).
+- After a core reset with ``map_valid`` at 1, ``fe_req_ready`` stays low for the 256-cycle scan of the region map and, if a conversion window was pending or a paired write was held, until its write-back ends (section 5 of Tickseed-VLS Interface and Registers).

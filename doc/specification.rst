@@ -721,7 +721,7 @@ After the floorplan each functional flop is replaced by an SDFHx1 cell of its Vt
 
     N_hclk = ceil(F_hclk / 600),   N_clk = 36 - N_hclk,   length = ceil(F_clk / N_clk)
 
-which requires ``F_clk + F_hclk`` of at most 36 x 600 = 21,600 flops. The 20,990 flops of the frozen RTL gave 35 ``clk`` chains of 597 or 598 flops and one ``hclk`` chain of 91 flops. The 21,078 flops of the conversion-restart RTL give 35 ``clk`` chains of 599 or 600 flops and one ``hclk`` chain of 90 flops, which leaves room for 12 more ``clk`` flops.
+which requires ``F_clk + F_hclk`` of at most 36 x 600 = 21,600 flops. The 20,990 flops of the frozen RTL gave 35 ``clk`` chains of 597 or 598 flops and one ``hclk`` chain of 91 flops. The 21,078 flops of the conversion-restart RTL give 35 ``clk`` chains of 599 or 600 flops and one ``hclk`` chain of 90 flops, which leaves room for 12 more ``clk`` flops. The flag of an AHB-Lite transfer taken in the fabric reset brings the ``hclk`` chain to 91 flops, and holding a paired write through a core reset adds no flop.
 
 Once the clock trees are built, the chains are stitched again by tree leaf. The flops of each domain are grouped by the net that clocks them, and the groups are laid in the same strips, each strip taking its exact share of flops and splitting the group at its edge. The shift path then crosses between leaves only where one leaf's flops end, about 3,500 times instead of at almost every flop, and the hold buffers that the skew between leaves calls for fell from 9,322 to about 6,000. Scan shift is simulated through every chain on the routed netlist (``make scan-sim``).
 
