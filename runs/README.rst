@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record in this folder. The table below lists every run with the stage it
 reached and its main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
 ideal clocks, unless the record says otherwise. Run 04 gives the sign-off command's figures on extracted wires at both
-corners, with hold at the fast corner, as do runs 07, 07b, 08, 11, 12 and 13, and their DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
+corners, with hold at the fast corner, as do runs 07, 07b, 08, 11, 12, 13 and 14, and their DRC count is of the rules that stock blocks do not break. A dash means that the stage does not give the figure.
 
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================
 Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)     Record
@@ -39,4 +39,6 @@ Run    Commit   Stage       WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC  Area
 13     8287bde  GDS and     +17.7       0         +7.4       0         0    39,477 core,   13-release-candidate.rst
                 sign-off,                                                   52.5% used     release-1.0.rst
                 stopped
+14     8dbd113  GDS and     +20.1       0         +9.4       0         0    39,477 core,   14-rtl-repairs.rst
+                sign-off                                                    53.1% used
 =====  =======  ==========  ==========  ========  =========  ========  ===  =============  ==================================

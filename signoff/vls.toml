@@ -6,13 +6,14 @@ include = "signoff/vls.limits.toml"
 design  = "design.json"
 
 # Each tool's time-out is its base time multiplied by the patience. The
-# routed block's timing audit searches from each of the 1,350 inputs twice a
-# mode, once before and once after the path exceptions, at up to 8.3 s a
-# search on one thread (run 11): 2 x 1,350 x 8.3 s = 22,410 s = 6.2 hours,
-# and its sessions first read the design for about 12 minutes. Its base
-# time-out is one hour (at patience 2 it stopped at 120 minutes, run 12), so
-# patience 7 gives it seven hours. The longest other runs, gate-level
-# simulations of up to 17 minutes against a base of 20, stay far inside theirs.
+# routed block's timing audit searches from each of the 1,316 inputs that it
+# reads twice a mode, once before and once after the path exceptions. Runs 11
+# to 13 took up to 8.3 s a search on one thread, 2 x 1,316 x 8.3 s = 6.1
+# hours, against a base time-out of one hour (at patience 2 it stopped at 120
+# minutes, run 12), so patience 7 gives it seven hours. Run 14 searched about
+# 25 inputs a minute and ended 2.5 hours into the run. The longest other runs,
+# gate-level simulations of up to 17 minutes against a base of 20, stay far
+# inside theirs.
 patience = 7
 
 [files]
