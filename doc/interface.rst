@@ -337,7 +337,7 @@ Conversion                  stops. A window with pending set is written   unaffe
                             resumes at the window in the entries
 ==========================  ============================================  ============================================
 
-``map_valid`` is cleared only when the two resets overlap, in either order, or by a BIST run, at its start and again at its end. Each reset counts as asserted until its synchronized copy has reached the other domain, so ``rst_n`` that falls within two ``hclk`` cycles and three ``clk`` cycles after ``hresetn`` rises still overlaps it. Edges here count from edge 0, the first rising edge of ``clk`` at which ``rst_n`` is sampled low. The block's scheduler and data-path ports can still send a command or a write beat at edges 1 to 3, because the reset reaches their registers through the synchronizer and one more register stage, and they are quiet from edge 4 until the block is out of reset. The data path may take those write beats, with ``wr_ready`` high at edges 0 to 3, or hold ``wr_ready`` low from edge 0, and the block works with either. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset. For every command that the block sent up to edge 3 they must keep the rules below.
+``map_valid`` is cleared only when the two resets overlap, in either order, or by a BIST run, at its start and again at its end. Each reset counts as asserted until its synchronized copy has reached the other domain. After ``hresetn`` rises this takes up to two ``hclk`` cycles and three ``clk`` cycles, depending on the phases of the two clocks. An ``rst_n`` that falls within that time may still overlap the fabric reset, so the map is either kept or walked, and ``CTRL.MAP_VALID`` shows which. An ``rst_n`` that falls later never overlaps it. Edges here count from edge 0, the first rising edge of ``clk`` at which ``rst_n`` is sampled low. The block's scheduler and data-path ports can still send a command or a write beat at edges 1 to 3, because the reset reaches their registers through the synchronizer and one more register stage, and they are quiet from edge 4 until the block is out of reset. The data path may take those write beats, with ``wr_ready`` high at edges 0 to 3, or hold ``wr_ready`` low from edge 0, and the block works with either. The scheduler and the data paths share ``rst_n`` with the block. They drop every valid in the first cycle in which ``rst_n`` is low, and raise none until the block is out of reset. For every command that the block sent up to edge 3 they must keep the rules below.
 
 - The command is performed ahead of every command that the block sends after the reset, or never.
 - No credit, ``wdone`` or read burst of it reaches the block after the reset.
